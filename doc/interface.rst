@@ -1,0 +1,388 @@
+Laholm-TPG interface
+====================
+
+Laholm-TPG is the trigger primitive generator of a 24-channel calorimeter
+front end. This document gives what is seen at its ports and registers, with
+enough detail to predict every output word from the inputs. The plan
+(``doc/plan.rst``) gives the internal structure.
+
+Numbers are decimal unless written in Verilog form (``8'h40``). A crossing is
+one bunch crossing, three ``clk_core`` cycles.
+
+Ports
+-----
+
+Top level, ``laholm_tpg``:
+
+============  ====  =====  ========  =====================================================
+Port          Dir   Width  Clock     Function
+============  ====  =====  ========  =====================================================
+clk_core      in    1              core clock, 120.24 MHz (8.3167 ns)
+clk_dl        in    1              downlink clock, 40.08 MHz, asynchronous to clk_core
+rst_core_n    in    1      none      core reset, active low
+rst_dl_n      in    1      none      downlink reset, active low
+smp_data      in    104    clk_core  eight 13-bit sample words, word w in bits 13w+12..13w
+smp_mark      in    1      clk_core  high with the phase-0 words of a crossing
+trg_data      out   32     clk_core  trigger frame word
+trg_first     out   1      clk_core  high with word 0 of a frame
+ro_data       out   16     clk_core  readout word
+ro_valid      out   1      clk_core  ro_data holds a word
+ro_first      out   1      clk_core  first word of a readout packet
+dl_data       in    8      clk_dl    downlink byte
+scan_en       in    1      none      scan shift enable
+test_mode     in    1      none      reset synchronizer bypass for test
+scan_in       in    39     shift     scan chain inputs
+scan_out      out   39     shift     scan chain outputs
+============  ====  =====  ========  =====================================================
+
+Scan chains 0 to 31 belong to the partitions (chain 8p+i is chain i of
+``u_part<p>``). Chains 32 to 37 hold the top's ``clk_core`` registers and
+chain 38 its ``clk_dl`` registers. In the RTL the scan outputs are tied low.
+The chains are stitched after placement.
+
+Partition, ``tpg_partition`` (instances ``u_part0`` to ``u_part3``):
+
+=============  ====  =====  ==========================================================
+Port           Dir   Width  Function
+=============  ====  =====  ==========================================================
+clk_core       in    1      core clock
+rst_core_n     in    1      core reset, already synchronized by the top
+smp_data       in    26     lane 0 word in bits 12..0, lane 1 word in bits 25..13
+smp_phase      in    2      crossing phase of the words (0, 1, 2)
+cand_found     out   2      one decision per lane per cycle
+cand_energy    out   20     lane 0 energy in bits 9..0, lane 1 in bits 19..10
+cfg_addr       in    8      register address within the partition
+cfg_wdata      in    16     write data
+cfg_write      in    1      write strobe, one cycle
+cfg_read       in    1      read strobe, one cycle
+cfg_rdata      out   16     read data
+cfg_rvalid     out   1      read data valid, one cycle
+scan_en        in    1      scan shift enable
+test_mode      in    1      test mode
+scan_in        in    8      scan chain inputs
+scan_out       out   8      scan chain outputs
+=============  ====  =====  ==========================================================
+
+Every partition port is registered at the partition boundary.
+
+Channels and phases
+-------------------
+
+In phase k of a crossing (k = 0, 1, 2), sample word w carries channel 3w+k.
+Word w is served by lane w mod 2 of partition w/2 (integer division), so
+partition p serves channels 6p to 6p+5 and lane l of partition p serves
+channels 6p+3l to 6p+3l+2. Within a lane, channel index j = k is the phase.
+
+Bit 12 of a sample word is the gain bit (1 for the low-gain range), bits 11..0
+are the ADC code.
+
+The input stage counts the phase. After a core reset it is unlocked. The first
+cycle with ``smp_mark`` high locks it and is phase 0; each later cycle
+advances the phase by one, modulo 3. While locked, a cycle in which
+``smp_mark`` disagrees with the count (high at phase 1 or 2, or low at phase 0)
+increments the mark error counter and sets the sticky status bit. The count
+is then taken from the mark (a high mark makes the cycle phase 0).
+
+The crossing counter is 12 bits wide. The first locked crossing after a core
+reset is crossing number 0, and the number increments by one at each phase 0,
+wrapping from 4095 to 0. A counter reset command (below) gives the crossing at
+which it applies the number 0.
+
+Lane arithmetic
+---------------
+
+All arithmetic is two's complement with the widths given. ``sat_N(v)`` clamps
+v to the N-bit signed range, ``>>>`` is an arithmetic shift right (rounding
+towards minus infinity).
+
+For one channel at crossing n, with its registers as defined in the register
+map:
+
+1. Linearize. ``x[n] = (code - PEDESTAL)`` (13 bits signed), shifted left by
+   ``GAIN_SHIFT`` when the gain bit is 1. x is 16 bits signed.
+2. Filter. ``y[n] = (sum over k = 0..4 of COEFF_k * x[n-k]) >>> 6``, 20 bits
+   signed, with COEFF_k 8 bits signed. The sum is exact.
+3. Correct. ``r[n] = sat_20(y[n] - P[n])``, where P[n] is the channel's
+   pending correction for crossing n.
+4. Decide. When r[n] is known, crossing n-1 is a pulse if
+   ``m > l``, ``m >= r[n]`` and ``m > THRESHOLD`` (unsigned, zero extended),
+   where m is the stored value of crossing n-1 and l that of crossing n-2.
+   The stored value of a crossing is its r, less the first-coefficient
+   correction described below.
+5. Energy. ``E = min(1023, m >>> ENERGY_SHIFT)`` for a pulse, 10 bits
+   unsigned. A decision with no pulse reports energy 0.
+6. Subtract. For a pulse with energy E at crossing n-1, the tail word T is
+   read at address ``{j[1:0], g, range}``, where j is the channel index in the
+   lane, g is the gain bit of the sample of crossing n-1, and range is
+   ``max(0, msb(E) - 2)`` (msb(E) is the index of the leading one, and range
+   is 0 for E < 8). Coefficient i of T is ``T[W*i + W-1 : W*i]`` with
+   ``W = min(12, 64 / TAIL_LEN)``, i = 0 to TAIL_LEN-1. t_0 is unsigned and
+   t_1 and later are signed. ``corr_i = ((E * t_i) << ENERGY_SHIFT) >>> (W-1)``.
+
+   - The stored value of crossing n becomes ``sat_20(r[n] - corr_0)``.
+   - For i = 1 to TAIL_LEN-1, ``P[n+i] = sat_20(P[n+i] + corr_i)``.
+
+The energy E and the tail address are computed from r[n-1], the value before
+any first-coefficient correction. Because t_0 is unsigned, a crossing whose
+value was lowered by the correction of its left neighbour can never be a pulse
+(its left neighbour was at least as large), so this is exact. The model
+asserts that no found pulse had a nonzero correction of its own value.
+
+With TAIL_LEN = 5, W = 12 and 60 of the 64 bits are used. The remaining high
+bits of the tail word are stored and read back but not used.
+
+The lane reports one decision per cycle, for the channel of the phase it
+processes, on ``cand_found`` and ``cand_energy``.
+
+Lane run control
+----------------
+
+A lane is stopped after a core reset (``RUN`` = 0). While stopped, its found
+flag is 0, its energy is 0, and its tail memory can be written and read. When
+RUN is set, the lane clears its filter history, its stored values and its
+pending corrections, and reports no pulse for the first 8 crossings of each
+channel after the write takes effect. While RUN is 1, a tail memory access
+(``TAIL_CMD``) is rejected: the memory is not touched, ``TAIL_DATA`` keeps its
+value and the sticky status bit ``tail_rejected`` is set.
+
+Trigger frame
+-------------
+
+The frame of crossing N holds the pulses whose peak is crossing N, that is,
+the decisions made when the samples of crossing N+1 arrive. It is 96 bits:
+
+==========  =====  ============================================
+Bits        Width  Field
+==========  =====  ============================================
+95..84      12     crossing number of crossing N
+83..60      24     hit map, bit c = pulse found on channel c
+59..45      15     pulse 0: channel (5), energy (10)
+44..30      15     pulse 1
+29..15      15     pulse 2
+14..0       15     pulse 3
+==========  =====  ============================================
+
+Pulses are the four found pulses of largest energy, in descending energy,
+with equal energies ordered by lower channel number. A slot with no pulse
+holds channel 31 and energy 0.
+
+The frame is sent as three words on ``trg_data``, bits 95..64 first, with
+``trg_first`` high on the first word. Word 0 of the frame of crossing N is on
+``trg_data`` exactly 14 cycles after the cycle in which the phase-0 words of
+crossing N+1 are on ``smp_data``. One frame is sent every crossing while the
+input stage is locked. Outside that, and during a core reset, trg_data and
+trg_first are 0.
+
+Downlink
+--------
+
+``dl_data`` is sampled on the rising edge of ``clk_dl``, one byte per bunch
+clock. Bytes are:
+
+================  ===============================================================
+Byte              Meaning
+================  ===============================================================
+8'b0000_0000      idle
+8'b00xx_xxxx      other values: ignored
+8'b0100_dddd      accept, d = delay in crossings (0 to 15)
+8'b0101_0000      counter reset
+8'b01xx_xxxx      other values: ignored
+8'b11pp_pppp      first byte of a configuration packet, payload p
+8'b10pp_pppp      following byte of a configuration packet, payload p
+================  ===============================================================
+
+Fast commands are single bytes and may stand between the bytes of a
+configuration packet, which they do not disturb. Idle bytes may also stand
+between packet bytes. A new first byte abandons a packet in progress.
+
+A configuration packet carries 6 payload bits a byte, first byte first:
+
+=========  ===========================================================
+Byte       Payload
+=========  ===========================================================
+0          op (1 = write, 0 = read) in bit 5, address bits 10..6
+1          address bits 5..0
+2          write only: data bits 15..10
+3          write only: data bits 9..4
+4          write only: data bits 3..0 in bits 5..2, bits 1..0 zero
+=========  ===========================================================
+
+A read packet ends after byte 1, a write packet after byte 4. Following bytes
+with no packet in progress are ignored. A downlink reset drops a packet in
+progress.
+
+An accept with delay d names the crossing that was exactly the trigger
+latency old d crossings before the accept applies. The sender delays an accept
+when its crossing's byte is taken by another command, and counts the delay in
+d.
+
+Command timing
+--------------
+
+Every completed command (accept, counter reset, register write, register
+read) is written into an eight-entry FIFO on ``clk_dl`` and read on
+``clk_core``. The clk_dl edge that samples the last byte of a command is
+called its byte edge. With the bench's clock relation (every clk_dl edge at
+least 0.2 ns away from every clk_core edge), a command whose byte edge falls
+between core edges k-1 and k arrives in core cycle k+5, that is, it is the
+command register's content in the cycle that starts with edge k+5. Commands
+arrive in order, at most one a cycle.
+
+A fast command that arrives in a cycle of input phase p, in crossing X, is
+applied at the start (phase 0) of crossing X+1 if ``p + CMD_OFFSET < 3``, and
+of crossing X+2 otherwise. The phase p of the last fast command is kept in
+``STATUS``. With the right offset, both cycles in which a command can arrive
+give the same crossing. Fast commands that arrive while the input stage is
+unlocked are ignored. Each crossing can apply one fast command. A second
+command for the same crossing is dropped and counted (``COLLISIONS``).
+
+A counter reset applied at crossing Y gives crossing Y the number 0.
+
+An accept with delay d applied at crossing Y requests crossing
+``R = Y - L - d``, where L is ``TRIG_LATENCY``, and the window of crossings
+``R - WB`` to ``R + WA``. Crossings here are counted by the input stage, so
+the request does not depend on crossing numbers or counter resets.
+
+A register write is applied 2 cycles after it arrives for a top register, and
+4 cycles after it arrives for a partition register. A partition register
+takes effect for the samples that reach the lane's linearize stage after it is
+applied. A register read is answered by a reply packet (below).
+
+Primitive buffer and readout
+----------------------------
+
+Every frame that is sent on ``trg_data`` is also written into the primitive
+buffer, which holds the last 512 frames. Frames are counted from the core
+reset. An accept queue holds up to 8 accepts that wait for their packet; the
+packet being sent is not in the queue.
+
+- An accept that finds the queue full is dropped and counted (``DROPPED``),
+  and the next event packet has the dropped flag.
+- The accepted events are numbered from 0 after a core reset, in the order
+  in which they are queued.
+- A requested frame that was not written since the core reset (the window
+  reaches back before the first frame) is sent as six zero words, and the
+  packet has the missing flag. Its header carries crossing number 0 if the
+  requested frame itself is missing.
+- A frame that was overwritten before it is read (its age exceeds 511 frames
+  when it is read) is sent as read, and the packet has the overwritten flag.
+  The latency bounds below keep this from happening with legal settings.
+
+An event packet, on ``ro_data``, one word a cycle with ``ro_valid`` high:
+
+========  ============================================================
+Word      Content
+========  ============================================================
+0         {2'b10, dropped, missing, overwritten, 7'b0, frames[3:0]}
+1         event number, 16 bits
+2         {4'b0, crossing number of the requested frame}
+3..       frames R-WB to R+WA, oldest first, six words each, frame bits
+          95..80 first
+========  ============================================================
+
+A reply packet is two words: ``{2'b11, 3'b000, address[10:0]}`` and the data.
+A read of an unmapped address returns 0.
+
+Packets are sent whole, with ``ro_first`` high on word 0, and with at least one
+idle cycle between packets. When a packet ends and both a reply and an accept
+wait, the reply goes first, so at most one reply stands between two event
+packets. There is one reply buffer: a read that arrives while a reply waits is
+refused (no reply) and counted (``REFUSED``).
+
+The trigger latency bounds, with ``w = WB + WA + 1`` frames, are
+``WA + 8 <= L <= 475 - WB - 16w``. The upper bound allows an accept delay of
+15 crossings, a full queue of eight packets of ``3 + 6w`` words each with a
+reply and an idle cycle after each, and the reading of the window. With
+``WB = WA = 2`` the range is 10 to 393.
+
+Register map
+------------
+
+Addresses are 11 bits. Bits 10..8 select the block: 0 is the top, 1 to 4 are
+partitions 0 to 3, and 5 to 7 are unmapped. Bits 7..0 are the address inside
+the block. All registers are 16 bits, unused bits read 0.
+
+Top registers:
+
+=======  ==============  ====  =======  ==================================================
+Address  Name            Type  Reset    Content
+=======  ==============  ====  =======  ==================================================
+8'h00    ID              RO    16'h7470 identification
+8'h01    TRIG_LATENCY    RW    100      L, 9 bits, refused outside its bounds
+8'h02    WINDOW          RW    16'h0022 WB in bits 2..0, WA in bits 6..4
+8'h03    CMD_OFFSET      RW    0        bits 1..0, value 3 refused
+8'h04    STATUS          RO    0        see below
+8'h05    SCRATCH         RW    0        no function
+8'h06    EVENTS          RO    0        accepts queued, wraps
+8'h07    DROPPED         RO    0        accepts dropped, saturates
+8'h08    MARKED          RO    0        packets with missing or overwritten flag, saturates
+8'h09    MARK_ERRORS     RO    0        smp_mark disagreements, saturates
+8'h0A    REFUSED         RO    0        refused writes and reads, saturates
+8'h0B    COLLISIONS      RO    0        fast commands dropped, saturates
+8'h0C    CLEAR           WO             any write clears 8'h06 to 8'h0B and sticky bits
+8'h0D    CROSSING        RO             current crossing number
+=======  ==============  ====  =======  ==================================================
+
+A write to TRIG_LATENCY or WINDOW that would leave L outside its bounds, or to
+CMD_OFFSET with the value 3, is refused: the register keeps its value,
+REFUSED increments and the sticky bit is set. Writes to read-only or unmapped
+addresses are ignored.
+
+STATUS bits: 1..0 phase of the last fast command's arrival, 2 input stage
+locked, 3 mark error seen, 4 write refused, 5 command collision.
+
+Partition registers, per lane at base ``8'h00`` (lane 0) or ``8'h80``
+(lane 1):
+
+========  ============  ====  =====  ==============================================
+Offset    Name          Type  Reset  Content
+========  ============  ====  =====  ==============================================
+8'h00     LANE_CTRL     RW    0      bit 0 RUN
+8'h01     LANE_STATUS   RO    0      bit 0 running, bit 1 tail_rejected (sticky,
+                                     cleared by writing LANE_STATUS)
+8'h02     TAIL_ADDR     RW    0      bits 5..0
+8'h03     TAIL_CMD      WO           bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read
+                                     TAIL_ADDR into TAIL_DATA
+8'h04-07  TAIL_DATA0-3  RW    0      tail word bits 15..0 to 63..48
+8'h10+16j PEDESTAL      RW    0      channel j, bits 11..0
+8'h11+16j GAIN_SHIFT    RW    0      bits 1..0
+8'h12+16j THRESHOLD     RW    16'hFFFF
+8'h13+16j ENERGY_SHIFT  RW    0      bits 2..0
+8'h14+16j COEFF0-4      RW    0      8 bits signed each, to 8'h18+16j
+========  ============  ====  =====  ==============================================
+
+j is the channel index in the lane (0 to 2). A tail read takes effect in
+TAIL_DATA within 4 cycles of the command, before any following command can
+arrive.
+
+Resets
+------
+
+Each domain has its own reset. Assertion is asynchronous at the ports, and
+release passes a two-flop synchronizer in the domain. ``test_mode`` bypasses
+the synchronizers so that the tester drives the resets directly.
+
+==========================  ================================================
+Reset                       Effect
+==========================  ================================================
+rst_core_n alone            core logic returns to its reset state: input
+                            stage unlocked, lanes stopped, registers at their
+                            reset values, accept queue and reply lost, frame
+                            count zero, trg and ro outputs 0. Commands in
+                            the FIFO are discarded after the release.
+rst_dl_n alone              the packet in progress is dropped. Commands
+                            already in the FIFO are still executed. Frames
+                            and readout go on.
+both                        everything, including the FIFO pointers
+==========================  ================================================
+
+Minimum lengths, with both clocks running:
+
+- rst_core_n alone: 16 clk_core cycles.
+- rst_dl_n alone: 8 clk_dl cycles.
+- both together: 8 clk_dl cycles of overlap.
+
+No command is taken from the downlink while either domain is in reset or the
+core is discarding the FIFO. A command whose byte edge falls in that time is
+lost. The first command that completes after the later of the two releases
+plus 8 clk_dl cycles is taken.
