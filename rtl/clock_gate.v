@@ -1,0 +1,16 @@
+// Latch-based clock gate, test enable forces the clock on
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GCLK(gated_clk),
+        .GATE(enable),
+        .CLK(clk),
+        .SCE(test_enable)
+    );
+
+endmodule
