@@ -1,0 +1,5 @@
+"""Cycle-accurate model of Laholm-TPG."""
+
+from .chip import Chip
+
+__all__ = ["Chip"]
