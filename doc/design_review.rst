@@ -1,0 +1,188 @@
+Laholm-TPG design review
+========================
+
+The plan was reviewed against the statement of work before any design work,
+by reviewers who had no part in it and got only the requirements and the
+plan. Each fault below was shown with a concrete failing case, and the plan was
+changed as stated. DR-11 onwards were found later and are entered the same
+way. The design now handles them as ``doc/interface.rst`` specifies. The last column
+names the bench run or the run record that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The buffer was addressed by crossing number. With a counter reset at
+       crossing 1000 and a trigger latency of 100, the accept for crossing
+       950 resolves to number 4038 after the reset and reads address 454,
+       which holds crossing 966. Frames written after the reset also
+       overwrite frames less than 512 crossings old.
+     - The buffer is written at a free-running 9-bit pointer that a counter
+       reset never loads, and accepts are resolved by crossings counted in
+       the input stage.
+     - Bench run (see ``tb/laholm_tb.sv``) with a counter reset between a
+       target crossing and its accept, and an accept on each of the 16
+       crossings after a counter reset.
+   * - DR-2
+     - high
+     - A fast command reaches the core in one of two cycles. When the two
+       straddle a crossing boundary, which happens on about one chip in
+       three, a counter reset numbers the crossings one apart from chip to
+       chip or from orbit to orbit.
+     - The arrival phase of each fast command is kept in ``STATUS``, and
+       ``CMD_OFFSET`` (0 to 2 cycles) is set per chip so that both arrival
+       cycles give the same crossing.
+     - Bench run (see ``tb/laholm_tb.sv``) with a command arriving in every
+       cycle of a crossing, with one cycle of jitter, at each offset.
+   * - DR-3
+     - high
+     - A downlink reset alone cleared the write pointer from Gray 0101 to
+       0000 while the core ran. The core's synchronizer could catch 0100
+       and replay an entry pushed eight commands earlier, or count 11
+       entries.
+     - The pointers and their synchronizers are cleared only while both
+       domains are in reset. A reset of one domain alone stops that side's
+       transfers, and after a core reset the core discards the entries by
+       stepping its read pointer one Gray step at a time. The minimum reset
+       lengths cover the synchronizers and this discard.
+     - Bench run (see ``tb/laholm_tb.sv``) with each reset alone asserted in
+       every cycle of a pointer update, both together, and an access in the
+       first cycle after each.
+   * - DR-4
+     - high
+     - With a trigger latency of 480, a five-frame window and eight accepts
+       on consecutive crossings, the frames of the fifth packet onwards had
+       been overwritten before they were read. They went out under the old
+       header without a flag.
+     - The specification derives the largest and the smallest latency, the
+       register map refuses values outside them, and every frame read is
+       checked (by age since DR-14).
+     - Bench run (see ``tb/laholm_tb.sv``) at the largest latency with a full
+       queue, a refused out-of-range latency, and a forced overwrite that
+       must be flagged.
+   * - DR-5
+     - medium
+     - A stopped lane's clock was gated, so a tail memory write was lost and
+       its read-back never returned. A lane stopped just after a found pulse
+       kept reporting that pulse on all three of its channels.
+     - The SRAM, its port registers and the read-back path have their own
+       clock gate, enabled while the lane runs or an access is pending. A
+       stopped lane's found flag is forced low from an ungated flop. A
+       restart clears the pending corrections and the filter history and
+       holds off decisions until the history is full.
+     - Bench run (see ``tb/laholm_tb.sv``) with a tail write and read-back on
+       a stopped lane, a stop in the cycle after a found pulse, and a
+       restart.
+   * - DR-6
+     - medium
+     - With a negative first tail coefficient, a pulse at crossing m-2 lifts
+       the value of m-1. That crossing can then be found with its energy and
+       tail address taken from the value before the correction, and the
+       model and the RTL can disagree.
+     - The first coefficient is unsigned, and the energy and tail address
+       are taken from the value before its correction. The model does the
+       same and asserts that no found pulse had a nonzero correction of its
+       own value.
+     - Model assertion, and a bench run (see ``tb/laholm_tb.sv``) with pulses
+       two crossings apart.
+   * - DR-7
+     - medium
+     - Side by side, the two buffer SRAMs need 1,201 um, more than the hub's
+       width. Stacked with both pin edges north, the lower one's pins face
+       the back of the upper one.
+     - The 512x64 is flush with the hub's south edge, mirrored so that its
+       pins face north. The 512x32 sits above its west end with its pins
+       facing south, and a band of 60 to 80 um between them holds the shared
+       registers and hold buffers.
+     - Floorplan script and the CI floorplan check (orientations, band), and
+       the placed picture in runs/.
+   * - DR-8
+     - medium
+     - The 69 east-side nets of ``u_part3`` and the 27 readout and downlink
+       nets shared a 40 um strip, about 97% of the global router's capacity
+       there.
+     - Strip s is 70 um wide. The partition's east pins sit low on its edge,
+       and the readout, downlink and ``clk_dl`` pins are at the foot of the
+       neighbour's west edge, so their nets leave the strip at once.
+     - Global-route congestion report of the top, with strip s named in the
+       run record in runs/.
+   * - DR-9
+     - medium
+     - The plan added 1,100 cells a partition for each step of TAIL_LEN. The
+       coefficient bits are 48, 60, 60 and 63 for TAIL_LEN 4 to 7, so above
+       5 a step adds only 300 to 400 cells.
+     - The partition is synthesized at each TAIL_LEN from 4 to 7, and
+       TAIL_LEN is chosen from that table. A count still off target is
+       reported, never padded.
+     - Run record in runs/ of the four syntheses and the chosen value.
+   * - DR-10
+     - medium
+     - SRAM input hold is about 1.0 ns at the slow corner against 0.3 ns from
+       the driving flop, so every SRAM input pin needs six or seven
+       ``sg13g2_buf_2``. That is about 900 cells a partition that the size
+       estimate left out.
+     - Each SRAM's clock pin is taken 0.5 to 0.7 ns ahead of its port
+       registers, hold is repaired at both corners, ties are shared, and
+       these cells are counted before the outline is sized.
+     - Hold-repair area script at each level after the first routed run, and
+       the cell count used for the outline.
+   * - DR-11
+     - high
+     - An accept named its crossing by the four low bits of the crossing
+       number. After a counter reset two entries of the history can match.
+       With a counter reset after crossing 0x030 the history holds 0x02F,
+       0x030, 0x000 and 0x001, and a late accept for 0x030 also meets 0x000.
+     - The accept carries its delay d (0 to 15) instead, and the history of
+       the last 16 crossings is indexed by d.
+     - Bench run (see ``tb/laholm_tb.sv``) with a counter reset followed by
+       accepts of every delay that reach across it.
+   * - DR-12
+     - high
+     - A reset of one domain alone cleared that side's write request
+       asynchronously. Inside the setup window of the pointer that stays out
+       of reset, the binary count and its Gray copy could take different
+       values, and old entries were replayed.
+     - For one domain alone the assertion is synchronized. The pointer's
+       enable is blocked from a flop first and the rest of the domain is
+       cleared one edge later. The asynchronous pointer clear is kept for
+       both resets together.
+     - Bench run (see ``tb/laholm_tb.sv``) with each reset alone, at its
+       minimum length, asserted in every cycle of a push and of a pop.
+   * - DR-13
+     - high
+     - The largest trigger latency left out late accepts and register
+       replies. At the old bound of 420 with a five-frame window, an accept
+       delayed by 15 crossings asks for an oldest frame 437 crossings old,
+       then waits behind eight packets of about 10.7 crossings each and is
+       read at an age of about 522, after it was overwritten.
+     - The bound counts 15 crossings of accept delay and one reply between
+       event packets, L <= 475 - WB - 16w (393 for a five-frame window).
+     - Bench run (see ``tb/laholm_tb.sv``) at the largest latency with
+       delay 15, a full queue and a reply between every two event packets,
+       with no overwritten flag, and the next value refused.
+   * - DR-14
+     - medium
+     - Each frame read was checked against the crossing number it should
+       carry. When a window spans a counter reset, the numbers jump to 0, and
+       good frames were marked as wrong.
+     - Overwriting is detected by age. The extended frame count is saved
+       with each accept and compared when the frame is read.
+     - Bench run (see ``tb/laholm_tb.sv``) with a window across a counter
+       reset and no flag.
+   * - DR-15
+     - high
+     - After a core reset, an accept whose window reached back before the
+       reset returned frames left in the buffer from before it as valid
+       data.
+     - Frames written since the core reset are counted, saturating at 512. A
+       requested frame before them is sent as zero words and the packet gets
+       the missing flag.
+     - Bench run (see ``tb/laholm_tb.sv``) with accepts in the first crossings
+       after a core reset whose windows reach before it.

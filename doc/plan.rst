@@ -1,0 +1,668 @@
+Laholm-TPG plan
+===============
+
+Laholm-TPG is the digital core of a front-end trigger ASIC for a calorimeter.
+Every core cycle it takes eight 13-bit samples (a 12-bit ADC code and a gain
+bit) from the ADC back-end, so that one crossing of all 24 channels arrives
+every three cycles. It finds pulses with a 5-tap matched filter and a
+local-maximum test, and it subtracts the tail of every pulse it finds from the
+same channel's later filter outputs. Once per bunch crossing it sends a 96-bit
+trigger frame with the four largest pulses, a 24-bit hit map and the crossing
+number, and it keeps the last 512 frames so that an accept from the downlink
+can read them out.
+
+The block is built in IHP SG13G2 on the approved cell list, with ``clk_core``
+at 120.24 MHz (8.3167 ns, three cycles a crossing) and ``clk_dl`` at
+40.08 MHz, asynchronous to it. It has about 85,000 placed cells and ten SRAMs
+on two levels. The partition ``tpg_partition`` is hardened once and placed
+four times (``u_part0`` to ``u_part3``), and the top ``laholm_tpg`` holds
+everything else, including the two largest SRAMs. The sign-off limits use
+these names and the clock and mode names, so they must not change.
+
+What is seen at the ports and registers is specified in
+``doc/interface.rst``, and this document does not repeat it. The review of
+this plan, with the cases that changed it, is in ``doc/design_review.rst``.
+The integration notes are in ``doc/integration.rst``.
+
+Units and pipelines
+-------------------
+
+Input stage
+   ``smp_data`` and ``smp_mark`` are registered in a strip along the west
+   edge. The phase counter turns the marker into a 2-bit phase, and each pair
+   of words goes straight east with that phase to the input register of its
+   partition. Word w goes to lane w mod 2 of ``u_part(w/2)``.
+
+Lane
+   Each partition has two lanes, and each lane serves its three channels in
+   rotation, one channel per cycle. All per-channel state sits in three-deep
+   rotating registers. The pipeline is linearize (1 cycle), filter (2),
+   correct (1) and decide (1), followed by the tail update of the pending
+   corrections. The arithmetic is given in ``doc/interface.rst``, "Lane
+   arithmetic".
+
+Correction loop
+   A found pulse must correct the same channel's next filter output before
+   that channel's next decision, which comes three cycles later. Done
+   directly, the loop would hold a read of the lane's 64x64 SRAM (5.15 ns
+   clock-to-output at the slow corner), a multiply, a subtract and a compare.
+   We read speculatively instead. The tail address depends only on the
+   candidate value (channel, gain bit and amplitude range), and that value is
+   known one crossing before the decision. So every candidate's tail word is
+   read and its products E times t_i are formed ahead, and the decision only
+   selects whether they are added. What is left in the loop is a select, an
+   add, a subtract and a compare, spread over three cycles. SRAM read data is
+   registered next to the macro's pins. The pending corrections stay in
+   flops, because every crossing rewrites them.
+
+Tail word
+   The tail word holds TAIL_LEN coefficients of W = min(12, floor(64 /
+   TAIL_LEN)) bits. That is 48, 60, 60 and 63 used bits for TAIL_LEN 4 to 7,
+   so the size moves less with TAIL_LEN than it seems. TAIL_LEN is planned
+   at 5. The first coefficient is unsigned, and the energy and tail address
+   are taken from the value before its correction (design review DR-6).
+
+Sorter
+   Each cycle brings eight decisions, one from each lane. A network picks the
+   top four of the eight, and the lists of the three phases are merged into
+   the crossing's top four. Equal energies are ordered by the lower channel
+   number. The hit map is the 24 found flags. The sorter sits at the inner
+   corner of the L, where the partitions' buses meet.
+
+Formatter
+   The frame goes out as three 32-bit words. Word 0 holds the crossing number
+   and 20 bits of the hit map, which need no sorting, so the sorter has one
+   more cycle for the pulses in words 1 and 2.
+
+Primitive buffer
+   A 512x64 and a 512x32 SRAM hold the last 512 frames. Each frame is written
+   once per crossing at a free-running 9-bit pointer that a counter reset
+   never loads, and the other two cycles of the crossing are free for reads.
+   For each of the last 16 crossings the buffer keeps the address and the
+   extended frame count of the frame that was exactly the trigger latency old
+   then. An accept with delay d takes entry d (DR-11), and the frame count
+   saved with it lets the read detect an overwritten frame by its age
+   (DR-14). Frames written since the core reset are counted, saturating at
+   512, so that a request reaching back before them is marked missing
+   (DR-15). Read data (6.4 ns clock-to-output at the slow corner) is
+   registered at the SRAM pins.
+
+Readout
+   Accepts wait in an eight-deep queue. An event packet is 3 + 6w words for
+   a window of w frames, and register replies are sent as two-word packets
+   between event packets, with at least one idle cycle after every packet.
+
+Downlink and command FIFO
+   The decoder runs on ``clk_dl``. Completed commands cross to the core
+   through an eight-entry asynchronous FIFO with Gray-coded pointers. The
+   core sees the write pointer through a two-flop synchronizer and three more
+   stages, so that every command arrives a fixed five core cycles after its
+   push. Apart from the FIFO, only two synchronized flags cross between the
+   domains (the core's ready flag and the write side's open flag). The alignment offset for fast commands is described in
+   ``doc/interface.rst``, "Command timing".
+
+Register map
+   Global registers are in the top. Per-lane and per-channel registers are in
+   the partitions and are reached over the partition register bus
+   (``cfg_*``).
+
+Latency budget
+--------------
+
+Latency is counted from the phase-0 words of the completing crossing at
+``smp_data`` to word 0 of the frame at ``trg_data``. It does not depend on
+the data. Channels of phase 0 see the whole budget, and channels of phases 1
+and 2 see one or two cycles less, because their completing word arrives
+later.
+
+=============================================  ======
+Stage                                          Cycles
+=============================================  ======
+Phase-2 word after the phase-0 word            2
+Input register, partition input register       2
+Linearize, filter (2), correct, decide         5
+Partition output register, sorter capture      2
+Sorter merge of the last phase                 2
+Formatter and output register                  1
+Total                                          14
+=============================================  ======
+
+The limit is 15 cycles, so one cycle is spare. The bench measures the figure
+in its sustained workload run (``latency_cycles``).
+
+Size budget
+-----------
+
+The figures below are estimates at TAIL_LEN 5, made before the first
+synthesis. They count placed cells, with the clock tree, hold repair and ties.
+
+==========================================================  =========
+Unit                                                        Cells
+==========================================================  =========
+Lane, linearize and filter                                  2,500
+Lane, tail products and pending corrections                 2,300
+Lane, decision, energy, channel registers, SRAM control     2,800
+Partition, boundary registers, port buffers, decode         600
+Partition, read-back path and clock gates                   400
+Partition, clock tree, SRAM-pin hold repair, ties           1,800
+Partition total (two lanes and the rest)                    18,000
+Top, input stage                                            700
+Top, sorter                                                 4,000
+Top, formatter                                              500
+Top, primitive buffer and readout                           2,800
+Top, downlink and command FIFO                              1,500
+Top, register map and counters                              2,000
+Top, clock tree and hold repair                             1,500
+Top total                                                   13,000
+Chip, four partitions and the top                           85,000
+==========================================================  =========
+
+Above TAIL_LEN 5 a step adds one pending correction per channel and little
+else, about 300 to 400 cells a partition (DR-9). The partition is synthesized
+once at each TAIL_LEN from 4 to 7, and TAIL_LEN is set from that table to
+come nearest 85,000 placed cells. If the count is still off, the planned size
+is corrected and reported. The design is never padded or cut to meet it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is an L. Its bounding rectangle is W wide and H high with W = 1.3 H,
+and the link neighbour (serializer and PLL) takes the northeast corner, x >
+0.6 W and y > 0.65 H. The inner corner of the L is at (0.6 W, 0.65 H).
+
+The four partitions form a column along the west side, ``u_part0`` at the
+south and ``u_part3`` at the top of the north arm, so that each partition
+sits beside its own sample pins. Three gaps set the sizes:
+
+- a strip of width e = 60 um along the west edge, with the sample pins, the
+  input registers and the partitions' scan pins,
+- channels of width g = 20 um between the partitions (the limit is 25 um),
+  which carry no partition bus, and
+- a strip of width s = 70 um between ``u_part3`` and the neighbour's west
+  edge, which carries the 69 east-side nets of ``u_part3`` down to the hub.
+
+The hub is the rest of the top. It is the south bar east of the column plus
+strip s.
+
+Partition area
+~~~~~~~~~~~~~~
+
+The partition area follows from the starting utilization u = 53% and the
+two lane SRAMs:
+
+   A_p = (N_ff a_ff + (N - N_ff) a_other) / u + 2 A_m
+
+With N = 18,000 cells, N_ff = 2,800 scan flops at a_ff = 63.5 um2
+(``sg13g2_sdfrbpq_1``) and the other cells at a_other = 8 um2, the
+standard cells take 299,400 um2 and need 564,900 um2 at 53%. The flop count
+and the average of the other cells are estimates. Each 64x64 SRAM is
+784.48 x 64.36 um, and with a 10 um halo on the two sides that face the lane
+it takes A_m = 794.48 x 74.36 = 59,080 um2. So A_p = 683,000 um2, or
+0.683 mm2 (estimate).
+
+Die size
+~~~~~~~~
+
+The column fixes the partition's shape. Its width is what the north arm
+leaves, and its height is a quarter of the column less the channels:
+
+   w = 0.6 W - e - s = 0.78 H - e - s
+
+   h = (H - 3 g) / 4
+
+Setting w h = A_p gives a quadratic in H:
+
+   0.78 H^2 - (2.34 g + e + s) H + 3 g (e + s) - 4 A_p = 0
+
+With g = 20 um, e = 60 um, s = 70 um and A_p = 683,000 um2, this is
+0.78 H^2 - 176.8 H - 2,724,200 = 0, so H = 1,985.7 um and h = 481.4 um. The
+partition is then rounded up to whole rows (3.78 um), h = 128 rows =
+483.84 um, and the outline is recomputed from it:
+
+================================  ========================  ============
+Size                              Formula                   Value
+================================  ========================  ============
+Partition height h                128 rows                  483.84 um
+Die height H                      4 h + 3 g                 1,995.36 um
+Die width W                       1.3 H                     2,593.97 um
+Inner corner x                    0.6 W                     1,556.38 um
+Inner corner y                    0.65 H                    1,296.98 um
+Partition width w                 0.6 W - e - s, in sites   1,426.08 um
+Strip s (with rounding)           0.6 W - e - w             70.30 um
+Partition area                    w h                       0.690 mm2
+Partition utilization             cells / (w h - 2 A_m)     52.4%
+Neighbour                         0.4 W x 0.35 H            1,037.59 x 698.38 um
+Block area (the L)                W H - 0.14 W H            4.451 mm2
+================================  ========================  ============
+
+Partition p sits at x = e and y = p (h + g), so the partitions start at y =
+0, 503.84, 1,007.68 and 1,511.52 um. ``u_part2`` straddles the inner corner.
+The lower 289 um of its east side face the south bar, so its east pins, which
+sit low on the edge, open directly into the hub. ``u_part3`` lies wholly in
+the north arm, and its east nets run about 300 to 440 um down strip s to the inner
+corner.
+
+The outline is fixed from the first synthesis, with the repair cells counted
+in, and joins the limits at RTL freeze. Until then the example above shows
+the method, and it is redone with the synthesized cell area in place of the
+estimate.
+
+Hub and top area
+~~~~~~~~~~~~~~~~
+
+The south bar east of the column is W - e - w = 1,107.9 um wide and
+1,297.0 um high, and the hub, strip s included, is 1.49 mm2. The top needs
+far less (about 0.22 mm2 of cells at the same average cell area, estimate,
+and 0.23 mm2 of buffer SRAMs), so its cell density stays near 16%. We accept
+this, because the north arm sets the partitions' width, and the sample bus and
+the sorter want the column on the west side.
+
+The buffer SRAMs are 784.48 x 191.34 um (512x64) and 416.64 x 191.34 um
+(512x32). Side by side they need 1,201.1 um, more than the 1,107.9 um of the
+bar, and every signal pin of each is on one long edge (DR-7). The 512x64 is
+placed flush with the hub's south edge, mirrored so that its pins face
+north. The 512x32 sits above its west end with its pins facing south. The band
+of 60 to 80 um between them holds the shared address, the write and read
+registers and the hold buffers, and the 512x64's east pins open north to the
+readout logic. The stack is about 453 um high, a third of the bar.
+
+Strip s carries only the 69 east nets of ``u_part3`` (clock and reset 2,
+candidates 22, register bus 26 in and 17 out, scan controls 2). The review's
+estimate of about 99 nets of global-router capacity in 40 um (DR-8) scales to
+about 173 nets in 70 um, so the strip is about 40% full. The readout,
+downlink and ``clk_dl`` pins sit at the foot of the neighbour's west edge, so
+their nets leave strip s at once.
+
+Partition interior
+~~~~~~~~~~~~~~~~~~
+
+Lane 0 fills the south half of the partition and lane 1 the north half. Each
+lane's SRAM is flush with the partition's south or north edge at its east end,
+with its pins facing the lane, so that it sits beside the correction logic.
+The east pins sit on the east edge between the lane 0 SRAM's halo and the
+middle of the edge (about 80 to 220 um above the partition's south edge). The
+sample and scan pins are on the west edge.
+
+Pins
+~~~~
+
+===================================================  ==================================
+Pins                                                 Edge
+===================================================  ==================================
+``smp_data``, ``smp_mark``, partition scan chains    west
+``trg_data``, ``trg_first``, ``clk_core``            neighbour's south edge, near the
+                                                     inner corner
+``ro_data``, ``ro_valid``, ``ro_first``,             foot of the neighbour's west edge
+``dl_data``, ``clk_dl``
+resets, ``scan_en``, ``test_mode``, top scan chains  south, under the hub
+===================================================  ==================================
+
+Port budgets
+------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition data port is registered at the partition boundary, and so is
+the top's end of each of these nets. The wire between the two registers is
+shared evenly, so each side gets half a period. Port budgets count from the mean clock arrival at
+the port registers, which the sign-off helper in the SDC takes care of after
+the clock tree is built.
+
+With T = 8.3167 ns, half a period is 4.16 ns. The partition's SDC sets
+``-max`` input and output delays of 4.16 ns on the data ports, and the
+partition keeps the rest of the period less the 250 ps setup uncertainty,
+that is 3.91 ns for the input buffer, the wire and the register's setup, or
+for clock-to-output, the wire and the output buffer. The ``-min`` delays are
+0 ns, so each side repairs its own hold. ``rst_core_n`` arrives from a top
+register and is timed the same way, with recovery and removal in place of
+setup and hold. The scan ports are timed only in the shift mode, at half of
+the 40 ns shift period.
+
+===========================================  =====  ======  ==========  =============
+Ports                                        Dir    Mode    Outside     Inside
+===========================================  =====  ======  ==========  =============
+``smp_data``, ``smp_phase``, ``cfg_addr``,   in     func    4.16 ns     3.91 ns
+``cfg_wdata``, ``cfg_write``, ``cfg_read``
+``rst_core_n``                               in     func    4.16 ns     3.91 ns
+``cand_found``, ``cand_energy``,             out    func    4.16 ns     3.91 ns
+``cfg_rdata``, ``cfg_rvalid``
+``scan_in``, ``scan_en``                     in     shift   20.0 ns     19.75 ns
+``scan_out``                                 out    shift   20.0 ns     19.75 ns
+===========================================  =====  ======  ==========  =============
+
+The longest partition wire in the top is from ``u_part0``'s east pins to the
+sorter at the inner corner, about 1.2 mm, which takes well under 4.16 ns when
+buffered with drive-4 buffers. The real check is flat timing across the
+hierarchy, which our own script runs on the routed top.
+
+Top ports
+~~~~~~~~~
+
+The top's budgets come from the specification's limits. The figure left
+inside is the period less the outside delay and the setup uncertainty.
+
+===================================  =====  ======  =========  ========================
+Ports                                Dir    Mode    Outside    Inside
+===================================  =====  ======  =========  ========================
+``smp_data``, ``smp_mark``           in     func    3.3 ns     4.77 ns
+``dl_data``                          in     func    10.0 ns    14.20 ns, from the pin
+``trg_data``, ``trg_first``          out    func    3.7 ns     4.37 ns
+``ro_data``, ``ro_valid``,           out    func    4.2 ns     3.87 ns
+``ro_first``
+``scan_in``, ``scan_out``,           both   shift   10.0 ns    29.75 ns
+``scan_en``
+===================================  =====  ======  =========  ========================
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs see 10 fF. The sample
+registers sit at the west pins, so their setup margin is large and the care
+goes into hold (see the clock tree below). ``dl_data`` is timed against the
+``clk_dl`` pin rather than the mean arrival, so its 14.20 ns include the
+``clk_dl`` insertion delay, and its 0 ns minimum delay has to be paid back in
+hold buffers that match that insertion delay.
+
+Clocks and clock tree
+---------------------
+
+There are two modes. In ``func``, ``clk_core`` runs at 120.24 MHz and
+``clk_dl`` at 40.08 MHz with 250 ps and 750 ps of setup uncertainty and 50 ps
+of hold uncertainty. In ``shift`` the tester drives both clock ports at
+25 MHz, so no clock multiplexer is needed. This matters because only the
+clock gate and buffers or inverters of drive 4 and up may sit on a clock net. Scan capture uses
+the functional clocks.
+
+``clk_core`` enters near the inner corner. The top's tree reaches each
+partition's clock pin, the hub's flops and SRAMs, and the west strip through
+the channel between ``u_part1`` and ``u_part2``. It is balanced to the
+partitions' internal latency from their timing views, so that the strip's
+sample registers and the partitions' input registers are clocked within
+about 150 ps of each other. The data path between them is short, and this
+balance is what keeps hold repair on the 104-bit sample bus to about one
+buffer a bit.
+
+Insertion delay must stay under 5.1 ns through both levels at the slow
+corner. We budget up to 2.0 ns inside the partition and up to 3.1 ns in the
+top from the ``clk_core`` pin to the partitions' clock pins. Both figures are
+estimates. The top's own leaves are balanced to the sum. Measured figures
+are in runs/.
+
+Clock nets use only the clock gate ``sg13g2_slgcp_1`` (in its wrapper) and
+buffers or inverters of drive 4 and up (``sg13g2_buf_4``, ``_8``, ``_16`` and
+``sg13g2_inv_4``, ``_8``, ``_16``). A clock gate's output is buffered with
+these before it fans out.
+
+The larger hold cost is at the SRAM inputs (DR-10). Their hold time is about
+1.0 ns at the slow corner (``A_DIN``), against 0.3 ns of clock-to-output
+from the driving flop and 0.13 ns per ``sg13g2_buf_2``. Repairing that with
+buffers alone would take six or seven on every SRAM input pin. Each SRAM's
+clock pin is therefore taken from the tree 0.5 to 0.7 ns before its port
+registers, which leaves 0.05 to 0.25 ns, one or two buffers a pin. The short
+paths from the port registers into the SRAM lose the same 0.5 to 0.7 ns of
+setup slack, and the read path gains it. Hold is repaired at both the slow
+and the fast corner.
+
+``clk_dl`` clocks about 330 flops (estimate) near the foot of the
+neighbour's west edge. We keep its tree short, because every 100 ps of its
+insertion delay costs about one buffer on each of the eight ``dl_data`` bits.
+
+The FIFO's Gray pointers and data, and the flags that cross between the
+domains, are bounded with a maximum delay of one ``clk_core`` period,
+ignoring clock latency, and have no hold check. The reset inputs go only to
+synchronizers and to the asynchronous clear of both domains.
+
+Resets
+------
+
+The effect of each reset at the ports is given in ``doc/interface.rst``,
+"Resets". This section gives the sequence inside and where the minimum
+lengths come from.
+
+Each domain has its own reset generator. A reset of one domain alone is
+synchronized on assertion as well as on release (DR-12). The port passes a
+two-flop synchronizer, whose output is the domain's run flag. When the run
+flag falls, the domain's FIFO pointer stops, because its enable is blocked
+from that flop. One edge later a held copy of the run flag clears the rest of
+the domain asynchronously. The pointers themselves, and their synchronizers,
+are cleared only while both reset ports are low, from a signal that is low
+only then. That signal also clears both reset generators at once, so a reset
+of both acts immediately. In ``test_mode`` the generators are bypassed and
+the tester drives the domain resets directly.
+
+Between the domains there is one handshake. The core's ready flag, seen
+through a synchronizer on the ``clk_dl`` side, lets the write side push. The
+write side's open flag, seen through a synchronizer on the core side, tells
+the core when no push can come any more. After a core reset the core discards
+the FIFO's entries one per cycle until the write side is closed and the read
+pointer has caught up, and only then raises ready.
+
+An asynchronous input is seen by a two-flop synchronizer within three of its
+clock cycles (up to one for the next edge and two for the stages). One
+``clk_dl`` period is exactly three ``clk_core`` periods.
+
+Core reset alone, 16 ``clk_core`` cycles
+   The run flag falls within 3 cycles, the ready flag one cycle later, and
+   the held copy clears the rest of the core at the same edge. The write side
+   sees ready low within three ``clk_dl`` cycles (9 core cycles), and its
+   open flag falls one ``clk_dl`` cycle (3 core cycles) later. That is 3 + 1
+   + 9 + 3 = 16 cycles, after which no push can come. A reset this long ends
+   with the write side closed, so that the discard starts as soon as the
+   release has passed the synchronizer.
+
+Downlink reset alone, 8 ``clk_dl`` cycles
+   The run flag falls within 3 cycles, which closes the write side, and the
+   held copy clears the decoder and the command register one cycle later.
+   The sequence needs 4 cycles, and the specification's 8 leave 4 cycles of
+   margin. Nothing on the core side has to change, because commands already
+   in the FIFO are still executed.
+
+Both resets, 8 ``clk_dl`` cycles of overlap
+   While both ports are low, both reset generators, the FIFO pointers and
+   their synchronizers are cleared asynchronously. A very short overlap would
+   make that clear a runt pulse that reaches some pointer flops and not
+   others. An overlap of 8 ``clk_dl`` cycles is also 24 ``clk_core`` cycles,
+   so it meets both one-domain minimums on its own.
+
+After the later release, the first command that completes more than 8
+``clk_dl`` cycles later is taken. After a core release the run flag rises
+within 3 core cycles, up to 8 entries are discarded one per cycle, and the
+ready flag rises in the next cycle, 12 core cycles or 4 ``clk_dl`` cycles in
+all. The write side sees it within 3 ``clk_dl`` cycles and can push at the
+edge after that, 4 + 3 + 1 = 8 ``clk_dl`` cycles after the release. After a
+downlink release the write side opens after 4 ``clk_dl`` cycles. The FIFO
+cannot overflow during a core reset. In normal running the core takes an
+entry every cycle and the write side pushes at most one every three, so the
+FIFO holds at most two entries, and at most five more are pushed before the
+write side closes.
+
+Trigger-latency bounds
+----------------------
+
+``doc/interface.rst`` gives the bounds on the trigger latency L (in crossings)
+for a window of WB frames before and WA frames after the requested crossing,
+w = WB + WA + 1:
+
+   WA + 8 <= L <= 475 - WB - 16 w
+
+An accept with delay d, applied at crossing Y, requests crossing R = Y - L -
+d and reads frames R - WB to R + WA.
+
+Lower bound
+~~~~~~~~~~~
+
+The newest frame of the window, R + WA, must already be in the buffer when
+the accept applies. With an empty queue the packet starts at once, the first
+frame is read while the header goes out, within the crossing in which the
+accept applies, and with WB = 0 the newest frame is that first one. The frame of crossing N is complete when the samples of crossing N+1
+arrive, and its word 0 leaves 14 cycles after the phase-0 words of crossing
+N+1, which is 17 cycles after crossing N begins. Words 1 and 2 follow in
+cycles 18 and 19, and the frame is written in the write slot of crossing N+7
+at the latest. So the frame of crossing N can be read from crossing N+8 on,
+and R + WA + 8 <= Y. With d = 0 this is L >= WA + 8. A larger d only makes
+the frames older.
+
+Upper bound
+~~~~~~~~~~~
+
+A frame is overwritten 512 frames after it is written, so the oldest frame of
+the window, R - WB, must be read at an age of at most 511 crossings. When the
+accept applies it is already L + d + WB crossings old, with d up to 15. The
+longest wait before it is read comes when the accept is the eighth in a full
+queue and the packet in progress has just started. Eight packets are then
+ahead of it, and each takes, in cycles:
+
+=======================================  ==========
+Part                                     Cycles
+=======================================  ==========
+Event packet, header and w frames        3 + 6 w
+Idle cycle                               1
+One register reply                       2
+Idle cycle                               1
+Each packet ahead                        6 w + 7
+=======================================  ==========
+
+After the eight packets, 48 w + 56 cycles, come the accept's own header
+(3 cycles) and the read pipeline (4 cycles, for the accept's entry into the
+queue, the wait for a free read slot in the crossing and the registered
+read). The wait is 48 w + 63 cycles, or 16 w + 21 crossings, so
+
+   L + 15 + WB + 16 w + 21 <= 511, that is, L <= 475 - WB - 16 w.
+
+Example
+~~~~~~~
+
+With WB = WA = 2 (the reset value of ``WINDOW``), w = 5 and L may range from
+10 to 393 crossings. The reset value L = 100 lies inside. At L = 393 an accept
+with d = 15 requests a frame whose oldest neighbour is 410 crossings old, and
+after 16 x 5 + 21 = 101 crossings of waiting it is read at age 511. The
+earlier bound of about 420 crossings left out the accept delay and the
+replies, and its oldest frame could be read at an age of about 522 (DR-13).
+
+Power grid
+----------
+
+The partition grid has Metal1 rails along the rows, Metal5 straps
+(horizontal) and TopMetal1 straps (vertical), which are the partition's
+supply pins. The Metal5 straps cross the SRAMs' Metal4 supply pins, which run
+vertically over the whole macro height, and connect to them there. The top
+has the same grid in the hub and adds TopMetal2 straps (horizontal) over the
+whole L, which land on the partitions' TopMetal1 pins and on the hub's own
+TopMetal1 straps. Signals use Metal1 to Metal5 only, so TopMetal1 and
+TopMetal2 carry power alone. The neighbour's area is kept free of straps.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition is allowed 2.0%, from its TopMetal1 pins to
+its cells, and the top 1.0%, from its TopMetal2 pins to its own cells and to
+the partitions' pins. Both figures are measured with the activity of the
+bench's sustained workload run. Measured figures are in runs/.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan with ``sg13g2_sdfrbpq`` flops. Chains hold at most 400 flops
+and stay within one partition instance and one clock domain. The approved
+list has no lockup latch, so a chain never mixes clocks. Chains are stitched
+by location after the first global placement, and a chain never ends on a
+synchronizer's first stage.
+
+======================================  ========  ===========================
+Chains                                  Count     Flops (estimate)
+======================================  ========  ===========================
+Each partition (chains 8p to 8p+7)      8         2,800, at most 350 a chain
+Top, ``clk_core`` (chains 32 to 37)     6         2,100, at most 350 a chain
+Top, ``clk_dl`` (chain 38)              1         330
+Total                                   39
+======================================  ========  ===========================
+
+Eight chains of 400 hold up to 3,200 flops a partition, and six hold up to
+2,400 in the top's core domain, so the estimates leave about 12% of room.
+A shift of 400 flops takes 16 us at 25 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` in a wrapper, with the scan enable on
+``scan_en``. The configuration register banks, the readout path and stopped
+lanes are gated. A lane's datapath is not gated while it runs, because every
+crossing rewrites it. A lane's SRAM, its port registers and the read-back
+path have their own gate, enabled while the lane runs or a register access is
+pending, so that the tail memory can be loaded while the lane is stopped
+(DR-5). A stopped lane's found flag is forced low from an ungated flop.
+
+Approved cell list
+------------------
+
+The fab has released this product only on its yield-approved cell list. A
+script (``scripts/approved_cells.py``) reads the installed Liberty at build
+time and writes the list, removing cells and adding none. Synthesis,
+placement, the clock tree, hold repair and ECOs use the list, and a check
+fails any final netlist with an instance outside it.
+
+===========================================  ==========================================
+Removed from the kit                         What it costs
+===========================================  ==========================================
+four-input gates (``and4``, ``or4``,         wide functions take one more level of
+``nand4``, ``nor4``, ``a22oi``), the         logic, which deepens the correction loop,
+five-input AOI (``a221oi``), ``mux4``        the sorter and the channel rotation
+tri-states (``ebufn``, ``einvn``),           read-back and shared buses are muxes
+bus keeper (``sighold``)
+latches except the clock gates               no lockup latch, so chains never mix
+(``dlhq``, ``dlhr``, ``dlhrq``, ``dllr``,    clocks
+``dllrq``)
+flop with asynchronous set (``sdfbbp``)      registers that reset to 1 (``THRESHOLD``)
+                                             are stored inverted in reset flops
+delay cells (``dlygate4sd1`` to ``3``)       hold is repaired with ``sg13g2_buf_2``
+                                             only, at 0.13 ns each, which is why the
+                                             tree balance and the early SRAM clocks
+                                             matter
+``buf_1``, ``inv_1``                         the smallest buffer is drive 2, slightly
+                                             larger and with more input load
+===========================================  ==========================================
+
+Hold-repair cells must stay under 8% of cell area, and our own script checks
+this at each level after routing.
+
+Verification
+------------
+
+A Python model (``model/tpg_model``) matches the RTL bit for bit and gives the
+expected output of every stimulus, in the way the XFT emulation was kept
+equal to its hardware (XFT Upgrade Options and Studies, section 4.3). The
+stimulus for high pileup is built as that note describes for its data
+(section 4.1). Low-occupancy crossings with single pulses are merged,
+overlapping pulses are summed, and the sum saturates and switches gain as the
+ADC does.
+
+The self-checking SystemVerilog testbench (``tb/laholm_tb.sv``) compares
+every output word with the model, and it is written by someone other than the
+RTL's author. Its runs cover:
+
+- the sustained workload, which prints ``FIGURE cycles_per_frame`` (limit
+  3.0) and ``FIGURE latency_cycles`` (limit 15) and gives the activity for
+  power and IR drop,
+- each reset alone in mid-traffic, both resets together from a random start
+  state, and an access in the first cycle after each reset ends,
+- each reset at its minimum length, alone and together, asserted in each
+  cycle of a transfer between the clocks,
+- configuration, tail memory access on stopped and running lanes, and
+  rejected accesses,
+- readout under a full accept queue, the latency bounds, and the missing and
+  overwritten flags,
+- the cases of the design review, listed with their runs in
+  ``doc/design_review.rst``.
+
+The sign-off command runs the testbench on RTL and netlists, with coverage
+and mutants, and checks equivalence, crossings, timing, electrical limits,
+the layout and IR drop. Our own scripts cover the rest:
+
+- a scan shift simulation through every chain,
+- a short four-state simulation in which no control output is unknown after
+  reset,
+- flat timing across the hierarchy,
+- partition utilization, channel widths, clock insertion delay and
+  hold-repair area,
+- the approved list against every final netlist,
+- in CI, the placed design and the flow's settings against this floorplan and
+  scan plan (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers).
+
+Measured figures are in runs/.
