@@ -8,6 +8,7 @@
 // follows its push. After a core reset the read side discards one entry per
 // cycle until it has caught up with a closed write side, then raises ready.
 module cmd_fifo (
+    input             scan_en,
     // clk_dl side
     input             clk_dl,
     input             wr_rst_n,
@@ -25,7 +26,7 @@ module cmd_fifo (
 reg  [3:0]  write_count;
 reg  [3:0]  write_gray;
 reg         active;
-reg  [28:0] memory [0:7];
+wire [231:0] memory;
 wire [3:0]  read_gray_sync;
 wire        ready_sync;
 
@@ -72,10 +73,28 @@ always @(posedge clk_dl or negedge wr_rst_n) begin
     end
 end
 
-always @(posedge clk_dl) begin
-    if (push)
-        memory[write_count[2:0]] <= wr_data;
-end
+// one gated clock per entry
+genvar entry;
+generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+        wire entry_clk;
+
+        clock_gate u_entry_gate (
+            .clk         (clk_dl),
+            .enable      (push & (write_count[2:0] == entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        reg  [28:0] word;
+
+        always @(posedge entry_clk) begin
+            word <= wr_data;
+        end
+
+        assign memory[29*entry+28:29*entry] = word;
+    end
+endgenerate
 
 // read side
 sync2 #(.WIDTH(4)) u_write_gray_sync (
@@ -116,7 +135,7 @@ always @(posedge clk_core or negedge rd_rst_n) begin
         if (pop) begin
             read_count <= read_next;
             read_gray <= read_next ^ {1'b0, read_next[3:1]};
-            cmd_data <= memory[read_count[2:0]];
+            cmd_data <= memory[29*read_count[2:0] +: 29];
         end
         ready <= ready_next;
         write_gray_delay1 <= write_gray_sync;

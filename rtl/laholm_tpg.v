@@ -62,6 +62,7 @@ dl_decoder u_decoder (
 );
 
 cmd_fifo u_fifo (
+    .scan_en   (scan_en),
     .clk_dl    (clk_dl),
     .wr_rst_n  (dl_fifo_rst_n),
     .wr_run    (dl_run),
@@ -104,6 +105,7 @@ wire [3:0]  part_rvalid;
 reg_map u_regs (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cmd_data[27]),
     .cfg_addr       (cmd_data[26:16]),

@@ -8,6 +8,7 @@
 module reg_map (
     input             clk_core,
     input             rst_n,
+    input             scan_en,
     // arrival register
     input             cfg_valid,
     input             cfg_write,
@@ -120,7 +121,18 @@ wire        bounds_ok = (check_latency >= {11'd0, lower}) & (check_latency <= {7
 wire        refuse_write = ((latency_write | window_write) & ~bounds_ok) | (offset_write & (stage_data[1:0] == 2'b11));
 
 // top registers
-always @(posedge clk_core or negedge rst_n) begin
+// The gated banks are clocked during reset too, so that a simulator that
+// starts with the reset already low still clears them.
+wire config_clk;
+
+clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (top_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+);
+
+always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
         trig_latency <= 9'd100;
         win_before <= 3'd2;
@@ -245,6 +257,8 @@ genvar p;
 generate
     for (p = 0; p < 4; p = p + 1) begin : g_part
         wire       selected = block == p + 1;
+        wire       bus_clk;
+        wire       reply_clk;
         reg        write_q;
         reg        read_q;
         reg [7:0]  addr_q;
@@ -252,31 +266,47 @@ generate
         reg        reply_q;
         reg [15:0] rdata_q;
 
+        clock_gate u_bus_gate (
+            .clk         (clk_core),
+            .enable      (((stage_write | stage_read) & selected) | ~rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (bus_clk)
+        );
+
+        clock_gate u_reply_gate (
+            .clk         (clk_core),
+            .enable      (part_rvalid[p] | ~rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (reply_clk)
+        );
+
         always @(posedge clk_core or negedge rst_n) begin
             if (!rst_n) begin
                 write_q <= 1'b0;
                 read_q <= 1'b0;
-                addr_q <= 8'd0;
-                wdata_q <= 16'd0;
+                reply_q <= 1'b0;
             end else begin
                 write_q <= stage_write & selected;
                 read_q <= stage_read & selected;
-                if ((stage_write | stage_read) & selected) begin
-                    addr_q <= offset;
-                    wdata_q <= stage_data;
-                end
+                reply_q <= part_rvalid[p];
             end
         end
 
-        always @(posedge clk_core or negedge rst_n) begin
+        always @(posedge bus_clk or negedge rst_n) begin
             if (!rst_n) begin
-                reply_q <= 1'b0;
-                rdata_q <= 16'd0;
+                addr_q <= 8'd0;
+                wdata_q <= 16'd0;
             end else begin
-                reply_q <= part_rvalid[p];
-                if (part_rvalid[p])
-                    rdata_q <= part_rdata[16*p+15:16*p];
+                addr_q <= offset;
+                wdata_q <= stage_data;
             end
+        end
+
+        always @(posedge reply_clk or negedge rst_n) begin
+            if (!rst_n)
+                rdata_q <= 16'd0;
+            else
+                rdata_q <= part_rdata[16*p+15:16*p];
         end
 
         assign part_write[p] = write_q;

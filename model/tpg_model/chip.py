@@ -1,8 +1,6 @@
 """Whole-chip model of laholm_tpg, event-driven over clk_core and clk_dl."""
 
 from .downlink import CMD_CONFIG, CMD_KIND, CmdFifo, DlDecoder, ResetSync
-from .frame_path import FramePath
-from .partition import Partition
 from .regs import PARTITIONS, RegMap
 
 PARTITION_OUTPUTS = ("cand_found", "cand_energy", "cfg_rdata", "cfg_rvalid", "scan_out")
@@ -29,8 +27,6 @@ def reset_outputs(unit, names):
 class Chip:
     def __init__(self, tail_len=5):
         self.tail_len = tail_len
-        self.partitions = [Partition(tail_len=tail_len) for _ in range(PARTITIONS)]
-        self.frame_path = FramePath()
         self.decoder = DlDecoder()
         self.fifo = CmdFifo()
         self.regs = RegMap()
@@ -38,18 +34,44 @@ class Chip:
         self.dl_reset = ResetSync()
         self.rst_core_n = 0
         self.rst_dl_n = 0
-        self.smp_data = 0
-        self.smp_mark = 0
         self.dl_data = 0
+        self.build_core()
         self.clear_all()
 
-    # resets
+    # core units behind the command register
+    def build_core(self):
+        from .frame_path import FramePath
+        from .partition import Partition
+
+        self.partitions = [Partition(tail_len=self.tail_len) for _ in range(PARTITIONS)]
+        self.frame_path = FramePath()
+        self.smp_data = 0
+        self.smp_mark = 0
+
     def reset_core_logic(self):
         self.regs.reset()
         self.regs_out = self.regs.outputs()
         self.part_out = [reset_outputs(p, PARTITION_OUTPUTS) for p in self.partitions]
         self.frame_out = reset_outputs(self.frame_path, FRAME_PATH_OUTPUTS)
 
+    def step_core_logic(self):
+        part_inputs = [self.partition_inputs(p) for p in range(PARTITIONS)]
+        frame_inputs = self.frame_path_inputs()
+        regs_inputs = self.regs_inputs()
+        self.part_out = [self.partitions[p].step(part_inputs[p]) for p in range(PARTITIONS)]
+        self.frame_out = self.frame_path.step(frame_inputs)
+        self.regs_out = self.regs.step(regs_inputs)
+
+    def apply_core_entry(self, entry):
+        smp_data, smp_mark, rst_core_n = entry
+        self.smp_data = smp_data
+        self.smp_mark = smp_mark & 1
+        return rst_core_n
+
+    def snapshot(self):
+        return {name: self.frame_out[name] for name in CHIP_OUTPUTS}
+
+    # resets
     def clear_all(self):
         self.core_reset.clear()
         self.dl_reset.clear()
@@ -110,18 +132,21 @@ class Chip:
             "reply_data": regs["reply_data"],
         }
 
-    def regs_inputs(self):
+    def regs_inputs_from_fifo(self):
         fifo = self.fifo.read_outputs()
         word = fifo["cmd_data"]
-        frame = self.frame_out
-        inputs = {
+        return {
             "cfg_valid": int(bool(fifo["cmd_valid"] and word & CMD_CONFIG)),
             "cfg_write": int(bool(word & CMD_KIND)),
             "cfg_addr": (word >> 16) & 0x7FF,
             "cfg_data": word & 0xFFFF,
-            "part_cfg_rdata": [self.part_out[p]["cfg_rdata"] for p in range(PARTITIONS)],
-            "part_cfg_rvalid": [self.part_out[p]["cfg_rvalid"] for p in range(PARTITIONS)],
         }
+
+    def regs_inputs(self):
+        inputs = self.regs_inputs_from_fifo()
+        frame = self.frame_out
+        inputs["part_cfg_rdata"] = [self.part_out[p]["cfg_rdata"] for p in range(PARTITIONS)]
+        inputs["part_cfg_rvalid"] = [self.part_out[p]["cfg_rvalid"] for p in range(PARTITIONS)]
         for name in ("reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped",
                      "evt_marked", "evt_mark_error", "evt_collision"):
             inputs[name] = frame[name]
@@ -133,21 +158,17 @@ class Chip:
         run = self.core_reset.run
         held = not self.core_reset.hold
         fifo_held = not self.core_reset.fifo_run
-        part_inputs = [self.partition_inputs(p) for p in range(PARTITIONS)]
-        frame_inputs = self.frame_path_inputs()
-        regs_inputs = self.regs_inputs()
-
         synced = self.core_reset.step({"rst_n": self.rst_core_n, "both_n": both_n})
+
+        # the core logic samples the command register before the FIFO steps
+        if not both_n or held or not synced["rst_sync_n"]:
+            self.reset_core_logic()
+        else:
+            self.step_core_logic()
         if not both_n or fifo_held:
             self.fifo.reset_read()
         else:
             self.fifo.step_read({"rd_run": run})
-        if not both_n or held or not synced["rst_sync_n"]:
-            self.reset_core_logic()
-            return
-        self.part_out = [self.partitions[p].step(part_inputs[p]) for p in range(PARTITIONS)]
-        self.frame_out = self.frame_path.step(frame_inputs)
-        self.regs_out = self.regs.step(regs_inputs)
 
     def dl_edge(self):
         both_n = self.both_n()
@@ -198,15 +219,14 @@ class Chip:
                 raise ValueError(f"two events at {first[0]} fs")
 
         out = []
-        for _, kind, index in events:
+        for time, kind, index in events:
+            self.now = time
             if kind == CORE_INPUT or kind == END:
                 if index > 0 or kind == END:
-                    out.append({name: self.frame_out[name] for name in CHIP_OUTPUTS})
+                    out.append(self.snapshot())
                 if kind == END:
                     break
-                smp_data, smp_mark, rst_core_n = core[index]
-                self.smp_data = smp_data
-                self.smp_mark = smp_mark & 1
+                rst_core_n = self.apply_core_entry(core[index])
                 self.set_resets(rst_core_n, self.rst_dl_n)
             elif kind == CORE_EDGE:
                 self.core_edge()
