@@ -1,0 +1,61 @@
+# Command lines of the synthesis (gatesyn) and equivalence (eqcheck) tools
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# synthesis of one run: folder, top, constraints, macros, black boxes, parameters
+define synth_run
+$(1)/inputs.sha256: $(RTL_REVISION) $(APPROVED_CELLS) FORCE
+	test -n "$(GATESYN_VERSION)"
+	$$(call stamp,$$@,$(RTL_DIR) $(3) tools/synth.tcl $(SIGNOFF_SDC) $(DONT_USE) $(STDCELL_LIB_SLOW) \
+	    $(call macro_lib_slow,$(4)) $(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(4))) \
+	    --text "$(GATESYN_VERSION)" --text "top=$(2) blackboxes=$(5) parameters=$(6)"
+
+$(1)/synth.v: $(1)/inputs.sha256
+	$(GATESYN) tools/synth.tcl out $(1) threads $(SYNTH_THREADS) top $(2) rtl $(RTL_DIR) sdc $(3) \
+	    liberty "$(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(4))" \
+	    lef "$(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(4))" \
+	    dont_use $(DONT_USE) blackboxes "$(5)" parameters "$(6)" > $(1)/synth.log 2>&1
+	grep -E '\[(PROOF-001|FLOW-04[0-9])\]' $(1)/synth.log
+	grep -E '^(cells|registers|area|worst slack)' $(1)/results.txt
+endef
+
+$(eval $(call synth_run,$(BUILD)/synth/$(PARTITION),$(PARTITION),$(PARTITION_SDC),$(PARTITION_MACROS),,$(if $(TAIL_LEN),TAIL_LEN=$(TAIL_LEN))))
+$(eval $(call synth_run,$(BUILD)/synth/$(TOP),$(TOP),$(TOP_SDC),$(TOP_MACROS),$(PARTITION),))
+$(foreach length,$(TAIL_LENS),$(eval $(call synth_run,$(BUILD)/synth/tail/$(length),$(PARTITION),$(PARTITION_SDC),$(PARTITION_MACROS),,TAIL_LEN=$(length))))
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+# equivalence of a netlist with the RTL: folder, top, job, netlist, reference, stages, macros
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in
+# the real folder with copies of its inputs one folder below.
+define eqcheck_run
+$(1).sha256: $(4) $(5) FORCE
+	test -n "$(EQCHECK_VERSION)"
+	$$(call stamp,$$@,$(3) $(4) $(5) $(5).boxes $(6) $(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(7))) \
+	    --text "$(EQCHECK_VERSION)"
+
+$(1)/passed: $(1).sha256
+	rm -rf $(1)
+	mkdir -p $(1)/golden $(1)/netlist
+	cp $(5) $(5).boxes $(1)/golden/
+	cp $(4) $(1)/netlist/
+	$(if $(6),cp -r $(6) $(1)/stages)
+	sed -e "s|@LIBERTY@|$(call quoted,$(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(7)))|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" $(3) > $(1)/job.yaml
+	cd $$$$(realpath $(1)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$$$?; \
+	    grep -E 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; exit $$$${status:-0}; }
+	touch $$@
+endef
+
+EQCHECK_PARTITION := $(BUILD)/eqcheck/$(PARTITION)
+$(eval $(call eqcheck_run,$(EQCHECK_PARTITION),$(PARTITION),tools/eqcheck/$(PARTITION).yaml,$(SYNTH_PARTITION),$(BUILD)/synth/$(PARTITION)/reference.v,$(BUILD)/synth/$(PARTITION)/stages,$(PARTITION_MACROS)))
+
+.PHONY: eqcheck-partition
+eqcheck-partition: $(EQCHECK_PARTITION)/passed
