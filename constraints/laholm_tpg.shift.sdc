@@ -1,0 +1,74 @@
+# Laholm-TPG top level, scan shift mode
+
+# clocks
+# The tester drives both clock ports at 25 MHz while shifting.
+set shift_period 40.0
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_dl -period $shift_period [get_ports clk_dl]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_dl}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dl}]
+
+# test controls
+# Shift holds every scan flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# The tester drives the flop resets itself, past the synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# scan chains
+# Chain 38 holds the clk_dl registers and the others clk_core ones.
+set shift_budget 10.0
+set dl_chain 38
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $dl_chain} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max $shift_budget [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_outside -min 0.0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core_outside -max $shift_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+set dl_outside [at_mean_arrival clk_dl]
+set_input_delay {*}$dl_outside -max $shift_budget [get_ports "scan_in\[$dl_chain\]"]
+set_input_delay {*}$dl_outside -min 0.0 [get_ports "scan_in\[$dl_chain\]"]
+set_output_delay {*}$dl_outside -max $shift_budget [get_ports "scan_out\[$dl_chain\]"]
+set_output_delay {*}$dl_outside -min 0.0 [get_ports "scan_out\[$dl_chain\]"]
+
+# functional ports
+# While shifting, the tester holds the sample and downlink inputs still.
+set_case_analysis 0 [get_ports {smp_data[*] smp_mark dl_data[*]}]
+# The output registers shift with their chains and nothing samples them, so the
+# outputs only get a bound of one shift period.
+set_max_delay $shift_period -to [get_ports {trg_data[*] trg_first ro_data[*] ro_valid ro_first}]
+
+# resets
+# In test mode each reset pin reaches every flop of its domain and is held by the
+# tester while shifting, so it is bounded to half the shift period with the clock
+# tree left out.
+set_max_delay -ignore_clock_latency [expr {$shift_period / 2}] -from [get_ports {rst_core_n rst_dl_n}]
+# An asynchronous reset pin has no hold check against either clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_dl_n}]
+
+# clk_dl and clk_core crossings
+# The tester gives the two clocks no fixed phase, so the paths between them keep
+# the functional bound of one core period with the clock tree left out.
+set_max_delay -ignore_clock_latency 8.3167 -from [get_clocks clk_dl] -to [get_clocks clk_core]
+# The same bound from clk_core back to clk_dl.
+set_max_delay -ignore_clock_latency 8.3167 -from [get_clocks clk_core] -to [get_clocks clk_dl]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_dl] -to [get_clocks clk_core]
+# Likewise from clk_core to clk_dl.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dl]
