@@ -16,8 +16,8 @@ reg [1023:0]        case_dir;
 
 reg        clk_core = 1'b0;
 reg        clk_dl = 1'b0;
-reg        rst_core_n = 1'b0;
-reg        rst_dl_n = 1'b0;
+reg        rst_core_n;
+reg        rst_dl_n;
 reg [7:0]  dl_data = 8'd0;
 reg [CORE_BITS-1:0] core_in = {CORE_BITS{1'b0}};
 wire       scan_en = 1'b0;
@@ -155,6 +155,9 @@ initial begin
         $display("no +case=DIR given");
         $fatal(1);
     end
+    // both resets fall from unknown at time 0
+    rst_core_n = 1'b0;
+    rst_dl_n = 1'b0;
     $readmemh({case_dir, "/params.hex"}, params);
     $readmemh({case_dir, "/core.hex"}, core_vectors);
     $readmemh({case_dir, "/dl.hex"}, dl_vectors);
