@@ -136,11 +136,13 @@ names the bench run or the run record that covers each case.
    * - DR-11
      - high
      - An accept named its crossing by the four low bits of the crossing
-       number. After a counter reset two entries of the history can match.
+       number, matched against a history of the last 16 crossing numbers.
+       After a counter reset two entries of that history can match.
        With a counter reset after crossing 0x030 the history holds 0x02F,
        0x030, 0x000 and 0x001, and a late accept for 0x030 also meets 0x000.
-     - The accept carries its delay d (0 to 15) instead, and the history of
-       the last 16 crossings is indexed by d.
+     - The accept carries its delay d (0 to 15) instead. The requested
+       crossing is found by counting back L + d crossings on the input
+       stage's own index, which a counter reset does not touch.
      - Bench run (see ``tb/laholm_tb.sv``) with a counter reset followed by
        accepts of every delay that reach across it.
    * - DR-12
@@ -172,8 +174,9 @@ names the bench run or the run record that covers each case.
      - Each frame read was checked against the crossing number it should
        carry. When a window spans a counter reset, the numbers jump to 0, and
        good frames were marked as wrong.
-     - Overwriting is detected by age. The extended frame count is saved
-       with each accept and compared when the frame is read.
+     - Overwriting is detected by age. The extended crossing index of the
+       window is saved with each accept and compared with the frame count
+       when the frame is read.
      - Bench run (see ``tb/laholm_tb.sv``) with a window across a counter
        reset and no flag.
    * - DR-15
@@ -181,8 +184,8 @@ names the bench run or the run record that covers each case.
      - After a core reset, an accept whose window reached back before the
        reset returned frames left in the buffer from before it as valid
        data.
-     - Frames written since the core reset are counted, saturating at 512. A
-       requested frame before them is sent as zero words and the packet gets
-       the missing flag.
+     - Frames written since the core reset are counted with a saturating
+       counter. A requested frame before them is sent as zero words and the
+       packet gets the missing flag.
      - Bench run (see ``tb/laholm_tb.sv``) with accepts in the first crossings
        after a core reset whose windows reach before it.

@@ -36,15 +36,16 @@ Measured figures are in runs/.
 Outline and keep-out
 --------------------
 
-The bounding rectangle is W x H = 2,593.97 x 1,995.36 um (W = 1.3 H). These
-are the plan's figures from the estimated cell area. The outline is fixed
-from the first synthesis, and the final figures are those of the LEF.
+The bounding rectangle is W x H = 2,526.24 x 1,942.92 um (W = 1.3 H, rounded
+to whole sites). These are the plan's figures from the estimated cell area.
+The outline is fixed from the first synthesis, and the final figures are those
+of the LEF.
 
 The neighbour takes the northeast corner, x > 0.6 W and y > 0.65 H, that is
-1,037.59 x 698.38 um above (1,556.38, 1,296.98) um. The block puts no cell,
-no wire and no power strap in that area, on any layer, and its LEF has no
-obstruction there. The chip places the neighbour in this notch and treats the
-block's outline as the L. The block's area is 4.451 mm2.
+1,010.88 x 680.40 um above and east of (1,515.36, 1,262.52) um. The block puts
+no cell, no wire and no power strap in that area, on any layer, and its LEF
+has no obstruction there. The chip places the neighbour in this notch and
+treats the block's outline as the L. The block's area is 4.220 mm2.
 
 Pins
 ----

@@ -31,7 +31,7 @@ Input stage
    ``smp_data`` and ``smp_mark`` are registered in a strip along the west
    edge. The phase counter turns the marker into a 2-bit phase, and each pair
    of words goes straight east with that phase to the input register of its
-   partition. Word w goes to lane w mod 2 of ``u_part(w/2)``.
+   partition.
 
 Lane
    Each partition has two lanes, and each lane serves its three channels in
@@ -76,16 +76,19 @@ Formatter
 
 Primitive buffer
    A 512x64 and a 512x32 SRAM hold the last 512 frames. Each frame is written
-   once per crossing at a free-running 9-bit pointer that a counter reset
-   never loads, and the other two cycles of the crossing are free for reads.
-   For each of the last 16 crossings the buffer keeps the address and the
-   extended frame count of the frame that was exactly the trigger latency old
-   then. An accept with delay d takes entry d (DR-11), and the frame count
-   saved with it lets the read detect an overwritten frame by its age
-   (DR-14). Frames written since the core reset are counted, saturating at
-   512, so that a request reaching back before them is marked missing
-   (DR-15). Read data (6.4 ns clock-to-output at the slow corner) is
-   registered at the SRAM pins.
+   once per crossing at a free-running pointer, the low 9 bits of an 11-bit
+   frame count that a counter reset never loads, and the other two cycles of
+   the crossing are free for reads. The input stage counts locked crossings
+   with an 11-bit index that a counter reset does not touch either. An
+   accept with delay d, applied at index Y, asks for the window that starts
+   at index Y - L - d - WB (DR-11). The same index gives the buffer address
+   and, against the frame count, the frame's age when it is read, which is
+   how an overwritten frame is detected (DR-14). Crossings since the core
+   reset are counted with a saturating counter, so that a window reaching
+   back before the first frame is marked missing (DR-15). The header's
+   crossing number is read from the requested frame itself. Read data
+   (6.4 ns clock-to-output at the slow corner) is registered at the SRAM
+   pins.
 
 Readout
    Accepts wait in an eight-deep queue. An event packet is 3 + 6w words for
@@ -98,8 +101,9 @@ Downlink and command FIFO
    core sees the write pointer through a two-flop synchronizer and three more
    stages, so that every command arrives a fixed five core cycles after its
    push. Apart from the FIFO, only two synchronized flags cross between the
-   domains (the core's ready flag and the write side's open flag). The alignment offset for fast commands is described in
-   ``doc/interface.rst``, "Command timing".
+   domains (the core's ready flag and the write side's open flag). The
+   alignment offset for fast commands is described in ``doc/interface.rst``,
+   "Command timing".
 
 Register map
    Global registers are in the top. Per-lane and per-channel registers are in
@@ -179,13 +183,16 @@ sits beside its own sample pins. Three gaps set the sizes:
 
 - a strip of width e = 60 um along the west edge, with the sample pins, the
   input registers and the partitions' scan pins,
-- channels of width g = 20 um between the partitions (the limit is 25 um),
-  which carry no partition bus, and
+- channels of width g = 4 rows = 15.12 um between the partitions (the limit
+  is 25 um), which carry no partition bus, and
 - a strip of width s = 70 um between ``u_part3`` and the neighbour's west
   edge, which carries the 69 east-side nets of ``u_part3`` down to the hub.
 
 The hub is the rest of the top. It is the south bar east of the column plus
-strip s.
+strip s. The die and each partition also keep a margin of one row (3.78 um)
+at their south and north edges and of two sites (0.96 um) at their west and
+east edges. The sizes are computed in ``flow/outline.tcl``, which both levels
+read.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -193,57 +200,56 @@ Partition area
 The partition area follows from the starting utilization u = 53% and the
 two lane SRAMs:
 
-   A_p = (N_ff a_ff + (N - N_ff) a_other) / u + 2 A_m
+   A_p = A_cells / u + 2 A_m
 
-With N = 18,000 cells, N_ff = 2,800 scan flops at a_ff = 63.5 um2
-(``sg13g2_sdfrbpq_1``) and the other cells at a_other = 8 um2, the
-standard cells take 299,400 um2 and need 564,900 um2 at 53%. The flop count
-and the average of the other cells are estimates. Each 64x64 SRAM is
-784.48 x 64.36 um, and with a 10 um halo on the two sides that face the lane
-it takes A_m = 794.48 x 74.36 = 59,080 um2. So A_p = 683,000 um2, or
-0.683 mm2 (estimate).
+Before the first synthesis we take 18,000 placed cells at an average of
+15.7 um2, scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the SRAM-pin hold
+buffers included, so A_cells = 281,900 um2 (estimate), which needs
+531,900 um2 at 53%. Each 64x64 SRAM is 784.48 x 64.36 um, and with a 10 um
+halo on the two sides that face the lane it takes A_m = 794.48 x 74.36 =
+59,080 um2. So A_p = 650,000 um2, or 0.650 mm2 (estimate).
 
 Die size
 ~~~~~~~~
 
-The column fixes the partition's shape. Its width is what the north arm
-leaves, and its height is a quarter of the column less the channels:
+The column fixes the partition's shape. Its height is a quarter of the column
+less the channels, and its width is what the north arm leaves (margins
+aside):
 
-   w = 0.6 W - e - s = 0.78 H - e - s
+   H = 4 h + 3 g
 
-   h = (H - 3 g) / 4
+   w = 0.6 W - e - s = 0.78 H - e - s = 3.12 h + 2.34 g - e - s
 
-Setting w h = A_p gives a quadratic in H:
+Setting w h = A_p gives a quadratic in h:
 
-   0.78 H^2 - (2.34 g + e + s) H + 3 g (e + s) - 4 A_p = 0
+   3.12 h^2 + (2.34 g - e - s) h - A_p = 0
 
-With g = 20 um, e = 60 um, s = 70 um and A_p = 683,000 um2, this is
-0.78 H^2 - 176.8 H - 2,724,200 = 0, so H = 1,985.7 um and h = 481.4 um. The
-partition is then rounded up to whole rows (3.78 um), h = 128 rows =
-483.84 um, and the outline is recomputed from it:
+With g = 15.12 um, e = 60 um, s = 70 um and A_p = 650,000 um2, this is
+3.12 h^2 - 94.62 h - 650,000 = 0, so h = 471.9 um. The partition's rows are
+then rounded up (123 rows and the two margins make h = 472.5 um), the die
+width is rounded up to whole sites and the inner corner down to the grid,
+and the rest follows:
 
-================================  ========================  ============
-Size                              Formula                   Value
-================================  ========================  ============
-Partition height h                128 rows                  483.84 um
-Die height H                      4 h + 3 g                 1,995.36 um
-Die width W                       1.3 H                     2,593.97 um
-Inner corner x                    0.6 W                     1,556.38 um
-Inner corner y                    0.65 H                    1,296.98 um
-Partition width w                 0.6 W - e - s, in sites   1,426.08 um
-Strip s (with rounding)           0.6 W - e - w             70.30 um
-Partition area                    w h                       0.690 mm2
-Partition utilization             cells / (w h - 2 A_m)     52.4%
-Neighbour                         0.4 W x 0.35 H            1,037.59 x 698.38 um
-Block area (the L)                W H - 0.14 W H            4.451 mm2
-================================  ========================  ============
+================================  =============================  ===================
+Size                              Formula                        Value
+================================  =============================  ===================
+Partition height h                123 rows and two margins       472.50 um
+Die height H                      4 h + 3 g + two margins        1,942.92 um
+Die width W                       1.3 H, in sites                2,526.24 um
+Inner corner x                    0.6 W, in sites                1,515.36 um
+Inner corner y                    0.65 H, on the row grid        1,262.52 um
+Partition width w                 0.6 W - e - s, in sites        1,385.28 um
+Partition area                    w h                            0.655 mm2
+Partition utilization             A_cells / (w h - 2 A_m)        52.6%
+Neighbour                         W - 0.6 W by H - 0.65 H        1,010.88 x 680.40 um
+Block area (the L)                W H less the neighbour         4.220 mm2
+================================  =============================  ===================
 
-Partition p sits at x = e and y = p (h + g), so the partitions start at y =
-0, 503.84, 1,007.68 and 1,511.52 um. ``u_part2`` straddles the inner corner.
-The lower 289 um of its east side face the south bar, so its east pins, which
-sit low on the edge, open directly into the hub. ``u_part3`` lies wholly in
-the north arm, and its east nets run about 300 to 440 um down strip s to the inner
-corner.
+Partition p starts at y = 3.78 + p (h + g), that is at 3.78, 491.40, 979.02
+and 1,466.64 um. ``u_part2`` straddles the inner corner. The lower 283 um of
+its east side face the south bar, so its east pins, which sit low on the edge,
+open directly into the hub. ``u_part3`` lies wholly in the north arm, and its
+east nets run about 290 to 410 um down strip s to the inner corner.
 
 The outline is fixed from the first synthesis, with the repair cells counted
 in, and joins the limits at RTL freeze. Until then the example above shows
@@ -253,21 +259,22 @@ estimate.
 Hub and top area
 ~~~~~~~~~~~~~~~~
 
-The south bar east of the column is W - e - w = 1,107.9 um wide and
-1,297.0 um high, and the hub, strip s included, is 1.49 mm2. The top needs
-far less (about 0.22 mm2 of cells at the same average cell area, estimate,
+The south bar east of the column is W - e - w = 1,081.0 um wide and
+1,262.5 um high, and the hub, strip s included, is 1.41 mm2. The top needs
+far less (about 0.20 mm2 of cells at the same average cell area, estimate,
 and 0.23 mm2 of buffer SRAMs), so its cell density stays near 16%. We accept
 this, because the north arm sets the partitions' width, and the sample bus and
 the sorter want the column on the west side.
 
 The buffer SRAMs are 784.48 x 191.34 um (512x64) and 416.64 x 191.34 um
-(512x32). Side by side they need 1,201.1 um, more than the 1,107.9 um of the
+(512x32). Side by side they need 1,201.1 um, more than the 1,081.0 um of the
 bar, and every signal pin of each is on one long edge (DR-7). The 512x64 is
 placed flush with the hub's south edge, mirrored so that its pins face
 north. The 512x32 sits above its west end with its pins facing south. The band
 of 60 to 80 um between them holds the shared address, the write and read
 registers and the hold buffers, and the 512x64's east pins open north to the
-readout logic. The stack is about 453 um high, a third of the bar.
+readout logic. The stack is about 453 um high, a little over a third of the
+bar.
 
 Strip s carries only the 69 east nets of ``u_part3`` (clock and reset 2,
 candidates 22, register bus 26 in and 17 out, scan controls 2). The review's
@@ -282,9 +289,10 @@ Partition interior
 Lane 0 fills the south half of the partition and lane 1 the north half. Each
 lane's SRAM is flush with the partition's south or north edge at its east end,
 with its pins facing the lane, so that it sits beside the correction logic.
-The east pins sit on the east edge between the lane 0 SRAM's halo and the
-middle of the edge (about 80 to 220 um above the partition's south edge). The
-sample and scan pins are on the west edge.
+The east pins sit in one group on Metal3 at a pitch of 1.68 um, starting just
+above the lane 0 SRAM's halo, about 90 to 200 um above the partition's south
+edge. The sample and scan pins are on the west edge, each lane's sample word
+beside its half of the rows.
 
 Pins
 ~~~~
@@ -308,31 +316,31 @@ Partition ports
 
 Every partition data port is registered at the partition boundary, and so is
 the top's end of each of these nets. The wire between the two registers is
-shared evenly, so each side gets half a period. Port budgets count from the mean clock arrival at
-the port registers, which the sign-off helper in the SDC takes care of after
-the clock tree is built.
+shared evenly, so each side gets half a period. Port budgets count from the
+mean clock arrival at the port registers, which the sign-off helper in the SDC
+takes care of after the clock tree is built.
 
 With T = 8.3167 ns, half a period is 4.16 ns. The partition's SDC sets
-``-max`` input and output delays of 4.16 ns on the data ports, and the
-partition keeps the rest of the period less the 250 ps setup uncertainty,
-that is 3.91 ns for the input buffer, the wire and the register's setup, or
-for clock-to-output, the wire and the output buffer. The ``-min`` delays are
-0 ns, so each side repairs its own hold. ``rst_core_n`` arrives from a top
-register and is timed the same way, with recovery and removal in place of
-setup and hold. The scan ports are timed only in the shift mode, at half of
-the 40 ns shift period.
+``-max`` input and output delays of 4.16 ns on every port but the clock and
+the test controls, and the partition keeps the rest of the period less the
+250 ps setup uncertainty. That is 3.91 ns for the input buffer, the wire and
+the register's setup, or for clock-to-output, the wire and the output buffer.
+The ``-min`` delays are 0 ns, so each side repairs its own hold.
+``rst_core_n`` arrives from a top register and is timed the same way, with
+recovery and removal in place of setup and hold. In the shift mode the same
+split applies to the 40 ns shift period.
 
-===========================================  =====  ======  ==========  =============
-Ports                                        Dir    Mode    Outside     Inside
-===========================================  =====  ======  ==========  =============
-``smp_data``, ``smp_phase``, ``cfg_addr``,   in     func    4.16 ns     3.91 ns
-``cfg_wdata``, ``cfg_write``, ``cfg_read``
-``rst_core_n``                               in     func    4.16 ns     3.91 ns
-``cand_found``, ``cand_energy``,             out    func    4.16 ns     3.91 ns
-``cfg_rdata``, ``cfg_rvalid``
-``scan_in``, ``scan_en``                     in     shift   20.0 ns     19.75 ns
-``scan_out``                                 out    shift   20.0 ns     19.75 ns
-===========================================  =====  ======  ==========  =============
+================================================  =====  ===========  ============
+Ports                                             Dir    func         shift
+================================================  =====  ===========  ============
+``smp_data``, ``smp_phase``, ``cfg_addr``,        in     4.16 ns      20.0 ns
+``cfg_wdata``, ``cfg_write``, ``cfg_read``,
+``rst_core_n``, ``scan_in``
+``cand_found``, ``cand_energy``, ``cfg_rdata``,   out    4.16 ns      20.0 ns
+``cfg_rvalid``, ``scan_out``
+``scan_en``                                       in     held at 0    20.0 ns
+Left inside the partition                                3.91 ns      19.75 ns
+================================================  =====  ===========  ============
 
 The longest partition wire in the top is from ``u_part0``'s east pins to the
 sorter at the inner corner, about 1.2 mm, which takes well under 4.16 ns when
@@ -371,8 +379,8 @@ There are two modes. In ``func``, ``clk_core`` runs at 120.24 MHz and
 ``clk_dl`` at 40.08 MHz with 250 ps and 750 ps of setup uncertainty and 50 ps
 of hold uncertainty. In ``shift`` the tester drives both clock ports at
 25 MHz, so no clock multiplexer is needed. This matters because only the
-clock gate and buffers or inverters of drive 4 and up may sit on a clock net. Scan capture uses
-the functional clocks.
+clock gate and buffers or inverters of drive 4 and up may sit on a clock
+net. Scan capture uses the functional clocks.
 
 ``clk_core`` enters near the inner corner. The top's tree reaches each
 partition's clock pin, the hub's flops and SRAMs, and the west strip through
@@ -410,8 +418,9 @@ insertion delay costs about one buffer on each of the eight ``dl_data`` bits.
 
 The FIFO's Gray pointers and data, and the flags that cross between the
 domains, are bounded with a maximum delay of one ``clk_core`` period,
-ignoring clock latency, and have no hold check. The reset inputs go only to
-synchronizers and to the asynchronous clear of both domains.
+ignoring clock latency, and have no hold check. The reset ports go only to
+the reset generators, and are bounded to half a core period from the pin,
+with no hold check.
 
 Resets
 ------
@@ -495,9 +504,10 @@ Lower bound
 The newest frame of the window, R + WA, must already be in the buffer when
 the accept applies. With an empty queue the packet starts at once, the first
 frame is read while the header goes out, within the crossing in which the
-accept applies, and with WB = 0 the newest frame is that first one. The frame of crossing N is complete when the samples of crossing N+1
-arrive, and its word 0 leaves 14 cycles after the phase-0 words of crossing
-N+1, which is 17 cycles after crossing N begins. Words 1 and 2 follow in
+accept applies, and with WB = 0 the newest frame is that first one. The
+frame of crossing N is complete when the samples of crossing N+1 arrive, and
+its word 0 leaves 14 cycles after the phase-0 words of crossing N+1, which is
+17 cycles after crossing N begins. Words 1 and 2 follow in
 cycles 18 and 19, and the frame is written in the write slot of crossing N+7
 at the latest. So the frame of crossing N can be read from crossing N+8 on,
 and R + WA + 8 <= Y. With d = 0 this is L >= WA + 8. A larger d only makes
@@ -543,14 +553,17 @@ replies, and its oldest frame could be read at an age of about 522 (DR-13).
 Power grid
 ----------
 
-The partition grid has Metal1 rails along the rows, Metal5 straps
-(horizontal) and TopMetal1 straps (vertical), which are the partition's
-supply pins. The Metal5 straps cross the SRAMs' Metal4 supply pins, which run
-vertically over the whole macro height, and connect to them there. The top
-has the same grid in the hub and adds TopMetal2 straps (horizontal) over the
-whole L, which land on the partitions' TopMetal1 pins and on the hub's own
-TopMetal1 straps. Signals use Metal1 to Metal5 only, so TopMetal1 and
-TopMetal2 carry power alone. The neighbour's area is kept free of straps.
+The partition grid has Metal1 rails along the rows, joined by via stacks to
+vertical TopMetal1 straps, which are the partition's supply pins. Over each
+tail SRAM, horizontal Metal5 straps cross the macro's Metal4 supply pins,
+which run upright over the whole macro height, and meet the TopMetal1 straps
+above. Nothing of the partition's grid lies above TopMetal1. The SRAMs' array
+and periphery supplies join the same ``VDD`` and ``VSS``. The top has the same
+grid in the hub and adds horizontal TopMetal2 straps over the whole L, which
+land on the partitions' TopMetal1 pins and on the hub's own TopMetal1 straps.
+Signals use Metal1 to Metal5 only, so TopMetal1 and TopMetal2 carry power
+alone. The neighbour's area is kept free of straps. Strap widths and pitches
+are set in the grid scripts of each level.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The partition is allowed 2.0%, from its TopMetal1 pins to
@@ -570,14 +583,14 @@ synchronizer's first stage.
 ======================================  ========  ===========================
 Chains                                  Count     Flops (estimate)
 ======================================  ========  ===========================
-Each partition (chains 8p to 8p+7)      8         2,800, at most 350 a chain
+Each partition (chains 8p to 8p+7)      8         2,600, at most 325 a chain
 Top, ``clk_core`` (chains 32 to 37)     6         2,100, at most 350 a chain
 Top, ``clk_dl`` (chain 38)              1         330
 Total                                   39
 ======================================  ========  ===========================
 
 Eight chains of 400 hold up to 3,200 flops a partition, and six hold up to
-2,400 in the top's core domain, so the estimates leave about 12% of room.
+2,400 in the top's core domain, so the estimates leave 12 to 19% of room.
 A shift of 400 flops takes 16 us at 25 MHz.
 
 Clock gates are ``sg13g2_slgcp_1`` in a wrapper, with the scan enable on
@@ -608,8 +621,8 @@ bus keeper (``sighold``)
 latches except the clock gates               no lockup latch, so chains never mix
 (``dlhq``, ``dlhr``, ``dlhrq``, ``dllr``,    clocks
 ``dllrq``)
-flop with asynchronous set (``sdfbbp``)      registers that reset to 1 (``THRESHOLD``)
-                                             are stored inverted in reset flops
+flop with asynchronous set (``sdfbbp``)      a register that resets to 1 (``THRESHOLD``)
+                                             is held inverted in reset flops
 delay cells (``dlygate4sd1`` to ``3``)       hold is repaired with ``sg13g2_buf_2``
                                              only, at 0.13 ns each, which is why the
                                              tree balance and the early SRAM clocks
