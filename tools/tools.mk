@@ -59,3 +59,28 @@ $(eval $(call eqcheck_run,$(EQCHECK_PARTITION),$(PARTITION),tools/eqcheck/$(PART
 
 .PHONY: eqcheck-partition
 eqcheck-partition: $(EQCHECK_PARTITION)/passed
+
+# The placed partition has its scan chains stitched. It is compared in functional
+# mode, with scan_en held low and the scan outputs taken off both sides.
+PARTITION_PLACED_NETLIST ?=
+EQCHECK_PLACED := $(BUILD)/eqcheck/$(PARTITION).placed
+PLACED_INPUTS := $(BUILD)/eqcheck/$(PARTITION).placed-inputs
+
+$(PLACED_INPUTS)/inputs.sha256: $(RTL_REVISION) FORCE
+	test -n "$(PARTITION_PLACED_NETLIST)" || { echo "PARTITION_PLACED_NETLIST names no netlist"; exit 1; }
+	$(call stamp,$@,$(RTL_DIR) $(PARTITION_PLACED_NETLIST) scripts/drop_ports.py $(STDCELL_LIB_SLOW) \
+	    $(call macro_lib_slow,$(PARTITION_MACROS))) --text "$(GATESYN_VERSION)" --text "parameters=$(TAIL_LEN)"
+
+$(PLACED_INPUTS)/reference.v: $(PLACED_INPUTS)/inputs.sha256
+	$(GATESYN) ref --top $(PARTITION) --lib $(STDCELL_LIB_SLOW) \
+	    $(foreach lib,$(call macro_lib_slow,$(PARTITION_MACROS)),--lib $(lib)) \
+	    -y $(RTL_DIR) $(if $(TAIL_LEN),-G TAIL_LEN=$(TAIL_LEN)) --remove-port scan_out \
+	    -o $@ $(RTL_DIR)/$(PARTITION).v > $(PLACED_INPUTS)/reference.log 2>&1
+
+$(PLACED_INPUTS)/netlist.v: $(PLACED_INPUTS)/inputs.sha256
+	$(PYTHON) scripts/drop_ports.py $(PARTITION_PLACED_NETLIST) $@ --top $(PARTITION) --port scan_out
+
+$(eval $(call eqcheck_run,$(EQCHECK_PLACED),$(PARTITION),tools/eqcheck/$(PARTITION).placed.yaml,$(PLACED_INPUTS)/netlist.v,$(PLACED_INPUTS)/reference.v,,$(PARTITION_MACROS)))
+
+.PHONY: eqcheck-partition-placed
+eqcheck-partition-placed: $(EQCHECK_PLACED)/passed
