@@ -99,39 +99,39 @@ module tpg_lane_tail #(
         .rdata(ram_rdata)
     );
 
-    // candidate energy, delayed to the read data
+    // candidate energy and its shift, delayed to the read data
     reg [9:0] energy_s [1:3];
-    reg [1:0] phase_s [1:3];
+    reg [2:0] shift_s [1:3];
 
     always @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             energy_s[1] <= 10'd0;
             energy_s[2] <= 10'd0;
             energy_s[3] <= 10'd0;
-            phase_s[1] <= 2'd0;
-            phase_s[2] <= 2'd0;
-            phase_s[3] <= 2'd0;
+            shift_s[1] <= 3'd0;
+            shift_s[2] <= 3'd0;
+            shift_s[3] <= 3'd0;
         end else if (clear) begin
             energy_s[1] <= 10'd0;
             energy_s[2] <= 10'd0;
             energy_s[3] <= 10'd0;
-            phase_s[1] <= 2'd0;
-            phase_s[2] <= 2'd0;
-            phase_s[3] <= 2'd0;
+            shift_s[1] <= 3'd0;
+            shift_s[2] <= 3'd0;
+            shift_s[3] <= 3'd0;
         end else begin
             energy_s[1] <= energy_next;
             energy_s[2] <= energy_s[1];
             energy_s[3] <= energy_s[2];
-            phase_s[1] <= phase_c;
-            phase_s[2] <= phase_s[1];
-            phase_s[3] <= phase_s[2];
+            shift_s[1] <= shift_s1;
+            shift_s[2] <= shift_s[1];
+            shift_s[3] <= shift_s[2];
         end
     end
 
     assign energy = energy_s[3];
 
     // tail products
-    wire [2:0] shift_m = phase_s[3][1] ? energy_shift[8:6] : (phase_s[3][0] ? energy_shift[5:3] : energy_shift[2:0]);
+    wire [2:0] shift_m = shift_s[3];
     wire signed [10:0] energy_signed = {1'b0, energy_s[3]};
     wire [18*TAIL_LEN-1:0] corr_next;
 

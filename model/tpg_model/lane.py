@@ -81,7 +81,7 @@ class Lane:
         self.holdoff = 0
         # speculative tail path
         self.energy_s = [0, 0, 0]
-        self.phase_s = [0, 0, 0]
+        self.shift_s = [0, 0, 0]
         self.corr = [0] * tl
         # output register
         self.found_o = 0
@@ -138,7 +138,7 @@ class Lane:
         spec_addr = (self.phase_c << 4) | (self.gain_c << 3) | tail_range
 
         # tail products
-        es_m = by_phase(self.phase_s[2], self.energy_shift)
+        es_m = self.shift_s[2]
         word = self.read_data
         corr_next = []
         for i in range(tl):
@@ -220,7 +220,7 @@ class Lane:
             self.r_d = old["r_c"]
             self.energy_d = old["energy_s"][2]
             self.energy_s = [energy_s] + old["energy_s"][:2]
-            self.phase_s = [old["phase_c"]] + old["phase_s"][:2]
+            self.shift_s = [es_s1] + old["shift_s"][:2]
             self.corr = corr_next
             self.stored = [stored_next] + old["stored"][:4]
             self.stored_lowered = [lowered_next] + old["stored_lowered"][:4]
@@ -260,7 +260,7 @@ class Lane:
         self.pending3 = [0] * (tl - 2)
         self.holdoff = self.HOLDOFF
         self.energy_s = [0, 0, 0]
-        self.phase_s = [0, 0, 0]
+        self.shift_s = [0, 0, 0]
         self.corr = [0] * tl
 
     def _write(self, addr, wdata):

@@ -239,6 +239,28 @@ def pack_outputs(outputs):
     return word
 
 
+def check_interface(cycle, inputs, outputs, partition, stopped, tail_reads):
+    """Rules of the interface specification that the model must keep."""
+    if not outputs["cfg_rvalid"] and outputs["cfg_rdata"]:
+        raise AssertionError(f"cycle {cycle}: read data without cfg_rvalid")
+    for index, lane in enumerate(partition.lanes):
+        if stopped[index]:
+            if (outputs["cand_found"] >> index) & 1 or (outputs["cand_energy"] >> (10 * index)) & 0x3FF:
+                raise AssertionError(f"cycle {cycle}: stopped lane {index} reports a pulse")
+        if lane.read_d[0]:
+            tail_reads.append((cycle + 3, index, lane.ram_addr))
+    # a tail read is in TAIL_DATA four edges after the one that takes the command in
+    for due, index, address in list(tail_reads):
+        if inputs["cfg_write"] and inputs["cfg_addr"] >> 7 == index:
+            tail_reads.remove((due, index, address))
+        elif due == cycle:
+            tail_reads.remove((due, index, address))
+            lane = partition.lanes[index]
+            word = sum(w << (16 * k) for k, w in enumerate(lane.tail_data))
+            if word != lane.memory[address]:
+                raise AssertionError(f"cycle {cycle}: tail read of lane {index} not in TAIL_DATA")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
@@ -253,21 +275,23 @@ def main():
     stimulus.reset_left = 4
     counts = {"found": 0, "rvalid": 0, "tail_reads": 0, "rejected": 0, "starts": 0}
     rejected_before = [0, 0]
+    tail_reads = []
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.hex"), "w") as stim, \
             open(os.path.join(args.out, "expected.hex"), "w") as expect:
         for cycle in range(args.cycles):
             inputs = stimulus.next_inputs(cycle, args.cycles)
+            stopped = [not lane.run for lane in partition.lanes]
             outputs = partition.step(inputs)
             stim.write(f"{pack_stimulus(inputs):016x}\n")
             expect.write(f"{pack_outputs(outputs):016x}\n")
             counts["found"] += bin(outputs["cand_found"]).count("1")
             counts["rvalid"] += outputs["cfg_rvalid"]
-            for lane in partition.lanes:
+            check_interface(cycle, inputs, outputs, partition, stopped, tail_reads)
+            for index, lane in enumerate(partition.lanes):
                 counts["tail_reads"] += lane.read_d[2]
                 counts["starts"] += 1 if lane.run and not lane.run_d else 0
-            for index, lane in enumerate(partition.lanes):
                 counts["rejected"] += lane.tail_rejected and not rejected_before[index]
             rejected_before = [lane.tail_rejected for lane in partition.lanes]
     print(" ".join(f"{key}={value}" for key, value in counts.items()))
