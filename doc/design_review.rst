@@ -3,10 +3,11 @@ Laholm-TPG design review
 
 The plan was reviewed against the statement of work before any design work,
 by reviewers who had no part in it and got only the requirements and the
-plan. Each fault below was shown with a concrete failing case, and the plan was
-changed as stated. DR-11 onwards were found later and are entered the same
-way. The design now handles them as ``doc/interface.rst`` specifies. The last column
-names the bench run or the run record that covers each case.
+plan. Each fault below was shown with a concrete failing case, and the plan
+was changed as stated. DR-11 onwards were found later and are entered the
+same way. The design now handles them as ``doc/interface.rst`` specifies. The
+last column names the bench run (``tb/laholm_tb.sv`` with ``+test=NAME``) or
+the run record that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +28,8 @@ names the bench run or the run record that covers each case.
      - The buffer is written at a free-running 9-bit pointer that a counter
        reset never loads, and accepts are resolved by crossings counted in
        the input stage.
-     - Bench run (see ``tb/laholm_tb.sv``) with a counter reset between a
-       target crossing and its accept, and an accept on each of the 16
-       crossings after a counter reset.
+     - ``+test=counter_reset``, with accepts whose target lies before a counter
+       reset, and an accept on each of the 16 crossings after one.
    * - DR-2
      - high
      - A fast command reaches the core in one of two cycles. When the two
@@ -39,8 +39,8 @@ names the bench run or the run record that covers each case.
      - The arrival phase of each fast command is kept in ``STATUS``, and
        ``CMD_OFFSET`` (0 to 2 cycles) is set per chip so that both arrival
        cycles give the same crossing.
-     - Bench run (see ``tb/laholm_tb.sv``) with a command arriving in every
-       cycle of a crossing, with one cycle of jitter, at each offset.
+     - ``+test=cmd_offset``, with fast commands within 300 ps of a core edge in
+       every phase of a crossing, at each offset.
    * - DR-3
      - high
      - A downlink reset alone cleared the write pointer from Gray 0101 to
@@ -52,9 +52,9 @@ names the bench run or the run record that covers each case.
        transfers, and after a core reset the core discards the entries by
        stepping its read pointer one Gray step at a time. The minimum reset
        lengths cover the synchronizers and this discard.
-     - Bench run (see ``tb/laholm_tb.sv``) with each reset alone asserted in
-       every cycle of a pointer update, both together, and an access in the
-       first cycle after each.
+     - ``+test=reset_core``, ``+test=reset_dl`` and ``+test=reset_both``,
+       with each reset in each cycle around a pointer update, both together, and
+       commands on each downlink edge after the release.
    * - DR-4
      - high
      - With a trigger latency of 480, a five-frame window and eight accepts
@@ -64,9 +64,9 @@ names the bench run or the run record that covers each case.
      - The specification derives the largest and the smallest latency, the
        register map refuses values outside them, and every frame read is
        checked (by age since DR-14).
-     - Bench run (see ``tb/laholm_tb.sv``) at the largest latency with a full
-       queue, a refused out-of-range latency, and a forced overwrite that
-       must be flagged.
+     - ``+test=readout_full`` at the largest latency with a full queue, and
+       ``+test=rejected`` for the refused values. No bench run forces an
+       overwritten frame yet, because legal settings cannot reach one.
    * - DR-5
      - medium
      - A stopped lane's clock was gated, so a tail memory write was lost and
@@ -77,9 +77,8 @@ names the bench run or the run record that covers each case.
        stopped lane's found flag is forced low from an ungated flop. A
        restart clears the pending corrections and the filter history and
        holds off decisions until the history is full.
-     - Bench run (see ``tb/laholm_tb.sv``) with a tail write and read-back on
-       a stopped lane, a stop in the cycle after a found pulse, and a
-       restart.
+     - ``+test=lane_stop``, with stops around a found pulse, tail memory write
+       and read-back on the stopped lane, and a restart.
    * - DR-6
      - medium
      - With a negative first tail coefficient, a pulse at crossing m-2 lifts
@@ -90,8 +89,8 @@ names the bench run or the run record that covers each case.
        are taken from the value before its correction. The model does the
        same and asserts that no found pulse had a nonzero correction of its
        own value.
-     - Model assertion, and a bench run (see ``tb/laholm_tb.sv``) with pulses
-       two crossings apart.
+     - Model assertion, and ``+test=close_pulses`` with pulses one to four
+       crossings apart.
    * - DR-7
      - medium
      - Side by side, the two buffer SRAMs need 1,201 um, more than the hub's
@@ -143,8 +142,8 @@ names the bench run or the run record that covers each case.
      - The accept carries its delay d (0 to 15) instead. The requested
        crossing is found by counting back L + d crossings on the input
        stage's own index, which a counter reset does not touch.
-     - Bench run (see ``tb/laholm_tb.sv``) with a counter reset followed by
-       accepts of every delay that reach across it.
+     - ``+test=counter_reset``, with accepts of delay 15 and 3 on each crossing
+       after a counter reset, and accepts that reach back across one.
    * - DR-12
      - high
      - A reset of one domain alone cleared that side's write request
@@ -155,8 +154,8 @@ names the bench run or the run record that covers each case.
        enable is blocked from a flop first and the rest of the domain is
        cleared one edge later. The asynchronous pointer clear is kept for
        both resets together.
-     - Bench run (see ``tb/laholm_tb.sv``) with each reset alone, at its
-       minimum length, asserted in every cycle of a push and of a pop.
+     - ``+test=reset_core`` and ``+test=reset_dl``, with each reset alone, at its
+       minimum length, asserted in each cycle around a pointer update.
    * - DR-13
      - high
      - The largest trigger latency left out late accepts and register
@@ -166,9 +165,8 @@ names the bench run or the run record that covers each case.
        read at an age of about 522, after it was overwritten.
      - The bound counts 15 crossings of accept delay and one reply between
        event packets, L <= 475 - WB - 16w (393 for a five-frame window).
-     - Bench run (see ``tb/laholm_tb.sv``) at the largest latency with
-       delay 15, a full queue and a reply between every two event packets,
-       with no overwritten flag, and the next value refused.
+     - ``+test=readout_full`` at L = 393 with delay 15, a full queue and a
+       reply after each packet, and ``+test=rejected`` refusing 394.
    * - DR-14
      - medium
      - Each frame read was checked against the crossing number it should
@@ -177,8 +175,8 @@ names the bench run or the run record that covers each case.
      - Overwriting is detected by age. The extended crossing index of the
        window is saved with each accept and compared with the frame count
        when the frame is read.
-     - Bench run (see ``tb/laholm_tb.sv``) with a window across a counter
-       reset and no flag.
+     - ``+test=counter_reset`` with counter resets inside the windows of
+       queued accepts.
    * - DR-15
      - high
      - After a core reset, an accept whose window reached back before the
@@ -187,5 +185,5 @@ names the bench run or the run record that covers each case.
      - Frames written since the core reset are counted with a saturating
        counter. A requested frame before them is sent as zero words and the
        packet gets the missing flag.
-     - Bench run (see ``tb/laholm_tb.sv``) with accepts in the first crossings
-       after a core reset whose windows reach before it.
+     - ``+test=readout_full`` with accepts after a core reset whose windows
+       reach back before the first frame.

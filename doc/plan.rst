@@ -647,21 +647,41 @@ ADC does.
 
 The self-checking SystemVerilog testbench (``tb/laholm_tb.sv``) compares
 every output word with the model, and it is written by someone other than the
-RTL's author. Its runs cover:
+RTL's author. Its stimulus and expected outputs are generated into
+``tests/cases`` (``tests/gen_cases.py``), and a run is chosen with
+``+test=NAME``:
 
-- the sustained workload, which prints ``FIGURE cycles_per_frame`` (limit
-  3.0) and ``FIGURE latency_cycles`` (limit 15) and gives the activity for
-  power and IR drop,
-- each reset alone in mid-traffic, both resets together from a random start
-  state, and an access in the first cycle after each reset ends,
-- each reset at its minimum length, alone and together, asserted in each
-  cycle of a transfer between the clocks,
-- configuration, tail memory access on stopped and running lanes, and
-  rejected accesses,
-- readout under a full accept queue, the latency bounds, and the missing and
-  overwritten flags,
-- the cases of the design review, listed with their runs in
-  ``doc/design_review.rst``.
+================  ==============================================================
+Run               Content
+================  ==============================================================
+workload          pileup on all 24 channels with random accepts and register
+                  reads, prints ``FIGURE cycles_per_frame`` (limit 3.0) and
+                  ``FIGURE latency_cycles`` (limit 15), and gives the activity
+                  for power and IR drop
+config            reset values, every register written and read back, tail
+                  memory on stopped lanes, downlink framing, counters and clear
+rejected          tail access on a running lane, refused latency, window and
+                  offset values, refused reads, command collisions
+readout_full      largest latency with delay 15, a full queue and a reply after
+                  each packet, the smallest and largest windows, and accepts
+                  that reach back before a core reset
+reset_core        core reset of minimum length in each cycle around a pointer
+                  update, commands on each downlink edge after the release
+reset_dl          downlink reset of minimum length around a pointer update, with
+                  a packet in progress
+reset_both        both resets from a random start state, at the minimum overlap
+                  in several alignments
+counter_reset     accepts across counter resets, on each of the 16 crossings
+                  after one, and counter resets inside queued windows
+cmd_offset        fast commands within 300 ps of a core edge in every phase, at
+                  each offset
+lane_stop         stops around a found pulse, tail memory on the stopped lane,
+                  and a restart
+close_pulses      pulses one to four crossings apart, and saturation in both
+                  gain ranges
+bad_checks        expected outputs with planted faults, which the testbench must
+                  fail
+================  ==============================================================
 
 The sign-off command runs the testbench on RTL and netlists, with coverage
 and mutants, and checks equivalence, crossings, timing, electrical limits,
