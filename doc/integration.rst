@@ -88,7 +88,7 @@ clk_dl      clk_dl      40.08 MHz           25 MHz             750 ps setup,
 phase relation between ``clk_core`` and ``clk_dl``. The chip's jitter must
 fit inside the uncertainties above. In ``shift`` both clock ports are driven
 at 25 MHz by the tester, and the block has no clock multiplexer of its own.
-Clock insertion delay inside the block stays under 5.1 ns at the slow corner.
+The block's clock insertion delay is held under 5.1 ns at the slow corner.
 
 Port timing
 -----------
@@ -132,9 +132,9 @@ both together           8 ``clk_dl`` cycles during which both are low
 After the later release, the first downlink command that completes more than
 8 ``clk_dl`` cycles later is taken. The trigger and readout outputs go to 0
 within four ``clk_core`` cycles after ``rst_core_n`` falls, and stay 0 until
-the core runs again. The reasons for
-these lengths are given in ``doc/plan.rst``, "Resets", and the effect of each
-reset in ``doc/interface.rst``, "Resets".
+the core runs again. The reasons for these lengths are given in
+``doc/plan.rst``, "Resets", and the effect of each reset in
+``doc/interface.rst``, "Resets".
 
 Scan
 ----
@@ -160,8 +160,8 @@ nets inside. The block's supply pins are its TopMetal2 straps (horizontal),
 which cover the L. Inside, TopMetal1 and Metal5 straps and the Metal1 rails
 carry the supply to the cells, and TopMetal1 and TopMetal2 carry no signals.
 
-The block's static IR drop stays within 3% per rail, from its TopMetal2 pins
-(2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
+The block's static IR drop is held within 3% per rail from its TopMetal2
+pins (2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
 those pins comes on top of that and is the chip's to budget.
 
 What the block expects of the chip

@@ -163,7 +163,8 @@ Chip, four partitions and the top                           85,000
 
 Above TAIL_LEN 5 a step adds one pending correction per channel and little
 else, about 300 to 400 cells a partition (DR-9). The partition is synthesized
-once at each TAIL_LEN from 4 to 7, and TAIL_LEN is set from that table to
+once at each TAIL_LEN from 4 to 7, ``scripts/tail_table.py`` turns the four
+netlists into a table of chip size, and TAIL_LEN is set from that table to
 come nearest 85,000 placed cells. If the count is still off, the planned size
 is corrected and reported. The design is never padded or cut to meet it.
 
@@ -607,8 +608,8 @@ Approved cell list
 The fab has released this product only on its yield-approved cell list. A
 script (``scripts/approved_cells.py``) reads the installed Liberty at build
 time and writes the list, removing cells and adding none. Synthesis,
-placement, the clock tree, hold repair and ECOs use the list, and a check
-fails any final netlist with an instance outside it.
+placement, the clock tree, hold repair and ECOs use the list, and
+``scripts/check_approved.py`` fails any netlist with an instance outside it.
 
 ===========================================  ==========================================
 Removed from the kit                         What it costs
