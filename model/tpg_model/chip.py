@@ -51,7 +51,7 @@ class Chip:
     def reset_core_logic(self):
         self.regs.reset()
         self.regs_out = self.regs.outputs()
-        self.part_out = [reset_outputs(p, PARTITION_OUTPUTS) for p in self.partitions]
+        self.part_out = [p.step({"rst_core_n": 0}) for p in self.partitions]
         self.frame_out = reset_outputs(self.frame_path, FRAME_PATH_OUTPUTS)
 
     def step_core_logic(self):
