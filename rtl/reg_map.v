@@ -65,8 +65,11 @@ reg  [15:0] stage_data;
 reg         read_pending;
 reg  [15:0] scratch;
 reg  [15:0] events_base;
+reg  [15:0] events_count;
 reg         mark_error_seen;
 reg         write_refused;
+reg         refuse_write_q;
+reg         refuse_q;
 reg         collision_seen;
 reg         reply_top;
 reg  [15:0] reply_top_data;
@@ -154,6 +157,18 @@ always @(posedge config_clk or negedge rst_n) begin
 end
 
 // counters and sticky bits
+// Refusals are counted one cycle after the check, to keep the bounds check
+// and the counter's increment in separate cycles.
+always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+        refuse_write_q <= 1'b0;
+        refuse_q <= 1'b0;
+    end else begin
+        refuse_write_q <= refuse_write;
+        refuse_q <= refuse_write | stage_refuse;
+    end
+end
+
 event_counter u_dropped (
     .clk   (clk_core),
     .rst_n (rst_n),
@@ -182,7 +197,7 @@ event_counter u_refused (
     .clk   (clk_core),
     .rst_n (rst_n),
     .clear (clear),
-    .pulse (refuse_write | stage_refuse),
+    .pulse (refuse_q),
     .count (refused)
 );
 
@@ -194,6 +209,14 @@ event_counter u_collisions (
     .count (collisions)
 );
 
+// EVENTS is registered, so that its subtraction has a cycle of its own
+always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+        events_count <= 16'd0;
+    else
+        events_count <= events - events_base;
+end
+
 always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
         events_base <= 16'd0;
@@ -203,11 +226,11 @@ always @(posedge clk_core or negedge rst_n) begin
     end else if (clear) begin
         events_base <= events;
         mark_error_seen <= evt_mark_error;
-        write_refused <= 1'b0;
+        write_refused <= refuse_write_q;
         collision_seen <= evt_collision;
     end else begin
         mark_error_seen <= mark_error_seen | evt_mark_error;
-        write_refused <= write_refused | refuse_write;
+        write_refused <= write_refused | refuse_write_q;
         collision_seen <= collision_seen | evt_collision;
     end
 end
@@ -224,7 +247,7 @@ always @* begin
         ADDR_CMD_OFFSET: top_value = {14'd0, cmd_offset};
         ADDR_STATUS: top_value = status;
         ADDR_SCRATCH: top_value = scratch;
-        ADDR_EVENTS: top_value = events - events_base;
+        ADDR_EVENTS: top_value = events_count;
         ADDR_DROPPED: top_value = dropped;
         ADDR_MARKED: top_value = marked;
         ADDR_MARK_ERRORS: top_value = mark_errors;

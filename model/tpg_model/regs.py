@@ -53,6 +53,7 @@ class RegMap:
         self.cmd_offset = 0
         self.scratch = 0
         self.events_base = 0
+        self.events_count = 0
         self.dropped = 0
         self.marked = 0
         self.mark_errors = 0
@@ -61,6 +62,8 @@ class RegMap:
         self.mark_error_seen = 0
         self.write_refused = 0
         self.collision_seen = 0
+        self.refuse_write_q = 0
+        self.refuse_q = 0
         self.read_pending = 0
         self.reply_top = 0
         self.reply_top_data = 0
@@ -109,7 +112,7 @@ class RegMap:
             ADDR_CMD_OFFSET: self.cmd_offset,
             ADDR_STATUS: status,
             ADDR_SCRATCH: self.scratch,
-            ADDR_EVENTS: (inputs["events"] - self.events_base) & 0xFFFF,
+            ADDR_EVENTS: self.events_count,
             ADDR_DROPPED: self.dropped,
             ADDR_MARKED: self.marked,
             ADDR_MARK_ERRORS: self.mark_errors,
@@ -155,25 +158,30 @@ class RegMap:
                 reply_top_data = self.read_top(offset, inputs) if top else 0
 
         # counters
+        self.events_count = (inputs["events"] - self.events_base) & 0xFFFF
         if clear:
             self.events_base = inputs["events"] & 0xFFFF
             self.dropped = inputs["evt_dropped"] & 1
             self.marked = inputs["evt_marked"] & 1
             self.mark_errors = inputs["evt_mark_error"] & 1
             self.collisions = inputs["evt_collision"] & 1
-            self.refused = 0
+            self.refused = self.refuse_q
             self.mark_error_seen = inputs["evt_mark_error"] & 1
-            self.write_refused = 0
+            self.write_refused = self.refuse_write_q
             self.collision_seen = inputs["evt_collision"] & 1
         else:
             self.dropped = saturating_add(self.dropped, inputs["evt_dropped"])
             self.marked = saturating_add(self.marked, inputs["evt_marked"])
             self.mark_errors = saturating_add(self.mark_errors, inputs["evt_mark_error"])
             self.collisions = saturating_add(self.collisions, inputs["evt_collision"])
-            self.refused = saturating_add(self.refused, refuse_write | self.stage_refuse)
+            self.refused = saturating_add(self.refused, self.refuse_q)
             self.mark_error_seen |= inputs["evt_mark_error"] & 1
-            self.write_refused |= refuse_write
+            self.write_refused |= self.refuse_write_q
             self.collision_seen |= inputs["evt_collision"] & 1
+
+        # refusals are counted one cycle after the check
+        self.refuse_q = refuse_write | self.stage_refuse
+        self.refuse_write_q = refuse_write
 
         # top registers
         if top_write and not refuse_write:
