@@ -203,10 +203,11 @@ two lane SRAMs:
 
    A_p = A_cells / u + 2 A_m
 
-Before the first synthesis we take 18,000 placed cells at an average of
+Before the first synthesis we took 18,000 placed cells at an average of
 15.7 um2, scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the SRAM-pin hold
 buffers included, so A_cells = 281,900 um2 (estimate), which needs
-531,900 um2 at 53%. Each 64x64 SRAM is 784.48 x 64.36 um, and with a 10 um
+531,900 um2 at 53%. The outline script holds the current figure, and the
+example below keeps this one. Each 64x64 SRAM is 784.48 x 64.36 um, and with a 10 um
 halo on the two sides that face the lane it takes A_m = 794.48 x 74.36 =
 59,080 um2. So A_p = 650,000 um2, or 0.650 mm2 (estimate).
 
