@@ -90,6 +90,10 @@ module tpg_lane_correct #(
     end
 
     // subtract
+    // A pending correction needs no saturation. Each product is within
+    // 1023 * 2^(W-1) * 2^7 / 2^(W-1) = 130944, pulses of one channel are at
+    // least two crossings apart, so at most three add into one crossing and
+    // the sum stays within 392832, well inside 20 bits.
     wire [19:0] corr_first = found_d ? {2'b00, corr[17:0]} : 20'd0;
     wire [19:0] stored_next = saturate({r_d[19], r_d} - {1'b0, corr_first});
     wire [20*(TAIL_LEN-1)-1:0] pending_next;
@@ -107,7 +111,7 @@ module tpg_lane_correct #(
                 assign carried = 20'd0;
             end
 
-            assign pending_next[20*(i-1)+19:20*(i-1)] = saturate({carried[19], carried} + {add[19], add});
+            assign pending_next[20*(i-1)+19:20*(i-1)] = carried + add;
         end
     endgenerate
 

@@ -72,10 +72,10 @@ def reference_channel(lane, channel, samples, first_unmasked, tail_len):
     return decisions
 
 
-def run(seed, tail_len, cycles):
+def run(seed, tail_len, cycles, swing=False):
     rng = random.Random(seed)
     partition = Partition(tail_len=tail_len)
-    stimulus = Stimulus(rng, tail_len)
+    stimulus = Stimulus(rng, tail_len, swing=swing)
     for lane in range(2):
         stimulus.configure(lane)
         stimulus.fill_tail(lane)
@@ -130,8 +130,9 @@ def main():
     parser.add_argument("--tail-len", type=int, default=5)
     args = parser.parse_args()
     total = total_pulses = 0
-    for seed in range(1, args.seeds + 1):
-        ok, checked, pulses = run(seed, args.tail_len, args.cycles)
+    # the last seed runs full-scale swings that saturate the corrected values
+    for seed in range(1, args.seeds + 2):
+        ok, checked, pulses = run(seed, args.tail_len, args.cycles, swing=seed > args.seeds)
         if not ok:
             print("REFERENCE FAIL")
             sys.exit(1)

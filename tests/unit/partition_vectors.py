@@ -22,15 +22,21 @@ SHAPE = [0.55, 1.0, 0.72, 0.45, 0.26, 0.14, 0.07, 0.03]
 class Channel:
     """ADC samples of one channel: pedestal, noise and summed pulses."""
 
-    def __init__(self, rng):
+    def __init__(self, rng, swing=False):
         self.rng = rng
-        self.pedestal = rng.randint(80, 600)
-        self.gain_shift = rng.randint(0, 3)
+        self.swing = swing
+        self.pedestal = 2048 if swing else rng.randint(80, 600)
+        self.gain_shift = 3 if swing else rng.randint(0, 3)
         self.pending = [0.0] * (len(SHAPE) + 1)
         self.rate = rng.choice([0.02, 0.06, 0.15, 0.3])
+        self.toggle = 0
 
     def next_sample(self):
         rng = self.rng
+        # full-scale swings every other crossing drive the sums to saturation
+        if self.swing and rng.random() < 0.9:
+            self.toggle ^= 1
+            return (1 << 12) | (4095 if self.toggle else 0)
         if rng.random() < self.rate:
             amplitude = math.exp(rng.uniform(math.log(8), math.log(40000)))
             for k, s in enumerate(SHAPE):
@@ -45,11 +51,13 @@ class Channel:
 
 
 class Stimulus:
-    def __init__(self, rng, tail_len):
+    def __init__(self, rng, tail_len, stress=False, swing=False):
         self.rng = rng
+        self.stress = stress or swing
+        self.swing = swing
         self.tail_len = tail_len
         self.width = min(12, 64 // tail_len)
-        self.channels = [[Channel(rng) for _ in range(3)] for _ in range(2)]
+        self.channels = [[Channel(rng, swing) for _ in range(3)] for _ in range(2)]
         self.commands = []
         self.gap = 0
         self.phase = 0
@@ -81,6 +89,10 @@ class Stimulus:
 
     def random_coeff(self, tap):
         rng = self.rng
+        if self.swing:
+            return 0x80 if tap % 2 else 127
+        if self.stress:
+            return rng.choice([127, 127, 0x80, rng.getrandbits(8)])
         if rng.random() < 0.8:
             return [40, 100, 127, 90, 50][tap] + rng.randint(-30, 0)
         return rng.getrandbits(8)
@@ -92,6 +104,10 @@ class Stimulus:
         for i in range(self.tail_len):
             if i == 0:
                 t = rng.randint(0, (1 << width) - 1)
+            elif self.swing:
+                t = 0 if i % 2 else (1 << (width - 1)) - 1
+            elif self.stress:
+                t = rng.choice([1 << (width - 1), (1 << (width - 1)) - 1, rng.getrandbits(width)])
             elif rng.random() < 0.7:
                 t = rng.randint(0, (1 << (width - 1)) - 1) >> rng.randint(0, 3)
             else:
@@ -107,7 +123,10 @@ class Stimulus:
             self.write(lane, base, source.pedestal + rng.randint(-2, 2))
             self.write(lane, base + 1, source.gain_shift)
             self.write(lane, base + 2, rng.choice([rng.randint(0, 400), rng.randint(0, 40)]))
-            self.write(lane, base + 3, rng.randint(0, 4))
+            if self.swing:
+                self.write(lane, base, 2048)
+                self.write(lane, base + 1, 3)
+            self.write(lane, base + 3, 7 if self.swing else rng.randint(5, 7) if self.stress else rng.randint(0, 4))
             for tap in range(5):
                 self.write(lane, base + 4 + tap, self.random_coeff(tap))
 
@@ -266,12 +285,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--tail-len", type=int, default=5)
+    parser.add_argument("--stress", action="store_true", help="extreme coefficients, shifts and tails")
+    parser.add_argument("--swing", action="store_true", help="full-scale swings that saturate the sums")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
     partition = Partition(tail_len=args.tail_len)
-    stimulus = Stimulus(rng, args.tail_len)
+    stimulus = Stimulus(rng, args.tail_len, args.stress, args.swing)
     stimulus.reset_left = 4
     counts = {"found": 0, "rvalid": 0, "tail_reads": 0, "rejected": 0, "starts": 0}
     rejected_before = [0, 0]

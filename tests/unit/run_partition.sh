@@ -1,6 +1,7 @@
 #!/bin/sh
 # Partition unit test: model against the per-channel arithmetic, then the RTL
-# against the model on random traffic, for every TAIL_LEN.
+# against the model on random traffic, for every TAIL_LEN, in Verilator and in
+# the four-state simulator.
 # Usage: tests/unit/run_partition.sh [seeds per TAIL_LEN] [cycles per seed]
 set -eu
 
@@ -28,14 +29,26 @@ for tail_len in 4 5 6 7; do
         -GTAIL_LEN="$tail_len" --top-module tb_partition -Mdir "$obj" \
         tests/unit/tb_partition.sv $rtl $models > "$build/verilate_$tail_len.log" 2>&1
 
+    # plain traffic for each seed, then one run of extreme settings and one of
+    # full-scale swings that saturate the corrected values
     seed=1
-    while [ "$seed" -le "$seeds" ]; do
+    while [ "$seed" -le $((seeds + 2)) ]; do
+        flavour=
+        [ "$seed" -eq $((seeds + 1)) ] && flavour=--stress
+        [ "$seed" -eq $((seeds + 2)) ] && flavour=--swing
         case_dir=$build/tail${tail_len}_seed$seed
         stats=$(python3 tests/unit/partition_vectors.py --seed "$seed" --cycles "$cycles" \
-            --tail-len "$tail_len" --out "$case_dir")
+            --tail-len "$tail_len" $flavour --out "$case_dir")
         result=$("$obj/Vtb_partition" +case="$case_dir" +cycles="$cycles" | grep PARTITION || true)
-        echo "TAIL_LEN $tail_len seed $seed: $stats: $result"
+        # shellcheck disable=SC2086
+        four_state=$(poppy sim --top tb_partition -DFUNCTIONAL -GTAIL_LEN="$tail_len" \
+            tests/unit/tb_partition.sv $rtl $models +case="$case_dir" +cycles="$cycles" | grep PARTITION || true)
+        echo "TAIL_LEN $tail_len seed $seed $flavour: $stats: $result; four-state: $four_state"
         case $result in
+            "PARTITION PASS"*) ;;
+            *) failed=1 ;;
+        esac
+        case $four_state in
             "PARTITION PASS"*) ;;
             *) failed=1 ;;
         esac
