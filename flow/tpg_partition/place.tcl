@@ -1,0 +1,23 @@
+# tpg_partition placement
+source $::env(FLOW_DIR)/tpg_partition/setup.tcl
+
+read_kit_views slow [list $tail_sram]
+read_db $::env(BUILD_DIR)/2_pdn.odb
+read_sdc $::env(SDC)
+set_kit_dont_use
+set_kit_wire_values
+
+# First placement, then the chains by location
+global_placement -density 0.62 -timing_driven
+source $::env(FLOW_DIR)/tpg_partition/scan.tcl
+global_placement -density 0.62 -timing_driven -incremental
+
+# Buffering (scan_en among the high-fanout nets) and legal sites
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_stage 3_place
+report_stage 3_place
