@@ -30,9 +30,11 @@ class Lane:
         self.tail_len = tail_len
         self.width = coefficient_width(tail_len)
         self.memory = [0] * 64
+        self.ram_dout = 0
         self.reset()
 
     def reset(self):
+        """Registers to their reset values; the memory and its output latch keep theirs."""
         tl = self.tail_len
         # control and configuration
         self.run = 0
@@ -53,7 +55,6 @@ class Lane:
         self.ram_read = 0
         self.ram_addr = 0
         self.ram_wdata = 0
-        self.ram_dout = 0
         self.read_data = 0
         # linearize and filter
         self.x_l = 0

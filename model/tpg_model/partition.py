@@ -10,6 +10,8 @@ class Partition:
         self.reset()
 
     def reset(self):
+        """Core reset: every register to its reset value. The tail memories
+        keep their words and their output latch, as the macros do."""
         self.smp_data_q = 0
         self.smp_phase_q = 0
         self.cfg_addr_q = 0
@@ -20,7 +22,6 @@ class Partition:
         self.cfg_rvalid_q = 0
         for lane in self.lanes:
             lane.reset()
-            lane.memory = [0] * 64
 
     def outputs(self):
         lane0, lane1 = self.lanes
@@ -36,12 +37,7 @@ class Partition:
         """One rising edge of clk_core. A low rst_core_n holds every register
         at its reset value; the tail memories keep their contents."""
         if not inputs.get("rst_core_n", 1):
-            # the macros keep their array and their output latch
-            kept = [(lane.memory, lane.ram_dout) for lane in self.lanes]
             self.reset()
-            for lane, (memory, dout) in zip(self.lanes, kept):
-                lane.memory = memory
-                lane.ram_dout = dout
             return self.outputs()
 
         addr = self.cfg_addr_q
