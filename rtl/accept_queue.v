@@ -14,6 +14,8 @@ module accept_queue (
     input  wire [2:0]  win_before,
     input  wire [2:0]  win_after,
     input  wire        pop,
+    input  wire        held,
+    input  wire        started,
     output wire [10:0] head_first,
     output wire [2:0]  head_before,
     output wire [3:0]  head_frames,
@@ -65,7 +67,9 @@ module accept_queue (
                         : (shortfall < {6'd0, frames}) ? shortfall[3:0] : frames;
     wire [21:0] entry = {first, applied_before, frames, missing};
 
-    wire full = fill[3];
+    // The window that the readout holds before its packet starts still counts
+    // as waiting, so that at most eight accepts wait besides the packet being sent.
+    wire full = fill[3] | (held & (fill == 4'd7));
     wire push = applied & ~full;
 
     // storage, clocked only on a push
@@ -114,7 +118,7 @@ module accept_queue (
             if (push)
                 events <= events + 16'd1;
             dropped <= applied & full;
-            dropped_flag <= (pop ? 1'b0 : dropped_flag) | (applied & full);
+            dropped_flag <= (started ? 1'b0 : dropped_flag) | (applied & full);
         end
     end
 

@@ -26,6 +26,8 @@ module readout_builder (
     input  wire [10:0] reply_addr,
     input  wire [15:0] reply_data,
     output wire        pop,
+    output wire        held,
+    output wire        started,
     output wire        read_frame,
     output wire        read_number,
     output wire [8:0]  read_addr,
@@ -67,10 +69,12 @@ module readout_builder (
 
     wire [10:0] present_first = head_first + {7'd0, head_missing};
     wire [10:0] age = frame_count - 11'd1 - present_first;
-    wire [11:0] age_at_end = {1'b0, age} + {7'd0, head_frames, 1'b0} + 12'd3;
+    wire [11:0] age_at_end = {1'b0, age} + {8'd0, head_frames} + 12'd2;
     wire        overwritten = (head_missing < head_frames) & age_at_end[11:9] != 3'd0;
     wire        number_missing = head_missing > {1'b0, head_before};
     wire [10:0] number_index = head_first + {8'd0, head_before};
+
+    assign held = fetch_active & ~fetch_started;
 
     // reads and zero frames
     assign read_number = fetch_active & number_wanted & ~buffer_write;
@@ -121,7 +125,6 @@ module readout_builder (
     // packet header, clocked only on a pop
     wire        header_clk;
     reg  [15:0] header_event;
-    reg         header_dropped;
     reg         header_missing;
     reg         header_overwritten;
     reg  [3:0]  header_frames;
@@ -137,14 +140,12 @@ module readout_builder (
     always @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             header_event <= 16'd0;
-            header_dropped <= 1'b0;
             header_missing <= 1'b0;
             header_overwritten <= 1'b0;
             header_frames <= 4'd0;
             header_zero <= 1'b0;
         end else if (pop) begin
             header_event <= events - {12'd0, fill};
-            header_dropped <= dropped_flag;
             header_missing <= head_missing != 4'd0;
             header_overwritten <= overwritten;
             header_frames <= head_frames;
@@ -183,6 +184,8 @@ module readout_builder (
     wire start_free = ~event_mode & ~reply_mode & ~ro_valid;
     wire start_reply = start_free & reply_full & ~(last_reply & event_ready);
     wire start_event = start_free & ~start_reply & event_ready;
+
+    assign started = start_event;
 
     // send side
     reg [79:0] send_data;
@@ -233,7 +236,7 @@ module readout_builder (
                     reply_mode <= 1'b1;
                     last_reply <= 1'b1;
                 end else if (start_event) begin
-                    ro_data <= {2'b10, header_dropped, header_missing, header_overwritten,
+                    ro_data <= {2'b10, dropped_flag, header_missing, header_overwritten,
                                 7'd0, header_frames};
                     event_mode <= 1'b1;
                     header_step <= 2'd1;

@@ -148,6 +148,8 @@ module tpg_frame_path (
 
     // accept queue
     wire        pop;
+    wire        held;
+    wire        started;
     wire [10:0] head_first;
     wire [2:0]  head_before;
     wire [3:0]  head_frames;
@@ -168,6 +170,8 @@ module tpg_frame_path (
         .win_before(win_before),
         .win_after(win_after),
         .pop(pop),
+        .held(held),
+        .started(started),
         .head_first(head_first),
         .head_before(head_before),
         .head_frames(head_frames),
@@ -232,6 +236,8 @@ module tpg_frame_path (
         .reply_addr(reply_addr),
         .reply_data(reply_data),
         .pop(pop),
+        .held(held),
+        .started(started),
         .read_frame(read_frame),
         .read_number(read_number),
         .read_addr(read_addr),

@@ -1,0 +1,272 @@
+"""Checks a frame path run against the interface rules, independently of the model's registers.
+
+It replays the phase count, the command timing and the accepts from the stimulus, predicts every
+trigger frame and every readout packet, and compares them with the outputs of the run."""
+
+FRAME_DELAY = 13
+
+
+def top_four(candidates):
+    """Candidates (channel, energy); largest energy first, lower channel first on ties."""
+    ordered = sorted(candidates, key=lambda c: (-c[1], c[0]))[:4]
+    while len(ordered) < 4:
+        ordered.append((31, 0))
+    return ordered
+
+
+def frame_value(number, hits, pulses):
+    value = (number << 84) | (hits << 60)
+    for slot, (channel, energy) in enumerate(pulses):
+        value |= ((channel << 10) | energy) << (45 - 15 * slot)
+    return value
+
+
+class Segment:
+    """Input stage state between two core resets."""
+
+    def __init__(self):
+        self.first = None
+        self.mark_errors = 0
+        self.locked = False
+        self.phase = 0
+        self.index = -1
+        self.starts = {}
+        self.number = {}
+        self.next_slots = {}
+
+
+def check_run(stimulus, outputs):
+    cycles = len(stimulus)
+    failures = []
+
+    def fail(text):
+        if len(failures) < 20:
+            failures.append(text)
+
+    # input stage, commands and crossing numbers
+    segment = Segment()
+    segments = []
+    start_of = {}
+    accepts = []
+    phase_at = [0] * cycles
+    for i, s in enumerate(stimulus):
+        if not s["rst_n"]:
+            if segment.starts:
+                segment.end = i
+                segments.append(segment)
+            segment = Segment()
+            start_of[i] = None
+            continue
+        if segment.first is None:
+            segment.first = i
+        # a command is held for the crossing that its arrival phase names
+        if s["cmd_fast_valid"] and segment.locked:
+            step = 1 if segment.phase + s["cmd_offset"] < 3 else 2
+            target = segment.index + step
+            if target not in segment.next_slots:
+                segment.next_slots[target] = (s["cmd_fast_reset"], s["cmd_delay"])
+        if not segment.locked:
+            if s["smp_mark"]:
+                segment.locked = True
+                segment.phase = 0
+                segment.index = 0
+                segment.starts[0] = i
+                segment.number[0] = 0
+        else:
+            count = (segment.phase + 1) % 3
+            if s["smp_mark"] != (count == 0):
+                segment.mark_errors += 1
+            segment.phase = 0 if s["smp_mark"] else count
+            if segment.phase == 0:
+                segment.index += 1
+                segment.starts[segment.index] = i
+                command = segment.next_slots.pop(segment.index, None)
+                reset = command is not None and command[0]
+                segment.number[segment.index] = 0 if reset else (segment.number[segment.index - 1] + 1) % 4096
+                if command is not None and not command[0]:
+                    accepts.append((segment, segment.index, i, command[1]))
+        phase_at[i] = segment.phase
+        start_of[i] = segment
+    segment.end = cycles
+    segments.append(segment)
+
+    # expected trigger words and frames by crossing index
+    expected_trg = [(0, 0)] * cycles
+    frames = {}
+    for seg in segments:
+        indices = sorted(seg.starts)
+        for x in indices:
+            if x + 1 not in seg.starts:
+                continue
+            y = seg.starts[x + 1]
+            length = 3
+            if x + 2 in seg.starts:
+                length = min(3, seg.starts[x + 2] - y)
+            hits = 0
+            candidates = []
+            for k in range(length):
+                c = y + k + 8
+                if c >= cycles:
+                    continue
+                found = stimulus[c]["cand_found"]
+                energy = stimulus[c]["cand_energy"]
+                for w in range(8):
+                    if (found >> w) & 1:
+                        channel = 3 * w + k
+                        hits |= 1 << channel
+                        candidates.append((channel, (energy >> (10 * w)) & 0x3FF))
+            frame = frame_value(seg.number[x], hits, top_four(candidates))
+            frames[(id(seg), x)] = frame
+            for k in range(length):
+                t = y + FRAME_DELAY + k
+                if t < seg.end:
+                    expected_trg[t] = ((frame >> (64 - 32 * k)) & 0xFFFFFFFF, int(k == 0))
+    trg_checked = 0
+    for i in range(cycles):
+        got = (outputs[i]["trg_data"], outputs[i]["trg_first"])
+        want = expected_trg[i]
+        if got[1] or want[1]:
+            trg_checked += want[1]
+            if got != want:
+                fail(f"cycle {i}: trigger word {got[0]:08x}/{got[1]} expected {want[0]:08x}/{want[1]}")
+        elif want != (0, 0) and got != want:
+            fail(f"cycle {i}: trigger word {got[0]:08x} expected {want[0]:08x}")
+
+    # readout packets
+    packets = []
+    current = None
+    last_end = -2
+    for i, o in enumerate(outputs):
+        if not stimulus[i]["rst_n"]:
+            current = None
+            continue
+        if o["ro_first"]:
+            if current is not None:
+                fail(f"cycle {i}: packet started inside a packet")
+            if i - last_end < 2:
+                fail(f"cycle {i}: no idle cycle before the packet")
+            current = {"start": i, "words": [o["ro_data"]]}
+            packets.append(current)
+        elif o["ro_valid"]:
+            if current is None:
+                fail(f"cycle {i}: readout word outside a packet")
+                continue
+            current["words"].append(o["ro_data"])
+        elif current is not None:
+            fail(f"cycle {i}: gap inside a packet")
+            current = None
+        if current is not None:
+            words = current["words"]
+            kind = words[0] >> 14
+            length = 2 if kind == 3 else 3 + 6 * (words[0] & 0xF)
+            if len(words) == length:
+                current["end"] = i
+                last_end = i
+                current = None
+
+    # replies in order
+    replies = []
+    epoch = 0
+    epoch_at = [0] * cycles
+    for i, s in enumerate(stimulus):
+        if not s["rst_n"]:
+            epoch += 1
+        epoch_at[i] = epoch
+        if s["rst_n"] and s["reply_valid"] and not (outputs[i - 1]["reply_busy"] if i else 0):
+            replies.append((i, [(3 << 14) | s["reply_addr"], s["reply_data"]]))
+    event_packets = [p for p in packets if (p["words"][0] >> 14) == 2 and "end" in p]
+    reply_packets = [p for p in packets if (p["words"][0] >> 14) == 3 and "end" in p]
+    for p in reply_packets:
+        match = [r for r in replies if r[0] < p["start"] and epoch_at[r[0]] == epoch_at[p["start"]]]
+        if not match:
+            fail(f"cycle {p['start']}: reply with no request")
+            continue
+        replies.remove(match[0])
+        if match[0][1] != p["words"]:
+            fail(f"cycle {p['start']}: reply {p['words']} expected {match[0][1]}")
+
+    # settings changes, since a window accepted after one can wait behind
+    # packets of another window length
+    changed = []
+    for i in range(1, cycles):
+        a, b = stimulus[i - 1], stimulus[i]
+        if (a["trig_latency"], a["win_before"], a["win_after"]) != (b["trig_latency"], b["win_before"], b["win_after"]):
+            changed.append(i)
+
+    # accepted events and their packets, per segment
+    dropped_at = {i for i, o in enumerate(outputs) if o["evt_dropped"]}
+    expected_events = []
+    for seg, y_index, edge, delay in accepts:
+        if edge + 1 in dropped_at:
+            continue
+        s = stimulus[edge]
+        latency, before, after = s["trig_latency"], s["win_before"], s["win_after"]
+        r = y_index - latency - delay
+        window = list(range(r - before, r + after + 1))
+        words = []
+        missing = False
+        for x in window:
+            if x < 0:
+                missing = True
+                words += [0] * 6
+            else:
+                frame = frames.get((id(seg), x))
+                if frame is None:
+                    words += [None] * 6
+                else:
+                    words += [(frame >> (80 - 16 * k)) & 0xFFFF for k in range(6)]
+        number = 0 if r < 0 else seg.number.get(r)
+        expected_events.append((seg, edge, missing, number, len(window), words))
+
+    events_checked = 0
+    marked = 0
+    by_segment = {}
+    for e in expected_events:
+        by_segment.setdefault(id(e[0]), []).append(e)
+    number_in_segment = {}
+    previous_start = {}
+    for p in event_packets:
+        seg = start_of.get(p["start"])
+        if seg is None:
+            continue
+        queue = by_segment.get(id(seg), [])
+        if not queue:
+            fail(f"cycle {p['start']}: event packet with no accept")
+            continue
+        seg_, edge, missing, number, count, words = queue.pop(0)
+        got = p["words"]
+        header = got[0]
+        events_checked += 1
+        event = number_in_segment.get(id(seg), 0)
+        number_in_segment[id(seg)] = event + 1
+        if got[1] != event & 0xFFFF:
+            fail(f"cycle {p['start']}: event number {got[1]}, expected {event}")
+        since = previous_start.get(id(seg), seg.first)
+        previous_start[id(seg)] = p["start"]
+        want_dropped = any(since <= e < p["start"] for e in dropped_at)
+        if bool(header & (1 << 13)) != want_dropped:
+            fail(f"cycle {p['start']}: dropped flag {(header >> 13) & 1}, expected {int(want_dropped)}")
+        if header & 0xF != count:
+            fail(f"cycle {p['start']}: {header & 0xF} frames, expected {count}")
+            continue
+        if bool(header & (1 << 12)) != missing:
+            fail(f"cycle {p['start']}: missing flag {(header >> 12) & 1}, expected {int(missing)}")
+        if header & (1 << 11):
+            marked += 1
+            steady = not any(edge - 3000 <= c <= edge for c in changed)
+            if seg.mark_errors == 0 and steady:
+                fail(f"cycle {p['start']}: overwritten flag with legal settings and no mark error")
+            continue
+        if got[2] != number:
+            fail(f"cycle {p['start']}: crossing {got[2]}, expected {number} (accept at {edge})")
+        for k, want in enumerate(words):
+            if want is not None and got[3 + k] != want:
+                fail(f"cycle {p['start']}: word {3 + k} is {got[3 + k]:04x}, expected {want:04x}")
+                break
+
+    status = "PASS" if not failures else "FAIL"
+    summary = (f"check {status}: {trg_checked} frames, {events_checked} event packets, "
+               f"{len(reply_packets)} replies, {len(dropped_at)} drops, {marked} overwritten")
+    if failures:
+        summary += "\n  " + "\n  ".join(failures)
+    return summary
