@@ -60,6 +60,14 @@ $(eval $(call eqcheck_run,$(EQCHECK_PARTITION),$(PARTITION),tools/eqcheck/$(PART
 .PHONY: eqcheck-partition
 eqcheck-partition: $(EQCHECK_PARTITION)/passed
 
+# The top resets some registers to 1, which the approved cells hold inverted on a
+# clear, so its registers are paired by behaviour (mode replace), not by name.
+EQCHECK_TOP := $(BUILD)/eqcheck/$(TOP)
+$(eval $(call eqcheck_run,$(EQCHECK_TOP),$(TOP),tools/eqcheck/$(TOP).yaml,$(SYNTH_TOP),$(BUILD)/synth/$(TOP)/reference.v,$(BUILD)/synth/$(TOP)/stages,$(TOP_MACROS)))
+
+.PHONY: eqcheck-top
+eqcheck-top: $(EQCHECK_TOP)/passed
+
 # The placed partition has its scan chains stitched. It is compared in functional
 # mode, with scan_en held low and the scan outputs taken off both sides.
 PARTITION_PLACED_NETLIST ?=
