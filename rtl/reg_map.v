@@ -25,9 +25,9 @@ module reg_map (
     input             evt_mark_error,
     input             evt_collision,
     // register values
-    output reg [8:0]  trig_latency,
-    output reg [2:0]  win_before,
-    output reg [2:0]  win_after,
+    output     [8:0]  trig_latency,
+    output     [2:0]  win_before,
+    output     [2:0]  win_after,
     output reg [1:0]  cmd_offset,
     // reply
     output            reply_valid,
@@ -135,26 +135,35 @@ clock_gate u_config_gate (
     .gated_clk   (config_clk)
 );
 
+// TRIG_LATENCY and WINDOW are stored XOR their reset values, so that every
+// flop resets to 0 and no flop with asynchronous set is needed.
+localparam [8:0] LATENCY_RESET = 9'd100;
+localparam [5:0] WINDOW_RESET = 6'o22;
+
+reg [8:0] latency_stored;
+reg [5:0] window_stored;
+
 always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-        trig_latency <= 9'd100;
-        win_before <= 3'd2;
-        win_after <= 3'd2;
+        latency_stored <= 9'd0;
+        window_stored <= 6'd0;
         cmd_offset <= 2'd0;
         scratch <= 16'd0;
     end else if (~refuse_write) begin
         if (latency_write)
-            trig_latency <= stage_data[8:0];
-        if (window_write) begin
-            win_before <= stage_data[2:0];
-            win_after <= stage_data[6:4];
-        end
+            latency_stored <= stage_data[8:0] ^ LATENCY_RESET;
+        if (window_write)
+            window_stored <= {stage_data[6:4], stage_data[2:0]} ^ WINDOW_RESET;
         if (offset_write)
             cmd_offset <= stage_data[1:0];
         if (scratch_write)
             scratch <= stage_data;
     end
 end
+
+assign trig_latency = latency_stored ^ LATENCY_RESET;
+assign win_after = window_stored[5:3] ^ WINDOW_RESET[5:3];
+assign win_before = window_stored[2:0] ^ WINDOW_RESET[2:0];
 
 // counters and sticky bits
 // Refusals are counted one cycle after the check, to keep the bounds check
