@@ -207,9 +207,9 @@ Before the first synthesis we took 18,000 placed cells at an average of
 15.7 um2, scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the SRAM-pin hold
 buffers included, so A_cells = 281,900 um2 (estimate), which needs
 531,900 um2 at 53%. The outline script holds the current figure, and the
-example below keeps this one. Each 64x64 SRAM is 784.48 x 64.36 um, and with a 10 um
-halo on the two sides that face the lane it takes A_m = 794.48 x 74.36 =
-59,080 um2. So A_p = 650,000 um2, or 0.650 mm2 (estimate).
+example below keeps this one. Each 64x64 SRAM is 784.48 x 64.36 um, and with
+a 10 um halo on the two sides that face the lane it takes A_m = 794.48 x
+74.36 = 59,080 um2. So A_p = 650,000 um2, or 0.650 mm2 (estimate).
 
 Die size
 ~~~~~~~~
@@ -456,11 +456,11 @@ clock cycles (up to one for the next edge and two for the stages). One
 Core reset alone, 16 ``clk_core`` cycles
    The run flag falls within 3 cycles, the ready flag one cycle later, and
    the held copy clears the rest of the core at the same edge. The write side
-   sees ready low within three ``clk_dl`` cycles (9 core cycles), and its
-   open flag falls one ``clk_dl`` cycle (3 core cycles) later. That is 3 + 1
-   + 9 + 3 = 16 cycles, after which no push can come. A reset this long ends
-   with the write side closed, so that the discard starts as soon as the
-   release has passed the synchronizer.
+   sees ready low within three ``clk_dl`` cycles (9 core cycles) and pushes
+   no more, and its open flag, which tells the core so, falls one ``clk_dl``
+   cycle (3 core cycles) later. That is 3 + 1 + 9 + 3 = 16 cycles. A reset
+   this long ends with the write side closed, so that the discard starts as
+   soon as the release has passed the synchronizer.
 
 Downlink reset alone, 8 ``clk_dl`` cycles
    The run flag falls within 3 cycles, which closes the write side, and the
