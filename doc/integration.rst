@@ -42,16 +42,16 @@ The outline is fixed from the first synthesis, and the final figures are those
 of the LEF.
 
 The neighbour takes the northeast corner, x > 0.6 W and y > 0.65 H, that is
-1,010.88 x 680.40 um above and east of (1,515.36, 1,262.52) um. The block puts
-no cell, no wire and no power strap in that area, on any layer, and its LEF
-has no obstruction there. The chip places the neighbour in this notch and
-treats the block's outline as the L. The block's area is 4.220 mm2.
+1,010.88 x 680.40 um above and east of (1,515.36, 1,262.52) um. The layout's
+die area is the L itself, and the block puts no cell, no wire and no power
+strap in the notch, on any layer. The chip places the neighbour there. The block's area is 4.220 mm2.
 
 Pins
 ----
 
-Signal pins are on the outline, on the signal layers (Metal1 to Metal5). The
-positions below follow the data flow. Exact pin shapes are in the LEF.
+Signal pins are on the outline, on Metal3 along the west edges and on Metal4
+along the south edges. The positions below follow the data flow, and the
+exact pin shapes are in the LEF.
 
 =====================================  ============================================
 Pins                                   Edge

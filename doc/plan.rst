@@ -271,8 +271,8 @@ the sorter want the column on the west side.
 The buffer SRAMs are 784.48 x 191.34 um (512x64) and 416.64 x 191.34 um
 (512x32). Side by side they need 1,201.1 um, more than the 1,081.0 um of the
 bar, and every signal pin of each is on one long edge (DR-7). The 512x64 is
-placed flush with the hub's south edge, mirrored so that its pins face
-north. The 512x32 sits above its west end with its pins facing south. The band
+placed flush with the hub's south edge at its east end, mirrored so that its
+pins face north. The 512x32 sits above its west end with its pins facing south. The band
 of 60 to 80 um between them holds the shared address, the write and read
 registers and the hold buffers, and the 512x64's east pins open north to the
 readout logic. The stack is about 453 um high, a little over a third of the
@@ -319,8 +319,8 @@ Partition ports
 Every partition data port is registered at the partition boundary, and so is
 the top's end of each of these nets. The wire between the two registers is
 shared evenly, so each side gets half a period. Port budgets count from the
-mean clock arrival at the port registers, which the sign-off helper in the SDC
-takes care of after the clock tree is built.
+mean clock arrival at the port registers, which the sign-off command's SDC
+procedure takes care of after the clock tree is built.
 
 With T = 8.3167 ns, half a period is 4.16 ns. The partition's SDC sets
 ``-max`` input and output delays of 4.16 ns on every port but the clock and
@@ -386,7 +386,7 @@ net. Scan capture uses the functional clocks.
 
 ``clk_core`` enters near the inner corner. The top's tree reaches each
 partition's clock pin, the hub's flops and SRAMs, and the west strip through
-the channel between ``u_part1`` and ``u_part2``. It is balanced to the
+the channels between the partitions, which are kept clear of other logic. It is balanced to the
 partitions' internal latency from their timing views, so that the strip's
 sample registers and the partitions' input registers are clocked within
 about 150 ps of each other. The data path between them is short, and this
