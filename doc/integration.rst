@@ -49,8 +49,8 @@ strap in the notch, on any layer. The chip places the neighbour there. The block
 Pins
 ----
 
-Signal pins are on the outline, on Metal3 along the west edges and on Metal4
-along the south edges. The positions below follow the data flow, and the
+Signal pins are on the outline, on Metal3 along its vertical edges and on
+Metal4 along its horizontal edges. The positions below follow the data flow, and the
 exact pin shapes are in the LEF.
 
 =====================================  ============================================
