@@ -79,7 +79,7 @@ ifneq ($(RTL_REV),)
 	rm -rf $(RTL_DIR)
 	mkdir -p $(RTL_DIR)
 	git archive $(RTL_REV) rtl | tar -x -C $(RTL_DIR) --strip-components=1
-	git rev-parse $(RTL_REV) > $@
+	git log -1 --format=%H $(RTL_REV) -- rtl > $@
 else
 	mkdir -p $(@D)
 	echo "working tree" > $@
@@ -94,7 +94,7 @@ synth-top: $(SYNTH_TOP) $(APPROVED_CELLS)
 
 counts: $(SYNTH_PARTITION) $(SYNTH_TOP)
 	$(PYTHON) scripts/cell_counts.py $(PARTITION)=$(SYNTH_PARTITION) $(TOP)=$(SYNTH_TOP) \
-	    $(foreach macro,$(ALL_MACROS),--macro $(macro))
+	    --liberty $(STDCELL_LIB_SLOW) $(foreach macro,$(ALL_MACROS),--macro $(macro))
 
 # The partition is synthesized at each tail length, and the top once, to size the chip.
 synth-tail-table: $(BUILD)/synth/tail/table.rst
@@ -107,7 +107,7 @@ $(BUILD)/synth/tail/inputs.sha256: $(SYNTH_TAIL) $(SYNTH_TOP) FORCE
 
 $(BUILD)/synth/tail/table.rst: $(BUILD)/synth/tail/inputs.sha256
 	$(PYTHON) scripts/tail_table.py $(foreach length,$(TAIL_LENS),$(length)=$(BUILD)/synth/tail/$(length)/synth.v) \
-	    --top $(SYNTH_TOP) --partition-added 1800 --top-added 1500 \
+	    --top $(SYNTH_TOP) --partition-added 1800 --top-added 1500 --liberty $(STDCELL_LIB_SLOW) \
 	    $(foreach macro,$(ALL_MACROS),--macro $(macro)) > $@
 
 include tools/tools.mk
