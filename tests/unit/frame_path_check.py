@@ -270,3 +270,36 @@ def check_run(stimulus, outputs):
     if failures:
         summary += "\n  " + "\n  ".join(failures)
     return summary
+
+
+STIMULUS_FIELDS = (
+    ("smp_data", 0, 104), ("smp_mark", 104, 1), ("rst_n", 105, 1), ("cand_found", 106, 8),
+    ("cand_energy", 114, 80), ("cmd_fast_valid", 194, 1), ("cmd_fast_reset", 195, 1),
+    ("cmd_delay", 196, 4), ("trig_latency", 200, 9), ("win_before", 209, 3), ("win_after", 212, 3),
+    ("cmd_offset", 215, 2), ("reply_valid", 217, 1), ("reply_addr", 218, 11), ("reply_data", 229, 16),
+)
+OUTPUT_FIELDS = (
+    ("part_smp", 0, 104), ("part_phase", 104, 2), ("trg_data", 106, 32), ("trg_first", 138, 1),
+    ("ro_data", 139, 16), ("ro_valid", 155, 1), ("ro_first", 156, 1), ("reply_busy", 157, 1),
+    ("locked", 158, 1), ("last_phase", 159, 2), ("crossing", 161, 12), ("events", 173, 16),
+    ("evt_dropped", 189, 1), ("evt_marked", 190, 1), ("evt_mark_error", 191, 1), ("evt_collision", 192, 1),
+)
+
+
+def unpack(value, fields):
+    return {name: (value >> low) & ((1 << width) - 1) for name, low, width in fields}
+
+
+def read_case(case_dir):
+    with open(f"{case_dir}/stimulus.hex") as f:
+        stimulus = [unpack(int(line, 16), STIMULUS_FIELDS) for line in f if line.strip()]
+    with open(f"{case_dir}/expected.hex") as f:
+        outputs = [unpack(int(line, 16), OUTPUT_FIELDS) for line in f if line.strip()]
+    return stimulus, outputs
+
+
+if __name__ == "__main__":
+    import sys
+    result = check_run(*read_case(sys.argv[1]))
+    print(result)
+    sys.exit(0 if result.startswith("check PASS") else 1)

@@ -46,6 +46,24 @@ for kind in clean maxlat burst random; do
     done
 done
 
+# The kept bad case has bit 0 of one readout frame word flipped in its
+# expected outputs: the RTL comparison must find exactly that cycle, and the
+# interface check must find the word.
+bad=tests/cases/frame_path/flipped_readout
+lines=$(wc -l < "$bad/expected.hex")
+result=$("$obj/Vtb_frame_path" +case="$bad" +cycles="$lines" | grep "FRAME PATH" || true)
+echo "bad case: $result"
+case $result in
+    "FRAME PATH FAIL 1 "*) ;;
+    *) failed=1 ;;
+esac
+if check=$(python3 tests/unit/frame_path_check.py "$bad"); then
+    echo "bad case check passed"
+    failed=1
+else
+    echo "bad case: $check" | head -2
+fi
+
 if [ "$failed" -ne 0 ]; then
     echo "FRAME PATH UNIT FAIL"
     exit 1
