@@ -89,6 +89,7 @@ module frame_sorter (
     frame_merge4 u_merge_groups (
         .a(group_low),
         .b(group_high),
+        .b_valid(1'b1),
         .out(cycle_list)
     );
 
@@ -109,8 +110,6 @@ module frame_sorter (
     // merge of the three phases
     localparam [63:0] EMPTY = 64'd0;
 
-    wire [63:0] list_1 = (list_phase == 2'd1) ? list : EMPTY;
-    wire [63:0] list_2 = (list_phase == 2'd2) ? list : EMPTY;
     wire [63:0] merged_01;
     wire [63:0] merged_012;
     reg  [63:0] lists_01;
@@ -118,13 +117,15 @@ module frame_sorter (
 
     frame_merge4 u_merge_phase1 (
         .a(list_before),
-        .b(list_1),
+        .b(list),
+        .b_valid(list_phase == 2'd1),
         .out(merged_01)
     );
 
     frame_merge4 u_merge_phase2 (
         .a(lists_01),
-        .b(list_2),
+        .b(list),
+        .b_valid(list_phase == 2'd2),
         .out(merged_012)
     );
 
