@@ -1,10 +1,14 @@
-# Command lines of the synthesis (gatesyn) and equivalence (eqcheck) tools
+# Command lines of the synthesis (gatesyn), equivalence (eqcheck) and layout (laypnr) tools
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# the router's session for one flow script, which ends with the script
+PNR ?= $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # synthesis of one run: folder, top, constraints, macros, black boxes, parameters
 define synth_run
