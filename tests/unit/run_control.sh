@@ -7,6 +7,14 @@ mkdir -p "$out"
 
 python3 "$root/tests/unit/control_case.py" "$out/cases"
 
+# the FIFO handshake on the model with synchronizer jitter, and a broken variant that must fail
+python3 "$root/tests/unit/fifo_jitter.py" | tail -1
+if python3 "$root/tests/unit/fifo_jitter.py" --runs 1 --no-discard >"$out/jitter_bad.log" 2>&1; then
+    echo "fifo_jitter --no-discard: passed, but must fail"
+    exit 1
+fi
+echo "fifo_jitter --no-discard: fails as it must"
+
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module control_tb \
     --Mdir "$out/obj" -o control_tb \
     "$root/tests/unit/control_tb.sv" "$root/tests/unit/clock_gate_cell.v" \
