@@ -1,0 +1,140 @@
+Synthesis of both levels and the tail length
+============================================
+
+Both levels were synthesized at full size from the RTL as committed at
+``e5ec58b``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+the functional constraints of each level. The partition is synthesized by
+itself. The top is synthesized with the partition as a black box, so its
+netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
+leaves the partitions out. Registers keep their names and polarity, which
+costs some percent of cells but lets sign-off check the netlist against the
+RTL register by register. ``make synth-partition``, ``make synth-top`` and
+``make synth-tail-table`` repeat the runs.
+
+Cell counts
+-----------
+
+stamp: build/synth/tpg_partition/inputs.sha256 changed
+Note: [PROOF-001] self-check: proved, each step from the design as read to the netlist
+Note: [FLOW-040] 21608 cells, 2649 of them registers, area 416175.8; the clock of 8.32 ns is met with 0.10 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Note: [FLOW-041] the clock looks loose: by a guess without loads, a build for speed would have some 2.45 ns to spare, and gatesyn trades spare time for area. If a shorter period is worth area, shorten the clock; or --tradeoff k (synthesize -tradeoff k) frees the period and takes 1% of it to be worth k% of area
+Note: [FLOW-046] the latest path runs from g_lane[1].u_lane.u_tail.energy_s[3][1]$_DFF_PN0_/Q to g_lane[1].u_lane.u_tail.corr[86]$_DFF_PN0_/D; report_estimate (in the flow synth_estimate.txt) shows the paths, figures and operators behind FLOW-040
+cells 21608
+registers 2649
+area 416175.827
+worst slack -1.1573
+stamp: build/synth/laholm_tpg/inputs.sha256 changed
+Note: [PROOF-001] self-check: proved, each step from the design as read to the netlist
+Note: [FLOW-040] 10272 cells, 2181 of them registers, area 413385.1; the clock of 8.32 ns is met with 0.71 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Note: [FLOW-046] the latest path runs from u_frame_path.u_buffer.u_ram_low.u_macro/A_DOUT[11] to u_frame_path.u_buffer.read_data[11]$_DFFE_PP0P_/D; report_estimate (in the flow synth_estimate.txt) shows the paths, figures and operators behind FLOW-040
+cells 10272
+registers 2181
+area 413385.150
+worst slack 0.5546
+=============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
+Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
+=============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
+tpg_partition  21,606  587      21,017                    2,649      12           2     2       315,198          353,888              
+laholm_tpg     10,266  427      9,837                     2,181      23           2     6       183,563          215,344              
+=============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
+
+Both netlists pass the approved-list check (``make check-approved``). Cell
+area counts standard cells only, once with the registers as synthesized and
+once with every register swapped for its scan flop, as the floorplan step
+does. The plan's estimate before synthesis was 281,900 um2 of placed cells in
+a partition at TAIL_LEN 5, scan flops and hold buffers included. The
+synthesized partition is already 353,888 um2 before hold repair, so
+the outline must be redone with the synthesized area, as the plan says.
+
+Tail length
+-----------
+
+The partition was synthesized at each TAIL_LEN from 4 to 7 (DR-9). The chip
+figure adds four partitions and the top. The placed estimate adds the plan's
+allowance for the clock tree, SRAM-pin hold repair and ties, 1,800 cells a
+partition and 1,500 at the top.
+
+========  ===============  ========================  =========  ===============  ================  ======================  ===========
+TAIL_LEN  Partition cells  Without buffers and ties  Registers  Cell area (um2)  Chip synthesized  Chip placed (estimate)  From 85,000
+========  ===============  ========================  =========  ===============  ================  ======================  ===========
+4         19,697           19,216                    2,493      327,730          90,082            98,782                  +13,782    
+5         21,606           21,017                    2,649      353,888          97,718            106,418                 +21,418    
+6         22,104           21,490                    2,805      369,000          99,710            108,410                 +23,410    
+7         23,240           22,543                    2,961      386,625          104,254           112,954                 +27,954    
+========  ===============  ========================  =========  ===============  ================  ======================  ===========
+
+Every tail length lands above the planned 85,000 placed cells, and
+TAIL_LEN = 4 comes nearest, at 98,782 (estimate). The partition is the
+cause: it synthesizes to about 21,606 cells at TAIL_LEN 5 against
+the 16,200 that the plan left for its logic, while the top is below its
+estimate (11,294 cells against 11,500). A step of TAIL_LEN adds
+498 to 1,909 cells a partition. The planned size is therefore corrected to
+about 98,782 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+The RTL's default tail length, and the model's, must follow the choice.
+
+Timing after synthesis
+----------------------
+
+Synthesis estimates the layout (wires, clock tree, buffers at the ports) and
+reports the worst setup slack at the slow corner under the functional
+constraints. It also times the netlist with ideal clocks and wire loads by
+fan-out alone, before any repair, which is the more pessimistic figure. The
+paths below are the ones that placement has to hold.
+
+=============  ==========================  =======================================
+Level          Layout estimate (ns)        Ideal clocks, wires by fan-out (ns)
+=============  ==========================  =======================================
+tpg_partition  +0.10                       -1.157 (total -92.73)
+laholm_tpg     +0.71                       +0.555 (total 0.00)
+=============  ==========================  =======================================
+
+The worst paths of each kind, by the timing with ideal clocks:
+
+=============  ==========  ============================================  =============================================
+Level          Slack (ns)  Start register                                End register                                 
+=============  ==========  ============================================  =============================================
+tpg_partition  -1.157      ``g_lane[0].u_lane.u_filter.phase_l[1]``      ``g_lane[0].u_lane.u_filter.product[4][22]``
+tpg_partition  -0.880      ``g_lane[1].u_lane.u_tail.energy_s[3][3]``    ``g_lane[1].u_lane.u_tail.corr[32]``
+tpg_partition  -0.867      ``g_lane[0].u_lane.u_filter.product[0][1]``   ``g_lane[0].u_lane.u_filter.y[19]``
+tpg_partition  -0.845      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][16]``
+laholm_tpg     +0.555      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.header_overwritten``
+laholm_tpg     +0.555      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.marked``
+laholm_tpg     +0.751      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[59]``
+laholm_tpg     +0.761      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_frame_path.u_buffer.read_data[84]``
+=============  ==========  ============================================  =============================================
+
+A reading of both netlists in OpenSTA with the committed constraints (ideal
+clocks, no wires) fails only on the reset nets, which synthesis leaves
+unbuffered for placement. The synchronized core reset drives about 2,650
+flops in a partition and 1,800 at the top in one net, and at the top the
+same net also reaches the enables of the register-bank clock gates.
+Placement builds these trees.
+
+Equivalence
+-----------
+
+``make eqcheck-partition`` compares the partition's netlist with its RTL
+register by register, with the SRAMs compared at their pins. On these
+netlists it passed. ``make eqcheck-top`` compares the top's netlist
+with the partitions and SRAMs as boxes, and it passed. At the top, registers that reset to 1 are held inverted
+behind a clear, because the approved list has no flop with an asynchronous
+set, so that job pairs registers by behaviour instead of by name.
+
+The checks were seen to fail on bad inputs. The approved-list check fails on
+``tests/cases/netlist_and4.v`` (exit 1, "sg13g2_and4_1: 1 instances,
+removed"). The equivalence check of the partition fails (exit 1,
+not equivalent, at the address of a tail SRAM) on the synthesized netlist
+edited by ``tests/cases/netlist_swapped_gate.sed``, which turns one NAND into
+a NOR.
+
+Not run or not checked
+----------------------
+
+- The equivalence job of the placed, stitched partition
+  (``make eqcheck-partition-placed``) has only been tried on a netlist whose
+  registers were swapped and chained by a throwaway script, since no placed
+  netlist exists yet. It passed there with the scan enable held low.
+- The placed counts in the tail table are estimates from the plan's
+  allowances, not from a placement.
+- The shift-mode constraints were read by the early sign-off run only. No
+  timing of either netlist in shift mode was looked at beyond that.
