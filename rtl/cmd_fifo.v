@@ -4,8 +4,8 @@
 // FIFO resets (both domains in reset) clear them. The write side pushes while
 // the core's ready flag and its own run flag are high. The core sees the
 // write pointer through a synchronizer and three more stages, so that a
-// command arrives exactly five core edges after the first core edge that
-// follows its push. After a core reset the read side discards one entry per
+// command pushed between core edges k-1 and k is in cmd_data in the cycle
+// that starts with edge k+5. After a core reset the read side discards one entry per
 // cycle until it has caught up with a closed write side, then raises ready.
 module cmd_fifo (
     input             scan_en,

@@ -112,8 +112,8 @@ class CmdFifo:
     by the FIFO resets (both domains in reset). The write side pushes only
     while the core's ready flag, synchronized, and its own run flag are high.
     The read side sees the write pointer through a synchronizer and three more
-    stages, so that a command arrives a fixed five core cycles after the
-    clk_dl edge that pushed it. After a core reset it discards entries one per
+    stages, so that a command pushed between core edges k-1 and k is in the
+    command register in the cycle that starts with edge k+5. After a core reset it discards entries one per
     cycle until it has caught up with a closed write side, then raises ready.
     """
 

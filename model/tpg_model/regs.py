@@ -33,9 +33,10 @@ class RegMap:
     """reg_map: a configuration command is staged one cycle, then applied.
 
     Top registers change at the edge that starts cycle a+2 for a command that
-    arrives in cycle a. Partition accesses leave on the registered bus in
-    cycle a+2. A read is refused at its arrival when the reply buffer is busy
-    or a read is still in flight.
+    arrives in cycle a, and a refusal is counted at the edge that starts a+3.
+    Partition accesses leave on the registered bus in cycle a+2. A read is
+    refused at its arrival when the reply buffer is busy or a read is still
+    in flight.
     """
 
     def __init__(self):
