@@ -5,8 +5,9 @@
 // the core's ready flag and its own run flag are high. The core sees the
 // write pointer through a synchronizer and three more stages, so that a
 // command pushed between core edges k-1 and k is in cmd_data in the cycle
-// that starts with edge k+5. After a core reset the read side discards one entry per
-// cycle until it has caught up with a closed write side, then raises ready.
+// that starts with edge k+5. After a core reset the read side discards one
+// entry per cycle until it has caught up with a closed write side, then
+// raises ready.
 module cmd_fifo (
     input             scan_en,
     // clk_dl side
