@@ -22,6 +22,8 @@ module tpg_lane_correct #(
     output reg  [9:0]             energy_d
 );
 
+    // Decisions stay off for 24 cycles after a start, eight per channel, so
+    // that the first one reported reads only values of samples taken after it.
     localparam HOLDOFF = 5'd24;
 
     function [19:0] saturate;

@@ -2,6 +2,7 @@
 """Random stimulus for tpg_partition and the model's expected outputs."""
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -258,6 +259,23 @@ def pack_outputs(outputs):
     return word
 
 
+def stop_on_pulse(rng, partition, stimulus):
+    """Now and then, stop a lane so that its last datapath edge leaves a
+    found pulse in its decision register, then restart it."""
+    if stimulus.commands or stimulus.gap or stimulus.reset_left or rng.random() > 0.005:
+        return
+    ahead = copy.deepcopy(partition)
+    idle = {"rst_core_n": 1}
+    ahead.step(idle)
+    ahead.step(idle)
+    for index, lane in enumerate(ahead.lanes):
+        if lane.found_d and lane.run and stimulus.running[index]:
+            stimulus.stop(index)
+            stimulus.load_tail(index, rng.randint(0, 1))
+            stimulus.start(index)
+            return
+
+
 def check_interface(cycle, inputs, outputs, partition, stopped, tail_reads):
     """Rules of the interface specification that the model must keep."""
     if not outputs["cfg_rvalid"] and outputs["cfg_rdata"]:
@@ -294,7 +312,7 @@ def main():
     partition = Partition(tail_len=args.tail_len)
     stimulus = Stimulus(rng, args.tail_len, args.stress, args.swing)
     stimulus.reset_left = 4
-    counts = {"found": 0, "rvalid": 0, "tail_reads": 0, "rejected": 0, "starts": 0}
+    counts = {"found": 0, "rvalid": 0, "tail_reads": 0, "rejected": 0, "starts": 0, "frozen_on_pulse": 0}
     rejected_before = [0, 0]
     tail_reads = []
 
@@ -302,6 +320,7 @@ def main():
     with open(os.path.join(args.out, "stimulus.hex"), "w") as stim, \
             open(os.path.join(args.out, "expected.hex"), "w") as expect:
         for cycle in range(args.cycles):
+            stop_on_pulse(rng, partition, stimulus)
             inputs = stimulus.next_inputs(cycle, args.cycles)
             stopped = [not lane.run for lane in partition.lanes]
             outputs = partition.step(inputs)
@@ -315,6 +334,8 @@ def main():
                 counts["starts"] += 1 if lane.run and not lane.run_d else 0
                 counts["rejected"] += lane.tail_rejected and not rejected_before[index]
             rejected_before = [lane.tail_rejected for lane in partition.lanes]
+            for lane in partition.lanes:
+                counts["frozen_on_pulse"] += lane.found_d and not lane.run and lane.run_d
     print(" ".join(f"{key}={value}" for key, value in counts.items()))
 
 
