@@ -2,7 +2,7 @@ Synthesis of both levels and the tail length
 ============================================
 
 Both levels were synthesized at full size from the RTL as committed at
-``e5ec58b``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+``0b1c8ed``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
 the functional constraints of each level. The partition is synthesized by
 itself. The top is synthesized with the partition as a black box, so its
 netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
@@ -14,23 +14,6 @@ RTL register by register. ``make synth-partition``, ``make synth-top`` and
 Cell counts
 -----------
 
-stamp: build/synth/tpg_partition/inputs.sha256 changed
-Note: [PROOF-001] self-check: proved, each step from the design as read to the netlist
-Note: [FLOW-040] 21608 cells, 2649 of them registers, area 416175.8; the clock of 8.32 ns is met with 0.10 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-Note: [FLOW-041] the clock looks loose: by a guess without loads, a build for speed would have some 2.45 ns to spare, and gatesyn trades spare time for area. If a shorter period is worth area, shorten the clock; or --tradeoff k (synthesize -tradeoff k) frees the period and takes 1% of it to be worth k% of area
-Note: [FLOW-046] the latest path runs from g_lane[1].u_lane.u_tail.energy_s[3][1]$_DFF_PN0_/Q to g_lane[1].u_lane.u_tail.corr[86]$_DFF_PN0_/D; report_estimate (in the flow synth_estimate.txt) shows the paths, figures and operators behind FLOW-040
-cells 21608
-registers 2649
-area 416175.827
-worst slack -1.1573
-stamp: build/synth/laholm_tpg/inputs.sha256 changed
-Note: [PROOF-001] self-check: proved, each step from the design as read to the netlist
-Note: [FLOW-040] 10272 cells, 2181 of them registers, area 413385.1; the clock of 8.32 ns is met with 0.71 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-Note: [FLOW-046] the latest path runs from u_frame_path.u_buffer.u_ram_low.u_macro/A_DOUT[11] to u_frame_path.u_buffer.read_data[11]$_DFFE_PP0P_/D; report_estimate (in the flow synth_estimate.txt) shows the paths, figures and operators behind FLOW-040
-cells 10272
-registers 2181
-area 413385.150
-worst slack 0.5546
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
@@ -57,19 +40,19 @@ partition and 1,500 at the top.
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 TAIL_LEN  Partition cells  Without buffers and ties  Registers  Cell area (um2)  Chip synthesized  Chip placed (estimate)  From 85,000
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
-4         19,697           19,216                    2,493      327,730          90,082            98,782                  +13,782    
-5         21,606           21,017                    2,649      353,888          97,718            106,418                 +21,418    
-6         22,104           21,490                    2,805      369,000          99,710            108,410                 +23,410    
-7         23,240           22,543                    2,961      386,625          104,254           112,954                 +27,954    
+4         19,697           19,216                    2,493      327,730          89,054            97,754                  +12,754    
+5         21,606           21,017                    2,649      353,888          96,690            105,390                 +20,390    
+6         22,104           21,490                    2,805      369,000          98,682            107,382                 +22,382    
+7         23,240           22,543                    2,961      386,625          103,226           111,926                 +26,926    
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 
 Every tail length lands above the planned 85,000 placed cells, and
-TAIL_LEN = 4 comes nearest, at 98,782 (estimate). The partition is the
+TAIL_LEN = 4 comes nearest, at 97,754 (estimate). The partition is the
 cause: it synthesizes to about 21,606 cells at TAIL_LEN 5 against
 the 16,200 that the plan left for its logic, while the top is below its
-estimate (11,294 cells against 11,500). A step of TAIL_LEN adds
+estimate (10,266 cells against 11,500). A step of TAIL_LEN adds
 498 to 1,909 cells a partition. The planned size is therefore corrected to
-about 98,782 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+about 97,754 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
 The RTL's default tail length, and the model's, must follow the choice.
 
 Timing after synthesis
