@@ -3,8 +3,8 @@
 // A reset of this domain alone is synchronized in both directions: run falls
 // two edges after the port, which stops the FIFO pointer of this domain, and
 // rst_sync_n follows one edge later for the rest of the domain. Only both_n,
-// low while both reset ports are low, clears these flops asynchronously, and
-// fifo_rst_n, the FIFO pointer reset, follows it alone.
+// low while both reset ports are low, clears the two synchronizers
+// asynchronously, and fifo_rst_n, the FIFO pointer reset, follows it alone.
 module reset_sync (
     input  clk,
     input  rst_n,
@@ -26,8 +26,11 @@ sync2 u_run_sync (
     .q     (run_sync)
 );
 
-always @(posedge clk or negedge both_n) begin
-    if (!both_n)
+// Cleared from the FIFO reset, so that the raw ports reach only
+// synchronizers, and from the port in test mode, so that scan shifting
+// never clears it.
+always @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n)
         hold_n <= 1'b0;
     else
         hold_n <= run_sync;
