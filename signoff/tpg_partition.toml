@@ -1,0 +1,31 @@
+# Laholm-TPG partition, tested where it stands in the top's testbench
+include = "signoff/tpg_partition.limits.toml"
+design = "designs/tpg_partition.json"
+
+# Layout paths follow the build; they exist once the flow has run
+[files]
+synth = "build/synth/tpg_partition/synth.v"
+def = "build/pnr/tpg_partition/final.def"
+gds = "build/pnr/tpg_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpg_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpg_partition.shift.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
