@@ -93,6 +93,19 @@ flops in a partition and 1,800 at the top in one net, and at the top the
 same net also reaches the enables of the register-bank clock gates.
 Placement builds these trees.
 
+Constraints
+-----------
+
+The constraints of both levels were read by an early sign-off run on these
+netlists, in both modes (lock, sdc, constrained and exceptions). The top
+passes. The partition passes constrained and exceptions, and fails sdc only
+because its sign-off configuration gives no port budgets yet: every partition
+port is registered, so the constraints give each side half a cycle, and the
+configuration needs port entries of 0 to 4.158 ns in the functional mode and
+0 to 20 ns in shift, with the ``sg13g2_buf_4`` driver and a 10 fF load. With
+those entries, in a configuration of our own under ``build/``, the partition
+passes too.
+
 Equivalence
 -----------
 
