@@ -7,6 +7,7 @@ PNR_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PNR_PART := $(PNR_DIR)/$(PARTITION)
 PNR_TOP := $(PNR_DIR)/$(TOP)
 FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/outline.tcl
@@ -16,10 +17,12 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/outli
         layout-images signoff-early-partition test-check-floorplan
 
 # stage: level folder, script, netlist, constraints
+# A constraint that matches nothing fails the stage.
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) DONT_USE=$(DONT_USE) \
     THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) \
-    $(PNR) flow/$(notdir $(1))/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }
+    $(PNR) flow/$(notdir $(1))/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }; \
+    ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(1)/$(2).log
 
 # partition
 floorplan-partition: $(PNR_PART)/2_pdn.odb
@@ -86,11 +89,11 @@ $(PNR_TOP)/3_place.odb: $(PNR_TOP)/place.sha256
 check-floorplan: check-floorplan-partition check-floorplan-top
 check-floorplan-partition: $(PNR_PART)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) --def $(PNR_PART)/3_place.def \
-	    --floorplan-def $(PNR_PART)/1_floorplan.def --lef $(TECH_LEF) --lef $(STDCELL_LEF) \
-	    --lef $(call macro_lef,$(PARTITION_MACROS)) --flow flow
+	    --floorplan-def $(PNR_PART)/1_floorplan.def --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	    $(foreach lef,$(call macro_lef,$(PARTITION_MACROS)),--lef $(lef)) --flow flow
 check-floorplan-top: $(PNR_TOP)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --def $(PNR_TOP)/3_place.def \
-	    --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(call macro_lef,$(TOP_MACROS)) \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach lef,$(call macro_lef,$(TOP_MACROS)),--lef $(lef)) \
 	    --lef $(PNR_PART)/$(PARTITION).lef --flow flow
 
 # The check itself: a partition that keeps the plan passes, and one with lane
@@ -99,9 +102,9 @@ check-floorplan-top: $(PNR_TOP)/3_place.odb
 CHECK_CASES := tests/cases/check_floorplan
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) --def $(CHECK_CASES)/partition_good.def \
-	    --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(call macro_lef,$(PARTITION_MACROS))
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach lef,$(call macro_lef,$(PARTITION_MACROS)),--lef $(lef))
 	! $(PYTHON) scripts/check_floorplan.py --level $(PARTITION) --def $(CHECK_CASES)/partition_bad.def \
-	    --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(call macro_lef,$(PARTITION_MACROS)) \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach lef,$(call macro_lef,$(PARTITION_MACROS)),--lef $(lef)) \
 	    > $(BUILD)/check_floorplan_bad.log
 	cat $(BUILD)/check_floorplan_bad.log
 	test "$$(grep -c '^FAIL' $(BUILD)/check_floorplan_bad.log)" = 3
@@ -114,13 +117,13 @@ LAYOUT_IMAGES := doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 layout-images: $(LAYOUT_IMAGES)
 
 doc/images/$(PARTITION)_placed.png: $(PNR_PART)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_PART)/3_place.def IMAGE=$@ IMAGE_WIDTH=900 \
-	    LEFS="$(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(PARTITION_MACROS))" \
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_PART)/3_place.def IMAGE=$@ IMAGE_WIDTH=600 \
+	    LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(call macro_lef,$(PARTITION_MACROS))" \
 	    $(OPENROAD) -exit scripts/layout_image.tcl > $(PNR_PART)/image.log 2>&1
 
 doc/images/$(TOP)_placed.png: $(PNR_TOP)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/3_place.def IMAGE=$@ IMAGE_WIDTH=900 \
-	    LEFS="$(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/3_place.def IMAGE=$@ IMAGE_WIDTH=600 \
+	    LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit scripts/layout_image.tcl > $(PNR_TOP)/image.log 2>&1
 
 # Constraints and taps of the placed partition

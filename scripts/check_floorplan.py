@@ -365,8 +365,10 @@ def check_partition(args, macros):
                        f"{name} is not at the east end")
         fail.check(signal_pin_side(components[south], macros) == "N", f"{south} pins do not face north into lane 0")
         fail.check(signal_pin_side(components[north], macros) == "S", f"{north} pins do not face south into lane 1")
-        fail.check("lane0" in south.replace("_", "") or "lane0" not in north.replace("_", ""),
-                   f"{south} on the south edge is not lane 0's memory")
+        lanes = {name: re.search(r"lane\D?(\d)", name) for name in srams}
+        if fail.check(all(lanes.values()), f"partition: tail memories {srams} name no lane"):
+            fail.check(lanes[south].group(1) == "0" and lanes[north].group(1) == "1",
+                       f"{south} on the south edge is not lane 0's memory")
         check_macro_keepout(fail, design, macros, srams, outline["sram_halo"], "partition")
         east_floor = boxes[south][3] + outline["sram_halo"]
     else:

@@ -7,6 +7,7 @@ read_liberty $partition_views/${partition}_slow.lib
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
+check_constraints [list "$synchronizer_first_stage/D"]
 set_kit_dont_use
 
 # The partition's abstract must be the block this outline was sized for

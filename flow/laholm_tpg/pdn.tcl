@@ -35,6 +35,7 @@ add_pdn_connect -grid frame_sram -layers {Metal4 Metal5}
 add_pdn_connect -grid frame_sram -layers {Metal5 TopMetal1}
 
 pdngen
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 

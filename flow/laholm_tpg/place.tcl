@@ -18,11 +18,13 @@ global_placement -density 0.6 -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+check_placement -verbose
+check_supply_pins
+check_constraints [list "$synchronizer_first_stage/D"]
 estimate_parasitics -placement
 
 write_stage 3_place
 report_stage 3_place
 
 # Congestion, strip s beside u_part3 above all
-global_route -allow_congestion -congestion_report_file $::env(BUILD_DIR)/3_place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $::env(BUILD_DIR)/3_place_congestion.rpt

@@ -23,5 +23,7 @@ set partition_halo 2.0
 set core_chains {32 33 34 35 36 37}
 set dl_chains {38}
 
-# First stages of the two-flop synchronizers (sync2), by instance name
-set synchronizer_first_stage {*_sync*meta*}
+# First stages of the two-flop synchronizers: the register meta of every
+# sync2 instance, all of which are named u_*_sync. Their D inputs come from
+# the other clock or a reset port and are untimed on purpose.
+set synchronizer_first_stage {*_sync.meta*}

@@ -1,7 +1,7 @@
 # IHP SG13G2 views, tracks and wire values shared by both levels
 
 set ::kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set ::kit_rc_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 array set ::kit_corner_lib {
   slow sg13g2_stdcell_slow_1p08V_125C
@@ -14,9 +14,12 @@ array set ::kit_corner_sram {
   typ  typ_1p20V_25C
 }
 
+# Technology and cell LEF come from the flow platform, whose layers, vias
+# and cells sign-off holds the layout to; Liberty is the kit's, as in
+# synthesis.
 proc read_kit_views {corner srams} {
-  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::kit_platform/lef/sg13g2_tech.lef
+  read_lef $::kit_platform/lef/sg13g2_stdcell.lef
   foreach sram $srams {
     read_lef $::kit_dir/sg13g2_sram/lef/$sram.lef
   }
@@ -50,12 +53,12 @@ proc make_kit_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
   }
-  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
 proc set_kit_wire_values {} {
-  source $::kit_rc_dir/setRC.tcl
+  source $::kit_platform/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
   # Metal2 carries most pin access, so it gets the largest cut
@@ -102,4 +105,61 @@ proc report_stage {name} {
     puts $figures "$key $value"
   }
   close $figures
+}
+
+# Stops the flow on constraints that leave an endpoint untimed or a clock
+# pin unclocked. Endpoints matching one of the exempt patterns are listed
+# but let through.
+proc check_constraints {{exempt {}}} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set text [sta::redirect_string_end]
+
+  set gaps {}
+  set let_through {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[string match "Warning: There are*" $line]} {
+      set heading $line
+      continue
+    }
+    if {$line eq "" || [string match {\[*} $line] || ![info exists heading]} {
+      continue
+    }
+    set exempted 0
+    if {[string match "*unconstrained endpoints*" $heading]} {
+      foreach pattern $exempt {
+        if {[string match $pattern $line]} {
+          set exempted 1
+        }
+      }
+    }
+    if {$exempted} {
+      lappend let_through $line
+    } else {
+      lappend gaps "$heading $line"
+    }
+  }
+  foreach pin $let_through {
+    puts "untimed synchronizer input: $pin"
+  }
+  if {[llength $gaps] > 0} {
+    error "constraints leave gaps:\n[join $gaps \n]"
+  }
+}
+
+# Stops the flow on any supply pin off the grid's nets
+proc check_supply_pins {} {
+  global_connect
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "[llength $loose] supply pins unconnected, such as [lrange $loose 0 4]"
+  }
 }

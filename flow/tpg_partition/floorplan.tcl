@@ -5,6 +5,7 @@ read_kit_views slow [list $tail_sram]
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
+check_constraints
 set_kit_dont_use
 
 # Outline

@@ -16,8 +16,13 @@ global_placement -density 0.62 -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+check_placement -verbose
+check_supply_pins
+check_constraints
 estimate_parasitics -placement
 
 write_stage 3_place
 report_stage 3_place
+
+# Congestion
+global_route -verbose -allow_congestion -congestion_report_file $::env(BUILD_DIR)/3_place_congestion.rpt
