@@ -7,7 +7,8 @@ old value at random when the other side changed it since the last sample, and
 the run checks the FIFO's rules under resets of both domains at their minimum
 lengths and longer:
 
-- commands are delivered in push order, none twice, and none lost outside resets,
+- commands are delivered in push order, none twice, and none lost outside core resets
+  (a downlink reset alone loses no command that was pushed),
 - the write pointer never runs more than eight entries ahead of the read pointer,
 - after a core reset, no command pushed before its release is delivered,
 - the first command pushed 8 clk_dl cycles after the later release is delivered.
@@ -160,7 +161,7 @@ def run(seed, cycles, probability, no_discard=False):
     delivered_set = set(numbers)
     for number, t in pushed.items():
         near_reset = any(a - 40 * 2 * core_half <= t <= b + 8 * 2 * dl_half
-                         for a, b in core_resets_all + dl_resets)
+                         for a, b in core_resets_all)
         if not near_reset and t < end_time - 20 * 2 * core_half and number not in delivered_set:
             errors.append(f"command {number} pushed at {t} fs lost outside any reset")
     # nothing pushed before a core release is delivered after it
