@@ -117,7 +117,6 @@ module tpg_lane #(
         .datapath_clk(datapath_clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .clear(start),
         .run(run),
         .r_c(r_c),
         .gain_c(gain_c),

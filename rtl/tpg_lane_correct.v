@@ -52,10 +52,6 @@ module tpg_lane_correct #(
             r_c <= 20'd0;
             gain_c <= 1'b0;
             phase_c <= 2'd0;
-        end else if (clear) begin
-            r_c <= 20'd0;
-            gain_c <= 1'b0;
-            phase_c <= 2'd0;
         end else begin
             r_c <= r_next;
             gain_c <= y_gain;
@@ -74,20 +70,24 @@ module tpg_lane_correct #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             found_d <= 1'b0;
-            r_d <= 20'd0;
-            energy_d <= 10'd0;
             holdoff <= 5'd0;
         end else if (clear) begin
             found_d <= 1'b0;
-            r_d <= 20'd0;
-            energy_d <= 10'd0;
             holdoff <= HOLDOFF;
         end else begin
             found_d <= found_next;
-            r_d <= r_c;
-            energy_d <= energy;
             if (holdoff != 5'd0)
                 holdoff <= holdoff - 5'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r_d <= 20'd0;
+            energy_d <= 10'd0;
+        end else begin
+            r_d <= r_c;
+            energy_d <= energy;
         end
     end
 

@@ -1,7 +1,9 @@
 // Linearize and five-tap filter of one lane. The lane's three channels
 // arrive in rotation, so the sample history is a twelve-deep delay line and
 // the taps of one channel sit three stages apart. Each stage picks its
-// channel's registers by the phase that travels with the data.
+// channel's registers by the phase that travels with the data. A start clears
+// the history only; what the other stages hold then is never reported,
+// because decisions are held off until it has passed.
 module tpg_lane_filter (
     input  wire         clk,
     input  wire         rst_n,
@@ -33,10 +35,6 @@ module tpg_lane_filter (
             x_l <= 16'd0;
             gain_l <= 1'b0;
             phase_l <= 2'd0;
-        end else if (clear) begin
-            x_l <= 16'd0;
-            gain_l <= 1'b0;
-            phase_l <= 2'd0;
         end else begin
             x_l <= x_next;
             gain_l <= sample[12];
@@ -44,7 +42,7 @@ module tpg_lane_filter (
         end
     end
 
-    // sample history
+    // sample history, cleared at a start
     integer h;
 
     always @(posedge clk or negedge rst_n) begin
@@ -86,8 +84,6 @@ module tpg_lane_filter (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     product[k] <= 24'd0;
-                else if (clear)
-                    product[k] <= 24'd0;
                 else
                     product[k] <= product_next[k];
             end
@@ -96,9 +92,6 @@ module tpg_lane_filter (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gain_f1 <= 1'b0;
-            phase_f1 <= 2'd0;
-        end else if (clear) begin
             gain_f1 <= 1'b0;
             phase_f1 <= 2'd0;
         end else begin
@@ -122,10 +115,6 @@ module tpg_lane_filter (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            y <= 20'd0;
-            y_gain <= 1'b0;
-            y_phase <= 2'd0;
-        end else if (clear) begin
             y <= 20'd0;
             y_gain <= 1'b0;
             y_phase <= 2'd0;

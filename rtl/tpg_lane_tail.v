@@ -10,7 +10,6 @@ module tpg_lane_tail #(
     input  wire                   datapath_clk,
     input  wire                   rst_n,
     input  wire                   scan_en,
-    input  wire                   clear,
     input  wire                   run,
     input  wire [19:0]            r_c,
     input  wire                   gain_c,
@@ -111,13 +110,6 @@ module tpg_lane_tail #(
             shift_s[1] <= 3'd0;
             shift_s[2] <= 3'd0;
             shift_s[3] <= 3'd0;
-        end else if (clear) begin
-            energy_s[1] <= 10'd0;
-            energy_s[2] <= 10'd0;
-            energy_s[3] <= 10'd0;
-            shift_s[1] <= 3'd0;
-            shift_s[2] <= 3'd0;
-            shift_s[3] <= 3'd0;
         end else begin
             energy_s[1] <= energy_next;
             energy_s[2] <= energy_s[1];
@@ -160,8 +152,6 @@ module tpg_lane_tail #(
 
     always @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n)
-            corr <= {18*TAIL_LEN{1'b0}};
-        else if (clear)
             corr <= {18*TAIL_LEN{1'b0}};
         else
             corr <= corr_next;

@@ -207,29 +207,39 @@ class Lane:
             self.ram_wdata = sum(w << (16 * k) for k, w in enumerate(self.tail_data))
 
         # datapath domain, stopped while not running
-        if run and start:
-            self._clear_datapath()
-        elif run:
+        if run:
             old = dict(vars(self))
-            self.history = [old["x_l"]] + old["history"][:-1]
             self.x_l, self.gain_l, self.phase_l = x, gain, phase
             self.products = products_next
             self.gain_f1, self.phase_f1 = old["gain_l"], old["phase_l"]
             self.y, self.gain_f2, self.phase_f2 = y_next, old["gain_f1"], old["phase_f1"]
             self.r_c, self.gain_c, self.phase_c = r_next, old["gain_f2"], old["phase_f2"]
-            self.found_d = 1 if found else 0
             self.r_d = old["r_c"]
             self.energy_d = old["energy_s"][2]
             self.energy_s = [energy_s] + old["energy_s"][:2]
             self.shift_s = [es_s1] + old["shift_s"][:2]
             self.corr = corr_next
-            self.stored = [stored_next] + old["stored"][:4]
-            self.stored_lowered = [lowered_next] + old["stored_lowered"][:4]
-            self.pending1 = pending_next
-            self.pending2 = old["pending1"][1:]
-            self.pending3 = old["pending2"]
-            if old["holdoff"]:
-                self.holdoff = old["holdoff"] - 1
+            if start:
+                # a start clears the history, the stored values, the pending
+                # corrections and the decision, and holds decisions off
+                self.history = [0] * 12
+                self.stored = [0] * 5
+                self.stored_lowered = [False] * 5
+                self.pending1 = [0] * (tl - 1)
+                self.pending2 = [0] * (tl - 2)
+                self.pending3 = [0] * (tl - 2)
+                self.found_d = 0
+                self.holdoff = self.HOLDOFF
+            else:
+                self.history = [old["x_l"]] + old["history"][:-1]
+                self.stored = [stored_next] + old["stored"][:4]
+                self.stored_lowered = [lowered_next] + old["stored_lowered"][:4]
+                self.pending1 = pending_next
+                self.pending2 = old["pending1"][1:]
+                self.pending3 = old["pending2"]
+                self.found_d = 1 if found else 0
+                if old["holdoff"]:
+                    self.holdoff = old["holdoff"] - 1
 
         self.found_o = found_o
         self.energy_o = energy_o
@@ -244,25 +254,6 @@ class Lane:
             self._write(addr, wdata)
         if is_cmd and run:
             self.tail_rejected = 1
-
-    def _clear_datapath(self):
-        tl = self.tail_len
-        self.x_l = self.gain_l = self.phase_l = 0
-        self.history = [0] * 12
-        self.products = [0] * 5
-        self.gain_f1 = self.phase_f1 = 0
-        self.y = self.gain_f2 = self.phase_f2 = 0
-        self.r_c = self.gain_c = self.phase_c = 0
-        self.found_d = self.r_d = self.energy_d = 0
-        self.stored = [0] * 5
-        self.stored_lowered = [False] * 5
-        self.pending1 = [0] * (tl - 1)
-        self.pending2 = [0] * (tl - 2)
-        self.pending3 = [0] * (tl - 2)
-        self.holdoff = self.HOLDOFF
-        self.energy_s = [0, 0, 0]
-        self.shift_s = [0, 0, 0]
-        self.corr = [0] * tl
 
     def _write(self, addr, wdata):
         if addr == 0x00:

@@ -16,8 +16,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from partition_vectors import Partition, Stimulus  # noqa: E402
 
 LATENCY = 6          # edges from the one that takes a sample in to the one that sends its decision out
-START_DELAY = 2      # RUN write at the port to the first sample the lane keeps
-HOLDOFF_SAMPLES = 20  # kept samples whose decisions are suppressed
+START_DELAY = 1      # RUN write at the port to the first sample the lane keeps
+HOLDOFF_SAMPLES = 21  # kept samples whose decisions are suppressed
 
 
 def sat20(value):
@@ -72,7 +72,7 @@ def reference_channel(lane, channel, samples, first_unmasked, tail_len):
     return decisions
 
 
-def run(seed, tail_len, cycles, swing=False):
+def run(seed, tail_len, cycles, swing=False, restart=False):
     rng = random.Random(seed)
     partition = Partition(tail_len=tail_len)
     stimulus = Stimulus(rng, tail_len, swing=swing)
@@ -87,6 +87,12 @@ def run(seed, tail_len, cycles, swing=False):
     pending = list(stimulus.commands)
     stimulus.commands = []
     pending += [((lane << 7) | 0x00, 1, 1, 0) for lane in range(2)]
+    if restart:
+        # run a while, stop both lanes, restart them on whatever they hold
+        pending += [None] * rng.randint(300, 600)
+        pending += [((lane << 7) | 0x00, 0, 1, 0) for lane in range(2)]
+        pending += [None] * rng.randint(0, 20)
+        pending += [((lane << 7) | 0x00, 1, 1, 0) for lane in range(2)]
     while cycle < cycles:
         inputs = {"rst_core_n": 0 if cycle < reset_cycles else 1}
         phase = cycle % 3
@@ -94,10 +100,11 @@ def run(seed, tail_len, cycles, swing=False):
         for lane in range(2):
             data |= stimulus.channels[lane][phase].next_sample() << (13 * lane)
         inputs.update(smp_data=data, smp_phase=phase, cfg_addr=0, cfg_wdata=0, cfg_write=0, cfg_read=0)
-        if cycle >= reset_cycles and pending and cycle % 2 == 0:
-            addr, wdata, write, read = pending.pop(0)
+        command = pending.pop(0) if cycle >= reset_cycles and pending and cycle % 2 == 0 else None
+        if command:
+            addr, wdata, write, read = command
             inputs.update(cfg_addr=addr, cfg_wdata=wdata, cfg_write=write, cfg_read=read)
-            if addr & 0x7F == 0 and write:
+            if addr & 0x7F == 0 and write and wdata & 1:
                 run_writes[addr >> 7] = cycle
         inputs_log.append(inputs)
         outputs_log.append(partition.step(inputs))
@@ -126,13 +133,14 @@ def run(seed, tail_len, cycles, swing=False):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seeds", type=int, default=10)
-    parser.add_argument("--cycles", type=int, default=3000)
+    parser.add_argument("--cycles", type=int, default=6000)
     parser.add_argument("--tail-len", type=int, default=5)
     args = parser.parse_args()
     total = total_pulses = 0
-    # the last seed runs full-scale swings that saturate the corrected values
+    # even seeds check a restart of running lanes; the last seed runs
+    # full-scale swings that saturate the corrected values
     for seed in range(1, args.seeds + 2):
-        ok, checked, pulses = run(seed, args.tail_len, args.cycles, swing=seed > args.seeds)
+        ok, checked, pulses = run(seed, args.tail_len, args.cycles, swing=seed > args.seeds, restart=seed % 2 == 0)
         if not ok:
             print("REFERENCE FAIL")
             sys.exit(1)
