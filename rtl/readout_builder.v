@@ -182,7 +182,10 @@ module readout_builder (
     // packet start
     wire event_ready = fetch_active & ~fetch_started & ~number_wanted & ~number_pending & frame_full;
     wire start_free = ~event_mode & ~reply_mode & ~ro_valid;
-    wire start_reply = start_free & reply_full & ~(last_reply & event_ready);
+    // After a reply, a waiting window goes next even while its first frame is
+    // still being read, so that at most one reply stands between two event packets.
+    wire event_waiting = held | (fill != 4'd0);
+    wire start_reply = start_free & reply_full & ~(last_reply & event_waiting);
     wire start_event = start_free & ~start_reply & event_ready;
 
     assign started = start_event;

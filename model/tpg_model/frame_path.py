@@ -306,7 +306,8 @@ class FramePath:
         event_ready = (self.fetch_active and not self.fetch_started and not self.number_wanted
                        and not number_pending and self.frame_full)
         start_free = not self.event_mode and not self.reply_mode and not self.ro_valid
-        start_reply = start_free and self.reply_full and not (self.last_reply and event_ready)
+        event_waiting = held or self.fill != 0
+        start_reply = start_free and self.reply_full and not (self.last_reply and event_waiting)
         start_event = start_free and not start_reply and event_ready
 
         new_header = ((self.events - self.fill) & MASK16, int(head_missing != 0),

@@ -125,12 +125,9 @@ def check_run(stimulus, outputs):
     for i in range(cycles):
         got = (outputs[i]["trg_data"], outputs[i]["trg_first"])
         want = expected_trg[i]
-        if got[1] or want[1]:
-            trg_checked += want[1]
-            if got != want:
-                fail(f"cycle {i}: trigger word {got[0]:08x}/{got[1]} expected {want[0]:08x}/{want[1]}")
-        elif want != (0, 0) and got != want:
-            fail(f"cycle {i}: trigger word {got[0]:08x} expected {want[0]:08x}")
+        trg_checked += want[1]
+        if got != want:
+            fail(f"cycle {i}: trigger word {got[0]:08x}/{got[1]} expected {want[0]:08x}/{want[1]}")
 
     # readout packets
     packets = []
@@ -174,7 +171,7 @@ def check_run(stimulus, outputs):
         epoch_at[i] = epoch
         if s["rst_n"] and s["reply_valid"] and not (outputs[i - 1]["reply_busy"] if i else 0):
             replies.append((i, [(3 << 14) | s["reply_addr"], s["reply_data"]]))
-    event_packets = [p for p in packets if (p["words"][0] >> 14) == 2 and "end" in p]
+    event_packets = [p for p in packets if (p["words"][0] >> 14) == 2]
     reply_packets = [p for p in packets if (p["words"][0] >> 14) == 3 and "end" in p]
     for p in reply_packets:
         match = [r for r in replies if r[0] < p["start"] and epoch_at[r[0]] == epoch_at[p["start"]]]
@@ -196,6 +193,7 @@ def check_run(stimulus, outputs):
     # accepted events and their packets, per segment
     dropped_at = {i for i, o in enumerate(outputs) if o["evt_dropped"]}
     expected_events = []
+    accepted_edges = []
     for seg, y_index, edge, delay in accepts:
         if edge + 1 in dropped_at:
             continue
@@ -217,6 +215,7 @@ def check_run(stimulus, outputs):
                     words += [(frame >> (80 - 16 * k)) & 0xFFFF for k in range(6)]
         number = 0 if r < 0 else seg.number.get(r)
         expected_events.append((seg, edge, missing, number, len(window), words))
+        accepted_edges.append([seg, edge, None])
 
     events_checked = 0
     marked = 0
@@ -234,8 +233,13 @@ def check_run(stimulus, outputs):
             fail(f"cycle {p['start']}: event packet with no accept")
             continue
         seg_, edge, missing, number, count, words = queue.pop(0)
+        for record in accepted_edges:
+            if record[0] is seg and record[1] == edge:
+                record[2] = p["start"]
         got = p["words"]
         header = got[0]
+        if "end" not in p:
+            continue
         events_checked += 1
         event = number_in_segment.get(id(seg), 0)
         number_in_segment[id(seg)] = event + 1
@@ -263,6 +267,30 @@ def check_run(stimulus, outputs):
             if want is not None and got[3 + k] != want:
                 fail(f"cycle {p['start']}: word {3 + k} is {got[3 + k]:04x}, expected {want:04x}")
                 break
+
+    # an accept is dropped exactly when eight accepted ones wait for their packet
+    for seg, y_index, edge, delay in accepts:
+        waiting = sum(1 for other, pushed, start in accepted_edges
+                      if other is seg and pushed + 1 <= edge and (start is None or start >= edge + 1))
+        if (edge + 1 in dropped_at) != (waiting >= 8):
+            fail(f"cycle {edge}: accept with {waiting} waiting, dropped {int(edge + 1 in dropped_at)}")
+
+    # at most one reply between two event packets while the later one's accept waits
+    reply_starts = [p["start"] for p in reply_packets]
+    event_starts = sorted(p["start"] for p in event_packets)
+    for seg, pushed, start in accepted_edges:
+        if start is None:
+            continue
+        before = [e for e in event_starts if e < start]
+        since = max(pushed + 2, before[-1] if before else 0)
+        count = sum(1 for r in reply_starts if since <= r < start)
+        if count > 1:
+            fail(f"cycle {start}: {count} replies while the accept of cycle {pushed} waited")
+
+    # readout data is zero between words
+    for i, o in enumerate(outputs):
+        if not o["ro_valid"] and o["ro_data"]:
+            fail(f"cycle {i}: readout data {o['ro_data']:04x} without valid")
 
     status = "PASS" if not failures else "FAIL"
     summary = (f"check {status}: {trg_checked} frames, {events_checked} event packets, "
