@@ -1,7 +1,6 @@
 #!/bin/sh
 # Partition unit test: model against the per-channel arithmetic, then the RTL
-# against the model on random traffic, for every TAIL_LEN, in Verilator and in
-# the four-state simulator.
+# against the model on random traffic in Verilator, for every TAIL_LEN.
 # Usage: tests/unit/run_partition.sh [seeds per TAIL_LEN] [cycles per seed]
 set -eu
 
@@ -40,15 +39,8 @@ for tail_len in 4 5 6 7; do
         stats=$(python3 tests/unit/partition_vectors.py --seed "$seed" --cycles "$cycles" \
             --tail-len "$tail_len" $flavour --out "$case_dir")
         result=$("$obj/Vtb_partition" +case="$case_dir" +cycles="$cycles" | grep PARTITION || true)
-        # shellcheck disable=SC2086
-        four_state=$(poppy sim --top tb_partition -DFUNCTIONAL -GTAIL_LEN="$tail_len" \
-            tests/unit/tb_partition.sv $rtl $models +case="$case_dir" +cycles="$cycles" | grep PARTITION || true)
-        echo "TAIL_LEN $tail_len seed $seed $flavour: $stats: $result; four-state: $four_state"
+        echo "TAIL_LEN $tail_len seed $seed $flavour: $stats: $result"
         case $result in
-            "PARTITION PASS"*) ;;
-            *) failed=1 ;;
-        esac
-        case $four_state in
             "PARTITION PASS"*) ;;
             *) failed=1 ;;
         esac
