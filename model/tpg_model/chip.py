@@ -96,10 +96,10 @@ class Chip:
         return {
             "smp_data": (frame["part_smp"] >> (26 * p)) & ((1 << 26) - 1),
             "smp_phase": frame["part_phase"],
-            "cfg_addr": regs["part_addr"][p],
-            "cfg_wdata": regs["part_wdata"][p],
-            "cfg_write": regs["part_write"][p],
-            "cfg_read": regs["part_read"][p],
+            "cfg_addr": (regs["part_addr"] >> (8 * p)) & 0xFF,
+            "cfg_wdata": (regs["part_wdata"] >> (16 * p)) & 0xFFFF,
+            "cfg_write": (regs["part_write"] >> p) & 1,
+            "cfg_read": (regs["part_read"] >> p) & 1,
             "scan_en": 0,
             "test_mode": 0,
             "scan_in": 0,
@@ -145,8 +145,11 @@ class Chip:
     def regs_inputs(self):
         inputs = self.regs_inputs_from_fifo()
         frame = self.frame_out
-        inputs["part_cfg_rdata"] = [self.part_out[p]["cfg_rdata"] for p in range(PARTITIONS)]
-        inputs["part_cfg_rvalid"] = [self.part_out[p]["cfg_rvalid"] for p in range(PARTITIONS)]
+        inputs["part_rdata"] = 0
+        inputs["part_rvalid"] = 0
+        for p in range(PARTITIONS):
+            inputs["part_rdata"] |= (self.part_out[p]["cfg_rdata"] & 0xFFFF) << (16 * p)
+            inputs["part_rvalid"] |= (self.part_out[p]["cfg_rvalid"] & 1) << p
         for name in ("reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped",
                      "evt_marked", "evt_mark_error", "evt_collision"):
             inputs[name] = frame[name]

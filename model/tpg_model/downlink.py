@@ -83,6 +83,9 @@ class ResetSync:
     def __init__(self):
         self.clear()
 
+    def reset(self):
+        self.clear()
+
     def clear(self):
         self.run_meta = 0
         self.run = 0
@@ -119,6 +122,10 @@ class CmdFifo:
 
     def __init__(self):
         self.memory = [0] * FIFO_DEPTH
+        self.reset()
+
+    def reset(self):
+        """Both FIFO resets; the entries keep their contents."""
         self.reset_write()
         self.reset_read()
 

@@ -25,6 +25,13 @@ def latency_in_bounds(latency, before, after):
     return after + 8 <= latency <= 459 - 17 * before - 16 * after
 
 
+def pack(values, width):
+    word = 0
+    for index, value in enumerate(values):
+        word |= (value & ((1 << width) - 1)) << (width * index)
+    return word
+
+
 def saturating_add(count, pulse):
     return min(0xFFFF, count + (pulse & 1))
 
@@ -97,10 +104,10 @@ class RegMap:
             "reply_valid": self.reply_valid(),
             "reply_addr": self.reply_address,
             "reply_data": self.reply_data(),
-            "part_addr": list(self.part_addr),
-            "part_wdata": list(self.part_wdata),
-            "part_write": list(self.part_write),
-            "part_read": list(self.part_read),
+            "part_addr": pack(self.part_addr, 8),
+            "part_wdata": pack(self.part_wdata, 16),
+            "part_write": pack(self.part_write, 1),
+            "part_read": pack(self.part_read, 1),
         }
 
     def read_top(self, offset, inputs):
@@ -128,7 +135,7 @@ class RegMap:
 
         inputs: cfg_valid, cfg_write, cfg_addr, cfg_data (the arrival
         register), the frame path's status and event pulses, and per
-        partition lists part_cfg_rdata, part_cfg_rvalid.
+        the partitions' replies packed as in the RTL (part_rdata, part_rvalid).
         """
         block = self.stage_address >> 8
         offset = self.stage_address & 0xFF
@@ -206,9 +213,9 @@ class RegMap:
                 self.part_wdata[p] = data
         reply_valid = self.reply_valid()
         for p in range(PARTITIONS):
-            self.part_rvalid[p] = inputs["part_cfg_rvalid"][p] & 1
+            self.part_rvalid[p] = (inputs["part_rvalid"] >> p) & 1
             if self.part_rvalid[p]:
-                self.part_rdata[p] = inputs["part_cfg_rdata"][p] & 0xFFFF
+                self.part_rdata[p] = (inputs["part_rdata"] >> (16 * p)) & 0xFFFF
         self.reply_top = reply_top
         self.reply_top_data = reply_top_data
         self.reply_address = reply_address

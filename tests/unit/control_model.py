@@ -10,7 +10,6 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
 from tpg_model.chip import Chip  # noqa: E402
-from tpg_model.regs import PARTITIONS  # noqa: E402
 
 CORE_FIELDS = (
     ("part_rdata", 64), ("part_rvalid", 4), ("evt_dropped", 1), ("evt_marked", 1),
@@ -43,13 +42,6 @@ def unpack(fields, word):
     return values
 
 
-def join(values, width):
-    word = 0
-    for index, value in enumerate(values):
-        word |= value << (width * index)
-    return word
-
-
 class ControlModel(Chip):
     def build_core(self):
         self.core_inputs = unpack(CORE_FIELDS, 0)
@@ -70,8 +62,8 @@ class ControlModel(Chip):
         for name in ("reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped",
                      "evt_marked", "evt_mark_error", "evt_collision"):
             inputs[name] = core[name]
-        inputs["part_cfg_rdata"] = [(core["part_rdata"] >> (16 * p)) & 0xFFFF for p in range(PARTITIONS)]
-        inputs["part_cfg_rvalid"] = [(core["part_rvalid"] >> p) & 1 for p in range(PARTITIONS)]
+        inputs["part_rdata"] = core["part_rdata"]
+        inputs["part_rvalid"] = core["part_rvalid"]
         return inputs
 
     def step_core_logic(self):
@@ -104,10 +96,6 @@ class ControlModel(Chip):
     def snapshot(self):
         regs = self.regs_out
         values = dict(regs)
-        values["part_addr"] = join(regs["part_addr"], 8)
-        values["part_wdata"] = join(regs["part_wdata"], 16)
-        values["part_write"] = join(regs["part_write"], 1)
-        values["part_read"] = join(regs["part_read"], 1)
         values["cmd_valid"] = self.fifo.cmd_valid
         values["cmd_data"] = self.fifo.cmd_data
         values["ready"] = self.fifo.ready
