@@ -3,28 +3,22 @@
 from .downlink import CMD_CONFIG, CMD_KIND, CmdFifo, DlDecoder, ResetSync
 from .regs import PARTITIONS, RegMap
 
-PARTITION_OUTPUTS = ("cand_found", "cand_energy", "cfg_rdata", "cfg_rvalid", "scan_out")
-FRAME_PATH_OUTPUTS = (
-    "part_smp", "part_phase", "trg_data", "trg_first", "ro_data", "ro_valid", "ro_first",
-    "reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped", "evt_marked",
-    "evt_mark_error", "evt_collision",
-)
 CHIP_OUTPUTS = ("trg_data", "trg_first", "ro_data", "ro_valid", "ro_first")
 
-# event order for the coincidence check and the sort
+# event kinds
 CORE_INPUT, CORE_EDGE, DL_INPUT, DL_EDGE, END = range(5)
 
 
-def reset_outputs(unit, names):
-    result = unit.reset()
-    if isinstance(result, dict):
-        return dict(result)
-    if hasattr(unit, "outputs"):
-        return dict(unit.outputs())
-    return {name: 0 for name in names}
-
-
 class Chip:
+    """Runs a case over both clocks in time order, in integer femtoseconds.
+
+    A core edge samples every unit's outputs from before the edge, then steps
+    the reset generator, the core units (or holds them in reset while the
+    synchronized reset is low before or after the edge) and the FIFO's read
+    side. A clk_dl edge does the same for the decoder and the write side. Both
+    reset ports low clears every register at that instant.
+    """
+
     def __init__(self, tail_len=5):
         self.tail_len = tail_len
         self.decoder = DlDecoder()
@@ -51,8 +45,9 @@ class Chip:
     def reset_core_logic(self):
         self.regs.reset()
         self.regs_out = self.regs.outputs()
+        # the SRAMs keep their contents through a core reset
         self.part_out = [p.step({"rst_core_n": 0}) for p in self.partitions]
-        self.frame_out = reset_outputs(self.frame_path, FRAME_PATH_OUTPUTS)
+        self.frame_out = self.frame_path.reset()
 
     def step_core_logic(self):
         part_inputs = [self.partition_inputs(p) for p in range(PARTITIONS)]
