@@ -80,7 +80,7 @@ module tpg_lane_tail #(
             read_data <= 64'd0;
         end else begin
             ram_enable <= run | tail_access;
-            ram_write <= ~run & tail_access & tail_write;
+            ram_write <= tail_access & tail_write;
             ram_read <= run | (tail_access & tail_read);
             ram_addr <= run ? {phase_c, gain_c, range_next} : tail_addr;
             ram_wdata <= tail_data;
