@@ -17,11 +17,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from frame_path_check import check_run  # noqa: E402
 
 
-# Upper latency bound constant. The interface gives 475; with this readout the
-# window's newest frame can then be read at age 511, and the overwritten check,
-# which allows for the frames written until then, marks some packets at
-# WB = WA = 7. At 473 no packet is marked.
-UPPER = 473
+# Upper latency bound of the interface, L <= 475 - WB - 16w. At this bound,
+# with a full queue and a reply between every two event packets, the newest
+# frame of a window was read at age 511 at most (WB = WA = 7).
+UPPER = 475
 
 
 def latency_bounds(before, after):
