@@ -19,6 +19,8 @@ models="tests/unit/clock_gate_cell.v $lib/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 failed=0
 
+python3 tests/unit/first_coefficient_check.py || failed=1
+
 for tail_len in 4 5 6 7; do
     python3 tests/unit/lane_reference.py --seeds "$seeds" --tail-len "$tail_len" || failed=1
 
