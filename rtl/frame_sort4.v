@@ -1,7 +1,8 @@
 // Sorts four candidates, largest first, the lower input first on equal
 // values. A candidate is {found, energy[9:0], ~channel[4:0]}, so that the
-// lower channel is the larger on equal energies and an empty slot is zero. Each candidate's rank is counted from one level
-// of comparators and selects its output slot.
+// lower channel is the larger on equal energies and an empty slot is zero.
+// Each candidate's rank is counted from one level of comparators and
+// selects its output slot.
 module frame_sort4 (
     input  wire [63:0] in,
     output wire [63:0] out

@@ -67,6 +67,10 @@ module readout_builder (
                   | ((fetch_left == 4'd0) & ~frame_pending & fetch_started
                      & (~event_mode | last_frame)));
 
+    // The overwritten flag leaves in word 0, before the window is read, so it
+    // is decided here: the oldest present frame's age plus w + 2, the most
+    // that the ages grow until the newest frame is read at one frame written
+    // a crossing, must stay under 512.
     wire [10:0] present_first = head_first + {7'd0, head_missing};
     wire [10:0] age = frame_count - 11'd1 - present_first;
     wire [11:0] age_at_end = {1'b0, age} + {8'd0, head_frames} + 12'd2;
