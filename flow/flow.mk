@@ -16,13 +16,14 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/outli
         abstract-partition check-floorplan check-floorplan-partition check-floorplan-top \
         layout-images signoff-early-partition test-check-floorplan
 
-# stage: level folder, script, netlist, constraints
+# stage: level folder, script, netlist, constraints, corner
 # A constraint that matches nothing fails the stage.
+pnr_log = $(1)/$(2)$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
-    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) DONT_USE=$(DONT_USE) \
+    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) DONT_USE=$(DONT_USE) \
     THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) \
-    $(PNR) flow/$(notdir $(1))/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }; \
-    ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(1)/$(2).log
+    $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
+    ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
 
 # partition
 floorplan-partition: $(PNR_PART)/2_pdn.odb
@@ -48,16 +49,21 @@ $(PNR_PART)/place.sha256: $(PNR_PART)/2_pdn.odb FORCE
 $(PNR_PART)/3_place.odb: $(PNR_PART)/place.sha256
 	$(call pnr_stage,$(PNR_PART),place,,$(PARTITION_SDC))
 
-# Abstract for the top: LEF and a slow view from the placed partition, with
-# estimated wires. The routed views replace them once the partition is routed.
-abstract-partition: $(PNR_PART)/$(PARTITION).lef
+# Abstract for the top: LEF and one timing view a corner, each corner in a
+# session of its own, from the placed partition with estimated wires. The
+# routed views replace them once the partition is routed.
+PARTITION_VIEWS := $(PNR_PART)/$(PARTITION).lef $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib \
+    $(PNR_PART)/$(PARTITION)_typ_1p20V_25C.lib $(PNR_PART)/$(PARTITION)_fast_1p32V_m40C.lib
+abstract-partition: $(PARTITION_VIEWS)
 
 $(PNR_PART)/abstract.sha256: $(PNR_PART)/3_place.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/abstract.tcl)
 
-$(PNR_PART)/$(PARTITION).lef $(PNR_PART)/$(PARTITION)_slow.lib &: $(PNR_PART)/abstract.sha256
+$(PARTITION_VIEWS) &: $(PNR_PART)/abstract.sha256
 	grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(PNR_PART)/abstract.sdc
-	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,slow)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,typ)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,fast)
 
 # top
 floorplan-top: $(PNR_TOP)/2_pdn.odb
@@ -65,9 +71,9 @@ place-top: $(PNR_TOP)/3_place.odb
 floorplan: floorplan-partition floorplan-top
 place: place-partition place-top
 
-$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PNR_PART)/$(PARTITION).lef $(DONT_USE) FORCE
+$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(DONT_USE) FORCE
 	$(call stamp,$@,$(SYNTH_TOP) $(TOP_SDC) $(DONT_USE) $(PNR_PART)/$(PARTITION).lef \
-	    $(PNR_PART)/$(PARTITION)_slow.lib $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl)
+	    $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl)
 
 $(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/floorplan.sha256
 	$(call pnr_stage,$(PNR_TOP),floorplan,$(SYNTH_TOP),$(TOP_SDC))
@@ -112,7 +118,8 @@ test-check-floorplan:
 	grep -q 'clk_core is not in the lower half' $(BUILD)/check_floorplan_bad.log
 	grep -q 'chain 0 holds 401 flops' $(BUILD)/check_floorplan_bad.log
 
-# Pictures of the placed levels
+# Pictures of the placed levels. The top's cells are too small to be drawn
+# in a picture much under 900 pixels wide.
 LAYOUT_IMAGES := doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 layout-images: $(LAYOUT_IMAGES)
 
@@ -122,7 +129,7 @@ doc/images/$(PARTITION)_placed.png: $(PNR_PART)/3_place.odb
 	    $(OPENROAD) -exit scripts/layout_image.tcl > $(PNR_PART)/image.log 2>&1
 
 doc/images/$(TOP)_placed.png: $(PNR_TOP)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/3_place.def IMAGE=$@ IMAGE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/3_place.def IMAGE=$@ IMAGE_WIDTH=900 \
 	    LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit scripts/layout_image.tcl > $(PNR_TOP)/image.log 2>&1
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/laholm_tpg/setup.tcl
 
 read_kit_views slow [list $frame_sram_64 $frame_sram_32]
 read_lef $partition_views/$partition.lef
-read_liberty $partition_views/${partition}_slow.lib
+read_liberty $partition_views/${partition}_slow_1p08V_125C.lib
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)

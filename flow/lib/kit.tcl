@@ -97,6 +97,7 @@ proc report_stage {name} {
 
   set core [[ord::get_db_block] getCoreArea]
   set figures [open $build_dir/$name.figures w]
+  puts $figures "worst_slack_ns [format %.3f [sta::worst_slack -max]]"
   puts $figures "wns_ns [format %.3f [expr {min(0.0, [sta::worst_slack -max])}]]"
   puts $figures "tns_ns [format %.3f [sta::total_negative_slack -max]]"
   puts $figures "hold_wns_ns [format %.3f [expr {min(0.0, [sta::worst_slack -min])}]]"
