@@ -28,41 +28,37 @@ module accept_queue (
 
     // applied accept
     reg        applied;
-    reg [3:0]  applied_delay;
+    reg [9:0]  applied_back;
     reg [10:0] applied_index;
     reg [9:0]  applied_count;
-    reg [8:0]  applied_latency;
     reg [2:0]  applied_before;
     reg [2:0]  applied_after;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             applied <= 1'b0;
-            applied_delay <= 4'd0;
+            applied_back <= 10'd0;
             applied_index <= 11'd0;
             applied_count <= 10'd0;
-            applied_latency <= 9'd0;
             applied_before <= 3'd0;
             applied_after <= 3'd0;
         end else begin
             applied <= apply;
             if (apply) begin
-                applied_delay <= delay;
+                applied_back <= {1'b0, trig_latency} + {6'd0, delay} + {7'd0, win_before};
                 applied_index <= index;
                 applied_count <= count;
-                applied_latency <= trig_latency;
                 applied_before <= win_before;
                 applied_after <= win_after;
             end
         end
     end
 
-    // window
-    wire [9:0]  back = {1'b0, applied_latency} + {6'd0, applied_delay} + {7'd0, applied_before};
-    wire [10:0] first = applied_index - {1'b0, back};
+    // window, reaching back L + d + WB crossings
+    wire [10:0] first = applied_index - {1'b0, applied_back};
     wire [3:0]  frames = {1'b0, applied_before} + {1'b0, applied_after} + 4'd1;
-    wire [9:0]  shortfall = back - applied_count;
-    wire        reaches_back = applied_count < back;
+    wire [9:0]  shortfall = applied_back - applied_count;
+    wire        reaches_back = applied_count < applied_back;
     wire [3:0]  missing = !reaches_back ? 4'd0
                         : (shortfall < {6'd0, frames}) ? shortfall[3:0] : frames;
     wire [21:0] entry = {first, applied_before, frames, missing};

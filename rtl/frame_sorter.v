@@ -9,7 +9,8 @@ module frame_sorter (
     input  wire [7:0]  cand_found,
     input  wire [79:0] cand_energy,
     input  wire [1:0]  capture_phase,
-    input  wire [1:0]  list_phase,
+    input  wire        list_second,
+    input  wire        list_third,
     input  wire        frame_start,
     output reg  [23:0] hit_map,
     output wire [59:0] pulses
@@ -118,14 +119,14 @@ module frame_sorter (
     frame_merge4 u_merge_phase1 (
         .a(list_before),
         .b(list),
-        .b_valid(list_phase == 2'd1),
+        .b_valid(list_second),
         .out(merged_01)
     );
 
     frame_merge4 u_merge_phase2 (
         .a(lists_01),
         .b(list),
-        .b_valid(list_phase == 2'd2),
+        .b_valid(list_third),
         .out(merged_012)
     );
 

@@ -108,9 +108,23 @@ module tpg_frame_path (
     end
 
     wire [4:0] capture_tag = tag[CAPTURE_TAP];
-    wire [4:0] list_tag = tag[LIST_TAP];
     wire [4:0] head_tag = tag[HEAD_TAP];
     wire [4:0] out_tag = tag[OUT_TAP];
+
+    // The phase tests of the list tap are registered one stage early, so that
+    // they reach the merge comparators straight from a flop.
+    reg list_second;
+    reg list_third;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            list_second <= 1'b0;
+            list_third <= 1'b0;
+        end else begin
+            list_second <= tag[LIST_TAP-1][1:0] == 2'd1;
+            list_third <= tag[LIST_TAP-1][1:0] == 2'd2;
+        end
+    end
 
     // sorter and formatter
     wire [23:0] hit_map;
@@ -124,7 +138,8 @@ module tpg_frame_path (
         .cand_found(cand_found),
         .cand_energy(cand_energy),
         .capture_phase(capture_tag[1:0]),
-        .list_phase(list_tag[1:0]),
+        .list_second(list_second),
+        .list_third(list_third),
         .frame_start(out_tag[3]),
         .hit_map(hit_map),
         .pulses(pulses)

@@ -106,10 +106,9 @@ class FramePath:
         self.trg_first = 0
         # accept queue
         self.applied = 0
-        self.applied_delay = 0
+        self.applied_back = 0
         self.applied_index = 0
         self.applied_count = 0
-        self.applied_latency = 0
         self.applied_before = 0
         self.applied_after = 0
         self.store = [(0, 0, 0, 0)] * 8
@@ -264,7 +263,7 @@ class FramePath:
         word = (frame >> (64 - 32 * out_phase)) & 0xFFFFFFFF if out_phase < 2 else frame & 0xFFFFFFFF
 
         # accept queue window
-        back = self.applied_latency + self.applied_delay + self.applied_before
+        back = self.applied_back
         first = (self.applied_index - back) & MASK11
         frames = self.applied_before + self.applied_after + 1
         shortfall = (back - self.applied_count) & 0x3FF
@@ -475,10 +474,9 @@ class FramePath:
         self.dropped = int(bool(self.applied and full))
         self.applied = apply_accept
         if apply_accept:
-            self.applied_delay = apply_delay
+            self.applied_back = trig_latency + apply_delay + win_before
             self.applied_index = (self.crossing_index + 1) & MASK11
             self.applied_count = self.crossing_count if self.crossing_count == 1023 else self.crossing_count + 1
-            self.applied_latency = trig_latency
             self.applied_before = win_before
             self.applied_after = win_after
 
