@@ -135,6 +135,11 @@ reg_map u_regs (
 );
 
 // frame path
+wire [31:0]  frame_trg_data;
+wire         frame_trg_first;
+wire [15:0]  frame_ro_data;
+wire         frame_ro_valid;
+wire         frame_ro_first;
 wire [103:0] part_smp;
 wire [1:0]   part_phase;
 wire [7:0]   cand_found;
@@ -150,11 +155,11 @@ tpg_frame_path u_frame_path (
     .part_phase     (part_phase),
     .cand_found     (cand_found),
     .cand_energy    (cand_energy),
-    .trg_data       (trg_data),
-    .trg_first      (trg_first),
-    .ro_data        (ro_data),
-    .ro_valid       (ro_valid),
-    .ro_first       (ro_first),
+    .trg_data       (frame_trg_data),
+    .trg_first      (frame_trg_first),
+    .ro_data        (frame_ro_data),
+    .ro_valid       (frame_ro_valid),
+    .ro_first       (frame_ro_first),
     .cmd_fast_valid (cmd_fast_valid),
     .cmd_fast_reset (cmd_data[27]),
     .cmd_delay      (cmd_data[3:0]),
@@ -252,6 +257,25 @@ tpg_partition u_part3 (
     .scan_in     (scan_in[31:24]),
     .scan_out    (scan_out[31:24])
 );
+
+// Output blanking. The core logic sees a lone core reset only after its
+// synchronizer, so the outputs are masked from the port at once, as a reset
+// synchronizer asserts. The mask touches no register that feeds the FIFO.
+wire output_run;
+wire output_enable = test_mode ? rst_core_n : output_run;
+
+sync2 u_output_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (output_run)
+);
+
+assign trg_data = frame_trg_data & {32{output_enable}};
+assign trg_first = frame_trg_first & output_enable;
+assign ro_data = frame_ro_data & {16{output_enable}};
+assign ro_valid = frame_ro_valid & output_enable;
+assign ro_first = frame_ro_first & output_enable;
 
 // top chains are stitched after placement
 assign scan_out[38:32] = 7'd0;

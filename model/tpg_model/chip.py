@@ -16,7 +16,8 @@ class Chip:
     the reset generator, the core units (or holds them in reset while the
     synchronized reset is low before or after the edge) and the FIFO's read
     side. A clk_dl edge does the same for the decoder and the write side. Both
-    reset ports low clears every register at that instant.
+    reset ports low clears every register at that instant, and rst_core_n low
+    masks the chip's outputs at once.
     """
 
     def __init__(self, tail_len=5):
@@ -29,6 +30,8 @@ class Chip:
         self.rst_core_n = 0
         self.rst_dl_n = 0
         self.dl_data = 0
+        self.output_meta = 0
+        self.output_run = 0
         self.build_core()
         self.clear_all()
 
@@ -64,6 +67,8 @@ class Chip:
         return rst_core_n
 
     def snapshot(self):
+        if not self.output_run:
+            return {name: 0 for name in CHIP_OUTPUTS}
         return {name: self.frame_out[name] for name in CHIP_OUTPUTS}
 
     # resets
@@ -81,6 +86,10 @@ class Chip:
     def set_resets(self, rst_core_n, rst_dl_n):
         self.rst_core_n = rst_core_n & 1
         self.rst_dl_n = rst_dl_n & 1
+        if not self.rst_core_n:
+            # output mask, asserted at the port
+            self.output_meta = 0
+            self.output_run = 0
         if not self.both_n():
             self.clear_all()
 
@@ -157,6 +166,9 @@ class Chip:
         held = not self.core_reset.hold
         fifo_held = not self.core_reset.fifo_run
         synced = self.core_reset.step({"rst_n": self.rst_core_n, "both_n": both_n})
+        if self.rst_core_n:
+            self.output_run = self.output_meta
+            self.output_meta = 1
 
         # the core logic samples the command register before the FIFO steps
         if not both_n or held or not synced["rst_sync_n"]:
