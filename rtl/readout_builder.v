@@ -74,7 +74,7 @@ module readout_builder (
     wire [10:0] present_first = head_first + {7'd0, head_missing};
     wire [10:0] age = frame_count - 11'd1 - present_first;
     wire [11:0] age_at_end = {1'b0, age} + {8'd0, head_frames} + 12'd2;
-    wire        overwritten = (head_missing < head_frames) & age_at_end[11:9] != 3'd0;
+    wire        overwritten = (head_missing < head_frames) & (age_at_end[11:9] != 3'd0);
     wire        number_missing = head_missing > {1'b0, head_before};
     wire [10:0] number_index = head_first + {8'd0, head_before};
 
