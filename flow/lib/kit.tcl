@@ -95,7 +95,6 @@ proc report_stage {name} {
   report_design_area
   sta::redirect_file_end
 
-  set core [[ord::get_db_block] getCoreArea]
   set figures [open $build_dir/$name.figures w]
   puts $figures "worst_slack_ns [format %.3f [sta::worst_slack -max]]"
   puts $figures "wns_ns [format %.3f [expr {min(0.0, [sta::worst_slack -max])}]]"
