@@ -84,7 +84,11 @@ class FramePath:
         self.last_phase = 0
         self.collision = 0
         # tags
+        self.list_second = int((self.tag[LIST_TAP - 1] & 3) == 1)
+        self.list_third = int((self.tag[LIST_TAP - 1] & 3) == 2)
         self.tag = [0] * (OUT_TAP + 1)
+        self.list_second = 0
+        self.list_third = 0
         # sorter
         self.found_q = 0
         self.energy_q = 0
@@ -230,11 +234,9 @@ class FramePath:
 
         # tag taps before the edge
         capture_tag = self.tag[CAPTURE_TAP]
-        list_tag = self.tag[LIST_TAP]
         head_tag = self.tag[HEAD_TAP]
         out_tag = self.tag[OUT_TAP]
         capture_phase = capture_tag & 3
-        list_phase = list_tag & 3
         out_phase = out_tag & 3
         buffer_write = int(bool(out_tag & TAG_FRAME_START))
 
@@ -252,8 +254,8 @@ class FramePath:
         sorted_low = sort4(candidates[0:4])
         sorted_high = sort4(candidates[4:8])
         cycle_list = merge4(self.group_low, self.group_high)
-        list_1 = self.list if list_phase == 1 else [0] * 4
-        list_2 = self.list if list_phase == 2 else [0] * 4
+        list_1 = self.list if self.list_second else [0] * 4
+        list_2 = self.list if self.list_third else [0] * 4
         merged_01 = merge4(self.list_before, list_1)
         merged_012 = merge4(self.lists_01, list_2)
 
@@ -506,6 +508,8 @@ class FramePath:
         self.energy_q = cand_energy & ((1 << 80) - 1)
 
         # tags
+        self.list_second = int((self.tag[LIST_TAP - 1] & 3) == 1)
+        self.list_third = int((self.tag[LIST_TAP - 1] & 3) == 2)
         self.tag = [(lock_start << 4) | (crossing_start << 3) | (apply_reset << 2) | phase_next] \
             + self.tag[:OUT_TAP]
 
