@@ -170,7 +170,10 @@ def run(seed, cycles, probability, no_discard=False):
             if t > b and pushed.get(number, t) < b:
                 errors.append(f"command {number} pushed before the core release at {b} fs delivered at {t} fs")
     # a push on every clk_dl edge: the first edge 8 cycles after the later release must be taken
-    for b, other in [(b, dl_resets) for _, b in core_resets] + [(b, core_resets_all) for _, b in dl_resets]:
+    waits = {"core": 0.0, "downlink": 0.0}
+    releases = [(b, dl_resets, "core") for _, b in core_resets]
+    releases += [(b, core_resets_all, "downlink") for _, b in dl_resets]
+    for b, other, kind in releases:
         if in_reset(b, other):
             continue
         edge = -(-(b + 8 * 2 * dl_half - dl_phase) // (2 * dl_half))
@@ -179,7 +182,9 @@ def run(seed, cycles, probability, no_discard=False):
             continue
         if edge not in pushed:
             errors.append(f"clk_dl edge {edge}, 8 cycles after the release at {b} fs, not taken")
-    return len(pushed), len(delivered), errors
+        first = min(t for t in pushed.values() if t > b)
+        waits[kind] = max(waits[kind], (first - b) / (2 * dl_half))
+    return len(pushed), len(delivered), errors, waits
 
 
 def main():
@@ -192,8 +197,10 @@ def main():
     args = parser.parse_args()
     failed = 0
     for seed in range(args.runs):
-        pushes, deliveries, errors = run(seed, args.cycles, args.probability, args.no_discard)
-        print(f"seed {seed}: {pushes} pushed, {deliveries} delivered, {len(errors)} errors")
+        pushes, deliveries, errors, waits = run(seed, args.cycles, args.probability, args.no_discard)
+        print(f"seed {seed}: {pushes} pushed, {deliveries} delivered, {len(errors)} errors, "
+              f"first push at most {waits['core']:.2f} clk_dl cycles after a core release and "
+              f"{waits['downlink']:.2f} after a downlink release")
         for text in errors[:5]:
             print("  " + text)
         failed += bool(errors)
