@@ -84,8 +84,6 @@ class FramePath:
         self.last_phase = 0
         self.collision = 0
         # tags
-        self.list_second = int((self.tag[LIST_TAP - 1] & 3) == 1)
-        self.list_third = int((self.tag[LIST_TAP - 1] & 3) == 2)
         self.tag = [0] * (OUT_TAP + 1)
         self.list_second = 0
         self.list_third = 0
