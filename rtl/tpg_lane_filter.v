@@ -25,9 +25,14 @@ module tpg_lane_filter (
     wire [15:0] difference_ext = {{3{difference[12]}}, difference};
     wire [15:0] x_next = sample[12] ? (difference_ext << shift_sel) : difference_ext;
 
+    // The channel's coefficients are taken with its sample, so that the
+    // multipliers start straight from registers.
+    wire [39:0] coeff_sel = phase[1] ? coeff[119:80] : (phase[0] ? coeff[79:40] : coeff[39:0]);
+
     reg [15:0] x_l;
     reg        gain_l;
     reg [1:0]  phase_l;
+    reg [39:0] coeff_l;
     reg [15:0] history [1:12];
 
     always @(posedge clk or negedge rst_n) begin
@@ -35,10 +40,12 @@ module tpg_lane_filter (
             x_l <= 16'd0;
             gain_l <= 1'b0;
             phase_l <= 2'd0;
+            coeff_l <= 40'd0;
         end else begin
             x_l <= x_next;
             gain_l <= sample[12];
             phase_l <= phase;
+            coeff_l <= coeff_sel;
         end
     end
 
@@ -60,7 +67,6 @@ module tpg_lane_filter (
     end
 
     // products
-    wire [39:0] coeff_sel = phase_l[1] ? coeff[119:80] : (phase_l[0] ? coeff[79:40] : coeff[39:0]);
     wire signed [15:0] tap [0:4];
     wire signed [23:0] product_next [0:4];
 
@@ -77,7 +83,7 @@ module tpg_lane_filter (
     genvar k;
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_tap
-            wire signed [7:0] weight = coeff_sel[8*k+7:8*k];
+            wire signed [7:0] weight = coeff_l[8*k+7:8*k];
 
             assign product_next[k] = weight * tap[k];
 

@@ -60,6 +60,7 @@ class Lane:
         self.x_l = 0
         self.gain_l = 0
         self.phase_l = 0
+        self.coeff_l = [0] * 5
         self.history = [0] * 12
         self.products = [0] * 5
         self.gain_f1 = 0
@@ -157,8 +158,7 @@ class Lane:
 
         # filter
         taps = [self.x_l, self.history[2], self.history[5], self.history[8], self.history[11]]
-        coeff = by_phase(self.phase_l, self.coeff)
-        products_next = [signed(coeff[k], 8) * taps[k] for k in range(5)]
+        products_next = [signed(self.coeff_l[k], 8) * taps[k] for k in range(5)]
         y_next = sum(self.products) >> 6
 
         # correct
@@ -210,6 +210,7 @@ class Lane:
         if run:
             old = dict(vars(self))
             self.x_l, self.gain_l, self.phase_l = x, gain, phase
+            self.coeff_l = list(by_phase(phase, self.coeff))
             self.products = products_next
             self.gain_f1, self.phase_f1 = old["gain_l"], old["phase_l"]
             self.y, self.gain_f2, self.phase_f2 = y_next, old["gain_f1"], old["phase_f1"]
