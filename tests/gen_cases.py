@@ -10,7 +10,6 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-sys.path.insert(0, str(ROOT / "model"))
 
 CASES = ROOT / "tests" / "cases" / "top"
 GENERATOR = "tests/gen_cases.py"
@@ -1160,8 +1159,10 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to build (default: all)")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--tail-len", type=int, default=None)
+    parser.add_argument("--model", default=str(ROOT / "model"), help="folder that holds the tpg_model package")
     parser.add_argument("--list", action="store_true")
     args = parser.parse_args()
+    sys.path.insert(0, args.model)
     if args.list:
         print(" ".join(BUILDERS))
         return 0
