@@ -10,11 +10,11 @@ OPENROAD ?= openroad
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PNR_PART := $(PNR_DIR)/$(PARTITION)
 PNR_TOP := $(PNR_DIR)/$(TOP)
-FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/outline.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
 
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
         abstract-partition check-floorplan check-floorplan-partition check-floorplan-top \
-        layout-images signoff-early-partition test-check-floorplan
+        layout-images signoff-early-partition test-check-floorplan clock-partition
 
 # stage: level folder, script, netlist, constraints, corner
 # A constraint that matches nothing fails the stage.
@@ -48,6 +48,15 @@ $(PNR_PART)/place.sha256: $(PNR_PART)/2_pdn.odb FORCE
 
 $(PNR_PART)/3_place.odb: $(PNR_PART)/place.sha256
 	$(call pnr_stage,$(PNR_PART),place,,$(PARTITION_SDC))
+
+# Clock tree and hold repair, at the slow and fast corners together
+clock-partition: $(PNR_PART)/4_cts.odb
+
+$(PNR_PART)/clock.sha256: $(PNR_PART)/3_place.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl)
+
+$(PNR_PART)/4_cts.odb: $(PNR_PART)/clock.sha256
+	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC))
 
 # Abstract for the top: LEF and one timing view a corner, each corner in a
 # session of its own, from the placed partition with estimated wires. The

@@ -30,6 +30,22 @@ proc read_kit_views {corner srams} {
   }
 }
 
+# Slow and fast corners in one session, for the clock tree and hold repair
+proc read_kit_corners {srams} {
+  define_corners slow fast
+  read_lef $::kit_platform/lef/sg13g2_tech.lef
+  read_lef $::kit_platform/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $::kit_dir/sg13g2_sram/lef/$sram.lef
+  }
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::kit_dir/sg13g2_stdcell/lib/$::kit_corner_lib($corner).lib
+    foreach sram $srams {
+      read_liberty -corner $corner $::kit_dir/sg13g2_sram/lib/${sram}_$::kit_corner_sram($corner).lib
+    }
+  }
+}
+
 # Cells off the approved list, one pattern a line
 proc set_kit_dont_use {} {
   set patterns {}

@@ -1,0 +1,199 @@
+# Clock tree helpers: early SRAM clocks and the clock cell rule
+
+# Late rising arrival of the clock at a pin, at the slow corner
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+  if {![regexp {\^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "no rising clock arrival at $pin_name"
+  }
+  return $late
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Moves a macro's clock pin up its branch of the tree, to the first net of
+# the same polarity whose driver is at least lead earlier than the pin was,
+# or else to the earliest such net below the branch's clock gate. It never
+# passes a clock gate, which would leave the macro ungated. Returns the lead
+# reached.
+proc take_clock_early {inst pin lead} {
+  set iterm [$inst findITerm $pin]
+  set leaf [clock_arrival [iterm_name $iterm]]
+  set net [$iterm getNet]
+  set inversions 0
+  set chosen "NULL"
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$net ne [$iterm getNet] && $inversions % 2 == 0} {
+      set chosen $net
+      if {$leaf - [clock_arrival [iterm_name $driver]] >= $lead} {
+        break
+      }
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$chosen eq "NULL"} {
+    return 0.0
+  }
+  $iterm disconnect
+  $iterm connect $chosen
+  return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
+
+# Clock nets may be driven only by the clock gates and by buffers and
+# inverters of drive 4 and up. The nets are found by following each clock
+# port through buffers, inverters and gates.
+proc check_clock_cells {ports} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach port $ports {
+    lappend todo [[$block findBTerm $port] getNet]
+  }
+  set seen {}
+  set wrong {}
+  set count 0
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    incr count
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(4|8|16)$|^sg13g2_slgcp_1$} $master]} {
+        lappend wrong "[$net getName] ($master)"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]
+      } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+        set output GCLK
+      } else {
+        continue
+      }
+      set next [[$cell findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend todo $next
+      }
+    }
+  }
+  puts "clock nets: $count"
+  if {[llength $wrong] > 0} {
+    error "[llength $wrong] clock nets driven by other cells, such as [lrange $wrong 0 4]"
+  }
+}
+
+# Gives a macro a clock gate of its own, a copy of the one on its branch
+# with the same enable, clocked from the earliest net of the right polarity
+# that still leaves the copy's output at least lead ahead of the macro's
+# present clock. The gated registers stay on the original gate.
+proc clone_gate_early {inst pin lead} {
+  set iterm [$inst findITerm $pin]
+  set leaf [clock_arrival [iterm_name $iterm]]
+
+  # the gate on this branch, and the polarity between it and the pin
+  set net [$iterm getNet]
+  set inversions 0
+  set gate "NULL"
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set gate $cell
+      break
+    } elseif {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$gate eq "NULL" || $inversions % 2 != 0} {
+    return 0.0
+  }
+  set gate_delay [expr {[clock_arrival [iterm_name [$gate findITerm GCLK]]] \
+    - [clock_arrival [iterm_name [$gate findITerm CLK]]]}]
+
+  # the earliest net above the gate that is early enough, with no inversion
+  set net [[$gate findITerm CLK] getNet]
+  set inversions 0
+  set source "NULL"
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$inversions % 2 == 0} {
+      set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival [iterm_name $driver]]}]
+      if {$leaf - $arrival - $gate_delay >= $lead} {
+        set source $net
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$source eq "NULL"} {
+    return 0.0
+  }
+
+  # the copy, beside the macro's clock pin
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_early"]
+  foreach name {GATE SCE} {
+    [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+  }
+  [$copy findITerm CLK] connect $source
+  set gated [odb::dbNet_create $block "[$gate getName]_early_gclk"]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  $iterm disconnect
+  $iterm connect $gated
+  set box [$iterm getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
