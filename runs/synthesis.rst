@@ -2,7 +2,7 @@ Synthesis of both levels and the tail length
 ============================================
 
 Both levels were synthesized at full size from the RTL as committed at
-``0b1c8ed``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+``fb695e5``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
 the functional constraints of each level. The partition is synthesized by
 itself. The top is synthesized with the partition as a black box, so its
 netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
@@ -17,8 +17,8 @@ Cell counts
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
-tpg_partition  21,606  587      21,017                    2,649      12           2     2       315,198          353,888              
-laholm_tpg     10,266  427      9,837                     2,181      23           2     6       183,563          215,344              
+tpg_partition  20,851  503      20,346                    2,729      12           2     2       313,409          353,441              
+laholm_tpg     10,288  432      9,854                     2,182      23           2     6       184,401          216,276              
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 
 Both netlists pass the approved-list check (``make check-approved``). Cell
@@ -26,7 +26,7 @@ area counts standard cells only, once with the registers as synthesized and
 once with every register swapped for its scan flop, as the floorplan step
 does. The plan's estimate before synthesis was 281,900 um2 of placed cells in
 a partition at TAIL_LEN 5, scan flops and hold buffers included. The
-synthesized partition is already 353,888 um2 before hold repair, so
+synthesized partition is already 353,441 um2 before hold repair, so
 the outline must be redone with the synthesized area, as the plan says.
 
 Tail length
@@ -40,19 +40,19 @@ partition and 1,500 at the top.
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 TAIL_LEN  Partition cells  Without buffers and ties  Registers  Cell area (um2)  Chip synthesized  Chip placed (estimate)  From 85,000
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
-4         19,697           19,216                    2,493      327,730          89,054            97,754                  +12,754    
-5         21,606           21,017                    2,649      353,888          96,690            105,390                 +20,390    
-6         22,104           21,490                    2,805      369,000          98,682            107,382                 +22,382    
-7         23,240           22,543                    2,961      386,625          103,226           111,926                 +26,926    
+4         19,049           18,596                    2,573      326,443          86,484            95,184                  +10,184    
+5         20,851           20,346                    2,729      353,441          93,692            102,392                 +17,392    
+6         21,695           21,105                    2,885      368,982          97,068            105,768                 +20,768    
+7         22,688           22,044                    3,041      386,594          101,040           109,740                 +24,740    
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 
 Every tail length lands above the planned 85,000 placed cells, and
-TAIL_LEN = 4 comes nearest, at 97,754 (estimate). The partition is the
-cause: it synthesizes to about 21,606 cells at TAIL_LEN 5 against
+TAIL_LEN = 4 comes nearest, at 95,184 (estimate). The partition is the
+cause: it synthesizes to about 20,851 cells at TAIL_LEN 5 against
 the 16,200 that the plan left for its logic, while the top is below its
-estimate (10,266 cells against 11,500). A step of TAIL_LEN adds
-498 to 1,909 cells a partition. The planned size is therefore corrected to
-about 97,754 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+estimate (10,288 cells against 11,500). A step of TAIL_LEN adds
+844 to 1,802 cells a partition. The planned size is therefore corrected to
+about 95,184 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
 The RTL's default tail length, and the model's, must follow the choice.
 
 Timing after synthesis
@@ -67,8 +67,8 @@ paths below are the ones that placement has to hold.
 =============  ==========================  =======================================
 Level          Layout estimate (ns)        Ideal clocks, wires by fan-out (ns)
 =============  ==========================  =======================================
-tpg_partition  +0.10                       -1.157 (total -92.73)
-laholm_tpg     +0.71                       +0.555 (total 0.00)
+tpg_partition  +0.06                       -1.198 (total -91.00)
+laholm_tpg     +0.48                       +0.553 (total 0.00)
 =============  ==========================  =======================================
 
 The worst paths of each kind, by the timing with ideal clocks:
@@ -76,14 +76,14 @@ The worst paths of each kind, by the timing with ideal clocks:
 =============  ==========  ============================================  =============================================
 Level          Slack (ns)  Start register                                End register                                 
 =============  ==========  ============================================  =============================================
-tpg_partition  -1.157      ``g_lane[0].u_lane.u_filter.phase_l[1]``      ``g_lane[0].u_lane.u_filter.product[4][22]``
-tpg_partition  -0.880      ``g_lane[1].u_lane.u_tail.energy_s[3][3]``    ``g_lane[1].u_lane.u_tail.corr[32]``
-tpg_partition  -0.867      ``g_lane[0].u_lane.u_filter.product[0][1]``   ``g_lane[0].u_lane.u_filter.y[19]``
-tpg_partition  -0.845      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][16]``
-laholm_tpg     +0.555      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.header_overwritten``
-laholm_tpg     +0.555      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.marked``
-laholm_tpg     +0.751      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[59]``
-laholm_tpg     +0.761      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_frame_path.u_buffer.read_data[84]``
+tpg_partition  -1.198      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][3]``
+tpg_partition  -0.970      ``g_lane[1].u_lane.u_filter.coeff_l[17]``     ``g_lane[1].u_lane.u_filter.product[2][22]``
+tpg_partition  -0.842      ``g_lane[1].u_lane.u_tail.energy_s[3][3]``    ``g_lane[1].u_lane.u_tail.corr[28]``
+tpg_partition  -0.745      ``g_lane[0].u_lane.u_filter.product[2][3]``   ``g_lane[0].u_lane.u_filter.y[19]``
+laholm_tpg     +0.553      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.marked``
+laholm_tpg     +0.582      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.header_overwritten``
+laholm_tpg     +0.756      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[42]``
+laholm_tpg     +0.789      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_frame_path.u_buffer.read_data[73]``
 =============  ==========  ============================================  =============================================
 
 A reading of both netlists in OpenSTA with the committed constraints (ideal
