@@ -36,3 +36,36 @@ sdc = ["constraints/laholm_tpg.shift.sdc"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Registers behind a clock gate whose enable is the same condition as their
+# update: the implicit else runs only while scan_en opens the gate.
+[[coverage.exclude]]
+module = "readout_builder"
+text = ["end else if (pop) begin", "end else if (reply_load) begin", "end else if (event_mode) begin"]
+reason = "gated clock with the update's own enable; the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "accept_queue"
+text = ["end else if (push) begin"]
+reason = "gated clock with the update's own enable; the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "frame_buffer"
+text = ["end else if (write) begin"]
+reason = "gated clock with the update's own enable; the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "tpg_lane_regs"
+text = ["end else if (cfg_write & bank_sel) begin"]
+reason = "gated clock with the update's own enable; the else arm needs scan_en high"
+
+# test_mode hands the resets to the tester and is held low in functional runs
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_n : hold_n;", "assign fifo_rst_n = test_mode ? both_n : fifo_run;"]
+reason = "test_mode is a tester input, low in every functional run"
+
+[[coverage.exclude]]
+module = "laholm_tpg"
+text = ["wire output_enable = test_mode ? rst_core_n : output_run;"]
+reason = "test_mode is a tester input, low in every functional run"

@@ -29,3 +29,8 @@ sdc = ["constraints/tpg_partition.shift.sdc"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[coverage.exclude]]
+module = "tpg_lane_regs"
+text = ["end else if (cfg_write & bank_sel) begin"]
+reason = "gated clock with the update's own enable; the else arm needs scan_en high"

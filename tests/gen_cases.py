@@ -334,13 +334,13 @@ class Case:
         return self.send([byte], gap=gap)
 
     # configuration
-    def configure_tails(self, lanes_channels, spare=0xA):
+    def configure_tails(self, lanes_channels, spare=0xA, words=None):
         """Writes the tail memory of each (lane, channels) for both gains and every amplitude range."""
         for lane, channels in lanes_channels:
             response = self.lane_response(lane)
             previous = None
             for tail_range in range(8):
-                word = tail_word(response, self.tail_len, tail_range, spare)
+                word = words(tail_range) if words else tail_word(response, self.tail_len, tail_range, spare)
                 for k in range(4):
                     part = (word >> (16 * k)) & 0xFFFF
                     if previous is None or part != (previous >> (16 * k)) & 0xFFFF:
@@ -780,6 +780,19 @@ def case_readout_full(seed, tail_len):
     case.idle(40)
     case.read(MARKED, lambda data: data >= 1)
     case.read(EVENTS, 4)
+    # a second core reset, then windows that straddle the first frame after it
+    cycle = case.now() + 20
+    case.core_reset(cycle, 16)
+    release = case.core_drive(cycle + 16)
+    first_frame = case.crossing(cycle + 16) + 1
+    case.cursor = case.dl_after(release) + 12
+    for y in range(first_frame + 96, first_frame + 104):
+        j = case.edge_applying_at(y, case.cursor)
+        if j is not None:
+            case.place(accept(0), j)
+            case.cursor = j + 1
+    case.idle(120)
+    case.read(MARKED, lambda data: data >= 4)
     case.finish(case.now() + 80)
     return case, None
 
@@ -1060,6 +1073,26 @@ def case_close_pulses(seed, tail_len):
             case.add_pulse(channel, crossing + rng.randint(0, 2), first)
             case.add_pulse(channel, crossing + spacing + rng.randint(0, 2), first * ratio)
         crossing += 16
+    # a lane whose tails only subtract, at the largest energy shift, drives the corrected value past its range
+    extreme = [21, 22, 23]
+    for channel in extreme:
+        setup = case.setups[channel]
+        setup.energy_shift = 7
+        setup.threshold = 20
+        setup.gain_shift = 3
+        setup.pedestal = 10
+        setup.coeff = [127] * 5
+    width = min(12, 64 // tail_len)
+    negative = sum(((1 << width) - (1 << (width - 1))) << (width * i) for i in range(1, tail_len))
+    case.configure_tails([(7, extreme)], words=lambda tail_range: negative)
+    for channel in extreme:
+        case.configure_channel(channel)
+    case.run_lanes([7])
+    crossing = max(crossing, case.crossing(case.now()) + 12)
+    for n in range(12):
+        for channel in extreme:
+            case.add_pulse(channel, crossing + 2 * n + channel % 2, 80000)
+    crossing += 40
     # saturation in both gain ranges
     for channel in channels:
         case.add_pulse(channel, crossing, 60000)
