@@ -72,7 +72,7 @@ module tpg_lane #(
 
     clock_gate u_datapath_gate (
         .clk(clk),
-        .enable(run),
+        .enable(run | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(datapath_clk)
     );

@@ -86,9 +86,12 @@ module tpg_lane_regs (
     wire       data_clk;
     reg [15:0] data_word [0:3];
 
+    // Every clock gate of the lane also opens while the reset is asserted, so
+    // that a simulator that sees no reset edge still clocks its registers
+    // into reset.
     clock_gate u_data_gate (
         .clk(clk),
-        .enable((cfg_write & sel_data) | data_load),
+        .enable((cfg_write & sel_data) | data_load | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(data_clk)
     );
@@ -129,7 +132,7 @@ module tpg_lane_regs (
 
             clock_gate u_bank_gate (
                 .clk(clk),
-                .enable(cfg_write & bank_sel),
+                .enable((cfg_write & bank_sel) | ~rst_n),
                 .test_enable(scan_en),
                 .gated_clk(bank_clk)
             );

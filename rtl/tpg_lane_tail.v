@@ -65,7 +65,7 @@ module tpg_lane_tail #(
 
     clock_gate u_ram_gate (
         .clk(clk),
-        .enable(ram_clock_enable),
+        .enable(ram_clock_enable | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(ram_clk)
     );

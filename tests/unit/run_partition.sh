@@ -50,6 +50,23 @@ for tail_len in 4 5 6 7; do
     done
 done
 
+# Random start states, with the reset held from time zero and so no reset
+# edge: every register must still come out of reset as the model's do.
+obj=$build/obj_random
+# shellcheck disable=SC2086
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --x-assign unique --x-initial unique --top-module tb_partition -Mdir "$obj" \
+    tests/unit/tb_partition.sv $rtl $models > "$build/verilate_random.log" 2>&1
+for start in 1 2 3; do
+    result=$("$obj/Vtb_partition" +verilator+rand+reset+2 +verilator+seed+$start \
+        +case="$build/tail5_seed1" +cycles="$cycles" | grep PARTITION || true)
+    echo "random start $start: $result"
+    case $result in
+        "PARTITION PASS"*) ;;
+        *) failed=1 ;;
+    esac
+done
+
 # The kept bad case has one energy bit flipped and must be caught.
 bad=tests/cases/partition/flipped_energy
 lines=$(wc -l < "$bad/expected.hex")
