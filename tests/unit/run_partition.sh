@@ -8,14 +8,15 @@ seeds=${1:-3}
 cycles=${2:-20000}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/partition_unit
-lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cd "$root"
 mkdir -p "$build"
 
 rtl="rtl/tpg_partition.v rtl/tpg_lane.v rtl/tpg_lane_regs.v rtl/tpg_lane_filter.v
      rtl/tpg_lane_correct.v rtl/tpg_lane_tail.v rtl/tail_ram.v rtl/clock_gate.v"
-models="tests/unit/clock_gate_cell.v $lib/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-        $lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 failed=0
 
