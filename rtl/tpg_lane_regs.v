@@ -1,9 +1,9 @@
 // Lane registers: run control, channel configuration and tail memory commands.
 // Each channel's registers and the tail data word sit behind their own clock
 // gate, opened by a write to them (the tail word also by a memory read). A
-// tail command is accepted only while
-// the lane is stopped and walks a short pipeline that keeps the memory clock on
-// until its access, and for a read the load of TAIL_DATA, is done.
+// tail command is accepted only while the lane is stopped and walks a short
+// pipeline that keeps the memory clock on until its access, and for a read
+// the load of TAIL_DATA, is done.
 module tpg_lane_regs (
     input  wire         clk,
     input  wire         rst_n,
