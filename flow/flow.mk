@@ -8,19 +8,21 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PARTITION_SHIFT_SDC := constraints/$(PARTITION).shift.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 PNR_PART := $(PNR_DIR)/$(PARTITION)
 PNR_TOP := $(PNR_DIR)/$(TOP)
 FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
 
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
         abstract-partition check-floorplan check-floorplan-partition check-floorplan-top \
-        layout-images signoff-early-partition test-check-floorplan clock-partition
+        layout-images signoff-early-partition test-check-floorplan clock-partition clock-top
 
-# stage: level folder, script, netlist, constraints, corner
+# stage: level folder, script, netlist, constraints, corner, shift-mode constraints
 # A constraint that matches nothing fails the stage.
 pnr_log = $(1)/$(2)$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
-    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) DONT_USE=$(DONT_USE) \
+    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) DONT_USE=$(DONT_USE) \
     THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) \
     $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
     ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
@@ -53,19 +55,20 @@ $(PNR_PART)/3_place.odb: $(PNR_PART)/place.sha256
 clock-partition: $(PNR_PART)/4_cts.odb
 
 $(PNR_PART)/clock.sha256: $(PNR_PART)/3_place.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl)
+	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
+	    flow/$(PARTITION)/clock.tcl)
 
 $(PNR_PART)/4_cts.odb: $(PNR_PART)/clock.sha256
-	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC))
+	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
 
 # Abstract for the top: LEF and one timing view a corner, each corner in a
-# session of its own, from the placed partition with estimated wires. The
-# routed views replace them once the partition is routed.
+# session of its own, from the partition with its clock tree and estimated
+# wires. The routed views replace them once the partition is routed.
 PARTITION_VIEWS := $(PNR_PART)/$(PARTITION).lef $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib \
     $(PNR_PART)/$(PARTITION)_typ_1p20V_25C.lib $(PNR_PART)/$(PARTITION)_fast_1p32V_m40C.lib
 abstract-partition: $(PARTITION_VIEWS)
 
-$(PNR_PART)/abstract.sha256: $(PNR_PART)/3_place.odb FORCE
+$(PNR_PART)/abstract.sha256: $(PNR_PART)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/abstract.tcl)
 
 $(PARTITION_VIEWS) &: $(PNR_PART)/abstract.sha256
@@ -99,6 +102,15 @@ $(PNR_TOP)/place.sha256: $(PNR_TOP)/2_pdn.odb FORCE
 
 $(PNR_TOP)/3_place.odb: $(PNR_TOP)/place.sha256
 	$(call pnr_stage,$(PNR_TOP),place,,$(TOP_SDC))
+
+# Clock trees and hold repair of the top, balanced to the partitions' own
+clock-top: $(PNR_TOP)/4_cts.odb
+
+$(PNR_TOP)/clock.sha256: $(PNR_TOP)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl)
+
+$(PNR_TOP)/4_cts.odb: $(PNR_TOP)/clock.sha256
+	$(call pnr_stage,$(PNR_TOP),clock,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
 
 # The placed design against the floorplan and scan plan
 check-floorplan: check-floorplan-partition check-floorplan-top

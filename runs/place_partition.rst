@@ -2,23 +2,25 @@ Partition floorplan and placement at full size
 ==============================================
 
 This run sized the partition from its first synthesis and placed it. The
-netlist is ``build/synth/tpg_partition/synth.v`` from RTL ``0b1c8ed`` at
-TAIL_LEN 5 (see ``runs/synthesis.rst``), with the functional constraints
-``constraints/tpg_partition.func.sdc``. ``make place-partition`` repeats it
-(floorplan, power grid, placement with scan, four threads), and ``make
+figures below are from the netlist synthesized at RTL ``fb695e5`` (TAIL_LEN 5,
+20,851 cells, 2,729 registers) with ``constraints/tpg_partition.func.sdc``.
+The first placement, at RTL ``0b1c8ed``, is kept in the last column of the
+tables for comparison. ``make place-partition`` repeats the run (floorplan,
+power grid, placement with scan, four threads), and ``make
 check-floorplan-partition`` holds the result to the floorplan and scan plan.
 
 Outline
 -------
 
 Before synthesis the outline was sized from the plan's estimate of 281,900 um2
-of placed cells. Synthesis gave 315,198 um2 of standard cells, and 353,890 um2
-with all 2,649 registers swapped for ``sg13g2_sdfrbpq`` flops. We added a
-reserve of 16,330 um2 for what layout adds later (1,800 cells of clock tree,
-SRAM-pin hold repair and ties, counted at the size of a ``buf_2``) and sized
-the partition for 53% of the area left by the two tail memories and their
-10 um halos. ``flow/outline.tcl`` holds these figures and solves the column
-for the partition height.
+of placed cells. The first synthesis gave 315,198 um2 of standard cells, and
+353,890 um2 with every register swapped for an ``sg13g2_sdfrbpq`` flop. We
+added a reserve of 16,330 um2 for what layout adds later (1,800 cells of
+clock tree, SRAM-pin hold repair and ties, counted at the size of a
+``buf_2``) and sized the partition for 53% of the area left by the two tail
+memories and their 10 um halos. ``flow/outline.tcl`` holds these figures and
+solves the column for the partition height. The netlist at ``fb695e5`` comes
+to 353,441 um2 with scan flops, so the outline still holds.
 
 ===========================  ================  ======================
 Figure                       Estimate          First synthesis
@@ -38,42 +40,41 @@ cannot pass unnoticed.
 Results
 -------
 
-=======================================  ======================
-Figure                                   Value
-=======================================  ======================
-Starting utilization (reserve included)  53.3%
-Placed instances                         23,544
-Placed cell area, SRAMs included         470,973 um2
-Worst setup slack, clk_core              +1.086 ns
-Total negative slack                     0.000 ns
-Worst hold slack (ideal clocks)          -0.698 ns
-Global-route overflow                    0 (27.2% of derated capacity used)
-Scan chains                              8, of 331 or 332 flops
-=======================================  ======================
+=======================================  ==================  ==================
+Figure                                   RTL fb695e5         RTL 0b1c8ed
+=======================================  ==================  ==================
+Starting utilization (reserve included)  53.2%               53.3%
+Placed instances                         22,768              23,544
+Placed standard-cell area                368,412 um2         369,994 um2
+Worst setup slack, clk_core              +1.046 ns           +1.086 ns
+Total negative slack                     0.000 ns            0.000 ns
+Worst hold slack (ideal clocks)          -0.700 ns           -0.698 ns
+Global-route overflow                    0 (26.3% used)      0 (27.2% used)
+Scan chains (8)                          341 or 342 flops    331 or 332 flops
+=======================================  ==================  ==================
 
 Timing is at the slow corner (1.08 V, 125 C) with the constraints' 5% on-chip
 variation, scan flops in, ideal clocks and wires estimated from placement.
-The worst setup path runs inside lane 0's filter,
-``g_lane[0].u_lane.u_filter.phase_l[0]`` to ``product[0][22]``. Synthesis had
-timed it at -1.157 ns with ideal clocks and wires by fan-out, and
-timing-driven global placement brought it to +1.086 ns, for 5.3% more cell
-area. The target of -0.42 ns or better is met. The hold misses are at the tail
-memories' inputs (``u_tail.ram_wdata[6]`` into lane 1's SRAM, -0.698 ns), as
-expected before the clock tree takes each SRAM's clock early and hold is
-repaired.
+The worst setup path now runs in lane 1's tail products
+(``u_tail.energy_s[3][3]`` to ``corr[86]``). Timing-driven global placement
+sized and buffered the paths that synthesis had left short (-1.12 ns with
+ideal clocks and wires by fan-out), for 4.8% more cell area. The target of
+-0.42 ns or better is met. The hold misses are at the tail memories' inputs
+(``u_tail.ram_wdata[42]`` into lane 1's SRAM, -0.700 ns), as expected before
+the clock tree takes each SRAM's clock early and hold is repaired (see
+``runs/clock_partition.rst``).
 
 From the reports::
 
-    [INFO GPL-1013] Total timing-driven delta area: 18486.92 (+5.32%)
-    [INFO DPL-0009] Utilization: 58.6%
-    Total           525883        143163           27.22%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1094.4, 201.6) (1123.2, 230.4) um: 82% of what detailed routing can fill
-    scan chains: 2649 flops, lengths 331 331 331 331 331 331 331 332
+    [INFO GPL-1013] Total timing-driven delta area: 16639.86 (+4.78%)
+    Total           525883        138157           26.27%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (1195.2, 288.0) (1224.0, 316.8) um: 84% of what detailed routing can fill
+    partition: chains [341, 341, 341, 341, 341, 341, 341, 342]
 
-The floorplan check passed (both tail memories flush with their edges at the
+The floorplan check passed: both tail memories flush with their edges at the
 east end and facing their lane, nothing in their 10 um keep-out, sample and
 scan pins on the west edge, the other 69 pins low on the east edge, every
-chain at most 400 flops on clk_core alone, supply pins on TopMetal1).
+chain at most 400 flops on clk_core alone, supply pins on TopMetal1.
 
 Early sign-off
 --------------
@@ -87,11 +88,10 @@ driver, load_ff) for the partition's ports in either mode.
 A first try of that run stopped at reading the DEF, because the layout had
 used the kit's technology LEF, whose via rules (``viaTop1Array``) the flow
 platform's LEF, which sign-off reads, does not have. The flow now reads the
-platform's technology and cell LEF, and the run above is from that layout.
+platform's technology and cell LEF.
 
 Not run
 -------
 
-No clock tree, hold repair, routing or extraction yet. The partition's
-timing view for the top comes from this placement with ideal clocks, so the
-top's paths through the partition ports are estimates.
+No routing or extraction. The partition's timing views for the top come from
+its clock tree stage with wires estimated from placement.

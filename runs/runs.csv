@@ -1,4 +1,5 @@
 run,level,stage,worst_setup_ns,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,record
-place_partition,tpg_partition,place,1.086,0.000,0.000,-0.698,0,not run,369994,runs/place_partition.rst
-place_top,laholm_tpg,place,0.614,0.000,0.000,-0.547,0,not run,229514,runs/place_top.rst
-clock_partition,tpg_partition,cts,1.079,0.000,0.000,0.000,not run,not run,382245,runs/clock_partition.rst
+place_partition,tpg_partition,place,1.046,0.000,0.000,-0.700,0,not run,368412,runs/place_partition.rst
+place_top,laholm_tpg,place,0.552,0.000,0.000,-0.203,0,not run,230086,runs/place_top.rst
+clock_partition,tpg_partition,cts,0.875,0.000,0.000,0.000,not run,not run,384386,runs/clock_partition.rst
+clock_top,laholm_tpg,cts,0.579,0.000,0.000,0.000,not run,not run,256268,runs/clock_top.rst

@@ -22,17 +22,20 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Moves a macro's clock pin up its branch of the tree, to the first net of
-# the same polarity whose driver is at least lead earlier than the pin was,
-# or else to the earliest such net below the branch's clock gate. It never
-# passes a clock gate, which would leave the macro ungated. Returns the lead
-# reached.
-proc take_clock_early {inst pin lead} {
+# Moves a macro's clock pin up its branch of the tree, to the net of the
+# same polarity whose driver puts it nearest the middle of the lead range
+# ahead of where it was, or else to the earliest such net. It never passes
+# a clock gate, which would leave the macro ungated. Returns the lead.
+proc take_clock_early {inst pin lead_range} {
+  lassign $lead_range lead_low lead_high
+  set middle [expr {0.5 * ($lead_low + $lead_high)}]
   set iterm [$inst findITerm $pin]
   set leaf [clock_arrival [iterm_name $iterm]]
   set net [$iterm getNet]
   set inversions 0
   set chosen "NULL"
+  set chosen_lead 0.0
+  set best 1e9
   while {1} {
     set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
@@ -41,8 +44,13 @@ proc take_clock_early {inst pin lead} {
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {$net ne [$iterm getNet] && $inversions % 2 == 0} {
-      set chosen $net
-      if {$leaf - [clock_arrival [iterm_name $driver]] >= $lead} {
+      set lead [expr {$leaf - [clock_arrival [iterm_name $driver]]}]
+      set miss [expr {$lead < $lead_low ? 1e6 - $lead : abs($lead - $middle)}]
+      if {$miss < $best} {
+        set chosen $net
+        set best $miss
+      }
+      if {$lead > $lead_high} {
         break
       }
     }
@@ -117,10 +125,12 @@ proc check_clock_cells {ports} {
 }
 
 # Gives a macro a clock gate of its own, a copy of the one on its branch
-# with the same enable, clocked from the earliest net of the right polarity
-# that still leaves the copy's output at least lead ahead of the macro's
-# present clock. The gated registers stay on the original gate.
-proc clone_gate_early {inst pin lead} {
+# with the same enable, clocked from the net of the right polarity above
+# the gate that puts the copy's output nearest the middle of the lead range
+# ahead of the macro's present clock. The gated registers stay on the
+# original gate.
+proc clone_gate_early {inst pin lead_range} {
+  lassign $lead_range lead_low lead_high
   set iterm [$inst findITerm $pin]
   set leaf [clock_arrival [iterm_name $iterm]]
 
@@ -151,16 +161,22 @@ proc clone_gate_early {inst pin lead} {
   set gate_delay [expr {[clock_arrival [iterm_name [$gate findITerm GCLK]]] \
     - [clock_arrival [iterm_name [$gate findITerm CLK]]]}]
 
-  # the earliest net above the gate that is early enough, with no inversion
+  # the net above the gate, with no inversion, nearest the middle of the range
   set net [[$gate findITerm CLK] getNet]
   set inversions 0
   set source "NULL"
+  set middle [expr {0.5 * ($lead_low + $lead_high)}]
+  set best 1e9
   while {1} {
     set driver [driver_iterm $net]
     if {$inversions % 2 == 0} {
       set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival [iterm_name $driver]]}]
-      if {$leaf - $arrival - $gate_delay >= $lead} {
+      set lead [expr {$leaf - $arrival - $gate_delay}]
+      if {$lead >= $lead_low && abs($lead - $middle) < $best} {
         set source $net
+        set best [expr {abs($lead - $middle)}]
+      }
+      if {$lead > $lead_high && $source ne "NULL"} {
         break
       }
     }
@@ -196,4 +212,35 @@ proc clone_gate_early {inst pin lead} {
   $copy setLocation [$box xMin] [$box yMin]
   $copy setPlacementStatus PLACED
   return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
+
+# Scan shift as a second mode beside func, at both corners, so that hold
+# repair covers the shift paths into every SCD pin as well
+proc add_shift_mode {sdc} {
+  read_sdc -mode shift $sdc
+  define_scene shift_slow -mode shift -liberty [lmap lib [get_libs *slow*] {get_name $lib}]
+  define_scene shift_fast -mode shift -liberty [lmap lib [get_libs *fast*] {get_name $lib}]
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Worst slacks and hold cells after repair, for the stage report
+proc note_repair_figures {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set ::stage_figures(setup_${name}_ns) [format %.3f [sta::worst_slack -max -scene $name]]
+    set ::stage_figures(hold_${name}_ns) [format %.3f [sta::worst_slack -min -scene $name]]
+  }
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr count
+    }
+  }
+  set ::stage_figures(hold_buffers) $count
+  set ::stage_figures(hold_buffer_area_um2) [format %.0f $area]
 }

@@ -1,6 +1,7 @@
 # tpg_partition abstract and the timing view of one corner
-# The constraints come without set_driving_cell, which would otherwise be
-# counted into every arc of the view.
+# The views come from the clock tree stage, so that they carry the tree's
+# latency. The constraints come without set_driving_cell, which would
+# otherwise be counted into every arc of the view.
 source $::env(FLOW_DIR)/tpg_partition/setup.tcl
 
 set corner $::env(CORNER)
@@ -11,8 +12,10 @@ array set view_name {
 }
 
 read_kit_views $corner [list $tail_sram]
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/4_cts.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set_kit_wire_values
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/tpg_partition/setup.tcl
 
 read_kit_corners [list $tail_sram]
 read_db $::env(BUILD_DIR)/3_place.odb
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
 set_kit_dont_use
 set_kit_wire_values
 
@@ -17,23 +17,29 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the registers' mean clock arrival once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
 estimate_parasitics -placement
 
 # Tail memories
 # An SRAM input holds for about 1.0 ns at the slow corner, against 0.3 ns
 # of clock to output from its port register. Each SRAM's clock is taken
 # 0.5 to 0.7 ns ahead of its port registers, paid from the read path.
+set lane 0
 foreach sram [instances_of_master $tail_sram] {
-  set lead [clone_gate_early $sram A_CLK 0.6]
+  set lead [clone_gate_early $sram A_CLK {0.5 0.7}]
   puts "[$sram getName]: clock [format %.3f $lead] ns ahead of its branch"
-  set ::stage_figures(sram_clock_lead_ns) [format %.3f $lead]
+  set ::stage_figures(sram_clock_lead_lane${lane}_ns) [format %.3f $lead]
+  incr lane
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Hold at both corners, with margin for the SRAM inputs, then setup
+# Hold at both corners, with margin for the SRAM inputs, then in shift
+# mode as well. Shift gets a smaller margin: its paths are register to
+# register on a 40 ns clock, and 0.1 ns there doubled the hold cells.
 repair_timing -hold -hold_margin 0.1
+add_shift_mode $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 0.03
 repair_timing -setup
 detailed_placement
 check_placement -verbose
@@ -42,20 +48,7 @@ check_clock_cells {clk_core}
 check_constraints
 estimate_parasitics -placement
 
-set hold_area 0.0
-set hold_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr hold_count
-  }
-}
-set ::stage_figures(hold_buffers) $hold_count
-set ::stage_figures(hold_buffer_area_um2) [format %.0f $hold_area]
-foreach corner {slow fast} {
-  set ::stage_figures(hold_${corner}_ns) [format %.3f [sta::worst_slack -min -corner $corner]]
-}
+note_repair_figures
 
 write_stage 4_cts
 report_stage 4_cts

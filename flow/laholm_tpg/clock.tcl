@@ -1,0 +1,52 @@
+# laholm_tpg clock trees and hold repair
+source $::env(FLOW_DIR)/laholm_tpg/setup.tcl
+
+read_kit_corners [list $frame_sram_64 $frame_sram_32]
+read_lef $partition_views/$partition.lef
+read_liberty -corner slow $partition_views/${partition}_slow_1p08V_125C.lib
+read_liberty -corner fast $partition_views/${partition}_fast_1p32V_m40C.lib
+read_db $::env(BUILD_DIR)/3_place.odb
+read_sdc -mode func $::env(SDC)
+set_kit_dont_use
+set_kit_wire_values
+
+# Trees
+# Each partition's clock pin carries the latency of its own tree from its
+# timing view, and the top's tree is balanced to it, so that the west
+# strip's sample registers and the partitions' input registers are clocked
+# together.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.15 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+estimate_parasitics -placement
+
+# Frame memories
+# Their clocks are ungated, so each is moved up its branch to 0.5 to 0.7 ns
+# ahead of its port registers, or as far as the branch goes.
+foreach sram [concat [instances_of_master $frame_sram_64] [instances_of_master $frame_sram_32]] {
+  set lead [take_clock_early $sram A_CLK {0.5 0.7}]
+  puts "[$sram getName]: clock [format %.3f $lead] ns ahead of its branch"
+  set ::stage_figures(sram_clock_lead_ns_[[$sram getMaster] getName]) [format %.3f $lead]
+}
+estimate_parasitics -placement
+
+# Hold at both corners, with margin for the SRAM inputs, then in shift
+# mode as well. Shift gets a smaller margin: its paths are register to
+# register on a 40 ns clock, and 0.1 ns there doubled the hold cells.
+repair_timing -hold -hold_margin 0.1
+add_shift_mode $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 0.03
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_supply_pins
+check_clock_cells {clk_core clk_dl}
+check_constraints [list "$synchronizer_first_stage/D"]
+estimate_parasitics -placement
+
+note_repair_figures
+
+write_stage 4_cts
+report_stage 4_cts
