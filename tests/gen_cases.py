@@ -585,6 +585,16 @@ def case_config(seed, tail_len):
     case.read(ID, 0x7470)
     case.write(0x0E, 0xFFFF)
     case.read(0x0E, 0)
+    # unmapped addresses that differ from mapped ones in one address bit
+    case.write(SCRATCH, 0x00C3)
+    for bit in range(6, 11):
+        address = SCRATCH | 1 << bit
+        if address >> 8 in (0, 5, 6, 7):
+            case.write(address, 0x3C00 | bit)
+            case.read(address, 0)
+    case.write(lane_address(0, TAIL_ADDR) | 0x40, 0x15)
+    case.read(lane_address(0, TAIL_ADDR), 0)
+    case.read(SCRATCH, 0x00C3)
     case.read(0x0FF, 0)
     for block in (5, 6, 7):
         case.read(block << 8 | rng.randint(0, 255), 0)
@@ -686,6 +696,14 @@ def case_rejected(seed, tail_len):
         case.read(lane_address(lane, TAIL_DATA + k), 0x1111 * (k + 1))
     case.write(lane_address(lane, LANE_STATUS), 0)
     case.read(lane_address(lane, LANE_STATUS), 0x1)
+    # a tail read while running leaves TAIL_DATA as written, in every lane
+    case.run_lanes(range(LANES))
+    for other in range(LANES):
+        case.write(lane_address(other, TAIL_DATA), 0x5A00 | other)
+        case.write(lane_address(other, TAIL_CMD), 2)
+        case.read(lane_address(other, TAIL_DATA), 0x5A00 | other)
+        case.read(lane_address(other, LANE_STATUS), 0x3)
+    case.run_lanes([other for other in range(LANES) if other not in lanes], 0)
     # latency and window bounds, offset 3
     bounds = [(TRIG_LATENCY, 394, False), (TRIG_LATENCY, 9, False), (TRIG_LATENCY, 393, True),
               (WINDOW, 0x33, False), (WINDOW, 0x23, False), (WINDOW, 0x32, False), (TRIG_LATENCY, 10, True),
