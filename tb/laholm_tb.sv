@@ -78,9 +78,12 @@ module laholm_tb;
   int      frames_seen;
   int      packets_seen;
 
+  // the simulator ends the time step after $finish, so the caller is held here
   task automatic fail_now(input string text);
     $display("BENCH FAIL %s", text);
     $finish;
+    forever
+      #1000;
   endtask
 
   task automatic wait_until(input longint ps);
