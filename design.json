@@ -88,7 +88,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/laholm_tpg.func.sdc",
       "constraints/laholm_tpg.shift.sdc"

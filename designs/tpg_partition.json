@@ -74,7 +74,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/tpg_partition.func.sdc",
       "constraints/tpg_partition.shift.sdc"
