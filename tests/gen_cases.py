@@ -561,13 +561,22 @@ def case_workload(seed, tail_len):
 def case_config(seed, tail_len):
     case = Case("config", seed)
     case.tail_len = tail_len
-    boot(case)
+    # the sample stream starts late, so that the first commands find the input stage unlocked
+    boot(case, marks_at=400)
     rng = case.rng
     top_reset = {ID: 0x7470, TRIG_LATENCY: 100, WINDOW: 0x22, CMD_OFFSET: 0, SCRATCH: 0, EVENTS: 0, DROPPED: 0,
                  MARKED: 0, MARK_ERRORS: 0, REFUSED: 0, COLLISIONS: 0}
     for address, value in top_reset.items():
         case.read(address, value)
-    case.read(STATUS, lambda data: data == 0x4)
+    case.read(STATUS, 0)
+    case.fast(accept(3))
+    case.fast(COUNTER_RESET)
+    case.fast(accept(0), gap=2)
+    case.read(EVENTS, 0)
+    case.read(COLLISIONS, 0)
+    assert case.now() < 380, "the unlocked part of the config case runs into the sample stream"
+    case.idle_until_cycle(430)
+    case.read(STATUS, lambda data: data >> 2 & 1 == 1)
     case.read(CROSSING, lambda data: data is not None and data > 0)
     for value in (0xFFFF, 0xA5A5, 0x5A5A, 0x0001, 0x8000, 0):
         case.write(SCRATCH, value)
