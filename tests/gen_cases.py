@@ -948,6 +948,32 @@ def case_reset_both(seed, tail_len):
         case.read(SCRATCH, 0, gap=4)
         case.read(CMD_OFFSET, 0)
         case.idle(30)
+    # one domain's reset soon after the other's release, while the core may still be emptying the FIFO
+    for first_kind, gap in (("core", 4), ("core", 12), ("dl", 1), ("dl", 3), ("again", 5)):
+        case.write(SCRATCH, 0x77)
+        case.fast(accept(1))
+        j = case.fast(COUNTER_RESET)
+        if first_kind == "dl":
+            case.dl_reset(j + 1, 8)
+            later_cycle = case.core_cycle_of(case.dl_drive(j + 9)) + gap
+            case.core_reset(later_cycle, 16)
+            end = case.core_drive(later_cycle + 16)
+        else:
+            first = case.core_cycle_of(case.dl_edge(j)) + 1
+            case.core_reset(first, 16)
+            if first_kind == "again":
+                case.core_reset(first + 16 + gap, 16)
+                end = case.core_drive(first + 32 + gap)
+            else:
+                dl_first = case.dl_drive_after(case.core_drive(first + 16 + gap))
+                case.dl_reset(dl_first, 8)
+                end = case.dl_drive(dl_first + 8)
+        case.cursor = case.dl_drive_after(end)
+        for n in range(12):
+            case.fast(accept(n) if n in (0, 5) else COUNTER_RESET)
+        case.idle(40)
+        case.read(SCRATCH, 0, gap=4)
+        case.idle(20)
     case.finish(case.now() + 60)
     return case, None
 
