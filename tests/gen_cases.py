@@ -255,7 +255,11 @@ class Case:
         return self.rng.uniform(15000, 45000)
 
     def pileup(self, first, last, streams, occupancy, channels=None):
-        """Merges low-occupancy streams, each with at most one pulse a crossing, into crossings first..last-1."""
+        """Merges low-occupancy streams, each with at most one pulse a crossing, into crossings first..last-1.
+
+        High pileup is built by mixing low-occupancy events and summing overlapping hits, as in
+        XFT Upgrade Options and Studies, section 4.1. The ADC then saturates and switches gain on the sum.
+        """
         channels = list(range(CHANNELS)) if channels is None else list(channels)
         for _ in range(streams):
             for crossing in range(first, last):
