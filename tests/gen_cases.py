@@ -784,6 +784,14 @@ def case_readout_full(seed, tail_len):
     burst(12, 15, 12)
     case.idle(40)
     case.read(DROPPED, 3)
+    # a drop, then a read whose reply waits for the end of the packet being sent: the dropped flag
+    # must survive the reply and go out with the next event packet
+    for count, wait in ((10, 0), (10, 2), (11, 0), (11, 3), (12, 1)):
+        for _ in range(count):
+            case.fast(accept(15))
+        case.idle(wait)
+        case.read(SCRATCH, 0)
+        case.idle(130)
     # one-frame window
     case.write(WINDOW, 0x00)
     case.write(TRIG_LATENCY, 459)
@@ -796,7 +804,7 @@ def case_readout_full(seed, tail_len):
     case.read(WINDOW, 0x77)
     burst(10, 15, 0)
     case.idle(300)
-    case.read(DROPPED, 4)
+    case.read(DROPPED, 13)
     case.read(MARKED, 0)
     # a core reset, then accepts that reach back before the first frame
     cycle = case.now() + 20
