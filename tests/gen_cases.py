@@ -117,13 +117,13 @@ class ChannelSetup:
         return out
 
 
-def tail_word(response, tail_len, tail_range, spare):
+def tail_word(response, tail_len, tail_range, spare, scale=1.0):
     width = min(12, 64 // tail_len)
     peak = max(range(len(response)), key=lambda n: response[n])
     word = 0
     for i in range(tail_len):
         at = peak + 1 + i
-        ratio = response[at] / response[peak] if at < len(response) else 0.0
+        ratio = scale * response[at] / response[peak] if at < len(response) else 0.0
         if i >= 1:
             ratio *= 1 + 0.02 * tail_range
         value = round(ratio * (1 << (width - 1)))
@@ -344,14 +344,17 @@ class Case:
             response = self.lane_response(lane)
             previous = None
             for tail_range in range(8):
-                word = words(tail_range) if words else tail_word(response, self.tail_len, tail_range, spare)
-                for k in range(4):
-                    part = (word >> (16 * k)) & 0xFFFF
-                    if previous is None or part != (previous >> (16 * k)) & 0xFFFF:
-                        self.write(lane_address(lane, TAIL_DATA + k), part)
-                previous = word
-                for channel in channels:
-                    for gain in (0, 1):
+                for gain in (0, 1):
+                    if words:
+                        word = words(tail_range, gain)
+                    else:
+                        word = tail_word(response, self.tail_len, tail_range, spare, 0.96 if gain else 1.0)
+                    for k in range(4):
+                        part = (word >> (16 * k)) & 0xFFFF
+                        if previous is None or part != (previous >> (16 * k)) & 0xFFFF:
+                            self.write(lane_address(lane, TAIL_DATA + k), part)
+                    previous = word
+                    for channel in channels:
                         self.write(lane_address(lane, TAIL_ADDR), (channel % 3) << 4 | gain << 3 | tail_range)
                         self.write(lane_address(lane, TAIL_CMD), 1)
 
@@ -612,21 +615,23 @@ def case_config(seed, tail_len):
     for block in (5, 6, 7):
         case.read(block << 8 | rng.randint(0, 255), 0)
     # partition registers in every lane
+    masks = {PEDESTAL: 0xFFF, GAIN_SHIFT: 0x3, THRESHOLD: 0xFFFF, ENERGY_SHIFT: 0x7}
+    masks.update({COEFF + k: 0xFF for k in range(5)})
     for lane in range(LANES):
         case.read(lane_address(lane, LANE_CTRL), 0)
         case.read(lane_address(lane, LANE_STATUS), 0)
-        channel = 3 * lane + rng.randint(0, 2)
-        case.read(channel_address(channel, THRESHOLD), 0xFFFF)
-        values = {PEDESTAL: (rng.getrandbits(16), 0xFFF), GAIN_SHIFT: (rng.getrandbits(16), 0x3),
-                  THRESHOLD: (rng.getrandbits(16), 0xFFFF), ENERGY_SHIFT: (rng.getrandbits(16), 0x7)}
-        for k in range(5):
-            values[COEFF + k] = (rng.getrandbits(16), 0xFF)
-        for register, (value, mask) in values.items():
-            case.write(channel_address(channel, register), value)
-        for register, (value, mask) in values.items():
-            case.read(channel_address(channel, register), value & mask)
+        case.read(channel_address(3 * lane + rng.randint(0, 2), THRESHOLD), 0xFFFF)
+        values = {(channel, register): rng.getrandbits(16) for channel in range(3 * lane, 3 * lane + 3) for register in masks}
+        # each value, then its complement, so that every bit is seen at 0 and at 1
+        for flip in (0, 0xFFFF):
+            for (channel, register), value in values.items():
+                case.write(channel_address(channel, register), value ^ flip)
+            for (channel, register), value in values.items():
+                case.read(channel_address(channel, register), (value ^ flip) & masks[register])
+            # a second read of the same register
+            case.read(channel_address(3 * lane, PEDESTAL), (values[(3 * lane, PEDESTAL)] ^ flip) & 0xFFF)
         case.read(lane_address(lane, 0x09), 0)
-        case.read(lane_address(lane, 0x10 + 16 * (channel % 3) + 0x9), 0)
+        case.read(lane_address(lane, 0x10 + 16 * rng.randint(0, 2) + 0x9), 0)
         case.write(lane_address(lane, TAIL_ADDR), 0xFFFF)
         case.read(lane_address(lane, TAIL_ADDR), 0x3F)
     # tail memory write and read-back on stopped lanes
@@ -1138,26 +1143,34 @@ def case_close_pulses(seed, tail_len):
             case.add_pulse(channel, crossing + rng.randint(0, 2), first)
             case.add_pulse(channel, crossing + spacing + rng.randint(0, 2), first * ratio)
         crossing += 16
-    # a lane whose tails only subtract, at the largest energy shift, drives the corrected value past its range
-    extreme = [21, 22, 23]
-    for channel in extreme:
-        setup = case.setups[channel]
-        setup.energy_shift = 7
-        setup.threshold = 20
-        setup.gain_shift = 3
-        setup.pedestal = 10
-        setup.coeff = [127] * 5
+    # Lanes at the largest energy shift with extreme tails drive the corrected and stored values past
+    # their range: tails that only subtract (lanes 6 and 7), and a bipolar filter with tails that only
+    # add (lanes 0 and 5).
     width = min(12, 64 // tail_len)
-    negative = sum(((1 << width) - (1 << (width - 1))) << (width * i) for i in range(1, tail_len))
-    case.configure_tails([(7, extreme)], words=lambda tail_range: negative)
-    for channel in extreme:
-        case.configure_channel(channel)
-    case.run_lanes([7])
+    subtract = sum(((1 << width) - (1 << (width - 1))) << (width * i) for i in range(1, tail_len))
+    add = ((1 << width) - 1) | sum(((1 << (width - 1)) - 1) << (width * i) for i in range(1, tail_len))
+    extremes = [(6, subtract, [127] * 5), (7, subtract, [127] * 5), (0, add, [-128, -128, -128, 127, 127]),
+                (5, add, [-128, -128, -128, 127, 127])]
+    for lane, word, coeff in extremes:
+        lane_channels = [3 * lane + j for j in range(3)]
+        for channel in lane_channels:
+            setup = case.setups[channel]
+            setup.energy_shift = 7
+            setup.threshold = 20
+            setup.gain_shift = 3
+            setup.pedestal = 10
+            setup.coeff = list(coeff)
+        case.configure_tails([(lane, lane_channels)], words=lambda tail_range, gain, word=word: word)
+        for channel in lane_channels:
+            case.configure_channel(channel)
+    case.run_lanes([lane for lane, _, _ in extremes])
     crossing = max(crossing, case.crossing(case.now()) + 12)
     for n in range(12):
-        for channel in extreme:
-            case.add_pulse(channel, crossing + 2 * n + channel % 2, 80000)
-    crossing += 40
+        for lane, word, _ in extremes:
+            for channel in range(3 * lane, 3 * lane + 3):
+                spacing = 2 if word == subtract else 3
+                case.add_pulse(channel, crossing + spacing * n + channel % 2, 80000)
+    crossing += 50
     # saturation in both gain ranges
     for channel in channels:
         case.add_pulse(channel, crossing, 60000)
