@@ -12,6 +12,9 @@ PARTITION_SHIFT_SDC := constraints/$(PARTITION).shift.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 PNR_PART := $(PNR_DIR)/$(PARTITION)
 PNR_TOP := $(PNR_DIR)/$(TOP)
+
+# The placed partition's netlist, with its scan chains, for equivalence
+PARTITION_PLACED_NETLIST := $(PNR_PART)/3_place.v
 FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
 
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \

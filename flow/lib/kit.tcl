@@ -95,6 +95,7 @@ proc write_stage {name} {
   set build_dir $::env(BUILD_DIR)
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+  write_verilog $build_dir/$name.v
 }
 
 # Timing and area of a stage, as a report and as name-value lines for the
