@@ -73,21 +73,21 @@ $(eval $(call eqcheck_run,$(EQCHECK_TOP),$(TOP),tools/eqcheck/$(TOP).yaml,$(SYNT
 eqcheck-top: $(EQCHECK_TOP)/passed
 
 # The placed partition has its scan chains stitched. It is compared in functional
-# mode, with scan_en held low and the scan outputs taken off both sides.
+# mode, with scan_en held low and the scan outputs taken off both sides. The
+# reference is the synthesis run's own, so that both sides come from one RTL.
 PARTITION_PLACED_NETLIST ?=
 EQCHECK_PLACED := $(BUILD)/eqcheck/$(PARTITION).placed
 PLACED_INPUTS := $(BUILD)/eqcheck/$(PARTITION).placed-inputs
+PARTITION_REFERENCE := $(BUILD)/synth/$(PARTITION)/reference.v
 
-$(PLACED_INPUTS)/inputs.sha256: $(RTL_REVISION) FORCE
+$(PLACED_INPUTS)/inputs.sha256: $(PARTITION_REFERENCE) FORCE
 	test -n "$(PARTITION_PLACED_NETLIST)" || { echo "PARTITION_PLACED_NETLIST names no netlist"; exit 1; }
-	$(call stamp,$@,$(RTL_DIR) $(PARTITION_PLACED_NETLIST) scripts/drop_ports.py $(STDCELL_LIB_SLOW) \
-	    $(call macro_lib_slow,$(PARTITION_MACROS))) --text "$(GATESYN_VERSION)" --text "parameters=$(TAIL_LEN)"
+	$(call stamp,$@,$(PARTITION_REFERENCE) $(PARTITION_REFERENCE).boxes $(PARTITION_PLACED_NETLIST) \
+	    scripts/drop_ports.py)
 
 $(PLACED_INPUTS)/reference.v: $(PLACED_INPUTS)/inputs.sha256
-	$(GATESYN) ref --top $(PARTITION) --lib $(STDCELL_LIB_SLOW) \
-	    $(foreach lib,$(call macro_lib_slow,$(PARTITION_MACROS)),--lib $(lib)) \
-	    -y $(RTL_DIR) $(if $(TAIL_LEN),-G TAIL_LEN=$(TAIL_LEN)) --remove-port scan_out \
-	    -o $@ $(RTL_DIR)/$(PARTITION).v > $(PLACED_INPUTS)/reference.log 2>&1
+	$(PYTHON) scripts/drop_ports.py $(PARTITION_REFERENCE) $@ --top $(PARTITION) --port scan_out
+	cp $(PARTITION_REFERENCE).boxes $@.boxes
 
 $(PLACED_INPUTS)/netlist.v: $(PLACED_INPUTS)/inputs.sha256
 	$(PYTHON) scripts/drop_ports.py $(PARTITION_PLACED_NETLIST) $@ --top $(PARTITION) --port scan_out
