@@ -33,7 +33,12 @@ def main() -> int:
             return 1
         names.remove(port)
         declaration = re.compile(rf"^(\s*)output(\s+wire)?(\s*\[[^\]]*\])?\s+{re.escape(port)}\s*;", re.MULTILINE)
-        body, found = declaration.subn(lambda m: f"{m.group(1)}wire{m.group(3) or ''} {port};", body)
+        # a port that also has its own wire declaration only loses the output line
+        wire = re.compile(rf"^\s*wire(\s*\[[^\]]*\])?\s+{re.escape(port)}\s*;", re.MULTILINE)
+        if wire.search(body):
+            body, found = declaration.subn("", body)
+        else:
+            body, found = declaration.subn(lambda m: f"{m.group(1)}wire{m.group(3) or ''} {port};", body)
         if found != 1:
             print(f"drop_ports: {port} of {args.top} is not declared once as an output", file=sys.stderr)
             return 1
