@@ -1,4 +1,4 @@
-# Floorplan, power grid and placement of both levels.
+# Floorplan, power grid, placement and clock trees of both levels.
 # Needs PNR from tools/tools.mk: the router's command line, to which the Tcl
 # script's path is appended (the session must exit at the script's end).
 

@@ -64,7 +64,7 @@ Worst hold slack, shift slow / fast      +0.215 / +0.096 ns
 Worst setup slack, shift slow            +17.108 ns
 Hold buffers                             1,337 (1,252 buf_2, 85 buf_4), 12,592 um2
 Share of standard-cell area              3.2% of 387,901 um2 (limit 8%)
-Equivalence with the RTL (scan_en = 0)   EQUIVALENT (``make eqcheck-partition-placed``)
+Equivalence with the RTL (scan_en = 0)   EQUIVALENT, on 3_place.v and on 4_cts.v
 =======================================  ======================
 
 Most hold buffers drive the memories' data inputs. From the log::

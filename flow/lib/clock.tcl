@@ -34,7 +34,6 @@ proc take_clock_early {inst pin lead_range} {
   set net [$iterm getNet]
   set inversions 0
   set chosen "NULL"
-  set chosen_lead 0.0
   set best 1e9
   while {1} {
     set driver [driver_iterm $net]
