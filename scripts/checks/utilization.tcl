@@ -1,0 +1,46 @@
+# Partition starting utilization on the floorplan database
+
+# The specification's target, and the band that counts as meeting it
+set target 0.53
+set band 0.01
+
+# The plan's definition: the synthesized cells plus the cells that layout adds
+# later (clock tree, SRAM-pin hold repair, ties), over the core less each SRAM
+# with its halo on the two sides that face the lane.
+source $::env(FLOW_DIR)/outline.tcl
+source [file dirname [info script]]/read_layout.tcl
+set block [ord::get_db_block]
+
+set cell_area 0.0
+set cells 0
+set keepout_area 0.0
+set srams 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {[$master isBlock]} {
+    set keepout_area [expr {$keepout_area + ($width + $sram_halo) * ($height + $sram_halo)}]
+    incr srams
+  } elseif {[string match CORE* [$master getType]] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    set cell_area [expr {$cell_area + $width * $height}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+if {$cells == 0 || $srams != 2} {
+  error "FAIL utilization: $cells cells and $srams SRAMs in $::env(DATABASE)"
+}
+
+set free_area [expr {$core_area - $keepout_area}]
+set utilization [expr {($cell_area + $partition_layout_reserve) / $free_area}]
+puts [format "utilization: %d cells, %.0f um2, layout reserve %.0f um2, core %.0f um2, SRAM keep-outs %.0f um2" \
+  $cells $cell_area $partition_layout_reserve $core_area $keepout_area]
+puts [format "utilization: %.1f%% with the reserve, %.1f%% of the cells alone, target %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $cell_area / $free_area}] [expr {100 * $target}]]
+if {abs($utilization - $target) > $band} {
+  error [format "FAIL utilization %.1f%%, target %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $band}]]
+}
+puts "utilization: PASS"
