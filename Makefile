@@ -112,3 +112,4 @@ $(BUILD)/synth/tail/table.rst: $(BUILD)/synth/tail/inputs.sha256
 
 include tools/tools.mk
 -include flow/flow.mk
+include checks.mk

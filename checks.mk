@@ -1,0 +1,117 @@
+# Own checks of the targets that sign-off does not measure
+
+include tools/checks.mk
+
+.PHONY: own-checks check-scan-shift check-scan-shift-partition check-scan-shift-top check-reset-x \
+        check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
+        check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
+        test-own-checks
+
+OWN_DIR := $(BUILD)/checks
+OWN_PNR := $(BUILD)/pnr
+OWN_CASES := tests/cases/checks
+SRAM_VERILOG := $(KIT)/sg13g2_sram/verilog
+STDCELL_VERILOG := $(KIT)/sg13g2_stdcell/verilog
+PLATFORM_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
+
+# The layout checks read this stage of each level. final is the routed
+# database; OWN_STAGE=4_cts measures the clock-tree stage before routing.
+OWN_STAGE ?= final
+
+own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
+    check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew
+
+# Netlist of a level's database at OWN_STAGE, written afresh on every call
+$(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
+	test -f $(OWN_PNR)/$*/$(OWN_STAGE).odb || { echo "FAIL no $(OWN_STAGE) database of $*"; exit 1; }
+	mkdir -p $(@D)
+	DATABASE=$(OWN_PNR)/$*/$(OWN_STAGE).odb NETLIST=$@ $(CHECK_PNR) scripts/checks/write_netlist.tcl \
+	    > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+OWN_NETLIST_PARTITION := $(OWN_DIR)/netlist/$(PARTITION).$(OWN_STAGE).v
+OWN_NETLIST_TOP := $(OWN_DIR)/netlist/$(TOP).$(OWN_STAGE).v
+
+# router session of a check script: log, environment, script
+own_pnr = mkdir -p $(dir $(1)); status=0; $(2) $(CHECK_PNR) $(3) > $(1) 2>&1 || status=$$?; \
+    grep -E '^(FAIL|Error|\[ERROR)|^[a-z ]+: ' $(1) || true; exit $$status
+
+# scan shift through every chain
+SCAN_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+scan_shift = $(PYTHON) scripts/checks/scan_shift.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+    --liberty $(STDCELL_LIB_SLOW) $(foreach macro,$(4),--model $(SRAM_VERILOG)/$(macro).v) --model $(SCAN_MODELS) \
+    --build "$(CHECK_VERILATE)" --out $(5)
+
+check-scan-shift: check-scan-shift-partition check-scan-shift-top
+check-scan-shift-partition: $(OWN_NETLIST_PARTITION)
+	$(call scan_shift,$(PARTITION),8,$<,$(PARTITION_MACROS),$(OWN_DIR)/scan_shift/$(PARTITION))
+check-scan-shift-top: $(OWN_NETLIST_TOP) $(OWN_NETLIST_PARTITION)
+	$(call scan_shift,$(TOP),39,$^,$(PARTITION_MACROS) $(TOP_MACROS),$(OWN_DIR)/scan_shift/$(TOP))
+
+# no unknown output after reset, four states, RTL
+RESET_X_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
+    $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(SRAM_VERILOG)/$(macro).v) $(SCAN_MODELS)
+reset_x = $(PYTHON) scripts/checks/reset_x.py --root $(1) --simulator "$(CHECK_SIM)" \
+    $(foreach model,$(RESET_X_MODELS),--model $(model)) --out $(2)
+
+check-reset-x:
+	$(call reset_x,.,$(OWN_DIR)/reset_x)
+
+# partition starting utilization, on the floorplan
+check-utilization:
+	$(call own_pnr,$(OWN_DIR)/utilization.log,FLOW_DIR=flow DATABASE=$(OWN_PNR)/$(PARTITION)/1_floorplan.odb,scripts/checks/utilization.tcl)
+
+# channels between the partitions
+check-channels:
+	$(call own_pnr,$(OWN_DIR)/channels.log,DATABASE=$(OWN_PNR)/$(TOP)/$(OWN_STAGE).odb,scripts/checks/channels.tcl)
+
+# hold-repair area at each level
+check-hold-area: check-hold-area-partition check-hold-area-top
+check-hold-area-partition:
+	$(call own_pnr,$(OWN_DIR)/hold_area_partition.log,DATABASE=$(OWN_PNR)/$(PARTITION)/$(OWN_STAGE).odb,scripts/checks/hold_area.tcl)
+check-hold-area-top:
+	$(call own_pnr,$(OWN_DIR)/hold_area_top.log,DATABASE=$(OWN_PNR)/$(TOP)/$(OWN_STAGE).odb,scripts/checks/hold_area.tcl)
+
+# clock insertion delay through both levels, slow corner; parasitics from the
+# routed SPEF where it is given, else estimated from placement
+slow_libs = $(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(1))
+OWN_SPEF_PARTITION ?=
+OWN_SPEF_TOP ?=
+PARTITION_LATENCY := $(OWN_DIR)/insertion_delay/partition_latency.txt
+insertion_delay = LEVEL=$(1) DATABASE=$(2) SDC=$(3) LIBERTY="$(4)" SPEF="$(5)" FIGURE=$(6) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
+
+check-insertion-delay:
+	$(call own_pnr,$(OWN_DIR)/insertion_delay/partition.log,$(call insertion_delay,partition,$(OWN_PNR)/$(PARTITION)/$(OWN_STAGE).odb,$(PARTITION_SDC),$(call slow_libs,$(PARTITION_MACROS)),$(OWN_SPEF_PARTITION),$(PARTITION_LATENCY)),scripts/checks/insertion_delay.tcl)
+	$(call own_pnr,$(OWN_DIR)/insertion_delay/top.log,$(call insertion_delay,top,$(OWN_PNR)/$(TOP)/$(OWN_STAGE).odb,$(TOP_SDC),$(call slow_libs,$(TOP_MACROS)) $(OWN_PNR)/$(PARTITION)/$(PARTITION)_slow_1p08V_125C.lib,$(OWN_SPEF_TOP),$(PARTITION_LATENCY)),scripts/checks/insertion_delay.tcl)
+
+# approved cells in every final netlist
+check-approved-final: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS)
+	$(call check_approved,$(OWN_NETLIST_PARTITION))
+	$(call check_approved,$(OWN_NETLIST_TOP))
+
+# flat timing of both levels as sign-off extracted them, each mode and corner
+# in a session of its own
+SIGNOFF_OUT := $(BUILD)/signoff
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(2).lib)
+FLAT_LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+FLAT_LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+check-flat-timing:
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+	    ( $(call own_pnr,$(OWN_DIR)/flat_timing/$$mode.$$corner.log,MODE=$$mode CORNER=$$corner LIBERTY="$$libs" \
+	        SDC=constraints/$(TOP).$$mode.sdc TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v \
+	        PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v \
+	        TOP_SPEF=$(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef \
+	        PARTITION_SPEF=$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$$corner.spef,scripts/checks/flat_timing.tcl) ) \
+	    || status=1; done; done; exit $$status
+
+# IR drop of both levels together, from their sign-off reports
+check-ir-split:
+	$(PYTHON) scripts/checks/ir_split.py --partition $(SIGNOFF_OUT)/$(PARTITION)/report.json \
+	    --top $(SIGNOFF_OUT)/$(TOP)/report.json
+
+# The constraints set no clock-path transition limit, so there is no slew of
+# our own to measure. This fails once one is set, until that measurement exists.
+check-clock-slew:
+	! grep -n -- '-clock_path' constraints/*.sdc
