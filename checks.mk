@@ -113,5 +113,44 @@ check-ir-split:
 
 # The constraints set no clock-path transition limit, so there is no slew of
 # our own to measure. This fails once one is set, until that measurement exists.
+CLOCK_SLEW_SDC ?= $(wildcard constraints/*.sdc)
 check-clock-slew:
-	! grep -n -- '-clock_path' constraints/*.sdc
+	test -n "$(CLOCK_SLEW_SDC)"
+	! grep -n -- '-clock_path' $(CLOCK_SLEW_SDC)
+
+# Each check on the bad input that it must fail on, and on a missing input
+OWN_TEST := $(OWN_DIR)/tests
+OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
+
+test-own-checks: $(OWN_NETLIST_PARTITION) $(APPROVED_CELLS)
+	rm -rf $(OWN_TEST)
+	mkdir -p $(OWN_TEST)/reset_x_rtl
+	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
+	! cmp -s $< $(OWN_TEST)/scan_chain_cut.v
+	$(call expect_fail,$(call scan_shift,$(PARTITION),8,$(OWN_TEST)/scan_chain_cut.v,$(PARTITION_MACROS),$(OWN_TEST)/scan_chain_cut),scan_chain_cut,^FAIL chain)
+	sed -f $(OWN_CASES)/scan_enable_lost.sed $< > $(OWN_TEST)/scan_enable_lost.v
+	! cmp -s $< $(OWN_TEST)/scan_enable_lost.v
+	$(call expect_fail,$(call scan_shift,$(PARTITION),8,$(OWN_TEST)/scan_enable_lost.v,$(PARTITION_MACROS),$(OWN_TEST)/scan_enable_lost),scan_enable_lost,gave delays)
+	$(call expect_fail,$(call scan_shift,$(PARTITION),8,$(OWN_TEST)/none.v,$(PARTITION_MACROS),$(OWN_TEST)/scan_missing),scan_missing,^FAIL)
+	cp -r rtl $(OWN_TEST)/reset_x_rtl/
+	sed -i -f $(OWN_CASES)/reset_x_sending.sed $(OWN_TEST)/reset_x_rtl/rtl/frame_formatter.v
+	! cmp -s rtl/frame_formatter.v $(OWN_TEST)/reset_x_rtl/rtl/frame_formatter.v
+	$(call expect_fail,$(call reset_x,$(OWN_TEST)/reset_x_rtl,$(OWN_TEST)/reset_x),reset_x_sending,^FAIL reset X)
+	$(call expect_fail,FLOW_DIR=flow DATABASE=$(OWN_CASES)/partition_sparse.def \
+	    LEFS="$(OWN_LEFS) $(call macro_lef,$(PARTITION_MACROS))" $(CHECK_PNR) scripts/checks/utilization.tcl,utilization_sparse,FAIL utilization)
+	$(call expect_fail,FLOW_DIR=flow DATABASE=$(OWN_TEST)/none.odb $(CHECK_PNR) scripts/checks/utilization.tcl,utilization_missing,ERROR)
+	$(call expect_fail,DATABASE=$(OWN_CASES)/top_wide_channel.def \
+	    LEFS="$(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(OWN_PNR)/$(PARTITION)/$(PARTITION).lef" $(CHECK_PNR) scripts/checks/channels.tcl,channels_wide,FAIL channels)
+	$(call expect_fail,DATABASE=$(OWN_CASES)/hold_heavy.def LEFS="$(OWN_LEFS)" $(CHECK_PNR) scripts/checks/hold_area.tcl,hold_heavy,FAIL hold area)
+	$(call expect_fail,$(call insertion_delay,top,$(OWN_PNR)/$(TOP)/4_cts.odb,$(TOP_SDC),$(call slow_libs,$(TOP_MACROS)) \
+	    $(OWN_PNR)/$(PARTITION)/$(PARTITION)_slow_1p08V_125C.lib,,$(OWN_CASES)/partition_latency_late.txt) \
+	    $(CHECK_PNR) scripts/checks/insertion_delay.tcl,insertion_late,FAIL insertion delay)
+	$(call expect_fail,$(call check_approved,tests/cases/netlist_and4.v),approved_and4,FAIL)
+	$(call expect_fail,$(MAKE) --no-print-directory check-flat-timing SIGNOFF_OUT=$(OWN_TEST)/no_signoff,flat_missing,no routed database)
+	$(call expect_fail,$(PYTHON) scripts/checks/ir_split.py --partition $(OWN_CASES)/ir_partition_report.json \
+	    --top $(OWN_CASES)/ir_top_report.json,ir_over,FAIL IR split)
+	$(call expect_fail,$(PYTHON) scripts/checks/ir_split.py --partition $(OWN_CASES)/ir_partition_report.json \
+	    --top $(OWN_TEST)/none.json,ir_missing,FAIL IR split)
+	$(call expect_fail,$(MAKE) --no-print-directory check-clock-slew CLOCK_SLEW_SDC=$(OWN_CASES)/clock_path_limit.sdc,clock_slew_limit,clock_path)
+	@echo "own checks: every check failed on its bad input"
