@@ -71,11 +71,12 @@ check-hold-area-partition:
 check-hold-area-top:
 	$(call own_pnr,$(OWN_DIR)/hold_area_top.log,DATABASE=$(OWN_PNR)/$(TOP)/$(OWN_STAGE).odb,scripts/checks/hold_area.tcl)
 
-# clock insertion delay through both levels, slow corner; parasitics from the
-# routed SPEF where it is given, else estimated from placement
+# clock insertion delay through both levels, slow corner; the final layout
+# takes sign-off's extraction, an earlier stage wires estimated from placement
 slow_libs = $(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(1))
-OWN_SPEF_PARTITION ?=
-OWN_SPEF_TOP ?=
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_SPEF_PARTITION ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(PARTITION)/parasitics/slow.spef)
+OWN_SPEF_TOP ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(TOP)/parasitics/slow.spef)
 PARTITION_LATENCY := $(OWN_DIR)/insertion_delay/partition_latency.txt
 insertion_delay = LEVEL=$(1) DATABASE=$(2) SDC=$(3) LIBERTY="$(4)" SPEF="$(5)" FIGURE=$(6) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
@@ -90,7 +91,6 @@ check-approved-final: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CEL
 
 # flat timing of both levels as sign-off extracted them, each mode and corner
 # in a session of its own
-SIGNOFF_OUT := $(BUILD)/signoff
 corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(2).lib)
 FLAT_LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)

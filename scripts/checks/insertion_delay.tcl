@@ -1,10 +1,4 @@
 # Clock insertion delay through both levels at the slow corner
-#
-# The partition session writes the latest clock arrival at any of its
-# register clock pins, from its clock port. The top session adds it to the
-# latest arrival at each partition's clock pin and also takes its own
-# registers. Both use the functional constraints with their derates, and
-# extracted wires where a SPEF is given, else wires estimated from placement.
 
 set limit 5.1
 
@@ -37,6 +31,9 @@ proc latest_arrival {pins} {
   return [list $latest $where]
 }
 
+# The partition session writes the latest arrival at any of its register
+# clock pins. The top session adds it to the arrival at each partition's
+# clock pin, which counts the pin's own slew only through the view.
 set failures {}
 if {$::env(LEVEL) eq "partition"} {
   set pins [all_registers -clock_pins]
