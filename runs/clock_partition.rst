@@ -2,7 +2,7 @@ Partition clock tree and hold repair, first cut
 ===============================================
 
 This run built the partition's clock tree on the placement of
-``runs/place_partition.rst`` (RTL ``fb695e5``) and repaired hold at the slow
+``runs/place_partition.rst`` (RTL ``1254b19``) and repaired hold at the slow
 and fast corners, in the functional and the scan shift mode. ``make
 clock-partition`` repeats it (``flow/tpg_partition/clock.tcl``).
 
@@ -16,19 +16,16 @@ Early SRAM clocks
 -----------------
 
 The plan takes each tail memory's clock 0.5 to 0.7 ns ahead of its port
-registers (DR-10). Each memory's clock pin is moved up its branch of the tree
-toward that lead, but never past the branch's clock gate, and the gate sits
-only about 0.27 ns above the leaves. So the memories get 0.28 ns (lane 0) and
-0.26 ns (lane 1).
+registers (DR-10). On the tree as built, the memory's clock gate sits only
+about 0.27 ns above its leaves, so hanging the memory on the gate's output
+gains too little. Each memory therefore gets a copy of its branch's clock
+gate, with the same GATE and SCE nets, clocked from the tree net above the
+gate that puts the copy's output nearest 0.6 ns ahead. The registers stay on
+the original gate, so gating is unchanged, and the copies are named
+``u_ram_gate.u_cell_early``.
 
-We also tried giving each memory a copy of its branch's clock gate, with the
-same GATE and SCE nets, clocked higher up the tree. That reached 0.62 ns and
-cut the hold buffers by a third on the first netlist (RTL ``0b1c8ed``), but
-the equivalence check could not prove the result against the RTL: in strict
-mode the copy is a register without a partner, and in settled mode the
-search ran out of its 1,800 s budget after 28 minutes. The copy was
-therefore dropped. The table gives the first netlist's figures from runs of
-the same script:
+The choice was made on the first netlist (RTL ``0b1c8ed``), with runs of the
+same script:
 
 =================================  ==============  ==============  =============
 Figure (RTL 0b1c8ed)               No lead         Gate output     Gate copy
@@ -36,8 +33,14 @@ Figure (RTL 0b1c8ed)               No lead         Gate output     Gate copy
 SRAM clock lead (ns)               0               0.27            0.62
 Hold buffers (functional mode)     1,297           1,003           633
 Worst setup slack, slow (ns)       +1.118          +1.080          +1.079
-Equivalence with the RTL           not run         not run         not proven
 =================================  ==============  ==============  =============
+
+The equivalence job first could not prove the copies: in strict mode each is
+a register without a partner, and in settled mode the search ran out of its
+1,800 s budget. For a while the flow hung the memories on the gate's output
+instead (0.26 to 0.28 ns of lead and 1,337 hold buffers at RTL ``fb695e5``).
+Once the job allowed copies of clock gates, the netlist with the copies
+proved equivalent, and the copies came back.
 
 Shift mode
 ----------
@@ -54,34 +57,31 @@ Results
 -------
 
 =======================================  ======================
-Figure (RTL fb695e5)                     Value
+Figure (RTL 1254b19)                     Value
 =======================================  ======================
-Tree latency, slow corner                1.12 to 1.19 ns, 70 ps of skew
-SRAM clock lead                          0.28 ns (lane 0), 0.26 ns (lane 1)
-Worst setup slack, func slow / fast      +1.219 / +2.716 ns
-Worst hold slack, func slow / fast       +0.215 / +0.100 ns
-Worst hold slack, shift slow / fast      +0.215 / +0.096 ns
-Worst setup slack, shift slow            +17.108 ns
-Hold buffers                             1,337 (1,252 buf_2, 85 buf_4), 12,592 um2
-Share of standard-cell area              3.2% of 387,901 um2 (limit 8%)
+Tree latency, slow corner                1.21 to 1.28 ns, 75 ps of skew
+SRAM clock lead                          0.64 ns (both lanes)
+Worst setup slack, func slow / fast      +1.015 / +2.669 ns
+Worst hold slack, func slow / fast       +0.211 / +0.100 ns
+Worst hold slack, shift slow / fast      +0.211 / +0.100 ns
+Worst setup slack, shift slow            +16.871 ns
+Hold buffers                             879 (811 buf_2, 68 buf_4), 8,344 um2
+Share of standard-cell area              2.2% of 384,372 um2 (limit 8%)
 Equivalence with the RTL (scan_en = 0)   EQUIVALENT, on 3_place.v and on 4_cts.v
 =======================================  ======================
 
 Most hold buffers drive the memories' data inputs. From the log::
 
-    [INFO CTS-0901]  Latency 1118.5 - 1188.4 ps, skew 69.9 ps, largest slew at a register 93.4 ps, wire 57421 um
-    g_lane\[0\].u_lane.u_tail.u_ram.u_macro: clock 0.278 ns ahead of its branch
-    g_lane\[1\].u_lane.u_tail.u_ram.u_macro: clock 0.256 ns ahead of its branch
+    [INFO CTS-0901]  Latency 1208.1 - 1283.4 ps, skew 75.4 ps, largest slew at a register 88.8 ps, wire 57678 um
+    g_lane\[0\].u_lane.u_tail.u_ram.u_macro: clock 0.639 ns ahead of its branch
+    g_lane\[1\].u_lane.u_tail.u_ram.u_macro: clock 0.635 ns ahead of its branch
 
 The equivalence figure is from the equivalence job of the placed partition,
 run once on ``3_place.v`` and once on this stage's ``4_cts.v`` (with
-PARTITION_PLACED_NETLIST pointing at it). Both were EQUIVALENT.
+PARTITION_PLACED_NETLIST pointing at it).
 
 Not run
 -------
 
 Wires are estimated from placement: there is no global or detailed routing
-and no extraction yet. A lead of 0.5 to 0.7 ns needs the memory's gate
-placed higher in the tree, for example by building the tree with the
-memories' clock pins taken off and hanging them back on afterwards, which
-was not tried.
+and no extraction yet.

@@ -2,8 +2,8 @@ Partition floorplan and placement at full size
 ==============================================
 
 This run sized the partition from its first synthesis and placed it. The
-figures below are from the netlist synthesized at RTL ``fb695e5`` (TAIL_LEN 5,
-20,851 cells, 2,729 registers) with ``constraints/tpg_partition.func.sdc``.
+figures below are from the netlist synthesized at RTL ``1254b19`` (TAIL_LEN 5,
+20,883 cells, 2,729 registers) with ``constraints/tpg_partition.func.sdc``.
 The first placement, at RTL ``0b1c8ed``, is kept in the last column of the
 tables for comparison. ``make place-partition`` repeats the run (floorplan,
 power grid, placement with scan, four threads), and ``make
@@ -19,8 +19,8 @@ added a reserve of 16,330 um2 for what layout adds later (1,800 cells of
 clock tree, SRAM-pin hold repair and ties, counted at the size of a
 ``buf_2``) and sized the partition for 53% of the area left by the two tail
 memories and their 10 um halos. ``flow/outline.tcl`` holds these figures and
-solves the column for the partition height. The netlist at ``fb695e5`` comes
-to 353,441 um2 with scan flops, so the outline still holds.
+solves the column for the partition height. The later netlists come to
+within 0.2% of that (353,441 um2 at ``fb695e5``), so the outline still holds.
 
 ===========================  ================  ======================
 Figure                       Estimate          First synthesis
@@ -41,35 +41,35 @@ Results
 -------
 
 =======================================  ==================  ==================
-Figure                                   RTL fb695e5         RTL 0b1c8ed
+Figure                                   RTL 1254b19         RTL 0b1c8ed
 =======================================  ==================  ==================
 Starting utilization (reserve included)  53.2%               53.3%
-Placed instances                         22,768              23,544
-Placed standard-cell area                368,412 um2         369,994 um2
-Worst setup slack, clk_core              +1.046 ns           +1.086 ns
+Placed instances                         22,836              23,544
+Placed standard-cell area                369,737 um2         369,994 um2
+Worst setup slack, clk_core              +1.120 ns           +1.086 ns
 Total negative slack                     0.000 ns            0.000 ns
-Worst hold slack (ideal clocks)          -0.700 ns           -0.698 ns
-Global-route overflow                    0 (26.3% used)      0 (27.2% used)
+Worst hold slack (ideal clocks)          -0.705 ns           -0.698 ns
+Global-route overflow                    0 (27.1% used)      0 (27.2% used)
 Scan chains (8)                          341 or 342 flops    331 or 332 flops
 =======================================  ==================  ==================
 
 Timing is at the slow corner (1.08 V, 125 C) with the constraints' 5% on-chip
 variation, scan flops in, ideal clocks and wires estimated from placement.
-The worst setup path now runs in lane 1's tail products
-(``u_tail.energy_s[3][3]`` to ``corr[86]``). Timing-driven global placement
-sized and buffered the paths that synthesis had left short (-1.12 ns with
-ideal clocks and wires by fan-out), for 4.8% more cell area. The target of
+The worst setup path now runs in lane 1's filter (``u_filter.product[0][2]``
+to ``y[19]``). Timing-driven global placement sized and buffered the paths
+that synthesis had left short (-1.12 ns with ideal clocks and wires by
+fan-out), for 5.3% more cell area. The target of
 -0.42 ns or better is met. The hold misses are at the tail memories' inputs
-(``u_tail.ram_wdata[42]`` into lane 1's SRAM, -0.700 ns), as expected before
+(``u_tail.ram_wdata[10]`` into lane 0's SRAM, -0.705 ns), as expected before
 the clock tree takes each SRAM's clock early and hold is repaired (see
 ``runs/clock_partition.rst``).
 
 From the reports::
 
-    [INFO GPL-1013] Total timing-driven delta area: 16639.86 (+4.78%)
-    Total           525883        138157           26.27%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1195.2, 288.0) (1224.0, 316.8) um: 84% of what detailed routing can fill
-    partition: chains [341, 341, 341, 341, 341, 341, 341, 342]
+    [INFO GPL-1013] Total timing-driven delta area: 18410.72 (+5.30%)
+    Total           525883        142573           27.11%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (878.4, 288.0) (907.2, 316.8) um: 82% of what detailed routing can fill
+    scan chains: 2729 flops, lengths 341 341 341 341 341 341 341 342
 
 The floorplan check passed: both tail memories flush with their edges at the
 east end and facing their lane, nothing in their 10 um keep-out, sample and

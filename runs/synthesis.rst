@@ -2,7 +2,7 @@ Synthesis of both levels and the tail length
 ============================================
 
 Both levels were synthesized at full size from the RTL as committed at
-``fb695e5``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+``1254b19``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
 the functional constraints of each level. The partition is synthesized by
 itself. The top is synthesized with the partition as a black box, so its
 netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
@@ -17,7 +17,7 @@ Cell counts
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
-tpg_partition  20,851  503      20,346                    2,729      12           2     2       313,409          353,441              
+tpg_partition  20,881  513      20,366                    2,729      12           2     2       313,062          352,899              
 laholm_tpg     10,288  432      9,854                     2,182      23           2     6       184,401          216,276              
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 
@@ -26,7 +26,7 @@ area counts standard cells only, once with the registers as synthesized and
 once with every register swapped for its scan flop, as the floorplan step
 does. The plan's estimate before synthesis was 281,900 um2 of placed cells in
 a partition at TAIL_LEN 5, scan flops and hold buffers included. The
-synthesized partition is already 353,441 um2 before hold repair, so
+synthesized partition is already 352,899 um2 before hold repair, so
 the outline must be redone with the synthesized area, as the plan says.
 
 Tail length
@@ -40,19 +40,19 @@ partition and 1,500 at the top.
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 TAIL_LEN  Partition cells  Without buffers and ties  Registers  Cell area (um2)  Chip synthesized  Chip placed (estimate)  From 85,000
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
-4         19,049           18,596                    2,573      326,443          86,484            95,184                  +10,184    
-5         20,851           20,346                    2,729      353,441          93,692            102,392                 +17,392    
-6         21,695           21,105                    2,885      368,982          97,068            105,768                 +20,768    
-7         22,688           22,044                    3,041      386,594          101,040           109,740                 +24,740    
+4         19,079           18,620                    2,573      326,890          86,604            95,304                  +10,304    
+5         20,881           20,366                    2,729      352,899          93,812            102,512                 +17,512    
+6         21,610           21,047                    2,885      368,706          96,728            105,428                 +20,428    
+7         22,893           22,273                    3,041      387,496          101,860           110,560                 +25,560    
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 
 Every tail length lands above the planned 85,000 placed cells, and
-TAIL_LEN = 4 comes nearest, at 95,184 (estimate). The partition is the
-cause: it synthesizes to about 20,851 cells at TAIL_LEN 5 against
+TAIL_LEN = 4 comes nearest, at 95,304 (estimate). The partition is the
+cause: it synthesizes to about 20,881 cells at TAIL_LEN 5 against
 the 16,200 that the plan left for its logic, while the top is below its
 estimate (10,288 cells against 11,500). A step of TAIL_LEN adds
-844 to 1,802 cells a partition. The planned size is therefore corrected to
-about 95,184 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+729 to 1,802 cells a partition. The planned size is therefore corrected to
+about 95,304 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
 The RTL's default tail length, and the model's, must follow the choice.
 
 Timing after synthesis
@@ -67,7 +67,7 @@ paths below are the ones that placement has to hold.
 =============  ==========================  =======================================
 Level          Layout estimate (ns)        Ideal clocks, wires by fan-out (ns)
 =============  ==========================  =======================================
-tpg_partition  +0.06                       -1.198 (total -91.00)
+tpg_partition  +0.03                       -1.240 (total -135.27)
 laholm_tpg     +0.48                       +0.553 (total 0.00)
 =============  ==========================  =======================================
 
@@ -76,10 +76,10 @@ The worst paths of each kind, by the timing with ideal clocks:
 =============  ==========  ============================================  =============================================
 Level          Slack (ns)  Start register                                End register                                 
 =============  ==========  ============================================  =============================================
-tpg_partition  -1.198      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][3]``
-tpg_partition  -0.970      ``g_lane[1].u_lane.u_filter.coeff_l[17]``     ``g_lane[1].u_lane.u_filter.product[2][22]``
-tpg_partition  -0.842      ``g_lane[1].u_lane.u_tail.energy_s[3][3]``    ``g_lane[1].u_lane.u_tail.corr[28]``
-tpg_partition  -0.745      ``g_lane[0].u_lane.u_filter.product[2][3]``   ``g_lane[0].u_lane.u_filter.y[19]``
+tpg_partition  -1.240      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][4]``
+tpg_partition  -1.178      ``g_lane[0].u_lane.u_filter.coeff_l[33]``     ``g_lane[0].u_lane.u_filter.product[4][23]``
+tpg_partition  -1.146      ``g_lane[1].u_lane.u_tail.energy_s[3][2]``    ``g_lane[1].u_lane.u_tail.corr[15]``
+tpg_partition  -1.045      ``g_lane[0].u_lane.u_filter.product[1][0]``   ``g_lane[0].u_lane.u_filter.y[19]``
 laholm_tpg     +0.553      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.marked``
 laholm_tpg     +0.582      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.header_overwritten``
 laholm_tpg     +0.756      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[42]``
@@ -127,9 +127,13 @@ Not run or not checked
 ----------------------
 
 - The equivalence job of the placed, stitched partition
-  (``make eqcheck-partition-placed``) has only been tried on a netlist whose
-  registers were swapped and chained by a throwaway script, since no placed
-  netlist exists yet. It passed there with the scan enable held low.
+  (``make eqcheck-partition-placed``) was run once, on the layout's netlist
+  after clock tree synthesis (``build/pnr/tpg_partition/4_cts.v`` of 22:29,
+  placed from the partition netlist of RTL ``fb695e5``), and passed register
+  by register with the scan enable held low. The two clock gates that the
+  layout adds to clock the lane SRAMs early are taken as copies of the RTL's
+  gates. It has not been run on a routed netlist, nor on the netlist of the
+  RTL named above.
 - The placed counts in the tail table are estimates from the plan's
   allowances, not from a placement.
 - The shift-mode constraints were read by the early sign-off run only. No

@@ -123,6 +123,96 @@ proc check_clock_cells {ports} {
   }
 }
 
+# Gives a macro a clock gate of its own, a copy of the one on its branch
+# with the same enable, clocked from the net of the right polarity above
+# the gate that puts the copy's output nearest the middle of the lead range
+# ahead of the macro's present clock. The gated registers stay on the
+# original gate.
+proc clone_gate_early {inst pin lead_range} {
+  lassign $lead_range lead_low lead_high
+  set iterm [$inst findITerm $pin]
+  set leaf [clock_arrival [iterm_name $iterm]]
+
+  # the gate on this branch, and the polarity between it and the pin
+  set net [$iterm getNet]
+  set inversions 0
+  set gate "NULL"
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set gate $cell
+      break
+    } elseif {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$gate eq "NULL" || $inversions % 2 != 0} {
+    return 0.0
+  }
+  set gate_delay [expr {[clock_arrival [iterm_name [$gate findITerm GCLK]]] \
+    - [clock_arrival [iterm_name [$gate findITerm CLK]]]}]
+
+  # the net above the gate, with no inversion, nearest the middle of the range
+  set net [[$gate findITerm CLK] getNet]
+  set inversions 0
+  set source "NULL"
+  set middle [expr {0.5 * ($lead_low + $lead_high)}]
+  set best 1e9
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$inversions % 2 == 0} {
+      set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival [iterm_name $driver]]}]
+      set lead [expr {$leaf - $arrival - $gate_delay}]
+      if {$lead >= $lead_low && abs($lead - $middle) < $best} {
+        set source $net
+        set best [expr {abs($lead - $middle)}]
+      }
+      if {$lead > $lead_high && $source ne "NULL"} {
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$source eq "NULL"} {
+    return 0.0
+  }
+
+  # the copy, beside the macro's clock pin
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_early"]
+  foreach name {GATE SCE} {
+    [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+  }
+  [$copy findITerm CLK] connect $source
+  set gated [odb::dbNet_create $block "[$gate getName]_early_gclk"]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  $iterm disconnect
+  $iterm connect $gated
+  set box [$iterm getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
+
 # Scan shift as a second mode beside func, at both corners, so that hold
 # repair covers the shift paths into every SCD pin as well
 proc add_shift_mode {sdc} {
