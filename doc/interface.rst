@@ -120,7 +120,13 @@ map:
    t_1 and later are signed. ``corr_i = ((E * t_i) << ENERGY_SHIFT) >>> (W-1)``.
 
    - The stored value of crossing n becomes ``sat_20(r[n] - corr_0)``.
-   - For i = 1 to TAIL_LEN-1, ``P[n+i] = sat_20(P[n+i] + corr_i)``.
+   - For i = 1 to TAIL_LEN-1, ``P[n+i] = P[n+i] + corr_i``.
+
+   P needs no saturation. Two pulses of one channel are at least two
+   crossings apart (a pulse at n-1 leaves crossing n no larger than its left
+   neighbour), so at most three corrections meet on one crossing, each at most
+   1023 * 2048 * 128 / 2048 = 130,944 in size. Their sum stays within
+   392,832, inside the 20-bit range.
 
 The energy E and the tail address are computed from r[n-1], the value before
 any first-coefficient correction. Because t_0 is unsigned, a crossing whose
@@ -138,12 +144,27 @@ Lane run control
 ----------------
 
 A lane is stopped after a core reset (``RUN`` = 0). While stopped, its found
-flag is 0, its energy is 0, and its tail memory can be written and read. When
-RUN is set, the lane clears its filter history, its stored values and its
-pending corrections, and reports no pulse for the first 8 crossings of each
-channel after the write takes effect. While RUN is 1, a tail memory access
-(``TAIL_CMD``) is rejected: the memory is not touched, ``TAIL_DATA`` keeps its
-value and the sticky status bit ``tail_rejected`` is set.
+flag is 0, its energy is 0, and its tail memory can be written and read. A
+core reset keeps the tail memory's contents.
+
+When RUN is set, the lane clears its filter history, its stored values, its
+pending corrections and its decision register, and reports no pulse for the
+first 8 crossings of each channel (24 decisions) after the write takes effect.
+Counted at the partition ports, with the write on ``cfg_write`` in cycle c,
+the lane takes samples from cycle c+1 on, the decisions for the samples of
+cycles c+1 to c+21 are suppressed and add no corrections, and the first
+possible pulse is on ``cand_found`` in cycle c+29. When RUN is cleared in
+cycle c, the last decision is reported in cycle c+2 and the found flag and
+energy are 0 from cycle c+3.
+
+While RUN is 1, a tail memory access (``TAIL_CMD`` with bit 0 or bit 1 set)
+is rejected: the memory is not touched, ``TAIL_DATA`` keeps its value and the
+sticky status bit ``tail_rejected`` is set. With both bits set the command
+is a write. A TAIL_CMD with both bits clear does nothing.
+
+A lane's state follows the cycle rotation, not the phase input. If the phase
+jumps (a mark error), the channels' state is mixed for about 7 crossings and
+then settles. The lane is not restarted.
 
 Trigger frame
 -------------
@@ -161,6 +182,10 @@ Bits        Width  Field
 29..15      15     pulse 2
 14..0       15     pulse 3
 ==========  =====  ============================================
+
+The frame of the locking crossing (crossing number 0) is the first frame sent
+after a core reset. The locking crossing's own decisions are not in any
+frame.
 
 Pulses are the four found pulses of largest energy, in descending energy,
 with equal energies ordered by lower channel number. A slot with no pulse
@@ -204,7 +229,7 @@ Byte       Payload
 1          address bits 5..0
 2          write only: data bits 15..10
 3          write only: data bits 9..4
-4          write only: data bits 3..0 in bits 5..2, bits 1..0 zero
+4          write only: data bits 3..0 in bits 5..2, bits 1..0 ignored
 =========  ===========================================================
 
 A read packet ends after byte 1, a write packet after byte 4. Following bytes
@@ -222,31 +247,59 @@ Command timing
 Every completed command (accept, counter reset, register write, register
 read) is written into an eight-entry FIFO on ``clk_dl`` and read on
 ``clk_core``. The clk_dl edge that samples the last byte of a command is
-called its byte edge. With the bench's clock relation (every clk_dl edge at
-least 0.2 ns away from every clk_core edge), a command whose byte edge falls
-between core edges k-1 and k arrives in core cycle k+5, that is, it is the
-command register's content in the cycle that starts with edge k+5. Commands
-arrive in order, at most one a cycle.
+called its byte edge, and the command is written into the FIFO on that edge.
+A command whose byte edge falls between core edges k-1 and k arrives in core
+cycle k+5, that is, it is the command register's content in the cycle that
+starts with edge k+5. This holds for any ratio of the two clocks, as long as
+no clk_dl edge falls on a core edge, where either cycle is possible. Commands
+arrive in order, at most one a cycle. A command that finds the FIFO full is
+dropped. With the specified clocks the FIFO holds at most 4 entries.
 
-A fast command that arrives in a cycle of input phase p, in crossing X, is
+The arrival phase of a fast command is the phase of the words that the input
+stage sends to the partitions in its arrival cycle. A fast command that
+arrives in a cycle of input phase p, in crossing X, is
 applied at the start (phase 0) of crossing X+1 if ``p + CMD_OFFSET < 3``, and
 of crossing X+2 otherwise. The phase p of the last fast command is kept in
 ``STATUS``. With the right offset, both cycles in which a command can arrive
 give the same crossing. Fast commands that arrive while the input stage is
 unlocked are ignored. Each crossing can apply one fast command. A second
-command for the same crossing is dropped and counted (``COLLISIONS``).
+command for the same crossing is dropped and counted (``COLLISIONS``). The
+arrival phase in STATUS is updated by every fast command that arrives while
+the input stage is locked, dropped ones included.
 
 A counter reset applied at crossing Y gives crossing Y the number 0.
 
 An accept with delay d applied at crossing Y requests crossing
 ``R = Y - L - d``, where L is ``TRIG_LATENCY``, and the window of crossings
 ``R - WB`` to ``R + WA``. Crossings here are counted by the input stage, so
-the request does not depend on crossing numbers or counter resets.
+the request does not depend on crossing numbers or counter resets. L, WB and
+WA are taken at the start of crossing Y. The header's crossing number is read
+from frame R in the buffer before the packet starts.
 
-A register write is applied 2 cycles after it arrives for a top register, and
-4 cycles after it arrives for a partition register. A partition register
-takes effect for the samples that reach the lane's linearize stage after it is
-applied. A register read is answered by a reply packet (below).
+Register accesses, for a command that arrives in cycle a:
+
+=========================================  =====================================
+Access                                     Timing
+=========================================  =====================================
+top register write, CLEAR                  in effect from edge a+2
+REFUSED and STATUS bit 4 for a refused      updated at edge a+3
+write
+partition bus strobe (cfg_write, cfg_read)  on the partition ports in cycle a+2
+partition register write                   register holds the value from edge
+                                           a+4
+reply of a top or unmapped read            offered to the readout in cycle a+2
+reply of a partition read                  offered to the readout in cycle a+5
+=========================================  =====================================
+
+Inside the partition, with its write strobe in cycle c, PEDESTAL, GAIN_SHIFT
+and COEFF apply from the sample on the partition port in cycle c+1,
+THRESHOLD to decisions on the port from cycle c+4, and ENERGY_SHIFT to
+pulses on the port from cycle c+7 (it travels with the candidate, so one
+value serves both the energy and the tail products). A partition read strobe
+in cycle c returns the data on ``cfg_rdata`` with ``cfg_rvalid`` in cycle
+c+2, and sees writes made up to cycle c-1. A tail memory access writes the
+memory at the end of cycle c+2, and a read of TAIL_DATA in cycle c+4 or
+later returns the word read.
 
 Primitive buffer and readout
 ----------------------------
@@ -257,16 +310,24 @@ reset. An accept queue holds up to 8 accepts that wait for their packet; the
 packet being sent is not in the queue.
 
 - An accept that finds the queue full is dropped and counted (``DROPPED``),
-  and the next event packet has the dropped flag.
+  and the next event packet to start after the drop has the dropped flag. A
+  drop in the cycle in which a packet starts marks the packet after it. The
+  queue's eight places include the window whose first frame the readout is
+  already reading ahead.
 - The accepted events are numbered from 0 after a core reset, in the order
   in which they are queued.
 - A requested frame that was not written since the core reset (the window
   reaches back before the first frame) is sent as six zero words, and the
   packet has the missing flag. Its header carries crossing number 0 if the
   requested frame itself is missing.
-- A frame that was overwritten before it is read (its age exceeds 511 frames
-  when it is read) is sent as read, and the packet has the overwritten flag.
-  The latency bounds below keep this from happening with legal settings.
+- A frame that was overwritten before it is read is sent as read, and the
+  packet has the overwritten flag. Because the flag goes out in word 0, it
+  is decided when the window leaves the queue: the packet is flagged if the
+  oldest frame present, aged by w + 2 more crossings (the longest a packet
+  takes to read its window), would be 512 or more frames old. The latency
+  bounds below keep this from happening with legal settings and a steady
+  mark. Settings changed while windows wait, or crossings shortened by mark
+  errors, can make the prediction wrong.
 
 An event packet, on ``ro_data``, one word a cycle with ``ro_valid`` high:
 
@@ -283,17 +344,23 @@ Word      Content
 A reply packet is two words: ``{2'b11, 3'b000, address[10:0]}`` and the data.
 A read of an unmapped address returns 0.
 
-Packets are sent whole, with ``ro_first`` high on word 0, and with at least one
-idle cycle between packets. When a packet ends and both a reply and an accept
-wait, the reply goes first, so at most one reply stands between two event
-packets. There is one reply buffer: a read that arrives while a reply waits is
-refused (no reply) and counted (``REFUSED``).
+Packets are sent whole, with ``ro_first`` high on word 0, and with exactly
+one idle cycle between packets that follow each other. ``ro_data`` is 0
+whenever ``ro_valid`` is 0. When a packet ends and both a reply and an accept
+wait, the reply goes first. After a reply, a waiting window goes next, so at
+most one reply stands between two event packets. There is one reply buffer,
+which frees when the reply's second word is sent. A read that arrives while a
+reply waits, or while an earlier read is still unanswered, is refused (no
+reply) and counted (``REFUSED``).
 
 The trigger latency bounds, with ``w = WB + WA + 1`` frames, are
 ``WA + 8 <= L <= 475 - WB - 16w``. The upper bound allows an accept delay of
 15 crossings, a full queue of eight packets of ``3 + 6w`` words each with a
 reply and an idle cycle after each, and the reading of the window. With
-``WB = WA = 2`` the range is 10 to 393.
+``WB = WA = 2`` the range is 10 to 393. At the bound, the newest frame of a
+window is read at an age of at most 511 frames, with no frame of margin when
+WB = WA = 7 and 2 to 10 frames at other window sizes (unit test of the
+frame path, full queue, delay 15 and a reply between every two packets).
 
 Register map
 ------------
@@ -308,25 +375,27 @@ Top registers:
 Address  Name            Type  Reset    Content
 =======  ==============  ====  =======  ==================================================
 8'h00    ID              RO    16'h7470 identification
-8'h01    TRIG_LATENCY    RW    100      L, 9 bits, refused outside its bounds
+8'h01    TRIG_LATENCY    RW    100      L, 9 bits, checked on all 16 bits written
 8'h02    WINDOW          RW    16'h0022 WB in bits 2..0, WA in bits 6..4
-8'h03    CMD_OFFSET      RW    0        bits 1..0, value 3 refused
+8'h03    CMD_OFFSET      RW    0        bits 1..0 (others ignored), value 3 refused
 8'h04    STATUS          RO    0        see below
 8'h05    SCRATCH         RW    0        no function
-8'h06    EVENTS          RO    0        accepts queued, wraps
+8'h06    EVENTS          RO    0        accepts queued since CLEAR, wraps
 8'h07    DROPPED         RO    0        accepts dropped, saturates
 8'h08    MARKED          RO    0        packets with missing or overwritten flag, saturates
 8'h09    MARK_ERRORS     RO    0        smp_mark disagreements, saturates
 8'h0A    REFUSED         RO    0        refused writes and reads, saturates
 8'h0B    COLLISIONS      RO    0        fast commands dropped, saturates
-8'h0C    CLEAR           WO             any write clears 8'h06 to 8'h0B and sticky bits
+8'h0C    CLEAR           WO             clears 8'h06 to 8'h0B and sticky bits
 8'h0D    CROSSING        RO             current crossing number
 =======  ==============  ====  =======  ==================================================
 
 A write to TRIG_LATENCY or WINDOW that would leave L outside its bounds, or to
 CMD_OFFSET with the value 3, is refused: the register keeps its value,
 REFUSED increments and the sticky bit is set. Writes to read-only or unmapped
-addresses are ignored.
+addresses are ignored. CLEAR sets EVENTS to zero without changing the event
+numbers of the packets, which count from the core reset. A counter event in
+the cycle of a CLEAR is kept.
 
 STATUS bits: 1..0 phase of the last fast command's arrival, 2 input stage
 locked, 3 mark error seen, 4 write refused, 5 command collision.
@@ -338,8 +407,9 @@ Partition registers, per lane at base ``8'h00`` (lane 0) or ``8'h80``
 Offset    Name          Type  Reset  Content
 ========  ============  ====  =====  ==============================================
 8'h00     LANE_CTRL     RW    0      bit 0 RUN
-8'h01     LANE_STATUS   RO    0      bit 0 running, bit 1 tail_rejected (sticky,
-                                     cleared by writing LANE_STATUS)
+8'h01     LANE_STATUS   RO    0      bit 0 running (equals RUN), bit 1
+                                     tail_rejected (sticky, cleared by any write
+                                     to LANE_STATUS)
 8'h02     TAIL_ADDR     RW    0      bits 5..0
 8'h03     TAIL_CMD      WO           bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read
                                      TAIL_ADDR into TAIL_DATA
@@ -348,19 +418,28 @@ Offset    Name          Type  Reset  Content
 8'h11+16j GAIN_SHIFT    RW    0      bits 1..0
 8'h12+16j THRESHOLD     RW    16'hFFFF
 8'h13+16j ENERGY_SHIFT  RW    0      bits 2..0
-8'h14+16j COEFF0-4      RW    0      8 bits signed each, to 8'h18+16j
+8'h14+16j COEFF0-4      RW    0      8 bits signed each, to 8'h18+16j, read back
+                                     in bits 7..0 without sign extension
 ========  ============  ====  =====  ==============================================
 
 j is the channel index in the lane (0 to 2). A tail read takes effect in
 TAIL_DATA within 4 cycles of the command, before any following command can
-arrive.
+arrive. A read and a write of one partition register in the same cycle both
+act, and the read returns the old value. The downlink cannot produce this,
+because commands arrive one at a time.
 
 Resets
 ------
 
-Each domain has its own reset. Assertion is asynchronous at the ports, and
-release passes a two-flop synchronizer in the domain. ``test_mode`` bypasses
-the synchronizers so that the tester drives the resets directly.
+Each domain has its own reset, and release passes a two-flop synchronizer in
+the domain. ``test_mode`` bypasses the synchronizers so that the tester
+drives the resets directly. A reset of one domain alone is asserted
+synchronously inside the chip: the domain first stops its FIFO pointer at
+the next clock edge, and its other registers are cleared one edge later, so
+that the pointer that stays out of reset never sees its inputs change inside
+its setup window. The trigger and readout outputs go to 0 at once when
+rst_core_n falls. When both ports are low, everything is cleared at once,
+the FIFO pointers included.
 
 ==========================  ================================================
 Reset                       Effect
@@ -382,7 +461,16 @@ Minimum lengths, with both clocks running:
 - rst_dl_n alone: 8 clk_dl cycles.
 - both together: 8 clk_dl cycles of overlap.
 
-No command is taken from the downlink while either domain is in reset or the
-core is discarding the FIFO. A command whose byte edge falls in that time is
-lost. The first command that completes after the later of the two releases
-plus 8 clk_dl cycles is taken.
+The 16 cycles of a core reset make sure that the downlink side has closed its
+FIFO input before the core leaves reset, so that the discard after the
+release empties the FIFO. The logic itself needs 2 cycles of either reset.
+
+No command is taken from the downlink while the core is in reset or is
+discarding the FIFO. A command whose byte edge falls in that time is lost. A
+command whose byte edge falls in the first two clk_dl cycles of a downlink
+reset alone may still be executed, and one that completes between a release
+and 8 clk_dl cycles after it may be taken or lost: the outcome is free there.
+After a downlink release, fast commands are taken from the second clk_dl edge
+on, and a packet whose first byte comes on the third edge or later. Every
+command whose bytes all come 8 clk_dl cycles or more after the later of the
+two releases is taken.
