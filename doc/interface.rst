@@ -1,24 +1,20 @@
 Laholm-TPG interface
-====================
-
-Laholm-TPG is the trigger primitive generator of a 24-channel calorimeter
-front end. This document gives what is seen at its ports and registers, with
-enough detail to predict every output word from the inputs. The plan
-(``doc/plan.rst``) gives the internal structure.
-
-Numbers are decimal unless written in Verilog form (``8'h40``). A crossing is
-one bunch crossing, three ``clk_core`` cycles.
-
-Ports
------
-
-Top level, ``laholm_tpg``:
-
-============  ====  =====  ========  =====================================================
-Port          Dir   Width  Clock     Function
-============  ====  =====  ========  =====================================================
-clk_core      in    1              core clock, 120.24 MHz (8.3167 ns)
-clk_dl        in    1              downlink clock, 40.08 MHz, asynchronous to clk_core
+=============================================  ============  ====  ========  =============================================================================================
+Offset     Name          Type  Reset     Content
+=========  ============  ====  ========  =============================================================================================
+8'h00      LANE_CTRL     RW    0         bit 0 RUN
+8'h01      LANE_STATUS   RO    0         bit 0 running (equals RUN), bit 1 tail_rejected (sticky, cleared by any write to LANE_STATUS)
+8'h02      TAIL_ADDR     RW    0         bits 5..0
+8'h03      TAIL_CMD      WO              bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read TAIL_ADDR into TAIL_DATA
+8'h04-07   TAIL_DATA0-3  RW    0         tail word bits 15..0 to 63..48
+8'h10+16j  PEDESTAL      RW    0         channel j, bits 11..0
+8'h11+16j  GAIN_SHIFT    RW    0         bits 1..0
+8'h12+16j  THRESHOLD     RW    16'hFFFF  16 bits unsigned
+8'h13+16j  ENERGY_SHIFT  RW    0         bits 2..0
+8'h14+16j  COEFF0-4      RW    0         8 bits signed each, to 8'h18+16j, read back in bits 7..0 without sign extension
+=========  ============  ====  ========  =============================================================================================
+clk_core      in    1      none      core clock, 120.24 MHz (8.3167 ns)
+clk_dl        in    1      none      downlink clock, 40.08 MHz, asynchronous to clk_core
 rst_core_n    in    1      none      core reset, active low
 rst_dl_n      in    1      none      downlink reset, active low
 smp_data      in    104    clk_core  eight 13-bit sample words, word w in bits 13w+12..13w
