@@ -1,18 +1,22 @@
 Laholm-TPG interface
-=============================================  ============  ====  ========  =============================================================================================
-Offset     Name          Type  Reset     Content
-=========  ============  ====  ========  =============================================================================================
-8'h00      LANE_CTRL     RW    0         bit 0 RUN
-8'h01      LANE_STATUS   RO    0         bit 0 running (equals RUN), bit 1 tail_rejected (sticky, cleared by any write to LANE_STATUS)
-8'h02      TAIL_ADDR     RW    0         bits 5..0
-8'h03      TAIL_CMD      WO              bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read TAIL_ADDR into TAIL_DATA
-8'h04-07   TAIL_DATA0-3  RW    0         tail word bits 15..0 to 63..48
-8'h10+16j  PEDESTAL      RW    0         channel j, bits 11..0
-8'h11+16j  GAIN_SHIFT    RW    0         bits 1..0
-8'h12+16j  THRESHOLD     RW    16'hFFFF  16 bits unsigned
-8'h13+16j  ENERGY_SHIFT  RW    0         bits 2..0
-8'h14+16j  COEFF0-4      RW    0         8 bits signed each, to 8'h18+16j, read back in bits 7..0 without sign extension
-=========  ============  ====  ========  =============================================================================================
+====================
+
+Laholm-TPG is the trigger primitive generator of a 24-channel calorimeter
+front end. This document gives what is seen at its ports and registers, with
+enough detail to predict every output word from the inputs. The plan
+(``doc/plan.rst``) gives the internal structure.
+
+Numbers are decimal unless written in Verilog form (``8'h40``). A crossing is
+one bunch crossing, three ``clk_core`` cycles.
+
+Ports
+-----
+
+Top level, ``laholm_tpg``:
+
+============  ====  =====  ========  =====================================================
+Port          Dir   Width  Clock     Function
+============  ====  =====  ========  =====================================================
 clk_core      in    1      none      core clock, 120.24 MHz (8.3167 ns)
 clk_dl        in    1      none      downlink clock, 40.08 MHz, asynchronous to clk_core
 rst_core_n    in    1      none      core reset, active low
@@ -274,18 +278,16 @@ from frame R in the buffer before the packet starts.
 
 Register accesses, for a command that arrives in cycle a:
 
-=========================================  =====================================
-Access                                     Timing
-=========================================  =====================================
-top register write, CLEAR                  in effect from edge a+2
-REFUSED and STATUS bit 4 for a refused      updated at edge a+3
-write
-partition bus strobe (cfg_write, cfg_read)  on the partition ports in cycle a+2
-partition register write                   register holds the value from edge
-                                           a+4
-reply of a top or unmapped read            offered to the readout in cycle a+2
-reply of a partition read                  offered to the readout in cycle a+5
-=========================================  =====================================
+============================================  ======================================
+Access                                        Timing
+============================================  ======================================
+top register write, CLEAR                     in effect from edge a+2
+REFUSED and STATUS bit 4 for a refused write  updated at edge a+3
+partition bus strobe (cfg_write, cfg_read)    on the partition ports in cycle a+2
+partition register write                      register holds the value from edge a+4
+reply of a top or unmapped read               offered to the readout in cycle a+2
+reply of a partition read                     offered to the readout in cycle a+5
+============================================  ======================================
 
 Inside the partition, with its write strobe in cycle c, PEDESTAL, GAIN_SHIFT
 and COEFF apply from the sample on the partition port in cycle c+1,
@@ -367,24 +369,24 @@ the block. All registers are 16 bits, unused bits read 0.
 
 Top registers:
 
-=======  ==============  ====  =======  ==================================================
-Address  Name            Type  Reset    Content
-=======  ==============  ====  =======  ==================================================
-8'h00    ID              RO    16'h7470 identification
-8'h01    TRIG_LATENCY    RW    100      L, 9 bits, checked on all 16 bits written
-8'h02    WINDOW          RW    16'h0022 WB in bits 2..0, WA in bits 6..4
-8'h03    CMD_OFFSET      RW    0        bits 1..0 (others ignored), value 3 refused
-8'h04    STATUS          RO    0        see below
-8'h05    SCRATCH         RW    0        no function
-8'h06    EVENTS          RO    0        accepts queued since CLEAR, wraps
-8'h07    DROPPED         RO    0        accepts dropped, saturates
-8'h08    MARKED          RO    0        packets with missing or overwritten flag, saturates
-8'h09    MARK_ERRORS     RO    0        smp_mark disagreements, saturates
-8'h0A    REFUSED         RO    0        refused writes and reads, saturates
-8'h0B    COLLISIONS      RO    0        fast commands dropped, saturates
-8'h0C    CLEAR           WO             clears 8'h06 to 8'h0B and sticky bits
-8'h0D    CROSSING        RO             current crossing number
-=======  ==============  ====  =======  ==================================================
+=======  ============  ====  ========  ===================================================
+Address  Name          Type  Reset     Content
+=======  ============  ====  ========  ===================================================
+8'h00    ID            RO    16'h7470  identification
+8'h01    TRIG_LATENCY  RW    100       L, 9 bits, checked on all 16 bits written
+8'h02    WINDOW        RW    16'h0022  WB in bits 2..0, WA in bits 6..4
+8'h03    CMD_OFFSET    RW    0         bits 1..0 (others ignored), value 3 refused
+8'h04    STATUS        RO    0         see below
+8'h05    SCRATCH       RW    0         no function
+8'h06    EVENTS        RO    0         accepts queued since CLEAR, wraps
+8'h07    DROPPED       RO    0         accepts dropped, saturates
+8'h08    MARKED        RO    0         packets with missing or overwritten flag, saturates
+8'h09    MARK_ERRORS   RO    0         smp_mark disagreements, saturates
+8'h0A    REFUSED       RO    0         refused writes and reads, saturates
+8'h0B    COLLISIONS    RO    0         fast commands dropped, saturates
+8'h0C    CLEAR         WO              clears 8'h06 to 8'h0B and sticky bits
+8'h0D    CROSSING      RO              current crossing number
+=======  ============  ====  ========  ===================================================
 
 A write to TRIG_LATENCY or WINDOW that would leave L outside its bounds, or to
 CMD_OFFSET with the value 3, is refused: the register keeps its value,
@@ -399,24 +401,20 @@ locked, 3 mark error seen, 4 write refused, 5 command collision.
 Partition registers, per lane at base ``8'h00`` (lane 0) or ``8'h80``
 (lane 1):
 
-========  ============  ====  =====  ==============================================
-Offset    Name          Type  Reset  Content
-========  ============  ====  =====  ==============================================
-8'h00     LANE_CTRL     RW    0      bit 0 RUN
-8'h01     LANE_STATUS   RO    0      bit 0 running (equals RUN), bit 1
-                                     tail_rejected (sticky, cleared by any write
-                                     to LANE_STATUS)
-8'h02     TAIL_ADDR     RW    0      bits 5..0
-8'h03     TAIL_CMD      WO           bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read
-                                     TAIL_ADDR into TAIL_DATA
-8'h04-07  TAIL_DATA0-3  RW    0      tail word bits 15..0 to 63..48
-8'h10+16j PEDESTAL      RW    0      channel j, bits 11..0
-8'h11+16j GAIN_SHIFT    RW    0      bits 1..0
-8'h12+16j THRESHOLD     RW    16'hFFFF
-8'h13+16j ENERGY_SHIFT  RW    0      bits 2..0
-8'h14+16j COEFF0-4      RW    0      8 bits signed each, to 8'h18+16j, read back
-                                     in bits 7..0 without sign extension
-========  ============  ====  =====  ==============================================
+=========  ============  ====  ========  =============================================================================================
+Offset     Name          Type  Reset     Content
+=========  ============  ====  ========  =============================================================================================
+8'h00      LANE_CTRL     RW    0         bit 0 RUN
+8'h01      LANE_STATUS   RO    0         bit 0 running (equals RUN), bit 1 tail_rejected (sticky, cleared by any write to LANE_STATUS)
+8'h02      TAIL_ADDR     RW    0         bits 5..0
+8'h03      TAIL_CMD      WO              bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read TAIL_ADDR into TAIL_DATA
+8'h04-07   TAIL_DATA0-3  RW    0         tail word bits 15..0 to 63..48
+8'h10+16j  PEDESTAL      RW    0         channel j, bits 11..0
+8'h11+16j  GAIN_SHIFT    RW    0         bits 1..0
+8'h12+16j  THRESHOLD     RW    16'hFFFF  16 bits unsigned
+8'h13+16j  ENERGY_SHIFT  RW    0         bits 2..0
+8'h14+16j  COEFF0-4      RW    0         8 bits signed each, to 8'h18+16j, read back in bits 7..0 without sign extension
+=========  ============  ====  ========  =============================================================================================
 
 j is the channel index in the lane (0 to 2). A tail read takes effect in
 TAIL_DATA within 4 cycles of the command, before any following command can
