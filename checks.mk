@@ -75,8 +75,10 @@ check-hold-area-top:
 # takes sign-off's extraction, an earlier stage wires estimated from placement
 slow_libs = $(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(1))
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_SPEF_PARTITION ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(PARTITION)/parasitics/slow.spef)
-OWN_SPEF_TOP ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(TOP)/parasitics/slow.spef)
+SLOW_CORNER := slow_1p08V_125C
+FAST_CORNER := fast_1p32V_m40C
+OWN_SPEF_PARTITION ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$(SLOW_CORNER).spef)
+OWN_SPEF_TOP ?= $(if $(filter final,$(OWN_STAGE)),$(SIGNOFF_OUT)/$(TOP)/parasitics/$(SLOW_CORNER).spef)
 PARTITION_LATENCY := $(OWN_DIR)/insertion_delay/partition_latency.txt
 insertion_delay = LEVEL=$(1) DATABASE=$(2) SDC=$(3) LIBERTY="$(4)" SPEF="$(5)" FIGURE=$(6) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
@@ -90,15 +92,16 @@ check-approved-final: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CEL
 	$(call check_approved,$(OWN_NETLIST_TOP))
 
 # flat timing of both levels as sign-off extracted them, each mode and corner
-# in a session of its own
-corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+# in a session of its own. The cells are timed by the platform's Liberty, as
+# sign-off times them, a later revision than the kit's that layout reads.
+corner_libs = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
     $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(2).lib)
-FLAT_LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
-FLAT_LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+FLAT_LIBS_$(SLOW_CORNER) := $(call corner_libs,$(SLOW_CORNER),slow_1p08V_125C)
+FLAT_LIBS_$(FAST_CORNER) := $(call corner_libs,$(FAST_CORNER),fast_1p32V_m55C)
 
 check-flat-timing:
-	status=0; for mode in func shift; do for corner in slow fast; do \
-	    libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+	status=0; for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    libs="$(FLAT_LIBS_$(SLOW_CORNER))"; [ $$corner = $(FAST_CORNER) ] && libs="$(FLAT_LIBS_$(FAST_CORNER))"; \
 	    ( $(call own_pnr,$(OWN_DIR)/flat_timing/$$mode.$$corner.log,MODE=$$mode CORNER=$$corner LIBERTY="$$libs" \
 	        SDC=constraints/$(TOP).$$mode.sdc TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v \
 	        PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v \
@@ -123,7 +126,7 @@ OWN_TEST := $(OWN_DIR)/tests
 OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
-test-own-checks: $(OWN_NETLIST_PARTITION) $(APPROVED_CELLS)
+test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS)
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
@@ -148,6 +151,9 @@ test-own-checks: $(OWN_NETLIST_PARTITION) $(APPROVED_CELLS)
 	    $(CHECK_PNR) scripts/checks/insertion_delay.tcl,insertion_late,FAIL insertion delay)
 	$(call expect_fail,$(call check_approved,tests/cases/netlist_and4.v),approved_and4,FAIL)
 	$(call expect_fail,$(MAKE) --no-print-directory check-flat-timing SIGNOFF_OUT=$(OWN_TEST)/no_signoff,flat_missing,no routed database)
+	$(call expect_fail,MODE=func CORNER=$(SLOW_CORNER) LIBERTY="$(FLAT_LIBS_$(SLOW_CORNER))" SDC=$(TOP_SDC) \
+	    TOP_NETLIST=$(OWN_NETLIST_TOP) PARTITION_NETLIST=$(OWN_NETLIST_PARTITION) TOP_SPEF=$(OWN_CASES)/flat_top_heavy_input.spef \
+	    PARTITION_SPEF=$(OWN_CASES)/flat_partition_bare.spef $(CHECK_PNR) scripts/checks/flat_timing.tcl,flat_negative,FAIL flat timing func)
 	$(call expect_fail,$(PYTHON) scripts/checks/ir_split.py --partition $(OWN_CASES)/ir_partition_report.json \
 	    --top $(OWN_CASES)/ir_top_report.json,ir_over,FAIL IR split)
 	$(call expect_fail,$(PYTHON) scripts/checks/ir_split.py --partition $(OWN_CASES)/ir_partition_report.json \
