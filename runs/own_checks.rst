@@ -134,14 +134,14 @@ Flat timing, IR split and clock-path slew
 
 Flat timing reads the netlist and the slow and fast SPEF that sign-off writes
 for each level (``build/signoff/NAME/layout/final.v`` and
-``parasitics/CORNER.spef``), links the top with the partition's netlist,
-annotates each of the four copies with the partition's SPEF (``read_spef
--path``), and reports the worst setup and hold slack in each mode and corner,
-one session each. Neither level is routed, so all four sessions fail with
-``no routed database``, which is the expected result for now. A trial of the
-functional slow-corner session on the clock-tree netlists, with empty
-parasitics, linked and timed the whole chip in about a second. Its slack
-means nothing without wires.
+``parasitics/slow_1p08V_125C.spef`` or ``fast_1p32V_m40C.spef``), links the
+top with the partition's netlist, annotates each of the four copies with the
+partition's SPEF (``read_spef -path``), and reports the worst setup and hold
+slack in each mode and corner, one session each. The cells are timed by the
+platform's Liberty, as sign-off times them. Neither level is routed, so all
+four sessions fail with ``no routed database``, which is the expected result
+for now. On the clock-tree netlists with hand-written parasitics (the bad
+input below) a session linked and timed the whole chip in about a second.
 
 The IR split reads ``ir_drop_pct`` from each level's sign-off report and
 fails when a rail's drops through both levels add to more than 3%. Where a
@@ -184,6 +184,8 @@ partition_latency_late.txt  4.5 ns inside the partition: ``FAIL insertion delay 
 netlist_and4.v              ``check_approved: FAIL, 1 of 3 instances ... are outside the approved
                             list``
 no sign-off output          ``FAIL flat timing: no routed database`` in all four sessions.
+flat_top_heavy_input.spef   50 pF on ``smp_mark``, clock-tree netlists, no other wires: ``FAIL flat
+                            timing func slow_1p08V_125C: setup -61.968 ns, hold -0.478 ns``.
 ir_*_report.json            1.9% and 1.2%: ``FAIL IR split over 3.0%: worst rail 3.10%``.
 missing top report          ``FAIL IR split: no IR-drop figure of the top``
 clock_path_limit.sdc        The ``-clock_path`` line is found, and the check fails.
@@ -195,8 +197,9 @@ Not run
 Flat timing and the IR split wait for routed databases and a sign-off run of
 each level. The layout checks have run only on the clock-tree stage, with
 wires estimated from placement, and must be repeated with ``make
-own-checks`` on the final layout. Flat timing has not yet been seen to fail
-on negative slack of a real layout, only on its missing inputs. The shift
+own-checks`` on the final layout. Flat timing has been seen to fail on
+negative slack only with planted parasitics, not on a real extraction. The
+hold slack of that trial has no meaning, since it has no wires. The shift
 simulation has no delays, so it shows the chains' order and length but not
 their hold margins, which sign-off times in the shift mode. The four-state
 run covers the RTL only, not the netlists.
