@@ -143,9 +143,10 @@ four sessions fail with ``no routed database``, which is the expected result
 for now. On the clock-tree netlists with hand-written parasitics (the bad
 input below) a session linked and timed the whole chip in about a second.
 
-The IR split reads ``ir_drop_pct`` from each level's sign-off report and
-fails when a rail's drops through both levels add to more than 3%. Where a
-report gives no drop by rail, its worst drop stands in for every rail. The
+The IR split reads each level's sign-off report, the figure ``ir_drop_pct``
+and the drop of each supply net (its items ``drop/NET``), and fails when a
+rail's drops through both levels add to more than 3%. Where one level has no
+rail of that name, its worst drop stands in. The
 partition's 2.0% and the top's 1.0% are each held by their own sign-off run,
 so the script only prints them beside the sum. No sign-off report exists
 yet, so it fails.
@@ -186,7 +187,8 @@ netlist_and4.v              ``check_approved: FAIL, 1 of 3 instances ... are out
 no sign-off output          ``FAIL flat timing: no routed database`` in all four sessions.
 flat_top_heavy_input.spef   50 pF on ``smp_mark``, clock-tree netlists, no other wires: ``FAIL flat
                             timing func slow_1p08V_125C: setup -61.968 ns, hold -0.478 ns``.
-ir_*_report.json            1.9% and 1.2%: ``FAIL IR split over 3.0%: worst rail 3.10%``.
+ir_*_report.json            VDD 1.9% and 1.2%, VSS 1.4% and 0.9%: ``FAIL IR split over 3.0%: VDD
+                            3.10%``.
 missing top report          ``FAIL IR split: no IR-drop figure of the top``
 clock_path_limit.sdc        The ``-clock_path`` line is found, and the check fails.
 ==========================  ========================================================================

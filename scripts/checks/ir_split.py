@@ -10,15 +10,14 @@ LIMIT_PCT = 3.0
 
 
 def level_drop(path):
-    """Worst drop of a level in percent, with the drop of each supply net where the report gives it."""
+    """Worst drop of a level in percent, and the drop of each supply net ("drop/VDD" items)."""
     report = json.loads(Path(path).read_text())
-    worst = report["figures"]["ir_drop_pct"]
+    worst = float(report["figures"]["ir_drop_pct"])
     nets = {}
     for item in report["checks"]["ir"]["items"]:
-        figure = item.get("figures", {}).get("ir_drop_pct")
-        if figure is not None:
-            nets[item["name"]] = float(figure)
-    return float(worst), nets
+        if item["name"].startswith("drop/"):
+            nets[item["name"][len("drop/"):]] = float(item["text"].split()[0])
+    return worst, nets
 
 
 def main():
