@@ -116,27 +116,39 @@ module frame_buffer (
     );
 
     // read data registers
+    // The zero fill only opens the gate, so the select of the 96 data bits is
+    // the registered frame_2 and not the readout's word count.
     wire read_clk;
+    wire number_clk;
 
     clock_gate u_read_gate (
         .clk(clk),
-        .enable(frame_2 | number_2 | fill_zero),
+        .enable(frame_2 | fill_zero),
         .test_enable(scan_en),
         .gated_clk(read_clk)
     );
 
+    clock_gate u_number_gate (
+        .clk(clk),
+        .enable(number_2),
+        .test_enable(scan_en),
+        .gated_clk(number_clk)
+    );
+
     always @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             read_data <= 96'd0;
+        else if (frame_2)
+            read_data <= {dout_high, dout_low};
+        else
+            read_data <= 96'd0;
+    end
+
+    always @(posedge number_clk or negedge rst_n) begin
+        if (!rst_n)
             read_crossing <= 12'd0;
-        end else begin
-            if (frame_2)
-                read_data <= {dout_high, dout_low};
-            else if (fill_zero)
-                read_data <= 96'd0;
-            if (number_2)
-                read_crossing <= dout_high[31:20];
-        end
+        else
+            read_crossing <= dout_high[31:20];
     end
 
 endmodule

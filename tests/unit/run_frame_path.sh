@@ -15,7 +15,8 @@ mkdir -p "$build"
 rtl="rtl/tpg_frame_path.v rtl/frame_input_stage.v rtl/frame_command_align.v rtl/frame_sort4.v
      rtl/frame_merge4.v rtl/frame_sorter.v rtl/frame_formatter.v rtl/accept_queue.v
      rtl/frame_buffer.v rtl/readout_builder.v rtl/frame_ram_64.v rtl/frame_ram_32.v rtl/clock_gate.v"
-models="tests/unit/clock_gate_cell.v $lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v
         $lib/RM_IHPSG13_1P_512x32_c2_bm_bist.v $lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 obj=$build/obj
