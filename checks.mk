@@ -36,9 +36,9 @@ own_pnr = mkdir -p $(dir $(1)); status=0; $(2) $(CHECK_PNR) $(3) > $(1) 2>&1 || 
     grep -E '^(FAIL|Error|\[ERROR)|^[a-z ]+: ' $(1) || true; exit $$status
 
 # scan shift through every chain
-SCAN_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_CORE_MODEL := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 scan_shift = $(PYTHON) scripts/checks/scan_shift.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
-    --liberty $(STDCELL_LIB_SLOW) $(foreach macro,$(4),--model $(SRAM_VERILOG)/$(macro).v) --model $(SCAN_MODELS) \
+    --liberty $(STDCELL_LIB_SLOW) $(foreach macro,$(4),--model $(SRAM_VERILOG)/$(macro).v) --model $(SRAM_CORE_MODEL) \
     --build "$(CHECK_VERILATE)" --out $(5)
 
 check-scan-shift: check-scan-shift-partition check-scan-shift-top
@@ -49,7 +49,7 @@ check-scan-shift-top: $(OWN_NETLIST_TOP) $(OWN_NETLIST_PARTITION)
 
 # no unknown output after reset, four states, RTL
 RESET_X_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
-    $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(SRAM_VERILOG)/$(macro).v) $(SCAN_MODELS)
+    $(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(SRAM_VERILOG)/$(macro).v) $(SRAM_CORE_MODEL)
 reset_x = $(PYTHON) scripts/checks/reset_x.py --root $(1) --simulator "$(CHECK_SIM)" \
     $(foreach model,$(RESET_X_MODELS),--model $(model)) --out $(2)
 
