@@ -33,7 +33,7 @@ OWN_NETLIST_TOP := $(OWN_DIR)/netlist/$(TOP).$(OWN_STAGE).v
 
 # router session of a check script: log, environment, script
 own_pnr = mkdir -p $(dir $(1)); status=0; $(2) $(CHECK_PNR) $(3) > $(1) 2>&1 || status=$$?; \
-    grep -E '^(FAIL|Error|\[ERROR)|^[a-z ]+: ' $(1) || true; exit $$status
+    grep -E '^(FAIL|Error|\[ERROR)|^[a-z][a-zA-Z0-9_ ]*: ' $(1) || true; exit $$status
 
 # scan shift through every chain
 SRAM_CORE_MODEL := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -99,14 +99,18 @@ corner_libs = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/sg13g2_
 FLAT_LIBS_$(SLOW_CORNER) := $(call corner_libs,$(SLOW_CORNER),slow_1p08V_125C)
 FLAT_LIBS_$(FAST_CORNER) := $(call corner_libs,$(FAST_CORNER),fast_1p32V_m55C)
 
+# Each input can be named on the command line; a SPEF name may hold $$corner.
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(PARTITION)/layout/final.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef
+FLAT_PARTITION_SPEF ?= $(SIGNOFF_OUT)/$(PARTITION)/parasitics/$$corner.spef
+
 check-flat-timing:
 	status=0; for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	    libs="$(FLAT_LIBS_$(SLOW_CORNER))"; [ $$corner = $(FAST_CORNER) ] && libs="$(FLAT_LIBS_$(FAST_CORNER))"; \
 	    ( $(call own_pnr,$(OWN_DIR)/flat_timing/$$mode.$$corner.log,MODE=$$mode CORNER=$$corner LIBERTY="$$libs" \
-	        SDC=constraints/$(TOP).$$mode.sdc TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v \
-	        PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v \
-	        TOP_SPEF=$(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef \
-	        PARTITION_SPEF=$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$$corner.spef,scripts/checks/flat_timing.tcl) ) \
+	        SDC=constraints/$(TOP).$$mode.sdc TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	        TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF),scripts/checks/flat_timing.tcl) ) \
 	    || status=1; done; done; exit $$status
 
 # IR drop of both levels together, from their sign-off reports

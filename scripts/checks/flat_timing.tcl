@@ -12,8 +12,6 @@ foreach library $::env(LIBERTY) {
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design laholm_tpg
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # Each copy of the partition gets its own annotation of the one SPEF
 read_spef $::env(TOP_SPEF)
@@ -24,6 +22,15 @@ if {[llength $copies] != 4} {
 foreach copy $copies {
   read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
 }
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure on the built tree only, so the wires come first.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -6,14 +6,15 @@ foreach library $::env(LIBERTY) {
   read_liberty $library
 }
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 proc latest_arrival {pins} {
   set latest 0.0
