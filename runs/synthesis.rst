@@ -2,7 +2,7 @@ Synthesis of both levels and the tail length
 ============================================
 
 Both levels were synthesized at full size from the RTL as committed at
-``1254b19``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+``5114a26``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
 the functional constraints of each level. The partition is synthesized by
 itself. The top is synthesized with the partition as a black box, so its
 netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
@@ -18,7 +18,7 @@ Cell counts
 Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 tpg_partition  20,881  513      20,366                    2,729      12           2     2       313,062          352,899              
-laholm_tpg     10,288  432      9,854                     2,182      23           2     6       184,401          216,276              
+laholm_tpg     10,163  428      9,733                     2,182      24           2     6       183,100          214,997              
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 
 Both netlists pass the approved-list check (``make check-approved``). Cell
@@ -68,7 +68,7 @@ paths below are the ones that placement has to hold.
 Level          Layout estimate (ns)        Ideal clocks, wires by fan-out (ns)
 =============  ==========================  =======================================
 tpg_partition  +0.03                       -1.240 (total -135.27)
-laholm_tpg     +0.48                       +0.553 (total 0.00)
+laholm_tpg     +0.80                       +0.681 (total 0.00)
 =============  ==========================  =======================================
 
 The worst paths of each kind, by the timing with ideal clocks:
@@ -80,18 +80,19 @@ tpg_partition  -1.240      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lan
 tpg_partition  -1.178      ``g_lane[0].u_lane.u_filter.coeff_l[33]``     ``g_lane[0].u_lane.u_filter.product[4][23]``
 tpg_partition  -1.146      ``g_lane[1].u_lane.u_tail.energy_s[3][2]``    ``g_lane[1].u_lane.u_tail.corr[15]``
 tpg_partition  -1.045      ``g_lane[0].u_lane.u_filter.product[1][0]``   ``g_lane[0].u_lane.u_filter.y[19]``
-laholm_tpg     +0.553      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.marked``
-laholm_tpg     +0.582      ``u_frame_path.u_queue.read_ptr[2]``          ``u_frame_path.u_readout.header_overwritten``
-laholm_tpg     +0.756      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[42]``
-laholm_tpg     +0.789      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_frame_path.u_buffer.read_data[73]``
+laholm_tpg     +0.681      ``u_frame_path.u_queue.read_ptr[1]``          ``u_frame_path.u_readout.header_overwritten``
+laholm_tpg     +0.731      ``u_frame_path.u_queue.read_ptr[1]``          ``u_frame_path.u_readout.marked``
+laholm_tpg     +0.948      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[1]``
+laholm_tpg     +0.964      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_frame_path.u_buffer.read_data[86]``
 =============  ==========  ============================================  =============================================
 
 A reading of both netlists in OpenSTA with the committed constraints (ideal
-clocks, no wires) fails only on the reset nets, which synthesis leaves
-unbuffered for placement. The synchronized core reset drives about 2,650
-flops in a partition and 1,800 at the top in one net, and at the top the
-same net also reaches the enables of the register-bank clock gates.
-Placement builds these trees.
+clocks, no wires) fails only on paths through nets of more than 64 loads,
+which synthesis leaves unbuffered for placement: every failing endpoint
+(2,733 in the partition, 1,840 at the top) lies behind one of them. They are
+the synchronized core reset, which drives every flop of its level in one
+net, and the clock-gate enables that it also reaches, since the gates are
+held open in reset. Placement builds these trees.
 
 Constraints
 -----------
