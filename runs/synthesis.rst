@@ -40,19 +40,19 @@ partition and 1,500 at the top.
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 TAIL_LEN  Partition cells  Without buffers and ties  Registers  Cell area (um2)  Chip synthesized  Chip placed (estimate)  From 85,000
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
-4         19,079           18,620                    2,573      326,890          86,604            95,304                  +10,304    
-5         20,881           20,366                    2,729      352,899          93,812            102,512                 +17,512    
-6         21,610           21,047                    2,885      368,706          96,728            105,428                 +20,428    
-7         22,893           22,273                    3,041      387,496          101,860           110,560                 +25,560    
+4         19,079           18,620                    2,573      326,890          86,479            95,179                  +10,179    
+5         20,881           20,366                    2,729      352,899          93,687            102,387                 +17,387    
+6         21,610           21,047                    2,885      368,706          96,603            105,303                 +20,303    
+7         22,893           22,273                    3,041      387,496          101,735           110,435                 +25,435    
 ========  ===============  ========================  =========  ===============  ================  ======================  ===========
 
 Every tail length lands above the planned 85,000 placed cells, and
-TAIL_LEN = 4 comes nearest, at 95,304 (estimate). The partition is the
+TAIL_LEN = 4 comes nearest, at 95,179 (estimate). The partition is the
 cause: it synthesizes to about 20,881 cells at TAIL_LEN 5 against
 the 16,200 that the plan left for its logic, while the top is below its
-estimate (10,288 cells against 11,500). A step of TAIL_LEN adds
+estimate (10,163 cells against 11,500). A step of TAIL_LEN adds
 729 to 1,802 cells a partition. The planned size is therefore corrected to
-about 95,304 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+about 95,179 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
 The RTL's default tail length, and the model's, must follow the choice.
 
 Timing after synthesis
