@@ -11,27 +11,33 @@ each (table below), and ``make own-checks OWN_STAGE=4_cts`` runs the layout
 checks on the clock-tree stage instead.
 
 We ran them first on the clock-tree databases (at commit ``d895291``) and
-then on the first routed databases (at commit ``fa3406f``). Sign-off had
-extracted the partition but not yet the top, and had written no report of
-either level. The routed run read these files:
+then on the routed databases (at commit ``5be9f02``). No sign-off run of
+either routed level had finished, so for the routed run we had sign-off
+extract each level alone (``signoff run signoff/NAME.toml --only parasitics
+--out build/checks/signoff/NAME``, about 30 s each) and pointed the checks
+there with ``make -k own-checks SIGNOFF_OUT=build/checks/signoff``. That run
+read these files:
 
 =================================================================  =============  ============
 File                                                               Written (UTC)  sha256
 =================================================================  =============  ============
-``build/pnr/tpg_partition/1_floorplan.odb``                        23:12:18       19140f635841
-``build/pnr/tpg_partition/final.odb``                              23:12:38       5d07618b21fe
-``build/pnr/tpg_partition/tpg_partition_slow_1p08V_125C.lib``      23:12:45       39f6cbcfdabf
-``build/pnr/laholm_tpg/final.odb``                                 23:13:36       35c1386af1a4
-``build/pnr/laholm_tpg/final.v``                                   23:13:37       e6639492af5a
-``build/pnr/laholm_tpg/final.spef``                                23:13:37       47e19d10d4c2
-``build/signoff/tpg_partition/layout/final.v``                     23:13:01       c0a78ef87149
-``build/signoff/tpg_partition/parasitics/slow_1p08V_125C.spef``    23:13:13       5d57916c36ea
-``build/signoff/tpg_partition/parasitics/fast_1p32V_m40C.spef``    23:13:13       d7be58de2a71
+``build/pnr/tpg_partition/1_floorplan.odb``                        23:26:45       19140f635841
+``build/pnr/tpg_partition/final.odb``                              23:27:10       de1a070544e9
+``build/pnr/tpg_partition/tpg_partition_slow_1p08V_125C.lib``      23:27:11       da744d6ca22d
+``build/pnr/laholm_tpg/final.odb``                                 23:27:48       30bc2eb9459e
+``build/checks/signoff/tpg_partition/layout/final.v``              23:31:06       2f2610c7a6f5
+``build/checks/signoff/tpg_partition/parasitics/slow_*.spef``      23:31:13       a74b22baa42f
+``build/checks/signoff/tpg_partition/parasitics/fast_*.spef``      23:31:13       0f5913b0bca1
+``build/checks/signoff/laholm_tpg/layout/final.v``                 23:30:28       6e3221f78ae8
+``build/checks/signoff/laholm_tpg/parasitics/slow_*.spef``         23:30:32       1bb4785b3082
+``build/checks/signoff/laholm_tpg/parasitics/fast_*.spef``         23:30:32       f76a852c4014
 =================================================================  =============  ============
 
 The clock-tree run read ``4_cts.odb`` of both levels (sha256 ``49e495c63e1a``
 and ``e42bb46fc19c``, written at 23:04). Each run was one make call, with the
-same hashes before and after.
+same hashes before and after. The layout was rebuilt several times while the
+checks were written, and figures of other builds differ by up to a few
+hundred hold buffers and 0.1 ns of clock latency.
 
 Results
 -------
@@ -46,31 +52,26 @@ Unknown outputs             none after reset    0 of 900 cycles        0 of 900 
 Utilization                 53%                 53.0%                  53.0% (floorplan)      pass
 (check-utilization)
 Channels (check-channels)   at most 25 um       15.12 um (all three)   15.12 um (all three)   pass
-Hold-repair area            under 8% a level    2.17% and 6.20%        2.17% and 4.84%        pass
+Hold-repair area            under 8% a level    2.17% and 6.20%        2.46% and 3.78%        pass
 (check-hold-area)
-Insertion delay             at most 5.1 ns      2.064 ns               2.003 ns (top wires    fail
-(check-insertion-delay)                                                from the router)
-Approved list               no cell off it      24,169 and 13,943      58,119 and 114,285     pass
+Insertion delay             at most 5.1 ns      2.064 ns               2.009 ns               pass
+(check-insertion-delay)
+Approved list               no cell off it      24,169 and 13,943      58,231 and 114,434     pass
 (check-approved-final)                          instances              instances
-Flat timing                 no negative slack   not run                worst hold +0.005 ns   fail
-(check-flat-timing)                                                    (top from the router)
-IR split (check-ir-split)   3% per rail         not run                not run                fail
+Flat timing                 no negative slack   not run                setup +1.018 ns, hold  pass
+(check-flat-timing)                                                    +0.023 ns
+IR split (check-ir-split)   3% per rail         not run                no IR figure           fail
 Clock-path slew             only if set         no limit set           no limit set           pass
 (check-clock-slew)
 ==========================  ==================  =====================  =====================  ======
 
-Partition and top figures are given in that order. Two targets fail on the
-routed databases for want of inputs, not of margin. Insertion delay and flat
-timing need sign-off's extraction of the top (``make own-checks`` stops on
-``cannot read build/signoff/laholm_tpg/parasitics/slow_1p08V_125C.spef`` and
-``no routed database``), and the IR split needs both sign-off reports. The
-routed figures in their cells come from the same scripts run with the top's
-netlist and SPEF from the router instead (``make check-insertion-delay
-OWN_SPEF_TOP=build/pnr/laholm_tpg/final.spef`` and ``make check-flat-timing
-FLAT_TOP_NETLIST=build/pnr/laholm_tpg/final.v
-FLAT_TOP_SPEF=build/pnr/laholm_tpg/final.spef``). The router extracts with
-the platform's rules at one corner, so these are estimates until sign-off
-has extracted the top.
+Partition and top figures are given in that order. The IR split fails
+because the reports of ``--only parasitics`` runs hold no ``ir_drop_pct``
+(``FAIL IR split: no IR-drop figure of the partition ... KeyError('ir_drop_pct')``).
+It needs a whole sign-off run of each level. Without ``SIGNOFF_OUT``, ``make
+own-checks`` reads those whole runs under ``build/signoff/``, and until they
+exist insertion delay, flat timing and the IR split fail there for want of
+their inputs.
 
 Scan shift
 ~~~~~~~~~~
@@ -136,12 +137,13 @@ Hold-repair area
 Hold repair names its buffers ``hold<N>``, and nothing else in the flow uses
 that name. Their area is taken over every standard cell of the level (fill
 and decap aside, the top's partitions and SRAMs left out). A level with no
-such cell fails, because the naming would then have changed.
+such cell fails, because the naming would then have changed. On the routed
+databases:
 
 ::
 
-    hold area: 879 cells (806 sg13g2_buf_2, 73 sg13g2_buf_4), 8372 um2 of 385150 um2, 2.17% (limit 8%)
-    hold area: 1320 cells (1286 sg13g2_buf_2, 34 sg13g2_buf_4), 12160 um2 of 251347 um2, 4.84% (limit 8%)
+    hold area: 1013 cells (952 sg13g2_buf_2, 61 sg13g2_buf_4), 9522 um2 of 386522 um2, 2.46% (limit 8%)
+    hold area: 999 cells (924 sg13g2_buf_2, 75 sg13g2_buf_4), 9471 um2 of 250249 um2, 3.78% (limit 8%)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -154,14 +156,14 @@ clock pin and takes the latest arrival at its own registers. The partition's
 internal latency therefore comes from its own port slew, not from the top
 tree's slew at the pin. The clock-tree stage has wires estimated from
 placement. The final layout is read with sign-off's extracted SPEF of each
-level. On the routed databases, with the top's wires from the router:
+level. On the routed databases:
 
 ::
 
-    insertion delay: partition, 2731 clock pins, latest 1.437 ns at g_lane[0].u_lane.u_regs.g_bank[0].coeff_q[4][6]$_DFFE_PN0P_/CLK
-    insertion delay: u_part1/clk_core 0.566 ns + 1.437 ns inside = 2.003 ns
-    insertion delay: top clk_core, 1901 clock pins, latest 1.582 ns at u_frame_path.u_buffer.read_crossing[11]$_DFF_PP0_/CLK
-    insertion delay: top clk_dl, 283 clock pins, latest 0.958 ns at u_fifo.g_entry[5].word[19]$_DFF_P_/CLK
+    insertion delay: partition, 2731 clock pins, latest 1.384 ns at g_lane[1].u_lane.u_regs.g_bank[2].energy_shift_q[0]$_DFFE_PN0P_/CLK
+    insertion delay: u_part3/clk_core 0.625 ns + 1.384 ns inside = 2.009 ns
+    insertion delay: top clk_core, 1901 clock pins, latest 1.729 ns at u_frame_path.u_buffer.read_crossing[6]$_DFF_PP0_/CLK
+    insertion delay: top clk_dl, 283 clock pins, latest 0.990 ns at u_fifo.g_entry[7].word[10]$_SDFF_PP0_/CLK
 
 Flat timing
 ~~~~~~~~~~~
@@ -175,24 +177,29 @@ constraints and reports the worst setup and hold slack in each mode and
 corner, one session each (about two seconds). The cells are timed by the
 platform's Liberty, as sign-off times them.
 
-The first routed run read the constraints before the parasitics, and without
-marking the tree as built. The port budgets then counted from an ideal clock
-edge instead of the registers' mean arrival, and an input port's hold path
-read -0.903 ns (``smp_mark`` to ``u_frame_path.u_input.locked``, captured at
-1.48 ns of clock latency). Sign-off reads the SPEF first and sets
-``::clock_tree_built``, so the script now does the same:
+The first trial on routed databases (written at 23:13, with the top's netlist
+and SPEF from the router) read the constraints before the parasitics, and
+without marking the tree as built. The port budgets then counted from an
+ideal clock edge instead of the registers' mean arrival, and an input port's
+hold path read -0.903 ns (``smp_mark`` to ``u_frame_path.u_input.locked``,
+captured at 1.48 ns of clock latency). Sign-off reads the SPEF first and
+sets ``::clock_tree_built``, so the script now does the same. The last column
+is the routed run of the results table, on sign-off's extraction of both
+levels:
 
-======================  ========================  ========================
-Mode and corner         Before (setup / hold)     After (setup / hold)
-======================  ========================  ========================
-func, slow              +0.683 / -0.903 ns        +1.285 / +0.270 ns
-func, fast              +2.525 / -0.394 ns        +3.237 / +0.052 ns
-shift, slow             +6.507 / -1.138 ns        +6.507 / +0.154 ns
-shift, fast             +7.584 / -0.559 ns        +7.584 / +0.005 ns
-======================  ========================  ========================
+================  ====================  ====================  ====================
+Mode and corner   23:13, before         23:13, after          Routed run
+================  ====================  ====================  ====================
+func, slow        +0.683 / -0.903 ns    +1.285 / +0.270 ns    +1.018 / +0.263 ns
+func, fast        +2.525 / -0.394 ns    +3.237 / +0.052 ns    +3.197 / +0.074 ns
+shift, slow       +6.507 / -1.138 ns    +6.507 / +0.154 ns    +6.506 / +0.263 ns
+shift, fast       +7.584 / -0.559 ns    +7.584 / +0.005 ns    +7.607 / +0.023 ns
+================  ====================  ====================  ====================
 
-The worst hold of 5 ps is the top's own port path from
-``u_frame_path.u_sorter.energy_q[0]`` to ``scan_out[34]`` in shift mode at
+Figures are setup and hold slack. In the routed run the worst setup path
+lies inside ``u_part3`` (``cfg_addr_q[2]`` to ``cfg_rdata[8]``), and the
+worst hold is the top's own port path from
+``u_frame_path.u_buffer.enable_low`` to ``scan_out[35]`` in shift mode at
 the fast corner, which sign-off also times at the top alone.
 
 IR split and clock-path slew
@@ -250,9 +257,10 @@ clock_path_limit.sdc        The ``-clock_path`` line is found, and the check fai
 Not run
 -------
 
-Insertion delay and flat timing on sign-off's extraction of the top, and the
-IR split, wait for sign-off runs of both routed levels. Their figures above
-rest on the router's extraction of the top and are estimates. The shift
-simulation has no delays, so it shows the chains' order and length but not
-their hold margins, which sign-off and flat timing cover in the shift mode.
-The four-state run covers the RTL only, not the netlists.
+The IR split waits for whole sign-off runs of both routed levels. Insertion
+delay and flat timing ran on sign-off's extraction of each level, made by
+``--only parasitics`` runs of our own, and must be repeated on the whole
+runs with a plain ``make own-checks``. The shift simulation has no delays, so
+it shows the chains' order and length but not their hold margins, which
+sign-off and flat timing cover in the shift mode. The four-state run covers
+the RTL only, not the netlists.
