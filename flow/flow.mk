@@ -17,8 +17,30 @@ PNR_TOP := $(PNR_DIR)/$(TOP)
 PARTITION_PLACED_NETLIST := $(PNR_PART)/3_place.v
 FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
 
+# The partition's synthesized area, which sizes the outline of both levels
+PARTITION_AREA := $(PNR_DIR)/partition_area.tcl
+
+$(PARTITION_AREA): $(SYNTH_PARTITION) flow/lib/synth_area.py
+	$(PYTHON) flow/lib/synth_area.py $(SYNTH_PARTITION) --liberty $(STDCELL_LIB_SLOW) \
+	    $(foreach macro,$(PARTITION_MACROS),--macro $(macro)) --out $@
+
+# Routing runs on more threads than the other stages
+ROUTE_THREADS ?= 8
+
+# GDS: the routed DEF streamed by KLayout, with the layouts of the cells,
+# memories and blocks merged in
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+stream_gds = $(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd top=$(1) -rd def_file=$(2) -rd gds_out=$(3) \
+    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+    -rd lef_files="$(KIT_LEFS) $(4)" -rd gds_files="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(5)" \
+    > $(3:.gds=_gds.log) 2>&1 || { cat $(3:.gds=_gds.log); exit 1; }; cat $(3:.gds=_gds.log)
+macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
-        abstract-partition check-floorplan check-floorplan-partition check-floorplan-top \
+        route-partition gds-partition route-top gds-top routed-images abstract-partition \
+        check-floorplan check-floorplan-partition check-floorplan-top \
         layout-images signoff-early-partition test-check-floorplan clock-partition clock-top
 
 # stage: level folder, script, netlist, constraints, corner, shift-mode constraints
@@ -26,7 +48,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/c
 pnr_log = $(1)/$(2)$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) DONT_USE=$(DONT_USE) \
-    THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) \
+    THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
     $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
     ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
 
@@ -34,8 +56,8 @@ pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
 floorplan-partition: $(PNR_PART)/2_pdn.odb
 place-partition: $(PNR_PART)/3_place.odb
 
-$(PNR_PART)/floorplan.sha256: $(SYNTH_PARTITION) $(DONT_USE) FORCE
-	$(call stamp,$@,$(SYNTH_PARTITION) $(PARTITION_SDC) $(DONT_USE) $(FLOW_LIB) \
+$(PNR_PART)/floorplan.sha256: $(SYNTH_PARTITION) $(PARTITION_AREA) $(DONT_USE) FORCE
+	$(call stamp,$@,$(SYNTH_PARTITION) $(PARTITION_AREA) $(PARTITION_SDC) $(DONT_USE) $(FLOW_LIB) \
 	    flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/floorplan.tcl)
 
 $(PNR_PART)/1_floorplan.odb: $(PNR_PART)/floorplan.sha256
@@ -64,14 +86,42 @@ $(PNR_PART)/clock.sha256: $(PNR_PART)/3_place.odb FORCE
 $(PNR_PART)/4_cts.odb: $(PNR_PART)/clock.sha256
 	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
 
+# Global route with repair, antennas and fill, then detailed route, then
+# the final database timed on extracted wires
+route-partition: $(PNR_PART)/final.odb
+gds-partition: $(PNR_PART)/final.gds
+$(PNR_PART)/5_grt.odb $(PNR_PART)/6_route.odb $(PNR_PART)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+
+$(PNR_PART)/groute.sha256: $(PNR_PART)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
+	    flow/$(PARTITION)/groute.tcl)
+
+$(PNR_PART)/5_grt.odb: $(PNR_PART)/groute.sha256
+	$(call pnr_stage,$(PNR_PART),groute,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
+
+$(PNR_PART)/droute.sha256: $(PNR_PART)/5_grt.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/droute.tcl)
+
+$(PNR_PART)/6_route.odb: $(PNR_PART)/droute.sha256
+	$(call pnr_stage,$(PNR_PART),droute,,$(PARTITION_SDC))
+
+$(PNR_PART)/final.sha256: $(PNR_PART)/6_route.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
+	    flow/$(PARTITION)/final.tcl)
+
+$(PNR_PART)/final.odb: $(PNR_PART)/final.sha256
+	$(call pnr_stage,$(PNR_PART),final,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
+
+$(PNR_PART)/final.gds: $(PNR_PART)/final.odb flow/lib/stream_gds.py
+	$(call stream_gds,$(PARTITION),$(PNR_PART)/final.def,$@,$(call macro_lef,$(PARTITION_MACROS)),$(call macro_gds,$(PARTITION_MACROS)))
+
 # Abstract for the top: LEF and one timing view a corner, each corner in a
-# session of its own, from the partition with its clock tree and estimated
-# wires. The routed views replace them once the partition is routed.
+# session of its own, from the routed partition
 PARTITION_VIEWS := $(PNR_PART)/$(PARTITION).lef $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib \
     $(PNR_PART)/$(PARTITION)_typ_1p20V_25C.lib $(PNR_PART)/$(PARTITION)_fast_1p32V_m40C.lib
 abstract-partition: $(PARTITION_VIEWS)
 
-$(PNR_PART)/abstract.sha256: $(PNR_PART)/4_cts.odb FORCE
+$(PNR_PART)/abstract.sha256: $(PNR_PART)/final.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/abstract.tcl)
 
 $(PARTITION_VIEWS) &: $(PNR_PART)/abstract.sha256
@@ -86,8 +136,8 @@ place-top: $(PNR_TOP)/3_place.odb
 floorplan: floorplan-partition floorplan-top
 place: place-partition place-top
 
-$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(DONT_USE) FORCE
-	$(call stamp,$@,$(SYNTH_TOP) $(TOP_SDC) $(DONT_USE) $(PNR_PART)/$(PARTITION).lef \
+$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(PARTITION_AREA) $(DONT_USE) FORCE
+	$(call stamp,$@,$(SYNTH_TOP) $(PARTITION_AREA) $(TOP_SDC) $(DONT_USE) $(PNR_PART)/$(PARTITION).lef \
 	    $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl)
 
 $(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/floorplan.sha256
@@ -160,3 +210,45 @@ doc/images/$(TOP)_placed.png: $(PNR_TOP)/3_place.odb
 # Constraints and taps of the placed partition
 signoff-early-partition: $(PNR_PART)/3_place.odb
 	signoff run signoff/$(PARTITION).toml --early $(PNR_PART)/3_place.def --out $(BUILD)/signoff_early_part
+
+# Routing of the top, as the partition's, with the partition's GDS merged
+# into the top's
+route-top: $(PNR_TOP)/final.odb
+gds-top: $(PNR_TOP)/final.gds
+$(PNR_TOP)/5_grt.odb $(PNR_TOP)/6_route.odb $(PNR_TOP)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+
+$(PNR_TOP)/groute.sha256: $(PNR_TOP)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl \
+	    flow/$(TOP)/groute.tcl)
+
+$(PNR_TOP)/5_grt.odb: $(PNR_TOP)/groute.sha256
+	$(call pnr_stage,$(PNR_TOP),groute,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+
+$(PNR_TOP)/droute.sha256: $(PNR_TOP)/5_grt.odb FORCE
+	$(call stamp,$@,$< $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/droute.tcl)
+
+$(PNR_TOP)/6_route.odb: $(PNR_TOP)/droute.sha256
+	$(call pnr_stage,$(PNR_TOP),droute,,$(TOP_SDC))
+
+$(PNR_TOP)/final.sha256: $(PNR_TOP)/6_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl)
+
+$(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256
+	$(call pnr_stage,$(PNR_TOP),final,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+
+$(PNR_TOP)/final.gds: $(PNR_TOP)/final.odb $(PNR_PART)/final.gds flow/lib/stream_gds.py
+	$(call stream_gds,$(TOP),$(PNR_TOP)/final.def,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
+
+# Pictures of the routed levels
+ROUTED_IMAGES := doc/images/$(PARTITION)_routed.png doc/images/$(TOP)_routed.png
+routed-images: $(ROUTED_IMAGES)
+
+doc/images/$(PARTITION)_routed.png: $(PNR_PART)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_PART)/final.def IMAGE=$@ IMAGE_WIDTH=600 \
+	    LEFS="$(KIT_LEFS) $(call macro_lef,$(PARTITION_MACROS))" \
+	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_PART)/routed_image.log 2>&1
+
+doc/images/$(TOP)_routed.png: $(PNR_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/final.def IMAGE=$@ IMAGE_WIDTH=900 \
+	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
+	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_TOP)/routed_image.log 2>&1

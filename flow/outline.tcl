@@ -13,8 +13,10 @@ set site_width 0.48
 # Standard-cell area of one partition: the synthesized cells with their
 # flops as scan flops, plus what layout adds later but must fit from the
 # start (clock tree, SRAM-pin hold repair and ties, 1,800 cells at the
-# size of a buf_2).
-set partition_synth_area 353890.0
+# size of a buf_2). The flow writes the first figure from the synthesized
+# netlist into build/pnr (flow/lib/synth_area.py), so the outline follows
+# the RTL.
+source build/pnr/partition_area.tcl
 set partition_layout_reserve 16330.0
 set partition_cell_area [expr {$partition_synth_area + $partition_layout_reserve}]
 set partition_utilization 0.53

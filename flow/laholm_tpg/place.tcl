@@ -14,6 +14,27 @@ global_placement -density 0.6 -timing_driven
 source $::env(FLOW_DIR)/laholm_tpg/scan.tcl
 global_placement -density 0.6 -timing_driven -incremental
 
+# Port buffers
+# Every port gets a buffer of its own, those wired straight to a partition
+# pin too, so that no port meets logic or a block directly.
+buffer_ports -inputs -outputs
+
+# buffer_ports passes over the inputs under case analysis (scan_in and
+# test_mode in functional mode), so these get theirs one by one.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set first_master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* $first_master]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
+}
+
 # Buffering (scan_en among the high-fanout nets) and legal sites
 estimate_parasitics -placement
 repair_design

@@ -28,3 +28,11 @@ set dl_chains {38}
 # sync2 instance, all of which are named u_*_sync. Their D inputs come from
 # the other clock or a reset port and are untimed on purpose.
 set synchronizer_first_stage {*_sync.meta*}
+
+# Slow and fast corners with the partition's own view at each
+proc read_top_corners {} {
+  read_kit_corners [list $::frame_sram_64 $::frame_sram_32]
+  read_lef $::partition_views/$::partition.lef
+  read_liberty -corner slow $::partition_views/${::partition}_slow_1p08V_125C.lib
+  read_liberty -corner fast $::partition_views/${::partition}_fast_1p32V_m40C.lib
+}

@@ -18,55 +18,147 @@ proc driver_iterm {net} {
   return "NULL"
 }
 
+# Pins a net drives. The kit's fanout limit of 8 binds clock nets too, so a
+# clock net is taken as a new source only while it drives fewer.
+proc net_loads {net} {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set ::clock_fanout_limit 8
+
+# A clock net at the fanout limit can still take one more pin through a
+# twin of its driver, fed from the same input, which arrives at about the
+# same time. Returns the net with room, or NULL.
+proc net_with_room {net {build 1}} {
+  if {[net_loads $net] < $::clock_fanout_limit} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set twin_net [$block findNet "[$net getName]_twin"]
+  if {$twin_net ne "NULL" && [net_loads $twin_net] < $::clock_fanout_limit} {
+    return $twin_net
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || $twin_net ne "NULL"} {
+    return "NULL"
+  }
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    return "NULL"
+  }
+  set input [[$cell findITerm A] getNet]
+  if {[net_loads $input] >= $::clock_fanout_limit} {
+    return "NULL"
+  }
+  if {!$build} {
+    return $net
+  }
+  set copy [odb::dbInst_create $block $master "[$cell getName]_twin"]
+  [$copy findITerm A] connect $input
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  set output [$copy findITerm [[$driver getMTerm] getName]]
+  $output connect $twin_net
+  $copy setLocation {*}[$cell getLocation]
+  $copy setPlacementStatus PLACED
+  return $twin_net
+}
+
+# Sizes the twin driving a net made by net_with_room, once its pin is on it,
+# for the output arrival nearest that of the full net's driver
+proc size_twin {net} {
+  set twin [[driver_iterm $net] getInst]
+  if {![string match *_twin [$twin getName]]} {
+    return
+  }
+  regsub {_twin$} [$net getName] {} full_name
+  set target [clock_arrival [iterm_name [driver_iterm [[ord::get_db_block] findNet $full_name]]]]
+  set best 1e9
+  foreach drive {4 8 16} {
+    regsub {_\d+$} [[$twin getMaster] getName] _$drive name
+    $twin swapMaster [[ord::get_db] findMaster $name]
+    set miss [expr {abs([clock_arrival [iterm_name [driver_iterm $net]]] - $target)}]
+    if {$miss < $best} {
+      set best $miss
+      set best_master $name
+    }
+  }
+  $twin swapMaster [[ord::get_db] findMaster $best_master]
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Moves a macro's clock pin up its branch of the tree, to the net of the
-# same polarity whose driver puts it nearest the middle of the lead range
-# ahead of where it was, or else to the earliest such net. It never passes
-# a clock gate, which would leave the macro ungated. Returns the lead.
+# same polarity that puts it nearest the middle of the lead range ahead of
+# where it was, or else to the earliest such net. Each net up the branch is
+# tried with the pin on it, because the wire from a far driver takes back
+# part of the lead. It never passes a clock gate, which would leave the
+# macro ungated. Returns the lead.
 proc take_clock_early {inst pin lead_range} {
   lassign $lead_range lead_low lead_high
   set middle [expr {0.5 * ($lead_low + $lead_high)}]
   set iterm [$inst findITerm $pin]
   set leaf [clock_arrival [iterm_name $iterm]]
-  set net [$iterm getNet]
+  set leaf_net [$iterm getNet]
+
+  # nets of the same polarity up the branch
+  set candidates {}
+  set net $leaf_net
   set inversions 0
-  set chosen "NULL"
-  set best 1e9
   while {1} {
     set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
       break
     }
+    if {$net ne $leaf_net && $inversions % 2 == 0 && [net_with_room $net 0] ne "NULL"} {
+      lappend candidates $net
+    }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {$net ne [$iterm getNet] && $inversions % 2 == 0} {
-      set lead [expr {$leaf - [clock_arrival [iterm_name $driver]]}]
-      set miss [expr {$lead < $lead_low ? 1e6 - $lead : abs($lead - $middle)}]
-      if {$miss < $best} {
-        set chosen $net
-        set best $miss
-      }
-      if {$lead > $lead_high} {
-        break
-      }
-    }
     if {[string match sg13g2_inv_* $master]} {
       incr inversions
-      set net [[$cell findITerm A] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
-      set net [[$cell findITerm A] getNet]
-    } else {
+    } elseif {![string match sg13g2_buf_* $master]} {
       break
     }
+    set net [[$cell findITerm A] getNet]
   }
-  if {$chosen eq "NULL"} {
-    return 0.0
+
+  # each tried with the pin on it
+  set chosen "NULL"
+  set best 1e9
+  foreach net $candidates {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set lead [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+    set miss [expr {$lead < $lead_low ? 1e6 - $lead : abs($lead - $middle)}]
+    if {$miss < $best} {
+      set chosen $net
+      set best $miss
+    }
   }
   $iterm disconnect
+  if {$chosen eq "NULL"} {
+    $iterm connect $leaf_net
+    return 0.0
+  }
+  set chosen [net_with_room $chosen]
   $iterm connect $chosen
+  size_twin $chosen
+  estimate_parasitics -placement
   return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
 }
 
@@ -171,7 +263,7 @@ proc clone_gate_early {inst pin lead_range} {
     if {$inversions % 2 == 0} {
       set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival [iterm_name $driver]]}]
       set lead [expr {$leaf - $arrival - $gate_delay}]
-      if {$lead >= $lead_low && abs($lead - $middle) < $best} {
+      if {$lead >= $lead_low && abs($lead - $middle) < $best && [net_with_room $net 0] ne "NULL"} {
         set source $net
         set best [expr {abs($lead - $middle)}]
       }
@@ -201,7 +293,9 @@ proc clone_gate_early {inst pin lead_range} {
   foreach name {GATE SCE} {
     [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
   }
+  set source [net_with_room $source]
   [$copy findITerm CLK] connect $source
+  size_twin $source
   set gated [odb::dbNet_create $block "[$gate getName]_early_gclk"]
   $gated setSigType CLOCK
   [$copy findITerm GCLK] connect $gated

@@ -73,14 +73,20 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Metal2 carries most pin access, so it gets the largest cut
+array set ::kit_layer_adjustment {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+
 proc set_kit_wire_values {} {
   source $::kit_platform/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-  # Metal2 carries most pin access, so it gets the largest cut
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  foreach {layer adjustment} [array get ::kit_layer_adjustment] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Scan twin of every flop that synthesis may use

@@ -1,7 +1,7 @@
 # tpg_partition abstract and the timing view of one corner
-# The views come from the clock tree stage, so that they carry the tree's
-# latency. The constraints come without set_driving_cell, which would
-# otherwise be counted into every arc of the view.
+# The views come from the routed partition, with its extracted wires and
+# its tree's latency. The constraints come without set_driving_cell, which
+# would otherwise be counted into every arc of the view.
 source $::env(FLOW_DIR)/tpg_partition/setup.tcl
 
 set corner $::env(CORNER)
@@ -12,12 +12,13 @@ array set view_name {
 }
 
 read_kit_views $corner [list $tail_sram]
-read_db $::env(BUILD_DIR)/4_cts.odb
+read_db $::env(BUILD_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_kit_wire_values
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef

@@ -1,0 +1,23 @@
+# tpg_partition final database, timed on extracted wires
+source $::env(FLOW_DIR)/tpg_partition/setup.tcl
+
+read_kit_corners [list $tail_sram]
+read_db $::env(BUILD_DIR)/6_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode $::env(SHIFT_SDC)
+set_kit_dont_use
+set_kit_wire_values
+
+# Extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+
+check_placement -verbose
+check_supply_pins
+check_antennas -report_file $::env(BUILD_DIR)/final_antenna.rpt
+note_repair_figures
+write_stage final
+write_spef $::env(BUILD_DIR)/final.spef
+report_stage final
