@@ -5,7 +5,7 @@
 // The found flag and energy leave through an ungated register that forces
 // them low while the lane is stopped.
 module tpg_lane #(
-    parameter TAIL_LEN = 5
+    parameter TAIL_LEN = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

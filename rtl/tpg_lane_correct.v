@@ -4,7 +4,7 @@
 // speculative read, and the decision only selects whether they are added.
 // Stored values and pending corrections rotate through three-deep registers.
 module tpg_lane_correct #(
-    parameter TAIL_LEN = 5
+    parameter TAIL_LEN = 4
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -4,7 +4,7 @@
 // memory, its port registers and its read data register have their own clock
 // gate, so that the tail memory can be loaded while the lane is stopped.
 module tpg_lane_tail #(
-    parameter TAIL_LEN = 5
+    parameter TAIL_LEN = 4
 ) (
     input  wire                   clk,
     input  wire                   datapath_clk,

@@ -1,6 +1,6 @@
 // Partition: two lanes behind registers at every port.
 module tpg_partition #(
-    parameter TAIL_LEN = 5
+    parameter TAIL_LEN = 4
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,

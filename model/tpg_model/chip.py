@@ -20,7 +20,7 @@ class Chip:
     masks the chip's outputs at once.
     """
 
-    def __init__(self, tail_len=5):
+    def __init__(self, tail_len=4):
         self.tail_len = tail_len
         self.decoder = DlDecoder()
         self.fifo = CmdFifo()

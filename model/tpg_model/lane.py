@@ -24,7 +24,7 @@ class Lane:
     HOLDOFF = 24
     CHANNEL_BASE = 0x10
 
-    def __init__(self, tail_len=5):
+    def __init__(self, tail_len=4):
         if not 4 <= tail_len <= 7:
             raise ValueError("tail_len must be 4 to 7")
         self.tail_len = tail_len

@@ -4,7 +4,7 @@ from .lane import Lane
 
 
 class Partition:
-    def __init__(self, tail_len=5):
+    def __init__(self, tail_len=4):
         self.tail_len = tail_len
         self.lanes = [Lane(tail_len), Lane(tail_len)]
         self.reset()
