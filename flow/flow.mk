@@ -39,7 +39,7 @@ stream_gds = $(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd top=$(1) -rd def_file=
 macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
-        route-partition gds-partition route-top gds-top routed-images abstract-partition \
+        route-partition gds-partition route-top gds-top routed-images abstract-partition abstract-top \
         check-floorplan check-floorplan-partition check-floorplan-top \
         layout-images signoff-early-partition test-check-floorplan clock-partition clock-top
 
@@ -252,3 +252,45 @@ doc/images/$(TOP)_routed.png: $(PNR_TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/final.def IMAGE=$@ IMAGE_WIDTH=900 \
 	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_TOP)/routed_image.log 2>&1
+
+# The top's own abstract and timing views, for the hand-off
+TOP_VIEWS := $(PNR_TOP)/$(TOP).lef $(PNR_TOP)/$(TOP)_slow_1p08V_125C.lib \
+    $(PNR_TOP)/$(TOP)_typ_1p20V_25C.lib $(PNR_TOP)/$(TOP)_fast_1p32V_m40C.lib
+abstract-top: $(TOP_VIEWS)
+
+$(PNR_TOP)/abstract.sha256: $(PNR_TOP)/final.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl)
+
+$(TOP_VIEWS) &: $(PNR_TOP)/abstract.sha256
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(PNR_TOP)/abstract.sdc
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,slow)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,typ)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,fast)
+
+# Sign-off of every level, from synthesis to GDS, then the project's own
+# checks. Each step runs even when one before it fails, and the target
+# fails at the end if any did.
+.PHONY: layout signoff handoff
+layout: route-partition gds-partition abstract-partition route-top gds-top
+
+signoff: layout
+	status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
+# SPEF (the flow's extraction, nominal RC) and the constraints by mode
+HANDOFF := $(BUILD)/handoff
+handoff: layout abstract-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	for level in $(PARTITION) $(TOP); do \
+	    cp $(PNR_DIR)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(PNR_DIR)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp $(PNR_DIR)/$$level/$$level.lef $(PNR_DIR)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*

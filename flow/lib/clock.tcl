@@ -104,9 +104,10 @@ proc iterm_name {iterm} {
 # Moves a macro's clock pin up its branch of the tree, to the net of the
 # same polarity that puts it nearest the middle of the lead range ahead of
 # where it was, or else to the earliest such net. Each net up the branch is
-# tried with the pin on it, because the wire from a far driver takes back
-# part of the lead. It never passes a clock gate, which would leave the
-# macro ungated. Returns the lead.
+# tried with the pin on it, straight and behind one clock buffer of its
+# own, because the wire from a far driver takes back part of the lead and
+# the buffer gives a step between two levels of the tree. It never passes a
+# clock gate, which would leave the macro ungated. Returns the lead.
 proc take_clock_early {inst pin lead_range} {
   lassign $lead_range lead_low lead_high
   set middle [expr {0.5 * ($lead_low + $lead_high)}]
@@ -140,14 +141,23 @@ proc take_clock_early {inst pin lead_range} {
   set chosen "NULL"
   set best 1e9
   foreach net $candidates {
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
-    set lead [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
-    set miss [expr {$lead < $lead_low ? 1e6 - $lead : abs($lead - $middle)}]
-    if {$miss < $best} {
-      set chosen $net
-      set best $miss
+    foreach buffered {0 1} {
+      $iterm disconnect
+      if {$buffered} {
+        set buffer [add_clock_buffer $net $iterm "[$inst getName]_clock_delay"]
+      } else {
+        $iterm connect $net
+      }
+      estimate_parasitics -placement
+      set lead [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+      set miss [expr {$lead < $lead_low ? 1e6 - $lead : abs($lead - $middle)}]
+      if {$miss < $best} {
+        set chosen [list $net $buffered]
+        set best $miss
+      }
+      if {$buffered} {
+        remove_clock_buffer $buffer $iterm
+      }
     }
   }
   $iterm disconnect
@@ -155,11 +165,39 @@ proc take_clock_early {inst pin lead_range} {
     $iterm connect $leaf_net
     return 0.0
   }
-  set chosen [net_with_room $chosen]
-  $iterm connect $chosen
-  size_twin $chosen
+  lassign $chosen net buffered
+  set net [net_with_room $net]
+  if {$buffered} {
+    add_clock_buffer $net $iterm "[$inst getName]_clock_delay"
+  } else {
+    $iterm connect $net
+  }
+  size_twin $net
   estimate_parasitics -placement
   return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
+
+# A clock buffer of the smallest clock drive from a net to one pin, placed
+# beside the pin
+proc add_clock_buffer {net iterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_clk"]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $iterm connect $output
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_clock_buffer {buffer iterm} {
+  set output [[$buffer findITerm X] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 # Clock nets may be driven only by the clock gates and by buffers and

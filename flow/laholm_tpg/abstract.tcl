@@ -1,0 +1,28 @@
+# laholm_tpg abstract and the timing view of one corner, for the hand-off
+# The partitions come in by their own view of the same corner. The
+# constraints come without set_driving_cell, as for the partition's views.
+source $::env(FLOW_DIR)/laholm_tpg/setup.tcl
+
+set corner $::env(CORNER)
+array set view_name {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+
+read_kit_views $corner [list $frame_sram_64 $frame_sram_32]
+read_lef $partition_views/$partition.lef
+read_liberty $partition_views/${partition}_$view_name($corner).lib
+read_db $::env(BUILD_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_kit_wire_values
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
+}
+write_timing_model -library_name ${design}_$view_name($corner) \
+  $::env(BUILD_DIR)/${design}_$view_name($corner).lib
