@@ -2,7 +2,7 @@ Synthesis of both levels and the tail length
 ============================================
 
 Both levels were synthesized at full size from the RTL as committed at
-``5114a26``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
+``26c8974``, on the slow corner (1.08 V, 125 C) and the approved cell list, with
 the functional constraints of each level. The partition is synthesized by
 itself. The top is synthesized with the partition as a black box, so its
 netlist instantiates ``u_part0`` to ``u_part3`` as macros, and its count
@@ -17,7 +17,7 @@ Cell counts
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 Netlist        Cells   Buffers  Without buffers and ties  Registers  Clock gates  Ties  Macros  Cell area (um2)  With scan flops (um2)
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
-tpg_partition  20,881  513      20,366                    2,729      12           2     2       313,062          352,899              
+tpg_partition  19,079  457      18,620                    2,573      12           2     2       289,346          326,890              
 laholm_tpg     10,163  428      9,733                     2,182      24           2     6       183,100          214,997              
 =============  ======  =======  ========================  =========  ===========  ====  ======  ===============  =====================
 
@@ -26,8 +26,9 @@ area counts standard cells only, once with the registers as synthesized and
 once with every register swapped for its scan flop, as the floorplan step
 does. The plan's estimate before synthesis was 281,900 um2 of placed cells in
 a partition at TAIL_LEN 5, scan flops and hold buffers included. The
-synthesized partition is already 352,899 um2 before hold repair, so
-the outline must be redone with the synthesized area, as the plan says.
+synthesized partition takes 352,899 um2 at TAIL_LEN 5 and 326,890 um2 at the
+chosen TAIL_LEN 4 (below), before hold repair, so the outline must be redone with
+the synthesized area, as the plan says.
 
 Tail length
 -----------
@@ -53,7 +54,8 @@ the 16,200 that the plan left for its logic, while the top is below its
 estimate (10,163 cells against 11,500). A step of TAIL_LEN adds
 729 to 1,802 cells a partition. The planned size is therefore corrected to
 about 95,179 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
-The RTL's default tail length, and the model's, must follow the choice.
+The RTL and the model take TAIL_LEN 4 from commit ``26c8974`` on, and the
+cell counts above are at that length.
 
 Timing after synthesis
 ----------------------
@@ -67,7 +69,7 @@ paths below are the ones that placement has to hold.
 =============  ==========================  =======================================
 Level          Layout estimate (ns)        Ideal clocks, wires by fan-out (ns)
 =============  ==========================  =======================================
-tpg_partition  +0.03                       -1.240 (total -135.27)
+tpg_partition  +0.005                      -1.113 (total -116.26)
 laholm_tpg     +0.80                       +0.681 (total 0.00)
 =============  ==========================  =======================================
 
@@ -76,10 +78,10 @@ The worst paths of each kind, by the timing with ideal clocks:
 =============  ==========  ============================================  =============================================
 Level          Slack (ns)  Start register                                End register                                 
 =============  ==========  ============================================  =============================================
-tpg_partition  -1.240      ``g_lane[0].u_lane.u_correct.found_d``        ``g_lane[0].u_lane.u_correct.stored[1][4]``
-tpg_partition  -1.178      ``g_lane[0].u_lane.u_filter.coeff_l[33]``     ``g_lane[0].u_lane.u_filter.product[4][23]``
-tpg_partition  -1.146      ``g_lane[1].u_lane.u_tail.energy_s[3][2]``    ``g_lane[1].u_lane.u_tail.corr[15]``
-tpg_partition  -1.045      ``g_lane[0].u_lane.u_filter.product[1][0]``   ``g_lane[0].u_lane.u_filter.y[19]``
+tpg_partition  -1.113      ``g_lane[1].u_lane.u_filter.coeff_l[1]``      ``g_lane[1].u_lane.u_filter.product[0][22]``
+tpg_partition  -1.061      ``g_lane[1].u_lane.u_correct.found_d``        ``g_lane[1].u_lane.u_correct.stored[1][7]``
+tpg_partition  -1.012      ``g_lane[1].u_lane.u_filter.product[2][2]``   ``g_lane[1].u_lane.u_filter.y[19]``
+tpg_partition  -0.993      ``g_lane[0].u_lane.u_tail.energy_s[3][3]``    ``g_lane[0].u_lane.u_tail.corr[68]``
 laholm_tpg     +0.681      ``u_frame_path.u_queue.read_ptr[1]``          ``u_frame_path.u_readout.header_overwritten``
 laholm_tpg     +0.731      ``u_frame_path.u_queue.read_ptr[1]``          ``u_frame_path.u_readout.marked``
 laholm_tpg     +0.948      ``u_frame_path.u_buffer.u_ram_low.u_macro``   ``u_frame_path.u_buffer.read_data[1]``
@@ -117,6 +119,16 @@ with the partitions and SRAMs as boxes, and it passed. At the top, registers tha
 behind a clear, because the approved list has no flop with an asynchronous
 set, so that job pairs registers by behaviour instead of by name.
 
+``make eqcheck-partition-placed`` was also run on the layout's routed
+partition (``build/pnr/tpg_partition/final.v`` written at 00:02, from the
+partition netlist of the RTL named above), with its scan chains stitched. It
+passed register by register with the scan enable held low. The two clock
+gates that the layout adds to clock the lane SRAMs early are taken as copies
+of the RTL's gates, and the 31,350 fill cells, which have no function, are
+left out. The same netlist passes the approved-list check (53,825 instances,
+fill included). An earlier run on the netlist after clock tree synthesis, of
+RTL ``fb695e5``, had passed too.
+
 The checks were seen to fail on bad inputs. The approved-list check fails on
 ``tests/cases/netlist_and4.v`` (exit 1, "sg13g2_and4_1: 1 instances,
 removed"). The equivalence check of the partition fails (exit 1,
@@ -127,14 +139,6 @@ a NOR.
 Not run or not checked
 ----------------------
 
-- The equivalence job of the placed, stitched partition
-  (``make eqcheck-partition-placed``) was run once, on the layout's netlist
-  after clock tree synthesis (``build/pnr/tpg_partition/4_cts.v`` of 22:29,
-  placed from the partition netlist of RTL ``fb695e5``), and passed register
-  by register with the scan enable held low. The two clock gates that the
-  layout adds to clock the lane SRAMs early are taken as copies of the RTL's
-  gates. It has not been run on a routed netlist, nor on the netlist of the
-  RTL named above.
 - The placed counts in the tail table are estimates from the plan's
   allowances, not from a placement.
 - The shift-mode constraints were read by the early sign-off run only. No
