@@ -57,6 +57,13 @@ about 95,179 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
 The RTL and the model take TAIL_LEN 4 from commit ``26c8974`` on, and the
 cell counts above are at that length.
 
+The first routed layouts of that RTL (``build/pnr/*/final.v``, written at
+00:02 and 00:03) hold 22,473 cells in the partition and 13,917 at the top,
+fill cells and macros aside, so the chip has 103,809 placed cells. Layout
+added 3,394 cells to the partition and 3,754 to the top, about twice the
+plan's allowance, so the estimate in the table is low by about 8,600. Every
+other tail length would be further still from 85,000, so the choice stands.
+
 Timing after synthesis
 ----------------------
 
