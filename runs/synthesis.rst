@@ -52,8 +52,8 @@ TAIL_LEN = 4 comes nearest, at 95,179 (estimate). The partition is the
 cause: it synthesizes to about 20,881 cells at TAIL_LEN 5 against
 the 16,200 that the plan left for its logic, while the top is below its
 estimate (10,163 cells against 11,500). A step of TAIL_LEN adds
-729 to 1,802 cells a partition. The planned size is therefore corrected to
-about 95,179 placed cells at TAIL_LEN = 4, and nothing is padded or cut.
+729 to 1,802 cells a partition. The planned size is therefore corrected
+upward, to the routed count below, and nothing is padded or cut.
 The RTL and the model take TAIL_LEN 4 from commit ``26c8974`` on, and the
 cell counts above are at that length.
 
@@ -97,8 +97,9 @@ laholm_tpg     +0.964      ``u_frame_path.u_buffer.u_ram_high.u_macro``  ``u_fra
 
 A reading of both netlists in OpenSTA with the committed constraints (ideal
 clocks, no wires) fails only on paths through nets of more than 64 loads,
-which synthesis leaves unbuffered for placement: every failing endpoint
-(2,733 in the partition, 1,840 at the top) lies behind one of them. They are
+which synthesis leaves unbuffered for placement: at RTL ``1254b19`` every
+failing endpoint (2,733 in the partition, 1,840 at the top) lay behind one of
+them. This count was not repeated on the final netlists. The nets are
 the synchronized core reset, which drives every flop of its level in one
 net, and the clock-gate enables that it also reaches, since the gates are
 held open in reset. Placement builds these trees.
