@@ -81,7 +81,8 @@ cycle with ``smp_mark`` high locks it and is phase 0; each later cycle
 advances the phase by one, modulo 3. While locked, a cycle in which
 ``smp_mark`` disagrees with the count (high at phase 1 or 2, or low at phase 0)
 increments the mark error counter and sets the sticky status bit. The count
-is then taken from the mark (a high mark makes the cycle phase 0).
+is then taken from the mark (a high mark makes the cycle phase 0). A low mark
+where phase 0 is expected leaves the cycle at phase 0, so the count runs on.
 
 The crossing counter is 12 bits wide. The first locked crossing after a core
 reset is crossing number 0, and the number increments by one at each phase 0,
