@@ -113,3 +113,4 @@ $(BUILD)/synth/tail/table.rst: $(BUILD)/synth/tail/inputs.sha256
 include tools/tools.mk
 -include flow/flow.mk
 include checks.mk
+include ci.mk

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Continuous integration steps, each run to the end so that one failure does
+# not hide the next. Exits non-zero when any step fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 40 "$out/$name.log"
+    fi
+}
+
+# signoff's own verdict line must say PASS, OPEN or PARTIAL
+signoff_step() {
+    local config=$1
+    local dir=$2
+    shift 2
+    signoff run "$config" --out "$dir" "$@" | tee "$dir.log"
+}
+
+# testbench, coverage and mutants at both levels
+step bench_top signoff_step signoff/laholm_tpg.toml "$out/signoff_top" --only lock,design,bench,coverage,mutants
+step bench_partition signoff_step signoff/tpg_partition.toml "$out/signoff_partition" --only lock,design,bench,coverage,mutants
+
+# unit tests of the three RTL owners' units against the model
+step unit_partition sh tests/unit/run_partition.sh 1 20000
+step unit_frame_path sh tests/unit/run_frame_path.sh 1 10000
+step unit_control sh tests/unit/run_control.sh
+
+# approved cell list, and its check failing on a netlist with a four-input gate
+step approved_list make check-approved-both test-check-approved
+
+# flow of the partition through global placement, held to the plan
+step place_partition make place-partition
+step floorplan_partition make check-floorplan-partition test-check-floorplan
+step eqcheck_partition make eqcheck-partition-placed
+
+# constraints of every level before routing
+step early_partition make signoff-early-partition
+step early_top make signoff-early-top
+
+echo
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
