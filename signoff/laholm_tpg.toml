@@ -31,6 +31,13 @@ sdc = ["constraints/laholm_tpg.func.sdc"]
 name = "shift"
 sdc = ["constraints/laholm_tpg.shift.sdc"]
 
+# Scan flops and chains are put in by the layout flow. Functional runs and
+# proofs hold the scan controls low, so a clock gate's test pin never opens.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
+
 # Power over the sustained traffic only, without the configuration at the start of the run
 [power]
 workload = "test=workload"

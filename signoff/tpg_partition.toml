@@ -25,6 +25,13 @@ sdc = ["constraints/tpg_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_partition.shift.sdc"]
 
+# Scan flops and chains are put in by the layout flow. Functional runs and
+# proofs hold the scan controls low, so a clock gate's test pin never opens.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
