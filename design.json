@@ -75,7 +75,8 @@
       "+test=counter_reset",
       "+test=cmd_offset",
       "+test=lane_stop",
-      "+test=close_pulses"
+      "+test=close_pulses",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",
@@ -90,8 +91,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/laholm_tpg.func.sdc",
-      "constraints/laholm_tpg.shift.sdc"
+      "constraints/laholm_tpg.func.sdc"
     ]
   },
   "goal": {

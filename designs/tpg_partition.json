@@ -63,7 +63,8 @@
       "+test=counter_reset",
       "+test=cmd_offset",
       "+test=lane_stop",
-      "+test=close_pulses"
+      "+test=close_pulses",
+      "+test=counters"
     ],
     "instance": "dut.u_part0"
   },
@@ -76,8 +77,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/tpg_partition.func.sdc",
-      "constraints/tpg_partition.shift.sdc"
+      "constraints/tpg_partition.func.sdc"
     ]
   },
   "goal": {

@@ -41,3 +41,21 @@ to_ns = "workload_end_ns"
 module = "tpg_lane_regs"
 text = ["end else if (cfg_write & bank_sel) begin"]
 reason = "gated clock with the update's own enable; the else arm needs scan_en high"
+
+# Port budgets: every partition port is registered, so each side of the
+# boundary gets half a cycle (20 ns of the 40 ns shift period in shift mode)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.158]
+output_ns = [0.0, 4.158]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
