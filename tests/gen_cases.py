@@ -170,6 +170,8 @@ class Case:
         self.commands = []
         self.exact = False
         self.notes = []
+        self.labelled = []
+        self.raw = {}
         self.end = 0
 
     # time
@@ -285,7 +287,10 @@ class Case:
             word = 0
             for w in range(8):
                 channel = 3 * w + k
-                sample = self.adc(channel, x) if x >= 0 else self.setups[channel].pedestal
+                if (channel, x) in self.raw:
+                    sample = self.raw[(channel, x)]
+                else:
+                    sample = self.adc(channel, x) if x >= 0 else self.setups[channel].pedestal
                 word |= sample << (13 * w)
             self.smp[i] = word
         for i in self.extra_marks:
@@ -392,6 +397,25 @@ class Case:
         for j in range(first, first + length):
             self.rst_dl[j] = 0
 
+    def label(self, text, check):
+        """A named case of the specification, checked on the model's outputs once the case has run."""
+        self.labelled.append((text, check))
+
+    def accept_at(self, crossing, delay, start=None):
+        """Places an accept that applies at the given crossing; returns its byte edge or None."""
+        j = self.edge_applying_at(crossing, self.cursor if start is None else start)
+        if j is not None:
+            self.place(accept(delay), j)
+            self.cursor = max(self.cursor, j + 1)
+        return j
+
+    def command_at(self, crossing, byte, start=None):
+        j = self.edge_applying_at(crossing, self.cursor if start is None else start)
+        if j is not None:
+            self.place(byte, j)
+            self.cursor = max(self.cursor, j + 1)
+        return j
+
     # model and files
     def finish(self, n_core):
         assert n_core <= MAX_CORE
@@ -459,6 +483,10 @@ class Checks:
         self.outputs = outputs
         self.packets = packets_of(outputs)
         self.frames = frames_of(outputs)
+        self.frame_value = {}
+        for i, out in enumerate(outputs):
+            if out["trg_first"] and i + 2 < len(outputs):
+                self.frame_value[i] = out["trg_data"] << 64 | outputs[i + 1]["trg_data"] << 32 | outputs[i + 2]["trg_data"]
         self.failed = []
 
     def need(self, condition, text):
@@ -511,6 +539,43 @@ class Checks:
                 self.need(packet["crossing"] == number[entry],
                           f"event {packet['event']} reads crossing number {packet['crossing']}, requested {number[entry]}")
 
+    # helpers of the labelled cases
+    def frame_of_crossing(self, crossing):
+        """The frame sent on trg_data for a crossing as the input stage counts it, or None."""
+        return self.frame_value.get(self.case.first_cycle_of(crossing + 1) + 13)
+
+    def packet_after(self, cycle, kind="event"):
+        return next((p for p in self.packets if p["kind"] == kind and p["cycle"] > cycle), None)
+
+    def packets_between(self, first, last):
+        return [p for p in self.packets if first <= p["cycle"] < last]
+
+    @staticmethod
+    def packet_frames(packet):
+        words = packet["words"][3:]
+        return [sum(words[6 * f + k] << (16 * (5 - k)) for k in range(6)) for f in range(len(words) // 6)]
+
+    def window_problems(self, packet, request, before, after, flags=(0, 0, 0)):
+        """What differs between an event packet and the frames sent for crossings request-before to request+after."""
+        if packet is None:
+            return ["no event packet"]
+        problems = []
+        seen = (packet["dropped"], packet["missing"], packet["overwritten"])
+        if seen != tuple(flags):
+            problems.append(f"flags dropped, missing, overwritten {seen}")
+        wanted = [self.frame_of_crossing(x) for x in range(request - before, request + after + 1)]
+        frames = self.packet_frames(packet)
+        if len(frames) != len(wanted):
+            problems.append(f"{len(frames)} frames for a window of {len(wanted)}")
+        for n, (got, want) in enumerate(zip(frames, wanted)):
+            if want is None or got != want:
+                problems.append(f"frame {n} reads crossing number {got >> 84:03x}, sent as "
+                                + ("nothing" if want is None else f"{want >> 84:03x}"))
+        centre = self.frame_of_crossing(request)
+        if centre is not None and packet["crossing"] != centre >> 84:
+            problems.append(f"header crossing {packet['crossing']:03x}, requested {centre >> 84:03x}")
+        return problems
+
     def summary(self):
         events = self.events()
         hits = sum(bin(hitmap).count("1") for _, _, hitmap in self.frames)
@@ -561,7 +626,15 @@ def case_workload(seed, tail_len):
     case.read(DROPPED)
     case.notes.append(f"traffic from cycle {start} to {stop}")
     case.traffic = (start, stop)
-    case.finish(stop + 60)
+    # After the measured traffic, every channel at energy shift 0 with small pulses, one a crossing, so
+    # that each pulse's energy is its corrected value and the filter's low sum bits reach the frame.
+    case.idle_until_cycle(stop + 60)
+    for channel in range(CHANNELS):
+        case.write(channel_address(channel, ENERGY_SHIFT), 0)
+    begin = case.crossing(case.now()) + 4
+    for crossing in range(begin, begin + 1200):
+        case.add_pulse(case.rng.randrange(CHANNELS), crossing, case.rng.uniform(10, 180))
+    case.finish(case.first_cycle_of(begin + 1216))
     return case, None
 
 
@@ -776,18 +849,11 @@ def case_readout_full(seed, tail_len):
     start = case.now()
     case.pileup(case.crossing(start), case.crossing(start) + 12000, streams=3, occupancy=0.3, channels=channels)
 
-    def burst(count, delay, reads):
-        for n in range(count):
-            case.fast(accept(delay))
-        for n in range(reads):
-            case.idle(9)
-            case.read(SCRATCH, 0)
-
-    # largest latency at the default window, with a full queue and a reply after each packet
+    # largest latency at the default window, with a full queue of accepts 15 crossings late and a reply
+    # between every two event packets
     case.write(TRIG_LATENCY, 393)
     case.idle_until_cycle(start + 3 * 420)
-    burst(12, 15, 12)
-    case.idle(40)
+    bounds = [full_queue(case, 393, 2, 2, 14)]
     case.read(DROPPED, 3)
     # a drop, then a read whose reply waits for the end of the packet being sent: the dropped flag
     # must survive the reply and go out with the next event packet
@@ -801,15 +867,15 @@ def case_readout_full(seed, tail_len):
     case.write(WINDOW, 0x00)
     case.write(TRIG_LATENCY, 459)
     case.idle_until_cycle(case.now() + 3 * 80)
-    burst(11, 15, 10)
-    case.idle(20)
+    bounds.append(full_queue(case, 459, 0, 0, 34))
     # largest window
     case.write(TRIG_LATENCY, 228)
     case.write(WINDOW, 0x77)
     case.read(WINDOW, 0x77)
-    burst(10, 15, 0)
-    case.idle(300)
-    case.read(DROPPED, 13)
+    bounds.append(full_queue(case, 228, 7, 7, 12))
+    case.label("3 (latency at its bound with a full queue)", lambda checks: full_queue_read(checks, bounds))
+    case.idle(100)
+    case.read(DROPPED, 18)
     case.read(MARKED, 0)
     # a core reset, then accepts that reach back before the first frame
     cycle = case.now() + 20
@@ -837,8 +903,89 @@ def case_readout_full(seed, tail_len):
             case.cursor = j + 1
     case.idle(120)
     case.read(MARKED, lambda data: data >= 4)
+    # a third core reset, a latency of 300 written after it and an accept 50 crossings later, whose
+    # whole window lies before the first frame written since the reset
+    cycle = case.now() + 20
+    case.core_reset(cycle, 16)
+    release = case.core_drive(cycle + 16)
+    case.cursor = case.dl_after(release) + 12
+    case.write(TRIG_LATENCY, 300)
+    j = case.accept_at(case.crossing(case.now()) + 50, 0)
+    case.label("5 (window before the first frame after a core reset)", lambda checks: early_read(checks, j))
+    case.idle(60)
+    case.read(MARKED, 1)
+    case.read(EVENTS, 1)
     case.finish(case.now() + 80)
     return case, None
+
+
+def full_queue(case, latency, before, after, count):
+    """Accepts 15 crossings late, each followed by a read, faster than the packets go out, so that the
+    queue fills and a reply waits at the end of every packet. Reads that find a reply waiting are refused,
+    and reads go on until the queue is empty."""
+    first = case.now()
+    requests = []
+    for _ in range(count):
+        j = case.fast(accept(15))
+        requests.append(case.applied(j) - latency - 15)
+        case.read(SCRATCH, gap=0)
+    packet_cycles = 3 + 6 * (before + after + 1) + 4
+    for _ in range(packet_cycles + 2):
+        case.read(SCRATCH, gap=1)
+    case.idle(20)
+    return {"first": first, "last": case.now(), "requests": requests, "before": before, "after": after,
+            "latency": latency}
+
+
+def full_queue_read(checks, bounds):
+    problems = []
+    details = []
+    for bound in bounds:
+        packets = checks.packets_between(bound["first"], bound["last"])
+        events = [p for p in packets if p["kind"] == "event"]
+        by_number = {}
+        for request in bound["requests"]:
+            frame = checks.frame_of_crossing(request)
+            if frame is not None:
+                by_number[frame >> 84] = request
+        oldest = 0
+        for packet in events:
+            request = by_number.get(packet["crossing"])
+            if request is None:
+                problems.append(f"event {packet['event']} reads crossing {packet['crossing']:03x}, which no accept asked for")
+                continue
+            problems += checks.window_problems(packet, request, bound["before"], bound["after"],
+                                               (packet["dropped"], 0, 0))
+            # frames sent on trg_data between the oldest frame and its word 0 in the packet
+            sent = checks.case.first_cycle_of(request - bound["before"] + 1) + 13
+            oldest = max(oldest, (packet["cycle"] + 3 - sent) // 3)
+        for one, two in zip(events, events[1:]):
+            if not any(p["kind"] == "reply" and one["cycle"] < p["cycle"] < two["cycle"] for p in packets):
+                problems.append(f"no reply between events {one['event']} and {two['event']}")
+        if not any(packet["dropped"] for packet in events):
+            problems.append("the queue never filled: no packet has the dropped flag")
+        window = bound["before"] + bound["after"] + 1
+        details.append(f"L {bound['latency']}, {window}-frame windows: {len(events)} packets "
+                       f"({sum(p['dropped'] for p in events)} with the dropped flag), each frame as sent, "
+                       f"a reply between every two, oldest frame out {oldest} frames after it")
+    return problems, "; ".join(details)
+
+
+def early_read(checks, j):
+    if j is None:
+        return ["no downlink edge for the accept"], ""
+    packet = checks.packet_after(checks.case.arrival(j))
+    if packet is None:
+        return ["no event packet"], ""
+    problems = []
+    if (packet["dropped"], packet["missing"], packet["overwritten"]) != (0, 1, 0):
+        problems.append(f"flags dropped, missing, overwritten {packet['dropped'], packet['missing'], packet['overwritten']}")
+    frames = checks.packet_frames(packet)
+    if len(frames) != 5 or any(frames):
+        problems.append(f"{sum(1 for frame in frames if frame)} of {len(frames)} frames not zero")
+    if packet["crossing"] != 0:
+        problems.append(f"header crossing {packet['crossing']:03x}")
+    return problems, f"event {packet['event']} has the missing flag, crossing 000 and {len(frames)} zero frames"
 
 
 def traffic(case, channels, crossings):
@@ -883,6 +1030,8 @@ def case_reset_core(seed, tail_len):
         case.idle(20)
     case.write(SCRATCH, 0x00AA)
     case.read(SCRATCH, 0x00AA)
+    case.label("2 (one-domain reset at a pointer step)",
+               lambda checks: no_replay(checks, "rst_core_n", "core cycles from the first core edge after", range(-2, 10)))
     case.finish(case.now() + 60)
     return case, None
 
@@ -897,7 +1046,7 @@ def case_reset_dl(seed, tail_len):
     traffic(case, channels, 8000)
     case.idle(20)
     value = 0
-    scratch = 0
+    scratch = {0}
     for shift in range(-2, 7):
         # a packet being sent, commands in the FIFO, then the reset around one pointer update
         case.fast(accept(case.rng.randint(0, 15)))
@@ -906,8 +1055,11 @@ def case_reset_dl(seed, tail_len):
         written = case.write(SCRATCH, value, gap=0)
         j = case.fast(COUNTER_RESET)
         first = j + shift
+        # a write whose last byte edge is one of the first two of the reset may be taken or lost
         if written < first:
-            scratch = value
+            scratch = {value}
+        elif written < first + 2:
+            scratch = scratch | {value}
         partial = write_bytes(SCRATCH, 0xDEAD)
         for n, byte in enumerate(partial[:3]):
             if not case.dl_used[first - 2 + n] and first - 2 + n > j:
@@ -918,11 +1070,30 @@ def case_reset_dl(seed, tail_len):
         for n in range(10):
             case.fast(accept(n) if n in (0, 3, 9) else COUNTER_RESET)
         case.idle(40)
-        case.read(SCRATCH, scratch, gap=2)
+        case.read(SCRATCH, lambda data, allowed=frozenset(scratch): data in allowed, gap=2)
         case.idle(30)
-    case.read(SCRATCH, scratch)
+    case.read(SCRATCH, lambda data, allowed=frozenset(scratch): data in allowed)
+    case.label("2 (one-domain reset at a pointer step)",
+               lambda checks: no_replay(checks, "rst_dl_n", "downlink edges from", range(-2, 7)))
     case.finish(case.now() + 60)
     return case, None
+
+
+def no_replay(checks, port, unit, shifts):
+    """No packet that a replayed FIFO entry would add: at most one event packet an accept sent and one
+    reply a read sent."""
+    case = checks.case
+    accepts = sum(1 for _, byte, _, _ in case.commands if byte != COUNTER_RESET)
+    reads = sum(1 for j in range(case.n_dl) if case.dl_used[j] and case.dl[j] & 0xE0 == 0xC0)
+    events = len(checks.events())
+    replies = len(checks.replies())
+    problems = []
+    if events > accepts:
+        problems.append(f"{events} event packets from {accepts} accepts")
+    if replies > reads:
+        problems.append(f"{replies} replies from {reads} reads")
+    return problems, (f"{port} asserted at {shifts[0]:+d} to {shifts[-1]:+d} {unit} the edge that steps the write pointer; "
+                      f"{events} event packets from {accepts} accepts, {replies} replies from {reads} reads")
 
 
 def case_reset_both(seed, tail_len):
@@ -1034,9 +1205,50 @@ def case_counter_reset(seed, tail_len):
         case.fast(COUNTER_RESET)
         case.idle(30)
     case.notes.append("targets after counter resets: " + ", ".join(f"{t - z:+d}" for t, z in targets))
+    case.idle(60)
+
+    # Crossing 0x030 followed by a counter reset, twice: an accept for 0x030 one crossing late (d = 1),
+    # applied when the frame at the latency is 0x000, then a punctual accept for 0x000
+    late = spanning(case, 40, 1, 0)
+    case.idle(60)
+    punctual = spanning(case, 40, 0, 1)
+    case.label("1 (late accept across a counter reset)", lambda checks: counter_reset_read(checks, [late, punctual]))
+    case.label("4 (window across a counter reset)", lambda checks: counter_reset_read(checks, [late], [0x02E, 0x02F, 0x030, 0x000, 0x001]))
+    case.idle(60)
     case.read(EVENTS)
     case.finish(case.now() + 80)
     return case, None
+
+
+def spanning(case, latency, delay, after):
+    """Counter resets that number a crossing 0x030 and the next 0x000, and an accept with the given delay
+    for the crossing `after` crossings past 0x030. Returns the request and the accept's byte edge."""
+    first = case.crossing(case.now()) + 4
+    while True:
+        zero, request = first, first + 0x30 + after
+        edges = [case.edge_applying_at(y, case.cursor) for y in (zero, first + 0x31, request + latency + delay)]
+        if None not in edges and len(set(edges)) == 3:
+            break
+        first += 1
+    case.place(COUNTER_RESET, edges[0])
+    case.place(COUNTER_RESET, edges[1])
+    case.place(accept(delay), edges[2])
+    case.cursor = edges[2] + 1
+    return request, edges[2]
+
+
+def counter_reset_read(checks, accepts, numbers=None):
+    problems = []
+    details = []
+    for request, j in accepts:
+        packet = checks.packet_after(checks.case.arrival(j))
+        problems += checks.window_problems(packet, request, 2, 2)
+        if packet is not None:
+            read = [frame >> 84 for frame in checks.packet_frames(packet)]
+            if numbers is not None and read != numbers:
+                problems.append("frames read " + " ".join(f"{n:03x}" for n in read))
+            details.append(f"event {packet['event']} reads " + " ".join(f"{n:03x}" for n in read) + " unmarked")
+    return problems, ", ".join(details)
 
 
 def case_cmd_offset(seed, tail_len):
@@ -1178,8 +1390,70 @@ def case_close_pulses(seed, tail_len):
     crossing += 20
     case.pileup(crossing, crossing + 200, streams=6, occupancy=0.4, channels=channels)
     crossing += 210
-    case.finish(case.first_cycle_of(crossing) + 30)
+    # Channel 0 of lanes 3 and 4 driven below the corrected value's negative limit: pulses whose tails
+    # lift and then lower the values around them, with a filter that swings from positive to negative
+    # within two crossings. The samples are given exactly, without noise.
+    width = min(12, 64 // tail_len)
+    words = []
+    for tail in ([4095, 0, 1024, 0], [4095, -2048, 2047, -2048]):
+        words.append(sum((value & ((1 << width) - 1)) << (width * i) for i, value in enumerate(tail)))
+    swing = [(4095, 1), (0, 1), (4095, 1), (0, 1), (4095, 1), (4095, 1), (4095, 1), (0, 1), (4095, 1), (4095, 1),
+             (0, 0), (4095, 1), (0, 1), (3531, 0)]
+    for channel in (9, 12):
+        setup = case.setups[channel]
+        setup.pedestal, setup.gain_shift, setup.threshold, setup.energy_shift = 0, 3, 0, 7
+        setup.coeff = [-128, 127, -128, -64, -128]
+        case.configure_tails([(channel // 3, [channel])], words=lambda tail_range, gain: words[gain])
+        case.configure_channel(channel)
+    quiet = max(crossing, case.crossing(case.now()))
+    case.run_lanes([3, 4])
+    begin = max(quiet + 12, case.crossing(case.now()) + 14)
+    for channel in (9, 12):
+        for x in range(quiet, begin + len(swing) + 8):
+            case.raw[(channel, x)] = 0
+        for n, (code, gain) in enumerate(swing):
+            case.raw[(channel, begin + n)] = gain << 12 | code
+    case.finish(case.first_cycle_of(begin + len(swing) + 8) + 30)
     return case, None
+
+
+def case_counters(seed, tail_len):
+    """smp_mark high in every cycle for 66,000 cycles: each cycle is a mark error, so MARK_ERRORS saturates."""
+    case = Case("counters", seed)
+    case.tail_len = tail_len
+    boot(case)
+    case.idle(10)
+    case.read(MARK_ERRORS, 0)
+    storm = case.now() + 30
+    length = 66000
+    case.extra_marks = list(range(storm, storm + length))
+    # no fast command while the phase is held at 0, since the crossings are then one cycle long
+    case.idle_until_cycle(storm + 3000)
+    case.read(MARK_ERRORS, lambda data: 2900 < data < 3200)
+    case.read(STATUS, lambda data: data >> 3 & 1 == 1)
+    case.idle_until_cycle(storm + 65535 - 300)
+    case.read(MARK_ERRORS, lambda data: 65000 < data < 65535)
+    case.idle_until_cycle(storm + 65535 + 150)
+    case.read(MARK_ERRORS, 0xFFFF)
+    case.idle_until_cycle(storm + length + 60)
+    case.read(MARK_ERRORS, 0xFFFF)
+    case.write(CLEAR, 0)
+    case.idle(4)
+    case.read(MARK_ERRORS, 0)
+    case.read(STATUS, lambda data: data >> 3 & 1 == 0)
+    case.write(SCRATCH, 0x0FF0)
+    case.read(SCRATCH, 0x0FF0)
+    case.label("MARK_ERRORS saturation", lambda checks: saturated(checks, MARK_ERRORS, length))
+    case.finish(case.now() + 60)
+    return case, None
+
+
+def saturated(checks, address, length):
+    values = [p["data"] for p in checks.replies() if p["address"] == address]
+    problems = []
+    if values.count(0xFFFF) != 2 or values[-1:] != [0]:
+        problems.append("MARK_ERRORS read as " + " ".join(f"{value:04x}" for value in values))
+    return problems, f"{length} cycles of marks, read as " + " ".join(f"{value:04x}" for value in values)
 
 
 BUILDERS = {
@@ -1194,6 +1468,7 @@ BUILDERS = {
     "cmd_offset": case_cmd_offset,
     "lane_stop": case_lane_stop,
     "close_pulses": case_close_pulses,
+    "counters": case_counters,
 }
 
 
@@ -1294,6 +1569,10 @@ def main():
         print(f"{name}: {case.n_core} cycles, {case.n_dl} downlink edges, {time.time() - started:.1f} s; {checks.summary()}")
         for note in case.notes:
             print(f"  {note}")
+        for text, check in case.labelled:
+            problems, detail = check(checks)
+            print(f"  case {text}: " + ("checked, " + detail if not problems else "NOT REACHED, " + "; ".join(problems[:4])))
+            checks.failed += [f"case {text}: {problem}" for problem in problems]
         for text in checks.failed[:20]:
             print(f"  NOT REACHED: {text}")
         failed |= bool(checks.failed)
