@@ -568,9 +568,11 @@ class Checks:
         if len(frames) != len(wanted):
             problems.append(f"{len(frames)} frames for a window of {len(wanted)}")
         for n, (got, want) in enumerate(zip(frames, wanted)):
-            if want is None or got != want:
-                problems.append(f"frame {n} reads crossing number {got >> 84:03x}, sent as "
-                                + ("nothing" if want is None else f"{want >> 84:03x}"))
+            if want is None:
+                problems.append(f"frame {n} of the window was never sent on trg_data")
+            elif got != want:
+                problems.append(f"frame {n} differs from the frame sent for crossing number {want >> 84:03x} "
+                                f"(reads {got >> 84:03x})")
         centre = self.frame_of_crossing(request)
         if centre is not None and packet["crossing"] != centre >> 84:
             problems.append(f"header crossing {packet['crossing']:03x}, requested {centre >> 84:03x}")
@@ -1540,6 +1542,30 @@ def corrupt(outputs):
     return bad
 
 
+def bad_labels(path, seed, tail_len):
+    """Each line names a case, a packet (counted from 0 over all packets), a word in it and a mask that
+    is XORed into ro_data there. Some labelled check of the case must then fail."""
+    missed = 0
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, index, word, mask = line.split()
+        case, _ = BUILDERS[name](seed + list(BUILDERS).index(name), tail_len)
+        outputs = run_model(case, tail_len)
+        packet = packets_of(outputs)[int(index)]
+        outputs[packet["cycle"] + int(word)]["ro_data"] ^= int(mask, 0)
+        checks = Checks(case, outputs)
+        failing = [(text, problems) for text, check in case.labelled for problems in [check(checks)[0]] if problems]
+        where = f"{name} packet {index} word {word} ^ {mask}"
+        if failing:
+            text, problems = failing[0]
+            print(f"{where}: case {text} fails as it should: {problems[0]}")
+        else:
+            print(f"{where}: NOT CAUGHT by any labelled check")
+            missed += 1
+    return 1 if missed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to build (default: all)")
@@ -1547,12 +1573,16 @@ def main():
     parser.add_argument("--tail-len", type=int, default=None)
     parser.add_argument("--model", default=str(ROOT / "model"), help="folder that holds the tpg_model package")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--bad-labels", metavar="FILE", help="corrupt packet words as FILE says and show that "
+                        "the labelled cases' checks fail")
     args = parser.parse_args()
     sys.path.insert(0, args.model)
     if args.list:
         print(" ".join(BUILDERS))
         return 0
     tail_len = args.tail_len or tail_len_of_rtl()
+    if args.bad_labels:
+        return bad_labels(Path(args.bad_labels), args.seed, tail_len)
     failed = False
     for name in args.names or BUILDERS:
         seed = args.seed + list(BUILDERS).index(name)
