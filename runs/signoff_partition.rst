@@ -1,0 +1,72 @@
+Partition sign-off
+==================
+
+One whole ``signoff run`` of ``tpg_partition`` on the routed layout of
+``runs/route_partition.rst`` (RTL ``26c8974``, TAIL_LEN 4) gave SIGNOFF PASS:
+28 checks passed, and frozen, rebuilt, levels, goals and faults had nothing to
+judge. It took 9 minutes on the shared machine, most of it in drc. The same
+run on the TAIL_LEN 5 layout (RTL ``5114a26``) had also passed, in 10 minutes.
+The run was made with ``--record``, which wrote the partition's rows of
+``runs/signoff.csv``.
+
+The configuration was the committed ``signoff/tpg_partition.toml`` with the
+entries that this layout needs added: the port budgets (half the core cycle,
+4.158 ns, in functional mode and 20 ns in shift mode, each port driven by a
+``sg13g2_buf_4`` and loaded with 10 fF), scan as inserted at layout with
+``scan_en`` held low, and ``test_mode`` allowed as an unread input, since the
+partition's resets arrive synchronized from the top. The partition needs no
+``[[crossing]]`` entry: every input is timed against clk_core.
+
+Results
+-------
+
+===========================================  ======================
+Figure                                       Value
+===========================================  ======================
+Setup slack, func slow / typ / fast (ns)     +0.971 / +2.090 / +2.726
+Hold slack, func slow / typ / fast (ns)      +0.293 / +0.188 / +0.112
+Setup slack, shift slow (ns)                 +16.813
+Hold slack, shift fast (ns)                  +0.112
+Total negative slack                         0 in every mode and corner
+Clock latency, slow (ns)                     1.182, skew 0.085
+Router violations, DRC markers               0, 0
+Antenna violations                           0
+Static IR drop                               0.070% (limit 2.0%)
+Power, workload at typical                   34.9 mW (SRAMs 9.5 mW)
+Die                                          1514.88 x 514.08 um, 0.779 mm2
+Placed cells, cell area                      22,473, 359,224 um2
+Utilization (cells and SRAMs over the core)  60.1%
+===========================================  ======================
+
+The worst setup path is the reset's recovery check from ``rst_core_n``
+(budget 4.158 ns) into lane 1's filter history, at +0.971 ns. The worst hold
+is the reset's removal check into lane 1's pending corrections at the fast
+corner, +0.112 ns, in both modes.
+
+From the run::
+
+    PASS  slack        42 of 42 items passed, 38 s
+    PASS  electrical   19 of 19 items passed, 36 s
+    PASS  lvs          10 of 10 items passed, 216 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+    PASS  rtl          7 of 7 items passed, 281 s
+            note: not a full proof: 384 of 8322 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 543 s
+            note: density was not checked
+    SIGNOFF PASS tpg_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Earlier runs
+------------
+
+The first whole run, on the first routed layout at TAIL_LEN 5, failed two
+checks: structure
+(``test_mode`` unread and not listed) and electrical (the fanout of 9 on the
+clock root described in ``runs/route_partition.rst``). Both were mended
+before this run.
+
+Not checked
+-----------
+
+The rtl check rests 384 compare points, mostly in the lane filters' products,
+on random runs, as its note says. Density rules were not run (no fill shapes
+are drawn). Equivalence and rtl compare with ``scan_en`` low only.
