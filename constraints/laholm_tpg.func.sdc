@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dl}]
 set_case_analysis 0 [get_ports scan_en]
 # Nor does it bypass the reset synchronizers.
 set_case_analysis 0 [get_ports test_mode]
+# The chains only shift in test. In the system their inputs are held still.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -45,8 +47,6 @@ set_input_delay -clock clk_dl -max 10.0 [get_ports {dl_data[*]}]
 set_input_delay -clock clk_dl -min 0.0 [get_ports {dl_data[*]}]
 
 # scan chains
-# The chains only shift in test. In the system their inputs are held still.
-set_case_analysis 0 [get_ports {scan_in[*]}]
 # Nothing samples the chain ends in the system, so they only get a bound of one core period.
 set_max_delay $core_period -to [get_ports {scan_out[*]}]
 

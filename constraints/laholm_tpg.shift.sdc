@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dl}]
 set_case_analysis 1 [get_ports scan_en]
 # The tester drives the flop resets itself, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# While shifting, the tester holds the sample and downlink inputs still. This
+# stands before the port budgets, so that the reference register they pick is
+# one that the held inputs leave clocked.
+set_case_analysis 0 [get_ports {smp_data[*] smp_mark dl_data[*]}]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -48,8 +52,6 @@ set_output_delay {*}$dl_outside -max $shift_budget [get_ports "scan_out\[$dl_cha
 set_output_delay {*}$dl_outside -min 0.0 [get_ports "scan_out\[$dl_chain\]"]
 
 # functional ports
-# While shifting, the tester holds the sample and downlink inputs still.
-set_case_analysis 0 [get_ports {smp_data[*] smp_mark dl_data[*]}]
 # The output registers shift with their chains and nothing samples them, so the
 # outputs only get a bound of one shift period.
 set_max_delay $shift_period -to [get_ports {trg_data[*] trg_first ro_data[*] ro_valid ro_first}]
