@@ -273,10 +273,12 @@ $(TOP_VIEWS) &: $(PNR_TOP)/abstract.sha256
 .PHONY: layout signoff handoff
 layout: route-partition gds-partition abstract-partition route-top gds-top
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/$(PARTITION).toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -38,6 +38,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
 
+# Clock-domain crossings (doc/plan.rst, Clocks, modes and resets): the
+# command FIFO is the only path between clk_dl and clk_core.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.active", "u_fifo.ready"]
+reason = "the command FIFO's Gray pointers and its active and ready flags, each through a two-flop synchronizer in the reading domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_fifo.cmd_data"]
+reason = "FIFO words, written on clk_dl and read on clk_core only once the synchronized write pointer, three core edges later, shows them written"
+
+# Both reset ports assert asynchronously and reach only release
+# synchronizers: each domain's own, the FIFO pointer clear of both domains
+# (low only while both ports are low), and the core outputs' enable.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dl_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two-flop synchronizers in each domain (DR-12)"
+
 # Power over the sustained traffic only, without the configuration at the start of the run
 [power]
 workload = "test=workload"

@@ -59,3 +59,11 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The partition has no reset synchronizer: its resets come from the top's
+# synchronizers, already switched by test mode, so its test_mode port is
+# unread. The port stays, as the partition's port list names it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive from the top's synchronizers, which test_mode already bypasses; the port is kept from the partition's port list"
