@@ -1,11 +1,11 @@
 Laholm-TPG design review
 ========================
 
-The plan was reviewed against the statement of work before any design work,
-by reviewers who had no part in it and got only the requirements and the
-plan. Each fault below was shown with a concrete failing case, and the plan
-was changed as stated. DR-11 onwards were found later and are entered the
-same way. The design now handles them as ``doc/interface.rst`` specifies. The
+DR-1 to DR-10 are faults found in the plan against the statement of work
+before any design work. Each was shown with a concrete failing case, and the
+plan was changed as stated. DR-11 onwards came from a second reading of the
+plan, in which nothing was run, and are entered the same way; each was then
+tried on the design with the bench run named. The design now handles them as ``doc/interface.rst`` specifies. The
 last column names the bench run (``tb/laholm_tb.sv`` with ``+test=NAME``) or
 the run record that covers each case.
 

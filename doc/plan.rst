@@ -58,9 +58,10 @@ Correction loop
 Tail word
    The tail word holds TAIL_LEN coefficients of W = min(12, floor(64 /
    TAIL_LEN)) bits. That is 48, 60, 60 and 63 used bits for TAIL_LEN 4 to 7,
-   so the size moves less with TAIL_LEN than it seems. TAIL_LEN is planned
-   at 5. The first coefficient is unsigned, and the energy and tail address
-   are taken from the value before its correction (design review DR-6).
+   so the size moves less with TAIL_LEN than it seems. TAIL_LEN was planned
+   at 5 and is 4 as built (see Size budget). The first coefficient is
+   unsigned, and the energy and tail address are taken from the value before
+   its correction (design review DR-6).
 
 Sorter
    Each cycle brings eight decisions, one from each lane. A network picks the
@@ -168,6 +169,13 @@ netlists into a table of chip size, and TAIL_LEN is set from that table to
 come nearest 85,000 placed cells. If the count is still off, the planned size
 is corrected and reported. The design is never padded or cut to meet it.
 
+As built, TAIL_LEN is 4, the length nearest 85,000 in that table
+(``runs/synthesis.rst``). Every length lands above it: the partition
+synthesizes to 19,079 cells at TAIL_LEN 4 against the 16,200 planned for its
+logic. The routed layouts hold 22,473 cells a partition and 13,917 at the top,
+fill cells and macros aside, so the chip has 103,809 placed cells. The
+planned size is corrected to that count, and nothing is padded or cut.
+
 Floorplan
 ---------
 
@@ -253,10 +261,42 @@ its east side face the south bar, so its east pins, which sit low on the edge,
 open directly into the hub. ``u_part3`` lies wholly in the north arm, and its
 east nets run about 290 to 410 um down strip s to the inner corner.
 
-The outline is fixed from the first synthesis, with the repair cells counted
-in, and joins the limits at RTL freeze. Until then the example above shows
-the method, and it is redone with the synthesized cell area in place of the
-estimate.
+The example above shows the method with the estimate made before synthesis.
+
+Outline as built
+~~~~~~~~~~~~~~~~
+
+The outline was redone with the synthesized cell area of the frozen RTL
+(commit ``26c8974``, TAIL_LEN 4). The synthesized partition has 326,890 um2
+of standard cells with every register as a scan flop, and the 1,800 cells of
+clock tree, SRAM-pin hold repair and ties are reserved at the size of a
+``sg13g2_buf_2`` (16,330 um2), so A_cells = 343,220 um2 and A_p = 765,739 um2.
+The quadratic then gives h = 510.8 um, and ``flow/outline.tcl`` rounds it as
+above. The figures below are the ones that the floorplans of both levels
+were built with in the layout run of commit ``6e5b2d1`` (``make signoff``,
+recorded in ``runs/``):
+
+================================  ===================
+Size                              Value
+================================  ===================
+Partition rows                    134
+Partition height h                514.08 um
+Partition width w                 1,514.88 um
+Partition area                    0.779 mm2
+Die height H                      2,109.24 um
+Die width W                       2,742.24 um
+W / H                             1.300
+Bounding rectangle W H            5.784 mm2
+Inner corner (x, y)               (1,644.96, 1,368.36) um
+Neighbour                         1,097.28 x 740.88 um (40.0% of W, 35.1% of H)
+Block area (the L)                4.971 mm2
+================================  ===================
+
+The partition's starting utilization, with the cells placed after the scan
+swap and before the clock tree, is measured by the project's own check
+(``runs/own_checks.rst``). The outline is the specification's from RTL
+freeze on. The locked limits do not hold it yet, so sign-off does not
+compare it.
 
 Hub and top area
 ~~~~~~~~~~~~~~~~
@@ -571,7 +611,9 @@ The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The partition is allowed 2.0%, from its TopMetal1 pins to
 its cells, and the top 1.0%, from its TopMetal2 pins to its own cells and to
 the partitions' pins. Both figures are measured with the activity of the
-bench's sustained workload run. Measured figures are in runs/.
+bench's sustained workload run. The generator's ``--bad-labels`` option corrupts named readout words of the
+labelled cases and shows that each case's check fails on them
+(``tests/cases/top/bad_labels.txt``). Measured figures are in runs/.
 
 Scan and clock gating
 ---------------------
@@ -648,8 +690,8 @@ overlapping pulses are summed, and the sum saturates and switches gain as the
 ADC does.
 
 The self-checking SystemVerilog testbench (``tb/laholm_tb.sv``) compares
-every output word with the model, and it is written by someone other than the
-RTL's author. Its stimulus and expected outputs are generated into
+every output word with the model. It was written from this specification and
+the interface, separately from the RTL. Its stimulus and expected outputs are generated into
 ``tests/cases`` (``tests/gen_cases.py``), and a run is chosen with
 ``+test=NAME``:
 
@@ -681,8 +723,8 @@ lane_stop         stops around a found pulse, tail memory on the stopped lane,
                   and a restart
 close_pulses      pulses one to four crossings apart, and saturation in both
                   gain ranges
-bad_checks        expected outputs with planted faults, which the testbench must
-                  fail
+counters          ``smp_mark`` held high for 66,000 cycles, the mismatch counter
+                  read at its saturated value twice
 ================  ==============================================================
 
 The sign-off command runs the testbench on RTL and netlists, with coverage
@@ -700,4 +742,6 @@ the layout and IR drop. Our own scripts cover the rest:
   scan plan (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers).
 
-Measured figures are in runs/.
+The generator's ``--bad-labels`` option corrupts named readout words of the
+labelled cases and shows that each case's check fails on them
+(``tests/cases/top/bad_labels.txt``). Measured figures are in runs/.
