@@ -11,10 +11,10 @@ laholm_tpg,exceptions,20
 laholm_tpg,hold_slack_ns,0.065799
 laholm_tpg,max_delays_ns,72.475
 laholm_tpg,period_ns,8.3167
-laholm_tpg,power_mw,156.372
+laholm_tpg,power_mw,156.398
 laholm_tpg,setup_slack_ns,1.46654
 laholm_tpg,synth_cells,10163
-laholm_tpg,timed_endpoints,12962
+laholm_tpg,timed_endpoints,12963
 laholm_tpg,wire_length_um,934330
 tpg_partition,bench_cycles_per_frame,3
 tpg_partition,bench_latency_cycles,14
@@ -27,7 +27,7 @@ tpg_partition,excepted_endpoints,0
 tpg_partition,exceptions,2
 tpg_partition,hold_slack_ns,0.11233
 tpg_partition,period_ns,8.3167
-tpg_partition,power_mw,34.9299
+tpg_partition,power_mw,34.9364
 tpg_partition,setup_slack_ns,0.971249
 tpg_partition,synth_cells,19079
 tpg_partition,timed_endpoints,15852

@@ -1,16 +1,18 @@
 Partition sign-off
 ==================
 
-One whole ``signoff run`` of ``tpg_partition`` on the routed layout of
-``runs/route_partition.rst`` (RTL ``26c8974``, TAIL_LEN 4) gave SIGNOFF PASS:
-28 checks passed, and frozen, rebuilt, levels, goals and faults had nothing to
-judge. It took 9 minutes on the shared machine, most of it in drc. The same
-run on the TAIL_LEN 5 layout (RTL ``5114a26``) had also passed, in 10 minutes.
-The run was made with ``--record``, which wrote the partition's rows of
-``runs/signoff.csv``.
+``make signoff`` at commit ``4742e32`` ran one whole ``signoff run`` of
+``tpg_partition`` on the routed layout of ``runs/route_partition.rst`` (RTL
+``26c8974``, TAIL_LEN 4), rebuilt by the same target from a clean checkout at
+``6e5b2d1``. It gave SIGNOFF PASS: 28 checks passed, and frozen, rebuilt,
+levels, goals and faults had nothing to judge. It took 9 minutes, most of it
+in drc, with sign-off version 1.6d, and was made with ``--record``, which
+wrote the partition's rows of ``runs/signoff.csv``. The same layout had
+passed under the previous version of the command, and the TAIL_LEN 5 layout
+(RTL ``5114a26``) had passed too.
 
-The configuration was the committed ``signoff/tpg_partition.toml`` with the
-entries that this layout needs added: the port budgets (half the core cycle,
+The configuration is the committed ``signoff/tpg_partition.toml``: the port
+budgets (half the core cycle,
 4.158 ns, in functional mode and 20 ns in shift mode, each port driven by a
 ``sg13g2_buf_4`` and loaded with 10 fF), scan as inserted at layout with
 ``scan_en`` held low, and ``test_mode`` allowed as an unread input, since the
@@ -32,26 +34,32 @@ Clock latency, slow (ns)                     1.182, skew 0.085
 Router violations, DRC markers               0, 0
 Antenna violations                           0
 Static IR drop                               0.070% (limit 2.0%)
-Power, workload at typical                   34.9 mW (SRAMs 9.5 mW)
+Power, workload at typical                   34.94 mW (SRAMs 9.5 mW)
+Coverage, lines / branches                   100% (265) / 100% (135)
+Mutants, all / control                       93.3% (28 of 30) / 100% (20 of 20)
 Die                                          1514.88 x 514.08 um, 0.779 mm2
 Placed cells, cell area                      22,473, 359,224 um2
 Utilization (cells and SRAMs over the core)  60.1%
 ===========================================  ======================
 
-The worst setup path is the reset's recovery check from ``rst_core_n``
-(budget 4.158 ns) into lane 1's filter history, at +0.971 ns. The worst hold
-is the reset's removal check into lane 1's pending corrections at the fast
-corner, +0.112 ns, in both modes.
+The worst setup path runs from ``rst_core_n`` (budget 4.158 ns) to the enable
+of lane 0's register clock gate, at +0.971 ns, and the reset's recovery check
+into lane 1's filter history follows at +1.205 ns. The worst hold is from
+``smp_data[22]`` into its input register at the fast corner, +0.112 ns, in
+both modes.
 
 From the run::
 
     PASS  slack        42 of 42 items passed, 38 s
-    PASS  electrical   19 of 19 items passed, 36 s
-    PASS  lvs          10 of 10 items passed, 216 s
+    PASS  electrical   19 of 19 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 95 s
+            note: survivor 9 (all): rtl/tpg_lane_correct.v:33: bit 1 of a constant inverted in 'value[20] ? 20'h80000 : 20'h7FFFF', in the logic of g_lane[0].u_lane.u_correct.r_next (Yosys's $mux, pin B, bit 1 of 2)
+            note: survivor 32 (all): rtl/tpg_lane_correct.v:33: bit 0 of 'value[20] ? 20'h80000 : 20'h7FFFF' inverted in 'saturate = value[20] ? 20'h80000 : 20'h7FFFF;', in the logic of g_lane[1].u_lane.u_correct.stored_next (Yosys's $mux, pin B, bit 1 of 20)
+    PASS  lvs          10 of 10 items passed, 202 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
-    PASS  rtl          7 of 7 items passed, 281 s
+    PASS  rtl          7 of 7 items passed, 253 s
             note: not a full proof: 384 of 8322 compare points rest on 20000 random cycles
-    PASS  drc          3 of 3 items passed, 543 s
+    PASS  drc          3 of 3 items passed, 525 s
             note: density was not checked
     SIGNOFF PASS tpg_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
@@ -62,7 +70,10 @@ The first whole run, on the first routed layout at TAIL_LEN 5, failed two
 checks: structure
 (``test_mode`` unread and not listed) and electrical (the fanout of 9 on the
 clock root described in ``runs/route_partition.rst``). Both were mended
-before this run.
+before the first pass. Under version 1.6d, the run from a clean checkout at
+``6e5b2d1`` failed structure once more, because the configuration had lost
+its entry for the unread ``test_mode`` port. The entry was put back at
+``45e9761``.
 
 Not checked
 -----------

@@ -1,64 +1,85 @@
 Top sign-off
 ============
 
-One whole ``signoff run`` of ``laholm_tpg`` on the routed layout of
-``runs/route_top.rst`` (RTL ``26c8974``, TAIL_LEN 4) gave SIGNOFF FAIL on a
-single check: 29 checks passed and sdc failed 2 of its 21 items. Both misses
-are in the scan shift constraints and stand in ``signoff/pending``, so the
-top is not signed off. The run took 6 minutes and was made with
-``--record``. The partition's own run on the same GDS had passed
-(``runs/signoff_partition.rst``), which the levels check confirmed.
+``make signoff`` at commit ``4742e32`` (layouts from RTL ``26c8974``,
+TAIL_LEN 4, built by the same target from a clean checkout at ``6e5b2d1``)
+ran one whole ``signoff run`` of each level with ``--record``, partition first,
+and then the project's own checks. The top gave SIGNOFF PASS: 30 checks
+passed, and frozen, rebuilt and faults had nothing to judge. The levels check
+read the partition's PASS from its own run. The target ended with exit status
+0 after 1,171 s, of which the top's run took 11 minutes, most of it in drc.
+The sign-off command was version 1.6d.
 
-The configuration was the committed ``signoff/laholm_tpg.toml`` with the
-entries this layout needs: the command FIFO's crossings (Gray pointers and
-flags through two-flop synchronizers, the FIFO words read behind the
-synchronized write pointer, and the reset ports into their release
-synchronizers), scan as inserted at layout with ``scan_en`` held low, a
-patience of 3, and the kit's extra DRC rules left out as at a release of
-over 10,000 cells.
+The configuration is the committed ``signoff/laholm_tpg.toml``: the command
+FIFO's crossings (Gray pointers and flags through two-flop synchronizers, the
+FIFO words qualified by the synchronized write pointer, and both reset ports
+into release synchronizers only), scan as inserted at layout with ``scan_en``
+and ``test_mode`` held low, the power window of the workload run, and the
+coverage exclusions with their reasons.
 
 Results
 -------
 
-===========================================  ======================
+===========================================  ==========================
 Figure                                       Value
-===========================================  ======================
-Setup slack, func slow / typ / fast (ns)     +1.467 / +2.676 / +3.123
+===========================================  ==========================
+Setup slack, func slow / typ / fast (ns)     +1.467 / +3.077 / +3.649
 Hold slack, func slow / typ / fast (ns)      +0.354 / +0.196 / +0.113
-Setup slack, shift slow (ns)                 +7.487
+Setup slack, shift slow / typ / fast (ns)    +7.487 / +7.808 / +7.988
 Hold slack, shift slow / typ / fast (ns)     +0.205 / +0.115 / +0.066
 Total negative slack                         0 in every mode and corner
-Clock latency, slow (ns)                     1.541, skew 0.306
-Router violations, DRC markers               0, 0
-Antenna violations                           0
-Static IR drop                               0.112% (limit 1.0%)
-Power, workload at typical                   156.4 mW (partitions 4 x 34.9 mW)
+Clock latency clk_core, slow (ns)            mean 1.541, port skew 0.228 (limit 0.5)
+Clock slew at typical                        53.5 ps (limit 150)
+Router violations, opens, shorts             0, 0, 0
+DRC markers (862 rules), LVS                 0, pass
+Static IR drop, VDD / VSS                    0.112% / 0.087% (limit 1.0%)
+Power, workload at typical                   156.4 mW (partitions 4 x 34.94 mW)
+Coverage, lines / branches                   100% (789) / 100% (353)
+Mutants, all / control                       96.7% (29 of 30) / 100% (20 of 20)
 Die                                          2742.24 x 2109.24 um bounding, 5.784 mm2
 Top's own placed cells, cell area            13,917, 252,116 um2
-Cells of all levels                          84,213
-===========================================  ======================
+Synthesized cells, without buffers and ties  10,163, 9,733 (26,000 planned)
+===========================================  ==========================
 
-The worst setup path is the core reset's recovery check from
-``u_reset_core.hold_n`` into the sample input registers. The worst hold is in
+The worst setup path in functional mode is the read of the low frame memory
+into ``u_frame_path.u_buffer.read_data``, at +1.467 ns. The worst hold is in
 shift mode at the fast corner, from ``u_part2``'s scan output to
 ``scan_out[22]``, at +0.066 ns. The slacks count the partitions by their
-Liberty views, not flat.
+Liberty views, not flat. The project's flat timing through both levels is in
+``runs/own_checks.rst``.
 
 From the run::
 
-    FAIL  sdc          19 of 21 items passed, 64 s
-            fail input_delay/shift: scan_in[38]: the clock does not reach the -reference_pin, so the port is not timed (is case analysis set after at_mean_arrival?)
-            fail output_delay/shift: scan_out[38]: the clock does not reach the -reference_pin, so the port is not timed (is case analysis set after at_mean_arrival?)
-    PASS  slack        45 of 45 items passed, 48 s
-            note: timed by the project's Liberty views as given, not flat: tpg_partition
-    PASS  drc          3 of 3 items passed, 326 s
-            note: black boxes, not checked inside: tpg_partition (passed in .../tpg_partition/report.json)
-    PASS  lvs          12 of 12 items passed, 336 s
+    PASS  crossings    5 of 5 items passed, 25 s
+    PASS  slack        45 of 45 items passed, 33 s
+    PASS  sdc          21 of 21 items passed, 56 s
+    PASS  coverage     12 of 12 items passed, 73 s
+    PASS  mutants      2 of 2 items passed, 249 s
+            note: survivor 16 (all): rtl/clock_gate.v:9: u_part0.g_lane[0].u_lane.u_regs.g_bank[0].u_bank_gate.test_enable inverted at pin SCE of u_part3.g_lane[1].u_lane.u_datapath_gate.u_cell
+    PASS  lvs          12 of 12 items passed, 340 s
+    PASS  drc          3 of 3 items passed, 613 s
+            note: density was not checked
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF FAIL laholm_tpg (not signed off): 29 passed; failed: sdc; not applicable: frozen, rebuilt, faults, record
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS laholm_tpg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Earlier runs
+------------
+
+The first whole run on this layout, at commit ``bfb4b6a``, failed sdc on
+``scan_in[38]`` and ``scan_out[38]`` in shift mode, which were listed in
+``signoff/pending`` (cause below). The constraints were mended at
+``6e5b2d1``. The next run, made by ``make signoff`` from a clean checkout of
+that commit with sign-off version 1.6d, passed the shift ports but failed
+three checks: crossings (the configuration had lost its ``[[crossing]]``
+entries, so 262 crossings were unlisted), sdc (the two pending rows no longer
+failed and had to be removed), and levels, because the partition's run had
+failed structure on its unread ``test_mode`` port, which its configuration
+no longer listed. The entries were put back at ``45e9761``, and the run above
+passed.
 
 The sdc misses
---------------
+~~~~~~~~~~~~~~
 
 In shift mode ``scan_in[38]`` and ``scan_out[38]``, the ends of the clk_dl
 chain, are timed against a reference pin that ``at_mean_arrival clk_dl``
@@ -72,22 +93,26 @@ reference pin and the two ports are left untimed. A session of our own in
 OpenROAD on the final DEF showed the same: the gate's ``GCLK`` at logic 0
 with ``GATE`` at 0 and ``SCE`` at 1. Setting the case analysis on the
 functional inputs before the ``at_mean_arrival`` calls in the shift
-constraints would make it pick a register that the clock reaches. The layout
-has no part in it.
+constraints makes it pick a register that the clock reaches, and that is the
+fix made at ``6e5b2d1``. The layout has no part in it.
 
 Strict antenna deck
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The copy of the kit's antenna deck that counts no diode reached only through
 a higher metal, as the closing notes give it, was run on the top's GDS with
-the partition's GDS merged in. It took 9 minutes and wrote no marker, so the
+the partition's GDS merged in, on the same layout as the run above. It took
+9 minutes and wrote no marker, so the
 456 diodes at the partition pins and the partition's own layout leave no
 antenna ratio over the limit across the partition edge.
 
 Not checked
 -----------
 
-Flat timing through both levels is not judged by sign-off (the project's own
-check covers it). The kit's extra DRC rules were left out at the top and
-density was not checked. Equivalence and rtl compare with ``scan_en`` low
-only.
+Flat timing through both levels is not judged by sign-off, and the project's
+own check measures it (``runs/own_checks.rst``). Density was not checked,
+since no fill shapes are drawn. Equivalence and rtl compare with ``scan_en``
+and ``test_mode`` low only, and the scan outputs are not compared. The
+partition and the three SRAMs are black boxes in the top's DRC and LVS; the
+partition passed both in its own run. Mutant survivor 16 is discussed in the
+section on mutant survivors.
