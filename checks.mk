@@ -5,7 +5,7 @@ include tools/checks.mk
 .PHONY: own-checks check-scan-shift check-scan-shift-partition check-scan-shift-top check-reset-x \
         check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
         check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
-        test-own-checks
+        check-mutant-proofs test-mutant-proofs test-own-checks
 
 OWN_DIR := $(BUILD)/checks
 OWN_PNR := $(BUILD)/pnr
@@ -19,7 +19,7 @@ PLATFORM_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
 OWN_STAGE ?= final
 
 own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
-    check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew
+    check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
@@ -125,12 +125,30 @@ check-clock-slew:
 	test -n "$(CLOCK_SLEW_SDC)"
 	! grep -n -- '-clock_path' $(CLOCK_SLEW_SDC)
 
+# Mutants of the correction loop that the mutant check leaves undecided, each
+# proved unobservable against the original by k-induction from reset
+MUTANT_PROOFS := r_next_negative_top stored_next_saturation_bit1
+mutant_proof = $(PYTHON) scripts/checks/mutant_proof.py $(1) --out $(2)
+
+check-mutant-proofs:
+	status=0; for mutant in $(MUTANT_PROOFS); do \
+	    $(call mutant_proof,$$mutant,$(OWN_DIR)/mutant_proof/$$mutant) || status=1; done; exit $$status
+
+# The proof must find the trace of a mutant that the bench catches
+MUTANT_PROOF_TEST := $(OWN_DIR)/mutant_proof_test
+test-mutant-proofs:
+	rm -rf $(MUTANT_PROOF_TEST)
+	mkdir -p $(MUTANT_PROOF_TEST)
+	! $(call mutant_proof,stored_next_difference_bit7,$(MUTANT_PROOF_TEST)/bit7) > $(MUTANT_PROOF_TEST)/bit7.log 2>&1
+	grep -E '^FAIL mutant proof stored_next_difference_bit7: FAIL' $(MUTANT_PROOF_TEST)/bit7.log
+	grep -q 'Assert failed in correct_miter' $(MUTANT_PROOF_TEST)/bit7/sby.log
+
 # Each check on the bad input that it must fail on, and on a missing input
 OWN_TEST := $(OWN_DIR)/tests
 OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
-test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS)
+test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
