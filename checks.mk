@@ -125,16 +125,21 @@ check-clock-slew:
 	test -n "$(CLOCK_SLEW_SDC)"
 	! grep -n -- '-clock_path' $(CLOCK_SLEW_SDC)
 
-# Mutants of the correction loop that the mutant check leaves undecided, each
-# proved unobservable against the original by k-induction from reset
+# Mutants that the mutant check leaves undecided, each proved unobservable
+# against the original by k-induction from reset: two of the partition's
+# correction loop, and the top's survivor that opens a lane's datapath gate
 MUTANT_PROOFS := r_next_negative_top stored_next_saturation_bit1
+GATE_MUTANT_PROOFS := datapath_gate_test_enable
 mutant_proof = $(PYTHON) scripts/checks/mutant_proof.py $(1) --out $(2)
+gate_mutant_proof = $(PYTHON) scripts/checks/gate_mutant_proof.py $(1) --out $(2)
 
 check-mutant-proofs:
 	status=0; for mutant in $(MUTANT_PROOFS); do \
-	    $(call mutant_proof,$$mutant,$(OWN_DIR)/mutant_proof/$$mutant) || status=1; done; exit $$status
+	    $(call mutant_proof,$$mutant,$(OWN_DIR)/mutant_proof/$$mutant) || status=1; done; \
+	for mutant in $(GATE_MUTANT_PROOFS); do \
+	    $(call gate_mutant_proof,$$mutant,$(OWN_DIR)/gate_mutant_proof/$$mutant) || status=1; done; exit $$status
 
-# The proof must find the trace of a mutant that the bench catches
+# Each proof must find the trace of a mutant that the bench catches
 MUTANT_PROOF_TEST := $(OWN_DIR)/mutant_proof_test
 test-mutant-proofs:
 	rm -rf $(MUTANT_PROOF_TEST)
@@ -142,6 +147,9 @@ test-mutant-proofs:
 	! $(call mutant_proof,stored_next_difference_bit7,$(MUTANT_PROOF_TEST)/bit7) > $(MUTANT_PROOF_TEST)/bit7.log 2>&1
 	grep -E '^FAIL mutant proof stored_next_difference_bit7: FAIL' $(MUTANT_PROOF_TEST)/bit7.log
 	grep -q 'Assert failed in correct_miter' $(MUTANT_PROOF_TEST)/bit7/sby.log
+	! $(call gate_mutant_proof,datapath_gate_run_inverted,$(MUTANT_PROOF_TEST)/run) > $(MUTANT_PROOF_TEST)/run.log 2>&1
+	grep -E '^FAIL gate mutant proof datapath_gate_run_inverted: FAIL' $(MUTANT_PROOF_TEST)/run.log
+	grep -q 'Assert failed in lane_miter' $(MUTANT_PROOF_TEST)/run/sby.log
 
 # Each check on the bad input that it must fail on, and on a missing input
 OWN_TEST := $(OWN_DIR)/tests
