@@ -9,6 +9,10 @@ Our own scripts in ``scripts/checks/`` measure these. ``make own-checks``
 runs them all on the final, routed database of each level, with one target
 each (table below), and ``make own-checks OWN_STAGE=4_cts`` runs the layout
 checks on the clock-tree stage instead.
+``make own-checks`` has since also run ``check-mutant-proofs``, the proofs
+of the mutants that sign-off's mutant check leaves as survivors, which the
+sign-off records of both levels describe under Mutant survivors. They need
+only the RTL, and were not part of the runs below.
 
 We ran them first on the clock-tree databases (commit ``d895291``, TAIL_LEN
 5) and last on the routed databases of commit ``633e917`` (TAIL_LEN 4).

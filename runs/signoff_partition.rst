@@ -69,55 +69,47 @@ Mutant survivors
 
 The mutant check alone (``signoff run --only mutants``, signoff 1.6d, RTL
 ``26c8974``) passed in 51 s: 28 of the 30 drawn mutants were caught, one was
-proved equivalent by the check itself, and the 20 of control logic were all
-caught. It left two survivors, both in the saturation of the corrected value
-in ``tpg_lane_correct``. Its own proof had given up on each after eight time
-frames (``Reached limit on the number of timeframes``), so we proved them
-ourselves.
+proved equivalent by the check, and all 20 of control logic were caught. It
+left two survivors in the saturation of the corrected value in
+``tpg_lane_correct``, on which its own proof had stopped at eight time
+frames. Survivor 9 turns the negative saturation of ``r_c`` (0x80000) into
+0x00000. Survivor 32 inverts bit 1 of both saturation values of the stored
+neighbour, whose positive one is never reached because only the unsigned
+first-coefficient correction is subtracted there.
 
-Neither can change an output of the partition. The saturated value is
-always at or below zero, and the lane treats every such value alike. A
-middle value at or below zero is never above its threshold. A left or right
-neighbour at or below zero is below any middle value that is. The tail
-reads ``r_c`` only through its candidate energy, which is zero for every
-``r_c`` at or below zero. Survivor 9 turns the negative saturation of
-``r_c`` (0x80000) into 0x00000. Survivor 32 inverts bit 1 of both
-saturation values of the stored neighbour. Its positive value (0x7FFFD) is
-never reached, because only the unsigned first-coefficient correction is
-subtracted there.
-
-``make check-mutant-proofs`` runs ``scripts/checks/mutant_proof.py`` on each.
-It builds a copy of ``tpg_lane_correct`` under build/ with the constant
-changed at its one call site, and proves a miter of the copy and the original
-by k-induction from reset (SBY, smtbmc with Yices, depth 32). Both are fed
-the same free inputs (filter output, thresholds, tail products and energy).
-The proof holds found_d, energy_d, gain_c and phase_c equal in every cycle,
-and ``r_c`` equal or at or below zero in both. Free tail inputs cover
-anything the tail can deliver. The module sees only its own clock, so the
-datapath clock gate only removes edges and the proof covers every run of
-the lane. Made strict on ``r_c``, the proof of survivor 9 fails in its base
-case, so the mutant does change ``r_c``, though never in a way that is read.
-``make test-mutant-proofs`` shows the proof failing on a mutant that the
-bench catches (the top's mutant 13, bit 7 of the unsaturated stored value,
-caught in the reset_dl run). Its trace is found in under a second.
+Neither can change an output. The changed value is still at or below zero,
+and the lane treats all such values alike: a middle value at or below zero
+is never above its threshold, a neighbour at or below zero is below any
+middle value that is, and the tail reads ``r_c`` only through its candidate
+energy, which is zero for all of them. ``make check-mutant-proofs`` proves
+this with ``scripts/checks/mutant_proof.py``, which copies
+``tpg_lane_correct`` under build/ with the constant changed at its one call
+site. SBY (smtbmc with Yices) proves by k-induction from reset, at depth 32,
+that the copy and the original, fed the same free inputs, keep found_d,
+energy_d, gain_c and phase_c equal and ``r_c`` equal or at or below zero in
+both. Free tail inputs cover whatever the tail can deliver, and the datapath
+gate only removes edges of the module's clock. Made strict on ``r_c``, the
+proof of survivor 9 fails, so the mutant is reached. ``make
+test-mutant-proofs`` shows the proof failing within a second on the top's
+mutant 13 (bit 7 of the unsaturated stored value), which the bench catches
+in the reset_dl run.
 
 =========  ==========================================  ==========================================
 Survivor   What it changes                             Verdict
 =========  ==========================================  ==========================================
 9          lane 0, ``r_next``: negative saturation     equivalent, proved by
            0x80000 becomes 0x00000                     ``check-mutant-proofs``
-                                                       (``r_next_negative_top``), 17 s with
-                                                       Yices, 223 s with Z3
+                                                       (``r_next_negative_top``), 16 to 19 s,
+                                                       and 223 s with Z3
 32         lane 1, ``stored_next``: bit 1 of both      equivalent, proved by
            saturation values inverted (0x80002,        ``check-mutant-proofs``
-           0x7FFFD)                                    (``stored_next_saturation_bit1``), 17 s
-                                                       with Yices, 214 s with Z3
+           0x7FFFD)                                    (``stored_next_saturation_bit1``), 16 to
+                                                       17 s, and 214 s with Z3
 =========  ==========================================  ==========================================
 
-The sign-off check still lists both as survivors, because it cannot take a
-proof of ours. The miter is written for TAIL_LEN 4. The proof covers the
-correction module with the tail as a free source, and the step from there to
-the tail's candidate energy rests on reading its two lines.
+The sign-off check still lists both, because it cannot take a proof of
+ours. The miter is written for TAIL_LEN 4, and the step from ``r_c`` to the
+tail's candidate energy rests on reading its two lines.
 
 Not checked
 -----------

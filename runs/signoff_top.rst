@@ -84,6 +84,60 @@ the partition's GDS merged in. It took 9 minutes and wrote no marker, so the
 456 diodes at the partition pins and the partition's own layout leave no
 antenna ratio over the limit across the partition edge.
 
+Mutant survivors
+----------------
+
+The mutant check alone (``signoff run --only mutants``, signoff 1.6d, RTL
+``26c8974``) passed in 109 s: 29 of the 30 drawn mutants were caught, one
+was proved equivalent by the check, and all 20 of control logic were
+caught. The one survivor, mutant 16, inverts the test enable of
+``u_part3``'s lane 1 datapath clock gate, so with ``scan_en`` low the gate
+stays open and the datapath is clocked while the lane is stopped. The
+check's own proof ended in a differing combinational comparison
+(``SATISFIABLE`` in its log).
+
+No output can tell the two apart. A stopped lane's found flag and energy
+are forced low by the ungated output register, and its tail memory is
+addressed from ``TAIL_ADDR``. The first datapath edge after a start is the
+same in both, and it clears the history, stored values, pending corrections
+and decision and loads ``holdoff`` with 24. What the open gate leaves in
+the other registers has flushed out within nine edges, long before the
+first decision.
+
+``make check-mutant-proofs`` proves it with
+``scripts/checks/gate_mutant_proof.py``: the lane as written against the
+mutated lane, with the kit's gate function and ``scan_en`` low, one tail
+memory that both read at their own addresses (the proof asserts that they
+write it alike), a clock that toggles in every step and inputs that change
+only at its rising edge. SBY (smtbmc with Yices, multiclock) proves found,
+energy and cfg_rdata equal by k-induction at depth 8, against an invariant
+that states which registers of the two lanes agree: the register bank
+always, and in a running lane each pipeline stage once ``holdoff`` has
+counted past its depth. Without more, the solver had no answer on the twin
+multipliers (15 minutes with Yices, stopped after 8 with Z3), so the
+mutant's multiplier takes the original's product wherever their operands
+agree, which is the same function. ``make test-mutant-proofs`` shows the
+proof failing in its base case on mutant 93 (``run`` inverted in that
+gate's enable), which the bench catches in the close_pulses run. The same
+proof passes with the gate's enable stuck at 1, the partition's mutant 27
+that the check sets aside.
+
+=========  ==========================================  ==========================================
+Survivor   What it changes                             Verdict
+=========  ==========================================  ==========================================
+16         ``u_part3`` lane 1, datapath clock gate:    equivalent with ``scan_en`` low, proved by
+           test enable inverted, so the gate stays     ``check-mutant-proofs``
+           open while the lane is stopped              (``datapath_gate_test_enable``), 79 to
+                                                       91 s
+=========  ==========================================  ==========================================
+
+The proof covers one lane with ``scan_en`` low, which stands for
+``u_part3``'s lane 1 because every lane is the same module and the
+partition passes its outputs on through registers only. The mutant's
+effect in shift mode, where it lets the gate close, is not judged by the
+mutant check. The sign-off check still lists the survivor, because it
+cannot take a proof of ours.
+
 Not checked
 -----------
 
