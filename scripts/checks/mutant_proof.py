@@ -14,7 +14,7 @@ MITER = Path("scripts/checks/correct_miter.sv")
 # name: (call site whose saturate() is mutated, edit inside the function)
 MUTANTS = {
     # partition survivor 9: negative saturation of r_next gives 0x00000
-    "r_next_negative_top": ("wire [19:0] r_next = saturate(",
+    "r_next_negative_bit19": ("wire [19:0] r_next = saturate(",
                             ("20'h80000 : 20'h7FFFF", "20'h00000 : 20'h7FFFF")),
     # partition survivor 32: bit 1 of either saturation value of stored_next
     "stored_next_saturation_bit1": ("wire [19:0] stored_next = saturate(",
