@@ -99,11 +99,11 @@ Survivor   What it changes                             Verdict
 =========  ==========================================  ==========================================
 9          lane 0, ``r_next``: negative saturation     equivalent, proved by
            0x80000 becomes 0x00000                     ``check-mutant-proofs``
-                                                       (``r_next_negative_bit19``), 16 to 19 s,
+                                                       (``r_next_negative_bit19``), 14 to 19 s,
                                                        and 223 s with Z3
 32         lane 1, ``stored_next``: bit 1 of both      equivalent, proved by
            saturation values inverted (0x80002,        ``check-mutant-proofs``
-           0x7FFFD)                                    (``stored_next_saturation_bit1``), 16 to
+           0x7FFFD)                                    (``stored_next_saturation_bit1``), 15 to
                                                        17 s, and 214 s with Z3
 =========  ==========================================  ==========================================
 

@@ -128,7 +128,7 @@ Survivor   What it changes                             Verdict
 16         ``u_part3`` lane 1, datapath clock gate:    equivalent with ``scan_en`` low, proved by
            test enable inverted, so the gate stays     ``check-mutant-proofs``
            open while the lane is stopped              (``datapath_gate_test_enable``), 79 to
-                                                       91 s
+                                                       93 s
 =========  ==========================================  ==========================================
 
 The proof covers one lane with ``scan_en`` low, which stands for
