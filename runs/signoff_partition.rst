@@ -75,6 +75,53 @@ before the first pass. Under version 1.6d, the run from a clean checkout at
 its entry for the unread ``test_mode`` port. The entry was put back at
 ``45e9761``.
 
+Mutant survivors
+----------------
+
+The mutant check alone (``signoff run --only mutants``, signoff 1.6d, RTL
+``26c8974``) passed in 51 s: 28 of the 30 drawn mutants were caught, one was
+proved equivalent by the check, and all 20 of control logic were caught. It
+left two survivors in the saturation of the corrected value in
+``tpg_lane_correct``, on which its own proof had stopped at eight time
+frames. Survivor 9 turns the negative saturation of ``r_c`` (0x80000) into
+0x00000. Survivor 32 inverts bit 1 of both saturation values of the stored
+neighbour, whose positive one is never reached because only the unsigned
+first-coefficient correction is subtracted there.
+
+Neither can change an output. The changed value is still at or below zero,
+and the lane treats all such values alike: a middle value at or below zero
+is never above its threshold, a neighbour at or below zero is below any
+middle value that is, and the tail reads ``r_c`` only through its candidate
+energy, which is zero for all of them. ``make check-mutant-proofs`` proves
+this with ``scripts/checks/mutant_proof.py``, which copies
+``tpg_lane_correct`` under build/ with the constant changed at its one call
+site. SBY (smtbmc with Yices) proves by k-induction from reset, at depth 32,
+that the copy and the original, fed the same free inputs, keep found_d,
+energy_d, gain_c and phase_c equal and ``r_c`` equal or at or below zero in
+both. Free tail inputs cover whatever the tail can deliver, and the datapath
+gate only removes edges of the module's clock. Made strict on ``r_c``, the
+proof of survivor 9 fails, so the mutant is reached. ``make
+test-mutant-proofs`` shows the proof failing within a second on the top's
+mutant 13 (bit 7 of the unsaturated stored value), which the bench catches
+in the reset_dl run.
+
+=========  ==========================================  ==========================================
+Survivor   What it changes                             Verdict
+=========  ==========================================  ==========================================
+9          lane 0, ``r_next``: negative saturation     equivalent, proved by
+           0x80000 becomes 0x00000                     ``check-mutant-proofs``
+                                                       (``r_next_negative_bit19``), 14 to 19 s,
+                                                       and 223 s with Z3
+32         lane 1, ``stored_next``: bit 1 of both      equivalent, proved by
+           saturation values inverted (0x80002,        ``check-mutant-proofs``
+           0x7FFFD)                                    (``stored_next_saturation_bit1``), 15 to
+                                                       17 s, and 214 s with Z3
+=========  ==========================================  ==========================================
+
+The sign-off check still lists both, because it cannot take a proof of
+ours. The miter is written for TAIL_LEN 4, and the step from ``r_c`` to the
+tail's candidate energy rests on reading its two lines.
+
 Not checked
 -----------
 
