@@ -67,3 +67,9 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Outline frozen at RTL freeze: bounding rectangle 2742.24 x 2109.24 um
+# (W = 1.3 H), partitions at the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5784100

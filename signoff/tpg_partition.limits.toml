@@ -21,3 +21,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline frozen at RTL freeze: 1514.88 x 514.08 um at the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 778800
