@@ -294,9 +294,21 @@ Block area (the L)                4.971 mm2
 
 The partition's starting utilization, with the cells placed after the scan
 swap and before the clock tree, is measured by the project's own check
-(``runs/own_checks.rst``). The outline is the specification's from RTL
-freeze on. The locked limits do not hold it yet, so sign-off does not
-compare it.
+(``runs/own_checks.rst``).
+
+The outline is the specification's from RTL freeze on. The limits hold it as
+a goal on ``die_area_um2`` at each level (at most 5,784,100 um2 for the top's
+bounding rectangle and 778,800 um2 for the partition), and sign-off compares
+it in its goals check. ``flow/outline.tcl`` states the frozen figures from
+the table above as fixed numbers (134 rows, w, W, and the inner corner), and
+the derivation above is kept only as the record of how they were found. The
+partition's floorplan no longer sizes anything from the netlist. It checks
+instead that the synthesized cells, flops as scan flops, plus the layout
+reserve fit the frozen core less both SRAM keep-outs at the starting
+utilization of 53% within the one point that the utilization check accepts,
+and stops with a message when they do not (``runs/outline.rst``). At RTL
+freeze the figure is 53.0%, so a synthesis change of about 2% more area
+stops the flow and needs a decision, because the outline does not grow.
 
 Hub and top area
 ~~~~~~~~~~~~~~~~

@@ -17,8 +17,8 @@ PNR_TOP := $(PNR_DIR)/$(TOP)
 PARTITION_PLACED_NETLIST := $(PNR_PART)/3_place.v
 FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
 
-# The partition's synthesized area, which sizes the outline of both levels
-PARTITION_AREA := $(PNR_DIR)/partition_area.tcl
+# The partition's synthesized area, which must fit the frozen outline
+PARTITION_AREA ?= $(PNR_DIR)/partition_area.tcl
 
 $(PARTITION_AREA): $(SYNTH_PARTITION) flow/lib/synth_area.py
 	$(PYTHON) flow/lib/synth_area.py $(SYNTH_PARTITION) --liberty $(STDCELL_LIB_SLOW) \
@@ -41,14 +41,14 @@ macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
         route-partition gds-partition route-top gds-top routed-images abstract-partition abstract-top \
         check-floorplan check-floorplan-partition check-floorplan-top \
-        layout-images signoff-early-partition test-check-floorplan clock-partition clock-top
+        layout-images signoff-early-partition test-check-floorplan test-outline-fit clock-partition clock-top
 
 # stage: level folder, script, netlist, constraints, corner, shift-mode constraints
 # A constraint that matches nothing fails the stage.
 pnr_log = $(1)/$(2)$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) DONT_USE=$(DONT_USE) \
-    THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
+    THREADS=$(PNR_THREADS) PARTITION_AREA=$(PARTITION_AREA) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
     $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
     ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
 
@@ -136,8 +136,8 @@ place-top: $(PNR_TOP)/3_place.odb
 floorplan: floorplan-partition floorplan-top
 place: place-partition place-top
 
-$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(PARTITION_AREA) $(DONT_USE) FORCE
-	$(call stamp,$@,$(SYNTH_TOP) $(PARTITION_AREA) $(TOP_SDC) $(DONT_USE) $(PNR_PART)/$(PARTITION).lef \
+$(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(DONT_USE) FORCE
+	$(call stamp,$@,$(SYNTH_TOP) $(TOP_SDC) $(DONT_USE) $(PNR_PART)/$(PARTITION).lef \
 	    $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl)
 
 $(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/floorplan.sha256
@@ -191,6 +191,17 @@ test-check-floorplan:
 	grep -q 'pins do not face north' $(BUILD)/check_floorplan_bad.log
 	grep -q 'clk_core is not in the lower half' $(BUILD)/check_floorplan_bad.log
 	grep -q 'chain 0 holds 401 flops' $(BUILD)/check_floorplan_bad.log
+
+# The frozen outline's fit: the synthesized partition fits, and one 5% larger
+# stops the floorplan.
+test-outline-fit: $(PARTITION_AREA)
+	printf 'source flow/outline.tcl\ncheck_partition_fit $$::env(AREA)\n' > $(BUILD)/outline_fit.tcl
+	AREA=$(PARTITION_AREA) tclsh $(BUILD)/outline_fit.tcl
+	awk '/^set partition_synth_area/ {printf "set partition_synth_area %.1f\n", $$3 * 1.05; next} {print}' \
+	    $(PARTITION_AREA) > $(BUILD)/partition_area_105.tcl
+	! AREA=$(BUILD)/partition_area_105.tcl tclsh $(BUILD)/outline_fit.tcl > $(BUILD)/outline_fit_bad.log 2>&1
+	head -n 2 $(BUILD)/outline_fit_bad.log
+	grep -q 'the outline is frozen and does not grow' $(BUILD)/outline_fit_bad.log
 
 # Pictures of the placed levels. The top's cells are too small to be drawn
 # in a picture much under 900 pixels wide.

@@ -9,6 +9,7 @@ check_constraints
 set_kit_dont_use
 
 # Outline
+check_partition_fit $::env(PARTITION_AREA)
 set core_urx [expr {$partition_w - $partition_margin_x}]
 set core_ury [expr {$partition_h - $partition_margin_y}]
 set core_h [expr {$core_ury - $partition_margin_y}]

@@ -1,13 +1,11 @@
 # Partition starting utilization on the floorplan database
 
-# The specification's target, and the band that counts as meeting it
-set target 0.53
-set band 0.01
-
 # The plan's definition: the synthesized cells plus the cells that layout adds
 # later (clock tree, SRAM-pin hold repair, ties), over the core less each SRAM
 # with its halo on the two sides that face the lane.
 source $::env(FLOW_DIR)/outline.tcl
+set target $partition_utilization
+set band $partition_utilization_band
 source [file dirname [info script]]/read_layout.tcl
 set block [ord::get_db_block]
 
