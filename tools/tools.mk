@@ -58,26 +58,26 @@ $(1)/passed: $(1).sha256
 	touch $$@
 endef
 
-EQCHECK_PARTITION := $(BUILD)/eqcheck/$(PARTITION)
+EQCHECK_PARTITION := $(BUILD)/equiv/$(PARTITION)
 $(eval $(call eqcheck_run,$(EQCHECK_PARTITION),$(PARTITION),tools/eqcheck/$(PARTITION).yaml,$(SYNTH_PARTITION),$(BUILD)/synth/$(PARTITION)/reference.v,$(BUILD)/synth/$(PARTITION)/stages,$(PARTITION_MACROS)))
 
-.PHONY: eqcheck-partition
-eqcheck-partition: $(EQCHECK_PARTITION)/passed
+.PHONY: equiv-partition
+equiv-partition: $(EQCHECK_PARTITION)/passed
 
 # The top resets some registers to 1, which the approved cells hold inverted on a
 # clear, so its registers are paired by behaviour (mode replace), not by name.
-EQCHECK_TOP := $(BUILD)/eqcheck/$(TOP)
+EQCHECK_TOP := $(BUILD)/equiv/$(TOP)
 $(eval $(call eqcheck_run,$(EQCHECK_TOP),$(TOP),tools/eqcheck/$(TOP).yaml,$(SYNTH_TOP),$(BUILD)/synth/$(TOP)/reference.v,$(BUILD)/synth/$(TOP)/stages,$(TOP_MACROS)))
 
-.PHONY: eqcheck-top
-eqcheck-top: $(EQCHECK_TOP)/passed
+.PHONY: equiv-top
+equiv-top: $(EQCHECK_TOP)/passed
 
 # The placed partition has its scan chains stitched. It is compared in functional
 # mode, with scan_en held low and the scan outputs taken off both sides. The
 # reference is the synthesis run's own, so that both sides come from one RTL.
 PARTITION_PLACED_NETLIST ?=
-EQCHECK_PLACED := $(BUILD)/eqcheck/$(PARTITION).placed
-PLACED_INPUTS := $(BUILD)/eqcheck/$(PARTITION).placed-inputs
+EQCHECK_PLACED := $(BUILD)/equiv/$(PARTITION).placed
+PLACED_INPUTS := $(BUILD)/equiv/$(PARTITION).placed-inputs
 PARTITION_REFERENCE := $(BUILD)/synth/$(PARTITION)/reference.v
 
 $(PLACED_INPUTS)/inputs.sha256: $(PARTITION_REFERENCE) FORCE
@@ -94,5 +94,5 @@ $(PLACED_INPUTS)/netlist.v: $(PLACED_INPUTS)/inputs.sha256
 
 $(eval $(call eqcheck_run,$(EQCHECK_PLACED),$(PARTITION),tools/eqcheck/$(PARTITION).placed.yaml,$(PLACED_INPUTS)/netlist.v,$(PLACED_INPUTS)/reference.v,,$(PARTITION_MACROS)))
 
-.PHONY: eqcheck-partition-placed
-eqcheck-partition-placed: $(EQCHECK_PLACED)/passed
+.PHONY: equiv-partition-placed
+equiv-partition-placed: $(EQCHECK_PLACED)/passed
