@@ -120,14 +120,14 @@ passes too.
 Equivalence
 -----------
 
-``make eqcheck-partition`` compares the partition's netlist with its RTL
+``make equiv-partition`` compares the partition's netlist with its RTL
 register by register, with the SRAMs compared at their pins. On these
-netlists it passed. ``make eqcheck-top`` compares the top's netlist
-with the partitions and SRAMs as boxes, and it passed. At the top, registers that reset to 1 are held inverted
-behind a clear, because the approved list has no flop with an asynchronous
+netlists it passed. ``make equiv-top`` compares the top's netlist with the
+partitions and SRAMs as boxes, and it passed. At the top, registers that
+reset to 1 are held inverted behind a clear, because the approved list has no flop with an asynchronous
 set, so that job pairs registers by behaviour instead of by name.
 
-``make eqcheck-partition-placed`` was also run on the layout's routed
+``make equiv-partition-placed`` was also run on the layout's routed
 partition (``build/pnr/tpg_partition/final.v`` written at 00:02, from the
 partition netlist of the RTL named above), with its scan chains stitched. It
 passed register by register with the scan enable held low. The two clock

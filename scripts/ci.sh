@@ -49,7 +49,7 @@ step approved_list make check-approved-both test-check-approved
 # flow of the partition through global placement, held to the plan
 step place_partition make place-partition
 step floorplan_partition make check-floorplan-partition test-check-floorplan test-outline-fit
-step eqcheck_partition make eqcheck-partition-placed
+step equiv_partition make equiv-partition-placed
 
 # constraints of every level before routing
 step early_partition make signoff-early-partition
