@@ -3,9 +3,19 @@ place_partition,tpg_partition,place,6858fb3,5,1.120,0.000,0.000,-0.705,0,not run
 place_top,laholm_tpg,place,6858fb3,5,0.530,0.000,0.000,-0.217,0,not run,230570,runs/place_top.rst,RTL 1254b19 with ideal clocks at the top and the partition's clock-tree views.
 clock_partition,tpg_partition,cts,6858fb3,5,1.015,0.000,0.000,0.000,not run,not run,384372,runs/clock_partition.rst,RTL 1254b19 with the SRAM clock gate copies that 6858fb3 brought back.
 clock_top,laholm_tpg,cts,6858fb3,5,0.424,0.000,0.000,0.000,not run,not run,253541,runs/clock_top.rst,RTL 1254b19.
+route_partition_tail5_first,tpg_partition,route,fa3406f,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,385150,90ad513:runs/own_checks.rst,First routed partition. Area from the own checks' hold-area line (879 hold buffers). The routing scripts were first committed at d6d1520.
+route_top_tail5_first,laholm_tpg,route,fa3406f,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,251347,90ad513:runs/own_checks.rst,First routed top. Area from the own checks' hold-area line (1320 hold buffers). The routing scripts were first committed at d6d1520.
+signoff_partition_tail5_fanout,tpg_partition,signoff,not recorded,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/signoff_partition.rst runs/route_partition.rst,SIGNOFF FAIL on structure (test_mode unread and not listed) and electrical (clkbuf_0_clk_core drives 9 loads against the limit of 8). First whole run on the first routed partition.
+route_partition_tail5,tpg_partition,route,5be9f02,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,386522,84096ee:runs/own_checks.rst runs/route_partition.rst,Clock root at 8 loads after the twin-driver fix. SRAM leads 0.639 and 0.581 ns and 1013 hold buffers. The routing scripts were first committed at d6d1520.
+route_top_tail5,laholm_tpg,route,5be9f02,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,250249,84096ee:runs/own_checks.rst,Area from the own checks' hold-area line (999 hold buffers). The routing scripts were first committed at d6d1520.
+signoff_partition_tail5,tpg_partition,signoff,not recorded,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/signoff_partition.rst 84e49a4:runs/signoff_partition.rst runs/own_checks.rst,SIGNOFF PASS at RTL 5114a26 in 10 minutes on final DEF sha256 bca62b9a3f8d.
+signoff_top_tail5,laholm_tpg,signoff,not recorded,5,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/own_checks.rst runs/signoff_top.rst,SIGNOFF FAIL on sdc: scan_in[38] and scan_out[38] untimed in shift mode (reference register in u_fifo.g_entry[2]). Final DEF sha256 291e8c703764.
 route_partition,tpg_partition,grt,633e917,4,1.023,0.000,0.000,0.000,0,not run,359224,runs/route_partition.rst,RTL 26c8974. Figures from the router's own estimates.
 route_partition,tpg_partition,route,633e917,4,1.690,0.000,0.000,0.000,0,0,359224,runs/route_partition.rst,RTL 26c8974. Figures from the router's extraction.
 route_top,laholm_tpg,grt,633e917,4,1.421,0.000,0.000,0.000,0,not run,252117,runs/route_top.rst,RTL 26c8974. Strip s at 52.5% of its tracks.
 route_top,laholm_tpg,route,633e917,4,1.245,0.000,0.000,0.000,0,61,252117,runs/route_top.rst,First routed top at TAIL_LEN 4. The 61 markers are the router's own shorts between pins on the neighbour's edges and the obstruction outside the L. Sign-off's routing check finds none.
+signoff_top_untimed_scan,laholm_tpg,signoff,633e917,4,1.467,0.000,0.000,0.000,0,0,252116,b584472:runs/signoff_top.rst runs/route_top.rst,SIGNOFF FAIL on sdc (19 of 21): scan_in[38] and scan_out[38] untimed in shift mode. Run at bfb4b6a as runs/signoff_top.rst gives it and recorded in b584472.
+signoff_partition_lost_entry,tpg_partition,signoff,6e5b2d1,4,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/signoff_partition.rst,SIGNOFF FAIL on structure: the configuration had lost its entry for the unread test_mode port. make signoff from a clean checkout with sign-off 1.6d.
+signoff_top_lost_entries,laholm_tpg,signoff,6e5b2d1,4,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/signoff_top.rst,SIGNOFF FAIL on crossings (262 unlisted) and sdc (two pending rows no longer failed) and levels (the partition's structure fail). make signoff from a clean checkout with sign-off 1.6d.
 signoff_partition,tpg_partition,signoff,6e5b2d1,4,0.971,0.000,0.000,0.000,0,0,359224,runs/signoff_partition.rst,SIGNOFF PASS (28 checks) by make signoff at 4742e32 with sign-off 1.6d.
 signoff_top,laholm_tpg,signoff,6e5b2d1,4,1.467,0.000,0.000,0.000,0,0,252116,runs/signoff_top.rst,SIGNOFF PASS (30 checks) by make signoff at 4742e32 with sign-off 1.6d.
