@@ -46,7 +46,11 @@ File                                                               Written (UTC)
 
 The clock-tree run read ``4_cts.odb`` of both levels (sha256 ``49e495c63e1a``
 and ``e42bb46fc19c``, written at 23:04). The layout was rebuilt many times
-while the checks were written, and figures of other builds differ.
+while the checks were written, and figures of other builds differ. The routed
+TAIL_LEN 5 builds that earlier versions of this record gave, at ``fa3406f``
+(the first trial under Flat timing) and at ``5be9f02``, are the runs
+``route_partition_tail5_first``, ``route_top_tail5_first``,
+``route_partition_tail5`` and ``route_top_tail5`` in ``runs/runs.csv``.
 
 Results
 -------
@@ -222,7 +226,8 @@ It ran once, at 00:02, on the whole sign-off runs of the build before the
 routed run above: the partition's (PASS, final DEF ``bca62b9a3f8d``) and the
 top's (FAIL on two shift-mode port constraints, final DEF ``291e8c703764``).
 A new run of the partition then emptied its folder, so the check could not be
-repeated on the routed run's databases.
+repeated on the routed run's databases. The two runs are
+``signoff_partition_tail5`` and ``signoff_top_tail5`` in ``runs/runs.csv``.
 
 ::
 

@@ -61,6 +61,11 @@ SRAM clock lead, lane 0 / 1            0.639 / 0.635 ns  0.639 / 0.581 ns
 Hold buffers after routing             974               1,013
 =====================================  ================  ================
 
+In ``runs/runs.csv`` the failing sign-off run is
+``signoff_partition_tail5_fanout``, and the After column is the layout of
+``route_partition_tail5``, whose own checks counted the same 1,013 hold
+buffers.
+
 At TAIL_LEN 4 both copies found a net with room (leads 0.625 and 0.638 ns),
 and no twin was built.
 

@@ -107,7 +107,8 @@ them shorts between a pin on the neighbour's south or west edge (the frame,
 readout, downlink and clock pins) and the obstruction that stands for the
 area outside the L-shaped die, 2 nm wide at the die edge. Sign-off's routing
 check, which runs the checker afresh with the technology LEF's rules, passes
-with no marker.
+with no marker. The first sign-off run of this layout is
+``signoff_top_untimed_scan`` in ``runs/runs.csv``.
 
 Not run
 -------

@@ -73,7 +73,10 @@ clock root described in ``runs/route_partition.rst``). Both were mended
 before the first pass. Under version 1.6d, the run from a clean checkout at
 ``6e5b2d1`` failed structure once more, because the configuration had lost
 its entry for the unread ``test_mode`` port. The entry was put back at
-``45e9761``.
+``45e9761``. In ``runs/runs.csv`` the first of these runs is
+``signoff_partition_tail5_fanout``, the TAIL_LEN 5 pass is
+``signoff_partition_tail5`` and the run from the clean checkout is
+``signoff_partition_lost_entry``.
 
 Mutant survivors
 ----------------

@@ -76,7 +76,9 @@ entries, so 262 crossings were unlisted), sdc (the two pending rows no longer
 failed and had to be removed), and levels, because the partition's run had
 failed structure on its unread ``test_mode`` port, which its configuration
 no longer listed. The entries were put back at ``45e9761``, and the run above
-passed.
+passed. In ``runs/runs.csv`` the first run is ``signoff_top_untimed_scan``
+and the next ``signoff_top_lost_entries``. The run of the TAIL_LEN 5 layout,
+which failed sdc on the same two ports, is ``signoff_top_tail5``.
 
 The sdc misses
 ~~~~~~~~~~~~~~
