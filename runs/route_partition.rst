@@ -15,17 +15,17 @@ Stages
 Each stage reads the database of the one before and writes its own, so that a
 change restarts at the stage it touches.
 
-==============  ================================  ==========================================
-Stage           Script                            Database
-==============  ================================  ==========================================
-Global route    ``flow/tpg_partition/groute.tcl``  ``5_grt.odb``: routes, repair, diodes, fill
-Detailed route  ``flow/tpg_partition/droute.tcl``  ``6_route.odb``
-Final           ``flow/tpg_partition/final.tcl``   ``final.odb``, ``final.def``, ``final.v``,
-                                                  ``final.spef``
-GDS             ``flow/lib/stream_gds.py``         ``final.gds``
-Views           ``flow/tpg_partition/abstract.tcl`` ``tpg_partition.lef`` and one Liberty a
-                                                  corner, each corner in a session of its own
-==============  ================================  ==========================================
+==============  ===================================  ==========================================
+Stage           Script                               Database
+==============  ===================================  ==========================================
+Global route    ``flow/tpg_partition/groute.tcl``    ``5_grt.odb``: routes, repair, diodes, fill
+Detailed route  ``flow/tpg_partition/droute.tcl``    ``6_route.odb``
+Final           ``flow/tpg_partition/final.tcl``     ``final.odb``, ``final.def``, ``final.v``,
+                                                     ``final.spef``
+GDS             ``flow/lib/stream_gds.py``           ``final.gds``
+Views           ``flow/tpg_partition/abstract.tcl``  ``tpg_partition.lef`` and one Liberty a
+                                                     corner, each corner in a session of its own
+==============  ===================================  ==========================================
 
 Signals route on Metal2 to Metal5, with Metal1 left to the pins. The tracks
 are the kit's pitches put on the cell grid (0.48 um in x, 0.42 um in y), and

@@ -43,12 +43,12 @@ the pin tried on each net the same placement got 0.68 and 0.59 ns. At
 TAIL_LEN 4 the 512x32 still came out at 0.76 ns, one level of the tree too
 early, and the extra buffer brought it back into the range.
 
-=====================================  ===============  ===============
-Lead, 512x64 / 512x32 (ns)             Before           After
-=====================================  ===============  ===============
-TAIL_LEN 5, driver arrival / pin tried 0.434 / 0.459    0.680 / 0.588
-TAIL_LEN 4, without / with the buffer  0.574 / 0.762    0.582 / 0.637
-=====================================  ===============  ===============
+=======================================  ===============  ===============
+Lead, 512x64 / 512x32 (ns)               Before           After
+=======================================  ===============  ===============
+TAIL_LEN 5, driver arrival / pin tried   0.434 / 0.459    0.680 / 0.588
+TAIL_LEN 4, without / with the buffer    0.574 / 0.762    0.582 / 0.637
+=======================================  ===============  ===============
 
 Strip s (DR-8)
 --------------
