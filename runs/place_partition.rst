@@ -22,15 +22,15 @@ memories and their 10 um halos. ``flow/outline.tcl`` holds these figures and
 solves the column for the partition height. The later netlists come to
 within 0.2% of that (353,441 um2 at ``fb695e5``), so the outline still holds.
 
-===========================  ================  ======================
-Figure                       Estimate          First synthesis
-===========================  ================  ======================
-Partition cells (um2)        281,900           370,220 with reserve
-Partition area               0.650 mm2         0.817 mm2
-Partition w x h (um)         1385.28 x 472.50  1562.40 x 529.20
-Die W x H (um)               2526.24 x 1942.92 2820.96 x 2169.72
-Inner corner (um)            1515.36, 1262.52  1692.48, 1409.94
-===========================  ================  ======================
+===========================  =================  ======================
+Figure                       Estimate           First synthesis
+===========================  =================  ======================
+Partition cells (um2)        281,900            370,220 with reserve
+Partition area               0.650 mm2          0.817 mm2
+Partition w x h (um)         1385.28 x 472.50   1562.40 x 529.20
+Die W x H (um)               2526.24 x 1942.92  2820.96 x 2169.72
+Inner corner (um)            1515.36, 1262.52   1692.48, 1409.94
+===========================  =================  ======================
 
 A change of TAIL_LEN changes the synthesized area, and with it
 ``partition_synth_area`` in the outline file. The floorplan check fails while
