@@ -5,7 +5,7 @@ include tools/checks.mk
 .PHONY: own-checks check-scan-shift check-scan-shift-partition check-scan-shift-top check-reset-x \
         check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
         check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
-        check-mutant-proofs test-mutant-proofs test-own-checks
+        check-mutant-proofs test-mutant-proofs test-own-checks check-lef-outline test-lef-outline
 
 OWN_DIR := $(BUILD)/checks
 OWN_PNR := $(BUILD)/pnr
@@ -156,7 +156,7 @@ OWN_TEST := $(OWN_DIR)/tests
 OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
-test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs
+test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
@@ -190,3 +190,35 @@ test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) t
 	    --top $(OWN_TEST)/none.json,ir_missing,FAIL IR split)
 	$(call expect_fail,$(MAKE) --no-print-directory check-clock-slew CLOCK_SLEW_SDC=$(OWN_CASES)/clock_path_limit.sdc,clock_slew_limit,clock_path)
 	@echo "own checks: every check failed on its bad input"
+
+# The top's abstract against its L outline: nothing in the notch, and the
+# outline given as an OVERLAP shape
+lef_outline = $(PYTHON) scripts/checks/lef_outline.py --lef $(1) --def $(2) --macro $(3)
+check-lef-outline: $(PNR_TOP)/$(TOP).lef
+	$(call lef_outline,$<,$(PNR_TOP)/final.def,$(TOP))
+
+# A small L: the fitted abstract passes, and a bounding-box abstract, a pin
+# in the notch and a missing OVERLAP shape each fail. The writer's own
+# abstract of the top must fail too, and the fitting must refuse a pin in
+# the notch.
+LEF_CASES := tests/cases/checks/lef_outline
+LEF_TEST := $(OWN_DIR)/tests_lef_outline
+test-lef-outline: $(PNR_TOP)/$(TOP).lef
+	rm -rf $(LEF_TEST)
+	mkdir -p $(LEF_TEST)
+	$(call lef_outline,$(LEF_CASES)/fitted.lef,$(LEF_CASES)/l_die.def,block)
+	! $(call lef_outline,$(LEF_CASES)/bounding_box.lef,$(LEF_CASES)/l_die.def,block) > $(LEF_TEST)/bounding_box.log
+	grep -c 'FAIL lef outline: line .* OBS shape on Metal[14] covers 1600.000 um2 of the notch' $(LEF_TEST)/bounding_box.log | grep -qx 2
+	! $(call lef_outline,$(LEF_CASES)/pin_in_notch.lef,$(LEF_CASES)/l_die.def,block) > $(LEF_TEST)/pin_in_notch.log
+	grep -q 'FAIL lef outline: line 17: PIN clk shape on Metal4 covers 0.144 um2' $(LEF_TEST)/pin_in_notch.log
+	! $(call lef_outline,$(LEF_CASES)/no_overlap.lef,$(LEF_CASES)/l_die.def,block) > $(LEF_TEST)/no_overlap.log
+	grep -q 'FAIL lef outline: no OVERLAP shape' $(LEF_TEST)/no_overlap.log
+	! $(call lef_outline,$(PNR_TOP)/$(TOP).raw.lef,$(PNR_TOP)/final.def,$(TOP)) > $(LEF_TEST)/written.log
+	grep -q 'FAIL lef outline: line .* OBS shape on TopMetal2 covers 812952.806 um2 of the notch' $(LEF_TEST)/written.log
+	$(PYTHON) flow/lib/abstract_outline.py --lef $(LEF_CASES)/bounding_box.lef --def $(LEF_CASES)/l_die.def \
+	    --macro block --out $(LEF_TEST)/fitted.lef
+	cmp $(LEF_TEST)/fitted.lef $(LEF_CASES)/fitted.lef
+	! $(PYTHON) flow/lib/abstract_outline.py --lef $(LEF_CASES)/pin_in_notch.lef --def $(LEF_CASES)/l_die.def \
+	    --macro block --out $(LEF_TEST)/pin_in_notch.lef 2> $(LEF_TEST)/fit_pin.log
+	grep -q 'a pin shape lies in the notch' $(LEF_TEST)/fit_pin.log
+	@echo "lef outline: every bad abstract failed"

@@ -253,19 +253,24 @@ doc/images/$(TOP)_routed.png: $(PNR_TOP)/final.odb
 	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_TOP)/routed_image.log 2>&1
 
-# The top's own abstract and timing views, for the hand-off
+# The top's own abstract and timing views, for the hand-off. The writer's
+# LEF blocks the whole bounding box, so it is fitted to the L afterwards:
+# obstructions clipped to the outline, the outline as an OVERLAP shape.
 TOP_VIEWS := $(PNR_TOP)/$(TOP).lef $(PNR_TOP)/$(TOP)_slow_1p08V_125C.lib \
     $(PNR_TOP)/$(TOP)_typ_1p20V_25C.lib $(PNR_TOP)/$(TOP)_fast_1p32V_m40C.lib
 abstract-top: $(TOP_VIEWS)
 
 $(PNR_TOP)/abstract.sha256: $(PNR_TOP)/final.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl)
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl \
+	    flow/lib/abstract_outline.py flow/lib/outline.py)
 
 $(TOP_VIEWS) &: $(PNR_TOP)/abstract.sha256
 	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(PNR_TOP)/abstract.sdc
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,slow)
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,typ)
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,fast)
+	$(PYTHON) flow/lib/abstract_outline.py --lef $(PNR_TOP)/$(TOP).raw.lef --def $(PNR_TOP)/final.def \
+	    --macro $(TOP) --out $(PNR_TOP)/$(TOP).lef
 
 # Sign-off of every level, from synthesis to GDS, then the project's own
 # checks. Each step runs even when one before it fails, and the target

@@ -14,15 +14,21 @@ read_kit_views $corner [list $frame_sram_64 $frame_sram_32]
 read_lef $partition_views/$partition.lef
 read_liberty $partition_views/${partition}_$view_name($corner).lib
 read_db $::env(BUILD_DIR)/final.odb
+
+# The view counts the top's extracted wires, which the timer only sees
+# with -for_timing.
+set_kit_wire_values
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules -for_timing
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_kit_wire_values
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
 
+# The writer blocks the whole bounding box, notch included. The make rule
+# fits this raw abstract to the L before it is used.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.raw.lef
 }
 write_timing_model -library_name ${design}_$view_name($corner) \
   $::env(BUILD_DIR)/${design}_$view_name($corner).lib
