@@ -20,13 +20,16 @@ View          Content
 GDS           top layout with the four partitions merged in
 LEF           abstract of the top (outline, pins, obstructions)
 Liberty       timing model of the top at the slow (1.08 V, 125 C), typical
-              (1.20 V, 25 C) and fast corners, for the ``func`` and ``shift``
-              modes
+              (1.20 V, 25 C) and fast corners, for the ``func`` mode only
 Netlist       final Verilog netlist of the top and of the partition, with the
               scan chains stitched
-SPEF          extracted parasitics of the top and of the partition, for each
-              corner
-SDC           constraints of the top for the ``func`` and ``shift`` modes
+SPEF          extracted parasitics of the top and of the partition, one
+              nominal extraction that serves every corner
+SDC           constraints of the top for the ``func`` and ``shift`` modes at
+              each corner, which a plain OpenSTA session reads alone
+Scan chains   order of every chain, traced on the final layout
+Manifest      commit, sign-off version and verdicts, size and SHA-256 of each
+              file
 ============  ==================================================================
 
 Every instance in the netlists comes from the approved cell list, which the

@@ -287,17 +287,88 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# SPEF (the flow's extraction, nominal RC) and the constraints by mode
+# Hand-off of both levels: GDS, LEF, Liberty views, netlist, SPEF, the
+# constraints of each mode and corner, the scan chains, and the approved
+# cell list with its script. Only a layout that its last sign-off run in
+# this build passed is handed off; HANDOFF_UNSIGNED=1 writes the folder
+# anyway, and its manifest says so.
 HANDOFF := $(BUILD)/handoff
-handoff: layout abstract-top
+HANDOFF_UNSIGNED ?=
+HANDOFF_CORNERS := slow typ fast
+view_slow := slow_1p08V_125C
+view_typ := typ_1p20V_25C
+view_fast := fast_1p32V_m40C
+
+# Constraints that a plain timing session reads: the project's own, read
+# on the final layout at one corner and written out by the timer, so that
+# each port budget names the register that the constraints picked there.
+# session: level folder, script, constraints, corner, output
+handoff_session = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
+    FLOW_DIR=flow BUILD_DIR=$(1) SDC=$(3) CORNER=$(4) OUT=$(5) THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) \
+    FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) $(PNR) flow/$(notdir $(1))/$(2).tcl > $(5).log 2>&1 \
+    || { tail -n 30 $(5).log; exit 1; }; ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(5).log
+
+handoff_sdc = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/$(1)/sdc/$(1).$(mode).$(view_$(corner)).sdc))
+
+define handoff_constraints
+$(PNR_DIR)/$(1)/sdc/inputs.sha256: $(PNR_DIR)/$(1)/final.odb FORCE
+	$$(call stamp,$$@,$$< constraints/$(1).func.sdc constraints/$(1).shift.sdc $(SIGNOFF_SDC) $(FLOW_LIB) \
+	    flow/$(1)/setup.tcl flow/$(1)/constraints.tcl flow/lib/handoff.tcl $(2))
+
+$(call handoff_sdc,$(1)) &: $(PNR_DIR)/$(1)/sdc/inputs.sha256
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    case $$$$corner in slow) view=$(view_slow);; typ) view=$(view_typ);; fast) view=$(view_fast);; esac; \
+	    $$(call handoff_session,$(PNR_DIR)/$(1),constraints,constraints/$(1).$$$$mode.sdc,$$$$corner,$(PNR_DIR)/$(1)/sdc/$(1).$$$$mode.$$$$view.sdc); \
+	done; done
+endef
+
+$(eval $(call handoff_constraints,$(PARTITION),))
+$(eval $(call handoff_constraints,$(TOP),$(PARTITION_VIEWS)))
+
+# Scan chains in shift order, traced on each final layout
+$(PNR_DIR)/%/scan_chains.txt: $(PNR_DIR)/%/final.odb flow/lib/scan_chains.tcl
+	DATABASE=$< OUT=$@ $(PNR) flow/lib/scan_chains.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+	grep '^scan chains' $(@:.txt=.log)
+
+# A level's report counts only if it judged this layout's DEF and GDS
+HANDOFF_SIGNOFF := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)/signoff/$(level)/report.json \
+    --source $(level)=$(PNR_DIR)/$(level)/final.def --source $(level)=$(PNR_DIR)/$(level)/final.gds)
+
+HANDOFF_INPUTS := $(call handoff_sdc,$(PARTITION)) $(call handoff_sdc,$(TOP)) \
+    $(PNR_PART)/scan_chains.txt $(PNR_TOP)/scan_chains.txt $(APPROVED_CELLS)
+
+handoff: layout abstract-top $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP) $(HANDOFF)/approved
 	for level in $(PARTITION) $(TOP); do \
 	    cp $(PNR_DIR)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	    cp $(PNR_DIR)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $(PNR_DIR)/$$level/$$level.lef $(PNR_DIR)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	    cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+	    for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
+	        cp $(PNR_DIR)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	    cp $(PNR_DIR)/$$level/sdc/*.sdc $(HANDOFF)/$$level/; \
+	    cp $(PNR_DIR)/$$level/scan_chains.txt $(HANDOFF)/$$level/$$level.scan_chains.txt; \
 	done
-	ls -l $(HANDOFF)/*
+	cp scripts/approved_cells.py $(APPROVED_CELLS) $(HANDOFF)/approved/
+	cp doc/handoff.rst $(HANDOFF)/README.rst
+	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(PNR_TOP)/final.def --macro $(TOP)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
+	    --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" \
+	    --signoff-version "$$(signoff --version)" \
+	    $(HANDOFF_SIGNOFF) $(if $(HANDOFF_UNSIGNED),--allow-unsigned)
+
+# The top timed in a plain OpenSTA session from the hand-off folder and the
+# kit alone, each mode at the slow and fast corners, one a session
+STA ?= sta
+HANDOFF_TIMING := $(HANDOFF)/timing
+.PHONY: handoff-timing
+handoff-timing:
+	test -f $(HANDOFF)/MANIFEST.txt || { echo "no hand-off in $(HANDOFF): run make handoff first"; exit 1; }
+	mkdir -p $(HANDOFF_TIMING)
+	status=0; for mode in func shift; do for corner in $(view_slow) $(view_fast); do \
+	    HANDOFF=$(HANDOFF) KIT=$(KIT) MODE=$$mode CORNER=$$corner REPORT=$(HANDOFF_TIMING)/$$mode.$$corner.rpt \
+	        $(STA) -no_init -no_splash -exit -threads $(PNR_THREADS) scripts/handoff_timing.tcl \
+	        > $(HANDOFF_TIMING)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(handoff timing|FAIL|Error)' $(HANDOFF_TIMING)/$$mode.$$corner.log || status=1; \
+	done; done; exit $$status
