@@ -213,7 +213,7 @@ test-lef-outline: $(PNR_TOP)/$(TOP).lef
 	grep -q 'FAIL lef outline: line 17: PIN clk shape on Metal4 covers 0.144 um2' $(LEF_TEST)/pin_in_notch.log
 	! $(call lef_outline,$(LEF_CASES)/no_overlap.lef,$(LEF_CASES)/l_die.def,block) > $(LEF_TEST)/no_overlap.log
 	grep -q 'FAIL lef outline: no OVERLAP shape' $(LEF_TEST)/no_overlap.log
-	! $(call lef_outline,$(PNR_TOP)/$(TOP).raw.lef,$(PNR_TOP)/final.def,$(TOP)) > $(LEF_TEST)/written.log
+	! $(call lef_outline,$(PNR_TOP)/abstract/$(TOP).lef,$(PNR_TOP)/final.def,$(TOP)) > $(LEF_TEST)/written.log
 	grep -q 'FAIL lef outline: line .* OBS shape on TopMetal2 covers 812952.806 um2 of the notch' $(LEF_TEST)/written.log
 	$(PYTHON) flow/lib/abstract_outline.py --lef $(LEF_CASES)/bounding_box.lef --def $(LEF_CASES)/l_die.def \
 	    --macro block --out $(LEF_TEST)/fitted.lef

@@ -280,7 +280,7 @@ $(TOP_VIEWS) &: $(PNR_TOP)/abstract.sha256
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,slow)
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,typ)
 	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,fast)
-	$(PYTHON) flow/lib/abstract_outline.py --lef $(PNR_TOP)/$(TOP).raw.lef --def $(PNR_TOP)/final.def \
+	$(PYTHON) flow/lib/abstract_outline.py --lef $(PNR_TOP)/abstract/$(TOP).lef --def $(PNR_TOP)/final.def \
 	    --macro $(TOP) --out $(PNR_TOP)/$(TOP).lef
 
 # Sign-off of every level, from synthesis to GDS, then the project's own

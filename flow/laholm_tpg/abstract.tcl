@@ -26,9 +26,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # The writer blocks the whole bounding box, notch included. The make rule
-# fits this raw abstract to the L before it is used.
+# fits this raw abstract to the L before it is used. It stays out of the
+# layout's folder, whose LEF files the GDS stream reads with the DEF.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.raw.lef
+  file mkdir $::env(BUILD_DIR)/abstract
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/abstract/$design.lef
 }
 write_timing_model -library_name ${design}_$view_name($corner) \
   $::env(BUILD_DIR)/${design}_$view_name($corner).lib
