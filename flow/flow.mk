@@ -27,6 +27,12 @@ $(PARTITION_AREA): $(SYNTH_PARTITION) flow/lib/synth_area.py
 # Routing runs on more threads than the other stages
 ROUTE_THREADS ?= 8
 
+# The ECO stage repairs slacks under these margins (ns), 0 when unset
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN ?=
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+eco_margins = --text "setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN)"
+
 # GDS: the routed DEF streamed by KLayout, with the layouts of the cells,
 # memories and blocks merged in
 KLAYOUT ?= klayout
@@ -41,7 +47,8 @@ macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
         route-partition gds-partition route-top gds-top routed-images abstract-partition abstract-top \
         check-floorplan check-floorplan-partition check-floorplan-top \
-        layout-images signoff-early-partition test-check-floorplan clock-partition clock-top
+        layout-images signoff-early-partition test-check-floorplan clock-partition clock-top \
+        eco-partition eco-top
 
 # stage: level folder, script, netlist, constraints, corner, shift-mode constraints
 # A constraint that matches nothing fails the stage.
@@ -86,11 +93,11 @@ $(PNR_PART)/clock.sha256: $(PNR_PART)/3_place.odb FORCE
 $(PNR_PART)/4_cts.odb: $(PNR_PART)/clock.sha256
 	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
 
-# Global route with repair, antennas and fill, then detailed route, then
-# the final database timed on extracted wires
+# Global route with repair, antennas and fill, then detailed route, the ECO
+# on extracted wires and the final database
 route-partition: $(PNR_PART)/final.odb
 gds-partition: $(PNR_PART)/final.gds
-$(PNR_PART)/5_grt.odb $(PNR_PART)/6_route.odb $(PNR_PART)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_PART)/5_grt.odb $(PNR_PART)/6_route.odb $(PNR_PART)/7_eco.odb $(PNR_PART)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 
 $(PNR_PART)/groute.sha256: $(PNR_PART)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
@@ -105,7 +112,18 @@ $(PNR_PART)/droute.sha256: $(PNR_PART)/5_grt.odb FORCE
 $(PNR_PART)/6_route.odb: $(PNR_PART)/droute.sha256
 	$(call pnr_stage,$(PNR_PART),droute,,$(PARTITION_SDC))
 
-$(PNR_PART)/final.sha256: $(PNR_PART)/6_route.odb FORCE
+# ECO on extracted wires, then the approved list on the netlist it writes
+eco-partition: $(PNR_PART)/7_eco.odb
+
+$(PNR_PART)/eco.sha256: $(PNR_PART)/6_route.odb $(APPROVED_CELLS) FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/lib/eco.tcl flow/$(PARTITION)/setup.tcl \
+	    flow/$(PARTITION)/eco.tcl $(APPROVED_CELLS) $(DONT_USE) scripts/check_approved.py) $(eco_margins)
+
+$(PNR_PART)/7_eco.odb: $(PNR_PART)/eco.sha256
+	$(call pnr_stage,$(PNR_PART),eco,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
+	$(call check_approved,$(PNR_PART)/7_eco.v)
+
+$(PNR_PART)/final.sha256: $(PNR_PART)/7_eco.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
 	    flow/$(PARTITION)/final.tcl)
 
@@ -215,7 +233,7 @@ signoff-early-partition: $(PNR_PART)/3_place.odb
 # into the top's
 route-top: $(PNR_TOP)/final.odb
 gds-top: $(PNR_TOP)/final.gds
-$(PNR_TOP)/5_grt.odb $(PNR_TOP)/6_route.odb $(PNR_TOP)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_TOP)/5_grt.odb $(PNR_TOP)/6_route.odb $(PNR_TOP)/7_eco.odb $(PNR_TOP)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 
 $(PNR_TOP)/groute.sha256: $(PNR_TOP)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl \
@@ -230,7 +248,17 @@ $(PNR_TOP)/droute.sha256: $(PNR_TOP)/5_grt.odb FORCE
 $(PNR_TOP)/6_route.odb: $(PNR_TOP)/droute.sha256
 	$(call pnr_stage,$(PNR_TOP),droute,,$(TOP_SDC))
 
-$(PNR_TOP)/final.sha256: $(PNR_TOP)/6_route.odb FORCE
+eco-top: $(PNR_TOP)/7_eco.odb
+
+$(PNR_TOP)/eco.sha256: $(PNR_TOP)/6_route.odb $(APPROVED_CELLS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/eco.tcl flow/$(TOP)/setup.tcl \
+	    flow/$(TOP)/eco.tcl $(APPROVED_CELLS) $(DONT_USE) scripts/check_approved.py) $(eco_margins)
+
+$(PNR_TOP)/7_eco.odb: $(PNR_TOP)/eco.sha256
+	$(call pnr_stage,$(PNR_TOP),eco,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+	$(call check_approved,$(PNR_TOP)/7_eco.v)
+
+$(PNR_TOP)/final.sha256: $(PNR_TOP)/7_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl)
 
 $(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256

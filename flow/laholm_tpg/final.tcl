@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/laholm_tpg/setup.tcl
 
 read_top_corners
-read_db $::env(BUILD_DIR)/6_route.odb
+read_db $::env(BUILD_DIR)/7_eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/tpg_partition/setup.tcl
 
 read_kit_corners [list $tail_sram]
-read_db $::env(BUILD_DIR)/6_route.odb
+read_db $::env(BUILD_DIR)/7_eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
