@@ -185,20 +185,21 @@ proc eco_repair {classes fill_cells} {
   global_route -start_incremental
 
   # Limits first, then setup by sizing alone and only then with buffers,
-  # then hold. Setup repair runs without its last-resort changes to the
-  # clock tree, because clock nets may take only the cells that the clock
-  # rule allows.
+  # then hold wherever it fails by now. Setup repair runs without its
+  # last-resort changes to the clock tree, because clock nets may take only
+  # the cells that the clock rule allows.
   if {[lsearch -regexp $classes {max (slew|capacitance|fanout)}] >= 0} {
     repair_design
   }
   if {"setup ends" in $classes} {
-    repair_timing -setup -setup_margin $::eco_setup_margin -sequence {size swap} -skip_last_gasp
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -skip_pin_swap -skip_last_gasp
     if {[eco_failing_ends max $::eco_setup_margin] > 0} {
-      repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp -skip_cell_moves
+      repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
     }
   }
-  if {"hold ends" in $classes || "setup ends" in $classes} {
-    repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves
+  if {"hold ends" in $classes || [eco_failing_ends min $::eco_hold_margin] > 0} {
+    repair_timing -hold -hold_margin $::eco_hold_margin
   }
 
   eco_place $before
@@ -222,6 +223,8 @@ proc eco_repair {classes fill_cells} {
 proc eco_report {design rounds before_figures after_figures changes notes} {
   if {$rounds == 0} {
     set lines [list "$design ECO: nothing fails on extracted wires, no change made"]
+  } elseif {[llength [eco_failing_classes $after_figures]] > 0} {
+    set lines [list "$design ECO: still failing after $rounds round(s) of repair"]
   } else {
     set lines [list "$design ECO: repaired in $rounds round(s)"]
   }
