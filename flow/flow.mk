@@ -267,6 +267,34 @@ $(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256
 $(PNR_TOP)/final.gds: $(PNR_TOP)/final.odb $(PNR_PART)/final.gds flow/lib/stream_gds.py
 	$(call stream_gds,$(TOP),$(PNR_TOP)/final.def,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
 
+# Trials of the ECO's repair path, on a copy of a level's routed database
+# in build/eco_trial. The trial builds nothing else, so that margins given
+# on make's command line (ECO_HOLD_MARGIN=0.12, say) never reach the
+# layout's own stages. ECO_WEAKEN=paths or clock first weakens the
+# partition's copy (tests/cases/eco/weaken.tcl).
+ECO_TRIAL_LEVEL ?= $(PARTITION)
+ECO_WEAKEN ?=
+ECO_TRIAL := $(BUILD)/eco_trial/$(ECO_TRIAL_LEVEL)
+.PHONY: eco-trial
+eco-trial: private PNR_THREADS = $(ROUTE_THREADS)
+eco-trial:
+	test -f $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route.odb -a -f $(APPROVED_CELLS)
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)
+	cp $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route_drc.rpt $(ECO_TRIAL)/
+ifeq ($(ECO_WEAKEN),)
+	cp $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route.odb $(ECO_TRIAL)/
+else
+	test "$(ECO_TRIAL_LEVEL)" = "$(PARTITION)"
+	SOURCE_DB=$(PNR_PART)/6_route.odb WEAKEN=$(ECO_WEAKEN) FLOW_DIR=flow BUILD_DIR=$(ECO_TRIAL) \
+	    SDC=$(PARTITION_SDC) DONT_USE=$(DONT_USE) THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) tests/cases/eco/weaken.tcl > $(ECO_TRIAL)/weaken.log 2>&1 || { tail -n 30 $(ECO_TRIAL)/weaken.log; exit 1; }
+	grep -c '^weakened' $(ECO_TRIAL)/weaken.log
+endif
+	$(call pnr_stage,$(ECO_TRIAL),eco,,constraints/$(ECO_TRIAL_LEVEL).func.sdc,,constraints/$(ECO_TRIAL_LEVEL).shift.sdc)
+	$(call check_approved,$(ECO_TRIAL)/7_eco.v)
+	sed -n '1,/^fill/p' $(ECO_TRIAL)/7_eco.rpt
+
 # Pictures of the routed levels
 ROUTED_IMAGES := doc/images/$(PARTITION)_routed.png doc/images/$(TOP)_routed.png
 routed-images: $(ROUTED_IMAGES)
