@@ -27,6 +27,12 @@ $(PARTITION_AREA): $(SYNTH_PARTITION) flow/lib/synth_area.py
 # Routing runs on more threads than the other stages
 ROUTE_THREADS ?= 8
 
+# The ECO stage repairs slacks under these margins (ns), 0 when unset
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN ?=
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+eco_margins = --text "setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN)"
+
 # GDS: the routed DEF streamed by KLayout, with the layouts of the cells,
 # memories and blocks merged in
 KLAYOUT ?= klayout
@@ -41,7 +47,8 @@ macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 .PHONY: floorplan floorplan-partition floorplan-top place place-partition place-top \
         route-partition gds-partition route-top gds-top routed-images abstract-partition abstract-top \
         check-floorplan check-floorplan-partition check-floorplan-top \
-        layout-images signoff-early-partition test-check-floorplan test-outline-fit clock-partition clock-top
+        layout-images signoff-early-partition test-check-floorplan test-outline-fit clock-partition clock-top \
+        eco-partition eco-top
 
 # stage: level folder, script, netlist, constraints, corner, shift-mode constraints
 # A constraint that matches nothing fails the stage.
@@ -86,11 +93,11 @@ $(PNR_PART)/clock.sha256: $(PNR_PART)/3_place.odb FORCE
 $(PNR_PART)/4_cts.odb: $(PNR_PART)/clock.sha256
 	$(call pnr_stage,$(PNR_PART),clock,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
 
-# Global route with repair, antennas and fill, then detailed route, then
-# the final database timed on extracted wires
+# Global route with repair, antennas and fill, then detailed route, the ECO
+# on extracted wires and the final database
 route-partition: $(PNR_PART)/final.odb
 gds-partition: $(PNR_PART)/final.gds
-$(PNR_PART)/5_grt.odb $(PNR_PART)/6_route.odb $(PNR_PART)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_PART)/5_grt.odb $(PNR_PART)/6_route.odb $(PNR_PART)/7_eco.odb $(PNR_PART)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 
 $(PNR_PART)/groute.sha256: $(PNR_PART)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
@@ -105,7 +112,18 @@ $(PNR_PART)/droute.sha256: $(PNR_PART)/5_grt.odb FORCE
 $(PNR_PART)/6_route.odb: $(PNR_PART)/droute.sha256
 	$(call pnr_stage,$(PNR_PART),droute,,$(PARTITION_SDC))
 
-$(PNR_PART)/final.sha256: $(PNR_PART)/6_route.odb FORCE
+# ECO on extracted wires, then the approved list on the netlist it writes
+eco-partition: $(PNR_PART)/7_eco.odb
+
+$(PNR_PART)/eco.sha256: $(PNR_PART)/6_route.odb $(APPROVED_CELLS) FORCE
+	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/lib/eco.tcl flow/$(PARTITION)/setup.tcl \
+	    flow/$(PARTITION)/eco.tcl $(APPROVED_CELLS) $(DONT_USE) scripts/check_approved.py) $(eco_margins)
+
+$(PNR_PART)/7_eco.odb: $(PNR_PART)/eco.sha256
+	$(call pnr_stage,$(PNR_PART),eco,,$(PARTITION_SDC),,$(PARTITION_SHIFT_SDC))
+	$(call check_approved,$(PNR_PART)/7_eco.v)
+
+$(PNR_PART)/final.sha256: $(PNR_PART)/7_eco.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl \
 	    flow/$(PARTITION)/final.tcl)
 
@@ -226,7 +244,7 @@ signoff-early-partition: $(PNR_PART)/3_place.odb
 # into the top's
 route-top: $(PNR_TOP)/final.odb
 gds-top: $(PNR_TOP)/final.gds
-$(PNR_TOP)/5_grt.odb $(PNR_TOP)/6_route.odb $(PNR_TOP)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_TOP)/5_grt.odb $(PNR_TOP)/6_route.odb $(PNR_TOP)/7_eco.odb $(PNR_TOP)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 
 $(PNR_TOP)/groute.sha256: $(PNR_TOP)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl \
@@ -241,7 +259,17 @@ $(PNR_TOP)/droute.sha256: $(PNR_TOP)/5_grt.odb FORCE
 $(PNR_TOP)/6_route.odb: $(PNR_TOP)/droute.sha256
 	$(call pnr_stage,$(PNR_TOP),droute,,$(TOP_SDC))
 
-$(PNR_TOP)/final.sha256: $(PNR_TOP)/6_route.odb FORCE
+eco-top: $(PNR_TOP)/7_eco.odb
+
+$(PNR_TOP)/eco.sha256: $(PNR_TOP)/6_route.odb $(APPROVED_CELLS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/eco.tcl flow/$(TOP)/setup.tcl \
+	    flow/$(TOP)/eco.tcl $(APPROVED_CELLS) $(DONT_USE) scripts/check_approved.py) $(eco_margins)
+
+$(PNR_TOP)/7_eco.odb: $(PNR_TOP)/eco.sha256
+	$(call pnr_stage,$(PNR_TOP),eco,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+	$(call check_approved,$(PNR_TOP)/7_eco.v)
+
+$(PNR_TOP)/final.sha256: $(PNR_TOP)/7_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl)
 
 $(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256
@@ -249,6 +277,34 @@ $(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256
 
 $(PNR_TOP)/final.gds: $(PNR_TOP)/final.odb $(PNR_PART)/final.gds flow/lib/stream_gds.py
 	$(call stream_gds,$(TOP),$(PNR_TOP)/final.def,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
+
+# Trials of the ECO's repair path, on a copy of a level's routed database
+# in build/eco_trial. The trial builds nothing else, so that margins given
+# on make's command line (ECO_HOLD_MARGIN=0.12, say) never reach the
+# layout's own stages. ECO_WEAKEN=paths or clock first weakens the
+# partition's copy (tests/cases/eco/weaken.tcl).
+ECO_TRIAL_LEVEL ?= $(PARTITION)
+ECO_WEAKEN ?=
+ECO_TRIAL := $(BUILD)/eco_trial/$(ECO_TRIAL_LEVEL)
+.PHONY: eco-trial
+eco-trial: private PNR_THREADS = $(ROUTE_THREADS)
+eco-trial:
+	test -f $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route.odb -a -f $(APPROVED_CELLS)
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)
+	cp $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route_drc.rpt $(ECO_TRIAL)/
+ifeq ($(ECO_WEAKEN),)
+	cp $(PNR_DIR)/$(ECO_TRIAL_LEVEL)/6_route.odb $(ECO_TRIAL)/
+else
+	test "$(ECO_TRIAL_LEVEL)" = "$(PARTITION)"
+	SOURCE_DB=$(PNR_PART)/6_route.odb WEAKEN=$(ECO_WEAKEN) FLOW_DIR=flow BUILD_DIR=$(ECO_TRIAL) \
+	    SDC=$(PARTITION_SDC) DONT_USE=$(DONT_USE) THREADS=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) tests/cases/eco/weaken.tcl > $(ECO_TRIAL)/weaken.log 2>&1 || { tail -n 30 $(ECO_TRIAL)/weaken.log; exit 1; }
+	grep -c '^weakened' $(ECO_TRIAL)/weaken.log
+endif
+	$(call pnr_stage,$(ECO_TRIAL),eco,,constraints/$(ECO_TRIAL_LEVEL).func.sdc,,constraints/$(ECO_TRIAL_LEVEL).shift.sdc)
+	$(call check_approved,$(ECO_TRIAL)/7_eco.v)
+	sed -n '1,/^fill/p' $(ECO_TRIAL)/7_eco.rpt
 
 # Pictures of the routed levels
 ROUTED_IMAGES := doc/images/$(PARTITION)_routed.png doc/images/$(TOP)_routed.png
