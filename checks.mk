@@ -139,7 +139,8 @@ check-mutant-proofs:
 	for mutant in $(GATE_MUTANT_PROOFS); do \
 	    $(call gate_mutant_proof,$$mutant,$(OWN_DIR)/gate_mutant_proof/$$mutant) || status=1; done; exit $$status
 
-# Each proof must find the trace of a mutant that the bench catches
+# Each proof must find the trace of a mutant that the bench catches, and an
+# undecided proof, a time-out or a solver that does not run must fail
 MUTANT_PROOF_TEST := $(OWN_DIR)/mutant_proof_test
 test-mutant-proofs:
 	rm -rf $(MUTANT_PROOF_TEST)
@@ -150,6 +151,15 @@ test-mutant-proofs:
 	! $(call gate_mutant_proof,datapath_gate_run_inverted,$(MUTANT_PROOF_TEST)/run) > $(MUTANT_PROOF_TEST)/run.log 2>&1
 	grep -E '^FAIL gate mutant proof datapath_gate_run_inverted: FAIL' $(MUTANT_PROOF_TEST)/run.log
 	grep -q 'Assert failed in lane_miter' $(MUTANT_PROOF_TEST)/run/sby.log
+	! $(call mutant_proof,r_next_negative_bit19,$(MUTANT_PROOF_TEST)/shallow) --depth 4 > $(MUTANT_PROOF_TEST)/shallow.log 2>&1
+	grep -E '^FAIL mutant proof r_next_negative_bit19: UNKNOWN' $(MUTANT_PROOF_TEST)/shallow.log
+	! $(call mutant_proof,r_next_negative_bit19,$(MUTANT_PROOF_TEST)/timeout) --timeout 5 > $(MUTANT_PROOF_TEST)/timeout.log 2>&1
+	grep -E '^FAIL mutant proof r_next_negative_bit19: TIMEOUT' $(MUTANT_PROOF_TEST)/timeout.log
+	! $(call mutant_proof,r_next_negative_bit19,$(MUTANT_PROOF_TEST)/no_solver) --solver none > $(MUTANT_PROOF_TEST)/no_solver.log 2>&1
+	grep -E '^FAIL mutant proof r_next_negative_bit19: ERROR' $(MUTANT_PROOF_TEST)/no_solver.log
+	! $(call gate_mutant_proof,datapath_gate_test_enable,$(MUTANT_PROOF_TEST)/gate_timeout) --timeout 5 \
+	    > $(MUTANT_PROOF_TEST)/gate_timeout.log 2>&1
+	grep -E '^FAIL gate mutant proof datapath_gate_test_enable: TIMEOUT' $(MUTANT_PROOF_TEST)/gate_timeout.log
 
 # Each check on the bad input that it must fail on, and on a missing input
 OWN_TEST := $(OWN_DIR)/tests

@@ -2,6 +2,7 @@
 """Prove a mutant of a lane's datapath clock gate unobservable at the lane's outputs, by k-induction from reset."""
 
 import argparse
+import shutil
 import subprocess
 import sys
 import time
@@ -268,7 +269,9 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--depth", type=int, default=8)
-    parser.add_argument("--solver", default="yices")
+    # The installed Yices can pass a false property on a 64-bit sum. Our sums
+    # are narrower, but Z3 keeps the verdict independent of that count.
+    parser.add_argument("--solver", default="z3")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -325,8 +328,13 @@ def main():
         print(f"FAIL gate mutant proof {args.mutant}: the pair was not built, see {args.out}/pair.log")
         return 1
 
+    shutil.rmtree(args.out / "proof", ignore_errors=True)
     started = time.monotonic()
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, capture_output=True, text=True)
+    try:
+        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, capture_output=True, text=True)
+    except OSError as error:
+        print(f"FAIL gate mutant proof {args.mutant}: SBY did not start ({error})")
+        return 1
     seconds = time.monotonic() - started
     (args.out / "sby.log").write_text(result.stdout + result.stderr)
     status_file = args.out / "proof" / "status"
@@ -334,10 +342,12 @@ def main():
 
     # only a finished proof passes
     if result.returncode == 0 and status[:1] == ["PASS"]:
-        print(f"PASS gate mutant proof {args.mutant}: outputs equal, k-induction depth {args.depth}, {seconds:.0f} s")
+        print(f"PASS gate mutant proof {args.mutant}: outputs equal, k-induction depth {args.depth}, "
+              f"smtbmc {args.solver}, {seconds:.0f} s")
         return 0
     verdict = status[0] if status else "no status"
-    print(f"FAIL gate mutant proof {args.mutant}: {verdict} after {seconds:.0f} s, see {args.out}/sby.log")
+    print(f"FAIL gate mutant proof {args.mutant}: {verdict} after {seconds:.0f} s with smtbmc {args.solver}, "
+          f"see {args.out}/sby.log")
     return 1
 
 

@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -67,7 +68,9 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--depth", type=int, default=32)
-    parser.add_argument("--solver", default="yices")
+    # The installed Yices can pass a false property on a 64-bit sum. Our sums
+    # are narrower, but Z3 keeps the verdict independent of that count.
+    parser.add_argument("--solver", default="z3")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -78,18 +81,25 @@ def main():
     (args.out / "correct_miter.sv").write_text(MITER.read_text())
     (args.out / "proof.sby").write_text(SBY.format(depth=args.depth, solver=args.solver, timeout=args.timeout))
 
+    shutil.rmtree(args.out / "proof", ignore_errors=True)
     started = time.monotonic()
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, capture_output=True, text=True)
+    try:
+        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, capture_output=True, text=True)
+    except OSError as error:
+        print(f"FAIL mutant proof {args.mutant}: SBY did not start ({error})")
+        return 1
     seconds = time.monotonic() - started
     (args.out / "sby.log").write_text(result.stdout + result.stderr)
     status = (args.out / "proof" / "status").read_text().split() if (args.out / "proof" / "status").exists() else []
 
     # only a finished proof passes
     if result.returncode == 0 and status[:1] == ["PASS"]:
-        print(f"PASS mutant proof {args.mutant}: outputs equal, k-induction depth {args.depth}, {seconds:.0f} s")
+        print(f"PASS mutant proof {args.mutant}: outputs equal, k-induction depth {args.depth}, "
+              f"smtbmc {args.solver}, {seconds:.0f} s")
         return 0
     verdict = status[0] if status else "no status"
-    print(f"FAIL mutant proof {args.mutant}: {verdict} after {seconds:.0f} s, see {args.out}/sby.log")
+    print(f"FAIL mutant proof {args.mutant}: {verdict} after {seconds:.0f} s with smtbmc {args.solver}, "
+          f"see {args.out}/sby.log")
     return 1
 
 
