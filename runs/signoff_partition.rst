@@ -95,27 +95,41 @@ middle value that is, and the tail reads ``r_c`` only through its candidate
 energy, which is zero for all of them. ``make check-mutant-proofs`` proves
 this with ``scripts/checks/mutant_proof.py``, which copies
 ``tpg_lane_correct`` under build/ with the constant changed at its one call
-site. SBY (smtbmc with Yices) proves by k-induction from reset, at depth 32,
+site. SBY (smtbmc with Z3) proves by k-induction from reset, at depth 32,
 that the copy and the original, fed the same free inputs, keep found_d,
 energy_d, gain_c and phase_c equal and ``r_c`` equal or at or below zero in
 both. Free tail inputs cover whatever the tail can deliver, and the datapath
 gate only removes edges of the module's clock. Made strict on ``r_c``, the
 proof of survivor 9 fails, so the mutant is reached. ``make
-test-mutant-proofs`` shows the proof failing within a second on the top's
-mutant 13 (bit 7 of the unsaturated stored value), which the bench catches
-in the reset_dl run.
+test-mutant-proofs`` shows the proof failing in 1 s on the top's mutant 13
+(bit 7 of the unsaturated stored value), which the bench catches in the
+reset_dl run. It also shows that an undecided proof (depth 4), a time-out
+and a solver that does not start all fail the check.
+
+The proofs run on Z3 because the installed Yices can pass a false property
+on a 64-bit sum. The logic under proof has no sum that wide, but with Z3
+the verdict does not rest on that count. Its widest sums are the two
+21-bit differences that feed ``saturate()`` in each copy, for ``r_next``
+(``{y[19], y} - {pending_now[19], pending_now}``) and ``stored_next``
+(``{r_d[19], r_d} - {1'b0, corr_first}``). It has no multiplier, and the
+miter adds no arithmetic. We counted these in the RTL and the miter, and
+the SMT-LIB model that SBY writes has no wider bvadd, bvsub or bvmul.
+
+The times below are from ``make check-mutant-proofs`` at ``aaeed8f``,
+which ran beside ``make test-mutant-proofs``. Z3's times vary. An earlier
+run of ``mutant_proof.py --solver z3`` on the same RTL, with the three
+proofs side by side, took 195 and 220 s. The time-out is 600 s. Yices had given the same verdicts in 14 to
+19 s.
 
 =========  ==========================================  ==========================================
 Survivor   What it changes                             Verdict
 =========  ==========================================  ==========================================
 9          lane 0, ``r_next``: negative saturation     equivalent, proved by
            0x80000 becomes 0x00000                     ``check-mutant-proofs``
-                                                       (``r_next_negative_bit19``), 14 to 19 s,
-                                                       and 223 s with Z3
+                                                       (``r_next_negative_bit19``), 224 s
 32         lane 1, ``stored_next``: bit 1 of both      equivalent, proved by
            saturation values inverted (0x80002,        ``check-mutant-proofs``
-           0x7FFFD)                                    (``stored_next_saturation_bit1``), 15 to
-                                                       17 s, and 214 s with Z3
+           0x7FFFD)                                    (``stored_next_saturation_bit1``), 294 s
 =========  ==========================================  ==========================================
 
 The sign-off check still lists both, because it cannot take a proof of

@@ -131,7 +131,7 @@ first decision.
 mutated lane, with the kit's gate function and ``scan_en`` low, one tail
 memory that both read at their own addresses (the proof asserts that they
 write it alike), a clock that toggles in every step and inputs that change
-only at its rising edge. SBY (smtbmc with Yices, multiclock) proves found,
+only at its rising edge. SBY (smtbmc with Z3, multiclock) proves found,
 energy and cfg_rdata equal by k-induction at depth 8, against an invariant
 that states which registers of the two lanes agree: the register bank
 always, and in a running lane each pipeline stage once ``holdoff`` has
@@ -140,17 +140,32 @@ multipliers (15 minutes with Yices, stopped after 8 with Z3), so the
 mutant's multiplier takes the original's product wherever their operands
 agree, which is the same function. ``make test-mutant-proofs`` shows the
 proof failing in its base case on mutant 93 (``run`` inverted in that
-gate's enable), which the bench catches in the close_pulses run. The same
-proof passes with the gate's enable stuck at 1, the partition's mutant 27
-that the check sets aside.
+gate's enable), which the bench catches in the close_pulses run. It fails
+there in 28 s, at step 5 on the invariant's ``holdoff`` term, and a
+time-out fails it as well. The same proof passes with the gate's enable
+stuck at 1, the partition's mutant 27 that the check sets aside
+(``gate_mutant_proof.py datapath_gate_enable_stuck``, 354 s).
+
+The proof runs on Z3 because the installed Yices can pass a false property
+on a 64-bit sum. The two lanes hold no sum that wide, but with Z3 the
+verdict does not rest on that count. The widest sum is ``u_filter.sum``,
+26 bits, the four adders over the five products in each lane. The widest
+multiplier is ``u_filter.product_next``, an 8-bit signed weight times a
+16-bit signed tap into 24 bits, five in each lane, and the tail's four
+products are 22 and 23 bits. The 64-bit words (tail data, memory read and
+write data) pass only through registers, multiplexers and equality
+compares. We counted these in the RTL, the miter and the script that
+shares the multipliers, and the SMT-LIB model that SBY writes has no wider
+bvadd, bvsub or bvmul. The time below is from ``make check-mutant-proofs``
+at ``aaeed8f``, against 331 s in an earlier run with ``--solver z3`` on
+the same RTL and a time-out of 1200 s. Yices had given the same verdict in 79 to 93 s.
 
 =========  ==========================================  ==========================================
 Survivor   What it changes                             Verdict
 =========  ==========================================  ==========================================
 16         ``u_part3`` lane 1, datapath clock gate:    equivalent with ``scan_en`` low, proved by
            test enable inverted, so the gate stays     ``check-mutant-proofs``
-           open while the lane is stopped              (``datapath_gate_test_enable``), 79 to
-                                                       93 s
+           open while the lane is stopped              (``datapath_gate_test_enable``), 403 s
 =========  ==========================================  ==========================================
 
 The proof covers one lane with ``scan_en`` low, which stands for
