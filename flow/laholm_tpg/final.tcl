@@ -20,4 +20,8 @@ check_antennas -report_file $::env(BUILD_DIR)/final_antenna.rpt
 note_repair_figures
 write_stage final
 write_spef $::env(BUILD_DIR)/final.spef
+
+# The report times the extracted wires, which the timer sees only once
+# their SPEF is read back.
+read_spef $::env(BUILD_DIR)/final.spef
 report_stage final

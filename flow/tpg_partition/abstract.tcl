@@ -13,12 +13,15 @@ array set view_name {
 
 read_kit_views $corner [list $tail_sram]
 read_db $::env(BUILD_DIR)/final.odb
+
+# The timer sees the extracted wires only with -for_timing.
+set_kit_wire_values
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules -for_timing
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_kit_wire_values
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
