@@ -13,10 +13,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dl}]
 set_case_analysis 1 [get_ports scan_en]
 # The tester drives the flop resets itself, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# While shifting, the tester holds the sample and downlink inputs still. This
-# stands before the port budgets, so that the reference register they pick is
-# one that the held inputs leave clocked.
-set_case_analysis 0 [get_ports {smp_data[*] smp_mark dl_data[*]}]
+# While shifting, the tester holds the sample inputs still.
+set_case_analysis 0 [get_ports {smp_data[*] smp_mark}]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -50,6 +48,15 @@ set_input_delay {*}$dl_outside -max $shift_budget [get_ports "scan_in\[$dl_chain
 set_input_delay {*}$dl_outside -min 0.0 [get_ports "scan_in\[$dl_chain\]"]
 set_output_delay {*}$dl_outside -max $shift_budget [get_ports "scan_out\[$dl_chain\]"]
 set_output_delay {*}$dl_outside -min 0.0 [get_ports "scan_out\[$dl_chain\]"]
+
+# downlink inputs
+# The tester holds them still while shifting, but they get the shift budget
+# rather than a constant. A constant would hold the command FIFO's clock gate
+# enables low, and the timer then takes those gated clocks as stopped even
+# with the test enable high, so the shift paths into those registers would go
+# untimed.
+set_input_delay {*}$dl_outside -max $shift_budget [get_ports {dl_data[*]}]
+set_input_delay {*}$dl_outside -min 0.0 [get_ports {dl_data[*]}]
 
 # functional ports
 # The output registers shift with their chains and nothing samples them, so the

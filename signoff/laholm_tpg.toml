@@ -31,6 +31,15 @@ sdc = ["constraints/laholm_tpg.func.sdc"]
 name = "shift"
 sdc = ["constraints/laholm_tpg.shift.sdc"]
 
+# The tester drives the downlink inputs while shifting as it drives the scan
+# inputs. They are timed rather than held constant, because a constant holds
+# the command FIFO's clock gate enables low and leaves its registers unclocked
+# in the timer despite the gates' test enable.
+[[timing.port]]
+name = "dl_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # Scan flops and chains are put in by the layout flow. Functional runs and
 # proofs hold the scan controls low, so a clock gate's test pin never opens.
 [[inserted]]
