@@ -8,72 +8,89 @@ registers are specified in ``doc/interface.rst`` and the floorplan and clocking
 are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
+Every figure below comes from the release build, whose commit, runs and
+verdicts are given in ``runs/release.rst``. Figures that the build prints
+name the file or log that holds them.
+
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The partition
-``tpg_partition`` is inside the top's views and is not integrated on its own.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout of each level, and stops when a view is missing or empty. The
+partition ``tpg_partition`` is inside the top's views and is not integrated
+on its own, but its views are handed over as well.
 
 ============  ==================================================================
 View          Content
 ============  ==================================================================
-GDS           top layout with the four partitions merged in
-LEF           abstract of the top (outline, pins, obstructions)
-Liberty       timing model of the top at the slow (1.08 V, 125 C), typical
-              (1.20 V, 25 C) and fast corners, for the ``func`` mode only
+GDS           top layout with the four partitions and the SRAMs merged in
+LEF           abstract of the top: the L as an OVERLAP shape, pins, supply
+              straps and obstructions
+Liberty       timing model of each level at the slow (1.08 V, 125 C), typical
+              (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
 Netlist       final Verilog netlist of the top and of the partition, with the
               scan chains stitched
 SPEF          extracted parasitics of the top and of the partition, one
               nominal extraction that serves every corner
-SDC           constraints of the top for the ``func`` and ``shift`` modes at
-              each corner, which a plain OpenSTA session reads alone
+SDC           constraints of each level for the ``func`` and ``shift`` modes
+              at each corner, which a plain OpenSTA session reads alone
 Scan chains   order of every chain, traced on the final layout
+Cell list     the approved cell list and the script that writes it
 Manifest      commit, sign-off version and verdicts, size and SHA-256 of each
               file
 ============  ==================================================================
 
-Every instance in the netlists comes from the approved cell list, which the
-build writes from the installed Liberty (``scripts/approved_cells.py``).
-Measured figures are in runs/.
+The folder's own README (``doc/handoff.rst``) lists the file names and
+which views cover which mode. Every instance in the netlists comes from the
+approved cell list, which the build writes from the installed Liberty
+(``scripts/approved_cells.py``).
 
 Outline and keep-out
 --------------------
 
-The bounding rectangle is W x H = 2,526.24 x 1,942.92 um (W = 1.3 H, rounded
-to whole sites). These are the plan's figures from the estimated cell area.
-The outline is fixed from the first synthesis, and the final figures are those
-of the LEF.
+The bounding rectangle is W x H = 2,742.24 x 2,109.24 um (5.784 mm2, W/H =
+1.300), and the LEF's ``SIZE`` is this rectangle. The neighbour takes the
+north-east corner above and east of the inner corner at (1,644.96,
+1,368.36) um, a notch of 1,097.28 x 740.88 um (812,953 um2). The block's own
+area, the L, is 4.971 mm2. The outline is frozen (``flow/outline.tcl``) and
+is part of the specification's limits.
 
-The neighbour takes the northeast corner, x > 0.6 W and y > 0.65 H, that is
-1,010.88 x 680.40 um above and east of (1,515.36, 1,262.52) um. The layout's
-die area is the L itself, and the block puts no cell, no wire and no power
-strap in the notch, on any layer. The chip places the neighbour there. The block's area is 4.220 mm2.
+The layout's die area is the L itself, and the block puts no cell, no wire
+and no power strap in the notch, on any layer. The LEF describes the L by a
+``LAYER OVERLAP`` polygon in ``OBS``, and every obstruction in it is clipped
+to the L, so no obstruction and no pin lies in the notch. The flow fits the
+abstract writer's output this way, because the writer blocks the whole
+bounding rectangle, and ``scripts/checks/lef_outline.py`` checks the
+result. ``make handoff`` prints the fit::
+
+    lef outline: laholm_tpg SIZE 2742.24 x 2109.24, notch (1644.96, 1368.36) to (2742.24, 2109.24)
 
 Pins
 ----
 
-Signal pins are on the outline, on Metal3 along its vertical edges and on
-Metal4 along its horizontal edges. The positions below follow the data flow, and the
-exact pin shapes are in the LEF.
+Signal pins are on the outline. The exact shapes are in the LEF.
 
-=====================================  ============================================
-Pins                                   Edge
-=====================================  ============================================
-``smp_data``, ``smp_mark``             west, each partition's words beside it
-``scan_in[31:0]``, ``scan_out[31:0]``  west (partition chains)
-``trg_data``, ``trg_first``,           neighbour's south edge (y = 0.65 H), near
-``clk_core``                           the inner corner
-``ro_data``, ``ro_valid``,             foot of the neighbour's west edge
-``ro_first``, ``dl_data``, ``clk_dl``  (x = 0.6 W), near the inner corner
-``rst_core_n``, ``rst_dl_n``,          south, under the hub
-``scan_en``, ``test_mode``,
+=====================================  ==============================  ======
+Pins                                   Edge                            Layer
+=====================================  ==============================  ======
+``smp_data[103:0]``, ``smp_mark``      west, each partition's words    Metal3
+                                       beside it
+``scan_in[31:0]``, ``scan_out[31:0]``  west, beside the partitions     Metal3
+``rst_core_n``, ``rst_dl_n``,          south, under the hub            Metal4
+``scan_en``, ``test_mode``,            (x = 1,749 to 1,783 um)
 ``scan_in[38:32]``,
 ``scan_out[38:32]``
-=====================================  ============================================
+``trg_data[31:0]``, ``trg_first``,     the notch's south edge          Metal4
+``clk_core``                           (y = 1,368.36 um), x = 1,666
+                                       to 1,730 um
+``ro_data[15:0]``, ``ro_valid``,       the notch's west edge           Metal3
+``ro_first``, ``dl_data[7:0]``,        (x = 1,644.96 um), y = 1,389
+``clk_dl``                             to 1,433 um
+=====================================  ==============================  ======
 
 The trigger output, readout, downlink and clocks are thus on the two edges
-that face the neighbour, so their wires to the serializer and the PLL stay
-short.
+that face the neighbour, near the inner corner, so their wires to the
+serializer and the PLL stay short.
 
 Clocks
 ------
@@ -91,15 +108,32 @@ clk_dl      clk_dl      40.08 MHz           25 MHz             750 ps setup,
 phase relation between ``clk_core`` and ``clk_dl``. The chip's jitter must
 fit inside the uncertainties above. In ``shift`` both clock ports are driven
 at 25 MHz by the tester, and the block has no clock multiplexer of its own.
-The block's clock insertion delay is held under 5.1 ns at the slow corner.
+
+The clock insertion delay from the port to the registers is in the top's
+Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path`` of each
+clock pin). At the smallest input transition of their tables they are:
+
+==========  ==================  ==================  ==================
+Clock       slow, max / min     typical, max / min  fast, max / min
+==========  ==================  ==================  ==================
+clk_core    1.594 / 0.806 ns    1.035 / 0.526 ns    0.711 / 0.366 ns
+clk_dl      0.738 / 0.624 ns    0.483 / 0.407 ns    0.332 / 0.285 ns
+==========  ==================  ==================  ==================
+
+The spread of ``clk_core`` is that between the top's own registers and the
+partitions' registers, whose trees start at the partition pins. The
+specification holds the insertion delay through the hierarchy under 5.1 ns
+at the slow corner, and the project's own check measures it on sign-off's
+extraction (``runs/own_checks.rst``).
 
 Port timing
 -----------
 
 External delays are counted from the mean clock arrival at the block's port
-registers, except ``dl_data``, which is counted from the ``clk_dl`` pin. The
-block's Liberty model holds its insertion delay, so the chip should time the
-block from that model rather than from the numbers below alone.
+registers, except ``dl_data`` in ``func``, which is counted from the
+``clk_dl`` pin. The block's Liberty model holds its insertion delay, so the
+chip should time the block from that model rather than from the numbers
+below alone.
 
 ================================  =====  ======  ===============  ==========
 Ports                             Dir    Mode    Max delay        Min delay
@@ -111,11 +145,28 @@ Ports                             Dir    Mode    Max delay        Min delay
 ``ro_first``
 ``scan_in``, ``scan_out``,        both   shift   10.0 ns          0 ns
 ``scan_en``
+``dl_data``                       in     shift   10.0 ns          0 ns
 ================================  =====  ======  ===============  ==========
+
+The shift budget of ``dl_data`` is the project's own, not the
+specification's. The tester holds these inputs still while shifting, but a
+constant on them would hold the command FIFO's clock gate enables low, and
+the timer would then leave those registers unclocked in ``shift``. In
+``shift`` the sample inputs are held at 0 and the functional outputs are
+bounded by one shift period.
 
 Every input is assumed to be driven as strongly as ``sg13g2_buf_4``, and every
 output to see at most 10 fF. The chip buffers its own longer wires near the
 pins.
+
+The hand-off constraints are the project's own (``constraints/``) as the
+timer held them on the final layout, one file a mode and corner. The
+project's files find the mean clock arrival with a helper of the sign-off
+command, and the written files name the register that it picked, so they
+need no helper. Timed from the hand-off folder alone in a plain OpenSTA
+session, the top meets setup and hold in both modes at the slow and fast
+corners, within a few tens of picoseconds of sign-off's figures
+(``runs/handoff_timing.rst``).
 
 Resets
 ------
@@ -142,11 +193,23 @@ the core runs again. The reasons for these lengths are given in
 Scan
 ----
 
-The block has full scan with 39 chains of at most 400 flops each. Chains 0 to
-31 are the partitions' (chain 8p+i is chain i of ``u_part<p>``), chains 32 to
-37 hold the top's ``clk_core`` flops and chain 38 its ``clk_dl`` flops. No
-chain mixes clocks. The chain order is in the final netlist, and the chain
-lengths are reported in runs/.
+The block has full scan with 39 chains. Chains 0 to 31 are the partitions'
+(chain 8p+i is chain i of ``u_part<p>``), chains 32 to 37 hold the top's
+``clk_core`` flops and chain 38 its ``clk_dl`` flops. No chain mixes
+clocks. The order of every chain is in ``laholm_tpg.scan_chains.txt``,
+traced on the final layout:
+
+==============  ======  ============================================
+Chains          Flops   Notes
+==============  ======  ============================================
+0 to 31         321 or  one partition chain each, with two or three
+                322     buffers at the top
+32 to 37        316 or  the top's ``clk_core`` flops
+                317
+38              283     the top's ``clk_dl`` flops
+==============  ======  ============================================
+
+The longest chain has 322 flops, within the specification's 400.
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 25 MHz. ``test_mode`` hands the domain resets to the reset ports, so the tester
@@ -160,12 +223,26 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal, timed at
 1.08 V on the slow corner. The SRAMs' supplies are connected to the same
 nets inside. The block's supply pins are its TopMetal2 straps (horizontal),
-which cover the L. Inside, TopMetal1 and Metal5 straps and the Metal1 rails
-carry the supply to the cells, and TopMetal1 and TopMetal2 carry no signals.
+28 for each net, which cover the L. Inside, TopMetal1 and Metal5 straps and
+the Metal1 rails carry the supply to the cells, and TopMetal1 and TopMetal2
+carry no signals.
 
 The block's static IR drop is held within 3% per rail from its TopMetal2
 pins (2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
 those pins comes on top of that and is the chip's to budget.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill, and it was not checked against
+the kit's density rules. Sign-off ran the kit's DRC without them. The chip
+must therefore fill the block's area as part of its own fill, on Activ,
+GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, and run the density
+rules on the filled chip. Fill must stay out of the ten SRAMs (the eight
+64x64 memories inside the partitions and the 512x64 and 512x32 at the top),
+which carry their own layout, and out of the notch, which belongs to the
+neighbour. Elsewhere the block needs no keep-out for fill beyond the kit's
+spacing rules, since it has no analog or sensitive nets.
 
 What the block expects of the chip
 ----------------------------------
@@ -182,3 +259,4 @@ What the block expects of the chip
 - The neighbour placed in the notch, and no chip wiring or straps over the
   block other than connections to its pins.
 - The supply connected to the block's TopMetal2 straps.
+- Fill and the density rules at chip level, as above.
