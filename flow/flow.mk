@@ -50,11 +50,11 @@ macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
         layout-images signoff-early-partition test-check-floorplan test-outline-fit clock-partition clock-top \
         eco-partition eco-top
 
-# stage: level folder, script, netlist, constraints, corner, shift-mode constraints
-# A constraint that matches nothing fails the stage.
-pnr_log = $(1)/$(2)$(if $(5),_$(5)).log
+# stage: level folder, script, netlist, constraints, corner, shift-mode constraints,
+# mode of a timing view. A constraint that matches nothing fails the stage.
+pnr_log = $(1)/$(2)$(if $(7),_$(7))$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
-    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) DONT_USE=$(DONT_USE) \
+    FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) VIEW_MODE=$(7) DONT_USE=$(DONT_USE) \
     THREADS=$(PNR_THREADS) PARTITION_AREA=$(PARTITION_AREA) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
     $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
     ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
@@ -133,20 +133,32 @@ $(PNR_PART)/final.odb: $(PNR_PART)/final.sha256
 $(PNR_PART)/final.gds: $(PNR_PART)/final.odb flow/lib/stream_gds.py
 	$(call stream_gds,$(PARTITION),$(PNR_PART)/final.def,$@,$(call macro_lef,$(PARTITION_MACROS)),$(call macro_gds,$(PARTITION_MACROS)))
 
-# Abstract for the top: LEF and one timing view a corner, each corner in a
-# session of its own, from the routed partition
+# Abstract for the top: LEF and one timing view a mode and corner, each in a
+# session of its own, from the routed partition. The top's layout reads the
+# functional views. The shift views serve the hand-off.
 PARTITION_VIEWS := $(PNR_PART)/$(PARTITION).lef $(PNR_PART)/$(PARTITION)_slow_1p08V_125C.lib \
     $(PNR_PART)/$(PARTITION)_typ_1p20V_25C.lib $(PNR_PART)/$(PARTITION)_fast_1p32V_m40C.lib
-abstract-partition: $(PARTITION_VIEWS)
+PARTITION_SHIFT_VIEWS := $(PNR_PART)/$(PARTITION)_shift_slow_1p08V_125C.lib \
+    $(PNR_PART)/$(PARTITION)_shift_typ_1p20V_25C.lib $(PNR_PART)/$(PARTITION)_shift_fast_1p32V_m40C.lib
+abstract-partition: $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS)
 
 $(PNR_PART)/abstract.sha256: $(PNR_PART)/final.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/abstract.tcl)
 
 $(PARTITION_VIEWS) &: $(PNR_PART)/abstract.sha256
 	grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(PNR_PART)/abstract.sdc
-	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,slow)
-	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,typ)
-	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,fast)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,slow,,func)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,typ,,func)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract.sdc,fast,,func)
+
+$(PNR_PART)/abstract_shift.sha256: $(PNR_PART)/final.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_SHIFT_SDC) $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/abstract.tcl)
+
+$(PARTITION_SHIFT_VIEWS) &: $(PNR_PART)/abstract_shift.sha256
+	grep -v '^ *set_driving_cell' $(PARTITION_SHIFT_SDC) > $(PNR_PART)/abstract_shift.sdc
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract_shift.sdc,slow,,shift)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract_shift.sdc,typ,,shift)
+	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract_shift.sdc,fast,,shift)
 
 # top
 floorplan-top: $(PNR_TOP)/2_pdn.odb
@@ -325,7 +337,9 @@ doc/images/$(TOP)_routed.png: $(PNR_TOP)/final.odb
 # obstructions clipped to the outline, the outline as an OVERLAP shape.
 TOP_VIEWS := $(PNR_TOP)/$(TOP).lef $(PNR_TOP)/$(TOP)_slow_1p08V_125C.lib \
     $(PNR_TOP)/$(TOP)_typ_1p20V_25C.lib $(PNR_TOP)/$(TOP)_fast_1p32V_m40C.lib
-abstract-top: $(TOP_VIEWS)
+TOP_SHIFT_VIEWS := $(PNR_TOP)/$(TOP)_shift_slow_1p08V_125C.lib \
+    $(PNR_TOP)/$(TOP)_shift_typ_1p20V_25C.lib $(PNR_TOP)/$(TOP)_shift_fast_1p32V_m40C.lib
+abstract-top: $(TOP_VIEWS) $(TOP_SHIFT_VIEWS)
 
 $(PNR_TOP)/abstract.sha256: $(PNR_TOP)/final.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl \
@@ -333,11 +347,21 @@ $(PNR_TOP)/abstract.sha256: $(PNR_TOP)/final.odb FORCE
 
 $(TOP_VIEWS) &: $(PNR_TOP)/abstract.sha256
 	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(PNR_TOP)/abstract.sdc
-	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,slow)
-	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,typ)
-	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,fast)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,slow,,func)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,typ,,func)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract.sdc,fast,,func)
 	$(PYTHON) flow/lib/abstract_outline.py --lef $(PNR_TOP)/abstract/$(TOP).lef --def $(PNR_TOP)/final.def \
 	    --macro $(TOP) --out $(PNR_TOP)/$(TOP).lef
+
+$(PNR_TOP)/abstract_shift.sha256: $(PNR_TOP)/final.odb FORCE
+	$(call stamp,$@,$< $(PNR_PART)/$(PARTITION).lef $(PARTITION_SHIFT_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_LIB) \
+	    flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl)
+
+$(TOP_SHIFT_VIEWS) &: $(PNR_TOP)/abstract_shift.sha256
+	grep -v '^ *set_driving_cell' $(TOP_SHIFT_SDC) > $(PNR_TOP)/abstract_shift.sdc
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract_shift.sdc,slow,,shift)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract_shift.sdc,typ,,shift)
+	$(call pnr_stage,$(PNR_TOP),abstract,,$(PNR_TOP)/abstract_shift.sdc,fast,,shift)
 
 # Sign-off of every level, from synthesis to GDS, then the project's own
 # checks. Each step runs even when one before it fails, and the target

@@ -1,10 +1,11 @@
-# tpg_partition abstract and the timing view of one corner
+# tpg_partition abstract and the timing view of one mode and corner
 # The views come from the routed partition, with its extracted wires and
 # its tree's latency. The constraints come without set_driving_cell, which
 # would otherwise be counted into every arc of the view.
 source $::env(FLOW_DIR)/tpg_partition/setup.tcl
 
 set corner $::env(CORNER)
+set mode $::env(VIEW_MODE)
 array set view_name {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
@@ -23,8 +24,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
 }
-write_timing_model -library_name ${design}_$view_name($corner) \
-  $::env(BUILD_DIR)/${design}_$view_name($corner).lib
+
+# The functional views keep the plain names that the top's flow and
+# sign-off read. The shift views name their mode.
+if {$mode eq "func"} {
+  set view ${design}_$view_name($corner)
+} else {
+  set view ${design}_${mode}_$view_name($corner)
+}
+write_timing_model -library_name $view $::env(BUILD_DIR)/$view.lib
