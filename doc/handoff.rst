@@ -19,8 +19,9 @@ File                                   Contents
 ``LEVEL.gds``                          Layout, with the cells, memories and (at the top) the
                                        partitions merged in
 ``LEVEL.lef``                          Abstract: pins, supply pins and obstructions
-``LEVEL_CORNER.lib``                   Timing view at ``slow_1p08V_125C``, ``typ_1p20V_25C``
-                                       and ``fast_1p32V_m40C``
+``LEVEL_CORNER.lib``                   Timing view of the functional mode at ``slow_1p08V_125C``,
+                                       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``LEVEL_shift_CORNER.lib``             Timing view of the scan shift mode at the same corners
 ``LEVEL.v``                            Final netlist, without supply connections
 ``LEVEL.spef``                         Extracted wires of the final layout
 ``LEVEL.MODE.CORNER.sdc``              Constraints of the functional (``func``) and scan shift
@@ -71,21 +72,62 @@ nearly the same arrival.
 
 At the top, the functional mode holds ``scan_en``, ``test_mode`` and the scan
 inputs at 0. The shift mode holds ``scan_en`` and ``test_mode`` at 1, and the sample
-and downlink inputs at 0. The synchronizers' first stages
+inputs at 0. The downlink inputs get the shift budget instead of a constant,
+because a constant would hold the enables of the command FIFO's clock gates
+low and the timer would then leave those registers unclocked. The
+synchronizers' first stages
 (``u_reset_core.u_run_sync.meta`` and ``u_reset_dl.u_run_sync.meta``) are
 left untimed on purpose.
 
 Timing views and parasitics
 ---------------------------
 
-The Liberty views are written from the functional constraints only, so
-they describe the functional mode. The shift mode of a level is timed
-from its netlist and SPEF. The partition's views are the ones that the
-top's layout and its sign-off used. They were written without the
-partition's extracted wires (the router's extraction reaches its timer
-only with ``-for_timing``), so their clock tree delays are short of the
-routed partition's. The top's views count the top's own extracted wires,
-with the partitions by those views.
+Each level has one Liberty view for each mode and corner. A view is
+written from the routed level with its extracted wires and its clock tree,
+under the project's constraints of its mode without ``set_driving_cell``,
+and each corner is written in a session of its own. The top's views take
+the partitions by the partition's views of the same mode and corner.
+
+=============================  ===========  =================================================
+View                           Mode         Library name of the partition's slow view
+=============================  ===========  =================================================
+``LEVEL_CORNER.lib``           ``func``     ``tpg_partition_slow_1p08V_125C``
+``LEVEL_shift_CORNER.lib``     ``shift``    ``tpg_partition_shift_slow_1p08V_125C``
+=============================  ===========  =================================================
+
+The cell in both views is named after the level, so a timing session
+reads the views of the mode that it times and never both. The functional
+views of the partition are the ones that the top's layout and its
+sign-off used.
+
+A view follows the constraints of its mode. A port that the mode holds
+by case analysis has no arcs, and neither has a port that reaches no
+timed logic:
+
+* ``scan_en`` in every view, since each mode holds it constant (0 in
+  ``func``, 1 in ``shift``). Its change between shift and capture is not
+  timed by either mode.
+* ``scan_in`` of the top's functional views, and ``smp_data``, ``smp_mark``
+  and ``test_mode`` of the top's shift views.
+* ``test_mode`` of the partition, which no cell inside it reads.
+
+At the partition's boundary both modes give the same arcs. The scan
+inputs, ``rst_core_n`` and the other inputs have setup and hold arcs
+against ``clk_core`` in both, and the delays of the two views differ by
+less than 1 ps. In the top's shift views ``rst_core_n`` also reaches the
+trigger and readout outputs through the registers' asynchronous reset,
+because ``test_mode`` bypasses the reset synchronizers.
+
+The views' clock-to-output delays leave out the on-chip variation
+derates of the constraints, while their setup and hold arcs include them.
+A session that reads a view must therefore set the same derates
+(``set_timing_derate`` of 0.95 early and 1.05 late), as the constraint
+files here do. With them, the partition's shift view gave the setup and
+hold of ``scan_in[3]`` and the clock-to-output delay of ``scan_out[3]``
+within 2 ps of the partition's own timing at the slow corner (Hand-off
+timing record, View check). The view writer also leaves out exceptions
+given with ``-to`` or ``-through``, such as the top's ``set_max_delay``
+on its outputs, which the chip's own constraints must then give.
 
 The extraction rules that the flow uses (the flow platform's
 ``rcx_patterns.rules``, the kit's ``IHP_rcx_patterns.rules``) hold one

@@ -437,7 +437,8 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	    cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	    for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
-	        cp $(PNR_DIR)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	        cp $(PNR_DIR)/$$level/$${level}_$$corner.lib $(PNR_DIR)/$$level/$${level}_shift_$$corner.lib $(HANDOFF)/$$level/; \
+	    done; \
 	    cp $(PNR_DIR)/$$level/sdc/*.sdc $(HANDOFF)/$$level/; \
 	    cp $(PNR_DIR)/$$level/scan_chains.txt $(HANDOFF)/$$level/$$level.scan_chains.txt; \
 	done

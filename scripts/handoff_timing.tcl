@@ -15,12 +15,18 @@ array set sram_corner {
   fast_1p32V_m40C fast_1p32V_m55C
 }
 
-# Cells, memories and the partition's view
+# Cells and memories
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }
-read_liberty $handoff/$partition/${partition}_$corner.lib
+
+# The partition's view of the same mode
+if {$mode eq "func"} {
+  read_liberty $handoff/$partition/${partition}_$corner.lib
+} else {
+  read_liberty $handoff/$partition/${partition}_${mode}_$corner.lib
+}
 
 # Netlist, wires and constraints
 read_verilog $handoff/$top/$top.v
