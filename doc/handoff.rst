@@ -124,7 +124,8 @@ A session that reads a view must therefore set the same derates
 (``set_timing_derate`` of 0.95 early and 1.05 late), as the constraint
 files here do. With them, the partition's shift view gave the setup and
 hold of ``scan_in[3]`` and the clock-to-output delay of ``scan_out[3]``
-within 2 ps of the partition's own timing at the slow corner (Hand-off
+within 2 ps of the partition's own timing at the slow and fast corners,
+and the setup of ``rst_core_n`` 0.08 to 0.18 ns pessimistic (Hand-off
 timing record, View check). The view writer also leaves out exceptions
 given with ``-to`` or ``-through``, such as the top's ``set_max_delay``
 on its outputs, which the chip's own constraints must then give.
