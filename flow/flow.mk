@@ -378,6 +378,12 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Short excerpt of both levels' last sign-off reports for the run records
+.PHONY: signoff-excerpt
+signoff-excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json \
+	    --title "Sign-off excerpt" --out runs/signoff_excerpt.rst
+
 # Hand-off of both levels: GDS, LEF, Liberty views, netlist, SPEF, the
 # constraints of each mode and corner, the scan chains, and the approved
 # cell list with its script. Only a layout that its last sign-off run in
