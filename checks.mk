@@ -133,11 +133,20 @@ GATE_MUTANT_PROOFS := datapath_gate_test_enable
 mutant_proof = $(PYTHON) scripts/checks/mutant_proof.py $(1) --out $(2)
 gate_mutant_proof = $(PYTHON) scripts/checks/gate_mutant_proof.py $(1) --out $(2)
 
+# The proofs run side by side, one solver each.
 check-mutant-proofs:
-	status=0; for mutant in $(MUTANT_PROOFS); do \
-	    $(call mutant_proof,$$mutant,$(OWN_DIR)/mutant_proof/$$mutant) || status=1; done; \
+	mkdir -p $(OWN_DIR)/mutant_proof $(OWN_DIR)/gate_mutant_proof
+	status=0; jobs=""; \
+	for mutant in $(MUTANT_PROOFS); do \
+	    $(call mutant_proof,$$mutant,$(OWN_DIR)/mutant_proof/$$mutant) > $(OWN_DIR)/mutant_proof/$$mutant.log 2>&1 & \
+	    jobs="$$jobs $$!"; done; \
 	for mutant in $(GATE_MUTANT_PROOFS); do \
-	    $(call gate_mutant_proof,$$mutant,$(OWN_DIR)/gate_mutant_proof/$$mutant) || status=1; done; exit $$status
+	    $(call gate_mutant_proof,$$mutant,$(OWN_DIR)/gate_mutant_proof/$$mutant) > $(OWN_DIR)/gate_mutant_proof/$$mutant.log 2>&1 & \
+	    jobs="$$jobs $$!"; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(foreach mutant,$(MUTANT_PROOFS),$(OWN_DIR)/mutant_proof/$(mutant).log) \
+	    $(foreach mutant,$(GATE_MUTANT_PROOFS),$(OWN_DIR)/gate_mutant_proof/$(mutant).log); \
+	exit $$status
 
 # Each proof must find the trace of a mutant that the bench catches, and an
 # undecided proof, a time-out or a solver that does not run must fail
