@@ -161,6 +161,7 @@ $(PARTITION_SHIFT_VIEWS) &: $(PNR_PART)/abstract_shift.sha256
 	$(call pnr_stage,$(PNR_PART),abstract,,$(PNR_PART)/abstract_shift.sdc,fast,,shift)
 
 # top
+# Every stage of the top reads the partition's views, so each stamp holds them.
 floorplan-top: $(PNR_TOP)/2_pdn.odb
 place-top: $(PNR_TOP)/3_place.odb
 floorplan: floorplan-partition floorplan-top
@@ -173,14 +174,14 @@ $(PNR_TOP)/floorplan.sha256: $(SYNTH_TOP) $(PARTITION_VIEWS) $(DONT_USE) FORCE
 $(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/floorplan.sha256
 	$(call pnr_stage,$(PNR_TOP),floorplan,$(SYNTH_TOP),$(TOP_SDC))
 
-$(PNR_TOP)/pdn.sha256: $(PNR_TOP)/1_floorplan.odb FORCE
-	$(call stamp,$@,$< $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/pdn.tcl)
+$(PNR_TOP)/pdn.sha256: $(PNR_TOP)/1_floorplan.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/pdn.tcl)
 
 $(PNR_TOP)/2_pdn.odb: $(PNR_TOP)/pdn.sha256
 	$(call pnr_stage,$(PNR_TOP),pdn,,)
 
-$(PNR_TOP)/place.sha256: $(PNR_TOP)/2_pdn.odb FORCE
-	$(call stamp,$@,$< $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl \
+$(PNR_TOP)/place.sha256: $(PNR_TOP)/2_pdn.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl \
 	    flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl)
 
 $(PNR_TOP)/3_place.odb: $(PNR_TOP)/place.sha256
@@ -189,8 +190,8 @@ $(PNR_TOP)/3_place.odb: $(PNR_TOP)/place.sha256
 # Clock trees and hold repair of the top, balanced to the partitions' own
 clock-top: $(PNR_TOP)/4_cts.odb
 
-$(PNR_TOP)/clock.sha256: $(PNR_TOP)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl)
+$(PNR_TOP)/clock.sha256: $(PNR_TOP)/3_place.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl)
 
 $(PNR_TOP)/4_cts.odb: $(PNR_TOP)/clock.sha256
 	$(call pnr_stage,$(PNR_TOP),clock,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
@@ -265,8 +266,8 @@ $(PNR_TOP)/groute.sha256: $(PNR_TOP)/4_cts.odb FORCE
 $(PNR_TOP)/5_grt.odb: $(PNR_TOP)/groute.sha256
 	$(call pnr_stage,$(PNR_TOP),groute,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
 
-$(PNR_TOP)/droute.sha256: $(PNR_TOP)/5_grt.odb FORCE
-	$(call stamp,$@,$< $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/droute.tcl)
+$(PNR_TOP)/droute.sha256: $(PNR_TOP)/5_grt.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/droute.tcl)
 
 $(PNR_TOP)/6_route.odb: $(PNR_TOP)/droute.sha256
 	$(call pnr_stage,$(PNR_TOP),droute,,$(TOP_SDC))
@@ -281,8 +282,8 @@ $(PNR_TOP)/7_eco.odb: $(PNR_TOP)/eco.sha256
 	$(call pnr_stage,$(PNR_TOP),eco,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
 	$(call check_approved,$(PNR_TOP)/7_eco.v)
 
-$(PNR_TOP)/final.sha256: $(PNR_TOP)/7_eco.odb FORCE
-	$(call stamp,$@,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl)
+$(PNR_TOP)/final.sha256: $(PNR_TOP)/7_eco.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl)
 
 $(PNR_TOP)/final.odb: $(PNR_TOP)/final.sha256
 	$(call pnr_stage,$(PNR_TOP),final,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
