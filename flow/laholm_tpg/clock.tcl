@@ -32,10 +32,12 @@ foreach sram [concat [instances_of_master $frame_sram_64] [instances_of_master $
 }
 estimate_parasitics -placement
 
-# Hold at both corners, with margin for the SRAM inputs, then in shift
-# mode as well. Shift gets a smaller margin: its paths are register to
-# register on a 40 ns clock, and 0.1 ns there doubled the hold cells.
-repair_timing -hold -hold_margin 0.1
+# Hold at both corners, then in shift mode as well, with 0.03 ns of margin.
+# The frame memories' inputs need 0.1 ns, so their clock pins carry the
+# constraints' 0.05 ns of hold uncertainty plus 0.07 ns during the repair.
+# A margin of 0.1 ns on every path more than doubled the hold cells.
+set_macro_hold_uncertainty [list $frame_sram_64 $frame_sram_32] A_CLK [expr {0.05 + 0.07}]
+repair_timing -hold -hold_margin 0.03
 add_shift_mode $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 0.03
 repair_timing -setup

@@ -54,11 +54,12 @@ estimate_parasitics -global_routing
 
 # Repair on global routes
 # Hold keeps the clock stage's margins: 0.1 ns for the SRAM inputs in
-# functional mode, 0.03 ns on the shift paths.
+# functional mode, 0.03 ns elsewhere.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+set_macro_hold_uncertainty [list $frame_sram_64 $frame_sram_32] A_CLK [expr {0.05 + 0.07}]
+repair_timing -hold -hold_margin 0.03
 add_shift_mode $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -97,6 +97,17 @@ proc size_twin {net} {
   $twin swapMaster [[ord::get_db] findMaster $best_master]
 }
 
+# Sets the hold uncertainty at the given pin of each macro, which replaces
+# the clock's own there, so that a repair with a small margin gives these
+# macros' inputs a larger one.
+proc set_macro_hold_uncertainty {masters pin uncertainty} {
+  foreach master $masters {
+    foreach inst [instances_of_master $master] {
+      set_clock_uncertainty -hold $uncertainty [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -167,6 +178,7 @@ proc take_clock_early {inst pin lead_range} {
   }
   lassign $chosen net buffered
   set net [net_with_room $net]
+  set driver_arrival [clock_arrival [iterm_name [driver_iterm $net]]]
   if {$buffered} {
     add_clock_buffer $net $iterm "[$inst getName]_clock_delay"
   } else {
@@ -174,7 +186,34 @@ proc take_clock_early {inst pin lead_range} {
   }
   size_twin $net
   estimate_parasitics -placement
+  restore_driver $net $driver_arrival
   return [expr {$leaf - [clock_arrival [iterm_name $iterm]]}]
+}
+
+# The macro's pin and its wire slow the net's driver, and with it every
+# other branch below that net, which then skews against the rest of the
+# tree. The driver is sized for the output arrival nearest the one it had.
+proc restore_driver {net target} {
+  set driver [[driver_iterm $net] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+    return
+  }
+  set best 1e9
+  foreach drive {4 8 16} {
+    regsub {_\d+$} $master _$drive name
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set miss [expr {abs([clock_arrival [iterm_name [driver_iterm $net]]] - $target)}]
+    if {$miss < $best} {
+      set best $miss
+      set best_master $name
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  puts [format "%s: driver %s sized %s, %.3f ns from its arrival before the macro" \
+    [$net getName] [$driver getName] $best_master $best]
 }
 
 # A clock buffer of the smallest clock drive from a net to one pin, placed
