@@ -376,7 +376,7 @@ signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(PARTITION).toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Short excerpt of both levels' last sign-off reports for the run records
