@@ -11,71 +11,70 @@ constraints of that mode and corner. The shift sessions now read the
 partition's shift views (``tpg_partition_shift_CORNER.lib``), where they
 used to read its functional views.
 
-The folder was written by ``make handoff HANDOFF_UNSIGNED=1`` at commit
-``9d92d86`` from the final layouts in this build. Its manifest gives
-SIGNOFF PASS for the partition, whose report judged the same DEF and GDS.
-For the top, the build's last report (``build/signoff/laholm_tpg``) is of
-another layout by the DEF and GDS hashes, so the manifest says that the
-layout is not signed off, and the folder was written only because of
-``HANDOFF_UNSIGNED=1``.
+The folder was written by ``make handoff`` in the release build, from a
+clean checkout of ``f02d34e`` right after its ``make signoff``
+(``runs/release.rst``). Its manifest gives SIGNOFF PASS at both levels,
+from reports that judged the same DEF and GDS.
 
 Results
 -------
 
-Sign-off's figures come from
-``signoff run signoff/laholm_tpg.toml --only slack --out build/so_views``
-(signoff 1.6d), run on this build. Its recorded inputs match this build's
-final DEF of the top, the partition's functional views and both constraint
-files. That run passed all 45 slack items, with the verdict SIGNOFF
-PARTIAL because only the slack check ran. Sign-off takes the partition by
-its Liberty views too, not flat. Its setup figure is the lesser of the
-setup and output setup items.
+Sign-off's figures come from the top's report of that ``make signoff``
+run (signoff 1.6d), which takes the partition by its Liberty views too,
+not flat. Its setup figure is the lesser of the setup and output setup
+items, and its hold figure the lesser of hold and output hold.
 
 ==========================  ================  =================
 Mode, corner                Setup slack (ns)  Hold slack (ns)
                             hand-off / s-o    hand-off / s-o
 ==========================  ================  =================
-func, slow_1p08V_125C       +1.335 / +1.366   +0.335 / +0.385
-func, fast_1p32V_m40C       +3.165 / +3.192   +0.108 / +0.119
-shift, slow_1p08V_125C      +6.509 / +6.499   +0.313 / +0.344
-shift, fast_1p32V_m40C      +7.581 / +7.603   +0.092 / +0.097
+func, slow_1p08V_125C       +1.344 / +1.398   +0.305 / +0.352
+func, fast_1p32V_m40C       +3.140 / +3.178   +0.100 / +0.115
+shift, slow_1p08V_125C      +6.509 / +6.504   +0.277 / +0.307
+shift, fast_1p32V_m40C      +7.581 / +7.604   +0.068 / +0.069
 ==========================  ================  =================
 
-Every figure is met. The worst paths are the same on both sides but one:
+Every figure is met, and the worst paths are the same on both sides:
 
-* func, slow: setup from the high frame memory's ``A_DOUT[12]`` into
-  ``u_frame_path.u_buffer.read_data[76]``, hold from
-  ``u_frame_path.u_sorter.group_low[51]`` into ``group_low[34]``.
-* func, fast: setup from ``u_output_sync.sync`` to ``ro_data[11]``. For
-  hold the hand-off names the first stage of the read pointer's
-  synchronizer (``u_fifo.u_read_gray_sync.meta[2]``) into the scan input
-  of ``u_fifo.g_entry[0].word[27]``, and sign-off names
-  ``u_output_sync.sync`` into that of
-  ``u_frame_path.u_readout.reply_addr_q[3]``.
-* shift, both corners: setup from the FIFO word ``u_fifo.g_entry[6].word[20]``
-  into ``u_fifo.cmd_data[20]``, a clk_dl to clk_core crossing under its
-  8.3167 ns bound, and hold from ``scan_in[34]`` (slow) or ``scan_in[36]``
-  (fast) into the first flop of its chain.
+* func, slow: setup from the high frame memory's ``A_DOUT[30]`` into
+  ``u_frame_path.u_buffer.read_data[94]``, hold from
+  ``u_frame_path.u_sorter.energy_q[23]`` into the scan input of
+  ``u_regs.g_part[0].rdata_q[10]``.
+* func, fast: setup from ``u_output_sync.sync`` to the readout outputs
+  (``ro_data[11]`` in the hand-off, ``ro_first`` in sign-off), hold from
+  ``u_frame_path.u_sorter.energy_q[0]`` into the scan input of
+  ``u_frame_path.u_queue.store[6][19]``.
+* shift: setup from a FIFO word into ``u_fifo.cmd_data``, a clk_dl to
+  clk_core crossing under its 8.3167 ns bound, and hold from
+  ``scan_in[33]`` into the first flop of its chain.
 
-The largest gap is functional hold at the slow corner, 50 ps worse in
-the hand-off session. Elsewhere the hand-off is 5 to 31 ps worse than
-sign-off, but for shift setup at the slow corner, where it is 10 ps
-better.
+The largest gap is functional setup at the slow corner, 54 ps worse in the
+hand-off session. Elsewhere the hand-off is 1 to 47 ps worse than sign-off,
+but for shift setup at the slow corner, where it is 5 ps better.
 
 From the sessions::
 
-    handoff timing func slow_1p08V_125C setup 1.335 hold 0.335
-    handoff timing func fast_1p32V_m40C setup 3.165 hold 0.108
-    handoff timing shift slow_1p08V_125C setup 6.509 hold 0.313
-    handoff timing shift fast_1p32V_m40C setup 7.581 hold 0.092
-    worst setup path: u_fifo.g_entry[6].word[20]$_DFF_P_/Q to u_fifo.cmd_data[20]$_DFFE_PN0P_/D
+    handoff timing func slow_1p08V_125C setup 1.344 hold 0.305
+    handoff timing func fast_1p32V_m40C setup 3.140 hold 0.100
+    handoff timing shift slow_1p08V_125C setup 6.509 hold 0.277
+    handoff timing shift fast_1p32V_m40C setup 7.581 hold 0.068
+
+Each functional session left two endpoints unconstrained, the D pins of
+``u_reset_core.u_run_sync.meta`` and ``u_reset_dl.u_run_sync.meta``, the
+first stages of the reset release synchronizers, which the constraints
+leave untimed on purpose. Each shift session listed those two and the
+four partitions' ``rst_core_n`` pins, which are under the reset's
+``set_max_delay`` but have no clocked arrival (below). The command FIFO's
+registers, which earlier sessions left unclocked in shift mode, are timed
+now that the downlink inputs carry the shift budget (``runs/closure.rst``).
 
 Shift views against functional views
 ------------------------------------
 
-The shift sessions were run a second time on a copy of the folder in
-which the partition's shift views were replaced by its functional views.
-The figures did not move:
+On an earlier build (commit ``9d92d86``, with the top placed before the
+fixes of ``runs/closure.rst``), the shift sessions were run a second time on
+a copy of the folder in which the partition's shift views were replaced by
+its functional views. The figures did not move:
 
 ==========================  ======================  ======================
 Shift mode, corner          Functional views        Shift views
@@ -99,7 +98,8 @@ top's shift mode with the functional views.
 Unconstrained endpoints
 -----------------------
 
-``check_setup -unconstrained_endpoints`` listed these in each session:
+``check_setup -unconstrained_endpoints`` listed these in each session of
+the release build:
 
 =============================================  ======  ======  =======  =======
 Endpoint                                       func    func    shift    shift
@@ -123,7 +123,8 @@ synchronizer, and the port has no input delay, only the
 models the pin as a setup check against ``clk_core``, and in this
 ``sta`` the listing counts a setup check as constrained only where a
 clocked arrival reaches it, so an arrival bounded by a max delay alone
-is listed. ``report_checks`` times the four pins in the ``path delay`` group:
+is listed. ``report_checks`` times the four pins in the ``path delay`` group
+(figures of the earlier build of ``9d92d86``):
 
 ================  =================  =================
 Pin               slow_1p08V_125C    fast_1p32V_m40C
@@ -143,8 +144,10 @@ Sign-off's worst shift recovery, from ``rst_core_n`` into
 View check
 ----------
 
-One boundary path of each kind was timed through the partition's shift
-view and on the routed partition itself (``tests/cases/views``). The view
+On the earlier build of ``9d92d86``, one boundary path of each kind was
+timed through the partition's shift view and on the routed partition
+itself (``tests/cases/views``). The partition's layout and views are the
+same in the release build. The view
 went into a one-instance netlist in plain OpenSTA, with zero input
 transitions, the constraints' 0.010 pF output load and their derates.
 The routed partition was timed as its view is written, with the extracted
@@ -202,5 +205,4 @@ checked only for which ports have arcs. Their arcs from ``rst_core_n`` to
 the trigger and readout outputs and the exceptions that the view writer
 leaves out (it warns of those given with ``-to``, such as the top's
 ``set_max_delay`` on its outputs) were not compared with the top's own
-timing. The top's whole sign-off was not run here, and the hand-off of
-this layout is not signed off.
+timing.

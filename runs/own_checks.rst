@@ -9,18 +9,17 @@ Our own scripts in ``scripts/checks/`` measure these. ``make own-checks``
 runs them all on the final, routed database of each level, with one target
 each (table below), and ``make own-checks OWN_STAGE=4_cts`` runs the layout
 checks on the clock-tree stage instead.
-``make own-checks`` has since also run ``check-mutant-proofs``, the proofs
-of the mutants that sign-off's mutant check leaves as survivors, which the
+``make own-checks`` also runs ``check-mutant-proofs``, the proofs of the
+mutants that sign-off's mutant check leaves as survivors, which the
 sign-off records of both levels describe under Mutant survivors. They need
-only the RTL, and were not part of the runs below.
+only the RTL.
 
-We ran them first on the clock-tree databases (commit ``d895291``, TAIL_LEN
-5), then on the routed databases of commit ``633e917`` (TAIL_LEN 4), as
-described below. The latest run is the one that ``make signoff`` makes after
-both sign-off runs, at commit ``4742e32`` on the layouts rebuilt from a clean
-checkout at ``6e5b2d1``. Every check passed there, and every figure in the
-table below came out the same, except that flat timing read the whole
-sign-off runs' own extraction.
+We ran the checks first on the clock-tree databases (commit ``d895291``,
+TAIL_LEN 5), then on the routed databases of commit ``633e917`` (TAIL_LEN
+4), as the sections below describe. The latest run is the one that ``make
+signoff`` made in the release build, from a clean checkout of ``f02d34e``,
+after both whole sign-off runs. Every check passed there, with the figures
+of the table's release column. For the run on ``633e917``:
 Insertion delay and flat timing read sign-off's extraction. No whole sign-off
 run of those routed databases had finished, so we had sign-off extract each
 level alone (``signoff run signoff/NAME.toml --only parasitics --out
@@ -56,7 +55,7 @@ Results
 -------
 
 ==========================  ==================  =====================  =====================  ======
-Check (make target)         Target              Clock tree (TAIL 5)    Routed (TAIL 4)        Routed
+Check (make target)         Target              Clock tree (TAIL 5)    Release (``f02d34e``)  Result
 ==========================  ==================  =====================  =====================  ======
 Scan shift                  every chain, delay  8 and 39 chains, all   8 and 39 chains, all   pass
 (check-scan-shift)          equal to length     at their length        at their length
@@ -65,27 +64,32 @@ Unknown outputs             none after reset    0 of 900 cycles        0 of 900 
 Utilization                 53%                 53.0%                  52.9% (floorplan)      pass
 (check-utilization)
 Channels (check-channels)   at most 25 um       15.12 um (all three)   15.12 um (all three)   pass
-Hold-repair area            under 8% a level    2.17% and 6.20%        2.64% and 3.72%        pass
+Hold-repair area            under 8% a level    2.17% and 6.20%        2.64% and 7.24%        pass
 (check-hold-area)
-Insertion delay             at most 5.1 ns      2.064 ns               1.925 ns               pass
+Insertion delay             at most 5.1 ns      2.064 ns               1.953 ns               pass
 (check-insertion-delay)
-Approved list               no cell off it      24,169 and 13,943      53,825 and 107,517     pass
+Approved list               no cell off it      24,169 and 13,943      53,825 and 108,020     pass
 (check-approved-final)                          instances              instances
-Flat timing                 no negative slack   not run                setup +1.427 ns, hold  pass
-(check-flat-timing)                                                    +0.100 ns
-IR split (check-ir-split)   3% per rail         not run                VDD 0.18%, VSS 0.16%   pass     
+Flat timing                 no negative slack   not run                setup +1.393 ns, hold  pass
+(check-flat-timing)                                                    +0.102 ns
+IR split (check-ir-split)   3% per rail         not run                VDD 0.24%, VSS 0.18%   pass
 Clock-path slew             only if set         no limit set           no limit set           pass
 (check-clock-slew)
+Mutant proofs               survivors proved    not run                3 of 3 proved on Z3    pass
+(check-mutant-proofs)       unobservable
 ==========================  ==================  =====================  =====================  ======
 
-Partition and top figures are given in that order. The IR split needs the
-reports of whole sign-off runs, which the ``--only parasitics`` runs are not
-(``FAIL IR split: no IR-drop figure of the partition ...
-KeyError('ir_drop_pct')``). Its figures in the table come from the
-whole runs of ``make signoff`` at ``4742e32`` (partition 0.07% on both rails,
-top 0.11% on VDD and 0.09% on VSS). An earlier build's whole runs gave VDD
-0.14% and VSS 0.18%, described below. Without ``SIGNOFF_OUT``, ``make own-checks``
-reads the whole runs under ``build/signoff/``.
+Partition and top figures are given in that order. The release column is
+the own checks of the release build (``runs/release.rst``), which ``make
+signoff`` ran after both whole sign-off runs, so insertion delay, flat
+timing and the IR split read those runs' extraction and reports. The routed
+figures of the layouts signed off at ``4742e32`` were 2.64% and 3.72% of
+hold area, 1.925 ns of insertion delay, flat setup +1.427 ns and hold
++0.100 ns, and an IR split of 0.18% on VDD and 0.16% on VSS. The top's hold
+area rose to 8.12% once its placement and tree were built against the
+partition's views with wires, and the fix is described in
+``runs/closure.rst``. Without ``SIGNOFF_OUT``, ``make own-checks`` reads the
+whole runs under ``build/signoff/``.
 
 Scan shift
 ~~~~~~~~~~

@@ -19,3 +19,10 @@ signoff_partition_lost_entry,tpg_partition,signoff,6e5b2d1,4,not recorded,not re
 signoff_top_lost_entries,laholm_tpg,signoff,6e5b2d1,4,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,runs/signoff_top.rst,SIGNOFF FAIL on crossings (262 unlisted) and sdc (two pending rows no longer failed) and levels (the partition's structure fail). make signoff from a clean checkout with sign-off 1.6d.
 signoff_partition,tpg_partition,signoff,6e5b2d1,4,0.971,0.000,0.000,0.000,0,0,359224,runs/signoff_partition.rst,SIGNOFF PASS (28 checks) by make signoff at 4742e32 with sign-off 1.6d.
 signoff_top,laholm_tpg,signoff,6e5b2d1,4,1.467,0.000,0.000,0.000,0,0,252116,runs/signoff_top.rst,SIGNOFF PASS (30 checks) by make signoff at 4742e32 with sign-off 1.6d.
+signoff_partition_outline,tpg_partition,signoff,6e5b2d1,4,0.971,0.000,0.000,0.000,0,0,359224,runs/closure.rst,SIGNOFF PASS (30 checks) by make signoff at 2a15171 with the outline goal of the limits. Same layout and figures as signoff_partition.
+signoff_top_outline,laholm_tpg,signoff,6e5b2d1,4,1.467,0.000,0.000,0.000,0,0,252116,runs/closure.rst,SIGNOFF PASS (31 checks) by make signoff at 2a15171 with the outline goal; own checks all pass.
+signoff_top_stale_place,laholm_tpg,signoff,4c6133c,4,1.366,0.000,0.000,0.000,0,0,250824,runs/closure.rst,SIGNOFF FAIL on record alone by make signoff at 2a2b445 (timed endpoints 12963 to 13459 on purpose). Placement stale: made against the partition's old views.
+signoff_top_hold_area,laholm_tpg,signoff,f89fd67,4,1.395,0.000,0.000,0.000,0,0,262995,runs/closure.rst,SIGNOFF PASS from a clean checkout; own hold-area check FAIL at 8.12% (2258 hold buffers); release runs PASS.
+route_top_release,laholm_tpg,route,f02d34e,4,1.339,0.000,0.000,0.000,0,61,261493,runs/closure.rst,Release build. Router's own check: the 61 markers at the pins on the neighbour's edges. ECO stage changed nothing.
+signoff_partition_release,tpg_partition,signoff,f02d34e,4,0.971,0.000,0.000,0.000,0,0,359224,runs/release.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; release run PASS.
+signoff_top_release,laholm_tpg,signoff,f02d34e,4,1.398,0.000,0.000,0.000,0,0,261493,runs/release.rst,SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; own checks all pass; release run PASS.

@@ -3,19 +3,19 @@ laholm_tpg,bench_cycles_per_frame,3
 laholm_tpg,bench_latency_cycles,14
 laholm_tpg,bench_workload_end_ns,233746
 laholm_tpg,bench_workload_start_ns,173871
-laholm_tpg,cell_area_um2,252116
+laholm_tpg,cell_area_um2,261493
 laholm_tpg,core_area_um2,5.75928e+06
 laholm_tpg,die_area_um2,5.78404e+06
-laholm_tpg,excepted_endpoints,4262
+laholm_tpg,excepted_endpoints,4320
 laholm_tpg,exceptions,20
-laholm_tpg,hold_slack_ns,0.065799
+laholm_tpg,hold_slack_ns,0.068576
 laholm_tpg,max_delays_ns,72.475
 laholm_tpg,period_ns,8.3167
-laholm_tpg,power_mw,156.398
-laholm_tpg,setup_slack_ns,1.46654
+laholm_tpg,power_mw,156.804
+laholm_tpg,setup_slack_ns,1.39827
 laholm_tpg,synth_cells,10163
-laholm_tpg,timed_endpoints,12963
-laholm_tpg,wire_length_um,934330
+laholm_tpg,timed_endpoints,13459
+laholm_tpg,wire_length_um,927366
 tpg_partition,bench_cycles_per_frame,3
 tpg_partition,bench_latency_cycles,14
 tpg_partition,bench_workload_end_ns,233746

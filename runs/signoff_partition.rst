@@ -1,15 +1,19 @@
 Partition sign-off
 ==================
 
-``make signoff`` at commit ``4742e32`` ran one whole ``signoff run`` of
-``tpg_partition`` on the routed layout of ``runs/route_partition.rst`` (RTL
-``26c8974``, TAIL_LEN 4), rebuilt by the same target from a clean checkout at
-``6e5b2d1``. It gave SIGNOFF PASS: 28 checks passed, and frozen, rebuilt,
-levels, goals and faults had nothing to judge. It took 9 minutes, most of it
-in drc, with sign-off version 1.6d, and was made with ``--record``, which
-wrote the partition's rows of ``runs/signoff.csv``. The same layout had
-passed under the previous version of the command, and the TAIL_LEN 5 layout
-(RTL ``5114a26``) had passed too.
+The release build ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``f02d34e`` (RTL ``26c8974``, TAIL_LEN 4), which rebuilt
+the partition from synthesis to GDS, the post-route ECO stage included (it
+changed nothing), and ran one whole ``signoff run`` of ``tpg_partition``. It
+gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and
+record (which wrote the partition's rows of ``runs/signoff.csv``) had nothing
+to judge. The sign-off command was version 1.6d. The partition's layout is
+the one of ``runs/route_partition.rst`` and has not changed since: its final
+DEF has kept the SHA-256 ``29117f6435ca`` through every build since
+``6e5b2d1``, and ``make signoff`` at ``4742e32``, at ``2a15171`` and at
+``2a2b445`` gave the same figures. The TAIL_LEN 5 layout (RTL ``5114a26``)
+had passed too. ``runs/release.rst`` has the whole sequence, and
+``runs/signoff_excerpt.rst`` the verdicts, goals and worst paths.
 
 The configuration is the committed ``signoff/tpg_partition.toml``: the port
 budgets (half the core cycle,
@@ -37,7 +41,7 @@ Static IR drop                               0.070% (limit 2.0%)
 Power, workload at typical                   34.94 mW (SRAMs 9.5 mW)
 Coverage, lines / branches                   100% (265) / 100% (135)
 Mutants, all / control                       93.3% (28 of 30) / 100% (20 of 20)
-Die                                          1514.88 x 514.08 um, 0.779 mm2
+Die                                          1514.88 x 514.08 um, 778,770 um2 (goal at most 778,800)
 Placed cells, cell area                      22,473, 359,224 um2
 Utilization (cells and SRAMs over the core)  60.1%
 ===========================================  ======================

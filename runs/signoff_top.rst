@@ -1,20 +1,23 @@
 Top sign-off
 ============
 
-``make signoff`` at commit ``4742e32`` (layouts from RTL ``26c8974``,
-TAIL_LEN 4, built by the same target from a clean checkout at ``6e5b2d1``)
-ran one whole ``signoff run`` of each level with ``--record``, partition first,
-and then the project's own checks. The top gave SIGNOFF PASS: 30 checks
-passed, and frozen, rebuilt and faults had nothing to judge. The levels check
-read the partition's PASS from its own run. The target ended with exit status
-0 after 1,171 s, of which the top's run took 11 minutes, most of it in drc.
-The sign-off command was version 1.6d.
+The release build ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``f02d34e`` (RTL ``26c8974``, TAIL_LEN 4). It rebuilt both
+levels from synthesis to GDS, the post-route ECO stage included, ran one
+whole ``signoff run`` of each level with ``--record``, partition first, and
+then the project's own checks. The top gave SIGNOFF PASS: 30 checks passed,
+and frozen, rebuilt, faults and record (which wrote the figures to
+``runs/signoff.csv``) had nothing to judge. The levels check read the
+partition's PASS from its own run. The sign-off command was version 1.6d.
+``runs/release.rst`` has the whole sequence, and ``runs/signoff_excerpt.rst``
+the verdicts, goals and worst paths as the reports give them.
 
 The configuration is the committed ``signoff/laholm_tpg.toml``: the command
 FIFO's crossings (Gray pointers and flags through two-flop synchronizers, the
 FIFO words qualified by the synchronized write pointer, and both reset ports
 into release synchronizers only), scan as inserted at layout with ``scan_en``
-and ``test_mode`` held low, the power window of the workload run, and the
+and ``test_mode`` held low, the shift budget of the downlink inputs
+(``runs/closure.rst``), the power window of the workload run, and the
 coverage exclusions with their reasons.
 
 Results
@@ -23,45 +26,30 @@ Results
 ===========================================  ==========================
 Figure                                       Value
 ===========================================  ==========================
-Setup slack, func slow / typ / fast (ns)     +1.467 / +3.077 / +3.649
-Hold slack, func slow / typ / fast (ns)      +0.354 / +0.196 / +0.113
-Setup slack, shift slow / typ / fast (ns)    +7.487 / +7.808 / +7.988
-Hold slack, shift slow / typ / fast (ns)     +0.205 / +0.115 / +0.066
+Setup slack, func slow / typ / fast (ns)     +1.398 / +2.737 / +3.178
+Hold slack, func slow / typ / fast (ns)      +0.352 / +0.213 / +0.115
+Setup slack, shift slow / typ / fast (ns)    +6.504 / +7.198 / +7.604
+Hold slack, shift slow / typ / fast (ns)     +0.307 / +0.157 / +0.069
 Total negative slack                         0 in every mode and corner
-Clock latency clk_core, slow (ns)            mean 1.541, port skew 0.228 (limit 0.5)
-Clock slew at typical                        53.5 ps (limit 150)
-Router violations, opens, shorts             0, 0, 0
+Clock latency clk_core, slow (ns)            mean 1.585, port skew 0.138 (limit 0.5)
+Clock slew at typical                        55.1 ps (limit 150)
+Timed and excepted endpoints                 13,459 and 4,320
 DRC markers (862 rules), LVS                 0, pass
-Static IR drop, VDD / VSS                    0.112% / 0.087% (limit 1.0%)
-Power, workload at typical                   156.4 mW (partitions 4 x 34.94 mW)
+Static IR drop, VDD / VSS                    0.173% / 0.113% (limit 1.0%)
+Power, workload at typical                   156.8 mW (partitions 4 x 34.94 mW)
 Coverage, lines / branches                   100% (789) / 100% (353)
 Mutants, all / control                       96.7% (29 of 30) / 100% (20 of 20)
-Die                                          2742.24 x 2109.24 um bounding, 5.784 mm2
-Top's own placed cells, cell area            13,917, 252,116 um2
+Die                                          2742.24 x 2109.24 um bounding, 5,784,042 um2 (goal at most 5,784,100)
+Top's own placed cells, cell area            15,024, 261,493 um2
 Synthesized cells, without buffers and ties  10,163, 9,733 (26,000 planned)
 ===========================================  ==========================
 
-The worst setup path in functional mode is the read of the low frame memory
-into ``u_frame_path.u_buffer.read_data``, at +1.467 ns. The worst hold is in
-shift mode at the fast corner, from ``u_part2``'s scan output to
-``scan_out[22]``, at +0.066 ns. The slacks count the partitions by their
-Liberty views, not flat. The project's flat timing through both levels is in
-``runs/own_checks.rst``.
-
-From the run::
-
-    PASS  crossings    5 of 5 items passed, 25 s
-    PASS  slack        45 of 45 items passed, 33 s
-    PASS  sdc          21 of 21 items passed, 56 s
-    PASS  coverage     12 of 12 items passed, 73 s
-    PASS  mutants      2 of 2 items passed, 249 s
-            note: survivor 16 (all): rtl/clock_gate.v:9: u_part0.g_lane[0].u_lane.u_regs.g_bank[0].u_bank_gate.test_enable inverted at pin SCE of u_part3.g_lane[1].u_lane.u_datapath_gate.u_cell
-    PASS  lvs          12 of 12 items passed, 340 s
-    PASS  drc          3 of 3 items passed, 613 s
-            note: density was not checked
-    PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PASS laholm_tpg: 30 passed; not applicable: frozen, rebuilt, faults, record
+The worst setup path in functional mode is the read of the high frame
+memory into ``u_frame_path.u_buffer.read_data``, at +1.398 ns. The worst
+hold is in shift mode at the fast corner, from ``scan_in[33]`` into
+``u_frame_path.u_sorter.energy_q[6]``, at +0.069 ns. The slacks count the
+partitions by their Liberty views, not flat. The project's flat timing
+through both levels is in ``runs/own_checks.rst``.
 
 Earlier runs
 ------------
@@ -75,10 +63,20 @@ three checks: crossings (the configuration had lost its ``[[crossing]]``
 entries, so 262 crossings were unlisted), sdc (the two pending rows no longer
 failed and had to be removed), and levels, because the partition's run had
 failed structure on its unread ``test_mode`` port, which its configuration
-no longer listed. The entries were put back at ``45e9761``, and the run above
-passed. In ``runs/runs.csv`` the first run is ``signoff_top_untimed_scan``
-and the next ``signoff_top_lost_entries``. The run of the TAIL_LEN 5 layout,
-which failed sdc on the same two ports, is ``signoff_top_tail5``.
+no longer listed. The entries were put back at ``45e9761``, and ``make
+signoff`` at ``4742e32`` passed (setup +1.467 ns, hold +0.066 ns, run
+``signoff_top`` in ``runs/runs.csv``). In ``runs/runs.csv`` the first run is
+``signoff_top_untimed_scan`` and the next ``signoff_top_lost_entries``. The
+run of the TAIL_LEN 5 layout, which failed sdc on the same two ports, is
+``signoff_top_tail5``.
+
+Three more whole runs led to the release (``runs/closure.rst``). At
+``2a15171`` the layouts of ``4742e32`` passed again with the outline goal.
+At ``2a2b445``, with the partition's views timed on their wires and the
+downlink inputs timed in shift mode, every check passed but record, whose
+recorded endpoint counts had moved on purpose. The clean build of
+``f89fd67`` gave SIGNOFF PASS at both levels, but the project's hold-area
+check failed at the top (8.12%), which ``12c1d57`` mended.
 
 The sdc misses
 ~~~~~~~~~~~~~~
@@ -96,7 +94,10 @@ OpenROAD on the final DEF showed the same: the gate's ``GCLK`` at logic 0
 with ``GATE`` at 0 and ``SCE`` at 1. Setting the case analysis on the
 functional inputs before the ``at_mean_arrival`` calls in the shift
 constraints makes it pick a register that the clock reaches, and that is the
-fix made at ``6e5b2d1``. The layout has no part in it.
+fix made at ``6e5b2d1``. The layout has no part in it. The same mechanism
+left the FIFO's registers untimed in shift mode, so the shift constraints
+no longer hold ``dl_data`` at 0 and give it the shift budget instead
+(``runs/closure.rst``).
 
 Strict antenna deck
 ~~~~~~~~~~~~~~~~~~~
