@@ -26,8 +26,9 @@ View          Content
 GDS           top layout with the four partitions and the SRAMs merged in
 LEF           abstract of the top: the L as an OVERLAP shape, pins, supply
               straps and obstructions
-Liberty       timing model of each level at the slow (1.08 V, 125 C), typical
-              (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+Liberty       timing model of each level for the ``func`` and the ``shift``
+              mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+              fast (1.32 V, -40 C) corners
 Netlist       final Verilog netlist of the top and of the partition, with the
               scan chains stitched
 SPEF          extracted parasitics of the top and of the partition, one
@@ -116,12 +117,13 @@ clock pin). At the smallest input transition of their tables they are:
 ==========  ==================  ==================  ==================
 Clock       slow, max / min     typical, max / min  fast, max / min
 ==========  ==================  ==================  ==================
-clk_core    1.594 / 0.806 ns    1.035 / 0.526 ns    0.711 / 0.366 ns
-clk_dl      0.738 / 0.624 ns    0.483 / 0.407 ns    0.332 / 0.285 ns
+clk_core    1.559 / 0.698 ns    1.019 / 0.455 ns    0.701 / 0.316 ns
+clk_dl      0.749 / 0.599 ns    0.490 / 0.396 ns    0.337 / 0.278 ns
 ==========  ==================  ==================  ==================
 
-The spread of ``clk_core`` is that between the top's own registers and the
-partitions' registers, whose trees start at the partition pins. The
+The spread of ``clk_core`` comes mostly from the frame memories, whose
+clocks are taken 0.6 to 0.8 ns ahead of their port registers to give their
+inputs hold margin. The
 specification holds the insertion delay through the hierarchy under 5.1 ns
 at the slow corner, and the project's own check measures it on sign-off's
 extraction (``runs/own_checks.rst``).
@@ -212,7 +214,13 @@ Chains          Flops   Notes
 The longest chain has 322 flops, within the specification's 400.
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
-25 MHz. ``test_mode`` hands the domain resets to the reset ports, so the tester
+25 MHz. Both modes hold ``scan_en`` constant, so its change between shift
+and capture is not timed by the constraints, and the Liberty views have no
+arcs for it. Timed once with ``scan_en`` free in shift mode at the slow
+corner (``runs/release.rst``), it reached the last scan flop 5.5 ns after
+the port, so a change within the shift budget of 10 ns after an edge meets
+the next 40 ns edge with 23.7 ns to spare. The tester must change it no
+later than that. ``test_mode`` hands the domain resets to the reset ports, so the tester
 holds ``rst_core_n`` and ``rst_dl_n`` high during shift and capture. Capture
 uses the functional clocks with ``scan_en`` low. In functional operation
 ``scan_en`` and ``test_mode`` are held low.

@@ -172,9 +172,10 @@ is corrected and reported. The design is never padded or cut to meet it.
 As built, TAIL_LEN is 4, the length nearest 85,000 in that table
 (``runs/synthesis.rst``). Every length lands above it: the partition
 synthesizes to 19,079 cells at TAIL_LEN 4 against the 16,200 planned for its
-logic. The routed layouts hold 22,473 cells a partition and 13,917 at the top,
-fill cells and macros aside, so the chip has 103,809 placed cells. The
-planned size is corrected to that count, and nothing is padded or cut.
+logic. The routed layouts of release 1.0 hold 22,473 cells a partition and
+15,024 at the top, fill cells and macros aside, so the chip has 104,916
+placed cells. The planned size is corrected to that count, and nothing is
+padded or cut.
 
 Floorplan
 ---------
@@ -273,8 +274,7 @@ clock tree, SRAM-pin hold repair and ties are reserved at the size of a
 ``sg13g2_buf_2`` (16,330 um2), so A_cells = 343,220 um2 and A_p = 765,739 um2.
 The quadratic then gives h = 510.8 um, and ``flow/outline.tcl`` rounds it as
 above. The figures below are the ones that the floorplans of both levels
-were built with in the layout run of commit ``6e5b2d1`` (``make signoff``,
-recorded in ``runs/``):
+were built with from commit ``6e5b2d1`` on, release 1.0 included:
 
 ================================  ===================
 Size                              Value
