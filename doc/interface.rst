@@ -387,7 +387,12 @@ Address  Name          Type  Reset     Content
 8'h0B    COLLISIONS    RO    0         fast commands dropped, saturates
 8'h0C    CLEAR         WO              clears 8'h06 to 8'h0B and sticky bits
 8'h0D    CROSSING      RO              current crossing number
+8'h0E    HIT_SELECT    RW    0         release 1.1: channel of HIT_COUNT in bits 4..0
+8'h0F    HIT_COUNT     RO    0         release 1.1: frames with the selected hit bit, saturates
 =======  ============  ====  ========  ===================================================
+
+In release 1.0, 8'h0E and 8'h0F are unmapped: writes are ignored and reads
+return 0. The hit counter below describes release 1.1.
 
 A write to TRIG_LATENCY or WINDOW that would leave L outside its bounds, or to
 CMD_OFFSET with the value 3, is refused: the register keeps its value,
@@ -398,6 +403,46 @@ the cycle of a CLEAR is kept.
 
 STATUS bits: 1..0 phase of the last fast command's arrival, 2 input stage
 locked, 3 mark error seen, 4 write refused, 5 command collision.
+
+Hit counter (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HIT_COUNT gives the hit rate of one channel without reading frames out, for
+threshold scans and searches for hot channels. HIT_SELECT bits 4..0 name the
+channel c (0 to 23), and HIT_COUNT counts the trigger frames whose hit-map
+bit c (frame bit 60+c) is set. Values 24 to 31 select no channel, and
+HIT_COUNT then stays where it is. HIT_SELECT reads back bits 4..0, and bits
+15..5 read 0. Writes to HIT_COUNT are ignored, and no write to either
+register is refused.
+
+A frame is counted at the ``clk_core`` edge that puts its word 0 on
+``trg_data``, so in cycle f, with ``trg_first`` high, HIT_COUNT already
+includes that frame. The count stops at 16'hFFFF and stays there until it is
+zeroed. Only frames that are sent are counted, so nothing is counted while
+the input stage is unlocked or the core is in reset.
+
+For a command that arrives in cycle a (the timing table above):
+
+- A write to HIT_SELECT sets the channel and zeroes HIT_COUNT at edge a+2.
+  The frame whose word 0 is on ``trg_data`` in cycle a+2 is not counted. The
+  first frame counted for the new channel is the one whose word 0 is on
+  ``trg_data`` in cycle a+3. A write of the value already held zeroes the
+  count too.
+- CLEAR zeroes HIT_COUNT at edge a+2 with the rule of the other counters: the
+  frame whose word 0 is on ``trg_data`` in cycle a+2 is kept, so HIT_COUNT
+  is 1 after edge a+2 if that frame has the selected bit set, and 0
+  otherwise.
+- A read of HIT_COUNT returns its value in cycle a+1. A frame whose word 0
+  is on ``trg_data`` in cycle a+1 or earlier is included, and one whose word
+  0 comes in cycle a+2, the edge at which the reply is loaded, is not. A read
+  of HIT_SELECT returns the channel held in cycle a+1.
+- A core reset sets both registers to 0, so channel 0 is counted from the
+  first frame after a core reset.
+
+For example, a write of 5 to HIT_SELECT that arrives in cycle 1000, and a
+read of HIT_COUNT that arrives in cycle 1120, with no CLEAR between them:
+the reply holds the number of frames with hit-map bit 5 set whose word 0 is
+on ``trg_data`` in cycles 1003 to 1121.
 
 Partition registers, per lane at base ``8'h00`` (lane 0) or ``8'h80``
 (lane 1):
