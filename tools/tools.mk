@@ -10,16 +10,17 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 # the router's session for one flow script, which ends with the script
 PNR ?= $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-# synthesis of one run: folder, top, constraints, macros, black boxes, parameters
+# synthesis of one run: folder, top, constraints, macros, black boxes, parameters,
+# and for a source other than the released RTL its folder and the file that marks it ready
 define synth_run
-$(1)/inputs.sha256: $(RTL_REVISION) $(APPROVED_CELLS) FORCE
+$(1)/inputs.sha256: $(or $(8),$(RTL_REVISION)) $(APPROVED_CELLS) FORCE
 	test -n "$(GATESYN_VERSION)"
-	$$(call stamp,$$@,$(RTL_DIR) $(3) tools/synth.tcl $(SIGNOFF_SDC) $(DONT_USE) $(STDCELL_LIB_SLOW) \
+	$$(call stamp,$$@,$(or $(7),$(RTL_DIR)) $(3) tools/synth.tcl $(SIGNOFF_SDC) $(DONT_USE) $(STDCELL_LIB_SLOW) \
 	    $(call macro_lib_slow,$(4)) $(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(4))) \
 	    --text "$(GATESYN_VERSION)" --text "top=$(2) blackboxes=$(5) parameters=$(6)"
 
 $(1)/synth.v: $(1)/inputs.sha256
-	$(GATESYN) tools/synth.tcl out $(1) threads $(SYNTH_THREADS) top $(2) rtl $(RTL_DIR) sdc $(3) \
+	$(GATESYN) tools/synth.tcl out $(1) threads $(SYNTH_THREADS) top $(2) rtl $(or $(7),$(RTL_DIR)) sdc $(3) \
 	    liberty "$(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(4))" \
 	    lef "$(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(4))" \
 	    dont_use $(DONT_USE) blackboxes "$(5)" parameters "$(6)" > $(1)/synth.log 2>&1
