@@ -27,3 +27,12 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	    patch -d $(ECO_SRC) -p1 -F 0 -s --no-backup-if-mismatch -r - < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# Synthesis of the patched top and of the patch alone
+ECO_PATCH_DIR := eco/netlist
+include tools/eco.mk
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/$(TOP)/synth.v $(ECO)/synth/patch/synth.v $(APPROVED_CELLS)
+	$(call check_approved,$(ECO)/synth/$(TOP)/synth.v)
+	$(call check_approved,$(ECO)/synth/patch/synth.v)
