@@ -36,3 +36,41 @@ include tools/eco.mk
 eco-synth: $(ECO)/synth/$(TOP)/synth.v $(ECO)/synth/patch/synth.v $(APPROVED_CELLS)
 	$(call check_approved,$(ECO)/synth/$(TOP)/synth.v)
 	$(call check_approved,$(ECO)/synth/patch/synth.v)
+
+# The ECO stage on the released top's database after its post-route repair,
+# then the final database and GDS. The partition stays release 1.0's.
+ECO_PNR := $(ECO)/pnr/$(TOP)
+ECO_PATCH_TCL := $(ECO)/synth/patch/patch.tcl
+ECO_SCAN_ANCHOR := u_regs.reply_top_data[4]$$_DFFE_PP0P_
+
+.PHONY: eco-layout eco-gds
+
+$(ECO_PATCH_TCL): $(ECO)/synth/patch/synth.v flow/lib/patch_netlist.py
+	$(PYTHON) flow/lib/patch_netlist.py $< --top hit_counter_patch --out $@
+
+$(ECO_PNR)/hit.sha256: $(PNR_TOP)/7_eco.odb $(ECO_PATCH_TCL) $(PARTITION_VIEWS) $(APPROVED_CELLS) FORCE
+	mkdir -p $(@D)
+	$(call stamp,$@,$< $(PNR_TOP)/6_route_drc.rpt $(ECO_PATCH_TCL) $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/eco.tcl \
+	    flow/lib/netlist_patch.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/hit_counter.tcl) --text "$(ECO_SCAN_ANCHOR)"
+
+$(ECO_PNR)/8_hit.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_PNR)/8_hit.odb: export RELEASED_DB = $(PNR_TOP)/7_eco.odb
+$(ECO_PNR)/8_hit.odb: export PATCH_TCL = $(ECO_PATCH_TCL)
+$(ECO_PNR)/8_hit.odb: export RELEASED_DRC = $(PNR_TOP)/6_route_drc.rpt
+$(ECO_PNR)/8_hit.odb: export SCAN_ANCHOR = $(ECO_SCAN_ANCHOR)
+$(ECO_PNR)/8_hit.odb: $(ECO_PNR)/hit.sha256
+	$(call pnr_stage,$(ECO_PNR),hit_counter,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+	$(call check_approved,$(ECO_PNR)/8_hit.v)
+
+$(ECO_PNR)/final.sha256: $(ECO_PNR)/8_hit.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/hit_final.tcl)
+
+$(ECO_PNR)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_PNR)/final.odb: $(ECO_PNR)/final.sha256
+	$(call pnr_stage,$(ECO_PNR),hit_final,,$(TOP_SDC),,$(TOP_SHIFT_SDC))
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb $(PNR_PART)/final.gds flow/lib/stream_gds.py
+	$(call stream_gds,$(TOP),$(ECO_PNR)/final.def,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
+
+eco-layout: $(ECO_PNR)/final.odb
+eco-gds: $(ECO_PNR)/final.gds

@@ -6,8 +6,32 @@ design = "eco/design.json"
 
 [files]
 synth = "build/eco/synth/laholm_tpg/synth.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
+def = "build/eco/pnr/laholm_tpg/final.def"
+gds = "build/eco/pnr/laholm_tpg/final.gds"
+
+# The released top after its post-route repair is the ECO's start. New
+# cells go into free rows, where fill is taken out and placed again; the
+# placement check leaves fill aside, so it needs no exception.
+[frozen]
+start = "build/pnr/laholm_tpg/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Targets of the ECO plan (doc/eco_plan.rst, Sign-off configuration and targets)
+[[goal]]
+figure = "cells_added"
+max = 350
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
