@@ -30,7 +30,6 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 
 # Synthesis of the patched top and of the patch alone
 ECO_PATCH_DIR := eco/netlist
-include tools/eco.mk
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/$(TOP)/synth.v $(ECO)/synth/patch/synth.v $(APPROVED_CELLS)
@@ -74,3 +73,67 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb $(PNR_PART)/final.gds flow/lib/stream
 
 eco-layout: $(ECO_PNR)/final.odb
 eco-gds: $(ECO_PNR)/final.gds
+
+# Own checks on the ECO's top, beside release 1.0's partition
+ECO_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco
+ECO_OWN := $(OWN_DIR)/eco
+ECO_NETLIST := $(ECO_OWN)/netlist/$(TOP).final.v
+
+.PHONY: test-eco-checks eco-own-checks eco-check-scan-shift eco-check-reset-x eco-check-hold-area eco-check-insertion-delay \
+        eco-check-approved eco-check-flat-timing eco-check-ir-split eco-check-clock-cells
+
+eco-own-checks: eco-check-scan-shift eco-check-reset-x eco-check-hold-area eco-check-insertion-delay \
+    eco-check-approved eco-check-flat-timing eco-check-ir-split eco-check-clock-cells equiv-eco test-eco-checks
+
+$(ECO_NETLIST): FORCE
+	test -f $(ECO_PNR)/final.odb || { echo "FAIL no final database of the ECO"; exit 1; }
+	mkdir -p $(@D)
+	DATABASE=$(ECO_PNR)/final.odb NETLIST=$@ $(CHECK_PNR) scripts/checks/write_netlist.tcl \
+	    > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+eco-check-scan-shift: $(ECO_NETLIST) $(OWN_NETLIST_PARTITION)
+	$(call scan_shift,$(TOP),39,$^,$(PARTITION_MACROS) $(TOP_MACROS),$(ECO_OWN)/scan_shift)
+
+eco-check-reset-x: $(ECO_SRC)/applied
+	$(PYTHON) scripts/checks/reset_x.py --design eco/design.json --simulator "$(CHECK_SIM)" \
+	    $(foreach model,$(RESET_X_MODELS),--model $(model)) --out $(ECO_OWN)/reset_x
+
+eco-check-hold-area:
+	$(call own_pnr,$(ECO_OWN)/hold_area_top.log,DATABASE=$(ECO_PNR)/final.odb,scripts/checks/hold_area.tcl)
+
+eco-check-insertion-delay:
+	$(call own_pnr,$(ECO_OWN)/insertion_delay/partition.log,$(call insertion_delay,partition,$(OWN_PNR)/$(PARTITION)/final.odb,$(PARTITION_SDC),$(call slow_libs,$(PARTITION_MACROS)),$(SIGNOFF_OUT)/$(PARTITION)/parasitics/$(SLOW_CORNER).spef,$(ECO_OWN)/insertion_delay/partition_latency.txt),scripts/checks/insertion_delay.tcl)
+	$(call own_pnr,$(ECO_OWN)/insertion_delay/top.log,$(call insertion_delay,top,$(ECO_PNR)/final.odb,$(TOP_SDC),$(call slow_libs,$(TOP_MACROS)) $(OWN_PNR)/$(PARTITION)/$(PARTITION)_slow_1p08V_125C.lib,$(ECO_SIGNOFF)/parasitics/$(SLOW_CORNER).spef,$(ECO_OWN)/insertion_delay/partition_latency.txt),scripts/checks/insertion_delay.tcl)
+
+eco-check-approved: $(ECO_NETLIST) $(APPROVED_CELLS)
+	$(call check_approved,$(ECO_NETLIST))
+
+eco-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing OWN_DIR=$(ECO_OWN) FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	    FLAT_TOP_SPEF='$(ECO_SIGNOFF)/parasitics/$$$$corner.spef'
+
+eco-check-ir-split:
+	$(PYTHON) scripts/checks/ir_split.py --partition $(SIGNOFF_OUT)/$(PARTITION)/report.json --top $(ECO_SIGNOFF)/report.json
+
+eco-check-clock-cells:
+	$(call own_pnr,$(ECO_OWN)/clock_cells.log,FLOW_DIR=flow DATABASE=$(ECO_PNR)/final.odb,scripts/checks/clock_cells.tcl)
+
+# The ECO's own checks on bad inputs: a changed gate for the equivalence
+# run, a weak clock buffer for the clock cell check
+test-eco-checks: test-equiv-eco
+	mkdir -p $(ECO_OWN)/tests
+	sed -f tests/cases/eco/clock_buffer_weak.sed $(ECO_PNR)/final.def > $(ECO_OWN)/tests/clock_buffer_weak.def
+	! cmp -s $(ECO_PNR)/final.def $(ECO_OWN)/tests/clock_buffer_weak.def
+	! FLOW_DIR=flow DATABASE=$(ECO_OWN)/tests/clock_buffer_weak.def \
+	    LEFS="$(OWN_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
+	    $(CHECK_PNR) scripts/checks/clock_cells.tcl > $(ECO_OWN)/tests/clock_buffer_weak.log 2>&1
+	grep -E 'FAIL clock cells: .*clknet_eco_hit_0_clk_core \(sg13g2_buf_2\)' $(ECO_OWN)/tests/clock_buffer_weak.log
+
+# Release 1.0's layouts, rebuilt by make, against the hashes recorded from
+# its build at the start of this ECO
+.PHONY: check-release-1-0
+check-release-1-0:
+	cd $(BUILD) && sha256sum --check $(CURDIR)/eco/release_1_0.sha256
+
+# Synthesis and equivalence runs, which need the folders above
+include tools/eco.mk
