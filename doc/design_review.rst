@@ -187,3 +187,115 @@ the run record that covers each case.
        packet gets the missing flag.
      - ``+test=readout_full`` with accepts after a core reset whose windows
        reach back before the first frame.
+
+Release 1.1 ECO plan
+--------------------
+
+The ECO plan for the hit counter (``doc/eco_plan.rst``) was reviewed in the
+same way, by a reviewer who had only the interface specification, the plan
+and the ECO plan. ECO-1 to ECO-11 are its findings. Where a finding rests on
+a reading of the plan that the design does not share, the fix column says
+so and names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - high
+     - The plan ORs the counter into the reply register's D input whenever
+       the staged command reads 8'h0E or 8'h0F. If the register holds its
+       value through a mux (D = Q), a read of HIT_COUNT refused while a
+       TRIG_LATENCY reply waits would OR 16'h0013 into the waiting 16'h0064
+       and send 16'h0077.
+     - No change to the design. A refused read is staged as a refusal, and
+       the staged read that enables the OR is set only for an accepted read,
+       which always loads the reply register. The ECO plan now says so.
+     - Equivalence of the ECO netlist with the patched RTL (sign-off
+       ``equiv`` and ``rtl``, and ``make equiv-eco``), which covers refused
+       reads; bench runs with refused reads of the new addresses.
+   * - ECO-2
+     - medium
+     - A leaf buffer hung on a net below a clock gate gets no edges when
+       that gate's enable is low, so the counter would miss frames.
+     - The ECO stage follows each new leaf's feed back to ``clk_core`` and
+       stops unless every driver on the way is a buffer or inverter.
+     - ECO stage log (``clock: ... below 7 buffers from clk_core, no
+       gate``); sign-off ``clocks`` on the ECO configuration.
+   * - ECO-3
+     - medium
+     - Released nets that gain a pin, and the clock nets that feed the new
+       leaves, change released timing, while repair may not touch released
+       cells. A released hold path with a few picoseconds of slack could
+       fail.
+     - Released figures are timed before and after the ECO on extracted
+       wires, and the stage stops if any endpoint fails. Worst hold moved
+       from 0.100 to 0.103 ns (func, fast) and from 0.048 to 0.045 ns
+       (shift, fast).
+     - ``8_hit.rpt`` of the ECO stage; sign-off ``slack`` on the ECO
+       configuration; the own flat timing on the ECO top.
+   * - ECO-4
+     - low
+     - The hit map lies 480 to 1,280 um from the register map, and the
+       select lines from HIT_SELECT cross that distance too, so the
+       counter's path could take about 1.5 ns of wire against 1.87 ns of
+       estimated slack.
+     - The cells are placed at the centre of their connections, which put
+       the counter between the two regions. The new paths are timed with
+       the rest.
+     - Sign-off ``slack`` on the ECO configuration (``runs/eco_hit_counter.rst``).
+   * - ECO-5
+     - low
+     - One new buffer cannot carry the scan enable to 21 flops under the
+       fanout limit of 8.
+     - The scan enable is taken from released scan-enable nets that drive
+       fewer than 8 pins, nearest first, with no new buffer.
+     - Sign-off ``electrical`` (fanout) on the ECO configuration.
+   * - ECO-6
+     - low
+     - The chain links into and out of the new flops run between different
+       leaf buffers, and the plan listed only functional hold paths.
+     - Hold repair in the ECO stage covers both modes' scenes.
+     - Sign-off ``slack`` (shift mode) and the own scan shift check on the
+       ECO top.
+   * - ECO-7
+     - low
+     - With as many repair cells as ``cells_added`` allows, the rerouted
+       nets would exceed the ``nets_rerouted`` goal of 400.
+     - None. The goals stand as set before the first run; the run added 173
+       cells and rerouted 247 nets.
+     - Sign-off ``goals`` on the ECO configuration.
+   * - ECO-8
+     - low
+     - Fill is removed and placed again, so a frozen placement that counts
+       fill would fail.
+     - The frozen placement check leaves fill aside. An exception for fill
+       was tried and refused by sign-off as matching no change, and was
+       removed.
+     - Sign-off ``frozen`` on the ECO configuration.
+   * - ECO-9
+     - medium
+     - Equivalence holds the scan enable low, so a wrong scan-enable or
+       chain connection would pass it.
+     - The own checks run on the ECO top as on release 1.0's: scan shift
+       through all 39 chains, four-state reset, approved list.
+     - ``make eco-own-checks``.
+   * - ECO-10
+     - low
+     - The patch is a module of its own, so its flops would not match the
+       RTL's register names.
+     - The inserted flops take the names that synthesis of the patched RTL
+       gives (``u_regs.hit_count[i]``), and the comparison is flat.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO configuration.
+   * - ECO-11
+     - low
+     - HIT_SELECT values 24 to 31 must select no channel, which the
+       planned select logic did not state.
+     - The patch reads the hit map widened with 8 zero lines, as the RTL
+       does.
+     - Bench run with channels 24 to 31 selected; equivalence.

@@ -28,9 +28,12 @@ netlist with the patched RTL is what ties the two together.
 The read path needs no change inside the released read mux. In release 1.0 a
 read of 8'h0E or 8'h0F decodes to the mux's default, so the D input of
 ``reply_top_data`` is 0 in the cycle that loads such a reply. The patch ORs
-the new register's value into that D input only when the staged command is a
-read of its address. For every other access it passes the released value
-through unchanged.
+the new register's value into that D input only when the staged read
+(``u_regs.stage_read``) is set for its address. That flop is set only for a
+read that was accepted at its arrival, and an accepted top read always loads
+``reply_top_data``; a refused read is staged as a refusal and leaves the OR
+off. For every other access the patch passes the released value through
+unchanged.
 
 Cut points in the released netlist (loads counted on ``7_eco.odb`` of the
 release 1.0 build, Liberty's fanout limit being 8):
@@ -85,6 +88,9 @@ Clock, reset and scan
 The 21 new flops are clocked from three new leaf buffers (``sg13g2_buf_4``,
 the drive of the neighbouring leaves), driven from level-6 nets of the
 ``clk_core`` tree near the register map that drive fewer than 8 pins today.
+The stage follows each feed back to the ``clk_core`` port and stops unless
+every driver on the way is a buffer or inverter, since a leaf below a clock
+gate would miss edges whenever that gate is closed.
 Each new buffer drives at most 8 flops, and the leaves they join end at the
 same depth as the released leaves around them, so insertion delay and skew
 stay close to the released ones. No clock gate is added. The clock rule
@@ -96,8 +102,9 @@ the ``u_regs`` reset tree with room for one more pin, through a new buffer
 tree where the patch's fanout needs one.
 
 Every new flop is the scan twin ``sg13g2_sdfrbpq_1`` of the synthesized
-``sg13g2_dfrbpq_1``. Its scan enable is taken from a nearby scan-enable net
-of the released tree with room, or through a new buffer fed from one. The 21
+``sg13g2_dfrbpq_1``. Its scan enable is taken from the nearest scan-enable
+net of the released tree that drives fewer than 8 pins, so no new buffer is
+needed and no net goes over the fanout limit. The 21
 flops are stitched, in order of distance, into the ``clk_core`` chain 33
 between ``u_regs.reply_top_data[4]`` and the flop after it, so chain 33 grows
 from 317 to 338 flops, under the limit of 400 and within the top. The
