@@ -120,8 +120,12 @@ eco-check-clock-cells:
 
 # The ECO's own checks on bad inputs: a changed gate for the equivalence
 # run, a weak clock buffer for the clock cell check
-test-eco-checks: test-equiv-eco
+test-eco-checks: test-equiv-eco $(PNR_TOP)/$(TOP).lef
 	mkdir -p $(ECO_OWN)/tests
+	awk -f tests/cases/eco/lef_pin_moved.awk $(PNR_TOP)/$(TOP).lef > $(ECO_OWN)/tests/lef_pin_moved.lef
+	! $(PYTHON) scripts/checks/lef_pins.py --released $(PNR_TOP)/$(TOP).lef --changed $(ECO_OWN)/tests/lef_pin_moved.lef \
+	    > $(ECO_OWN)/tests/lef_pin_moved.log
+	grep -q 'FAIL lef pins: MACRO $(TOP), line .* outside OBS' $(ECO_OWN)/tests/lef_pin_moved.log
 	sed -f tests/cases/eco/clock_buffer_weak.sed $(ECO_PNR)/final.def > $(ECO_OWN)/tests/clock_buffer_weak.def
 	! cmp -s $(ECO_PNR)/final.def $(ECO_OWN)/tests/clock_buffer_weak.def
 	! FLOW_DIR=flow DATABASE=$(ECO_OWN)/tests/clock_buffer_weak.def \
@@ -134,6 +138,92 @@ test-eco-checks: test-equiv-eco
 .PHONY: check-release-1-0
 check-release-1-0:
 	cd $(BUILD) && sha256sum --check $(CURDIR)/eco/release_1_0.sha256
+
+# Release 1.1 hand-off: the ECO top's views, written from its final
+# database as release 1.0's are, beside release 1.0's partition
+ECO_TOP_VIEWS := $(ECO_PNR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PNR)/$(TOP)_$(view_$(corner)).lib)
+ECO_TOP_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PNR)/$(TOP)_shift_$(view_$(corner)).lib)
+ECO_HANDOFF := $(BUILD)/handoff_1_1
+ECO_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(ECO_PNR)/sdc/$(TOP).$(mode).$(view_$(corner)).sdc))
+
+.PHONY: eco-handoff eco-abstract
+
+eco-abstract: $(ECO_TOP_VIEWS) $(ECO_TOP_SHIFT_VIEWS)
+
+$(ECO_PNR)/abstract.sha256: $(ECO_PNR)/final.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS) $(TOP_SDC) $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl \
+	    flow/lib/abstract_outline.py flow/lib/outline.py)
+
+$(ECO_TOP_VIEWS) &: $(ECO_PNR)/abstract.sha256
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(ECO_PNR)/abstract.sdc
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract.sdc,slow,,func)
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract.sdc,typ,,func)
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract.sdc,fast,,func)
+	$(PYTHON) flow/lib/abstract_outline.py --lef $(ECO_PNR)/abstract/$(TOP).lef --def $(ECO_PNR)/final.def \
+	    --macro $(TOP) --out $(ECO_PNR)/$(TOP).lef
+
+$(ECO_PNR)/abstract_shift.sha256: $(ECO_PNR)/final.odb FORCE
+	$(call stamp,$@,$< $(PNR_PART)/$(PARTITION).lef $(PARTITION_SHIFT_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_LIB) \
+	    flow/$(TOP)/setup.tcl flow/$(TOP)/abstract.tcl)
+
+$(ECO_TOP_SHIFT_VIEWS) &: $(ECO_PNR)/abstract_shift.sha256
+	grep -v '^ *set_driving_cell' $(TOP_SHIFT_SDC) > $(ECO_PNR)/abstract_shift.sdc
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract_shift.sdc,slow,,shift)
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract_shift.sdc,typ,,shift)
+	$(call pnr_stage,$(ECO_PNR),abstract,,$(ECO_PNR)/abstract_shift.sdc,fast,,shift)
+
+$(ECO_PNR)/sdc/inputs.sha256: $(ECO_PNR)/final.odb FORCE
+	mkdir -p $(@D)
+	$(call stamp,$@,$< constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(SIGNOFF_SDC) $(FLOW_LIB) \
+	    flow/$(TOP)/setup.tcl flow/$(TOP)/constraints.tcl flow/lib/handoff.tcl $(PARTITION_VIEWS))
+
+$(ECO_SDC) &: $(ECO_PNR)/sdc/inputs.sha256
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) view=$(view_slow);; typ) view=$(view_typ);; fast) view=$(view_fast);; esac; \
+	    $(call handoff_session,$(ECO_PNR),constraints,constraints/$(TOP).$$mode.sdc,$$corner,$(ECO_PNR)/sdc/$(TOP).$$mode.$$view.sdc); \
+	done; done
+
+$(ECO_PNR)/scan_chains.txt: $(ECO_PNR)/final.odb flow/lib/scan_chains.tcl
+	DATABASE=$< OUT=$@ $(PNR) flow/lib/scan_chains.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+	grep '^scan chains' $(@:.txt=.log)
+
+# The ECO keeps the released top's pins and outline: its fitted LEF must
+# equal release 1.0's but for the obstructions, which follow the new cells
+# and wires.
+eco-handoff: layout abstract-top eco-gds eco-abstract $(ECO_SDC) $(ECO_PNR)/scan_chains.txt $(APPROVED_CELLS) \
+    $(call handoff_sdc,$(PARTITION)) $(PNR_PART)/scan_chains.txt
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/$(TOP) $(ECO_HANDOFF)/$(PARTITION) $(ECO_HANDOFF)/approved
+	cp $(ECO_PNR)/final.gds $(ECO_HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(ECO_PNR)/final.v $(ECO_HANDOFF)/$(TOP)/$(TOP).v
+	cp $(ECO_PNR)/final.spef $(ECO_HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(ECO_PNR)/$(TOP).lef $(ECO_HANDOFF)/$(TOP)/
+	for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
+	    cp $(ECO_PNR)/$(TOP)_$$corner.lib $(ECO_PNR)/$(TOP)_shift_$$corner.lib $(ECO_HANDOFF)/$(TOP)/; \
+	done
+	cp $(ECO_PNR)/sdc/*.sdc $(ECO_HANDOFF)/$(TOP)/
+	cp $(ECO_PNR)/scan_chains.txt $(ECO_HANDOFF)/$(TOP)/$(TOP).scan_chains.txt
+	cp $(PNR_PART)/final.gds $(ECO_HANDOFF)/$(PARTITION)/$(PARTITION).gds
+	cp $(PNR_PART)/final.v $(ECO_HANDOFF)/$(PARTITION)/$(PARTITION).v
+	cp $(PNR_PART)/final.spef $(ECO_HANDOFF)/$(PARTITION)/$(PARTITION).spef
+	cp $(PNR_PART)/$(PARTITION).lef $(ECO_HANDOFF)/$(PARTITION)/
+	for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
+	    cp $(PNR_PART)/$(PARTITION)_$$corner.lib $(PNR_PART)/$(PARTITION)_shift_$$corner.lib $(ECO_HANDOFF)/$(PARTITION)/; \
+	done
+	cp $(PNR_PART)/sdc/*.sdc $(ECO_HANDOFF)/$(PARTITION)/
+	cp $(PNR_PART)/scan_chains.txt $(ECO_HANDOFF)/$(PARTITION)/$(PARTITION).scan_chains.txt
+	cp scripts/approved_cells.py $(APPROVED_CELLS) $(ECO_HANDOFF)/approved/
+	cp doc/handoff.rst $(ECO_HANDOFF)/README.rst
+	$(PYTHON) scripts/checks/lef_outline.py --lef $(ECO_HANDOFF)/$(TOP)/$(TOP).lef --def $(ECO_PNR)/final.def --macro $(TOP)
+	$(PYTHON) scripts/checks/lef_pins.py --released $(PNR_TOP)/$(TOP).lef --changed $(ECO_HANDOFF)/$(TOP)/$(TOP).lef
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(ECO_HANDOFF) \
+	    --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" \
+	    --signoff-version "$$(signoff --version)" \
+	    --level $(PARTITION)=$(BUILD)/signoff/$(PARTITION)/report.json \
+	    --source $(PARTITION)=$(PNR_PART)/final.def --source $(PARTITION)=$(PNR_PART)/final.gds \
+	    --level $(TOP)=$(ECO_SIGNOFF)/report.json \
+	    --source $(TOP)=$(ECO_PNR)/final.def --source $(TOP)=$(ECO_PNR)/final.gds \
+	    $(if $(HANDOFF_UNSIGNED),--allow-unsigned)
 
 # Synthesis and equivalence runs, which need the folders above
 include tools/eco.mk
