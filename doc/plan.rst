@@ -466,6 +466,14 @@ paths from the port registers into the SRAM lose the same 0.5 to 0.7 ns of
 setup slack, and the read path gains it. Hold is repaired at both the slow
 and the fast corner.
 
+As built, the top's 512x32 leads its port registers by 0.641 ns and the
+512x64 by 0.765 ns, above that range. The 512x64 takes its clock from a
+trunk net, and the trunk's driver was sized back to the arrival it had
+before that pin was added, so that the registers under the same buffer keep
+their skew (``runs/closure.rst``). The extra 65 ps of lead costs the short
+paths into the 512x64 the same setup slack, and they still pass at both
+corners.
+
 ``clk_dl`` clocks about 330 flops (estimate) near the foot of the
 neighbour's west edge. We keep its tree short, because every 100 ps of its
 insertion delay costs about one buffer on each of the eight ``dl_data`` bits.
