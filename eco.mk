@@ -4,7 +4,7 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.v) tb/laholm_tb.sv $(wildcard model/tpg_model/*.py)
 ECO_RTL_DIR := $(ECO_SRC)/rtl
 
