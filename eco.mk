@@ -27,3 +27,16 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	    patch -d $(ECO_SRC) -p1 -F 0 -s --no-backup-if-mismatch -r - < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# Hit counter cases of the testbench, from the patched model. The released
+# cases written by the patched model must equal tests/cases/top but for the
+# config case's read of 8'h0E, which release 1.1 answers with 16'h001F.
+HIT_CASES := tests/cases/hit_counter
+
+.PHONY: eco-hit-cases eco-released-cases
+
+eco-hit-cases: $(ECO_SRC)/applied
+	$(PYTHON) tests/gen_hit_cases.py --model $(ECO_SRC)/model --out $(HIT_CASES)
+
+eco-released-cases: $(ECO_SRC)/applied
+	$(PYTHON) tests/gen_hit_cases.py --model $(ECO_SRC)/model --released $(ECO)/released_cases
