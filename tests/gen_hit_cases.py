@@ -82,6 +82,8 @@ class Track:
         self.case = case
         self.events = []
         self.corners = []
+        self.claims = []
+        self.tally = []
         self.left_out = []
 
     # placement
@@ -142,6 +144,10 @@ class Track:
     def corner(self, text):
         self.corners.append(text)
 
+    def claim(self, last, test, text):
+        """A named corner that the reply to the read ending on edge `last` must show."""
+        self.claims.append((self.case.arrival(last), test, text))
+
     # the specification's values
     def rows(self, frames):
         """One row per read: (address, channel or value, count from cycle, arrival, value)."""
@@ -200,7 +206,7 @@ def case_hit_counting(seed, tail_len, frames):
             case.fast(accept(rng.randint(0, 15)))
             case.idle(16)
         case.idle(rng.randint(6, 20))
-        track.read_count()
+        track.tally.append((case.arrival(track.read_count()), channel))
         track.read_select()
         case.idle(4)
 
@@ -344,9 +350,11 @@ def case_hit_resets(seed, tail_len, frames):
     for kind in ("core", "dl", "both"):
         for text, access in accesses:
             # counting in mid-traffic before the reset
-            track.write_select(0 if text == "write HIT_SELECT" else 22)
+            held = 0 if text == "write HIT_SELECT" else 22
+            track.write_select(held)
             case.idle(40)
-            track.read_count()
+            before = track.read_count()
+            track.claim(before, lambda value: value > 0, f"{kind} reset, {text}: count of channel {held} before it")
             track.read_select()
             case.idle(12)
             # the reset, then the access on the first edge at which the interface takes every command
@@ -373,6 +381,12 @@ def case_hit_resets(seed, tail_len, frames):
             assert case.dl_edge(j - 1) < release + 8 * dl_period <= case.dl_edge(j)
             case.cursor = j
             last = access()
+            if text == "read HIT_SELECT":
+                track.claim(last, lambda value, want=held if kind == "dl" else 0: value == want,
+                            f"{kind} reset, HIT_SELECT read first")
+            elif text == "read HIT_COUNT":
+                track.claim(last, (lambda value: value > 0) if kind == "dl" else (lambda value: value == 0),
+                            f"{kind} reset, HIT_COUNT read first")
             track.corner(f"{kind} reset ({ends}), {text}: first byte on downlink edge {j}, "
                          f"{(case.dl_edge(j) - release) / dl_period:.2f} downlink cycles after the release, "
                          f"arriving in cycle {case.arrival(last)}")
@@ -382,7 +396,10 @@ def case_hit_resets(seed, tail_len, frames):
             track.read_select()
             track.read_count()
             case.idle(30)
-            track.read_count()
+            after = track.read_count()
+            if kind != "dl" and text != "write HIT_SELECT":
+                track.claim(after, lambda value: 0 < value != 0xBEEF,
+                            f"{kind} reset, {text}: channel 0 counted from the first frame after it")
     case.finish(case.now() + 80)
     return case, track
 
@@ -550,6 +567,16 @@ def check_case(case, track, outputs, frames):
     rows = track.rows(frames)
     replies = hit_replies(outputs)
     problems = []
+    if track.tally:
+        values = {row[3]: row[4] for row in rows}
+        track.corner("channels in turn, HIT_COUNT at the second read: "
+                     + " ".join(f"{channel}:{values[arrival]}" for arrival, channel in track.tally))
+    for arrival, test, text in track.claims:
+        value = next(row[4] for row in rows if row[3] == arrival)
+        if test(value):
+            track.corner(f"{text}: read arriving in cycle {arrival} returns {value:04x}")
+        else:
+            problems.append(f"{text}: read arriving in cycle {arrival} returns {value:04x}")
     if len(replies) != len(rows):
         problems.append(f"{len(rows)} reads of HIT_SELECT or HIT_COUNT gave {len(replies)} replies")
     for (address, channel, zero, arrival, value), (got_address, data) in zip(rows, replies):
