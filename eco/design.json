@@ -67,7 +67,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
       "+test=rejected",
       "+test=readout_full",
       "+test=reset_core",
@@ -77,7 +76,8 @@
       "+test=cmd_offset",
       "+test=lane_stop",
       "+test=close_pulses",
-      "+test=counters"
+      "+test=counters",
+      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation"
     ]
   },
   "spec": "doc/interface.rst",
