@@ -4,7 +4,7 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.v) tb/laholm_tb.sv $(wildcard model/tpg_model/*.py)
 ECO_RTL_DIR := $(ECO_SRC)/rtl
 
@@ -224,6 +224,19 @@ eco-handoff: layout abstract-top eco-gds eco-abstract $(ECO_SDC) $(ECO_PNR)/scan
 	    --level $(TOP)=$(ECO_SIGNOFF)/report.json \
 	    --source $(TOP)=$(ECO_PNR)/final.def --source $(TOP)=$(ECO_PNR)/final.gds \
 	    $(if $(HANDOFF_UNSIGNED),--allow-unsigned)
+
+# Hit counter cases of the testbench, from the patched model. The released
+# cases written by the patched model must equal tests/cases/top but for the
+# config case's read of 8'h0E, which release 1.1 answers with 16'h001F.
+HIT_CASES := tests/cases/hit_counter
+
+.PHONY: eco-hit-cases eco-released-cases
+
+eco-hit-cases: $(ECO_SRC)/applied
+	$(PYTHON) tests/gen_hit_cases.py --model $(ECO_SRC)/model --out $(HIT_CASES)
+
+eco-released-cases: $(ECO_SRC)/applied
+	$(PYTHON) tests/gen_hit_cases.py --model $(ECO_SRC)/model --released $(ECO)/released_cases
 
 # Synthesis and equivalence runs, which need the folders above
 include tools/eco.mk
