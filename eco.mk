@@ -238,5 +238,16 @@ eco-hit-cases: $(ECO_SRC)/applied
 eco-released-cases: $(ECO_SRC)/applied
 	$(PYTHON) tests/gen_hit_cases.py --model $(ECO_SRC)/model --released $(ECO)/released_cases
 
+# Picture of the ECO's region: released cells grey, new cells red, the new
+# clock leaves blue
+ECO_IMAGE := doc/images/$(TOP)_1_1_eco.png
+.PHONY: eco-image
+eco-image: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(ECO_PNR)/final.odb scripts/eco_image.py
+	$(PYTHON) scripts/eco_image.py --def $(ECO_PNR)/final.def --report $(ECO_PNR)/8_hit.rpt \
+	    $(foreach lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,--lef $(lef)) \
+	    --clock 'clkbuf_eco_hit_*' --out $@
+
 # Synthesis and equivalence runs, which need the folders above
 include tools/eco.mk
