@@ -36,6 +36,7 @@ class Frames:
                 cut = i + 1 >= len(outputs) or outputs[i + 1]["trg_first"]
                 self.words[i] = (out["trg_data"], None if cut else outputs[i + 1]["trg_data"])
         self.cycles = sorted(self.words)
+        self.horizon = None
 
     def sent(self, cycle):
         return cycle in self.words
@@ -85,6 +86,8 @@ class Track:
         self.claims = []
         self.tally = []
         self.left_out = []
+        self.held = {}
+        self.output_checks = []
 
     # placement
     def free(self, j):
@@ -122,6 +125,10 @@ class Track:
     def read_count(self, **where):
         return self.command("read_count", read_bytes(HIT_COUNT), **where)
 
+    def refused_read(self, address, **where):
+        """A read of HIT_SELECT or HIT_COUNT placed so that it is refused: no reply and no row."""
+        return self.command("refused", read_bytes(address), address, **where)
+
     def core_reset(self, first, length):
         self.case.core_reset(first, length)
         self.events.append((first + length, "reset", None))
@@ -154,6 +161,9 @@ class Track:
         channel, zero = 0, 0
         rows = []
         for arrival, kind, value in sorted(self.events, key=lambda event: event[0]):
+            # what a read arriving in this cycle would return, kept for the named corners
+            if kind in ("refused", "write_count", "other_block"):
+                self.held[arrival] = (channel, min(SATURATED, frames.hits(channel, zero, arrival + 1)))
             if kind == "reset":
                 channel, zero = 0, arrival
             elif kind == "select":
@@ -211,11 +221,14 @@ def case_hit_counting(seed, tail_len, frames):
         case.idle(4)
 
     # a select change whose own cycle has a frame with both channels' bits
+    # Both are chosen from the frames sent before the refusal and other-block corners at the end, so
+    # that these leave the earlier corners where they were.
     busy, other = 4, 5
     if frames:
-        busy = max(range(4, CHANNELS), key=lambda c: frames.hits(c, 0, 10 ** 9))
+        horizon = frames.horizon
+        busy = max(range(4, CHANNELS), key=lambda c: frames.hits(c, 0, horizon))
         other = max((c for c in range(4, CHANNELS) if c != busy),
-                    key=lambda c: sum(frames.hit(f, c) and frames.hit(f, busy) for f in frames.cycles))
+                    key=lambda c: sum(frames.hit(f, c) and frames.hit(f, busy) for f in frames.cycles if f <= horizon))
     track.write_select(other)
     case.idle(30)
     track.read_count()
@@ -223,6 +236,7 @@ def case_hit_counting(seed, tail_len, frames):
         window = track.window(900)
         if frames:
             both = track.edge(window, lambda a: frames.hit(a + 2, new) and frames.hit(a + 2, old), length=5)
+            assert both is not None or old == new, f"no frame with bits {old} and {new} in a select write's cycle"
             j = both if both is not None else track.edge(window, lambda a: frames.hit(a + 2, new), length=5)
             assert j is not None, f"no frame of channel {new} to drop"
             track.write_select(new, last=j, floor=window[0])
@@ -327,8 +341,175 @@ def case_hit_counting(seed, tail_len, frames):
     track.write_select(busy)
     case.idle(40)
     track.read_count()
+    track.horizon = case.now()
+    review_corners(case, track, busy)
     case.finish(case.now() + 80)
     return case, track
+
+
+def reply_after(packets, address, arrival):
+    return next((p for p in packets if p["kind"] == "reply" and p["address"] == address and p["cycle"] > arrival),
+                None)
+
+
+def review_corners(case, track, busy):
+    """Ignored writes with a count above 0, 8'h0E and 8'h0F in the other blocks, and reads of the hit
+    counter refused behind a waiting reply and behind a partition read in flight."""
+    checks = track.output_checks
+
+    # a write to HIT_COUNT while it counts, and HIT_SELECT with bits 15..5 set
+    case.idle(30)
+    write = track.write_count(0x0000)
+    case.idle(8)
+    track.read_count()
+    track.write_select(0xFFE0 | busy)
+    case.idle(40)
+    track.read_select()
+    track.read_count()
+    checks.append(lambda outputs, packets, a=case.arrival(write): nonzero(track, a, "write of 0 to HIT_COUNT"))
+
+    # writes to 8'h0E and 8'h0F of partition 0 and the unmapped blocks
+    case.idle(30)
+    for address, value in ((0x50E, 0x0003), (0x10E, 0x0003), (0x50F, 0x0000), (0x10F, 0x0000), (0x70F, 0x0000)):
+        last = track.command("other_block", write_bytes(address, value), address)
+        checks.append(lambda outputs, packets, a=case.arrival(last), address=address, value=value:
+                      nonzero(track, a, f"write of {value:04x} to {address:03x}"))
+        case.idle(6)
+    case.idle(20)
+    reference = track.read_select()
+    track.read_count()
+
+    # reads of 8'h0E and 8'h0F of the unmapped blocks, with the readout idle
+    case.idle(20)
+    for address in (0x50E, 0x60E, 0x70F):
+        last = case.read(address, expect=0, gap=12)
+        checks.append(lambda outputs, packets, a=case.arrival(last), address=address:
+                      reply_delay(packets, address, a, case.arrival(reference), 0))
+
+    # A reply that waits behind a 93-word event packet (window of 15 frames) while reads of HIT_COUNT
+    # and HIT_SELECT arrive.
+    case.idle(20)
+    case.write(base.WINDOW, 0x77)
+    case.idle(20)
+    first = case.read(base.REFUSED, gap=10)
+    case.fast(accept(0))
+    case.idle(4)
+    latency = case.read(base.TRIG_LATENCY, expect=case.latency, gap=1)
+    refused = [track.refused_read(HIT_COUNT), track.refused_read(HIT_SELECT)]
+    case.idle(40)
+    second = case.read(base.REFUSED, gap=10)
+    case.write(base.WINDOW, 0x22)
+    checks.append(lambda outputs, packets, arrival=case.arrival(latency), refused=[case.arrival(j) for j in refused]:
+                  waiting_reply(track, packets, arrival, case.latency, refused))
+    checks.append(lambda outputs, packets, first=case.arrival(first), second=case.arrival(second):
+                  refused_count(packets, first, second, 2, "behind the waiting reply"))
+
+    # A read whose last byte arrives five cycles after a partition read, while that read is in flight.
+    # Downlink edges two apart are 5.96 core cycles apart, so the first edge must fall less than 0.3 ns
+    # after a core edge and the third less than 0.3 ns before one. We take the pair with the widest
+    # margin on both sides, since an edge on a core edge may arrive in either cycle.
+    case.idle(30)
+    first = case.read(base.REFUSED, gap=10)
+    pairs, margins = [], []
+    for address, hit_address in ((0x10E, HIT_COUNT), (0x10F, HIT_SELECT)):
+        span = range(case.cursor + 1, case.cursor + 400)
+        fits = [j for j in span if track.room(j + 2, 4, case.cursor) and case.arrival(j + 2) - case.arrival(j) == 5]
+        assert fits, "no downlink edges for a read five cycles after another"
+        j = max(fits, key=lambda j: min(case.edge_distance(j), -case.edge_distance(j + 2)))
+        margins.append((case.edge_distance(j), -case.edge_distance(j + 2)))
+        for n, byte in enumerate(read_bytes(address)):
+            case.place(byte, j - 1 + n)
+        case.expect.append((case.arrival(j), address, 0))
+        track.refused_read(hit_address, last=j + 2)
+        pairs.append((address, case.arrival(j), hit_address, case.arrival(j + 2), margins[-1]))
+        case.idle(20)
+    case.idle(10)
+    second = case.read(base.REFUSED, gap=10)
+    for address, arrival, hit_address, later, margin in pairs:
+        checks.append(lambda outputs, packets, address=address, arrival=arrival, hit_address=hit_address,
+                      later=later, margin=margin: in_flight(track, packets, address, arrival, hit_address, later,
+                                                            case.arrival(reference), margin))
+    checks.append(lambda outputs, packets, first=case.arrival(first), second=case.arrival(second):
+                  refused_count(packets, first, second, 2, "behind partition reads in flight"))
+    case.idle(20)
+    track.read_select()
+    track.read_count()
+
+
+# checks of the review corners on the model's outputs: (problems, corner)
+
+def nonzero(track, arrival, text):
+    channel, count = track.held[arrival]
+    corner = f"{text} arriving in cycle {arrival}, HIT_COUNT {count:04x} (channel {channel})"
+    return ([] if count > 0 else [f"{corner}: the count is 0"]), corner
+
+
+def reply_delay(packets, address, arrival, reference, value):
+    """The reply of an unmapped block comes as many cycles after its read as that of a top read."""
+    reply, top = reply_after(packets, address, arrival), reply_after(packets, HIT_SELECT, reference)
+    if reply is None:
+        return [f"no reply to the read of {address:03x} arriving in cycle {arrival}"], ""
+    delay, top_delay = reply["cycle"] - arrival, top["cycle"] - reference
+    corner = f"read of {address:03x} arriving in cycle {arrival}: {reply['data']:04x} in cycle {reply['cycle']}"
+    problems = []
+    if reply["data"] != value or delay != top_delay:
+        problems.append(f"{corner}, {delay} cycles after arrival; top read {top_delay} cycles, value {value:04x}")
+    return problems, corner
+
+
+def waiting_reply(track, packets, arrival, latency, refused):
+    event = next((p for p in packets if p["kind"] == "event" and p["cycle"] <= arrival + 2
+                  and p["cycle"] + len(p["words"]) > arrival + 2), None)
+    reply = reply_after(packets, base.TRIG_LATENCY, arrival)
+    if event is None or reply is None:
+        return ["no event packet under the reply of TRIG_LATENCY, or no reply"], ""
+    last = event["cycle"] + len(event["words"]) - 1
+    corner = (f"TRIG_LATENCY read arriving in cycle {arrival}, offered in {arrival + 2} during the event packet "
+              f"in cycles {event['cycle']} to {last} ({len(event['words'])} words), reply {reply['data']:04x} "
+              f"in cycle {reply['cycle']}; refused reads of HIT_COUNT and HIT_SELECT arriving in cycles "
+              + " and ".join(f"{a} (HIT_COUNT {track.held[a][1]:04x})" for a in refused))
+    problems = []
+    if reply["data"] != latency or reply["cycle"] != last + 2:
+        problems.append(f"{corner}: expected {latency:04x} in cycle {last + 2}")
+    if not all(arrival + 3 <= a < reply["cycle"] and a <= last for a in refused):
+        problems.append(f"{corner}: a refused read does not arrive while the reply waits")
+    if not all(track.held[a][1] > 0 for a in refused):
+        problems.append(f"{corner}: HIT_COUNT is 0")
+    stray = [p for p in packets if p["kind"] == "reply" and p["address"] in (HIT_SELECT, HIT_COUNT)
+             and refused[0] < p["cycle"] <= reply["cycle"] + 2]
+    if stray:
+        problems.append(f"{corner}: reply from {stray[0]['address']:03x} in cycle {stray[0]['cycle']}")
+    return problems, corner
+
+
+def in_flight(track, packets, address, arrival, hit_address, later, reference, margin):
+    """A partition read's reply is offered 3 cycles later than a top read's, so in cycle a+5 it is in flight."""
+    reply, top = reply_after(packets, address, arrival), reply_after(packets, HIT_SELECT, reference)
+    if reply is None:
+        return [f"no reply to the read of {address:03x} arriving in cycle {arrival}"], ""
+    delay, top_delay = reply["cycle"] - arrival, top["cycle"] - reference
+    channel, count = track.held[later]
+    corner = (f"read of {address:03x} arriving in cycle {arrival}: {reply['data']:04x} in cycle {reply['cycle']}, "
+              f"{delay - top_delay} cycles after a top read's; read of {hit_address:03x} arriving in cycle {later} "
+              f"(a+{later - arrival}) refused, HIT_SELECT {channel}, HIT_COUNT {count:04x}; byte edges "
+              f"{margin[0]} ps after and {margin[1]} ps before a core edge")
+    problems = []
+    if reply["data"] != 0 or delay != top_delay + 3:
+        problems.append(f"{corner}: expected 0000, {top_delay + 3} cycles after arrival")
+    if later - arrival != 5 or count == 0:
+        problems.append(f"{corner}: not a+5 or the count is 0")
+    stray = [p for p in packets if p["kind"] == "reply" and p["address"] == hit_address and later < p["cycle"] < later + 12]
+    if stray:
+        problems.append(f"{corner}: reply in cycle {stray[0]['cycle']}")
+    return problems, corner
+
+
+def refused_count(packets, first, second, wanted, text):
+    before, after = reply_after(packets, base.REFUSED, first), reply_after(packets, base.REFUSED, second)
+    if before is None or after is None:
+        return [f"no reply to a read of REFUSED {text}"], ""
+    corner = f"REFUSED {text}: {before['data']:04x} (read arriving in cycle {first}) to {after['data']:04x} ({second})"
+    return ([] if after["data"] - before["data"] == wanted else [f"{corner}, expected +{wanted}"]), corner
 
 
 def case_hit_resets(seed, tail_len, frames):
@@ -553,8 +734,9 @@ def corrupt_hits(outputs, rows, track):
 def build(name, seed, tail_len):
     """Two passes: the first gives the frames, the second places the commands that meet them."""
     builder = BUILDERS[name]
-    case, _ = builder(seed, tail_len, None)
+    case, first_track = builder(seed, tail_len, None)
     first = Frames(base.run_model(case, tail_len))
+    first.horizon = getattr(first_track, "horizon", None)
     case, track = builder(seed, tail_len, first)
     outputs = base.run_model(case, tail_len)
     frames = Frames(outputs)
@@ -577,6 +759,14 @@ def check_case(case, track, outputs, frames):
             track.corner(f"{text}: read arriving in cycle {arrival} returns {value:04x}")
         else:
             problems.append(f"{text}: read arriving in cycle {arrival} returns {value:04x}")
+    for check in track.output_checks:
+        found, corner = check(outputs, packets_of(outputs))
+        problems += found
+        if corner:
+            track.corner(corner)
+    read_backs = Checks(case, outputs)
+    read_backs.read_backs()
+    problems += read_backs.failed
     if len(replies) != len(rows):
         problems.append(f"{len(rows)} reads of HIT_SELECT or HIT_COUNT gave {len(replies)} replies")
     for (address, channel, zero, arrival, value), (got_address, data) in zip(rows, replies):
@@ -695,7 +885,8 @@ def main():
         counts = [row[4] for row in rows if row[0] == HIT_COUNT]
         print(f"{name}: {case.n_core} cycles, {case.n_dl} downlink edges, {time.time() - started:.1f} s; "
               f"{checks.summary()}")
-        print(f"  {len(rows)} hit counter replies as specified, HIT_COUNT from {min(counts)} to {max(counts)}")
+        print(f"  {len(rows)} hit counter replies{'' if problems else ' as specified'}, "
+              f"HIT_COUNT from {min(counts)} to {max(counts)}")
         for text in track.corners:
             print(f"  {text}")
         if name == "hit_counting":
