@@ -31,7 +31,9 @@ asserted, which clears the chip between cases. We tried this sequencing on
 the released RTL first: eight released cases in one run, and reset_both,
 close_pulses, counters and workload in another, all passed as they do alone.
 
-All figures below are from commit ``b6f13ce``.
+The cases and sign-off runs below are those of commit ``13b250d``. The
+scratch runs on changed copies of the RTL were made at ``b6f13ce`` unless a
+table says otherwise.
 
 Cases
 -----
@@ -47,14 +49,15 @@ Case            Cycles   Content
 ==============  =======  ==========================================================
 config          20,904   the released config case, with the read of 8'h0E after
                          the write of 16'hFFFF expecting 16'h001F
-hit_counting    35,930   pileup on all 24 channels, every channel selected in turn
+hit_counting    38,691   pileup on all 24 channels, every channel selected in turn
                          and read twice (1 to 9 frames at the second read), 8
                          event packets between the reads, select changes, CLEARs
                          and reads placed on frames (below), writes of 16'h1234,
                          16'hFFFF and 0 to HIT_COUNT (ignored), HIT_SELECT written
                          24 to 31, 16'hFFFF, 16'h00F8, 16'h7FFB and 16'h8000 plus
-                         a channel (read back as bits 4..0, no count above 23), 123
-                         replies
+                         a channel (read back as bits 4..0, no count above 23);
+                         from cycle 35,931 on, refused reads and 8'h0E and 8'h0F
+                         in the other blocks (below); 130 hit counter replies
 hit_resets      12,035   each reset four times in mid-count, followed by a write
                          of HIT_SELECT, a read of HIT_SELECT, a write of HIT_COUNT
                          or a read of HIT_COUNT as the first command, 66 replies
@@ -135,6 +138,72 @@ returns 16'hFFFF. The read at 394806 returns 16'hFFFE, and the read at 394823,
 whose a+1 is frame 65,537, returns 16'hFFFF. The CLEAR arriving at 398998 has
 a frame of the channel at 399000 and leaves 1 (read at 399004).
 
+Refused reads and the other blocks
+----------------------------------
+
+The last 2,761 cycles of hit_counting cover refused reads of the two new
+registers and the addresses with a low byte of 8'h0E or 8'h0F in the other
+blocks. The 35,930 cycles before them are unchanged, line for line, in all
+five files of the case. HIT_SELECT holds channel 22 throughout, and the
+count is above 0 at every access in the table (the generator asserts it).
+
+=====================================  ===================================================
+Corner                                 Cycles and values
+=====================================  ===================================================
+write of 0 to HIT_COUNT                a = 35951 at a count of 16'h0007, ignored (16'h0009
+                                       at the read arriving in 35984)
+HIT_SELECT written 16'hFFF6            a = 36002, read back as 16'h0016 at 36130, channel
+                                       22 counted from 36005 (16'h0006 at 36139)
+writes to 11'h50E and 11'h10E (16'h3)  a = 36246 and 36282, counts 16'h0009 and 16'h000B;
+and 11'h50F, 11'h10F, 11'h70F          HIT_SELECT reads 16'h0016 at 36476 and the count
+                                       runs on from 36005 (16'h0010 at 36485, 16'h0048 at
+                                       38605)
+reads of 11'h50E, 11'h60E, 11'h70F     a = 36554, 36595, 36637; 16'h0000, on ro_data 4
+                                       cycles after arrival, as a top read's reply
+reply waiting behind an event packet   accept with a window of 15 frames; TRIG_LATENCY
+                                       read at a = 36864, offered in 36866 inside the
+                                       93-word packet of cycles 36856 to 36948
+refused reads of HIT_COUNT and         a = 36873 and 36882, count 16'h001C; no reply, and
+HIT_SELECT behind it                   the TRIG_LATENCY reply (16'h0064) goes out in 36950,
+                                       after one idle cycle; REFUSED 0 to 2
+read of 11'h10E, then HIT_COUNT        a = 37395, reply 16'h0000 in 37402 (3 cycles after
+at a+5                                 a top read's); HIT_COUNT read at 37400 refused,
+                                       count 16'h0025
+read of 11'h10F, then HIT_SELECT       a = 38400, reply 16'h0000 in 38407; HIT_SELECT read
+at a+5                                 at 38405 refused, count 16'h0045; REFUSED 2 to 4
+=====================================  ===================================================
+
+A second read can only arrive five cycles after the first when its last
+byte edge comes 5.96 core cycles after the first read's, so the first byte
+edge must fall less than 0.3 ns after a core edge. The generator takes the
+pair with the widest margin on both sides: 135 ps after and 161 ps before a
+core edge for 11'h10E, 155 ps and 141 ps for 11'h10F. The HIT_COUNT read at
+a+5 is refused because the partition read is unanswered, and the REFUSED
+count shows it.
+
+The register map lists no lane register at 8'h0E or 8'h0F, so 11'h10E and
+11'h10F are unmapped addresses of partition 0 and read 0. The RTL and the
+model send these reads over the partition bus and answer in cycle a+5, as for
+any address of blocks 1 to 4. We read the Command timing table's "unmapped
+read" (cycle a+2) as a read of blocks 5 to 7, which matches. The table does not
+say this in words.
+
+The generator was seen to fail on four scratch copies of the model, each with
+one change in ``regs.py`` (``make eco-hit-cases`` options, hit_counting only):
+
+=====================================  =====================================================
+Change                                 Generator
+=====================================  =====================================================
+HIT_SELECT written from any block      4 replies not as specified, the first the read of
+                                       8'h0E at 36476 (16'h0003 for 16'h0016)
+no refusal while a read is in flight   REFUSED 16'h0002 to 16'h0002 behind the partition
+                                       reads, expected +2
+blocks 5 to 7 read as the top          6 findings, reads of 11'h50E, 11'h60E and 11'h70F
+                                       return 16'h0016 and 16'h0014
+write to HIT_COUNT acts as CLEAR       4 replies not as specified, the first at 34639
+                                       (16'h0001 for 16'h0014)
+=====================================  =====================================================
+
 Own check
 ---------
 
@@ -179,6 +248,22 @@ These scratch runs used the cases of an earlier generation, before the
 select-change window was widened, so their cycle numbers differ from the
 committed cases.
 
+Three more scratch copies of the patched RTL were run at ``13b250d`` on the
+committed hit_counting case, built as sign-off builds the bench:
+
+======================================  =====================================================
+Change in ``reg_map.v``                 Result
+======================================  =====================================================
+HIT_SELECT written from any block       4 mismatches from cycle 36481 and 4 own check
+(``stage_write`` for ``top_write``)     failures, the first ``HIT_SELECT read arriving in
+                                        cycle 36476 returns 0003, expected 0016``; none
+                                        before the new corners
+write to HIT_COUNT acts as CLEAR        4 mismatches from cycle 34644 and 4 own check
+                                        failures
+blocks 5 to 7 answer with the top       3 mismatches (cycles 36559, 36600, 36642); the own
+value                                   check looks at 8'h0E and 8'h0F of the top only
+======================================  =====================================================
+
 Released cases
 --------------
 
@@ -205,22 +290,32 @@ changes no output of the released runs other than that reply.
 Sign-off, function checks
 -------------------------
 
-Both runs were made on ``signoff/laholm_tpg_eco.toml`` with 4 cores.
+Both runs were made at ``13b250d`` on ``signoff/laholm_tpg_eco.toml`` with
+``-j 4``. The lock check was left out, because there is no lock folder to
+compare with.
 
 =====================  =====================================  ================================
-Check                  ``--only lock,design,bench,coverage``  ``... ,mutants,coverage``
-                       (``build/signoff_eco_func``)           (``build/signoff_eco_mutants``)
+Check                  ``--only design,bench,coverage``       ``--only design,bench,``
+                       (``build/signoff_eco_review``)         ``mutants,coverage``
+                                                              (``build/signoff_eco_review_``
+                                                              ``mutants``)
 =====================  =====================================  ================================
-lock                   N/A, no lock folder to compare         N/A
 design                 pass, 12 runs (at most 12)             pass
-bench                  pass, 12 of 12 runs, 18.6 s            pass, 18.6 s
+bench                  pass, 12 of 12 runs, 9.3 s of RTL      pass, 6.9 s of RTL simulation
+                       simulation
 coverage               pass, lines 802 of 802, branches 360   pass, 100 % and 100 %
                        of 360 (100 %)
 mutants                not run                                pass, 29 of 30 (96.7 %, bar 85)
                                                               and 20 of 20 in control (bar
-                                                              70), 186 s
+                                                              70), 260 s
 verdict                SIGNOFF PARTIAL                        SIGNOFF PARTIAL
+wall time              29 s                                   4 min 21 s
 =====================  =====================================  ================================
+
+The runs at ``b6f13ce`` (``build/signoff_eco_func`` and
+``build/signoff_eco_mutants``) gave the same verdicts, with 4.86 s of RTL
+simulation and the same mutant figures. The draw is the same, so its mutants
+are the same 30 and 20.
 
 The one survivor is mutant 16, the test enable of a clock gate inverted at the
 SCE pin of a lane's datapath gate. It keeps that gate open, which changes no
@@ -229,7 +324,8 @@ way. No mutant of
 this draw lies in the hit counter.
 
 To see the hit counter's own logic under mutation we ran three more draws
-(``--seed 1``, ``2``, ``3``, ``--only mutants``). Draws 2 and 3 drew
+at ``b6f13ce`` (``--seed 1``, ``2``, ``3``, ``--only mutants``), which were
+not repeated on the new cases. Draws 2 and 3 drew
 ``hit_lines[hit_select]`` stuck at 1 in ``reg_map.v``, and the hit counter run
 caught it both times. Draws 2 and 3 pass (86.7 % and 96.7 % overall, 100 %
 and 90 % in control). Draw 1 fails its overall bar with 25 of 30 (83.3 %), and
@@ -244,29 +340,34 @@ this release. The survivors of draws 2 and 3 (four and three) are in release
 Bench runs
 ----------
 
-Wall time of each run in the function run, from its log:
+Wall time of each bench run, from the logs of ``build/signoff_eco_review``
+(without mutants) and ``build/signoff_eco_review_mutants`` (with mutants):
 
-===========================================================  =========  ==========
-Run                                                          Simulated  Wall time
-===========================================================  =========  ==========
-workload                                                     268 us     0.261 s
-rejected                                                     48 us      0.044 s
-readout_full                                                 88 us      0.077 s
-reset_core                                                   63 us      0.057 s
-reset_dl                                                     41 us      0.057 s
-reset_both (random start)                                    54 us      0.048 s
-counter_reset                                                52 us      0.046 s
-cmd_offset                                                   33 us      0.028 s
-lane_stop                                                    108 us     0.094 s
-close_pulses                                                 128 us     0.117 s
-counters                                                     552 us     0.476 s
-config, hit_counting, hit_resets, hit_saturation             4 ms       3.560 s
-total                                                                   4.86 s
-===========================================================  =========  ==========
+=================================================  =========  ==========  ==========
+Run                                                Simulated  Without     With
+                                                              mutants     mutants
+=================================================  =========  ==========  ==========
+workload                                           268 us     0.373 s     0.474 s
+rejected                                           48 us      0.097 s     0.087 s
+readout_full                                       88 us      0.112 s     0.144 s
+reset_core                                         63 us      0.062 s     0.121 s
+reset_dl                                           41 us      0.070 s     0.083 s
+reset_both (random start)                          54 us      0.053 s     0.091 s
+counter_reset                                      52 us      0.077 s     0.097 s
+cmd_offset                                         33 us      0.054 s     0.059 s
+lane_stop                                          108 us     0.107 s     0.180 s
+close_pulses                                       128 us     0.232 s     0.135 s
+counters                                           552 us     0.626 s     0.523 s
+config, hit_counting, hit_resets, hit_saturation   4 ms       7.452 s     4.870 s
+total                                                         9.3 s       6.9 s
+=================================================  =========  ==========  ==========
 
-Sign-off counts 4.86 s of RTL simulation, against 2.8 s for release 1.0, well
-inside the 40 s that the bench rule allows. Generating the cases takes 2 min
-10 s, most of it the two model passes of hit_saturation.
+The new corners add 2,761 cycles to the 470,000 of the twelfth run, yet its
+wall time rose from 3.56 s at ``b6f13ce`` to between 4.9 s and 7.5 s. The
+machine was slower at the time: the bench built at ``b6f13ce`` took 7.0 s on
+the same cases, and the new build 5.3 s when run alone. Either way the bench
+stays well inside the 40 s that the bench rule allows. Generating the cases
+takes 2 min 52 s, most of it the two model passes of hit_saturation.
 
 Not run
 -------
@@ -276,4 +377,8 @@ run here, and no ECO netlist exists yet. The lock check had no lock folder to
 compare with. The randomly started run reset_both stays a released run, and no
 hit counter case starts from a random state. Commands in the window between a
 reset's release and the eighth downlink cycle after it, where the
-specification leaves the outcome free, were not placed.
+specification leaves the outcome free, were not placed. The refused reads
+were placed only where the specification fixes the outcome. No read was
+placed in cycle a+2 of a top read, where it could be refused either as in
+flight or as behind a waiting reply, and the scratch copies of the RTL were not
+put through sign-off's mutant draws.
