@@ -286,8 +286,8 @@ top register write, CLEAR                     in effect from edge a+2
 REFUSED and STATUS bit 4 for a refused write  updated at edge a+3
 partition bus strobe (cfg_write, cfg_read)    on the partition ports in cycle a+2
 partition register write                      register holds the value from edge a+4
-reply of a top or unmapped read               offered to the readout in cycle a+2
-reply of a partition read                     offered to the readout in cycle a+5
+reply of a top read or one of blocks 5 to 7   offered to the readout in cycle a+2
+reply of a partition read, mapped or not      offered to the readout in cycle a+5
 ============================================  ======================================
 
 Inside the partition, with its write strobe in cycle c, PEDESTAL, GAIN_SHIFT
