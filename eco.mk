@@ -249,5 +249,11 @@ $(ECO_IMAGE): $(ECO_PNR)/final.odb scripts/eco_image.py
 	    $(foreach lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,--lef $(lef)) \
 	    --clock 'clkbuf_eco_hit_*' --out $@
 
+# Short excerpt of the three sign-off reports of release 1.1
+.PHONY: eco-signoff-excerpt
+eco-signoff-excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json \
+	    $(ECO_SIGNOFF)/report.json --title "Release 1.1 sign-off excerpt" --out runs/signoff_excerpt_1_1.rst
+
 # Synthesis and equivalence runs, which need the folders above
 include tools/eco.mk
