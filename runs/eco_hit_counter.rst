@@ -57,9 +57,9 @@ nothing to do, and no repair round was needed on the extracted wires.
 Results
 -------
 
-Figures of release 1.0 are those of its release build (``runs/release.rst``).
-The ECO figures come from the build named in the README's Release 1.1
-section.
+Figures of release 1.0 are those of its release build (``runs/release.rst``),
+and the release 1.1 build (``runs/release_1_1.rst``) gave the same ones for
+release 1.0 again. The ECO figures come from the release 1.1 build.
 
 ===============================  ==============  ==============
 Top                              Release 1.0     Release 1.1
@@ -72,7 +72,7 @@ IR drop VDD / VSS (top)          0.173 / 0.113 % 0.174 / 0.113 %
 IR through both levels (own)     0.24 / 0.18 %   0.24 / 0.18 %
 Insertion delay, worst (own)     1.953 ns        1.954 ns
 Power (workload, typ)            156.8 mW        157.0 mW
-Cell area (sign-off)             261,493 um2     264,400 um2
+Cell area (sign-off)             261,493 um2     264,396 um2
 Scan chain 33                    317 flops       338 flops
 ===============================  ==============  ==============
 

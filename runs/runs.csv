@@ -26,3 +26,7 @@ signoff_top_hold_area,laholm_tpg,signoff,f89fd67,4,1.395,0.000,0.000,0.000,0,0,2
 route_top_release,laholm_tpg,route,f02d34e,4,1.339,0.000,0.000,0.000,0,61,261493,runs/closure.rst,Release build. Router's own check: the 61 markers at the pins on the neighbour's edges. ECO stage changed nothing.
 signoff_partition_release,tpg_partition,signoff,f02d34e,4,0.971,0.000,0.000,0.000,0,0,359224,runs/release.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; release run PASS.
 signoff_top_release,laholm_tpg,signoff,f02d34e,4,1.398,0.000,0.000,0.000,0,0,261493,runs/release.rst,SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; own checks all pass; release run PASS.
+eco_hit_counter,laholm_tpg,eco,7cfb59a,4,1.339,0.000,0.000,0.000,0,61,264396,runs/eco_hit_counter.rst,Release 1.1 build. Hit counter inserted into release 1.0's routed top: 173 cells added, none moved or resized; the router's 61 notch markers as in release 1.0. Slack is the stage's own timing on extracted wires.
+signoff_partition_release_1_1,tpg_partition,signoff,7cfb59a,4,0.971,0.000,0.000,0.000,0,0,359224,runs/release_1_1.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; final DEF and GDS equal to release 1.0's; release run PASS.
+signoff_top_release_1_0_rebuilt,laholm_tpg,signoff,7cfb59a,4,1.398,0.000,0.000,0.000,0,0,261493,runs/release_1_1.rst,SIGNOFF PASS (30 checks) on release 1.0's top rebuilt in the release 1.1 build; final DEF and GDS equal to release 1.0's.
+signoff_top_eco_release_1_1,laholm_tpg,signoff,7cfb59a,4,1.264,0.000,0.000,0.000,0,0,264396,runs/release_1_1.rst,SIGNOFF PASS (31 checks) of laholm_tpg_eco by make signoff --record from a clean checkout; every own check of the ECO top passes.

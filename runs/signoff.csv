@@ -16,6 +16,23 @@ laholm_tpg,setup_slack_ns,1.39827
 laholm_tpg,synth_cells,10163
 laholm_tpg,timed_endpoints,13459
 laholm_tpg,wire_length_um,927366
+laholm_tpg_eco,bench_cycles_per_frame,3
+laholm_tpg_eco,bench_latency_cycles,14
+laholm_tpg_eco,bench_workload_end_ns,233746
+laholm_tpg_eco,bench_workload_start_ns,173871
+laholm_tpg_eco,cell_area_um2,264396
+laholm_tpg_eco,core_area_um2,5.75928e+06
+laholm_tpg_eco,die_area_um2,5.78404e+06
+laholm_tpg_eco,excepted_endpoints,4362
+laholm_tpg_eco,exceptions,20
+laholm_tpg_eco,hold_slack_ns,0.068478
+laholm_tpg_eco,max_delays_ns,72.475
+laholm_tpg_eco,period_ns,8.3167
+laholm_tpg_eco,power_mw,156.958
+laholm_tpg_eco,setup_slack_ns,1.26411
+laholm_tpg_eco,synth_cells,10328
+laholm_tpg_eco,timed_endpoints,13585
+laholm_tpg_eco,wire_length_um,953226
 tpg_partition,bench_cycles_per_frame,3
 tpg_partition,bench_latency_cycles,14
 tpg_partition,bench_workload_end_ns,233746
