@@ -12,6 +12,15 @@ Every figure below comes from the release build, whose commit, runs and
 verdicts are given in ``runs/release.rst``. Figures that the build prints
 name the file or log that holds them.
 
+Release 1.1 adds the hit counter registers (8'h0E and 8'h0F) by an ECO on
+release 1.0's top. Its views come from ``make eco-handoff`` and keep release
+1.0's outline, pins and pin shapes, so nothing in the chip's floorplan or
+routing to the block changes. Its timing differs from release 1.0's only
+inside the block (worst setup +1.264 ns on a new path, hold +0.068 ns), its
+chain 33 holds 338 flops instead of 317, and its power is 157.0 mW against
+156.8 mW (``runs/release_1_1.rst``). The figures below are release 1.0's
+unless they say otherwise.
+
 Hand-off views
 --------------
 
