@@ -61,12 +61,12 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/hit_counter"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
       "+test=rejected",
       "+test=readout_full",
       "+test=reset_core",
@@ -76,7 +76,8 @@
       "+test=cmd_offset",
       "+test=lane_stop",
       "+test=close_pulses",
-      "+test=counters"
+      "+test=counters",
+      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation"
     ]
   },
   "spec": "doc/interface.rst",

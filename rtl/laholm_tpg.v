@@ -88,6 +88,8 @@ wire        evt_dropped;
 wire        evt_marked;
 wire        evt_mark_error;
 wire        evt_collision;
+wire        frame_sent;
+wire [23:0] frame_hits;
 wire [8:0]  trig_latency;
 wire [2:0]  win_before;
 wire [2:0]  win_after;
@@ -119,6 +121,8 @@ reg_map u_regs (
     .evt_marked     (evt_marked),
     .evt_mark_error (evt_mark_error),
     .evt_collision  (evt_collision),
+    .frame_sent     (frame_sent),
+    .frame_hits     (frame_hits),
     .trig_latency   (trig_latency),
     .win_before     (win_before),
     .win_after      (win_after),
@@ -178,7 +182,9 @@ tpg_frame_path u_frame_path (
     .evt_dropped    (evt_dropped),
     .evt_marked     (evt_marked),
     .evt_mark_error (evt_mark_error),
-    .evt_collision  (evt_collision)
+    .evt_collision  (evt_collision),
+    .frame_sent     (frame_sent),
+    .frame_hits     (frame_hits)
 );
 
 // partitions

@@ -36,7 +36,9 @@ module tpg_frame_path (
     output wire         evt_dropped,
     output wire         evt_marked,
     output wire         evt_mark_error,
-    output wire         evt_collision
+    output wire         evt_collision,
+    output wire         frame_sent,
+    output wire [23:0]  frame_hits
 );
 
     // Cycles from the load of part_smp to the load of the partitions'
@@ -160,6 +162,10 @@ module tpg_frame_path (
         .trg_data(trg_data),
         .trg_first(trg_first)
     );
+
+    // sent frames' hit maps, for the hit counter
+    assign frame_sent = out_tag[3];
+    assign frame_hits = head_hits;
 
     // accept queue
     wire        pop;

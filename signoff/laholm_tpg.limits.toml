@@ -73,3 +73,9 @@ max = 15
 [[goal]]
 figure = "die_area_um2"
 max = 5784100
+
+# Release 1.2 power recovery: sustained workload at the typical corner,
+# partitions included, 157.0 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 137.0

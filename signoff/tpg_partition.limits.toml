@@ -26,3 +26,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 778800
+
+# Release 1.2 power recovery: sustained workload at the typical corner,
+# 34.94 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 30.0

@@ -155,7 +155,7 @@ class Chip:
             inputs["part_rdata"] |= (self.part_out[p]["cfg_rdata"] & 0xFFFF) << (16 * p)
             inputs["part_rvalid"] |= (self.part_out[p]["cfg_rvalid"] & 1) << p
         for name in ("reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped",
-                     "evt_marked", "evt_mark_error", "evt_collision"):
+                     "evt_marked", "evt_mark_error", "evt_collision", "frame_sent", "frame_hits"):
             inputs[name] = frame[name]
         return inputs
 

@@ -21,7 +21,7 @@ FRAMES = 512
 OUTPUTS = (
     "part_smp", "part_phase", "trg_data", "trg_first", "ro_data", "ro_valid", "ro_first",
     "reply_busy", "locked", "last_phase", "crossing", "events", "evt_dropped", "evt_marked",
-    "evt_mark_error", "evt_collision",
+    "evt_mark_error", "evt_collision", "frame_sent", "frame_hits",
 )
 
 
@@ -184,7 +184,14 @@ class FramePath:
             "evt_marked": self.marked,
             "evt_mark_error": self.mark_error,
             "evt_collision": self.collision,
+            "frame_sent": self.word0_next(),
+            "frame_hits": self.head_hits,
         }
+
+    def word0_next(self):
+        """1 when the next edge puts word 0 of a frame on trg_data; head_hits is then its hit map."""
+        out_tag = self.tag[OUT_TAP]
+        return int(bool((self.sending or out_tag & TAG_FRAME_START) and out_tag & 3 == 0))
 
     def pulses(self):
         value = 0

@@ -16,6 +16,10 @@ ADDR_REFUSED = 0x0A
 ADDR_COLLISIONS = 0x0B
 ADDR_CLEAR = 0x0C
 ADDR_CROSSING = 0x0D
+ADDR_HIT_SELECT = 0x0E
+ADDR_HIT_COUNT = 0x0F
+
+CHANNELS = 24
 
 PARTITIONS = 4
 
@@ -70,6 +74,8 @@ class RegMap:
         self.mark_error_seen = 0
         self.write_refused = 0
         self.collision_seen = 0
+        self.hit_select = 0
+        self.hit_count = 0
         self.refuse_write_q = 0
         self.refuse_q = 0
         self.read_pending = 0
@@ -127,6 +133,8 @@ class RegMap:
             ADDR_REFUSED: self.refused,
             ADDR_COLLISIONS: self.collisions,
             ADDR_CROSSING: inputs["crossing"] & 0xFFF,
+            ADDR_HIT_SELECT: self.hit_select,
+            ADDR_HIT_COUNT: self.hit_count,
         }
         return values.get(offset, 0)
 
@@ -186,6 +194,17 @@ class RegMap:
             self.mark_error_seen |= inputs["evt_mark_error"] & 1
             self.write_refused |= self.refuse_write_q
             self.collision_seen |= inputs["evt_collision"] & 1
+
+        # hit counter, on the frame whose word 0 goes out at this edge
+        hit = (inputs["frame_sent"] and self.hit_select < CHANNELS
+               and (inputs["frame_hits"] >> self.hit_select) & 1)
+        if top_write and offset == ADDR_HIT_SELECT:
+            self.hit_select = data & 0x1F
+            self.hit_count = 0
+        elif clear:
+            self.hit_count = int(bool(hit))
+        elif hit:
+            self.hit_count = min(0xFFFF, self.hit_count + 1)
 
         # refusals are counted one cycle after the check
         self.refuse_q = refuse_write | self.stage_refuse
