@@ -49,12 +49,12 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/hit_counter"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
       "+test=rejected",
       "+test=readout_full",
       "+test=reset_core",
@@ -64,7 +64,8 @@
       "+test=cmd_offset",
       "+test=lane_stop",
       "+test=close_pulses",
-      "+test=counters"
+      "+test=counters",
+      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation"
     ],
     "instance": "dut.u_part0"
   },
