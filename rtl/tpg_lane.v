@@ -1,5 +1,6 @@
 // One lane: three channels in rotation through linearize, filter, correct
-// and decide, with the speculative tail read beside the correction loop.
+// and decide, with the tail read beside the correction loop for candidates
+// that can still become pulses.
 // The datapath clock runs only while RUN is set, and the first enabled edge
 // after a start clears its history, stored values and pending corrections.
 // The found flag and energy leave through an ungated register that forces
@@ -15,6 +16,7 @@ module tpg_lane #(
     input  wire [6:0]  cfg_addr,
     input  wire [15:0] cfg_wdata,
     input  wire        cfg_write,
+    input  wire        cfg_write_next,
     output wire [15:0] cfg_rdata,
     output reg         found,
     output reg  [9:0]  energy
@@ -38,6 +40,8 @@ module tpg_lane #(
     wire [19:0]            y;
     wire                   y_gain;
     wire [1:0]             y_phase;
+    wire [1:0]             next_phase;
+    wire                   candidate;
     wire [19:0]            r_c;
     wire                   gain_c;
     wire [1:0]             phase_c;
@@ -88,7 +92,8 @@ module tpg_lane #(
         .coeff(coeff),
         .y(y),
         .y_gain(y_gain),
-        .y_phase(y_phase)
+        .y_phase(y_phase),
+        .next_phase(next_phase)
     );
 
     tpg_lane_correct #(
@@ -100,12 +105,15 @@ module tpg_lane #(
         .y(y),
         .y_gain(y_gain),
         .y_phase(y_phase),
+        .next_phase(next_phase),
         .threshold(threshold),
+        .threshold_write(cfg_write | cfg_write_next),
         .corr(corr),
         .energy(energy_s),
         .r_c(r_c),
         .gain_c(gain_c),
         .phase_c(phase_c),
+        .candidate(candidate),
         .found_d(found_d),
         .energy_d(energy_d)
     );
@@ -118,6 +126,7 @@ module tpg_lane #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .run(run),
+        .candidate(candidate),
         .r_c(r_c),
         .gain_c(gain_c),
         .phase_c(phase_c),

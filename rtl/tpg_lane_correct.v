@@ -1,8 +1,16 @@
 // Correction loop of one lane: correct, decide and subtract, one stage each,
 // so that a channel's decision reaches its next correction within the three
-// cycles of the rotation. The tail products arrive precomputed from the
-// speculative read, and the decision only selects whether they are added.
-// Stored values and pending corrections rotate through three-deep registers.
+// cycles of the rotation. The tail products arrive precomputed from the tail
+// read, and the decision only selects whether they are added. Stored values
+// and pending corrections rotate through three-deep registers.
+//
+// One cycle after a corrected value is formed, the candidate flag tells the
+// tail path whether that value can still become a pulse. Its decision comes
+// two cycles later, and it compares the stored value, which is never above
+// the corrected one, against the threshold and the previous stored value.
+// A value that is negative, does not rise above the previous one or does not
+// clear the threshold can therefore never be found, and the tail read and
+// products are skipped for it.
 module tpg_lane_correct #(
     parameter TAIL_LEN = 4
 ) (
@@ -12,12 +20,15 @@ module tpg_lane_correct #(
     input  wire [19:0]            y,
     input  wire                   y_gain,
     input  wire [1:0]             y_phase,
+    input  wire [1:0]             next_phase,
     input  wire [47:0]            threshold,
+    input  wire                   threshold_write,
     input  wire [18*TAIL_LEN-1:0] corr,
     input  wire [9:0]             energy,
     output reg  [19:0]            r_c,
     output reg                    gain_c,
     output reg  [1:0]             phase_c,
+    output wire                   candidate,
     output reg                    found_d,
     output reg  [9:0]             energy_d
 );
@@ -90,6 +101,15 @@ module tpg_lane_correct #(
             energy_d <= energy;
         end
     end
+
+    // candidate qualification
+    // The decision sees the threshold two edges later, so a configuration
+    // write landing on either of those edges lets the value through.
+    wire [15:0] candidate_threshold = next_phase[1] ? threshold[47:32] : (next_phase[0] ? threshold[31:16] : threshold[15:0]);
+    wire        candidate_rises = $signed(r_d) > $signed(stored[3]);
+    wire        candidate_clears = r_d[18:0] > {3'd0, candidate_threshold};
+
+    assign candidate = ~r_d[19] & candidate_rises & (candidate_clears | threshold_write);
 
     // subtract
     // A pending correction needs no saturation. Each product is within

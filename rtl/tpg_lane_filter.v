@@ -15,7 +15,8 @@ module tpg_lane_filter (
     input  wire [119:0] coeff,
     output reg  [19:0]  y,
     output reg          y_gain,
-    output reg  [1:0]   y_phase
+    output reg  [1:0]   y_phase,
+    output wire [1:0]   next_phase
 );
 
     // linearize
@@ -130,5 +131,7 @@ module tpg_lane_filter (
             y_phase <= phase_f1;
         end
     end
+
+    assign next_phase = phase_f1;
 
 endmodule

@@ -1,8 +1,10 @@
-// Speculative tail path of one lane. Every corrected value is taken as a
-// candidate: its energy and tail address are formed, the tail word is read
-// and the products energy times tail are ready when the decision comes. The
+// Tail path of one lane. Every corrected value forms its energy and tail
+// address, but the tail word is read and the products energy times tail are
+// formed only for a candidate that can still become a pulse. For any other
+// value the memory sees neither clock nor enable, and the product operands
+// and the product register hold, so the decision never selects them. The
 // memory, its port registers and its read data register have their own clock
-// gate, so that the tail memory can be loaded while the lane is stopped.
+// gates, so that the tail memory can be loaded while the lane is stopped.
 module tpg_lane_tail #(
     parameter TAIL_LEN = 4
 ) (
@@ -11,6 +13,7 @@ module tpg_lane_tail #(
     input  wire                   rst_n,
     input  wire                   scan_en,
     input  wire                   run,
+    input  wire                   candidate,
     input  wire [19:0]            r_c,
     input  wire                   gain_c,
     input  wire [1:0]             phase_c,
@@ -56,12 +59,21 @@ module tpg_lane_tail #(
 
     // memory port registers and read data
     wire        ram_clk;
+    wire        macro_clk;
+    wire        read_clk;
     reg         ram_enable;
     reg         ram_write;
     reg         ram_read;
+    reg         ram_access;
+    reg         read_done;
     reg  [5:0]  ram_addr;
     reg  [63:0] ram_wdata;
     wire [63:0] ram_rdata;
+
+    // A tail command opens the memory whatever the candidate, and a running
+    // lane opens it only for a candidate.
+    wire macro_enable = ram_enable & (ram_access | candidate);
+    wire macro_read = ram_read & (ram_access | candidate);
 
     clock_gate u_ram_gate (
         .clk(clk),
@@ -70,52 +82,119 @@ module tpg_lane_tail #(
         .gated_clk(ram_clk)
     );
 
+    clock_gate u_macro_gate (
+        .clk(clk),
+        .enable((ram_clock_enable & macro_enable) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(macro_clk)
+    );
+
+    clock_gate u_read_gate (
+        .clk(clk),
+        .enable((ram_clock_enable & read_done) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
     always @(posedge ram_clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
             ram_read <= 1'b0;
+            ram_access <= 1'b0;
+            read_done <= 1'b0;
             ram_addr <= 6'd0;
             ram_wdata <= 64'd0;
-            read_data <= 64'd0;
         end else begin
             ram_enable <= run | tail_access;
             ram_write <= tail_access & tail_write;
             ram_read <= run | (tail_access & tail_read);
+            ram_access <= tail_access;
+            read_done <= macro_enable & macro_read;
             ram_addr <= run ? {phase_c, gain_c, range_next} : tail_addr;
             ram_wdata <= tail_data;
-            read_data <= ram_rdata;
         end
     end
 
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_data <= 64'd0;
+        else
+            read_data <= ram_rdata;
+    end
+
     tail_ram u_ram (
-        .clk(ram_clk),
-        .enable(ram_enable),
+        .clk(macro_clk),
+        .enable(macro_enable),
         .write(ram_write),
-        .read(ram_read),
+        .read(macro_read),
         .addr(ram_addr),
         .wdata(ram_wdata),
         .rdata(ram_rdata)
     );
 
     // candidate energy and its shift, delayed to the read data
-    reg [9:0] energy_s [1:3];
-    reg [2:0] shift_s [1:3];
+    // The first stage loads before the candidate is known, the later ones
+    // only for a candidate.
+    wire       stage2_clk;
+    wire       stage3_clk;
+    wire       product_clk;
+    reg        candidate_2;
+    reg        candidate_3;
+    reg [9:0]  energy_s [1:3];
+    reg [2:0]  shift_s [1:3];
 
     always @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             energy_s[1] <= 10'd0;
-            energy_s[2] <= 10'd0;
-            energy_s[3] <= 10'd0;
             shift_s[1] <= 3'd0;
-            shift_s[2] <= 3'd0;
-            shift_s[3] <= 3'd0;
+            candidate_2 <= 1'b0;
+            candidate_3 <= 1'b0;
         end else begin
             energy_s[1] <= energy_next;
-            energy_s[2] <= energy_s[1];
-            energy_s[3] <= energy_s[2];
             shift_s[1] <= shift_s1;
+            candidate_2 <= candidate;
+            candidate_3 <= candidate_2;
+        end
+    end
+
+    clock_gate u_stage2_gate (
+        .clk(clk),
+        .enable((run & candidate) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(stage2_clk)
+    );
+
+    clock_gate u_stage3_gate (
+        .clk(clk),
+        .enable((run & candidate_2) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(stage3_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable((run & candidate_3) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always @(posedge stage2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_s[2] <= 10'd0;
+            shift_s[2] <= 3'd0;
+        end else begin
+            energy_s[2] <= energy_s[1];
             shift_s[2] <= shift_s[1];
+        end
+    end
+
+    always @(posedge stage3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_s[3] <= 10'd0;
+            shift_s[3] <= 3'd0;
+        end else begin
+            energy_s[3] <= energy_s[2];
             shift_s[3] <= shift_s[2];
         end
     end
@@ -150,7 +229,7 @@ module tpg_lane_tail #(
     endgenerate
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge datapath_clk or negedge rst_n) begin
+    always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n)
             corr <= {18*TAIL_LEN{1'b0}};
         else

@@ -69,6 +69,7 @@ module tpg_partition #(
                 .cfg_addr(cfg_addr_q[6:0]),
                 .cfg_wdata(cfg_wdata_q),
                 .cfg_write(cfg_write_q & (cfg_addr_q[7] == l)),
+                .cfg_write_next(cfg_write & (cfg_addr[7] == l)),
                 .cfg_rdata(lane_rdata[l]),
                 .found(cand_found[l]),
                 .energy(cand_energy[10*l+9:10*l])
