@@ -115,3 +115,4 @@ include tools/tools.mk
 include checks.mk
 include ci.mk
 include eco.mk
+include power.mk
