@@ -114,5 +114,4 @@ include tools/tools.mk
 -include flow/flow.mk
 include checks.mk
 include ci.mk
-include eco.mk
 include power.mk

@@ -5,9 +5,11 @@ include tools/checks.mk
 .PHONY: own-checks check-scan-shift check-scan-shift-partition check-scan-shift-top check-reset-x \
         check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
         check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
-        check-mutant-proofs test-mutant-proofs test-own-checks check-lef-outline test-lef-outline
+        check-mutant-proofs test-mutant-proofs test-own-checks check-lef-outline test-lef-outline \
+        check-clock-cells check-lef-pins lef-reference hit-cases
 
 OWN_DIR := $(BUILD)/checks
+comma := ,
 OWN_PNR := $(BUILD)/pnr
 OWN_CASES := tests/cases/checks
 SRAM_VERILOG := $(KIT)/sg13g2_sram/verilog
@@ -19,7 +21,8 @@ PLATFORM_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
 OWN_STAGE ?= final
 
 own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
-    check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs
+    check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs \
+    check-clock-cells check-lef-pins check-lane-power-proof test-own-checks
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
@@ -208,6 +211,11 @@ test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) t
 	$(call expect_fail,$(PYTHON) scripts/checks/ir_split.py --partition $(OWN_CASES)/ir_partition_report.json \
 	    --top $(OWN_TEST)/none.json,ir_missing,FAIL IR split)
 	$(call expect_fail,$(MAKE) --no-print-directory check-clock-slew CLOCK_SLEW_SDC=$(OWN_CASES)/clock_path_limit.sdc,clock_slew_limit,clock_path)
+	awk -f $(OWN_CASES)/lef_pin_moved.awk $(PNR_TOP)/$(TOP).lef > $(OWN_TEST)/lef_pin_moved.lef
+	$(call expect_fail,$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(OWN_TEST)/lef_pin_moved.lef,lef_pin_moved,FAIL lef pins: MACRO $(TOP)$(comma) line .* outside OBS)
+	sed -f $(OWN_CASES)/clock_buffer_weak.sed $(PNR_TOP)/final.def > $(OWN_TEST)/clock_buffer_weak.def
+	! cmp -s $(PNR_TOP)/final.def $(OWN_TEST)/clock_buffer_weak.def
+	$(call expect_fail,FLOW_DIR=flow CLOCK_PORTS='clk_core clk_dl' DATABASE=$(OWN_TEST)/clock_buffer_weak.def LEFS="$(OWN_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" $(CHECK_PNR) scripts/checks/clock_cells.tcl,clock_buffer_weak,FAIL clock cells: .*\(sg13g2_buf_2\))
 	@echo "own checks: every check failed on its bad input"
 
 # The top's abstract against its L outline: nothing in the notch, and the
@@ -241,3 +249,28 @@ test-lef-outline: $(PNR_TOP)/$(TOP).lef
 	    --macro block --out $(LEF_TEST)/pin_in_notch.lef 2> $(LEF_TEST)/fit_pin.log
 	grep -q 'a pin shape lies in the notch' $(LEF_TEST)/fit_pin.log
 	@echo "lef outline: every bad abstract failed"
+
+# Clock nets of both levels: only the clock gate and buffers or inverters of
+# drive 4 and up
+check-clock-cells:
+	$(call own_pnr,$(OWN_DIR)/clock_cells/$(PARTITION).log,FLOW_DIR=flow CLOCK_PORTS=clk_core DATABASE=$(OWN_PNR)/$(PARTITION)/$(OWN_STAGE).odb,scripts/checks/clock_cells.tcl)
+	$(call own_pnr,$(OWN_DIR)/clock_cells/$(TOP).log,FLOW_DIR=flow CLOCK_PORTS='clk_core clk_dl' DATABASE=$(OWN_PNR)/$(TOP)/$(OWN_STAGE).odb,scripts/checks/clock_cells.tcl)
+
+# The top's abstract keeps release 1.0's size, origin, pins and outline, so
+# that the chip's integration does not change. The reference is release
+# 1.0's abstract without its obstructions, written by lef-reference from that
+# release's build (LEF=its build/pnr/laholm_tpg/laholm_tpg.lef).
+LEF_REFERENCE := $(OWN_CASES)/lef_pins/$(TOP)_release_1_0.lef
+check-lef-pins: $(PNR_TOP)/$(TOP).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $<
+
+lef-reference:
+	test -f "$(LEF)" || { echo "give LEF=the release 1.0 build's $(TOP).lef"; exit 1; }
+	mkdir -p $(dir $(LEF_REFERENCE))
+	{ echo "# $(TOP) abstract of release 1.0 (commit f02d34e) without its OBS sections,"; \
+	  echo "# written by make lef-reference from that release's build"; \
+	  awk '/^ *OBS *$$/ { skip = 1; next } skip && /^ *END *$$/ { skip = 0; next } !skip' $(LEF); } > $(LEF_REFERENCE)
+
+# Hit counter cases of the testbench, from the model
+hit-cases:
+	$(PYTHON) tests/gen_hit_cases.py --model model --out tests/cases/hit_counter

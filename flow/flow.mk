@@ -372,14 +372,11 @@ layout: route-partition gds-partition abstract-partition route-top gds-top
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# Release 1.1's ECO is built on release 1.0's top and signed off after it.
-signoff: layout eco-sources eco-synth eco-gds
+signoff: layout
 	status=0; \
-	$(MAKE) check-release-1-0 || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(PARTITION).toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP)_eco.toml || status=1; \
-	$(MAKE) -k own-checks eco-own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Short excerpt of both levels' last sign-off reports for the run records

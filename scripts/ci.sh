@@ -38,15 +38,13 @@ signoff_step() {
 step bench_top signoff_step signoff/laholm_tpg.toml "$out/signoff_top" --only lock,design,bench,coverage,mutants
 step bench_partition signoff_step signoff/tpg_partition.toml "$out/signoff_partition" --only lock,design,bench,coverage,mutants
 
-# release 1.1: the ECO's patches apply to the released sources, and its
-# patched bench runs with coverage and mutants
-step eco_patches make eco-sources
-step bench_eco signoff_step signoff/laholm_tpg_eco.toml "$out/signoff_eco" --only lock,design,bench,coverage,mutants
-
 # unit tests of the three RTL owners' units against the model
 step unit_partition sh tests/unit/run_partition.sh 1 20000
 step unit_frame_path sh tests/unit/run_frame_path.sh 1 10000
 step unit_control sh tests/unit/run_control.sh
+
+# power table by unit, failing on its bad inputs
+step power_table make test-power-table
 
 # approved cell list, and its check failing on a netlist with a four-input gate
 step approved_list make check-approved-both test-check-approved

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares two abstracts of one block: size, origin, pins with their shapes, and the outline's
-OVERLAP shapes must be equal; obstructions may differ."""
+OVERLAP shapes must be equal; obstructions and the pins' antenna areas, which follow the
+internal wiring, may differ."""
 
 import argparse
 import re
@@ -33,6 +34,8 @@ def read(path):
         if skip:
             if words == ["END"]:
                 skip = False
+            continue
+        if words[0].startswith("ANTENNA"):
             continue
         macros[name].append(" ".join(words))
     return macros
@@ -68,7 +71,7 @@ def main():
         return 1
     pins = sum(1 for line in released[next(iter(released))] if re.match(r"PIN ", line))
     print(f"lef pins: {', '.join(sorted(released))}: size, origin, {pins} pins with their shapes and the "
-          f"OVERLAP outline equal; obstructions not compared")
+          f"OVERLAP outline equal; obstructions and antenna areas not compared")
     return 0
 
 
