@@ -55,6 +55,8 @@ class Lane:
         self.ram_read = 0
         self.ram_addr = 0
         self.ram_wdata = 0
+        self.ram_access = 0
+        self.read_done = 0
         self.read_data = 0
         # linearize and filter
         self.x_l = 0
@@ -81,7 +83,9 @@ class Lane:
         self.pending2 = [0] * (tl - 2)
         self.pending3 = [0] * (tl - 2)
         self.holdoff = 0
-        # speculative tail path
+        # tail path
+        self.candidate_2 = 0
+        self.candidate_3 = 0
         self.energy_s = [0, 0, 0]
         self.shift_s = [0, 0, 0]
         self.corr = [0] * tl
@@ -113,9 +117,10 @@ class Lane:
             return self.coeff[bank][offset - 4]
         return 0
 
-    def step(self, sample, phase, addr, wdata, write):
+    def step(self, sample, phase, addr, wdata, write, write_next=False):
         """One rising edge. sample, phase, addr (7 bits), wdata and write are
-        the partition input register's outputs for this lane."""
+        the partition input register's outputs for this lane, and write_next
+        is a write to this lane at the partition's input."""
         tl = self.tail_len
         width = self.width
         run = self.run
@@ -128,7 +133,7 @@ class Lane:
         access_read = (wdata >> 1) & 1 and not access_write
         ram_enable = run or access or self.access_d or self.read_d[1]
 
-        # speculative energy and tail address from r of the candidate
+        # energy and tail address from r of the corrected value
         es_s1 = by_phase(self.phase_c, self.energy_shift)
         r = self.r_c
         if r < 0:
@@ -164,6 +169,12 @@ class Lane:
         # correct
         r_next = saturate(self.y - self.pending1[0], 20)
 
+        # candidate, one cycle after its corrected value: its decision compares
+        # a stored value that is never above r_d, with the threshold of the
+        # phase now in phase_f1, unless a write may change that threshold first
+        candidate = (self.r_d >= 0 and self.r_d > self.stored[2]
+                     and (self.r_d > by_phase(self.phase_f1, self.threshold) or write or write_next))
+
         # decide
         m = self.stored[1]
         left = self.stored[4]
@@ -172,6 +183,8 @@ class Lane:
         found = found_raw and self.holdoff == 0
         if found and self.stored_lowered[1]:
             raise AssertionError("found pulse had a nonzero first-coefficient correction")
+        if found and not self.candidate_3:
+            raise AssertionError("found pulse was not a candidate")
 
         # subtract
         shifted = self.pending3 + [0]
@@ -191,11 +204,16 @@ class Lane:
         # memory domain
         read_data_old = self.read_data
         if ram_enable:
-            self.read_data = self.ram_dout
-            if self.ram_enable_q and self.ram_write:
+            macro_enable = self.ram_enable_q and (self.ram_access or candidate)
+            macro_read = self.ram_read and (self.ram_access or candidate)
+            if self.read_done:
+                self.read_data = self.ram_dout
+            if macro_enable and self.ram_write:
                 self.memory[self.ram_addr] = self.ram_wdata
-            elif self.ram_enable_q and self.ram_read:
+            elif macro_enable and macro_read:
                 self.ram_dout = self.memory[self.ram_addr]
+            self.read_done = 1 if macro_enable and macro_read else 0
+            self.ram_access = 1 if access else 0
             if run:
                 self.ram_enable_q, self.ram_write, self.ram_read = 1, 0, 1
                 self.ram_addr = spec_addr
@@ -217,9 +235,14 @@ class Lane:
             self.r_c, self.gain_c, self.phase_c = r_next, old["gain_f2"], old["phase_f2"]
             self.r_d = old["r_c"]
             self.energy_d = old["energy_s"][2]
-            self.energy_s = [energy_s] + old["energy_s"][:2]
-            self.shift_s = [es_s1] + old["shift_s"][:2]
-            self.corr = corr_next
+            # later tail stages load only for a candidate
+            self.candidate_2, self.candidate_3 = (1 if candidate else 0), old["candidate_2"]
+            self.energy_s = [energy_s, old["energy_s"][0] if candidate else old["energy_s"][1],
+                             old["energy_s"][1] if old["candidate_2"] else old["energy_s"][2]]
+            self.shift_s = [es_s1, old["shift_s"][0] if candidate else old["shift_s"][1],
+                            old["shift_s"][1] if old["candidate_2"] else old["shift_s"][2]]
+            if old["candidate_3"]:
+                self.corr = corr_next
             if start:
                 # a start clears the history, the stored values, the pending
                 # corrections and the decision, and holds decisions off

@@ -46,10 +46,11 @@ class Partition:
         rdata = self.lanes[lane_sel].read(offset) if self.cfg_read_q else 0
         rvalid = self.cfg_read_q
 
+        write_next_lane = (inputs.get("cfg_addr", 0) >> 7) & 1 if inputs.get("cfg_write", 0) & 1 else None
         for index, lane in enumerate(self.lanes):
             sample = (self.smp_data_q >> (13 * index)) & 0x1FFF
             write = self.cfg_write_q and lane_sel == index
-            lane.step(sample, self.smp_phase_q, offset, self.cfg_wdata_q, write)
+            lane.step(sample, self.smp_phase_q, offset, self.cfg_wdata_q, write, write_next_lane == index)
 
         self.cfg_rdata_q = rdata
         self.cfg_rvalid_q = rvalid
