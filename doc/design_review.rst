@@ -299,3 +299,81 @@ so and names the run that shows it.
      - The patch reads the hit map widened with 8 zero lines, as the RTL
        does.
      - Bench run with channels 24 to 31 selected; equivalence.
+
+Release 1.2 power plan
+----------------------
+
+The Power section of the plan (``doc/plan.rst``) was reviewed by a reviewer
+who had only the interface specification and the plan. PWR-1 to PWR-5 are
+its findings. Cases that it worked through without a fault were threshold
+equality, ties with the previous and the next value, negative and saturated
+values, a value that qualifies only through a pending or first-coefficient
+correction, a gain switch, the first candidates after a lane start, a stop
+and restart and a core reset, changes of the other channel registers while
+the lane runs, tail memory loading and read-back on a stopped lane, the
+tail rejection flag, and the new gates in scan shift and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PWR-1
+     - high
+     - THRESHOLD lowered from 1000 to 100 while the lane runs, with r = 500
+       rising above the previous stored value 200. The plan said a write
+       "at the partition's input register" lets the threshold test through,
+       which misses a strobe that is on the partition's port in the
+       candidate's own cycle: the candidate fails against 1000, the decision
+       two cycles later passes against 100, and the pulse is found with
+       another candidate's energy and products.
+     - The design takes that strobe from the partition's ``cfg_write`` port
+       itself (``cfg_write_next``), beside the lane's own bus, so both
+       alignments that can change the threshold between candidate and
+       decision let the test through. The plan now gives the timing of both.
+       The reviewer had placed the candidate one cycle earlier, at the
+       energy's cycle, and so counted a third alignment, which does not
+       occur.
+     - Z3 proof of the lane against release 1.1's lane with configuration
+       writes free in every cycle (``make check-lane-power-proof``), which
+       fails on a copy without the port strobe; model assertion that every
+       found pulse was a candidate, on every case.
+   * - PWR-2
+     - low
+     - The plan's scan section said the new gates open "for a candidate or a
+       tail command". A refused tail read on a running lane in a
+       candidate's cycle would then replace that candidate's tail word.
+     - Only a tail command on a stopped lane opens the memory, as in release
+       1.1. Both sections now say so.
+     - ``+test=rejected`` (tail access on a running lane); Z3 proof.
+   * - PWR-3
+     - low
+     - The memory's new clock gate adds a gate delay to the SRAM clock and
+       eats into its 0.5 to 0.7 ns lead over its port registers (DR-10),
+       which would cost one hold buffer per SRAM input for each 0.13 ns
+       lost.
+     - The flow copies the memory's own gate higher in the tree, as it did
+       the branch's gate. The leads as built are 0.596 and 0.623 ns.
+     - Partition clock stage report; hold-repair area check.
+   * - PWR-4
+     - low
+     - The interface gave the threshold compare as "unsigned, zero
+       extended". Read for m, a value m = -1 would be a pulse in release
+       1.1 and not a candidate in release 1.2.
+     - The interface now says that the compares are signed, with THRESHOLD
+       zero extended, so a negative m is never a pulse, as both releases
+       build it.
+     - Z3 proof; ``+test=close_pulses`` (saturation in both gain ranges).
+   * - PWR-5
+     - low
+     - The plan gave 157.0 mW for release 1.1 and a table summing to
+       156.8 mW, and its partition estimate did not match the measured
+       23.6 mW without saying why.
+     - The plan now names the ECO layout's 157.0 mW and the folded design's
+       156.8 mW, and says where the further saving comes from. The top's
+       figure is taken from its sign-off run.
+     - ``runs/power_1_2.rst``.

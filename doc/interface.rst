@@ -106,8 +106,9 @@ map:
 3. Correct. ``r[n] = sat_20(y[n] - P[n])``, where P[n] is the channel's
    pending correction for crossing n.
 4. Decide. When r[n] is known, crossing n-1 is a pulse if
-   ``m > l``, ``m >= r[n]`` and ``m > THRESHOLD`` (unsigned, zero extended),
-   where m is the stored value of crossing n-1 and l that of crossing n-2.
+   ``m > l``, ``m >= r[n]`` and ``m > THRESHOLD``, where m is the stored
+   value of crossing n-1 and l that of crossing n-2. All three compare signed
+   values, THRESHOLD zero extended, so a negative m is never a pulse.
    The stored value of a crossing is its r, less the first-coefficient
    correction described below.
 5. Energy. ``E = min(1023, m >>> ENERGY_SHIFT)`` for a pulse, 10 bits
@@ -387,12 +388,12 @@ Address  Name          Type  Reset     Content
 8'h0B    COLLISIONS    RO    0         fast commands dropped, saturates
 8'h0C    CLEAR         WO              clears 8'h06 to 8'h0B and sticky bits
 8'h0D    CROSSING      RO              current crossing number
-8'h0E    HIT_SELECT    RW    0         release 1.1: channel of HIT_COUNT in bits 4..0
-8'h0F    HIT_COUNT     RO    0         release 1.1: frames with the selected hit bit, saturates
+8'h0E    HIT_SELECT    RW    0         channel of HIT_COUNT in bits 4..0
+8'h0F    HIT_COUNT     RO    0         frames with the selected hit bit, saturates
 =======  ============  ====  ========  ===================================================
 
-In release 1.0, 8'h0E and 8'h0F are unmapped: writes are ignored and reads
-return 0. The hit counter below describes release 1.1.
+HIT_SELECT and HIT_COUNT came with release 1.1. In release 1.0, 8'h0E and
+8'h0F are unmapped: writes are ignored and reads return 0.
 
 A write to TRIG_LATENCY or WINDOW that would leave L outside its bounds, or to
 CMD_OFFSET with the value 3, is refused: the register keeps its value,
@@ -404,8 +405,8 @@ the cycle of a CLEAR is kept.
 STATUS bits: 1..0 phase of the last fast command's arrival, 2 input stage
 locked, 3 mark error seen, 4 write refused, 5 command collision.
 
-Hit counter (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Hit counter
+~~~~~~~~~~~
 
 HIT_COUNT gives the hit rate of one channel without reading frames out, for
 threshold scans and searches for hot channels. HIT_SELECT bits 4..0 name the

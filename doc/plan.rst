@@ -46,14 +46,15 @@ Correction loop
    that channel's next decision, which comes three cycles later. Done
    directly, the loop would hold a read of the lane's 64x64 SRAM (5.15 ns
    clock-to-output at the slow corner), a multiply, a subtract and a compare.
-   We read speculatively instead. The tail address depends only on the
-   candidate value (channel, gain bit and amplitude range), and that value is
-   known one crossing before the decision. So every candidate's tail word is
-   read and its products E times t_i are formed ahead, and the decision only
-   selects whether they are added. What is left in the loop is a select, an
-   add, a subtract and a compare, spread over three cycles. SRAM read data is
+   We read ahead instead. The tail address depends only on the candidate
+   value (channel, gain bit and amplitude range), and that value is known one
+   crossing before the decision. So a candidate's tail word is read and its
+   products E times t_i are formed ahead, and the decision only selects
+   whether they are added. What is left in the loop is a select, an add, a
+   subtract and a compare, spread over three cycles. SRAM read data is
    registered next to the macro's pins. The pending corrections stay in
-   flops, because every crossing rewrites them.
+   flops, because every crossing rewrites them. Since release 1.2 only a
+   value that can still become a pulse is read for (see Power).
 
 Tail word
    The tail word holds TAIL_LEN coefficients of W = min(12, floor(64 /
@@ -612,6 +613,100 @@ after 16 x 5 + 21 = 101 crossings of waiting it is read at age 511. The
 earlier bound of about 420 crossings left out the accept delay and the
 replies, and its oldest frame could be read at an age of about 522 (DR-13).
 
+Power
+-----
+
+The chip is built in several thousand copies, so its power is the front
+end's heat load. The specification's limits are 30.0 mW for a partition and
+137.0 mW for the top with its four partitions, on the bench's sustained
+workload at the typical corner. Release 1.1 drew 34.94 mW a partition and
+157.0 mW at the top (its ECO layout). The top of the folded design, with the
+hit counter in the RTL and laid out afresh, draws 156.8 mW.
+
+Where it went
+~~~~~~~~~~~~~
+
+The table groups the sign-off's power by instance of the folded release 1.1
+design (hit counter in the RTL), from ``runs/power_1_2.rst``. Figures are
+mW on the workload at the typical corner.
+
+=========================================  ========  =================================
+Group                                      mW        Note
+=========================================  ========  =================================
+Partition, tail SRAMs (two)                9.47      read every cycle, 39 pJ a read
+Partition, tail registers and products     about 5   read data, energy stages, ``corr``
+Partition, filter and correction           about 14  rewritten every cycle
+Partition, clock tree                      3.7       buffers from ``clk_core`` to leaves
+Partition, total                           34.94
+Top, own logic and frame SRAMs             17.0      sorter 3.2, tree 3.3, SRAMs 3.0
+Top, total with four partitions            156.8
+=========================================  ========  =================================
+
+The tail memory is two thirds of what a lane can save. Its read costs
+39.05 pJ when enabled and nothing when the enable, read and write pins are
+low (the macro's typical Liberty), and in release 1.1 every corrected value
+was read for, although only a found pulse uses its tail.
+
+Savings
+~~~~~~~
+
+================================  ===================  =================  ======================
+Change                            Estimate             Timing cost        Test
+================================  ===================  =================  ======================
+Tail read only for a candidate    -9 mW a partition    about 1.5 ns of    every bench run, Z3
+(enable, read and clock off)                           8.3 ns, off the    proof against 1.1's
+                                                       loop               lane, model assertion
+Product operands and product      -1 to -2 mW a        none (enable of    as above
+register held between candidates  partition            clock gates)
+================================  ===================  =================  ======================
+
+One cycle after a corrected value r is formed, the lane flags it as a
+candidate when r is not negative, r rises above the channel's previous
+stored value, and r clears the threshold of the phase that its decision will
+use. The decision two cycles later compares the stored value m = r - c0 (c0,
+the first tail coefficient's correction, is never negative) with the same
+previous value and the same threshold, and m is signed, so a negative m never
+passes. Since m is never above r, a value that is not a candidate can never
+be found.
+
+Only the threshold can change between the two cycles. A write strobe on the
+partition's ``cfg_write`` port in cycle c reaches the lane's register bus in
+cycle c+1 and changes the threshold at edge c+2. If the candidate is formed
+in cycle k and decided in cycle k+2, the writes that matter are those with
+c+2 equal to k+1 or k+2, that is, with the strobe at the partition's port in
+cycle k or on the lane's bus in cycle k. Either of them, to any register of
+the lane, lets the threshold test through. The port strobe passes only an
+AND and two ORs before the memory's enable and the gates, inside the port
+budget of the partition's inputs.
+
+The candidate opens the tail memory's clock gate and its enable and read
+pins for the read, and the clock gates of the second and third energy stages
+and of the product register in the following cycles. The read data register
+loads only after a read. A tail command on a stopped lane opens the memory
+and the read data register as before, and one on a running lane is refused
+and opens nothing. The memory's clock gate is copied higher in the tree, as
+its branch's gate was, so that the memory keeps its 0.5 to 0.7 ns lead over
+its port registers (DR-10).
+
+On the workload about 4% of values are candidates. The partition's first
+run after the change drew 23.6 mW (``runs/power_1_2.rst``), 0.3 to 1.3 mW
+below the estimate, because the product logic and the read data register
+stop toggling with their operands. With the top's own 17.0 mW the top should
+draw about 112 mW, which the top's sign-off run gives in
+``runs/power_1_2.rst``.
+
+Looked at and not taken, because the limits are met without them:
+
+- Registers that hold for most cycles. The lanes' configuration banks, the
+  readout path and the frame buffer's write data already have clock gates.
+  The top's register map has 402 flops at 1.0 mW on the workload.
+- The frame SRAMs. They are read only for an accept or a crossing-number
+  read already, and their 3.0 mW is one write a crossing plus those reads.
+- The clock trees, 3.7 mW a partition and 3.3 mW in the top. Fewer or
+  larger buffers move insertion delay and hold at every partition pin,
+  which the top is balanced to.
+- Hold-repair cells, 0.1 mW a partition and 0.3 mW in the top.
+
 Power grid
 ----------
 
@@ -663,7 +758,11 @@ lanes are gated. A lane's datapath is not gated while it runs, because every
 crossing rewrites it. A lane's SRAM, its port registers and the read-back
 path have their own gate, enabled while the lane runs or a register access is
 pending, so that the tail memory can be loaded while the lane is stopped
-(DR-5). A stopped lane's found flag is forced low from an ungated flop.
+(DR-5). Beside it, the memory's clock, its read data register, the energy
+stages and the product register each have a gate of their own,
+opened for a candidate, and the first two also for a tail command on a
+stopped lane (see Power). A stopped lane's found flag and energy are forced
+low from ungated flops.
 
 Approved cell list
 ------------------
