@@ -12,6 +12,28 @@ global_placement -density 0.62 -timing_driven
 source $::env(FLOW_DIR)/tpg_partition/scan.tcl
 global_placement -density 0.62 -timing_driven -incremental
 
+# Port buffers
+# Most inputs meet only their input register. The write strobe and the lane
+# select bit also warn the lanes of a write one cycle ahead, so an input
+# that reaches logic gets a buffer of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
+    puts "port buffer: [$bterm getName]"
+  }
+}
+
 # Buffering (scan_en among the high-fanout nets) and legal sites
 estimate_parasitics -placement
 repair_design
