@@ -1,8 +1,12 @@
 Release 1.1 ECO plan: the hit counter
 =====================================
 
+This is the plan of release 1.1's ECO, kept as its record. The ECO's
+patches, stage and configuration are in that release's commit, ``7cfb59a``,
+which rebuilds it. Since release 1.2 the hit counter is part of the RTL.
+
 Release 1.1 adds HIT_SELECT (8'h0E) and HIT_COUNT (8'h0F) to the top's
-register map, as the interface specifies under "Hit counter (release 1.1)".
+register map, as the interface specifies under "Hit counter".
 The change is made on the signed-off layout of release 1.0, so the partition
 and every released cell of the top stay where they are. This plan says where
 the new logic joins the released netlist, how it is clocked, scanned, reset,

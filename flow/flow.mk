@@ -452,6 +452,7 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	cp scripts/approved_cells.py $(APPROVED_CELLS) $(HANDOFF)/approved/
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(PNR_TOP)/final.def --macro $(TOP)
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(HANDOFF)/$(TOP)/$(TOP).lef
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	    --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" \
 	    --signoff-version "$$(signoff --version)" \
