@@ -115,3 +115,11 @@ include tools/tools.mk
 include checks.mk
 include ci.mk
 include eco.mk
+
+# Regression cases of the testbench, written from the model, and their own
+# check: the cases pass and the bad copy fails
+.PHONY: regress-cases test-regress-cases
+regress-cases:
+	$(PYTHON) tests/gen_regress_cases.py
+test-regress-cases:
+	sh tests/run_regress.sh

@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+"""Stimulus and expected outputs of the regression cases, written to tests/cases/regress."""
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_cases as base  # noqa: E402
+from gen_cases import (CHANNELS, COUNTER_RESET, CROSSING, ENERGY_SHIFT, EVENTS, GAIN_SHIFT,  # noqa: E402
+                       LANE_CTRL, LANE_STATUS, LANES, TAIL_ADDR, TAIL_CMD, TAIL_DATA, TRIG_LATENCY, WINDOW,
+                       Case, Checks, accept, boot, channel_address, lane_address)
+
+ROOT = base.ROOT
+FOLDER = ROOT / "tests" / "cases" / "regress"
+GENERATOR = "tests/gen_regress_cases.py"
+
+
+# Lane states seen in the model before each edge
+
+class Probe:
+    """Counts, for every lane, the states that the cases are built to reach."""
+
+    def __init__(self, chip):
+        self.chip = chip
+        self.restarts = [0] * LANES
+        self.held_decisions = [0] * LANES
+        self.exposed = [[False] * 4 for _ in range(LANES)]
+        self.stale_reads = [[0] * 4 for _ in range(LANES)]
+        self.slot_sources = {}
+        for p, partition in enumerate(chip.partitions):
+            for index, lane in enumerate(partition.lanes):
+                self.watch(2 * p + index, lane)
+        self.watch_sorter(chip.frame_path)
+
+    def watch_sorter(self, frame_path):
+        """Which input of the merge of the two sorted groups of four takes each slot, in cycles with
+        four decisions or more."""
+        from tpg_model.frame_path import merge4, sort4
+
+        step = frame_path.step
+
+        def probed_step(inputs):
+            found = inputs.get("cand_found", 0)
+            if bin(found).count("1") >= 4:
+                energy = inputs.get("cand_energy", 0)
+                items = [(1 << 15 | (energy >> (10 * w) & 0x3FF) << 5 | (~(3 * w) & 0x1F)) if found >> w & 1 else 0
+                         for w in range(8)]
+                low, high = sort4(items[:4]), sort4(items[4:])
+                for slot, item in enumerate(merge4(low, high)):
+                    source = f"a{low.index(item)}" if item in low else f"b{high.index(item)}"
+                    key = (slot, source)
+                    self.slot_sources[key] = self.slot_sources.get(key, 0) + 1
+            return step(inputs)
+
+        frame_path.step = probed_step
+
+    def watch(self, number, lane):
+        step = lane.step
+        read = lane.read
+
+        def probed_step(sample, phase, addr, wdata, write):
+            # a start whose decision register still holds a pulse from before the stop
+            if lane.run and not lane.run_d:
+                self.restarts[number] += 1
+                self.held_decisions[number] += lane.found_d
+            # a write of one TAIL_DATA word while another differs from the memory's read data
+            exposed = self.exposed[number]
+            if write and 0x04 <= addr <= 0x07:
+                for word in range(4):
+                    if word == addr - 4:
+                        exposed[word] = False
+                    elif lane.tail_data[word] != (lane.read_data >> (16 * word)) & 0xFFFF:
+                        exposed[word] = True
+            if lane.read_d[2]:
+                self.exposed[number] = [False] * 4
+            step(sample, phase, addr, wdata, write)
+
+        def probed_read(addr):
+            if 0x04 <= addr <= 0x07 and self.exposed[number][addr - 4]:
+                self.stale_reads[number][addr - 4] += 1
+            return read(addr)
+
+        lane.step = probed_step
+        lane.read = probed_read
+
+
+def run_model(case, tail_len):
+    from tpg_model import Chip
+
+    chip = Chip(tail_len=tail_len)
+    probe = Probe(chip)
+    outputs = chip.run(case.model_case())
+    assert len(outputs) == case.n_core, f"{case.name}: the model gave {len(outputs)} cycles for {case.n_core}"
+    return outputs, probe
+
+
+# The cases
+
+def case_lane_restart(seed, tail_len):
+    """Every lane stopped in each of 15 cycles around a pulse's decision and started again."""
+    case = Case("lane_restart", seed)
+    case.tail_len = tail_len
+    boot(case)
+    case.configure(range(CHANNELS))
+    case.noise = 1.0
+    for lane in range(LANES):
+        channels = [3 * lane + j for j in range(3)]
+        for episode in range(15):
+            case.run_lanes([lane])
+            channel = channels[episode % 3]
+            stop_j = case.cursor + 40
+            stop = case.arrival(stop_j + 4) + 4
+            # the decision on a filter peak at crossing n comes about 8 cycles after the samples of crossing n+1
+            peak = case.crossing(stop - 9) - 1 + episode // 3 - 2
+            case.add_pulse(channel, peak - 5, case.rng.uniform(800, 4000))
+            case.cursor = stop_j
+            case.write(lane_address(lane, LANE_CTRL), 0)
+            case.idle(8)
+        # a last start, and pulses after the hold-off
+        case.run_lanes([lane])
+        start = case.crossing(case.now())
+        for n in range(12, 30, 3):
+            case.add_pulse(channels[0], start + n, case.rng.uniform(500, 3000))
+        case.idle(40)
+        case.read(lane_address(lane, LANE_STATUS), 1)
+        case.write(lane_address(lane, LANE_CTRL), 0)
+        case.idle(4)
+    case.finish(case.now() + 80)
+    return case
+
+
+def case_lane_registers(seed, tail_len):
+    """Every lane: TAIL_DATA written out of order against the memory's read data, and writes to each
+    address one bit away from a control register, which must leave that register as it was."""
+    case = Case("lane_registers", seed)
+    case.tail_len = tail_len
+    case.wrong = []
+    boot(case)
+    rng = case.rng
+
+    def differing(value):
+        return value ^ rng.randint(1, 0xFFFF)
+
+    for lane in range(LANES):
+        def at(offset):
+            return lane_address(lane, offset)
+
+        # the memory's read data is P, then TAIL_DATA is written word by word, in both orders
+        address = rng.randint(0, 63)
+        stored = [rng.getrandbits(16) for _ in range(4)]
+        case.write(at(TAIL_ADDR), address)
+        for word in range(4):
+            case.write(at(TAIL_DATA + word), stored[word])
+        case.write(at(TAIL_CMD), 1)
+        for word in range(4):
+            case.write(at(TAIL_DATA + word), differing(stored[word]))
+        case.write(at(TAIL_CMD), 2)
+        for order in ((3, 2, 1, 0), (0, 1, 2, 3)):
+            values = [differing(value) for value in stored]
+            for word in order:
+                case.write(at(TAIL_DATA + word), values[word])
+            for word in range(4):
+                case.read(at(TAIL_DATA + word), values[word])
+                if lane == 0 and word == order[0] == 3:
+                    # the memory's read data in place of the word written first
+                    case.wrong.append((case.expect[-1], stored[3]))
+        data = values
+
+        # LANE_CTRL (stopped): every neighbour written with bit 0 set
+        pedestals = [rng.randrange(1, 0xFFF, 2) for _ in range(2)]
+        tail_address = rng.randrange(1, 64, 2)
+        data[0] = rng.getrandbits(16) | 1
+        writes = [(0x01, 1), (0x02, tail_address), (0x04, data[0]), (0x08, 0xFFFF), (0x10, pedestals[0]),
+                  (0x20, pedestals[1]), (0x40, 0xFFFF)]
+        for offset, value in writes:
+            case.write(at(offset), value)
+        case.read(at(LANE_CTRL), 0)
+        case.read(at(TAIL_ADDR), tail_address)
+        case.read(at(TAIL_DATA), data[0])
+        case.read(channel_address(3 * lane, 0), pedestals[0])
+        case.read(channel_address(3 * lane + 1, 0), pedestals[1])
+
+        # TAIL_ADDR (stopped): neighbours written with other low six bits
+        others = [value for value in range(64) if value != tail_address]
+        rng.shuffle(others)
+        data[2] = others[2]
+        # thresholds stay high, so that the running lane below decides nothing
+        writes = [(0x00, others[0] & 0x3E), (0x03, others[1] & 0x3C), (0x06, data[2]), (0x0A, others[3]),
+                  (0x12, 0xFFC0 | others[4]), (0x22, 0xFFC0 | others[5]), (0x42, others[6])]
+        for offset, value in writes:
+            case.write(at(offset), value)
+        case.read(at(TAIL_ADDR), tail_address)
+        case.read(at(LANE_CTRL), 0)
+        case.read(at(TAIL_DATA + 2), data[2])
+
+        # TAIL_DATA (stopped): neighbours in bits 2 to 6, each of a different word
+        words = [(0x00, 0), (0x0D, 1), (0x16, 2), (0x27, 3), (0x44, 0)]
+        for offset, word in words:
+            value = differing(data[word])
+            if offset == 0x00:
+                value &= 0xFFFE
+            case.write(at(offset), value)
+        for word in range(4):
+            case.read(at(TAIL_DATA + word), data[word])
+        case.read(at(LANE_CTRL), 0)
+        case.write(at(0x16), 0)
+        case.write(at(0x27), 0)
+
+        # LANE_STATUS (running): a refused command sets it, neighbours leave it, a write clears it
+        case.run_lanes([lane])
+        case.write(at(TAIL_CMD), 2)
+        case.read(at(LANE_STATUS), 3)
+        writes = [(0x00, 1), (0x03, 0xFFFC), (0x05, rng.getrandbits(16)), (0x09, 0xFFFF),
+                  (channel_address(3 * lane, GAIN_SHIFT) & 0x7F, 3),
+                  (channel_address(3 * lane + 1, GAIN_SHIFT) & 0x7F, 3), (0x41, 0xFFFF)]
+        for offset, value in writes:
+            case.write(at(offset), value)
+        case.read(at(LANE_STATUS), 3)
+        if lane == 0:
+            # the refused flag cleared by a write one address bit away
+            case.wrong.append((case.expect[-1], 1))
+        case.write(at(LANE_STATUS), 0)
+        case.read(at(LANE_STATUS), 1)
+
+        # TAIL_CMD (running): writes without a command in the low two bits, then neighbours with one
+        writes = [(0x01, 0x3), (0x03, 0x0000), (0x03, 0xFFFC), (0x02, 0x15), (0x07, 0x1), (0x0B, 0xFFFF),
+                  (channel_address(3 * lane, ENERGY_SHIFT) & 0x7F, 2),
+                  (channel_address(3 * lane + 1, ENERGY_SHIFT) & 0x7F, 1), (0x43, 0xFFFF)]
+        for offset, value in writes:
+            case.write(at(offset), value)
+        case.read(at(LANE_STATUS), 1)
+        case.write(at(LANE_CTRL), 0)
+        case.read(at(LANE_STATUS), 0)
+    case.finish(case.now() + 80)
+    return case
+
+
+def case_fast_bytes(seed, tail_len):
+    """Every byte that the downlink ignores, alone and between accepts and counter resets, in mid-traffic."""
+    case = Case("fast_bytes", seed)
+    case.tail_len = tail_len
+    boot(case)
+    channels = [6, 7, 8]
+    lanes = case.configure(channels)
+    case.write(TRIG_LATENCY, 60)
+    case.write(WINDOW, 0x00)
+    case.run_lanes(lanes)
+    start = case.now()
+    case.pileup(case.crossing(start), case.crossing(start) + 3000, streams=2, occupancy=0.35, channels=channels)
+    ignored = list(range(0x01, 0x40)) + list(range(0x51, 0x80))
+    case.rng.shuffle(ignored)
+    case.sent = []
+    for n, byte in enumerate(ignored):
+        case.sent.append(case.fast(byte))
+        if n % 8 == 3:
+            case.fast(accept(case.rng.randint(0, 15)))
+        if n % 16 == 9:
+            case.fast(COUNTER_RESET)
+        case.idle(case.rng.randint(0, 6))
+        if n % 12 == 11:
+            case.idle(40)
+            case.read(CROSSING)
+    case.idle(80)
+    case.read(EVENTS)
+    case.finish(case.now() + 80)
+    return case
+
+
+def case_sort_slots(seed, tail_len):
+    """Crossings with four to seven pulses in one phase, spread over both groups of four lanes, and
+    smaller pulses in the other phases, so that every slot of the merged list comes from every input
+    and the fourth slot decides the frame."""
+    case = Case("sort_slots", seed)
+    case.tail_len = tail_len
+    boot(case)
+    for setup in case.setups:
+        setup.energy_shift = 5
+    case.configure(range(CHANNELS))
+    case.run_lanes(range(LANES))
+    rng = case.rng
+    first = case.crossing(case.now()) + 12
+    for n in range(400):
+        crossing = first + 9 * n
+        phase = n % 3
+        main = rng.sample([3 * w + phase for w in range(8)], rng.randint(4, 7))
+        amplitudes = [rng.uniform(2000, 30000) for _ in main]
+        for channel, amplitude in zip(main, amplitudes):
+            case.add_pulse(channel, crossing, amplitude)
+        others = [channel for channel in range(CHANNELS) if channel % 3 != phase]
+        for channel in rng.sample(others, rng.randint(1, 2)):
+            case.add_pulse(channel, crossing, rng.uniform(0.3, 0.8) * min(amplitudes))
+    case.idle_until_cycle(case.first_cycle_of(first + 9 * 400 + 12))
+    case.finish(case.now() + 80)
+    return case
+
+
+BUILDERS = {
+    "lane_restart": case_lane_restart,
+    "lane_registers": case_lane_registers,
+    "fast_bytes": case_fast_bytes,
+    "sort_slots": case_sort_slots,
+}
+
+
+# What each case must reach
+
+def review(name, case, outputs, probe):
+    corners = []
+    problems = []
+    checks = Checks(case, outputs)
+    checks.read_backs()
+    problems += checks.failed
+    if name == "lane_restart":
+        missing = [lane for lane in range(LANES) if probe.held_decisions[lane] == 0]
+        corners.append("starts with a decision held from the stop, by lane: "
+                       + " ".join(f"{lane}:{probe.held_decisions[lane]}/{probe.restarts[lane]}" for lane in range(LANES)))
+        if missing:
+            problems.append(f"lanes {missing} never start with a held decision")
+    if name == "lane_registers":
+        missing = [(lane, word) for lane in range(LANES) for word in range(4) if probe.stale_reads[lane][word] == 0]
+        corners.append("TAIL_DATA words read after a write of another word while they differed from the "
+                       "memory's read data: " + " ".join(f"{lane}:{sum(probe.stale_reads[lane])}" for lane in range(LANES)))
+        if missing:
+            problems.append(f"TAIL_DATA words never read so: {missing}")
+    if name == "fast_bytes":
+        values = sorted(case.dl[j] for j in case.sent)
+        wanted = list(range(0x01, 0x40)) + list(range(0x51, 0x80))
+        corners.append(f"{len(values)} ignored byte values sent, {len(checks.events())} event packets")
+        if values != wanted:
+            problems.append("not every ignored byte value was sent")
+    if name == "sort_slots":
+        corners.append("merge of the two groups, slot:input in cycles with four decisions or more: "
+                       + " ".join(f"{slot}:{source}={count}" for (slot, source), count in sorted(probe.slot_sources.items())))
+        missing = [f"{slot}:{side}{index}" for slot in range(4) for side in "ab" for index in range(slot + 1)
+                   if (slot, f"{side}{index}") not in probe.slot_sources]
+        if missing:
+            problems.append(f"slots never taken from these inputs: {missing}")
+    return corners, problems
+
+
+# A copy with wrong replies, which the testbench must fail on
+
+def corrupt_replies(case, outputs):
+    """The expected outputs with the replies named in case.wrong changed to the wrong values."""
+    bad = [dict(entry) for entry in outputs]
+    replies = [p for p in base.packets_of(outputs) if p["kind"] == "reply"]
+    changes = []
+    for (arrival, address, value), wrong in case.wrong:
+        reply = next(p for p in replies if p["address"] == address and p["cycle"] > arrival)
+        cycle = reply["cycle"] + 1
+        assert bad[cycle]["ro_data"] == value != wrong
+        bad[cycle]["ro_data"] = wrong
+        changes.append(f"cycle {cycle} (read of {address:03x} arriving in cycle {arrival}) {value:04x} -> {wrong:04x}")
+    return bad, changes
+
+
+# Files
+
+def write_case(case, outputs, tail_len, seed, folder, name=None):
+    name = name or case.name
+    base.GENERATOR = GENERATOR
+    base.write_files(case, outputs, tail_len, seed, folder=folder, name=name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("--seed", type=int, default=2026)
+    parser.add_argument("--tail-len", type=int, default=None)
+    parser.add_argument("--model", default=str(ROOT / "model"), help="folder that holds the tpg_model package")
+    parser.add_argument("--out", default=str(FOLDER))
+    args = parser.parse_args()
+    sys.path.insert(0, args.model)
+    tail_len = args.tail_len or base.tail_len_of_rtl()
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    failed = False
+    for name in args.names or BUILDERS:
+        started = time.time()
+        seed = args.seed + 200 + list(BUILDERS).index(name)
+        case = BUILDERS[name](seed, tail_len)
+        outputs, probe = run_model(case, tail_len)
+        corners, problems = review(name, case, outputs, probe)
+        write_case(case, outputs, tail_len, args.seed, folder)
+        if getattr(case, "wrong", None):
+            bad, changes = corrupt_replies(case, outputs)
+            write_case(case, bad, tail_len, args.seed, folder, name=f"bad_{name}")
+            corners.append(f"bad_{name}, {len(changes)} replies changed: " + "; ".join(changes))
+        print(f"{name}: {case.n_core} cycles, {case.n_dl} downlink edges, {time.time() - started:.1f} s; "
+              f"{Checks(case, outputs).summary()}")
+        for text in corners:
+            print(f"  {text}")
+        for text in problems[:20]:
+            print(f"  NOT REACHED: {text}")
+        failed |= bool(problems)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
