@@ -62,7 +62,8 @@
     "inc": [],
     "data": [
       "tests/cases/top",
-      "tests/cases/hit_counter"
+      "tests/cases/hit_counter",
+      "tests/cases/regress"
     ],
     "seconds": 40,
     "plusargs": [
@@ -73,11 +74,11 @@
       "+test=reset_dl",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+2032",
       "+test=counter_reset",
-      "+test=cmd_offset",
-      "+test=lane_stop",
+      "+test=cmd_offset,lane_stop",
       "+test=close_pulses",
       "+test=counters",
-      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation"
+      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation",
+      "+cases=regress +test=lane_restart,lane_registers,fast_bytes,sort_slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,8 @@
     "inc": [],
     "data": [
       "tests/cases/top",
-      "tests/cases/hit_counter"
+      "tests/cases/hit_counter",
+      "tests/cases/regress"
     ],
     "seconds": 40,
     "plusargs": [
@@ -61,11 +62,11 @@
       "+test=reset_dl",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+2032",
       "+test=counter_reset",
-      "+test=cmd_offset",
-      "+test=lane_stop",
+      "+test=cmd_offset,lane_stop",
       "+test=close_pulses",
       "+test=counters",
-      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation"
+      "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation",
+      "+cases=regress +test=lane_restart,lane_registers,fast_bytes,sort_slots"
     ],
     "instance": "dut.u_part0"
   },
