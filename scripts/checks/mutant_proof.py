@@ -20,6 +20,10 @@ MUTANTS = {
     # partition survivor 32: bit 1 of either saturation value of stored_next
     "stored_next_saturation_bit1": ("wire [19:0] stored_next = saturate(",
                                     ("20'h80000 : 20'h7FFFF;", "(20'h80000 ^ 20'h2) : (20'h7FFFF ^ 20'h2);")),
+    # top survivor of release 1.1's draw with seed 1: the sign of stored_next's difference stuck at 1
+    # where it picks the saturation value, so that a positive overflow would give 0x80000
+    "stored_next_condition_stuck": ("wire [19:0] stored_next = saturate(",
+                                    ("saturate = value[20] ? 20'h80000", "saturate = 1'b1 ? 20'h80000")),
     # top mutant 13, caught by the bench: bit 7 of an unsaturated stored_next
     "stored_next_difference_bit7": ("wire [19:0] stored_next = saturate(",
                                     ("saturate = value[19:0];", "saturate = value[19:0] ^ 20'h80;")),
