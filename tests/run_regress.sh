@@ -1,7 +1,7 @@
 #!/bin/sh
 # Regression cases on the top-level testbench in Verilator: each case of
-# tests/cases/regress must pass, and each bad_ copy must fail on exactly the
-# replies and frames that were changed in it.
+# tests/cases/regress must pass, and the bad copy must fail with as many
+# mismatches as replies were changed in it.
 # Usage: tests/run_regress.sh
 set -eu
 
@@ -20,17 +20,18 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 
 # shellcheck disable=SC2086
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-    --top-module laholm_tb -Mdir "$build/obj" tb/laholm_tb.sv $rtl $models > "$build/verilate.log" 2>&1
+    --top-module laholm_tb -Mdir "$build/obj" tb/laholm_tb.sv $rtl $models > "$build/verilate.log" 2>&1 ||
+    { tail -n 20 "$build/verilate.log"; echo "REGRESS FAIL: the testbench did not build"; exit 1; }
 bench=$build/obj/Vlaholm_tb
 
 failed=0
 
-# name, then the last line it must print
+# a case, and the last BENCH line it must print
 run() {
     name=$1
     want=$2
     "$bench" +cases=regress +test="$name" +period_ns=8.3167 > "$build/$name.log" 2>&1 || true
-    last=$(tail -n 1 "$build/$name.log" | grep BENCH || grep BENCH "$build/$name.log" | tail -n 1 || true)
+    last=$(grep BENCH "$build/$name.log" | tail -n 1 || true)
     echo "$name: $last"
     if [ "$last" != "$want" ]; then
         echo "  expected: $want"
