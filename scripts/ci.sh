@@ -43,6 +43,9 @@ step unit_partition sh tests/unit/run_partition.sh 1 20000
 step unit_frame_path sh tests/unit/run_frame_path.sh 1 10000
 step unit_control sh tests/unit/run_control.sh
 
+# regression cases pass and their bad copy fails
+step regress_cases make test-regress-cases
+
 # power table by unit, failing on its bad inputs
 step power_table make test-power-table
 
