@@ -380,10 +380,12 @@ signoff: layout
 	exit $$status
 
 # Short excerpt of both levels' last sign-off reports for the run records
+SIGNOFF_EXCERPT ?= runs/signoff_excerpt_1_2.rst
+SIGNOFF_EXCERPT_TITLE ?= Release 1.2 sign-off excerpt
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json \
-	    --title "Sign-off excerpt" --out runs/signoff_excerpt.rst
+	    --title "$(SIGNOFF_EXCERPT_TITLE)" --out $(SIGNOFF_EXCERPT)
 
 # Hand-off of both levels: GDS, LEF, Liberty views, netlist, SPEF, the
 # constraints of each mode and corner, the scan chains, and the approved

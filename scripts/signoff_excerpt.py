@@ -59,7 +59,8 @@ def excerpt(path):
     for (mode, side), (slack, kind, corner, path_text) in sorted(worst.items()):
         lines.append(f"    worst {side} {mode}: {slack:+.3f} ns ({kind}, {corner}) {path_text}")
     for note in report["checks"].get("drc", {}).get("notes", []):
-        lines.append(f"    drc note: {re.sub(r'[^ (]*/build/', 'build/', note)}")
+        # the build folder may be a link, so name reports by their path in it
+        lines.append(f"    drc note: {re.sub(r'/[^ ()]*/signoff/', 'build/signoff/', note)}")
     lines.append("")
     return lines
 
