@@ -627,22 +627,27 @@ Where it went
 ~~~~~~~~~~~~~
 
 The table groups the sign-off's power by instance of the folded release 1.1
-design (hit counter in the RTL), from ``runs/power_1_2.rst``. Figures are
-mW on the workload at the typical corner.
+design (hit counter in the RTL) by unit, as ``make power-table`` does
+(``runs/power_1_2.rst``). Figures are mW on the workload at the typical
+corner.
 
 =========================================  ========  =================================
 Group                                      mW        Note
 =========================================  ========  =================================
+Partition, filter                          10.75     rewritten every cycle
 Partition, tail SRAMs (two)                9.47      read every cycle, 39 pJ a read
-Partition, tail registers and products     about 5   read data, energy stages, ``corr``
-Partition, filter and correction           about 14  rewritten every cycle
-Partition, clock tree                      3.7       buffers from ``clk_core`` to leaves
+Partition, tail products and registers     5.36      read data, energy stages, ``corr``
+Partition, pending corrections             3.47      pending and stored values
+Partition, clock tree                      3.66      buffers from ``clk_core`` to leaves
+Partition, correct and decide              1.30
+Partition, the rest                        0.94      ports, configuration, gates, hold
 Partition, total                           34.94
-Top, own logic and frame SRAMs             17.0      sorter 3.2, tree 3.3, SRAMs 3.0
-Top, total with four partitions            156.8
+Top, own logic and frame SRAMs             17.04     sorter 4.2, tree 3.3, SRAMs 3.0
+Top, total with four partitions            156.78
 =========================================  ========  =================================
 
-The tail memory is two thirds of what a lane can save. Its read costs
+The tail memory and the tail products are 42% of the partition, and the
+memory alone is two thirds of what the tail path can save. Its read costs
 39.05 pJ when enabled and nothing when the enable, read and write pins are
 low (the macro's typical Liberty), and in release 1.1 every corrected value
 was read for, although only a found pulse uses its tail.
