@@ -115,6 +115,7 @@ include tools/tools.mk
 include checks.mk
 include ci.mk
 include power.mk
+include proofs.mk
 
 # Regression cases of the testbench, written from the model, and their own
 # check: the cases pass and the bad copy fails

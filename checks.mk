@@ -178,7 +178,8 @@ OWN_TEST := $(OWN_DIR)/tests
 OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
-test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline
+test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline \
+    test-lane-power-proof
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v

@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Prove the lane's outputs unchanged by the candidate qualification of the tail read, by k-induction from reset.
+
+The lane in rtl/ is set against release 1.1's lane, read from git into the
+work folder with every module renamed, and SBY (smtbmc on Z3, multiclock)
+proves found, energy and cfg_rdata equal in every cycle from reset, for any
+inputs. A mutant name puts a changed copy of the current lane in its place:
+a power-only change must still pass, and a qualification made too strict
+must fail on the candidate terms of the invariant. An induction that fails
+gives UNKNOWN and a trace from a state that the invariant allows, which need
+not be reachable from reset.
+
+Assumptions and abstractions:
+- cfg_write at cycle t+1 implies cfg_write_next at cycle t. In tpg_partition
+  cfg_write_next is the partition's own cfg_write for this lane, which its
+  input register turns into the lane's cfg_write one edge later.
+- scan_en is low. The clock toggles in every step, from low with the reset
+  asserted in the first step, and every input (the reset too, which may
+  assert again later) changes only with its rising edge. Clock gates are the kit cell's function, a latch open while the clock
+  is low and an AND.
+- Both tail memories are one array, the kit's model with the byte mask tied
+  high and no BIST: written by the released lane, each lane reading at its
+  own address into its own output register. Both are free at power-up. The
+  proof asserts that the current lane writes exactly when, where and what the
+  released lane writes, so the array is also what its own memory would hold.
+- Each of the current lane's multipliers takes the released lane's product
+  wherever its operands equal its twin's, which is the same function.
+"""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+RELEASE = "7cfb59a"
+LANE_FILES = ["clock_gate.v", "tpg_lane_regs.v", "tpg_lane_filter.v", "tpg_lane_correct.v", "tail_ram.v",
+              "tpg_lane_tail.v", "tpg_lane.v"]
+LANE_MODULES = [name[:-2] for name in LANE_FILES]
+
+ASSUMPTIONS = ("cfg_write(t+1) implies cfg_write_next(t); scan_en low, reset in the first step, "
+               "inputs change at the rising edge; "
+               "one shared tail array written by release 1.1's lane, the current lane's writes asserted equal; "
+               "twin multipliers shared where their operands agree")
+
+# Changed copies of the current lane: file, text found once, replacement.
+# Each lane either passes (no output can see the change, only power) or must
+# fail, because the qualification became too strict.
+MUTANTS = {
+    "candidate_stuck_high": ("pass", "tpg_lane_correct.v",
+                             "assign candidate = ~r_d[19] & candidate_rises & (candidate_clears | threshold_write);",
+                             "assign candidate = 1'b1;"),
+    "macro_gate_enable_stuck": ("pass", "tpg_lane_tail.v",
+                                ".enable((ram_clock_enable & macro_enable) | ~rst_n)", ".enable(1'b1)"),
+    "read_gate_enable_open": ("pass", "tpg_lane_tail.v",
+                              ".enable((ram_clock_enable & read_done) | ~rst_n)", ".enable(ram_clock_enable | ~rst_n)"),
+    "product_gate_enable_run": ("pass", "tpg_lane_tail.v",
+                                ".enable((run & candidate_3) | ~rst_n)", ".enable(run | ~rst_n)"),
+    "clears_stuck_high": ("pass", "tpg_lane_correct.v",
+                          "(candidate_clears | threshold_write);", "(1'b1 | threshold_write);"),
+    "ram_read_access_stuck": ("pass", "tpg_lane_tail.v",
+                              "ram_read <= run | (tail_access & tail_read);", "ram_read <= run | 1'b1;"),
+    "threshold_write_dropped": ("fail", "tpg_lane_correct.v",
+                                "(candidate_clears | threshold_write);", "candidate_clears;"),
+    "clears_threshold_plus_one": ("fail", "tpg_lane_correct.v",
+                                  "r_d[18:0] > {3'd0, candidate_threshold};",
+                                  "r_d[18:0] > {3'd0, candidate_threshold} + 19'd1;"),
+    "write_next_dropped": ("fail", "tpg_lane.v",
+                           ".threshold_write(cfg_write | cfg_write_next)", ".threshold_write(cfg_write)"),
+}
+
+# A mutant that changes a register which the invariant holds equal gives
+# its own terms in place of that equality.
+MUTANT_INVARIANT = {
+    # the memory also reads during a tail write, which no read data register
+    # keeps: read data loads after a read command or for a candidate only
+    "ram_read_access_stuck": (["ram_read"], """
+            assert (!ram_read_released | ram_read_current);"""),
+}
+
+# registers that the two lanes hold equal in every cycle
+EQUAL = [
+    ("run", "run", 1),
+    ("run_d", "u_regs.run_d", 1),
+    ("tail_rejected", "u_regs.tail_rejected", 1),
+    ("tail_addr", "tail_addr", 6),
+    ("access_d", "u_regs.access_d", 1),
+    ("read_d", "u_regs.read_d", 3),
+    ("tail_data", "tail_data", 64),
+    ("pedestal", "pedestal", 36),
+    ("gain_shift", "gain_shift", 6),
+    ("threshold", "threshold", 48),
+    ("energy_shift", "energy_shift", 9),
+    ("coeff", "coeff", 120),
+    ("ram_enable", "u_tail.ram_enable", 1),
+    ("ram_write", "u_tail.ram_write", 1),
+    ("ram_read", "u_tail.ram_read", 1),
+    ("ram_addr", "u_tail.ram_addr", 6),
+    ("ram_wdata", "u_tail.ram_wdata", 64),
+    ("x_l", "u_filter.x_l", 16),
+    ("gain_l", "u_filter.gain_l", 1),
+    ("phase_l", "u_filter.phase_l", 2),
+    ("coeff_l", "u_filter.coeff_l", 40),
+] + [
+    (f"history{tap}", f"u_filter.history[{tap}]", 16) for tap in range(1, 13)
+] + [
+    (f"product{tap}", f"u_filter.product[{tap}]", 24) for tap in range(5)
+] + [
+    ("gain_f1", "u_filter.gain_f1", 1),
+    ("phase_f1", "u_filter.phase_f1", 2),
+    ("y", "u_filter.y", 20),
+    ("y_gain", "u_filter.y_gain", 1),
+    ("y_phase", "u_filter.y_phase", 2),
+    ("r_c", "u_correct.r_c", 20),
+    ("gain_c", "u_correct.gain_c", 1),
+    ("phase_c", "u_correct.phase_c", 2),
+    ("r_d", "u_correct.r_d", 20),
+    ("holdoff", "u_correct.holdoff", 5),
+    ("found_d", "u_correct.found_d", 1),
+    ("pending1", "u_correct.pending1", 60),
+    ("pending2", "u_correct.pending2", 40),
+    ("pending3", "u_correct.pending3", 40),
+] + [
+    (f"stored{stage}", f"u_correct.stored[{stage}]", 20) for stage in range(1, 6)
+] + [
+    ("energy_s1", "u_tail.energy_s[1]", 10),
+    ("shift_s1", "u_tail.shift_s[1]", 3),
+]
+
+# registers that the current lane skips for values that cannot become pulses
+SKIPPED = [
+    ("read_data", "u_tail.read_data", 64),
+    ("energy_s2", "u_tail.energy_s[2]", 10),
+    ("energy_s3", "u_tail.energy_s[3]", 10),
+    ("shift_s2", "u_tail.shift_s[2]", 3),
+    ("shift_s3", "u_tail.shift_s[3]", 3),
+    ("corr", "u_tail.corr", 72),
+    ("energy_d", "u_correct.energy_d", 10),
+]
+
+# the current lane's own qualification registers
+CURRENT = [
+    ("candidate_2", "u_tail.candidate_2", 1),
+    ("candidate_3", "u_tail.candidate_3", 1),
+    ("ram_access", "u_tail.ram_access", 1),
+    ("read_done", "u_tail.read_done", 1),
+]
+
+MACRO_PINS = [("ram_clk", "A_CLK", 1), ("ram_enable_pin", "A_MEN", 1), ("ram_write_pin", "A_WEN", 1),
+              ("ram_read_pin", "A_REN", 1), ("ram_addr_pin", "A_ADDR", 6), ("ram_wdata_pin", "A_DIN", 64)]
+
+# The inductive invariant beyond the equal registers. A value that can still
+# be found (qualifies_2 one edge after it left r_d, qualifies_3 one edge
+# later, with the threshold of its own phase) had the candidate flag, so its
+# tail word and energy are equal in both lanes when the decision selects
+# them. A tail read while stopped returns the same word in both.
+INVARIANT = """
+            assert (ram_access_current == access_d_released);
+            assert (!ram_write_released | ram_access_current);
+            assert (!run_d_released | (ram_enable_released & ram_read_released));
+            assert (!read_d_released[1] | ((ram_rdata_released == ram_rdata_current) & read_done_current));
+            assert (!read_d_released[2] | (read_data_released == read_data_current));
+            assert (!(run_d_released & qualifies_2) | (candidate_2_current & read_done_current
+                & (ram_rdata_released == ram_rdata_current)
+                & (energy_s2_released == energy_s2_current) & (shift_s2_released == shift_s2_current)));
+            assert (!(run_d_released & qualifies_3) | (candidate_3_current
+                & (read_data_released == read_data_current)
+                & (energy_s3_released == energy_s3_current) & (shift_s3_released == shift_s3_current)));
+            assert (!found_d_released | ((corr_released == corr_current) & (energy_d_released == energy_d_current)));
+"""
+
+PAIR = """module lane_pair (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [12:0] sample,
+    input  wire [1:0]  phase,
+    input  wire [6:0]  cfg_addr,
+    input  wire [15:0] cfg_wdata,
+    input  wire        cfg_write,
+    input  wire        cfg_write_next,
+    output wire [15:0] cfg_rdata_released,
+    output wire        found_released,
+    output wire [9:0]  energy_released,
+    output wire [15:0] cfg_rdata_current,
+    output wire        found_current,
+    output wire [9:0]  energy_current
+);
+    tpg_lane_released u_released (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample(sample), .phase(phase),
+        .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write),
+        .cfg_rdata(cfg_rdata_released), .found(found_released), .energy(energy_released));
+    tpg_lane u_current (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample(sample), .phase(phase),
+        .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write), .cfg_write_next(cfg_write_next),
+        .cfg_rdata(cfg_rdata_current), .found(found_current), .energy(energy_current));
+endmodule
+"""
+
+# The kit's clock gate: a latch open while CLK is low, and an AND.
+GATE_CELL = """module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+    reg enable_latched;
+    always @(*)
+        if (!CLK)
+            enable_latched = GATE | SCE;
+    assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+MACRO_BOX = """(* blackbox *)
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+    input A_CLK, input A_MEN, input A_WEN, input A_REN, input [5:0] A_ADDR, input [63:0] A_DIN,
+    input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
+    input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [5:0] A_BIST_ADDR,
+    input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM
+);
+endmodule
+"""
+
+MITER_HEAD = """module lane_miter (
+    input wire        clk,
+    input wire        rst_n,
+    input wire [12:0] sample,
+    input wire [1:0]  phase,
+    input wire [6:0]  cfg_addr,
+    input wire [15:0] cfg_wdata,
+    input wire        cfg_write,
+    input wire        cfg_write_next
+);
+    wire [15:0] cfg_rdata_released, cfg_rdata_current;
+    wire        found_released, found_current;
+    wire [9:0]  energy_released, energy_current;
+    reg  [63:0] ram_rdata_released, ram_rdata_current;
+"""
+
+MITER_BODY = """
+    // tail array
+    // Only the released lane writes it. The asserts below hold the current
+    // lane's write strobes to the same, so it reads what its own memory
+    // would hold.
+    reg [63:0] memory [0:63];
+
+    always @(posedge ram_clk_released)
+        if (ram_enable_pin_released & ram_write_pin_released) begin
+            memory[ram_addr_pin_released] <= ram_wdata_pin_released;
+            if (ram_read_pin_released)
+                ram_rdata_released <= ram_wdata_pin_released;
+        end else if (ram_enable_pin_released & ram_read_pin_released)
+            ram_rdata_released <= memory[ram_addr_pin_released];
+
+    always @(posedge ram_clk_current)
+        if (ram_enable_pin_current & ram_write_pin_current) begin
+            if (ram_read_pin_current)
+                ram_rdata_current <= ram_wdata_pin_current;
+        end else if (ram_enable_pin_current & ram_read_pin_current)
+            ram_rdata_current <= memory[ram_addr_pin_current];
+
+    // clock, reset and input changes
+    reg        started = 1'b0;
+    reg        clk_last = 1'b0;
+    reg [41:0] inputs_last = 42'd0;
+    wire [41:0] inputs = {rst_n, sample, phase, cfg_addr, cfg_wdata, cfg_write, cfg_write_next};
+
+    always @($global_clock) begin
+        started <= 1'b1;
+        clk_last <= clk;
+        inputs_last <= inputs;
+    end
+
+    always @(*) begin
+        if (!started)
+            assume (!rst_n & !clk);
+        else begin
+            assume (clk != clk_last);
+            if (!clk)
+                assume (inputs == inputs_last);
+        end
+    end
+
+    // A write to the lane was announced on cfg_write_next one cycle before,
+    // as the partition's input register delays it.
+    reg write_next_last;
+
+    always @(posedge clk)
+        write_next_last <= cfg_write_next;
+
+    always @(*)
+        if (started)
+            assume (!cfg_write | write_next_last);
+
+    // write strobes at each macro's pins, as the macro samples them
+    reg        ram_clk_released_last, ram_clk_current_last;
+    reg        strobe_released_last, strobe_current_last;
+    reg [5:0]  ram_addr_released_last, ram_addr_current_last;
+    reg [63:0] ram_wdata_released_last, ram_wdata_current_last;
+
+    always @($global_clock) begin
+        ram_clk_released_last <= ram_clk_released;
+        ram_clk_current_last <= ram_clk_current;
+        strobe_released_last <= ram_enable_pin_released & ram_write_pin_released;
+        strobe_current_last <= ram_enable_pin_current & ram_write_pin_current;
+        ram_addr_released_last <= ram_addr_pin_released;
+        ram_addr_current_last <= ram_addr_pin_current;
+        ram_wdata_released_last <= ram_wdata_pin_released;
+        ram_wdata_current_last <= ram_wdata_pin_current;
+    end
+
+    wire write_released = ram_clk_released & ~ram_clk_released_last & strobe_released_last;
+    wire write_current = ram_clk_current & ~ram_clk_current_last & strobe_current_last;
+
+    // what the decision of each stored value will need
+    function [15:0] pick;
+        input [47:0] threshold;
+        input [1:0]  phase;
+        pick = phase[1] ? threshold[47:32] : (phase[0] ? threshold[31:16] : threshold[15:0]);
+    endfunction
+
+    wire qualifies_2 = ~stored1_released[19] & ($signed(stored1_released) > $signed(stored4_released))
+        & ((stored1_released[18:0] > {3'd0, pick(threshold_released, y_phase_released)}) | cfg_write);
+    wire qualifies_3 = ~stored2_released[19] & ($signed(stored2_released) > $signed(stored5_released))
+        & (stored2_released[18:0] > {3'd0, pick(threshold_released, phase_c_released)});
+
+    always @(*) begin
+        if (started) begin
+            assert (found_released == found_current);
+            assert (energy_released == energy_current);
+            assert (cfg_rdata_released == cfg_rdata_current);
+            assert (write_released == write_current);
+            assert (!write_released | ((ram_addr_released_last == ram_addr_current_last)
+                & (ram_wdata_released_last == ram_wdata_current_last)));
+@EQUAL@
+@INVARIANT@
+        end
+    end
+endmodule
+"""
+
+# The pair is built first, with the twin multipliers shared: where the
+# current lane's multiplier has the released one's operands it takes the
+# released one's product. Twins are paired by unit and by their order in it.
+PAIR_SCRIPT = r"""import re
+from pyosys import libyosys as ys
+
+design = ys.Design()
+for command in {commands!r}:
+    ys.run_pass(command, design)
+
+module = design.top_module()
+units = {{}}
+for cell in module.cells_.values():
+    if cell.type.str() != "$mul":
+        continue
+    match = re.search(r"u_(released|current)\.\\?(u_\w+)\..*\$(\d+)$", cell.name.str())
+    units.setdefault((match.group(1), match.group(2)), []).append((int(match.group(3)), cell))
+shared = 0
+for (lane, unit), cells in sorted(units.items()):
+    if lane != "current":
+        continue
+    twins = sorted(units[("released", unit)], key=lambda entry: entry[0])
+    for (_, cell), (_, twin) in zip(sorted(cells, key=lambda entry: entry[0]), twins):
+        port = {{pin: ys.IdString("\\" + pin) for pin in "ABY"}}
+        for pin in "ABY":
+            if cell.getPort(port[pin]).size() != twin.getPort(port[pin]).size():
+                raise SystemExit(f"multiplier {{cell.name.str()}} has no twin of its width")
+        product = cell.getPort(port["Y"])
+        real = ys.SigSpec(module.addWire(ys.IdString(f"\\shared{{shared}}_real"), product.size()))
+        same = [ys.SigSpec(module.addWire(ys.IdString(f"\\shared{{shared}}_same_{{pin}}"), 1)) for pin in "AB"]
+        both = ys.SigSpec(module.addWire(ys.IdString(f"\\shared{{shared}}_same"), 1))
+        cell.setPort(port["Y"], real)
+        for pin, flag in zip("AB", same):
+            module.addEq(ys.IdString(f"\\shared{{shared}}_eq_{{pin}}"), cell.getPort(port[pin]),
+                         twin.getPort(port[pin]), flag)
+        module.addAnd(ys.IdString(f"\\shared{{shared}}_and"), same[0], same[1], both)
+        module.addMux(ys.IdString(f"\\shared{{shared}}_mux"), real, twin.getPort(port["Y"]), both, product)
+        shared += 1
+print(f"shared multipliers: {{shared}}")
+ys.run_pass("write_rtlil lane_pair.il", design)
+"""
+
+SBY = """[options]
+mode prove
+depth {depth}
+multiclock on
+timeout {timeout}
+
+[engines]
+smtbmc {solver}
+
+[script]
+read_rtlil lane_pair.il
+read_verilog -formal -sv lane_miter.sv
+hierarchy -top lane_miter
+prep -top lane_miter
+
+[files]
+lane_pair.il
+lane_miter.sv
+"""
+
+
+def released_lane(out, release):
+    # release 1.1's lane with its modules renamed, straight from git
+    names = re.compile(r"\b(" + "|".join(LANE_MODULES) + r")\b")
+    for name in LANE_FILES:
+        shown = subprocess.run(["git", "show", f"{release}:rtl/{name}"], capture_output=True, text=True)
+        if shown.returncode != 0:
+            raise SystemExit(f"FAIL lane power proof: git show {release}:rtl/{name} failed: {shown.stderr.strip()}")
+        (out / f"{name[:-2]}_released.v").write_text(names.sub(r"\1_released", shown.stdout))
+
+
+def current_lane(out, mutant):
+    for name in LANE_FILES:
+        (out / name).write_text(Path("rtl", name).read_text())
+    if mutant is None:
+        return
+    _, name, old, new = MUTANTS[mutant]
+    text = (out / name).read_text()
+    if text.count(old) != 1:
+        raise SystemExit(f"FAIL lane power proof {mutant}: '{old}' is not found once in rtl/{name}")
+    (out / name).write_text(text.replace(old, new))
+
+
+def write_miter(out, mutant=None):
+    dropped, extra = MUTANT_INVARIANT.get(mutant, ([], ""))
+    signals = EQUAL + SKIPPED + [(name, f"u_tail.u_ram.u_macro.{pin}", width) for name, pin, width in MACRO_PINS]
+    lanes = [(name, path, width, copy) for name, path, width in signals for copy in ("released", "current")]
+    lanes += [(name, path, width, "current") for name, path, width in CURRENT]
+    head = [MITER_HEAD]
+    for name, _, width, copy in lanes:
+        head.append(f"    wire [{width - 1}:0] {name}_{copy};\n")
+    ports = [f"        .\\u_{copy}.{path} ({name}_{copy})" for name, path, _, copy in lanes]
+    head.append("""
+    lane_pair u_pair (
+        .clk(clk), .rst_n(rst_n), .sample(sample), .phase(phase),
+        .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write), .cfg_write_next(cfg_write_next),
+        .cfg_rdata_released(cfg_rdata_released), .found_released(found_released), .energy_released(energy_released),
+        .cfg_rdata_current(cfg_rdata_current), .found_current(found_current), .energy_current(energy_current),
+        .\\u_released.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_released),
+        .\\u_current.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_current),
+""" + ",\n".join(ports) + "\n    );\n")
+    equal = "\n".join(f"            assert ({name}_released == {name}_current);"
+                      for name, _, _ in EQUAL if name not in dropped)
+    (out / "lane_miter.sv").write_text("".join(head) + MITER_BODY.replace("@EQUAL@", equal)
+                                       .replace("@INVARIANT@", INVARIANT.rstrip("\n") + extra))
+    # internal registers and the macro's pins become ports of the pair
+    expose = []
+    for copy in ("released", "current"):
+        paths = [path for _, path, _, lane in lanes if lane == copy and "u_macro" not in path]
+        expose.append("expose " + " ".join(f"lane_pair/w:u_{copy}.{path}" for path in paths))
+    return expose
+
+
+def failure(out, log):
+    # the first failed assert, by its text in the miter, and its step
+    found = re.search(r"Assert failed in lane_miter: lane_miter\.sv:(\d+)", log)
+    if found is None:
+        return ""
+    line = (out / "lane_miter.sv").read_text().splitlines()[int(found.group(1)) - 1].strip()
+    induction = "Temporal induction failed!" in log
+    steps = re.findall(r"Checking assertions in step (\d+)", log.split("BMC failed!")[0])
+    where = "in the induction step" if induction else f"in step {steps[-1]} from reset" if steps else "from reset"
+    trace = "trace_induct.vcd" if induction else "trace.vcd"
+    return f", assert failed {where}: {line[:90]}, trace {out}/proof/engine_0/{trace}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", nargs="?", choices=sorted(MUTANTS))
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--release", default=RELEASE)
+    parser.add_argument("--depth", type=int, default=4)
+    # The installed Yices can pass a false property on a 64-bit sum. Z3 keeps
+    # the verdict independent of the widths here.
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+    name = f"lane power proof{' ' + args.mutant if args.mutant else ''}"
+    expected = f" (expected to {MUTANTS[args.mutant][0]})" if args.mutant else ""
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    released_lane(args.out, args.release)
+    current_lane(args.out, args.mutant)
+    (args.out / "lane_pair.v").write_text(PAIR)
+    (args.out / "gate_cell.v").write_text(GATE_CELL)
+    (args.out / "macro_box.v").write_text(MACRO_BOX)
+    expose = write_miter(args.out, args.mutant)
+    released = " ".join(f"{module}_released.v" for module in LANE_MODULES)
+    commands = [f"read_verilog -formal {released} {' '.join(LANE_FILES)} gate_cell.v",
+                "read_verilog -lib macro_box.v", "read_verilog -formal lane_pair.v", "hierarchy -top lane_pair",
+                "proc", "flatten", "expose -evert t:RM_IHPSG13_1P_64x64_c2_bm_bist"] + expose
+    (args.out / "pair.py").write_text(PAIR_SCRIPT.format(commands=commands))
+    (args.out / "proof.sby").write_text(SBY.format(depth=args.depth, solver=args.solver, timeout=args.timeout))
+    try:
+        pair = subprocess.run(["yosys", "-q", "-y", "pair.py"], cwd=args.out, capture_output=True, text=True)
+    except OSError as error:
+        print(f"FAIL {name}: synthesis did not start ({error})")
+        return 1
+    (args.out / "pair.log").write_text(pair.stdout + pair.stderr)
+    if pair.returncode != 0 or "shared multipliers: 9" not in pair.stdout:
+        print(f"FAIL {name}: the pair was not built, see {args.out}/pair.log")
+        return 1
+
+    shutil.rmtree(args.out / "proof", ignore_errors=True)
+    started = time.monotonic()
+    try:
+        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, capture_output=True, text=True)
+    except OSError as error:
+        print(f"FAIL {name}: SBY did not start ({error})")
+        return 1
+    seconds = time.monotonic() - started
+    (args.out / "sby.log").write_text(result.stdout + result.stderr)
+    status_file = args.out / "proof" / "status"
+    status = status_file.read_text().split() if status_file.exists() else []
+    verdict = status[0] if status else "no status"
+    method = f"k-induction depth {args.depth}"
+
+    # only a finished proof passes
+    if result.returncode == 0 and verdict == "PASS":
+        print(f"PASS {name}{expected}: found, energy and cfg_rdata equal to release {args.release}'s lane in "
+              f"every cycle, {method}, smtbmc {args.solver}, {seconds:.0f} s; assumed: {ASSUMPTIONS}")
+        return 0
+    print(f"FAIL {name}{expected}: {verdict} after {seconds:.0f} s, {method}, smtbmc {args.solver}"
+          f"{failure(args.out, result.stdout)}; see {args.out}/sby.log; assumed: {ASSUMPTIONS}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
