@@ -66,7 +66,7 @@
       "+test=close_pulses",
       "+test=counters",
       "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation",
-      "+cases=regress +test=lane_restart,lane_registers,fast_bytes,sort_slots"
+      "+cases=regress +test=lane_restart,lane_registers,fast_bytes,sort_slots,threshold_writes"
     ],
     "instance": "dut.u_part0"
   },

@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as base  # noqa: E402
 from gen_cases import (CHANNELS, COUNTER_RESET, CROSSING, ENERGY_SHIFT, EVENTS, GAIN_SHIFT,  # noqa: E402
-                       LANE_CTRL, LANE_STATUS, LANES, TAIL_ADDR, TAIL_CMD, TAIL_DATA, TRIG_LATENCY, WINDOW,
-                       Case, Checks, accept, boot, channel_address, lane_address)
+                       LANE_CTRL, LANE_STATUS, LANES, TAIL_ADDR, TAIL_CMD, TAIL_DATA, THRESHOLD, TRIG_LATENCY,
+                       WINDOW, Case, Checks, accept, boot, channel_address, lane_address)
 
 ROOT = base.ROOT
 FOLDER = ROOT / "tests" / "cases" / "regress"
@@ -22,13 +22,20 @@ GENERATOR = "tests/gen_regress_cases.py"
 class Probe:
     """Counts, for every lane, the states that the cases are built to reach."""
 
-    def __init__(self, chip):
+    def __init__(self, chip, case):
         self.chip = chip
+        self.case = case
         self.restarts = [0] * LANES
         self.held_decisions = [0] * LANES
         self.exposed = [[False] * 4 for _ in range(LANES)]
         self.stale_reads = [[0] * 4 for _ in range(LANES)]
         self.slot_sources = {}
+        # lane state around the cycles that a case names, by (lane, cycle)
+        self.watched = {}
+        self.seen = {}
+        for target in getattr(case, "targets", []):
+            for delay in (0, 1, 2, 15, 17):
+                self.watched.setdefault(target["lane"], set()).add(target["candidate"] + delay)
         for p, partition in enumerate(chip.partitions):
             for index, lane in enumerate(partition.lanes):
                 self.watch(2 * p + index, lane)
@@ -57,10 +64,12 @@ class Probe:
         frame_path.step = probed_step
 
     def watch(self, number, lane):
+        from tpg_model.lane import by_phase
+
         step = lane.step
         read = lane.read
 
-        def probed_step(sample, phase, addr, wdata, write):
+        def probed_step(sample, phase, addr, wdata, write, write_next=False):
             # a start whose decision register still holds a pulse from before the stop
             if lane.run and not lane.run_d:
                 self.restarts[number] += 1
@@ -75,7 +84,18 @@ class Probe:
                         exposed[word] = True
             if lane.read_d[2]:
                 self.exposed[number] = [False] * 4
-            step(sample, phase, addr, wdata, write)
+            cycle = (self.chip.now // 1000 - self.case.core_half) // (2 * self.case.core_half)
+            if cycle in self.watched.get(number, ()):
+                before = {"write": bool(write), "write_next": bool(write_next), "addr": addr, "wdata": wdata,
+                          "r_d": lane.r_d, "previous": lane.stored[2], "stored": lane.stored[1],
+                          "left": lane.stored[4], "candidate_phase": lane.phase_f1,
+                          "candidate_threshold": by_phase(lane.phase_f1, lane.threshold),
+                          "decision_threshold": by_phase(lane.phase_c, lane.threshold), "holdoff": lane.holdoff}
+                step(sample, phase, addr, wdata, write, write_next)
+                self.seen[(number, cycle)] = dict(before, candidate=lane.candidate_2, found=lane.found_d,
+                                                  energy=lane.energy_d, corr=list(lane.corr))
+                return
+            step(sample, phase, addr, wdata, write, write_next)
 
         def probed_read(addr):
             if 0x04 <= addr <= 0x07 and self.exposed[number][addr - 4]:
@@ -90,7 +110,7 @@ def run_model(case, tail_len):
     from tpg_model import Chip
 
     chip = Chip(tail_len=tail_len)
-    probe = Probe(chip)
+    probe = Probe(chip, case)
     outputs = chip.run(case.model_case())
     assert len(outputs) == case.n_core, f"{case.name}: the model gave {len(outputs)} cycles for {case.n_core}"
     return outputs, probe
@@ -296,11 +316,61 @@ def case_sort_slots(seed, tail_len):
     return case
 
 
+# A command's strobe reaches the partition's cfg_write port this many cycles after its arrival, and a
+# lane flags the corrected value of crossing x as a candidate this many cycles after the sample word of x.
+PORT_DELAY = 3
+CANDIDATE_DELAY = 7
+
+
+def case_threshold_writes(seed, tail_len):
+    """Every lane, twice: a channel's THRESHOLD lowered from above a pulse's corrected value to below it,
+    with the write's strobe on the partition's cfg_write port, and then on the lane's bus, in the cycle
+    that flags the pulse as a candidate. A second pulse, five crossings later, is found only because
+    the first one's tail lowers its left neighbour."""
+    case = Case("threshold_writes", seed)
+    case.tail_len = tail_len
+    boot(case)
+    rng = case.rng
+    for setup in case.setups:
+        setup.energy_shift = rng.choice([2, 3, 4])
+    case.configure(range(CHANNELS))
+    case.run_lanes(range(LANES))
+    case.noise = 1.0
+    case.idle(20)
+    case.targets = []
+    for lane in range(LANES):
+        for strobe in ("port", "bus"):
+            # the raising write, then the lowering one, whose last byte times the pulse
+            spacing = rng.randint(0, 4)
+            last = case.cursor + 5 + spacing + 4
+            candidate = case.arrival(last) + PORT_DELAY + (1 if strobe == "bus" else 0)
+            phase = (candidate - CANDIDATE_DELAY - case.origin) % 3
+            crossing = (candidate - CANDIDATE_DELAY - case.origin) // 3
+            channel = 3 * lane + phase
+            setup = case.setups[channel]
+            response = setup.response()
+            peak = max(range(len(response)), key=lambda n: response[n])
+            value = rng.uniform(150, 450) * (1 << setup.energy_shift)
+            old = round(value * rng.uniform(1.15, 1.4))
+            new = round(value * rng.uniform(0.3, 0.45))
+            case.add_pulse(channel, crossing - peak, value / response[peak])
+            case.add_pulse(channel, crossing + 5 - peak, rng.uniform(0.6, 0.8) * value / response[peak])
+            case.write(channel_address(channel, THRESHOLD), old)
+            case.idle(spacing)
+            assert case.write(channel_address(channel, THRESHOLD), new) == last
+            case.targets.append({"lane": lane, "channel": channel, "strobe": strobe, "crossing": crossing,
+                                 "candidate": candidate, "old": old, "new": new})
+            case.idle_until_cycle(candidate + 60)
+    case.finish(case.now() + 80)
+    return case
+
+
 BUILDERS = {
     "lane_restart": case_lane_restart,
     "lane_registers": case_lane_registers,
     "fast_bytes": case_fast_bytes,
     "sort_slots": case_sort_slots,
+    "threshold_writes": case_threshold_writes,
 }
 
 
@@ -337,7 +407,66 @@ def review(name, case, outputs, probe):
                    if (slot, f"{side}{index}") not in probe.slot_sources]
         if missing:
             problems.append(f"slots never taken from these inputs: {missing}")
+    if name == "threshold_writes":
+        for target in case.targets:
+            lane, k = target["lane"], target["candidate"]
+            states = [probe.seen.get((lane, k + delay)) for delay in (0, 1, 2, 15, 17)]
+            text, missed = threshold_target(target, states)
+            corners.append(text)
+            problems += missed
     return corners, problems
+
+
+def threshold_target(target, states):
+    """What a lowered THRESHOLD did to its pulse in the model: the lane's state in the candidate's cycle
+    k, at k+1, at its decision k+2, and at the second pulse's candidate and decision, five crossings
+    later."""
+    lane, channel, strobe, k = target["lane"], target["channel"], target["strobe"], target["candidate"]
+    old, new = target["old"], target["new"]
+    name = f"lane {lane} channel {channel}, {strobe} strobe in cycle {k}"
+    if None in states:
+        return name, [f"{name}: the lane did not step in every watched cycle"]
+    flag, after, decision, second_flag, second = states
+    missed = []
+
+    # exactly one strobe in the candidate's cycle, and the lowering write on the lane's bus
+    if strobe == "port":
+        bus = after
+        alone = flag["write_next"] and not flag["write"]
+    else:
+        bus = flag
+        alone = flag["write"] and not flag["write_next"]
+    if not alone:
+        missed.append(f"{name}: strobes in cycle {k}, port {flag['write_next']}, lane {flag['write']}")
+    written = (bus["write"], bus["addr"], bus["wdata"])
+    if written != (True, 0x10 + 16 * (channel % 3) + THRESHOLD, new):
+        missed.append(f"{name}: the lane's bus carries {written} in cycle {k + (strobe == 'port')}")
+
+    # a candidate only through the write, since r fails the old threshold
+    value = flag["r_d"]
+    tested = (flag["candidate_phase"], flag["candidate_threshold"])
+    if tested != (channel % 3, old) or not flag["previous"] < value <= old or not flag["candidate"]:
+        missed.append(f"{name}: candidate {flag['candidate']} with r {value}, previous value "
+                      f"{flag['previous']}, phase and threshold {tested}")
+
+    # found against the new threshold, with a tail
+    stored = decision["stored"]
+    if not decision["found"] or decision["decision_threshold"] != new or not new < stored <= old:
+        missed.append(f"{name}: found {decision['found']} with stored {stored} "
+                      f"against threshold {decision['decision_threshold']}")
+    if not any(decision["corr"][1:]):
+        missed.append(f"{name}: the pulse's tail products are all zero")
+
+    # the second pulse needs the first one's last product
+    if not second["found"] or not second_flag["candidate"]:
+        missed.append(f"{name}: the second pulse was not found")
+    elif second["left"] + decision["corr"][-1] < second["stored"]:
+        missed.append(f"{name}: the second pulse is found without the first one's last product")
+    text = (f"{name}: r {value} over previous {flag['previous']}, threshold {old} -> {new}, "
+            f"found with stored {stored} and energy {decision['energy']}, products {decision['corr']}; "
+            f"second pulse stored {second['stored']} over left neighbour {second['left']}, "
+            f"energy {second['energy']}")
+    return text, missed
 
 
 # A copy with wrong replies, which the testbench must fail on

@@ -39,7 +39,7 @@ run() {
     fi
 }
 
-for name in lane_restart lane_registers fast_bytes sort_slots; do
+for name in lane_restart lane_registers fast_bytes sort_slots threshold_writes; do
     run "$name" "BENCH PASS"
 done
 run bad_lane_registers "BENCH FAIL 2 mismatches, 0 failed checks"
