@@ -338,10 +338,12 @@ tail rejection flag, and the new gates in scan shift and capture.
        The reviewer had placed the candidate one cycle earlier, at the
        energy's cycle, and so counted a third alignment, which does not
        occur.
-     - Z3 proof of the lane against release 1.1's lane with configuration
-       writes free in every cycle (``make check-lane-power-proof``), which
-       fails on a copy without the port strobe; model assertion that every
-       found pulse was a candidate, on every case.
+     - ``+cases=regress +test=threshold_writes``, both alignments on every
+       lane, which fails on copies without either strobe; Z3 proof of the
+       lane against release 1.1's lane with configuration writes free in
+       every cycle (``make check-lane-power-proof``), which ends undecided on
+       those copies; model assertion that every found pulse was a
+       candidate, on every case.
    * - PWR-2
      - low
      - The plan's scan section said the new gates open "for a candidate or a
