@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Prove a mutant of a lane's datapath clock gate unobservable at the lane's outputs, by k-induction from reset."""
+"""Prove a mutant of a lane's datapath clock gate unobservable at the lane's outputs, by k-induction from reset.
+
+Both lanes get the same inputs. The proof assumes that cfg_write_next
+announces cfg_write one cycle ahead, as the partition drives it (cfg_write
+in a cycle implies cfg_write_next in the cycle before), because the lane
+relies on it to qualify its tail read candidates.
+"""
 
 import argparse
 import shutil
@@ -26,11 +32,26 @@ MUTANTS = {
 # pending corrections and decision at the start, and each later stage is
 # equal once holdoff has counted down past its depth; the tail memory's port
 # registers are equal in the cycles that a stopped lane's read takes.
+# The candidate flag compares with stored[3], so it is equal from holdoff 17.
+# The later tail stages, the memory read and the products load only for a
+# candidate, so they are equal only where their candidate flag is set, and
+# the products and the decision's energy only where a pulse is found.
 RUNNING = "run_original & run_d_original"
-INTERNAL = """            assert (!(read_d_original[1] | RUNNING & holdoff_original <= 19) | (ram_rdata_original == ram_rdata_mutant));
+
+# A found value was a candidate two edges before its decision. The lemmas
+# carry that through the stored values, in the original lane, so that the
+# induction need not reach back to the candidate itself.
+LEMMAS = """            assert (!(RUNNING & !stored1_original[19] & ($signed(stored1_original) > $signed(stored4_original))
+                & ((stored1_original[18:0] > {3'd0, threshold_of(y_phase_original)}) | cfg_write)) | candidate_2_original);
+            assert (!(RUNNING & !stored2_original[19] & ($signed(stored2_original) > $signed(stored5_original))
+                & (stored2_original[18:0] > {3'd0, threshold_of(phase_c_original)})) | candidate_3_original);
+"""
+INTERNAL = """            assert (!(read_d_original[1] | RUNNING & holdoff_original <= 16 & candidate_2_original)
+                | (ram_rdata_original == ram_rdata_mutant));
             assert (!found_d_original | (holdoff_original == 5'd0));
             assert (!found_d_mutant | (holdoff_mutant == 5'd0));
-"""
+            assert (!ram_write_original | ram_access_original);
+""" + LEMMAS
 INVARIANT = [
     ("run", "run", 1, "1"),
     ("run_d", "u_regs.run_d", 1, "1"),
@@ -48,8 +69,10 @@ INVARIANT = [
     ("ram_write", "u_tail.ram_write", 1, "1"),
     ("ram_read", "u_tail.ram_read", 1, "1"),
     ("ram_wdata", "u_tail.ram_wdata", 64, "1"),
+    ("ram_access", "u_tail.ram_access", 1, "1"),
     ("ram_addr", "u_tail.ram_addr", 6, "read_d_original[0] | RUNNING & holdoff_original <= 20"),
-    ("read_data", "u_tail.read_data", 64, "read_d_original[2] | RUNNING & holdoff_original <= 18"),
+    ("read_done", "u_tail.read_done", 1, "read_d_original[1] | RUNNING & holdoff_original <= 16"),
+    ("read_data", "u_tail.read_data", 64, "read_d_original[2] | RUNNING & holdoff_original <= 15 & candidate_3_original"),
     ("holdoff", "u_correct.holdoff", 5, "RUNNING"),
     ("found_d", "u_correct.found_d", 1, "RUNNING"),
     ("pending1", "u_correct.pending1", 60, "RUNNING"),
@@ -73,15 +96,17 @@ INVARIANT = [
     ("gain_c", "u_correct.gain_c", 1, "RUNNING & holdoff_original <= 21"),
     ("phase_c", "u_correct.phase_c", 2, "RUNNING & holdoff_original <= 21"),
     ("r_d", "u_correct.r_d", 20, "RUNNING & holdoff_original <= 20"),
+    ("candidate_2", "u_tail.candidate_2", 1, "RUNNING & holdoff_original <= 16"),
+    ("candidate_3", "u_tail.candidate_3", 1, "RUNNING & holdoff_original <= 15"),
+    ("energy_s1", "u_tail.energy_s[1]", 10, "RUNNING & holdoff_original <= 20"),
+    ("shift_s1", "u_tail.shift_s[1]", 3, "RUNNING & holdoff_original <= 20"),
 ] + [
-    (f"energy_s{stage}", f"u_tail.energy_s[{stage}]", 10, f"RUNNING & holdoff_original <= {21 - stage}")
-    for stage in range(1, 4)
+    (f"{register}{stage}", f"u_tail.{register}[{stage}]", width,
+     f"RUNNING & holdoff_original <= {18 - stage} & candidate_{stage}_original")
+    for register, width in (("energy_s", 10), ("shift_s", 3)) for stage in (2, 3)
 ] + [
-    (f"shift_s{stage}", f"u_tail.shift_s[{stage}]", 3, f"RUNNING & holdoff_original <= {21 - stage}")
-    for stage in range(1, 4)
-] + [
-    ("corr", "u_tail.corr", 72, "RUNNING & holdoff_original <= 17"),
-    ("energy_d", "u_correct.energy_d", 10, "RUNNING & holdoff_original <= 17"),
+    ("corr", "u_tail.corr", 72, "RUNNING & found_d_original"),
+    ("energy_d", "u_correct.energy_d", 10, "RUNNING & found_d_original"),
 ] + [
     (f"stored{stage}", f"u_correct.stored[{stage}]", 20, f"RUNNING & holdoff_original <= {20 - stage}")
     for stage in range(1, 6)
@@ -95,6 +120,7 @@ PAIR = """module lane_pair (
     input  wire [6:0]  cfg_addr,
     input  wire [15:0] cfg_wdata,
     input  wire        cfg_write,
+    input  wire        cfg_write_next,
     output wire [15:0] cfg_rdata_original,
     output wire        found_original,
     output wire [9:0]  energy_original,
@@ -104,10 +130,10 @@ PAIR = """module lane_pair (
 );
     tpg_lane u_original (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample(sample), .phase(phase),
         .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write),
-        .cfg_rdata(cfg_rdata_original), .found(found_original), .energy(energy_original));
+        .cfg_write_next(cfg_write_next), .cfg_rdata(cfg_rdata_original), .found(found_original), .energy(energy_original));
     tpg_lane_mutant u_mutant (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample(sample), .phase(phase),
         .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write),
-        .cfg_rdata(cfg_rdata_mutant), .found(found_mutant), .energy(energy_mutant));
+        .cfg_write_next(cfg_write_next), .cfg_rdata(cfg_rdata_mutant), .found(found_mutant), .energy(energy_mutant));
 endmodule
 """
 
@@ -141,7 +167,8 @@ MITER_HEAD = """module lane_miter (
     input wire [1:0]  phase,
     input wire [6:0]  cfg_addr,
     input wire [15:0] cfg_wdata,
-    input wire        cfg_write
+    input wire        cfg_write,
+    input wire        cfg_write_next
 );
     wire [15:0] cfg_rdata_original, cfg_rdata_mutant;
     wire        found_original, found_mutant;
@@ -150,6 +177,12 @@ MITER_HEAD = """module lane_miter (
 """
 
 MITER_BODY = """
+    // a channel's threshold in the original
+    function [15:0] threshold_of;
+        input [1:0] phase;
+        threshold_of = phase[1] ? threshold_original[47:32] : (phase[0] ? threshold_original[31:16] : threshold_original[15:0]);
+    endfunction
+
     // One tail memory for both lanes, written by the original, as the kit's
     // model behaves with the byte mask tied high. The asserts hold the
     // mutant's writes to the same, so it reads the contents its own memory
@@ -173,11 +206,12 @@ MITER_BODY = """
 
     // The clock toggles in every step, from low with the reset asserted, and
     // the inputs change only with its rising edge, as the partition's input
-    // registers and reset synchronizer drive them.
+    // registers and reset synchronizer drive them. A write is announced by
+    // cfg_write_next in the cycle before, as the partition does.
     reg        started = 1'b0;
     reg        clk_last = 1'b0;
-    reg [40:0] inputs_last = 41'd0;
-    wire [40:0] inputs = {rst_n, sample, phase, cfg_addr, cfg_wdata, cfg_write};
+    reg [41:0] inputs_last = 42'd0;
+    wire [41:0] inputs = {rst_n, sample, phase, cfg_addr, cfg_wdata, cfg_write, cfg_write_next};
 
     always @($global_clock) begin
         started <= 1'b1;
@@ -192,7 +226,21 @@ MITER_BODY = """
             assume (clk != clk_last);
             if (!clk)
                 assume (inputs == inputs_last);
+            else
+                assume (!cfg_write | inputs_last[0]);
         end
+    end
+
+    // memory writes
+    // The macro's clock and enable follow the candidate flag, so the two
+    // lanes may differ there while the memory is not written. A write must
+    // take the same clock edge in both.
+    reg write_last = 1'b0;
+    reg [1:0] ram_clk_last = 2'b00;
+
+    always @($global_clock) begin
+        write_last <= ram_enable_pin_original & ram_write_pin_original;
+        ram_clk_last <= {ram_clk_original, ram_clk_mutant};
     end
 
     always @(*) begin
@@ -200,8 +248,8 @@ MITER_BODY = """
             assert (found_original == found_mutant);
             assert (energy_original == energy_mutant);
             assert (cfg_rdata_original == cfg_rdata_mutant);
-            assert (ram_clk_original == ram_clk_mutant);
-            assert (ram_enable_pin_original == ram_enable_pin_mutant);
+            assert (!write_last | ((ram_clk_original & !ram_clk_last[1]) == (ram_clk_mutant & !ram_clk_last[0])));
+            assert (!ram_write_pin_original | (ram_enable_pin_original == ram_enable_pin_mutant));
             assert (ram_write_pin_original == ram_write_pin_mutant);
             assert (ram_wdata_pin_original == ram_wdata_pin_mutant);
             assert (!ram_write_pin_original | (ram_addr_pin_original == ram_addr_pin_mutant));
@@ -307,7 +355,7 @@ def main():
     head.append("""
     lane_pair u_pair (
         .clk(clk), .rst_n(rst_n), .sample(sample), .phase(phase),
-        .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write),
+        .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_write(cfg_write), .cfg_write_next(cfg_write_next),
         .cfg_rdata_original(cfg_rdata_original), .found_original(found_original), .energy_original(energy_original),
         .cfg_rdata_mutant(cfg_rdata_mutant), .found_mutant(found_mutant), .energy_mutant(energy_mutant),
         .\\u_original.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_original),
