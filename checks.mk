@@ -130,9 +130,10 @@ check-clock-slew:
 
 # Mutants that the mutant check leaves undecided, each proved unobservable
 # against the original by k-induction from reset: three of the partition's
-# correction loop, and the top's survivor that opens a lane's datapath gate
+# correction loop, and the two that open a lane's datapath gate (its test
+# enable inverted, its enable stuck at 1)
 MUTANT_PROOFS := r_next_negative_bit19 stored_next_saturation_bit1 stored_next_condition_stuck
-GATE_MUTANT_PROOFS := datapath_gate_test_enable
+GATE_MUTANT_PROOFS := datapath_gate_test_enable datapath_gate_enable_stuck
 mutant_proof = $(PYTHON) scripts/checks/mutant_proof.py $(1) --out $(2)
 gate_mutant_proof = $(PYTHON) scripts/checks/gate_mutant_proof.py $(1) --out $(2)
 

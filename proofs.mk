@@ -4,7 +4,7 @@
 
 LANE_POWER_PROOF = $(OWN_DIR)/lane_power_proof
 LANE_POWER_MUTANTS := candidate_stuck_high clears_stuck_high macro_gate_enable_stuck read_gate_enable_open \
-    product_gate_enable_run ram_read_access_stuck
+    product_gate_enable_run ram_read_access_stuck candidate_3_not_reset access_clock_stuck
 LANE_POWER_STRICT := threshold_write_dropped write_next_dropped clears_threshold_plus_one
 lane_power_proof = $(PYTHON) scripts/checks/lane_power_proof.py $(1) --out $(2)
 

@@ -62,6 +62,11 @@ MUTANTS = {
                           "(candidate_clears | threshold_write);", "(1'b1 | threshold_write);"),
     "ram_read_access_stuck": ("pass", "tpg_lane_tail.v",
                               "ram_read <= run | (tail_access & tail_read);", "ram_read <= run | 1'b1;"),
+    "candidate_3_not_reset": ("pass", "tpg_lane_tail.v",
+                              "            candidate_3 <= 1'b0;\n", ""),
+    "access_clock_stuck": ("pass", "tpg_lane_regs.v",
+                           "assign ram_clock_enable = run | tail_access | access_d | read_d[1];",
+                           "assign ram_clock_enable = run | tail_access | 1'b1 | read_d[1];"),
     "threshold_write_dropped": ("fail", "tpg_lane_correct.v",
                                 "(candidate_clears | threshold_write);", "candidate_clears;"),
     "clears_threshold_plus_one": ("fail", "tpg_lane_correct.v",
@@ -78,6 +83,15 @@ MUTANT_INVARIANT = {
     # keeps: read data loads after a read command or for a candidate only
     "ram_read_access_stuck": (["ram_read"], """
             assert (!ram_read_released | ram_read_current);"""),
+    # the memory's port registers also load while the lane is stopped and
+    # idle, so they are equal only while it runs and at a tail command
+    "access_clock_stuck": (["ram_enable", "ram_write", "ram_read", "ram_addr", "ram_wdata"], """
+            assert (!(run_d_released | ram_access_current) | ((ram_enable_released == ram_enable_current)
+                & (ram_read_released == ram_read_current) & (ram_write_released == ram_write_current)
+                & (ram_addr_released == ram_addr_current)));
+            assert (!ram_access_current | (ram_wdata_released == ram_wdata_current));
+            assert (!ram_write_current | ram_access_current);
+            assert (!ram_enable_current | run_d_released | ram_access_current);"""),
 }
 
 # registers that the two lanes hold equal in every cycle
