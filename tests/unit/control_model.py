@@ -64,6 +64,9 @@ class ControlModel(Chip):
             inputs[name] = core[name]
         inputs["part_rdata"] = core["part_rdata"]
         inputs["part_rvalid"] = core["part_rvalid"]
+        # the frame path is not in this test, so the hit counter sees no frame
+        inputs["frame_sent"] = 0
+        inputs["frame_hits"] = 0
         return inputs
 
     def step_core_logic(self):

@@ -108,6 +108,8 @@ reg_map u_regs (
     .evt_marked     (core_in[69]),
     .evt_mark_error (core_in[70]),
     .evt_collision  (core_in[71]),
+    .frame_sent     (1'b0),
+    .frame_hits     (24'd0),
     .trig_latency   (trig_latency),
     .win_before     (win_before),
     .win_after      (win_after),

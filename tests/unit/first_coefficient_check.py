@@ -17,6 +17,8 @@ def decide(lowered):
     lane.stored = [0, 100, 0, 0, 40]
     lane.stored_lowered = [False, lowered, False, False, False]
     lane.r_c = 50
+    # the value was a candidate two cycles before, as a real pulse is
+    lane.candidate_3 = 1
     lane.step(0, 0, 0x7F, 0, 0)
     return lane.found_d
 
