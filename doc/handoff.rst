@@ -32,15 +32,13 @@ File                                   Contents
 ``approved/`` holds the list of approved standard cells and the script that
 wrote it from the kit's Liberty files.
 
-Release 1.1 adds the hit counter to the top by an ECO on release 1.0's
-layout. ``make eco-handoff`` writes its folder, ``build/handoff_1_1``, with
-the same files. The top's files come from the ECO's final layout, and its
-manifest gives the verdict of the ECO's sign-off configuration
-(``laholm_tpg_eco``). The partition's files are release 1.0's, unchanged.
-The top's LEF keeps release 1.0's size, origin, pins and outline, which
-``make eco-handoff`` checks, and only its obstructions follow the new cells
-and wires. Chain 33 of the scan chain file holds 338 flops in release 1.1,
-against 317 in release 1.0.
+This folder is release 1.2's. Both levels were laid out afresh for
+power, with the hit counter in the RTL. ``make handoff`` checks that the
+top's LEF keeps release 1.0's size, origin, pins and outline against a
+reference written from release 1.0's build
+(``tests/cases/checks/lef_pins``), and only its obstructions and the pins'
+antenna areas follow the new cells and wires. Release 1.1's folder, the ECO
+top beside release 1.0's partition, is rebuilt from that release's commit.
 
 The top's outline
 -----------------

@@ -8,18 +8,26 @@ registers are specified in ``doc/interface.rst`` and the floorplan and clocking
 are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
-Every figure below comes from the release build, whose commit, runs and
-verdicts are given in ``runs/release.rst``. Figures that the build prints
-name the file or log that holds them.
+Every figure below comes from the release build of release 1.2, whose
+commit, runs and verdicts are given in ``runs/release_1_2.rst``. Figures
+that the build prints name the file or log that holds them.
 
-Release 1.1 adds the hit counter registers (8'h0E and 8'h0F) by an ECO on
-release 1.0's top. Its views come from ``make eco-handoff`` and keep release
-1.0's outline, pins and pin shapes, so nothing in the chip's floorplan or
-routing to the block changes. Its timing differs from release 1.0's only
-inside the block (worst setup +1.264 ns on a new path, hold +0.068 ns), its
-chain 33 holds 338 flops instead of 317, and its power is 157.0 mW against
-156.8 mW (``runs/release_1_1.rst``). The figures below are release 1.0's
-unless they say otherwise.
+Release 1.2 is a new revision of the base layers for power. For the chip it
+changes the following, and nothing else:
+
+- Power on the sustained workload at the typical corner falls from 157.0 mW
+  to 111.59 mW (23.64 mW in each partition), and the static IR drop through
+  both levels from 0.24% to 0.18% on ``VDD`` and from 0.18% to 0.15% on
+  ``VSS``.
+- Both levels were laid out afresh, so the block's GDS, netlist, SPEF and
+  timing views are new. The outline, the pins and their shapes, and the
+  supply pins are release 1.0's, which ``make handoff`` checks on the
+  top's LEF, so the chip's floorplan and its routing to the block stay as
+  they were.
+- The scan ports are unchanged. The chains as built hold 322 or 323 flops
+  in the partitions and 320 and 283 in the top (see Scan).
+- The registers 8'h0E and 8'h0F (the hit counter) are part of the design
+  as in release 1.1.
 
 Hand-off views
 --------------
@@ -126,13 +134,14 @@ clock pin). At the smallest input transition of their tables they are:
 ==========  ==================  ==================  ==================
 Clock       slow, max / min     typical, max / min  fast, max / min
 ==========  ==================  ==================  ==================
-clk_core    1.559 / 0.698 ns    1.019 / 0.455 ns    0.701 / 0.316 ns
-clk_dl      0.749 / 0.599 ns    0.490 / 0.396 ns    0.337 / 0.278 ns
+clk_core    1.639 / 0.797 ns    1.072 / 0.524 ns    0.737 / 0.364 ns
+clk_dl      0.764 / 0.671 ns    0.501 / 0.434 ns    0.345 / 0.303 ns
 ==========  ==================  ==================  ==================
 
 The spread of ``clk_core`` comes mostly from the frame memories, whose
 clocks are taken 0.6 to 0.8 ns ahead of their port registers to give their
-inputs hold margin. The
+inputs hold margin. Release 1.0's views gave 1.559 / 0.698 ns for
+``clk_core`` at the slow corner. The
 specification holds the insertion delay through the hierarchy under 5.1 ns
 at the slow corner, and the project's own check measures it on sign-off's
 extraction (``runs/own_checks.rst``).
@@ -177,7 +186,8 @@ command, and the written files name the register that it picked, so they
 need no helper. Timed from the hand-off folder alone in a plain OpenSTA
 session, the top meets setup and hold in both modes at the slow and fast
 corners, within a few tens of picoseconds of sign-off's figures
-(``runs/handoff_timing.rst``).
+(``runs/handoff_timing.rst`` for release 1.0, ``runs/release_1_2.rst`` for
+release 1.2).
 
 Resets
 ------
@@ -213,14 +223,15 @@ traced on the final layout:
 ==============  ======  ============================================
 Chains          Flops   Notes
 ==============  ======  ============================================
-0 to 31         321 or  one partition chain each, with two or three
-                322     buffers at the top
-32 to 37        316 or  the top's ``clk_core`` flops
-                317
+0 to 31         322 or  one partition chain each, with two or three
+                323     buffers at the top
+32 to 37        320     the top's ``clk_core`` flops
 38              283     the top's ``clk_dl`` flops
 ==============  ======  ============================================
 
-The longest chain has 322 flops, within the specification's 400.
+The longest chain has 323 flops, within the specification's 400. Release
+1.0 had 321 or 322 flops in the partitions' chains and 316 or 317 in the
+top's ``clk_core`` chains.
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 25 MHz. Both modes hold ``scan_en`` constant, so its change between shift

@@ -26,7 +26,14 @@ signoff_top_hold_area,laholm_tpg,signoff,f89fd67,4,1.395,0.000,0.000,0.000,0,0,2
 route_top_release,laholm_tpg,route,f02d34e,4,1.339,0.000,0.000,0.000,0,61,261493,runs/closure.rst,Release build. Router's own check: the 61 markers at the pins on the neighbour's edges. ECO stage changed nothing.
 signoff_partition_release,tpg_partition,signoff,f02d34e,4,0.971,0.000,0.000,0.000,0,0,359224,runs/release.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; release run PASS.
 signoff_top_release,laholm_tpg,signoff,f02d34e,4,1.398,0.000,0.000,0.000,0,0,261493,runs/release.rst,SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; own checks all pass; release run PASS.
-eco_hit_counter,laholm_tpg,eco,7cfb59a,4,1.339,0.000,0.000,0.000,0,61,264396,runs/eco_hit_counter.rst,Release 1.1 build. Hit counter inserted into release 1.0's routed top: 173 cells added, none moved or resized; the router's 61 notch markers as in release 1.0. Slack is the stage's own timing on extracted wires.
+eco_hit_counter,laholm_tpg,eco,7cfb59a,4,1.339,0.000,0.000,0.000,0,61,264396,runs/eco_hit_counter.rst,"Release 1.1 build. Hit counter inserted into release 1.0's routed top: 173 cells added, none moved or resized; the router's 61 notch markers as in release 1.0. Slack is the stage's own timing on extracted wires."
 signoff_partition_release_1_1,tpg_partition,signoff,7cfb59a,4,0.971,0.000,0.000,0.000,0,0,359224,runs/release_1_1.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; final DEF and GDS equal to release 1.0's; release run PASS.
 signoff_top_release_1_0_rebuilt,laholm_tpg,signoff,7cfb59a,4,1.398,0.000,0.000,0.000,0,0,261493,runs/release_1_1.rst,SIGNOFF PASS (30 checks) on release 1.0's top rebuilt in the release 1.1 build; final DEF and GDS equal to release 1.0's.
 signoff_top_eco_release_1_1,laholm_tpg,signoff,7cfb59a,4,1.264,0.000,0.000,0.000,0,0,264396,runs/release_1_1.rst,SIGNOFF PASS (31 checks) of laholm_tpg_eco by make signoff --record from a clean checkout; every own check of the ECO top passes.
+power_base_partition,tpg_partition,signoff,5be3a87,4,not run,not run,not run,not run,not run,not run,359224,runs/power_1_2.rst,"Folded design (hit counter in the RTL), sign-off power and ir only; partition layout equal to release 1.0's; 34.936 mW."
+power_base_top,laholm_tpg,signoff,5be3a87,4,not run,not run,not run,not run,not run,not run,not recorded,runs/power_1_2.rst,"Folded design laid out afresh, sign-off power and ir only; 156.782 mW with each partition at 34.94 mW."
+power_first_partition,tpg_partition,signoff,0cf3ea9,4,not run,not run,not run,not run,not run,not run,not recorded,runs/power_1_2.rst,"Qualified tail read, sign-off power only; 23.645 mW."
+power_second_partition,tpg_partition,signoff,d0223ba,4,0.969,0.000,0.000,0.000,0,0,363107,runs/power_1_2.rst,"Whole sign-off after the port buffer fix: every check passed but record (power changed); 23.641 mW. The run before it failed electrical on cfg_write and cfg_addr[7]."
+power_second_top,laholm_tpg,signoff,d0223ba,4,1.361,0.000,0.000,0.000,0,0,256153,runs/power_1_2.rst,"Whole sign-off: every check passed but record and levels (the partition's report failed record only); 111.591 mW."
+signoff_partition_release_1_2,tpg_partition,signoff,1a37a01,4,0.969,0.000,0.000,0.000,0,0,363107,runs/release_1_2.rst,"SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; 23.641 mW against 30.0; release run PASS."
+signoff_top_release_1_2,laholm_tpg,signoff,1a37a01,4,1.361,0.000,0.000,0.000,0,0,256153,runs/release_1_2.rst,"SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; 111.59 mW against 137.0; every own check passes; release run PASS (31 checks)."
