@@ -851,6 +851,17 @@ counters          ``smp_mark`` held high for 66,000 cycles, the mismatch counter
                   read at its saturated value twice
 ================  ==============================================================
 
+Two more folders of cases are played with ``+cases=FOLDER``. The hit
+counter's cases (``tests/cases/hit_counter``, ``tests/gen_hit_cases.py``)
+hold ``config`` with the hit counter's reply to 8'h0E, which replaces the
+one in ``tests/cases/top``, and ``hit_counting``, ``hit_resets`` and
+``hit_saturation``. The regression cases (``tests/cases/regress``,
+``tests/gen_regress_cases.py``) were written for mutants that earlier
+cases left alive, and ``threshold_writes`` among them lowers thresholds
+while the lanes run at both alignments of PWR-1. Sign-off allows 12 bench
+runs, so ``cmd_offset`` and ``lane_stop`` share one, and each folder's cases
+share another.
+
 The sign-off command runs the testbench on RTL and netlists, with coverage
 and mutants, and checks equivalence, crossings, timing, electrical limits,
 the layout and IR drop. Our own scripts cover the rest:
