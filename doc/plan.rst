@@ -873,6 +873,11 @@ the layout and IR drop. Our own scripts cover the rest:
 - partition utilization, channel widths, clock insertion delay and
   hold-repair area,
 - the approved list against every final netlist,
+- k-induction proofs on Z3 that the mutants which no output can see are
+  unobservable, and that the lane's outputs equal release 1.1's lane in
+  every cycle (see Power),
+- the clock cells of both levels, and the top's abstract against release
+  1.0's pins and outline,
 - in CI, the placed design and the flow's settings against this floorplan and
   scan plan (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers).
