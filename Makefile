@@ -116,6 +116,7 @@ include checks.mk
 include ci.mk
 include power.mk
 include proofs.mk
+include resetproofs.mk
 
 # Regression cases of the testbench, written from the model, and their own
 # check: the cases pass and the bad copy fails

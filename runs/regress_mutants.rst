@@ -61,8 +61,8 @@ s1    lane 1 (control)                            the load condition of
                                                   ``data_word``
 part  ``rtl/tpg_lane_regs.v:33``, lane 0          ``cfg_addr[4]`` inverted in    caught by lane_registers
 s1                                                ``cfg_addr == 7'h01``
-top   ``rtl/readout_builder.v:67``                ``(fetch_left == 4'd0) &       survives, argued
-s2                                                ~frame_pending`` stuck at 1    unobservable (below)
+top   ``rtl/readout_builder.v:67``                ``(fetch_left == 4'd0) &       survives, proved under
+s2                                                ~frame_pending`` stuck at 1    an assumption (below)
                                                   in ``pop``
 top   ``rtl/reg_map.v:176``                       ``u_regs.refuse_q`` never      survives, unobservable
 s2                                                reset                          (below)
@@ -123,9 +123,9 @@ side takes a frame from the read data register every six cycles. The fetch
 side reads the next frame as soon as the register is free, which takes three
 cycles from the read to the capture and a cycle more behind a buffer write
 or the crossing number's read, so the frame is there before its take. By the
-last frame's take nothing is left to fetch or in flight. This rests on that reasoning alone. Neither
-sign-off's proof (undecided after a minute) nor a proof of our own covers
-it.
+last frame's take nothing is left to fetch or in flight. Sign-off's own
+proof was undecided after a minute. Our proof below covers it for buffer
+writes at least three cycles apart.
 
 Figures
 -------
@@ -177,13 +177,106 @@ The bad copy fails on exactly its two changed replies::
     cycle 366: mismatch: ... ro_data 8fc5, expected 1 06400000 0 1 3e3c
     cycle 1161: mismatch: ... ro_data 0003, expected 1 16d00000 0 1 0001
 
+Proofs of the lost resets and of pop
+------------------------------------
+
+``make check-reset-mutant-proofs`` (``scripts/checks/reset_mutant_proof.py``)
+now proves the six survivors above unobservable at the outputs of the
+smallest module that holds them. Each proof builds the original module and a
+mutated copy on shared inputs, asserts their outputs equal in every cycle
+from reset, and asserts every register of the two copies equal as the
+inductive invariant, apart from the mutated register while it may still
+differ. Registers without a reset in both copies (the FIFO entries) start
+from the same value. The proofs are k-induction on smtbmc z3. Any verdict
+other than a finished proof fails.
+
+A lost reset is made as the draw makes it. In the draw's mutant netlist the
+register's reset pin is ``rst_n | on[N]``, so the register loses its reset
+and loads at every clock edge, in reset too. The proof does the same to the
+register's flop in the mutated copy, so its initial value is free.
+
+=======================  ================  ===========================  =====  =====
+Survivor                 Unit              Cut out                      Depth  Time
+=======================  ================  ===========================  =====  =====
+``tag`` stage 1          tpg_frame_path    every submodule              4      1 s
+``cfg_addr_q``           tpg_partition     both lanes                   4      1 s
+``cfg_write_q``          tpg_partition     both lanes                   4      1 s
+``refuse_q``             reg_map           nothing                      6      7 s
+``active``               cmd_fifo          nothing                      10     4 s
+term of ``pop``          readout_builder   the buffer's two macros      8      12 s
+                         and frame_buffer
+=======================  ================  ===========================  =====  =====
+
+The times are from one run of ``make check-reset-mutant-proofs`` on the
+sources of ``e304e73``, 28 s in all, one proof at a time. Depths are in
+solver steps. The register map, the FIFO and the readout run with their
+clock gates (the kit cell's latch and AND) and one step per clock edge, so
+there a cycle takes two steps.
+
+The proofs rest on these assumptions:
+
+- The reset is asserted in the first cycle, so at least one clock edge
+  falls in it, and it is released only after an edge, as the flop that
+  drives it does. Inputs change only after a rising edge of their clock.
+  ``scan_en`` and ``test_mode`` are low.
+- The frame path's submodules are cut out and their outputs are shared free
+  inputs, so the tag line and the list flags are proved for any input
+  stage. Everything that they drive is compared at the cut.
+- The lanes are cut out of the partition in the same way. A lane's inputs
+  are compared only where the lane uses them: while its reset is released,
+  and its address and write data only in a cycle with its cfg_write or with
+  ``cfg_read_q``. This rests on reading ``tpg_lane_regs``, whose registers
+  load only on a write and whose read data is combinational from the
+  address, and on ``found`` and ``energy`` leaving from registers.
+- ``cfg_write`` and ``cfg_read`` are low while ``rst_core_n`` is, because
+  the top's bus registers share the core reset. Without it a write just
+  before a reset could reach a lane through ``cfg_write_q``.
+- Both FIFO resets fall together, each rises only with its own clock, and
+  clk_dl rises at least once inside every FIFO reset before either side
+  leaves it. The specified overlap of 8 clk_dl cycles gives that. The two
+  clocks are otherwise free, so the proof needs no clock ratio.
+- The readout's windows hold 1 to 15 frames, with no more missing than
+  there are frames, and the buffer is written at most once in three cycles,
+  as the crossing starts come while the marks arrive where expected. The
+  invariant of the pop proof also states the original's frame count
+  (frames of the window not yet taken are in the fetch count, the read
+  pipeline or the read data register) and a deadline for each word of a
+  frame, so that a frame is always in the register at its take.
+
+``make test-reset-mutant-proofs`` runs each proof on a mutant of the same
+register or term that an output must show. It checks outputs alone, with no
+invariant, to the depth given, and each run ends with a failed assertion at
+an output or a cut pin:
+
+==========================================  ===========  ===============================
+Bad input                                   Steps        First difference
+==========================================  ===========  ===============================
+``tag`` stage 1 reset to a crossing start   16           frame start at the formatter
+``cfg_addr_q[7]`` stuck at 1                8            a lane's ``cfg_write``
+``refuse_q`` stuck at 1                     20           ``reply_data`` (REFUSED)
+``active`` stuck at 1                       40           ``cmd_data``
+send term of ``pop`` stuck at 1             40           ``pop``
+==========================================  ===========  ===============================
+
+The same target also sees the pop proof fail as undecided at depth 1, the
+FIFO proof fail on a one-second time-out, and the register map's proof fail
+with no solver.
+
+Not covered by these proofs: the lanes and the frame path's submodules
+themselves (cut out as stated), a reset that is released without a clock
+edge inside it, and buffer writes closer than three cycles apart, as
+consecutive misplaced marks would give. A bounded search for a trace of the
+pop survivor with unrestricted buffer writes (``readout_pop_term_any_writes``
+with ``--outputs-only --depth 70``) had reached step 17 after 3 minutes and
+was stopped, so that case is open.
+
 Not done
 --------
 
-- The survivor in ``pop`` is argued, not proved (above).
+- The survivor in ``pop`` is proved only for buffer writes at least three
+  cycles apart (above).
 - A case with core resets of 2 to 15 cycles, shorter than the specified 16,
   was tried for the tag line. It passed on the RTL but could not see the
   drawn mutant, for the reason above, and was not kept.
-- The lane RTL is due to change for power. The cases check outputs only, and
-  the proof edits the saturate function's text, so it will fail loudly if
-  that text changes.
+- The lane RTL changed for power after these cases. The cases check outputs
+  only and still pass, and the saturation proof still finds its text.
