@@ -3,7 +3,8 @@ Laholm-TPG interface
 
 Laholm-TPG is the trigger primitive generator of a 24-channel calorimeter
 front end. This document gives what is seen at its ports and registers, with
-enough detail to predict every output word from the inputs. The plan
+enough detail to predict every output word from the inputs. It describes
+release 1.3.1 and says where earlier releases differ. The plan
 (``doc/plan.rst``) gives the internal structure.
 
 Numbers are decimal unless written in Verilog form (``8'h40``). A crossing is
@@ -151,7 +152,8 @@ With TAIL_LEN = 5, W = 12 and 60 of the 64 bits are used. The remaining high
 bits of the tail word are stored and read back but not used.
 
 The lane reports one decision per cycle, for the channel of the phase it
-processes, on ``cand_found`` and ``cand_energy``.
+processes, on ``cand_found`` and ``cand_energy``, unless that channel is
+masked (Channel mask, below).
 
 Lane run control
 ----------------
@@ -178,6 +180,45 @@ is a write. A TAIL_CMD with both bits clear does nothing.
 A lane's state follows the cycle rotation, not the phase input. If the phase
 jumps (a mark error), the channels' state is mixed for about 7 crossings and
 then settles. The lane is not restarted.
+
+Channel mask
+------------
+
+Bits 3..1 of LANE_CTRL are MASK, and bit 1+j masks channel j of the lane. A
+masked channel is still filtered, decided and corrected, so its found pulses
+go on subtracting their tails from its later values. Only its report is
+removed: in the cycles of its decisions the lane gives ``cand_found`` 0 and
+``cand_energy`` 0. A masked channel therefore never appears in the hit map,
+the four pulses of a frame, HIT_COUNT, the primitive buffer or the readout,
+and the fifth largest pulse of a crossing can take the place of a masked one.
+Because the corrections go on, clearing a mask gives at once the decisions
+of a run in which the channel was never masked. Masking does not restart the
+lane, and there is no hold-off.
+
+Every write to LANE_CTRL sets RUN and MASK together. With RUN 0 the lane
+reports nothing whatever MASK holds, and MASK is only seen in the read-back.
+A core reset clears MASK with RUN, so every channel is reported once a later
+write sets RUN, unless that write sets MASK as well.
+
+A LANE_CTRL write whose command arrives in cycle a governs the decisions on
+``cand_found`` from cycle a+5 on, which are the decisions on the sample
+words that are on ``smp_data`` from cycle a-3 on. For a channel of phase k,
+the first decision masked by a write that sets its bit is its first decision
+on ``cand_found`` in cycle a+5 or later, and a write that clears the bit
+makes that decision the first one reported. In frames, the channel of phase
+k follows the new value from the frame whose word 0 is on ``trg_data`` in
+cycle a+11-k or later. For example, for a write arriving in cycle 1000,
+frames whose word 0 is on ``trg_data`` in cycle 1011 or later follow the new
+value in all three phases, a frame at cycle 1010 in phases 1 and 2, a frame
+at cycle 1009 in phase 2 alone, and frames at cycle 1008 or earlier not at
+all.
+
+MASK came with release 1.3.1. In release 1.3 and earlier, bits 3..1 of a
+LANE_CTRL write are ignored and read back as 0, and ID reads 16'h7470 in
+both releases. Software tells the releases apart by writing LANE_CTRL with ones in
+bits 3..1 and RUN as wanted, and reading it back: release 1.3.1 returns the
+ones, release 1.3 returns 0 in bits 3..1. Note that the write masks all three
+channels of the lane on release 1.3.1 until the next write to LANE_CTRL.
 
 Trigger frame
 -------------
@@ -484,7 +525,7 @@ Partition registers, per lane at base ``8'h00`` (lane 0) or ``8'h80``
 =========  ============  ====  ========  =============================================================================================
 Offset     Name          Type  Reset     Content
 =========  ============  ====  ========  =============================================================================================
-8'h00      LANE_CTRL     RW    0         bit 0 RUN
+8'h00      LANE_CTRL     RW    0         bit 0 RUN, bits 3..1 MASK (bit 1+j masks channel j)
 8'h01      LANE_STATUS   RO    0         bit 0 running (equals RUN), bit 1 tail_rejected (sticky, cleared by any write to LANE_STATUS)
 8'h02      TAIL_ADDR     RW    0         bits 5..0
 8'h03      TAIL_CMD      WO              bit 0 write TAIL_DATA to TAIL_ADDR, bit 1 read TAIL_ADDR into TAIL_DATA
