@@ -290,7 +290,9 @@ SPARE_LEFS_TOP := $(STDCELL_LEF) $(call macro_lef,$(TOP_MACROS)) $(OWN_PNR)/$(PA
 spare_cells = $(PYTHON) scripts/checks/spare_cells.py --def $(1) $(foreach lef,$(2),--lef $(lef)) \
     --spares $(or $(5),flow/lib/spares.tcl) --clock-rules flow/lib/clock.tcl --islands $(3) --clock-ports $(4) \
     --clock-spare sg13g2_buf_8
-spare_partition = $(call spare_cells,$(1),$(SPARE_LEFS_PARTITION),$(SPARE_ISLANDS_PARTITION),clk_core,$(2))
+SPARE_USED_PARTITION ?=
+spare_partition = $(call spare_cells,$(1),$(SPARE_LEFS_PARTITION),$(SPARE_ISLANDS_PARTITION),clk_core,$(2)) \
+    $(if $(SPARE_USED_PARTITION),--used $(SPARE_USED_PARTITION))
 spare_top = $(call spare_cells,$(1),$(SPARE_LEFS_TOP),$(SPARE_ISLANDS_TOP),clk_core$(comma)clk_dl)
 spare_log = mkdir -p $(SPARE_DIR); status=0; $(2) > $(SPARE_DIR)/$(1).log 2>&1 || status=$$?; \
     cat $(SPARE_DIR)/$(1).log; exit $$status

@@ -38,6 +38,25 @@ def verdict_of(level: str, report: Path, sources: list[Path]) -> tuple[str, bool
     return line, verdict == "PASS"
 
 
+def changed_masks(report: Path):
+    """The layers that a metal-only change alters, from the layer comparison's
+    report, which must pass and name only metal and via layers."""
+    try:
+        text = report.read_text().splitlines()
+    except OSError as error:
+        return [], f"layer report {report} not read ({error})"
+    masks = []
+    for line in text:
+        words = line.split()
+        if len(words) >= 3 and "/" in words[1] and words[2] in ("metal", "via", "base"):
+            masks.append((words[0], words[1], words[2]))
+    if not any(line.startswith("gds layers:") and "every one metal or via" in line for line in text):
+        return [], f"layer report {report} does not pass"
+    if not masks or any(kind == "base" for _, _, kind in masks):
+        return [], f"layer report {report} lists no changed layer or a base layer"
+    return masks, None
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True)
@@ -47,6 +66,8 @@ def main() -> int:
                         help="a level and its last sign-off report")
     parser.add_argument("--source", action="append", default=[], metavar="NAME=FILE",
                         help="a layout file of the level that its report must have judged")
+    parser.add_argument("--masks", type=Path,
+                        help="the layer comparison's report of a metal-only change, whose changed masks are named")
     parser.add_argument("--allow-unsigned", action="store_true",
                         help="write the manifest even without a passing sign-off of this layout")
     args = parser.parse_args()
@@ -74,6 +95,13 @@ def main() -> int:
 
     lines = ["Laholm-TPG hand-off", "", f"commit {args.commit}", f"sign-off command: {args.signoff_version}", ""]
     lines += ["sign-off verdicts of the last run in this build:"] + [f"  {line}" for line in verdicts]
+    if args.masks:
+        masks, failure = changed_masks(args.masks)
+        if failure:
+            print(f"FAIL hand-off: {failure}")
+            return 1
+        lines += ["", f"masks that change from the released layout ({len(masks)}, {args.masks.name}):"]
+        lines += [f"  {name} {layer} ({kind})" for name, layer, kind in masks]
     if not signed:
         lines.append("  This layout is not signed off by a passing run.")
     if (args.handoff / "README.rst").is_file():

@@ -258,6 +258,7 @@ def main():
     parser.add_argument("--islands", required=True, help="comma-separated names of the level's unit islands")
     parser.add_argument("--clock-ports", required=True, help="comma-separated clock ports")
     parser.add_argument("--clock-spare", required=True, help="cell of the island's clock-side spare")
+    parser.add_argument("--used", help="spares that a metal fix took: a spare's name and its name now, one pair a line")
     args = parser.parse_args()
 
     try:
@@ -282,6 +283,23 @@ def check(args):
     clock_rule = read_clock_rule(args.clock_rules)
     macros = read_lefs(args.lef)
     components, ports, nets, units = read_def(args.layout)
+    used = {}
+    if args.used:
+        try:
+            lines = open(args.used).read().split("\n")
+        except OSError as error:
+            raise CheckError(f"cannot read {args.used}: {error}")
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or not words[0].startswith("spare_"):
+                raise CheckError(f"{args.used} line {number} does not parse: {line}")
+            # the DEF escapes the brackets of a flattened name
+            now = words[1] if words[1] in components else re.sub(r"([\[\]])", r"\\\1", words[1])
+            used[words[0]] = now
+        if not used:
+            raise CheckError(f"{args.used} lists no spare")
     named = [name for name in args.islands.split(",") if name]
     clock_ports = {name for name in args.clock_ports.split(",") if name}
     if not named or not clock_ports:
@@ -336,7 +354,24 @@ def check(args):
                               sorted(kinds, key=len, reverse=True)) + r")_(\d+)(_tielo|_tiehi)?$")
     spares = {}
     ties = {}
+    taken = {}
+    renamed = {now: spare for spare, now in used.items() if now != spare}
+    for spare, now in used.items():
+        if now not in components:
+            failures.append(f"used spare {spare} is missing as {now}")
+        elif now != spare and spare in components:
+            failures.append(f"used spare {spare} was renamed {now}, but {spare} is still present")
     for instance, part in components.items():
+        if instance in renamed:
+            match = name_pattern.match(renamed[instance])
+            if not match or match.group(4):
+                failures.append(f"used spare {renamed[instance]} does not parse as a spare")
+                continue
+            island, kind, index, _ = match.groups()
+            if part["master"] != kinds[kind]:
+                failures.append(f"used spare {instance} is a {part['master']}, not a {kinds[kind]}")
+            taken[instance] = {"island": island, "kind": kind, "index": int(index)}
+            continue
         if not instance.startswith("spare_"):
             continue
         match = name_pattern.match(instance)
@@ -352,12 +387,18 @@ def check(args):
             continue
         if part["master"] != kinds[kind]:
             failures.append(f"spare {instance} is a {part['master']}, not a {kinds[kind]}")
-        spares[instance] = {"island": island, "kind": kind, "index": int(index)}
+        if instance in used:
+            taken[instance] = {"island": island, "kind": kind, "index": int(index)}
+        else:
+            spares[instance] = {"island": island, "kind": kind, "index": int(index)}
 
     # Islands against the table
     islands = defaultdict(lambda: defaultdict(set))
-    for instance, spare in spares.items():
+    taken_by_island = defaultdict(int)
+    for instance, spare in list(spares.items()) + list(taken.items()):
         islands[spare["island"]][spare["kind"]].add(spare["index"])
+    for spare in taken.values():
+        taken_by_island[spare["island"]] += 1
     for name in named:
         if name not in islands:
             failures.append(f"named island {name} is missing")
@@ -374,8 +415,9 @@ def check(args):
                 failures.append(f"island {island} has an extra spare spare_{island}_{kind}_{index}")
 
     # Ties: one driver, every load on the tie's own spare
+    taken_names = set(used) | set(taken)
     for tie, owner in sorted(ties.items()):
-        if owner not in spares:
+        if owner not in spares and owner not in taken_names:
             failures.append(f"tie {tie} has no spare {owner}")
         outputs = [pin for pin, view in macros[components[tie]["master"]]["pins"].items()
                    if view["direction"] == "OUTPUT"]
@@ -389,7 +431,7 @@ def check(args):
                 failures.append(f"tie net {net} has drivers {' '.join(f'{i}/{p}' for i, p in sources)}, "
                                 f"not {tie} alone")
             for instance, load in nets[net]:
-                if (instance, load) != (tie, pin) and instance != owner:
+                if (instance, load) != (tie, pin) and instance != owner and renamed.get(instance) != owner:
                     failures.append(f"tie net {net} has a load outside its spare: {instance} {load}")
 
     # Clock root of a spare flop's clock net, through clock buffers and inverters
@@ -491,15 +533,24 @@ def check(args):
                 failures.append(f"spare {instance} input {pin} is on {net}, not on its own {kind} net "
                                 f"{instance}_{'high' if kind == 'tiehi' else 'low'}")
 
+    # A taken spare has at least one input off its own ties
+    for instance in sorted(taken):
+        spare = renamed.get(instance, instance)
+        master = components[instance]["master"]
+        inputs = [pin for pin, view in macros[master]["pins"].items()
+                  if view["direction"] == "INPUT" and view["use"] not in ("POWER", "GROUND") and pin != table["clock_pin"]]
+        if all(pin_net.get((instance, pin)) in (f"{spare}_low", f"{spare}_high") for pin in inputs):
+            failures.append(f"used spare {spare} still has every input on its own ties")
+
     # Placement status
-    for instance in sorted(list(spares) + list(ties)):
+    for instance in sorted(list(spares) + list(ties) + list(taken)):
         if components[instance]["status"] != "FIXED":
             failures.append(f"{instance} is {components[instance]['status'] or 'without a placement'}, not FIXED")
 
     # Island positions
     centres = {}
     for island in islands:
-        origins = [components[instance]["origin"] for instance, spare in spares.items()
+        origins = [components[instance]["origin"] for instance, spare in list(spares.items()) + list(taken.items())
                    if spare["island"] == island and components[instance]["origin"]]
         if origins:
             centres[island] = (sum(x for x, _ in origins) / len(origins) / units,
@@ -510,15 +561,16 @@ def check(args):
                                               int(name[5:]) if re.fullmatch(r"cover\d+", name) else 0, name))
     width = max(len(kind) for kind in kinds) + 1
     report.append(f"{'island':<14} {'x um':>7} {'y um':>7}" + "".join(f"{kind:>{width}}" for kind in kinds)
-                  + f"{'spares':>8}")
+                  + f"{'spares':>8}{'used':>6}")
     for island in order:
         x, y = centres.get(island, (float("nan"), float("nan")))
         counts = [len(islands[island].get(kind, ())) for kind in kinds]
         report.append(f"{island:<14} {x:>7.1f} {y:>7.1f}" + "".join(f"{count:>{width}}" for count in counts)
-                      + f"{sum(counts):>8}")
+                      + f"{sum(counts):>8}{taken_by_island[island]:>6}")
     by_kind = defaultdict(int)
     for spare in spares.values():
         by_kind[spare["kind"]] += 1
+    report.append(f"used by a fix: {len(taken)} of {len(taken) + len(spares)} spares")
     report.append(f"totals: {len(islands)} islands ({len([name for name in islands if name in named])} named, "
                   f"{len([name for name in islands if name.startswith('cover')])} cover), {len(spares)} spares, "
                   f"{len(ties)} ties; " + ", ".join(f"{kind} {by_kind[kind]}" for kind in kinds))
