@@ -114,10 +114,14 @@ include tools/tools.mk
 -include flow/flow.mk
 include trial.mk
 include checks.mk
+include gds_layers.mk
 include ci.mk
 include power.mk
 include proofs.mk
 include resetproofs.mk
+include eco.mk
+include eco_tests.mk
+include proofs_mask.mk
 
 # Regression cases of the testbench, written from the model, and their own
 # check: the cases pass and the bad copy fails
