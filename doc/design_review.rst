@@ -542,3 +542,62 @@ layout for four partition instances, and strip s.
      - The check covers ties, open outputs, fixed placement, chains, the
        tree and reach.
      - ``make test-spares`` (ten bad inputs).
+
+Release 1.3.1 channel mask
+--------------------------
+
+The ECO plan of release 1.3.1 (``doc/eco_plan.rst``) was reviewed by a
+reviewer who had no part in it and had the specification, the interface
+change, the plan, the stage and its result on the release build. ECO-1 to
+ECO-4 are its findings; none is high. Cases that it worked through without
+a fault were the effect cycle (MASK loads at edge a+4 and governs
+``cand_found`` from cycle a+5, as the interface states), RUN and MASK in one
+write, a tail command while the lane is stopped, a stop and restart, the
+mask flops' reset recovery and removal against RUN's, hold of the new scan
+links and functional paths at the fast corner, the kit's stricter antenna
+deck on both GDS files, the fanout of every tapped net, one layout for the
+four instances with MASK bit 1+j masking channel 3(2p+l)+j, the read-back
+with a write in the same cycle, and the plan's slack and reach figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - low
+     - The channel select reads the tail address register's phase bits,
+       which hold the decided phase only while the lane runs. Equivalence
+       cannot check that, since the RTL states the same select, and the
+       cases after a start fall inside the 24-decision hold-off, where the
+       select does not matter.
+     - A proof of the invariant: whenever ``keep`` can be 1, the select's
+       bits equal the previous cycle's ``phase_c``.
+     - ``make check-mask-select-proof`` (k-induction), failing on a select
+       of the wrong bits.
+   * - ECO-2
+     - low
+     - The integration notes and the README still gave 322 or 323 flops a
+       partition chain and no spare flop on a chain, where two chains of
+       each partition now hold 325.
+     - Chain lengths as built in the notes, the hand-off text and the
+       README.
+     - Scan shift check on the changed levels; the hand-off's chain lists.
+   * - ECO-3
+     - low
+     - The stage checked only the cell of two tapped decode nets, so a
+       net of that name with another function would have passed.
+     - The stage holds both nets to their gates two levels deep.
+     - Equivalence of the changed partition with the patched RTL.
+   * - ECO-4
+     - low
+     - The plan said every MUX2 of both control islands was used, that
+       jumpers were placed, and named the sign-off files wrongly.
+     - Corrected: two MUX2 of lane 0's control island stay free, the
+       antenna repair found no violation and added no jumper, and the
+       files are ``*_1_3_1.toml``.
+     - Reading; the spare check's table of used spares.

@@ -32,10 +32,20 @@ File                                   Contents
 ``approved/`` holds the list of approved standard cells and the script that
 wrote it from the kit's Liberty files.
 
-This folder is release 1.3's, a new base-layer revision of release 1.2
-with islands of spare cells in both levels for fixes in metal only. Both
-levels were laid out afresh from synthesis on the frozen outline, floorplan
-and pins. ``make handoff`` checks that the top's LEF keeps release 1.0's
+This folder is release 1.3.1's, a metal-only revision of release 1.3 that
+adds the channel mask (``doc/interface.rst``, Channel mask) from the
+partition's spares. The partition's GDS, netlist, SPEF, Liberty views,
+constraints and chain list are new; its LEF equals release 1.3's, which
+``make handoff`` checks. The top's netlist, SPEF and LEF are release 1.3's,
+and its GDS and Liberty views are written again with the changed partition.
+``masks.txt`` is the layer comparison of the partition's GDS with release
+1.3's: every layer that differs, each a metal or via layer, and the manifest
+names them. Every cell and fill cell, and every base layer, is release
+1.3's.
+
+Release 1.3 was a new base-layer revision of release 1.2 with islands of
+spare cells in both levels for fixes in metal only. Both levels were laid
+out afresh from synthesis on the frozen outline, floorplan and pins. ``make handoff`` checks that the top's LEF keeps release 1.0's
 size, origin, pins and outline against a reference written from release
 1.0's build (``tests/cases/checks/lef_pins``), and only its obstructions and
 the pins' antenna areas follow the new cells and wires. The folders of
@@ -160,6 +170,7 @@ chain's flops (F), buffers (B) and inverting cells (I, always an even
 number here), and the lines under it name the flops from the scan input
 to the scan output. In the top, chains 0 to 31 run through one partition
 chain each, named by a line with the instance, its cell and the two pins.
+The partition's chains 2 and 5 hold 325 flops, the others 322 or 323.
 Chains 32 to 37 hold the top's clk_core flops, and chain 38 its clk_dl
 flops.
 
@@ -175,5 +186,9 @@ inside its GDS and are not in its LEF, which shows only pins and
 obstructions, so a chip-level fix inside a partition is made on the
 partition's own layout and streamed into the top again. The spares' outputs
 are open, so the timing views have no arc through them, and their flops
-are in no scan chain of ``LEVEL.scan_chains.txt``.
+are in no scan chain of ``LEVEL.scan_chains.txt``. Release 1.3.1 used 33 of
+the partition's spares for the channel mask: the six flops that became the
+mask registers carry the RTL's names (``g_lane[l].u_lane.u_regs.mask[j]``)
+and sit on partition chains 2 and 5, and the other 27 keep their spare
+names and now drive logic.
 

@@ -8,10 +8,34 @@ registers are specified in ``doc/interface.rst`` and the floorplan and clocking
 are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
-Every figure below comes from the release build of release 1.3, whose
-commit, runs and verdicts are given in ``runs/release_1_3.rst``. Figures
-that the build prints name the file or log that holds them. Release 1.2's
-changes are described in ``runs/release_1_2.rst``.
+Every figure below comes from the release build of release 1.3.1, whose
+commit, runs and verdicts are given in ``runs/release_1_3_1.rst``, or, where
+the change left it as it was, of release 1.3 (``runs/release_1_3.rst``).
+Figures that the build prints name the file or log that holds them. Release
+1.2's changes are described in ``runs/release_1_2.rst``.
+
+Release 1.3.1 adds a per-channel report mask, MASK in bits 3..1 of each
+lane's LANE_CTRL (``doc/interface.rst``, Channel mask), made in metal and
+vias alone on release 1.3's base layers. For the chip it changes the
+following, and nothing else:
+
+- Only the partition changes, and only in Metal2 to Metal5 and Via1 to
+  Via4: eight masks, listed by ``make handoff`` in ``masks.txt`` and in the
+  manifest. Every cell and fill cell of both levels, the other masks, the
+  top's own wiring, the outline, the pins and the abstracts (both LEFs) are
+  release 1.3's.
+- The partition's GDS, netlist, SPEF, Liberty views and constraints are new,
+  and so are the top's GDS (with the changed partition merged in) and its
+  Liberty views. The top's netlist and SPEF are release 1.3's.
+- The change takes 33 of the partition's 270 spares, 14 of them in the lane
+  control islands, and none of the top's (see Spare cells).
+- Six spare flops of each partition became the mask registers and joined
+  its chains, so chains 2 and 5 of each partition, and the top's chains
+  8p+2 and 8p+5, hold 325 flops (see Scan).
+- Timing, power and IR drop moved by a few picoseconds, microwatts and
+  hundredths of a percent (``runs/release_1_3_1.rst``).
+- Software tells the releases apart by MASK's read-back: release 1.3 reads 0
+  in bits 3..1.
 
 Release 1.3 is a new revision of the base layers that adds islands of spare
 cells to both levels, so that a fault found after masks can be mended in
@@ -51,6 +75,24 @@ flop's reset) on nets ``_low`` and ``_high``. Spare flops are clocked from
 the tree, and a spare clock gate has its clock tied low. Outputs are open.
 The partition's spares are inside its GDS and do not show in its LEF, and
 all four instances carry the same set.
+
+Release 1.3.1 took 33 spares of the partition for the channel mask
+(``doc/eco_plan.rst``). Its used and left spares by island:
+
+==============  ====  ====  =============================================
+Island          Used  Left  Spares used
+==============  ====  ====  =============================================
+lane0_control   6     18    3 flops (now the mask registers), 3 MUX2
+lane1_control   8     16    3 flops (now the mask registers), 5 MUX2
+lane0_tail      2     18    2 MUX2
+config          7     13    2 inverters, 3 NOR2, 2 MUX2
+cover8          10    8     3 NAND2, 3 inverters, NOR2, 2 MUX2, AOI21
+others          0     all   none (lane1_tail and cover0 to cover7)
+==============  ====  ====  =============================================
+
+The mask registers carry the RTL's names
+(``g_lane[l].u_lane.u_regs.mask[j]$_DFFE_PN0P_``); the other used spares
+keep their spare names. The top's 497 spares are all free.
 
 A fix at chip level is made in metal and vias on the block's own layout:
 the spare's input is cut from its tie net, wired to the logic, and its
@@ -255,16 +297,22 @@ traced on the final layout:
 ==============  ======  ============================================
 Chains          Flops   Notes
 ==============  ======  ============================================
-0 to 31         322 or  one partition chain each, with buffers at the
-                323     partition's ports and at the top
+0 to 31         322 to  one partition chain each, with buffers at the
+                325     partition's ports and at the top; 8p+2 and
+                        8p+5 hold 325
 32 to 37        320 or  the top's ``clk_core`` flops
                 321
 38              283     the top's ``clk_dl`` flops
 ==============  ======  ============================================
 
-The longest chain has 323 flops, within the specification's 400. Release
-1.0 had 321 or 322 flops in the partitions' chains and 316 or 317 in the
-top's ``clk_core`` chains. Spare flops are in no chain until a fix stitches one in.
+The longest chain has 325 flops, within the specification's 400. Release
+1.3.1 stitched each lane's three mask registers, former spare flops, into
+the partition chain that passed nearest, between ``u_correct`` flops of
+that lane (chain 2 for lane 0, chain 5 for lane 1), so those chains grew
+from 322 to 325. Release 1.3 had 322 or 323 flops in every partition chain,
+and release 1.0 321 or 322 in the partitions' chains and 316 or 317 in the
+top's ``clk_core`` chains. The other spare flops are in no chain until a fix
+stitches one in.
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 25 MHz. Both modes hold ``scan_en`` constant, so its change between shift

@@ -16,6 +16,23 @@ laholm_tpg,setup_slack_ns,1.3503
 laholm_tpg,synth_cells,10398
 laholm_tpg,timed_endpoints,13603
 laholm_tpg,wire_length_um,953786
+laholm_tpg_1_3_1,bench_cycles_per_frame,3
+laholm_tpg_1_3_1,bench_latency_cycles,14
+laholm_tpg_1_3_1,bench_workload_end_ns,233746
+laholm_tpg_1_3_1,bench_workload_start_ns,173871
+laholm_tpg_1_3_1,cell_area_um2,265028
+laholm_tpg_1_3_1,core_area_um2,5.75928e+06
+laholm_tpg_1_3_1,die_area_um2,5.78404e+06
+laholm_tpg_1_3_1,excepted_endpoints,4368
+laholm_tpg_1_3_1,exceptions,20
+laholm_tpg_1_3_1,hold_slack_ns,0.062606
+laholm_tpg_1_3_1,max_delays_ns,72.475
+laholm_tpg_1_3_1,period_ns,8.3167
+laholm_tpg_1_3_1,power_mw,112.885
+laholm_tpg_1_3_1,setup_slack_ns,1.3503
+laholm_tpg_1_3_1,synth_cells,10398
+laholm_tpg_1_3_1,timed_endpoints,13603
+laholm_tpg_1_3_1,wire_length_um,953786
 laholm_tpg_eco,bench_cycles_per_frame,3
 laholm_tpg_eco,bench_latency_cycles,14
 laholm_tpg_eco,bench_workload_end_ns,233746
@@ -49,3 +66,19 @@ tpg_partition,setup_slack_ns,1.01712
 tpg_partition,synth_cells,19361
 tpg_partition,timed_endpoints,15920
 tpg_partition,wire_length_um,1.02361e+06
+tpg_partition_1_3_1,bench_cycles_per_frame,3
+tpg_partition_1_3_1,bench_latency_cycles,14
+tpg_partition_1_3_1,bench_workload_end_ns,233746
+tpg_partition_1_3_1,bench_workload_start_ns,173871
+tpg_partition_1_3_1,cell_area_um2,374037
+tpg_partition_1_3_1,core_area_um2,766344
+tpg_partition_1_3_1,die_area_um2,778770
+tpg_partition_1_3_1,excepted_endpoints,0
+tpg_partition_1_3_1,exceptions,2
+tpg_partition_1_3_1,hold_slack_ns,0.106966
+tpg_partition_1_3_1,period_ns,8.3167
+tpg_partition_1_3_1,power_mw,23.9013
+tpg_partition_1_3_1,setup_slack_ns,1.01552
+tpg_partition_1_3_1,synth_cells,19413
+tpg_partition_1_3_1,timed_endpoints,15956
+tpg_partition_1_3_1,wire_length_um,1.03101e+06
