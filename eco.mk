@@ -120,7 +120,7 @@ eco-view: eco-layout
 	for file in final.odb final.def final.v final.spef; do ln -s $(abspath $(ECO_TOP))/$$file $(ECO_VIEW)/$(TOP)/$$file; done
 
 # Sign-off of both levels, each into the folder that the own checks read
-eco-signoff: eco-layout eco-sources eco-synth
+eco-signoff: eco-layout eco-sources eco-synth eco-released-cases
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(PARTITION)_1_3_1.toml --out $(ECO_SIGNOFF)/$(PARTITION) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP)_1_3_1.toml --out $(ECO_SIGNOFF)/$(TOP) || status=1; \
@@ -148,10 +148,11 @@ eco-check-reset-x: eco-sources
 	$(PYTHON) scripts/checks/reset_x.py --design eco/design.json --simulator "$(CHECK_SIM)" \
 	    $(foreach model,$(RESET_X_MODELS),--model $(model)) --out $(ECO_OWN)/reset_x
 
-# The partition's abstract must equal release 1.3's
-eco-check-lef: $(ECO_PART)/$(PARTITION).lef
+# Both abstracts must equal release 1.3's
+eco-check-lef: $(ECO_PART)/$(PARTITION).lef $(ECO_TOP)/$(TOP).lef $(PNR_TOP)/$(TOP).lef
 	cmp $(PNR_PART)/$(PARTITION).lef $(ECO_PART)/$(PARTITION).lef
-	@echo "lef: the changed partition's abstract equals release 1.3's"
+	cmp $(PNR_TOP)/$(TOP).lef $(ECO_TOP)/$(TOP).lef
+	@echo "lef: both abstracts of release 1.3.1 equal release 1.3's"
 
 # The masks that change: every layer of the partition's GDS that differs
 # from release 1.3's, each a metal or via layer
@@ -271,7 +272,7 @@ handoff: eco-layout $(ECO_TOP_VIEWS) $(ECO_TOP_SHIFT_VIEWS) $(call eco_handoff_s
 	done
 	cp scripts/approved_cells.py $(APPROVED_CELLS) $(HANDOFF)/approved/
 	cp doc/handoff.rst $(HANDOFF)/README.rst
-	cmp $(PNR_PART)/$(PARTITION).lef $(HANDOFF)/$(PARTITION)/$(PARTITION).lef
+	$(MAKE) --no-print-directory eco-check-lef
 	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(ECO_TOP)/final.def --macro $(TOP)
 	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(HANDOFF)/$(TOP)/$(TOP).lef
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \

@@ -167,7 +167,7 @@ cells_added, cells_removed   partition <= 6,     the six spare flops renamed to 
                              top 0               registers, which sign-off counts as removed
                                                  under their spare names and added under
                                                  the new ones
-nets_rerouted                partition <= 150,   about 60 new and tapped nets, the 40 tie
+nets_rerouted                partition <= 150,   about 60 new and tapped nets, the 39 tie
                              top 0               nets that lose a spare, and room for
                                                  neighbours that the router moves
 ===========================  ==================  ============================================
