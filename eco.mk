@@ -127,7 +127,8 @@ eco-signoff: eco-layout eco-sources eco-synth eco-released-cases
 	exit $$status
 
 # The own checks that apply to a metal-only change, on the changed levels,
-# and the proof of the channel select's phase. Utilization and the channels
+# the proof of the channel select's phase, the partition unit test with
+# masks, and the mutants of the mask logic. Utilization and the channels
 # are release 1.3's placement, and the base's proofs stay with the base.
 ECO_CHECK_VARS := OWN_PNR=$(ECO_VIEW) OWN_DIR=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF) \
     SPARE_USED_PARTITION=$(ECO_PART)/mask_eco_used.txt
@@ -141,6 +142,8 @@ eco-own-checks: eco-view
 	$(MAKE) --no-print-directory eco-check-gds-layers || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory check-mask-select-proof test-mask-select-proof || status=1; \
+	$(MAKE) --no-print-directory test-eco-unit test-eco-unit-mutant || status=1; \
+	$(MAKE) --no-print-directory test-mask-mutants || status=1; \
 	$(MAKE) --no-print-directory test-eco-checks || status=1; \
 	exit $$status
 

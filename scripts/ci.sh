@@ -44,6 +44,7 @@ step sources_1_3_1 make eco-sources eco-released-cases
 step bench_1_3_1_top signoff_step signoff/laholm_tpg_1_3_1.toml "$out/signoff_1_3_1_top" --only lock,design,bench,coverage,mutants
 step bench_1_3_1_partition signoff_step signoff/tpg_partition_1_3_1.toml "$out/signoff_1_3_1_partition" --only lock,design,bench,coverage,mutants
 step mask_cases make test-eco-cases
+step unit_1_3_1 make test-eco-unit
 
 # unit tests of the three RTL owners' units against the model
 step unit_partition sh tests/unit/run_partition.sh 1 20000

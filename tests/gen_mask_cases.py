@@ -546,8 +546,9 @@ def case_mask_readback(seed, tail_len, reference):
 
 def case_mask_reset(seed, tail_len, reference):
     """A core reset in mid-traffic clears the masks. After the first reset, the first command is a
-    LANE_CTRL write that starts the lane with one channel masked. After the second, it is a read of
-    LANE_CTRL, which returns 0, and RUN alone then reports every channel."""
+    LANE_CTRL write that starts the lane with one channel masked, and the lane then runs with all three
+    masked. After the second, it is a read of LANE_CTRL, which returns 0, and RUN alone then reports every
+    channel."""
     case = new_case("mask_reset", seed, tail_len, reference)
     boot(case)
     rng = case.rng
@@ -579,8 +580,9 @@ def case_mask_reset(seed, tail_len, reference):
         for channel in channels:
             case.configure_channel(channel)
         case.idle(200)
+        # Every MASK bit is set before the second reset, so that its read sees any bit the reset leaves.
         if first_access == "write":
-            lane_ctrl(case, lane, RUN | 1 << 2 | 1 << 1)
+            lane_ctrl(case, lane, RUN | MASK)
             case.idle(150)
     case.finish(case.now() + 80)
     return case
