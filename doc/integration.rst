@@ -32,8 +32,9 @@ following, and nothing else:
 - Six spare flops of each partition became the mask registers and joined
   its chains, so chains 2 and 5 of each partition, and the top's chains
   8p+2 and 8p+5, hold 325 flops (see Scan).
-- Timing, power and IR drop moved by a few picoseconds, microwatts and
-  hundredths of a percent (``runs/release_1_3_1.rst``).
+- The partition's worst setup slack moved by 2 ps, the power by 0.015 mW a
+  partition and 0.07 mW in all, and the IR drop and the insertion delay
+  stayed within 0.01% and 4 ps of release 1.3's (``runs/release_1_3_1.rst``).
 - Software tells the releases apart by MASK's read-back: release 1.3 reads 0
   in bits 3..1.
 
