@@ -60,7 +60,8 @@ def excerpt(path):
         lines.append(f"    worst {side} {mode}: {slack:+.3f} ns ({kind}, {corner}) {path_text}")
     for note in report["checks"].get("drc", {}).get("notes", []):
         # the build folder may be a link, so name reports by their path in it
-        lines.append(f"    drc note: {re.sub(r'/[^ ()]*/signoff/', 'build/signoff/', note)}")
+        note = re.sub(r"/[^ ()]*?/((?:eco/)?signoff/)", r"build/\1", note)
+        lines.append(f"    drc note: {note}")
     lines.append("")
     return lines
 
