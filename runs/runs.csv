@@ -46,3 +46,8 @@ signoff_partition_release_1_3,tpg_partition,signoff,f251def,4,1.017,0.000,0.000,
 signoff_top_release_1_3,laholm_tpg,signoff,f251def,4,1.350,0.000,0.000,0.000,0,0,265028,runs/release_1_3.rst,"SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; 112.82 mW against 137.0; 26 spare islands; every own check passes."
 metal_trial_partition_1_3,tpg_partition,signoff,f251def,4,1.090,0.000,0.000,0.000,0,0,374037,runs/metal_trial_1_3.rst,"Metal-only trial on the release build: spare_lane1_tail_buf_4_0 takes seven reset loads off the rst_core_n net to lane 1's datapath gate; frozen base_layers, pins, outline 0 changes, 3 nets rerouted; worst setup +1.017 to +1.090 ns; equiv, rtl, routing, timing pass."
 metal_trial_top_1_3,laholm_tpg,signoff,f251def,4,1.350,0.000,0.000,0.000,0,0,265028,runs/metal_trial_1_3.rst,"Metal-only trial on the release build: spare_cover12_buf_4_0 takes seven side loads off the readout output path (+1.864 to +1.892 ns in the flow); frozen base_layers, pins, outline 0 changes, 3 nets rerouted; worst setup unchanged (SRAM read data, beyond the spares); equiv, rtl, routing, timing pass."
+rebuild_release_1_3,tpg_partition,signoff,f251def,4,1.017,0.000,0.000,0.000,0,0,374037,runs/release_1_3_1.rst,"Release 1.3 rebuilt from its commit: DEF, GDS and database equal to the release build's hashes (eco/release_1_3.sha256), every figure equal to the release rows; failed only record, whose rows that commit did not yet hold."
+rebuild_release_1_3_top,laholm_tpg,signoff,f251def,4,1.350,0.000,0.000,0.000,0,0,265028,runs/release_1_3_1.rst,"Release 1.3 rebuilt from its commit: DEF and GDS equal to the release build's hashes, every figure equal to the release rows; failed record and levels (the partition's record) only."
+mask_eco_partition,tpg_partition,eco,c6ff336,4,1.041,0.000,0.000,0.000,0,0,374037,runs/release_1_3_1.rst,"Release 1.3.1 mask stage on release 1.3's routed partition: 33 spares used, 0 cells added, moved, removed or resized, 102 nets rerouted, 0 routing violations, 0 antenna violations; worst setup on the stage's extraction 1.042 to 1.041 ns."
+signoff_partition_release_1_3_1,tpg_partition,signoff,c6ff336,4,1.016,0.000,0.000,0.000,0,0,374037,runs/release_1_3_1.rst,"SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; frozen base_layers, pins, outline 0 changes; 23.901 mW against 30.0; release run PASS (31 checks)."
+signoff_top_release_1_3_1,laholm_tpg,signoff,c6ff336,4,1.350,0.000,0.000,0.000,0,0,265028,runs/release_1_3_1.rst,"SIGNOFF PASS (31 checks) by make signoff --record from a clean checkout; frozen netlist, base_layers, pins, outline 0 changes; 112.89 mW against 137.0; every own check passes."
