@@ -187,7 +187,7 @@ base's proofs stay with the base)::
     spare cells: laholm_tpg used by a fix: 0 of 497 spares, farthest logic cell 252.0 um: PASS
     lef: both abstracts of release 1.3.1 equal release 1.3's
     gds layers: 8 of 33 layers differ, every one metal or via
-    eqcheck: EQUIVALENT, the changed partition against the patched RTL, register by register
+    equivalence: EQUIVALENT, the changed partition against the patched RTL, register by register
     PASS mask select proof: k-induction depth 4, smtbmc z3, 1 s
     PARTITION UNIT PASS (patched copy, masks set and changed while running)
     38 mutants, 36 caught, 2 unobservable as listed, 0 wrong: MASK MUTANTS PASS
