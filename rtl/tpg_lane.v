@@ -23,6 +23,7 @@ module tpg_lane #(
 );
 
     wire                   run;
+    wire [2:0]             mask;
     wire                   start;
     wire [35:0]            pedestal;
     wire [5:0]             gain_shift;
@@ -32,6 +33,7 @@ module tpg_lane #(
     wire [5:0]             tail_addr;
     wire [63:0]            tail_data;
     wire [63:0]            read_data;
+    wire [1:0]             decision_phase;
     wire                   tail_access;
     wire                   tail_write;
     wire                   tail_read;
@@ -59,6 +61,7 @@ module tpg_lane #(
         .cfg_write(cfg_write),
         .cfg_rdata(cfg_rdata),
         .run(run),
+        .mask(mask),
         .start(start),
         .pedestal(pedestal),
         .gain_shift(gain_shift),
@@ -138,14 +141,17 @@ module tpg_lane #(
         .tail_addr(tail_addr),
         .tail_data(tail_data),
         .read_data(read_data),
+        .decision_phase(decision_phase),
         .corr(corr),
         .energy(energy_s)
     );
 
     // Output register. The decision registers hold their last value while
     // the lane is stopped and for the first edge after a start, so the flag
-    // is qualified by run and its delayed copy.
-    wire keep = run & ~start & found_d;
+    // is qualified by run and its delayed copy. A masked channel is still
+    // decided and corrected, and only its report is dropped.
+    wire masked = decision_phase[1] ? mask[2] : (decision_phase[0] ? mask[1] : mask[0]);
+    wire keep = run & ~start & found_d & ~masked;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -13,6 +13,7 @@ module tpg_lane_regs (
     input  wire         cfg_write,
     output reg  [15:0]  cfg_rdata,
     output reg          run,
+    output reg  [2:0]   mask,
     output wire         start,
     output wire [35:0]  pedestal,
     output wire [5:0]   gain_shift,
@@ -64,13 +65,16 @@ module tpg_lane_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run <= 1'b0;
+            mask <= 3'b000;
             run_d <= 1'b0;
             tail_rejected <= 1'b0;
             tail_addr <= 6'd0;
         end else begin
             run_d <= run;
-            if (cfg_write & sel_ctrl)
+            if (cfg_write & sel_ctrl) begin
                 run <= cfg_wdata[0];
+                mask <= cfg_wdata[3:1];
+            end
             if (cfg_write & sel_status)
                 tail_rejected <= 1'b0;
             else if (cmd_valid & run)
@@ -195,7 +199,7 @@ module tpg_lane_regs (
         case (cfg_addr[6:4])
             3'd0: begin
                 case (cfg_addr[3:0])
-                    4'h0: cfg_rdata = {15'd0, run};
+                    4'h0: cfg_rdata = {12'd0, mask, run};
                     4'h1: cfg_rdata = {14'd0, tail_rejected, run};
                     4'h2: cfg_rdata = {10'd0, tail_addr};
                     4'h4: cfg_rdata = data_word[0];

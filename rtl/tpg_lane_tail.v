@@ -25,6 +25,7 @@ module tpg_lane_tail #(
     input  wire [5:0]             tail_addr,
     input  wire [63:0]            tail_data,
     output reg  [63:0]            read_data,
+    output wire [1:0]             decision_phase,
     output reg  [18*TAIL_LEN-1:0] corr,
     output wire [9:0]             energy
 );
@@ -122,6 +123,10 @@ module tpg_lane_tail #(
         else
             read_data <= ram_rdata;
     end
+
+    // While the lane runs, the address register holds the phase of the value
+    // that is decided in the following cycle.
+    assign decision_phase = ram_addr[5:4];
 
     tail_ram u_ram (
         .clk(macro_clk),
