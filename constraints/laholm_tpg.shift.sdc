@@ -9,9 +9,13 @@ set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_dl}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dl}]
 
 # test controls
-# Shift holds every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-# The tester drives the flop resets itself, past the synchronizers.
+# scan_en is timed, not held. The tester lowers it after the last shift edge,
+# pulses one clock for the capture and raises it again, so every scan-enable
+# pin and clock-gate test enable gets setup and hold, and the capture paths
+# are timed at the shift period.
+# test_mode stays 1 for the whole test. The tester drives the flop resets
+# itself, past the synchronizers, and holds them inactive while it shifts
+# and captures.
 set_case_analysis 1 [get_ports test_mode]
 # While shifting, the tester holds the sample inputs still.
 set_case_analysis 0 [get_ports {smp_data[*] smp_mark}]
@@ -46,6 +50,11 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 set dl_outside [at_mean_arrival clk_dl]
 set_input_delay {*}$dl_outside -max $shift_budget [get_ports "scan_in\[$dl_chain\]"]
 set_input_delay {*}$dl_outside -min 0.0 [get_ports "scan_in\[$dl_chain\]"]
+# scan_en also reaches the clk_dl registers and the command FIFO's write-side
+# clock gate. The tester sets it in each tester cycle at the same offset from
+# either clock's edge, so it gets the same budget against clk_dl.
+set_input_delay {*}$dl_outside -max $shift_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$dl_outside -min 0.0 [get_ports scan_en] -add_delay
 set_output_delay {*}$dl_outside -max $shift_budget [get_ports "scan_out\[$dl_chain\]"]
 set_output_delay {*}$dl_outside -min 0.0 [get_ports "scan_out\[$dl_chain\]"]
 
@@ -77,6 +86,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_dl_n}]
 set_max_delay -ignore_clock_latency 8.3167 -from [get_clocks clk_dl] -to [get_clocks clk_core]
 # The same bound from clk_core back to clk_dl.
 set_max_delay -ignore_clock_latency 8.3167 -from [get_clocks clk_core] -to [get_clocks clk_dl]
+# scan_en has one tester cycle to settle at every enable, counted from either
+# clock's edge. The bound stands for its setup into both domains and for its
+# crossing between them. Hold stays against each register's own clock.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_dl] -to [get_clocks clk_core]
 # Likewise from clk_core to clk_dl.

@@ -8,8 +8,10 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # test controls
-# Shift holds every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed, not held. The tester lowers it after the last shift edge
+# for one capture pulse and raises it again, so every scan-enable pin and
+# clock-gate test enable gets setup and hold against the shift clock, and the
+# capture paths are timed at the shift period.
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -29,6 +31,8 @@ set boundary [expr {$shift_period / 2}]
 set outside [at_mean_arrival clk_core]
 
 # scan chains and their enable
+# scan_en reaches the partition through the top's distribution, inside the
+# same half shift period as the chains.
 set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]

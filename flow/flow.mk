@@ -15,7 +15,8 @@ PNR_TOP := $(PNR_DIR)/$(TOP)
 
 # The placed partition's netlist, with its scan chains and spares, for equivalence
 PARTITION_PLACED_NETLIST := $(PNR_PART)/3_spares.v
-FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/outline.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_enable.tcl flow/lib/clock.tcl \
+    flow/outline.tcl
 
 # The partition's synthesized area, which must fit the frozen outline
 PARTITION_AREA ?= $(PNR_DIR)/partition_area.tcl

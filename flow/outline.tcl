@@ -35,8 +35,9 @@ set chip_h [expr {4 * $partition_h + 3 * $channel + 2 * $chip_margin_y}]
 # check accepts.
 set partition_layout_reserve 16330.0
 
-# Spare islands, placed later, at 461 um2 an island: up to 15 are planned
-set partition_spare_allowance 6900.0
+# Spare islands, placed later, at 461 um2 an island. Releases 1.3 and 1.3.1
+# built 14 (6,249 um2), and the fit check reserves exactly that many.
+set partition_spare_allowance 6454.0
 set partition_utilization 0.53
 set partition_utilization_band 0.01
 

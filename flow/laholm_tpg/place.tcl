@@ -10,9 +10,13 @@ set_kit_dont_use
 set_kit_wire_values
 
 # First placement, then the chains by location
+# scan_en is kept from the placer's buffering. It gets a tree of its own
+# once the cells stand.
+[net_of_port scan_en] setDoNotTouch 1
 global_placement -density 0.6 -timing_driven
 source $::env(FLOW_DIR)/laholm_tpg/scan.tcl
 global_placement -density 0.6 -timing_driven -incremental
+[net_of_port scan_en] setDoNotTouch 0
 
 # Port buffers
 # Every port gets a buffer of its own, those wired straight to a partition
@@ -35,7 +39,13 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
 }
 
-# Buffering (scan_en among the high-fanout nets) and legal sites
+# scan_en distribution, below its port buffer
+# Leaves of six loads keep two of the kit's eight free for spare flops that
+# a metal fix hooks on later. A partition's scan_en pin is one load.
+build_scan_enable_tree [scan_enable_net scan_en] 6 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} scan_enable
+set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+
+# Buffering and legal sites
 estimate_parasitics -placement
 repair_design
 detailed_placement

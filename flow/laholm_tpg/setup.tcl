@@ -9,6 +9,7 @@ set partition_views $::env(PARTITION_VIEWS)
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/scan_enable.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/outline.tcl
 

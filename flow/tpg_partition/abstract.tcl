@@ -24,6 +24,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The top reads the functional view in both of its modes, so that view
+# keeps scan_en's setup and hold arcs. The top's own case analysis holds
+# scan_en low in functional mode.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
 }
