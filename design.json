@@ -64,7 +64,8 @@
       "tests/cases/top",
       "tests/cases/hit_counter",
       "tests/cases/regress",
-      "tests/cases/mark_errors"
+      "tests/cases/mark_errors",
+      "tests/cases/channel_mask"
     ],
     "seconds": 40,
     "plusargs": [
@@ -74,12 +75,12 @@
       "+test=reset_core",
       "+test=reset_dl",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+2032",
-      "+test=counter_reset",
-      "+test=cmd_offset,lane_stop",
+      "+test=counter_reset,cmd_offset,lane_stop",
       "+test=close_pulses,counters",
       "+cases=hit_counter +test=config,hit_counting,hit_resets,hit_saturation",
       "+cases=regress +test=lane_restart,lane_registers,fast_bytes,sort_slots,threshold_writes",
-      "+cases=mark_errors +test=mark_errors"
+      "+cases=mark_errors +test=mark_errors",
+      "+cases=channel_mask +test=mask_alone,mask_slots,mask_timing,mask_hits,mask_all,mask_readback,mask_reset"
     ]
   },
   "spec": "doc/interface.rst",

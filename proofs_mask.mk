@@ -1,16 +1,13 @@
-# Proof that the channel mask of release 1.3.1 reads the phase of the
-# decision it qualifies, on the patched lane
+# Proof that the lane's channel mask reads the phase of the decision it
+# qualifies
 
 .PHONY: check-mask-select-proof test-mask-select-proof
 
-MASK_SELECT_PROOF := $(ECO_OWN)/mask_select_proof
-MASK_SELECT_RTL ?= $(ECO_RTL_DIR)
+MASK_SELECT_PROOF := $(OWN_DIR)/mask_select_proof
+MASK_SELECT_RTL ?= rtl
 mask_select_proof = $(PYTHON) scripts/checks/mask_select_proof.py $(1) --rtl $(MASK_SELECT_RTL) --out $(2)
 
-# The patched copy is rebuilt only when the proof reads it from its usual place
-MASK_SELECT_SOURCES := $(if $(filter $(ECO_RTL_DIR),$(MASK_SELECT_RTL)),$(ECO_SRC)/applied)
-
-check-mask-select-proof: $(MASK_SELECT_SOURCES)
+check-mask-select-proof:
 	rm -rf $(MASK_SELECT_PROOF)/lane
 	mkdir -p $(MASK_SELECT_PROOF)
 	status=0; $(call mask_select_proof,,$(MASK_SELECT_PROOF)/lane) > $(MASK_SELECT_PROOF)/lane.log 2>&1 || status=1; \
@@ -29,7 +26,7 @@ mask_select_fails = { ! $(call mask_select_proof,$(1),$(MASK_SELECT_TEST)/$(2)) 
     && cat $(MASK_SELECT_TEST)/$(2).log \
     && grep -qE "^FAIL mask select proof$(if $(1), $(1) \(expected to fail\)): $(4)" $(MASK_SELECT_TEST)/$(2).log
 
-test-mask-select-proof: $(MASK_SELECT_SOURCES)
+test-mask-select-proof:
 	rm -rf $(MASK_SELECT_TEST)
 	mkdir -p $(MASK_SELECT_TEST)
 	for mutant in $(MASK_SELECT_MUTANTS); do \
@@ -40,7 +37,11 @@ test-mask-select-proof: $(MASK_SELECT_SOURCES)
 	$(call mask_select_fails,select_range_bits,mutant_shallow,--depth 4,UNKNOWN .* assert failed in the induction step)
 	$(call mask_select_fails,,timeout,--depth 60 --timeout 5,TIMEOUT)
 	$(call mask_select_fails,,no_solver,--solver none,ERROR)
-	! $(PYTHON) scripts/checks/mask_select_proof.py --rtl rtl --out $(MASK_SELECT_TEST)/released > $(MASK_SELECT_TEST)/released.log 2>&1
-	cat $(MASK_SELECT_TEST)/released.log
-	grep -qE "^FAIL mask select proof: ERROR, rtl does not hold the channel mask's select" $(MASK_SELECT_TEST)/released.log
-	@echo "mask select proof: both mutants failed with a trace from reset replayed on z3, and the shallow proofs, the time-out, the missing solver and the released lane failed"
+	mkdir -p $(MASK_SELECT_TEST)/release_1_3
+	cp -r rtl $(MASK_SELECT_TEST)/release_1_3/
+	patch -d $(MASK_SELECT_TEST)/release_1_3 -p1 -R -F 0 -s --no-backup-if-mismatch -r - < eco/rtl.patch
+	! $(PYTHON) scripts/checks/mask_select_proof.py --rtl $(MASK_SELECT_TEST)/release_1_3/rtl --out $(MASK_SELECT_TEST)/release_1_3/proof \
+	    > $(MASK_SELECT_TEST)/release_1_3.log 2>&1
+	cat $(MASK_SELECT_TEST)/release_1_3.log
+	grep -qE "^FAIL mask select proof: ERROR, .*/release_1_3/rtl does not hold the channel mask's select" $(MASK_SELECT_TEST)/release_1_3.log
+	@echo "mask select proof: both mutants failed with a trace from reset replayed on z3, and the shallow proofs, the time-out, the missing solver and release 1.3's lane failed"

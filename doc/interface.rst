@@ -4,7 +4,7 @@ Laholm-TPG interface
 Laholm-TPG is the trigger primitive generator of a 24-channel calorimeter
 front end. This document gives what is seen at its ports and registers, with
 enough detail to predict every output word from the inputs. It describes
-release 1.3.1 and says where earlier releases differ. The plan
+release 1.4 and says where earlier releases differ. The plan
 (``doc/plan.rst``) gives the internal structure.
 
 Numbers are decimal unless written in Verilog form (``8'h40``). A crossing is
@@ -213,12 +213,16 @@ value in all three phases, a frame at cycle 1010 in phases 1 and 2, a frame
 at cycle 1009 in phase 2 alone, and frames at cycle 1008 or earlier not at
 all.
 
-MASK came with release 1.3.1. In release 1.3 and earlier, bits 3..1 of a
-LANE_CTRL write are ignored and read back as 0, and ID reads 16'h7470 in
-both releases. Software tells the releases apart by writing LANE_CTRL with ones in
-bits 3..1 and RUN as wanted, and reading it back: release 1.3.1 returns the
-ones, release 1.3 returns 0 in bits 3..1. Note that the write masks all three
-channels of the lane on release 1.3.1 until the next write to LANE_CTRL.
+MASK came with release 1.3.1 as a metal-only change, and release 1.4 has it
+in its base layers. The mask behaves the same in both, with the effect
+cycles, the reset and the read-back given above. In release 1.3 and
+earlier, bits 3..1 of a LANE_CTRL write are ignored and read back as 0. ID
+reads 16'h7470 in all of these releases, so software tells them apart by
+writing LANE_CTRL with ones in bits 3..1 and RUN as wanted, and reading it
+back. Releases 1.3.1 and 1.4 return the ones, and release 1.3 returns 0 in
+bits 3..1. Note that the write masks all three channels of the lane until
+the next write to LANE_CTRL. The mask does not tell release 1.3.1 from
+release 1.4.
 
 Trigger frame
 -------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stimulus and expected outputs of the channel mask (release 1.3.1), written to tests/cases/channel_mask."""
+"""Stimulus and expected outputs of the channel mask, written to tests/cases/channel_mask."""
 
 import argparse
 import bisect
@@ -608,6 +608,8 @@ def write_case(case, outputs, tail_len, seed, folder, rows=None):
     else:
         hit.GENERATOR = GENERATOR
         hit.write_case(case, outputs, rows, tail_len, seed, folder)
+    # The first line still names the release 1.3.1 model, whose mask the RTL
+    # has taken over unchanged, so that the locked cases come out byte for byte.
     for path in folder.glob(f"{case.name}.*.hex"):
         lines = path.read_text().splitlines(keepends=True)
         lines[0] = lines[0].replace(", release 1.1 model)", ")").replace(f"(tail_len {tail_len})",
@@ -684,215 +686,18 @@ def generate(name, seed, tail_len, folder):
     return bool(problems)
 
 
-# Released cases on the release 1.3.1 model
-
-RELEASED = {
-    # folder: (generator module, seed offset, core rows and downlink edges of its testbench arrays)
-    "top": ("gen_cases", 0, 1 << 17, 1 << 16),
-    "regress": ("gen_regress_cases", 200, 1 << 17, 1 << 16),
-    "hit_counter": ("gen_hit_cases", 100, 1 << 19, 1 << 18),
-    "mark_errors": ("gen_mark_cases", 300, 1 << 17, 1 << 16),
-}
-
-
-def lane_ctrl_writes(case):
-    """(arrival, lane, data) of every LANE_CTRL write in a case's downlink bytes."""
-    writes = []
-    payload = None
-    for j in range(case.n_dl):
-        byte = case.dl[j]
-        if not case.rst_dl[j]:
-            payload = None
-        elif byte >> 6 == 3:
-            payload = [byte & 0x3F]
-        elif byte >> 6 == 2 and payload is not None:
-            payload.append(byte & 0x3F)
-            write = payload[0] >> 5 & 1
-            if len(payload) == (5 if write else 2):
-                address = (payload[0] & 0x1F) << 6 | payload[1]
-                if write and 1 <= address >> 8 <= 4 and address & 0x7F == 0:
-                    lane = 2 * ((address >> 8) - 1) + (address >> 7 & 1)
-                    writes.append((case.arrival(j), lane, payload[2] << 10 | payload[3] << 4 | payload[4] >> 2))
-                payload = None
-    return writes
-
-
-def released_builds(folder, seed, tail_len):
-    """Each released case of a folder as its generator builds it: (name, case, module)."""
-    module_name, offset, max_core, max_dl = RELEASED[folder]
-    base.MAX_CORE, base.MAX_DL = max_core, max_dl
-    module = __import__(module_name)
-    if folder == "mark_errors":
-        yield "mark_errors", module.case_mark_errors(seed + offset, tail_len), module
-        return
-    for index, (name, builder) in enumerate(module.BUILDERS.items()):
-        if folder == "hit_counter":
-            case, _ = builder(seed + offset + index, tail_len, None)
-        elif folder == "top":
-            case, _ = builder(seed + offset + index, tail_len)
-        else:
-            case = builder(seed + offset + index, tail_len)
-        yield name, case, module
-
-
-def readback_values(case, writes):
-    """The case's expected LANE_CTRL replies with MASK as last written before each read."""
-    changed = 0
-    for n, (arrival, address, value) in enumerate(case.expect):
-        if not (1 <= address >> 8 <= 4 and address & 0x7F == 0):
-            continue
-        lane = 2 * ((address >> 8) - 1) + (address >> 7 & 1)
-        last = [data for a, l, data in writes if l == lane and a < arrival]
-        written = last[-1] & 0xF if last else 0
-        assert not callable(value) and value == written & RUN, f"{case.name}: read of {address:03x} expects {value}"
-        if written != value:
-            case.expect[n] = (arrival, address, written)
-            changed += 1
-    return changed
-
-
-def regenerate_regress(name, case, module, seed, tail_len, folder):
-    """A regression case whose LANE_CTRL reads now return MASK, with its bad copy."""
-    outputs, probe = module.run_model(case, tail_len)
-    corners, problems = module.review(name, case, outputs, probe)
-    assert not problems, problems
-    module.write_case(case, outputs, tail_len, seed, folder)
-    names = [name]
-    if getattr(case, "wrong", None):
-        bad, _ = module.corrupt_replies(case, outputs)
-        module.write_case(case, bad, tail_len, seed, folder, name=f"bad_{name}")
-        names.append(f"bad_{name}")
-    return outputs, names
-
-
-def compare_files(folder, released, names, allowed):
-    """Lines that differ from the released vectors; exp lines only in the allowed cycles."""
-    found = []
-    for each in names:
-        for suffix in ("param", "core", "dl", "exp"):
-            file = f"{each}.{suffix}.hex"
-            old = (released / file).read_text().splitlines()
-            new = (folder / file).read_text().splitlines()
-            if len(old) != len(new):
-                found.append(f"{file}: {len(new)} lines, released {len(old)}")
-            for n, (a, b) in enumerate(zip(old, new)):
-                if n > 0 and a != b:
-                    cycle = n - 1
-                    was, now = int(a, 16) >> 32 & 0xFFFF, int(b, 16) >> 32 & 0xFFFF
-                    ok = suffix == "exp" and cycle in allowed
-                    found.append((ok, f"{file} cycle {cycle}, ro_data {was:04x} -> {now:04x}"))
-    return found
-
-
-def released_cases(seed, tail_len, out, compare_all):
-    """The released case folders on the release 1.3.1 model. A case that writes MASK bits is built again
-    with its LANE_CTRL reads expecting them and written into out/FOLDER beside copies of the folder's
-    other files; only those replies may differ from the released vectors. With compare_all, every other
-    released case is also run on the model and must equal its released vectors."""
-    failed = False
-    for folder in RELEASED:
-        released = ROOT / "tests" / "cases" / folder
-        target = out / folder
-        for name, case, module in released_builds(folder, seed, tail_len):
-            writes = lane_ctrl_writes(case)
-            masked = [(a, lane, data) for a, lane, data in writes if data & MASK]
-            if not masked and not compare_all:
-                continue
-            started = time.time()
-            if masked and folder != "regress":
-                print(f"{folder}/{name}: {len(masked)} LANE_CTRL writes with MASK bits, and no rule to rebuild it")
-                failed = True
-                continue
-            if masked:
-                if not target.exists():
-                    target.mkdir(parents=True)
-                    for path in released.glob("*.hex"):
-                        (target / path.name).write_bytes(path.read_bytes())
-                changed = readback_values(case, writes)
-                outputs, names = regenerate_regress(name, case, module, seed, tail_len, target)
-                for each in names:
-                    for path in target.glob(f"{each}.*.hex"):
-                        lines = path.read_text().splitlines(keepends=True)
-                        lines[0] = lines[0].replace(f"(tail_len {tail_len})", f"(tail_len {tail_len}, release 1.3.1 "
-                                                    f"model, LANE_CTRL read back with MASK, by {GENERATOR} --released)")
-                        path.write_text("".join(lines))
-                replies = [p for p in base.packets_of(outputs) if p["kind"] == "reply"
-                           and 1 <= p["address"] >> 8 <= 4 and p["address"] & 0x7F == 0]
-                allowed = {p["cycle"] + 1 for p in replies}
-                found = compare_files(target, released, names, allowed)
-                wrong = [text for ok, text in found if not ok] if found else []
-                print(f"{folder}/{name}: {len(masked)} LANE_CTRL writes with MASK bits, {changed} LANE_CTRL reads "
-                      f"now expect MASK, {time.time() - started:.1f} s; {len(found)} exp lines differ from the "
-                      "released vectors" + (", all LANE_CTRL replies" if not wrong else ""))
-                for text in [text for _, text in found][:8]:
-                    print(f"  {text}")
-                for text in wrong[:10]:
-                    print(f"  NOT A LANE_CTRL REPLY: {text}")
-                failed |= bool(wrong) or not found
-            else:
-                failed |= compare_released_case(folder, name, case, module, seed, tail_len, out, started)
-    return failed
-
-
-def compare_released_case(folder, name, case, module, seed, tail_len, out, started):
-    """A released case without MASK bits, rebuilt on the release 1.3.1 model into a scratch folder."""
-    scratch = out / "compare" / folder
-    scratch.mkdir(parents=True, exist_ok=True)
-    names = [name]
-    if folder == "hit_counter":
-        case, track, outputs, frames = module.build(name, seed + 100 + list(module.BUILDERS).index(name), tail_len)
-        rows, _ = module.check_case(case, track, outputs, frames)
-        module.write_case(case, outputs, rows, tail_len, seed, scratch)
-        if name == "hit_counting":
-            bad, _ = module.corrupt_hits(outputs, rows, track)
-            module.write_case(case, bad, rows, tail_len, seed, scratch, name="bad_hit_counting")
-            names.append("bad_hit_counting")
-    elif folder == "regress":
-        _, names = regenerate_regress(name, case, module, seed, tail_len, scratch)
-    elif folder == "mark_errors":
-        outputs, record = module.run_model(case, tail_len)
-        _, _, packets = module.review(case, outputs, record)
-        base.GENERATOR = module.GENERATOR
-        base.write_files(case, outputs, tail_len, seed, folder=scratch)
-        bad, _ = module.repeat_frame(outputs, record, packets)
-        base.write_files(case, bad, tail_len, seed, folder=scratch, name="bad_mark_errors")
-        names.append("bad_mark_errors")
-    else:
-        base.GENERATOR = "tests/gen_cases.py"
-        outputs = base.run_model(case, tail_len)
-        base.write_files(case, outputs, tail_len, seed, folder=scratch)
-        if name == "workload":
-            base.write_files(case, base.corrupt(outputs), tail_len, seed, folder=scratch, name="bad_checks")
-            names.append("bad_checks")
-    # top/config runs from the hit counter's folder since release 1.1, with the read of 8'h0E returning 001f
-    released = ROOT / "tests" / "cases" / ("hit_counter" if (folder, name) == ("top", "config") else folder)
-    found = compare_files(scratch, released, names, set())
-    print(f"{folder}/{name}: no MASK bits written, {time.time() - started:.1f} s; "
-          + ("identical to the released vectors" if not found else f"{len(found)} lines differ"))
-    for entry in found[:6]:
-        print(f"  {entry if isinstance(entry, str) else entry[1]}")
-    return bool(found)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to build (default: all)")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--tail-len", type=int, default=None)
-    parser.add_argument("--model", default=str(ROOT / "build" / "eco" / "src" / "model"),
-                        help="folder that holds the release 1.3.1 tpg_model package")
+    parser.add_argument("--model", default=str(ROOT / "model"), help="folder that holds the tpg_model package")
     parser.add_argument("--out", default=str(FOLDER))
-    parser.add_argument("--released", metavar="FOLDER", help="rebuild the released cases that write MASK bits "
-                        "on the release 1.3.1 model into FOLDER/<case folder>")
-    parser.add_argument("--compare-all", action="store_true", help="with --released, also run every other "
-                        "released case on the model and compare it with its released vectors")
     args = parser.parse_args()
     sys.path.insert(0, args.model)
     from tpg_model.lane import Lane
-    assert hasattr(Lane(), "mask"), f"{args.model} holds no release 1.3.1 model"
+    assert hasattr(Lane(), "mask"), f"{args.model} holds a model without the channel mask"
     tail_len = args.tail_len or base.tail_len_of_rtl()
-    if args.released:
-        return 1 if released_cases(args.seed, tail_len, Path(args.released), args.compare_all) else 0
 
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)

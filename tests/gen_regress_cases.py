@@ -16,6 +16,9 @@ ROOT = base.ROOT
 FOLDER = ROOT / "tests" / "cases" / "regress"
 GENERATOR = "tests/gen_regress_cases.py"
 
+# LANE_CTRL reads back MASK (bits 3..1) with RUN
+CTRL_MASK = 0xE
+
 
 # Lane states seen in the model before each edge
 
@@ -153,7 +156,8 @@ def case_lane_restart(seed, tail_len):
 
 def case_lane_registers(seed, tail_len):
     """Every lane: TAIL_DATA written out of order against the memory's read data, and writes to each
-    address one bit away from a control register, which must leave that register as it was."""
+    address one bit away from a control register, which must leave that register as it was. Those that
+    land on LANE_CTRL set its MASK bits, which the LANE_CTRL reads return."""
     case = Case("lane_registers", seed)
     case.tail_len = tail_len
     case.wrong = []
@@ -207,12 +211,13 @@ def case_lane_registers(seed, tail_len):
         rng.shuffle(others)
         data[2] = others[2]
         # thresholds stay high, so that the running lane below decides nothing
-        writes = [(0x00, others[0] & 0x3E), (0x03, others[1] & 0x3C), (0x06, data[2]), (0x0A, others[3]),
+        control = others[0] & 0x3E
+        writes = [(0x00, control), (0x03, others[1] & 0x3C), (0x06, data[2]), (0x0A, others[3]),
                   (0x12, 0xFFC0 | others[4]), (0x22, 0xFFC0 | others[5]), (0x42, others[6])]
         for offset, value in writes:
             case.write(at(offset), value)
         case.read(at(TAIL_ADDR), tail_address)
-        case.read(at(LANE_CTRL), 0)
+        case.read(at(LANE_CTRL), control & CTRL_MASK)
         case.read(at(TAIL_DATA + 2), data[2])
 
         # TAIL_DATA (stopped): neighbours in bits 2 to 6, each of a different word
@@ -221,10 +226,11 @@ def case_lane_registers(seed, tail_len):
             value = differing(data[word])
             if offset == 0x00:
                 value &= 0xFFFE
+                control = value
             case.write(at(offset), value)
         for word in range(4):
             case.read(at(TAIL_DATA + word), data[word])
-        case.read(at(LANE_CTRL), 0)
+        case.read(at(LANE_CTRL), control & CTRL_MASK)
         case.write(at(0x16), 0)
         case.write(at(0x27), 0)
 

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Mutants of the channel mask (release 1.3.1) against the channel mask cases on the top-level testbench.
+"""Mutants of the channel mask against the channel mask cases on the top-level testbench.
 
-Every mutant is one change to the lines that the mask adds to the patched lane
-(tpg_lane.v, tpg_lane_regs.v, tpg_lane_tail.v). The testbench is built with
-Verilator on a copy of the patched RTL with that change, and each channel mask
-case is run alone on it, with regress/lane_registers as well where the change
-touches the LANE_CTRL read-back. A mutant is caught when some case ends in
+Every mutant is one change to the mask's lines in the lane (tpg_lane.v,
+tpg_lane_regs.v, tpg_lane_tail.v). The testbench is built with Verilator on a
+copy of rtl/ with that change, and each channel mask case is run alone on it,
+with regress/lane_registers as well where the change touches the LANE_CTRL
+read-back. A mutant is caught when some case ends in
 "BENCH FAIL n mismatches, m failed checks". Any other end of a run, a build
 that fails or an edit that does not find its text once fails the script.
 
@@ -37,7 +37,7 @@ KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v", "sg13g2_stdcell/verilog/sg1
 
 RUN_SECONDS = 600
 
-# the patched lines, which must be in the copy as given
+# the mask's lines, which must be in the copy as given
 SELECT = "wire masked = decision_phase[1] ? mask[2] : (decision_phase[0] ? mask[1] : mask[0]);"
 KEEP = "wire keep = run & ~start & found_d & ~masked;"
 ENERGY = "energy <= keep ? energy_d : 10'd0;"
@@ -102,8 +102,7 @@ MUTANTS.update({
                             "a masked decision leaves cand_found 0 with its energy on cand_energy, against the "
                             "partition port rule, but the frame sorter is that port's only load and zeroes a "
                             "candidate whose captured found bit is low, so no chip output shows it; the partition "
-                            "unit test on the patched copy compares cand_energy and fails on it "
-                            "(make test-eco-unit-mutant)"),
+                            "unit test compares cand_energy and fails on it (make test-mask-unit-mutant)"),
     "masked_registered": ([(LANE, SELECT, "reg masked;\n\n    always @(posedge clk)\n        " +
                             SELECT.replace("wire masked =", "masked <="))], False, None),
     "mask_late": ([(LANE, SELECT, "reg [2:0] mask_late;\n\n    always @(posedge clk)\n"
@@ -141,7 +140,7 @@ def apply(rtl, edits):
 
 def build(folder, rtl, bench, threads):
     """The testbench on the copy in rtl; seconds taken."""
-    design = json.loads((ROOT / "eco" / "design.json").read_text())
+    design = json.loads((ROOT / "design.json").read_text())
     files = [str(rtl / Path(f).name) for f in design["files"]]
     if "PDK_ROOT" not in os.environ:
         raise SystemExit("MASK MUTANTS FAIL: PDK_ROOT is not set")
@@ -194,11 +193,10 @@ def run_all(folder, cases, regress, readback):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("names", nargs="*", help="mutants to run (default: all)")
-    parser.add_argument("--src", default=str(ROOT / "build" / "eco" / "src"),
-                        help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("--src", default=str(ROOT), help="folder that holds rtl/ and tb/")
     parser.add_argument("--work", default=str(ROOT / "build" / "mask_mutants"))
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases" / "channel_mask"))
-    parser.add_argument("--regress", default=str(ROOT / "build" / "eco" / "cases" / "regress"))
+    parser.add_argument("--regress", default=str(ROOT / "tests" / "cases" / "regress"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--list", action="store_true", help="print each mutant's changed lines and stop")
     args = parser.parse_args()
@@ -224,7 +222,7 @@ def main():
 
     # unchanged copy
     started = time.time()
-    folder = work / "patched"
+    folder = work / "unchanged"
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(src / "rtl", folder / "rtl")
     for name in names:
@@ -236,7 +234,7 @@ def main():
     seconds = build(folder, folder / "rtl", bench, args.threads)
     base = run_all(folder, cases, regress, True)
     failing = [test for test, result in base.items() if result]
-    print(f"patched: built in {seconds:.0f} s, "
+    print(f"unchanged: built in {seconds:.0f} s, "
           + ("every case passes" if not failing else f"FAIL in {' '.join(failing)}"))
     if failing:
         raise SystemExit("MASK MUTANTS FAIL: the unchanged copy fails")

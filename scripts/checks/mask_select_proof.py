@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Prove that the lane's channel mask selects the phase of the decision it qualifies, by k-induction from reset.
 
-The mask of release 1.3.1 is selected by decision_phase, the phase bits of
-the tail path's address register. A reported decision (run, not start and
-found_d) belongs to the value whose phase phase_c held one cycle before, and
-the proof asserts that decision_phase equals that phase in every such cycle.
-It runs on the patched lane (--rtl), in SBY with smtbmc on Z3 in multiclock
-mode. A mutant name puts a changed copy of that lane in its place, and every
-mutant here must fail with a trace from reset. A trace that the base case
-finds is replayed on Z3 with its inputs fixed, so that a search on another
-solver still ends in Z3's verdict.
+The mask is selected by decision_phase, the phase bits of the tail path's
+address register. A reported decision (run, not start and found_d) belongs
+to the value whose phase phase_c held one cycle before, and the proof
+asserts that decision_phase equals that phase in every such cycle. It runs
+on the lane in --rtl, in SBY with smtbmc on Z3 in multiclock mode. A mutant
+name puts a changed copy of that lane in its place, and every mutant here
+must fail with a trace from reset. A trace that the base case finds is
+replayed on Z3 with its inputs fixed, so that a search on another solver
+still ends in Z3's verdict.
 
 The select's assert is inductive on its own, at depth 1: a reported decision
 needs run and run_d, so the lane ran in the cycle before, its memory clock
@@ -42,14 +42,14 @@ from pathlib import Path
 LANE_FILES = ["clock_gate.v", "tpg_lane_regs.v", "tpg_lane_filter.v", "tpg_lane_correct.v", "tail_ram.v",
               "tpg_lane_tail.v", "tpg_lane.v"]
 
-# the patched select, which must be in the lane as given
+# the select, which must be in the lane as given
 SELECT = "wire masked = decision_phase[1] ? mask[2] : (decision_phase[0] ? mask[1] : mask[0]);"
 DECISION_PHASE = "assign decision_phase = ram_addr[5:4];"
 
 ASSUMPTIONS = ("scan_en low, reset in the first step, inputs change at the rising edge and are otherwise free; "
                "clock gates as the kit cell; tail memory as the kit's model, free at power-up")
 
-# Changed copies of the patched lane, each a list of edits (file, text found
+# Changed copies of the lane, each a list of edits (file, text found
 # once, replacement), and the depth that reaches its first reported decision
 # from reset: one cycle of reset, one to set run, the start, 24 of hold-off
 # and the decision, two steps a cycle.
@@ -270,7 +270,7 @@ def replay(out, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutant", nargs="?", choices=sorted(MUTANTS))
-    parser.add_argument("--rtl", type=Path, default=Path("build/eco/src/rtl"))
+    parser.add_argument("--rtl", type=Path, default=Path("rtl"))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--depth", type=int)
     # The installed Yices can pass a false property on a 64-bit sum, so the
