@@ -114,12 +114,13 @@ include tools/tools.mk
 -include flow/flow.mk
 include trial.mk
 include checks.mk
+include scan_en.mk
+include saturation.mk
 include gds_layers.mk
 include ci.mk
 include power.mk
 include proofs.mk
 include resetproofs.mk
-include eco.mk
 include eco_tests.mk
 include proofs_mask.mk
 

@@ -403,14 +403,12 @@ $(TOP_SHIFT_VIEWS) &: $(PNR_TOP)/abstract_shift.sha256
 # Sign-off of every level, from synthesis to GDS, then the project's own
 # checks. Each step runs even when one before it fails, and the target
 # fails at the end if any did.
-.PHONY: layout signoff-1-3 handoff-1-3
+.PHONY: layout signoff handoff
 layout: route-partition gds-partition abstract-partition route-top gds-top
 
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The
-# release's own sign-off of release 1.3's levels; make signoff signs off
-# release 1.3.1 (eco.mk).
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-1-3: layout
+signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(PARTITION).toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
@@ -475,8 +473,7 @@ HANDOFF_SIGNOFF := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)
 HANDOFF_INPUTS := $(call handoff_sdc,$(PARTITION)) $(call handoff_sdc,$(TOP)) \
     $(PNR_PART)/scan_chains.txt $(PNR_TOP)/scan_chains.txt $(APPROVED_CELLS)
 
-# Release 1.3's hand-off; make handoff writes release 1.3.1's (eco.mk).
-handoff-1-3: layout abstract-top $(HANDOFF_INPUTS)
+handoff: layout abstract-top $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP) $(HANDOFF)/approved
 	for level in $(PARTITION) $(TOP); do \
