@@ -6,7 +6,7 @@ include tools/checks.mk
         check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
         check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
         check-mutant-proofs test-mutant-proofs test-own-checks check-lef-outline test-lef-outline \
-        check-clock-cells check-lef-pins lef-reference hit-cases check-spares check-spares-placed-partition test-spares
+        check-clock-cells check-lef-pins lef-reference lef-reference-partition hit-cases check-spares check-spares-placed-partition test-spares
 
 OWN_DIR := $(BUILD)/checks
 comma := ,
@@ -38,17 +38,54 @@ OWN_NETLIST_TOP := $(OWN_DIR)/netlist/$(TOP).$(OWN_STAGE).v
 own_pnr = mkdir -p $(dir $(1)); status=0; $(2) $(CHECK_PNR) $(3) > $(1) 2>&1 || status=$$?; \
     grep -E '^(FAIL|Error|\[ERROR)|^[a-z][a-zA-Z0-9_ ]*: ' $(1) || true; exit $$status
 
-# scan shift through every chain
+# Scan shift through every chain, then captures as the tester makes them:
+# load, scan_en low, one pulse of one clock, scan_en high, unload. The
+# captured state is held against a four-state run of the same netlist that
+# loads every flop directly and ignores the scan inputs.
 SRAM_CORE_MODEL := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 scan_shift = $(PYTHON) scripts/checks/scan_shift.py --top $(1) --chains $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
     --liberty $(STDCELL_LIB_SLOW) $(foreach macro,$(4),--model $(SRAM_VERILOG)/$(macro).v) --model $(SRAM_CORE_MODEL) \
-    --build "$(CHECK_VERILATE)" --out $(5)
+    --build "$(CHECK_VERILATE)" --simulator "$(CHECK_SIM)" --out $(5) $(6)
+
+# The tester holds the samples at zero. Most of clk_dl's flops are command
+# FIFO entries that change only on a push, so on release 1.3.1's layouts its
+# captures changed 4.5% of their flop states, where clk_core's changed 23.4%.
+SCAN_TOP_OPTIONS := --zero smp_ --min-changed clk_dl=0.01
 
 check-scan-shift: check-scan-shift-partition check-scan-shift-top
 check-scan-shift-partition: $(OWN_NETLIST_PARTITION)
 	$(call scan_shift,$(PARTITION),8,$<,$(PARTITION_MACROS),$(OWN_DIR)/scan_shift/$(PARTITION))
 check-scan-shift-top: $(OWN_NETLIST_TOP) $(OWN_NETLIST_PARTITION)
-	$(call scan_shift,$(TOP),39,$^,$(PARTITION_MACROS) $(TOP_MACROS),$(OWN_DIR)/scan_shift/$(TOP))
+	$(call scan_shift,$(TOP),39,$^,$(PARTITION_MACROS) $(TOP_MACROS),$(OWN_DIR)/scan_shift/$(TOP),$(SCAN_TOP_OPTIONS))
+
+# Captures on bad inputs: a flop whose scan enable is tied high, a clock
+# gate whose test enable is tied high at each level, an inverted expected
+# bit, a share of changed flops out of reach and a reference that does not
+# run must each fail. A flop whose D is rewired is a change of function that
+# the reference follows, so the capture passes it and only equivalence
+# finds it.
+SCAN_CASES := tests/cases/checks/scan_capture
+SCAN_PARTITION_CASES := flop_scan_enable_high gate_test_enable_high d_swapped
+scan_partition = $(call scan_shift,$(PARTITION),8,$(1),$(PARTITION_MACROS),$(OWN_TEST)/$(2),$(3))
+
+.PHONY: test-scan-capture
+test-scan-capture: OWN_TEST := $(OWN_DIR)/tests_scan_capture
+test-scan-capture: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP)
+	rm -rf $(OWN_TEST)
+	mkdir -p $(OWN_TEST)
+	for case in $(SCAN_PARTITION_CASES); do sed -f $(SCAN_CASES)/$$case.sed $(OWN_NETLIST_PARTITION) > $(OWN_TEST)/$$case.v; \
+	    ! cmp -s $(OWN_NETLIST_PARTITION) $(OWN_TEST)/$$case.v || exit 1; done
+	sed -f $(SCAN_CASES)/fifo_gate_test_enable_high.sed $(OWN_NETLIST_TOP) > $(OWN_TEST)/fifo_gate_test_enable_high.v
+	! cmp -s $(OWN_NETLIST_TOP) $(OWN_TEST)/fifo_gate_test_enable_high.v
+	$(call expect_fail,$(call scan_partition,$(OWN_TEST)/flop_scan_enable_high.v,flop_scan_enable_high),flop_scan_enable_high,^FAIL capture [0-9]+ on clk_core: cfg_addr_q\[0\]\S* captured [01]$(comma) functional next state)
+	$(call expect_fail,$(call scan_partition,$(OWN_TEST)/gate_test_enable_high.v,gate_test_enable_high),gate_test_enable_high,^FAIL capture [0-9]+ on clk_core: g_lane\[0\]\.u_lane\.u_tail\.\S* captured)
+	$(call expect_fail,$(call scan_shift,$(TOP),39,$(OWN_TEST)/fifo_gate_test_enable_high.v $(OWN_NETLIST_PARTITION),$(PARTITION_MACROS) $(TOP_MACROS),$(OWN_TEST)/fifo_gate_test_enable_high,$(SCAN_TOP_OPTIONS)),fifo_gate_test_enable_high,^FAIL capture [0-9]+ on clk_dl: u_fifo\.g_entry\[0\]\.word)
+	$(call expect_fail,$(call scan_partition,$(OWN_NETLIST_PARTITION),expected_inverted,--invert-expected 1),expected_inverted,^FAIL capture 0 on clk_core: 1 of [0-9]+ flops differ)
+	$(call expect_fail,$(call scan_partition,$(OWN_NETLIST_PARTITION),changed_short,--min-changed clk_core=0.9),changed_short,^FAIL captures on clk_core: .* under the 90%)
+	$(call expect_fail,$(call scan_partition,$(OWN_NETLIST_PARTITION),reference_missing,--simulator false),reference_missing,^FAIL scan capture: the reference simulation did not finish)
+	$(call scan_partition,$(OWN_TEST)/d_swapped.v,d_swapped) > $(OWN_TEST)/d_swapped.log 2>&1
+	grep -E '^scan capture $(PARTITION): .*: PASS' $(OWN_TEST)/d_swapped.log
+	@echo "scan capture: every bad input failed, and the rewired D passed as listed"
 
 # no unknown output after reset, four states, RTL
 RESET_X_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
@@ -180,7 +217,7 @@ OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdce
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
 test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline \
-    test-lane-power-proof test-reset-mutant-proofs test-spares
+    test-lane-power-proof test-reset-mutant-proofs test-spares test-scan-capture
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
@@ -264,9 +301,13 @@ check-clock-cells:
 # that the chip's integration does not change. The reference is release
 # 1.0's abstract without its obstructions, written by lef-reference from that
 # release's build (LEF=its build/pnr/laholm_tpg/laholm_tpg.lef).
+# The partition's abstract keeps release 1.3's, from which release 1.3.1 was
+# built, and is held to it the same way.
 LEF_REFERENCE := $(OWN_CASES)/lef_pins/$(TOP)_release_1_0.lef
-check-lef-pins: $(PNR_TOP)/$(TOP).lef
-	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $<
+LEF_REFERENCE_PARTITION := $(OWN_CASES)/lef_pins/$(PARTITION)_release_1_3.lef
+check-lef-pins: $(PNR_TOP)/$(TOP).lef $(PNR_PART)/$(PARTITION).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(PNR_TOP)/$(TOP).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(PNR_PART)/$(PARTITION).lef
 
 lef-reference:
 	test -f "$(LEF)" || { echo "give LEF=the release 1.0 build's $(TOP).lef"; exit 1; }
@@ -274,6 +315,13 @@ lef-reference:
 	{ echo "# $(TOP) abstract of release 1.0 (commit f02d34e) without its OBS sections,"; \
 	  echo "# written by make lef-reference from that release's build"; \
 	  awk '/^ *OBS *$$/ { skip = 1; next } skip && /^ *END *$$/ { skip = 0; next } !skip' $(LEF); } > $(LEF_REFERENCE)
+
+lef-reference-partition:
+	test -f "$(LEF)" || { echo "give LEF=the release 1.3 build's $(PARTITION).lef"; exit 1; }
+	mkdir -p $(dir $(LEF_REFERENCE_PARTITION))
+	{ echo "# $(PARTITION) abstract of release 1.3 (commit f251def) without its OBS sections,"; \
+	  echo "# written by make lef-reference-partition from the release build of 1.3.1, whose abstract is release 1.3's"; \
+	  awk '/^ *OBS *$$/ { skip = 1; next } skip && /^ *END *$$/ { skip = 0; next } !skip' $(LEF); } > $(LEF_REFERENCE_PARTITION)
 
 # Hit counter cases of the testbench, from the model
 hit-cases:
