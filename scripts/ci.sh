@@ -38,13 +38,12 @@ signoff_step() {
 step bench_top signoff_step signoff/laholm_tpg.toml "$out/signoff_top" --only lock,design,bench,coverage,mutants
 step bench_partition signoff_step signoff/tpg_partition.toml "$out/signoff_partition" --only lock,design,bench,coverage,mutants
 
-# release 1.3.1: the patched sources and cases, their bench, coverage and
-# mutants at both levels, and the channel mask cases failing on release 1.3
-step sources_1_3_1 make eco-sources eco-released-cases
-step bench_1_3_1_top signoff_step signoff/laholm_tpg_1_3_1.toml "$out/signoff_1_3_1_top" --only lock,design,bench,coverage,mutants
-step bench_1_3_1_partition signoff_step signoff/tpg_partition_1_3_1.toml "$out/signoff_1_3_1_partition" --only lock,design,bench,coverage,mutants
-step mask_cases make test-eco-cases
-step unit_1_3_1 make test-eco-unit
+# channel mask cases passing on the RTL and failing on release 1.3's
+step mask_cases make test-mask-cases
+
+# saturating counters past 16'hFFFF, each case failing on a wrapping copy,
+# and the proof that stands in for MARKED
+step saturation_cases make test-saturation-cases check-saturation-proof test-saturation-proof
 
 # unit tests of the three RTL owners' units against the model
 step unit_partition sh tests/unit/run_partition.sh 1 20000
