@@ -52,3 +52,57 @@ test-power-table:
 	! $(call power_case,missing)
 	grep -q '^FAIL power table $(PARTITION): cannot read instance table' $(POWER_TEST)/missing.log
 	@echo "power table: the good case passed and every bad input failed"
+
+# Workload power of each level at the slow, typical and fast corners
+.PHONY: power-corners test-power-corners
+
+POWER_CORNERS_OUT ?= $(BUILD)/power_corners
+TYPICAL_CORNER := typ_1p20V_25C
+POWER_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+POWER_CORNERS_LIBS_$(SLOW_CORNER) := $(FLAT_LIBS_$(SLOW_CORNER))
+POWER_CORNERS_LIBS_$(TYPICAL_CORNER) := $(call corner_libs,$(TYPICAL_CORNER),$(TYPICAL_CORNER))
+POWER_CORNERS_LIBS_$(FAST_CORNER) := $(FLAT_LIBS_$(FAST_CORNER))
+POWER_CORNERS_VIEWS ?= $(BUILD)/pnr/$(PARTITION)
+POWER_CORNERS_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(PARTITION_MACROS) $(TOP_MACROS)) \
+    $(POWER_CORNERS_VIEWS)/$(PARTITION).lef
+
+# The sessions run in OpenROAD's own timer, which sign-off's power check
+# uses. The router weights the flops' default internal power groups
+# differently and gave 19.54 mW for release 1.3.1's partition where
+# sign-off gives 23.90 mW from the same inputs.
+POWER_TIMER ?= openroad -no_init -no_splash -exit -threads 4
+
+power_corners = $(PYTHON) scripts/power_corners.py --partition-run $(1) --partition-sdc $(PARTITION_SDC) \
+    $(foreach corner,$(or $(2),$(POWER_CORNERS)),--corner $(corner) \
+        $(foreach library,$(POWER_CORNERS_LIBS_$(corner)),--liberty $(corner)=$(library)) \
+        --block-liberty $(corner)=$(POWER_CORNERS_VIEWS)/$(PARTITION)_$(corner).lib) \
+    --typical $(TYPICAL_CORNER) $(foreach lef,$(POWER_CORNERS_LEFS),--lef $(lef)) --timer "$(POWER_TIMER)"
+
+power-corners:
+	$(call power_corners,$(POWER_RUN_PART)) --top-run $(POWER_RUN_TOP) --top-sdc $(TOP_SDC) --out $(POWER_CORNERS_OUT)
+
+# A run folder that is missing, an activity line that does not parse, a pin
+# left without activity and a typical figure held to sign-off's within
+# 0.1 % each fail. The partition alone at the typical corner passes first.
+POWER_CORNERS_CASES := tests/cases/checks/power_corners
+POWER_CORNERS_TEST := $(BUILD)/checks/tests_power_corners
+POWER_CORNERS_PIN := g_lane\[0\].u_lane.u_filter.history\[7\]\[11\]\$$_DFF_PN0_.CLK
+power_corners_test = $(call power_corners,$(1),$(TYPICAL_CORNER)) --out $(POWER_CORNERS_TEST)/$(2) \
+    > $(POWER_CORNERS_TEST)/$(2).log 2>&1
+
+test-power-corners:
+	rm -rf $(POWER_CORNERS_TEST)
+	mkdir -p $(POWER_CORNERS_TEST)/lost/activity
+	$(call power_corners_test,$(POWER_RUN_PART),good) || { tail -n 5 $(POWER_CORNERS_TEST)/good.log; exit 1; }
+	! $(call power_corners_test,$(POWER_CORNERS_TEST)/none,missing)
+	grep -q '^FAIL power corners: cannot read activity .*/none/activity/activity.tcl' $(POWER_CORNERS_TEST)/missing.log
+	! $(call power_corners_test,$(POWER_CORNERS_CASES)/unparsed,unparsed)
+	grep -q '^FAIL power corners: .*/unparsed/activity/activity.tcl line 3: cannot read' $(POWER_CORNERS_TEST)/unparsed.log
+	for item in layout parasitics report.json; do ln -s $(abspath $(POWER_RUN_PART))/$$item $(POWER_CORNERS_TEST)/lost/$$item; done
+	grep -v -F 'activity($(POWER_CORNERS_PIN))' $(POWER_RUN_PART)/activity/activity.tcl > $(POWER_CORNERS_TEST)/lost/activity/activity.tcl
+	! cmp -s $(POWER_RUN_PART)/activity/activity.tcl $(POWER_CORNERS_TEST)/lost/activity/activity.tcl
+	! $(call power_corners_test,$(POWER_CORNERS_TEST)/lost,lost)
+	grep -q '^FAIL power corners: $(PARTITION) $(TYPICAL_CORNER): 1 pins have no activity' $(POWER_CORNERS_TEST)/lost.log
+	! $(call power_corners_test,$(POWER_RUN_PART),tight) --tolerance 0.001
+	grep -q '^FAIL power corners: $(PARTITION) at $(TYPICAL_CORNER) is .* (limit 0.1 %)' $(POWER_CORNERS_TEST)/tight.log
+	@echo "power corners: the good case passed and every bad input failed"
