@@ -6,7 +6,7 @@
 # scan-enable pin less the mean clock arrival at the same flop or gate.
 SCAN_EN_MIN_WINDOW ?= 0.10
 SCAN_EN_MAX_WINDOW_PARTITION ?= 24.0
-SCAN_EN_MAX_WINDOW_TOP ?= 14.0
+SCAN_EN_MAX_WINDOW_TOP ?= 17.0
 SCAN_EN_MAX_SLEW ?= 0.50
 
 SCAN_EN_DIR := $(OWN_DIR)/scan_en_window

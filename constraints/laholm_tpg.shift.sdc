@@ -55,6 +55,11 @@ set_input_delay {*}$dl_outside -min 0.0 [get_ports "scan_in\[$dl_chain\]"]
 # either clock's edge, so it gets the same budget against clk_dl.
 set_input_delay {*}$dl_outside -max $shift_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$dl_outside -min 0.0 [get_ports scan_en] -add_delay
+# The tester sees the clock pins, not the registers' mean arrival. scan_en
+# must also hold when it changes right at a clock pin's edge, which its tree
+# pays for with delay at the root.
+set_input_delay -clock clk_core -min 0.0 [get_ports scan_en] -add_delay
+set_input_delay -clock clk_dl -min 0.0 [get_ports scan_en] -add_delay
 set_output_delay {*}$dl_outside -max $shift_budget [get_ports "scan_out\[$dl_chain\]"]
 set_output_delay {*}$dl_outside -min 0.0 [get_ports "scan_out\[$dl_chain\]"]
 

@@ -601,3 +601,209 @@ with a write in the same cycle, and the plan's slack and reach figures.
        antenna repair found no violation and added no jumper, and the
        files are ``*_1_3_1.toml``.
      - Reading; the spare check's table of used spares.
+
+Release 1.4 test plan
+---------------------
+
+The Test section of the plan, with its timing modes and the ``scan_en``
+distribution, was reviewed by a reviewer who had no part in it and had the
+specification, the interface specification, the plan, the shift and
+functional constraints of both levels, the RTL and the tree step
+(``flow/lib/scan_enable.tcl``). The figures come from OpenSTA sessions on
+the routed trial layouts of release 1.4 (top and partition, with their
+extracted parasitics, the constraints as they stand and the partition's
+timing views) and from the ``scan_en`` window script run flat on the same
+layouts. TST-1 to TST-10 are its findings. Cases that it worked through
+without a fault were the setup of ``scan_en`` from the last shift edge to
+the capture edge and from the capture edge to the first shift edge at both
+corners (worst slack 16.6 ns in the partition and 22.2 ns flat at the top,
+slow corner), hold at every scan-enable pin with the budget counted from
+the mean clock arrival as the constraints count it (worst 0.41 ns flat at
+the top and 0.44 ns in the partition, fast corner), and the latch-based
+clock gate. Its test enable passes the latch only while ``CLK`` is low, and
+its setup and hold are checked at the rising edge that closes the latch, so
+a fall of ``SCE`` anywhere else in the cycle cannot glitch ``GCLK``. Under
+``test_mode`` every flop reset pin that is not tied traces to
+``rst_core_n`` or ``rst_dl_n`` through the ``test_mode`` multiplexers or
+the OR of both ports at the top, and straight to the port in the
+partition, so no flop can be reset in a capture. The generator flops that a
+capture or a shift changes reach only the deselected multiplexer inputs. A
+capture on one clock is safe at every crossing (the FIFO's Gray pointers
+and words, the ready and open flags, the reset generators), because the
+launching flops hold still. The partition pins see ``scan_en`` 1.2 to 3.3 ns
+after the top's mean clock arrival, inside the partition's 0 to 20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TST-1
+     - high
+     - At the slow corner 32 scan-enable pins of the top have a slew above
+       the plan's 0.50 ns (worst 1.70 ns at
+       ``u_regs.g_part[3].wdata_q[3]``, and still 0.68 ns at the fast
+       corner), and 6 in the partition reach 0.533 ns. Leaf
+       ``scan_enable_0_103``, a ``buf_2``, drives five sample registers of
+       the west strip spread over 1.07 mm and one bus register on the
+       column's east side 1.5 mm away, 0.51 pF in all. Bisection by count
+       cuts across the partitions wherever the loads lie in two bands. The
+       four leaves that carry a partition pin hold 0.17 to 0.41 pF, because
+       the pin is 0.136 pF rather than one load. The partition's root is a
+       ``buf_2`` at the partition's centre, 0.86 mm of wire from its east
+       pin, and not the planned ``buf_8`` at the port, and the generic
+       repair after the step added 31 buffers (529 in 7 levels against 498
+       in 4). The top's tree reaches the partition pins 3.3 ns after the
+       port at the slow corner, not "about 1 ns".
+     - Fixed. The step now bounds each group by span as well as count (six
+       loads within 80 um at the leaves, 400 um at the first branch level,
+       700 and 1,000 um above at the top), runs in the clock stage once the
+       clock tree has moved the gates, puts the root at the port or its
+       port buffer, and keeps the tree's cells and nets from repair and
+       sizing. A partition pin stays one load of a leaf, which meets the
+       slew target with it. The plan's table gives the tree as built.
+     - ``make check-scan-en-window`` at both levels and corners, part of
+       ``make signoff``. It failed on the trial layouts as described here
+       and passes on the release build.
+   * - TST-2
+     - high
+     - The hold margin of ``scan_en`` is counted from the registers' mean
+       clock arrival (0.70 ns after the ``clk_core`` pin at the fast
+       corner, 1.77 ns at the slow), which a tester cannot see. When
+       ``scan_en`` changes on the clock edge at the pins, 1,816 of the top's
+       2,230 scan-enable pins fail hold at the fast corner (worst
+       -0.293 ns at ``u_frame_path.u_sorter.list[1]``, 15 clock gates down
+       to -0.086 ns) and 1,783 at the slow corner (worst -0.489 ns), and
+       270 of the partition's 2,611 at the fast corner (worst -0.051 ns).
+       A fall that beats the last shift edge makes that edge a capture at
+       those flops, so the pattern is loaded wrongly. The chip's own clock
+       path to the block adds to the error.
+     - Fixed. The top's shift constraints add a minimum input delay of
+       0 ns against each clock pin beside the budget from the mean arrival,
+       and the top's tree has a chain of twelve ``buf_2`` ahead of its
+       root, so that ``scan_en`` holds with the change at the clock pin's
+       edge. The partition needs no chain, because the top's tree stands
+       between its pin and the chip's. The integration notes give the
+       tester's timing at the pins.
+     - Sign-off's hold in shift mode at every corner, with that minimum.
+       It failed by 0.257 ns at the fast corner and 0.467 ns at the slow
+       one on a trial layout without the chain, and passes on the release
+       build.
+   * - TST-3
+     - medium
+     - The plan says the tester gives the two clocks no fixed phase, yet
+       one change of ``scan_en`` a tester cycle is budgeted 0 to 10 ns
+       against both clocks, which holds only if their edges lie within
+       10 ns of each other, and neither the edge times nor the pulse width
+       are stated (the constraints assume a rise at 0 and a fall at 20 ns).
+       With ``clk_dl`` rising 20 ns after ``clk_core``, ``scan_en`` falling
+       5 ns after the last ``clk_core`` shift edge reaches the ``clk_dl``
+       flops 15 ns before their last shift edge. That edge then captures,
+       and chain 38 and the FIFO's write side are loaded wrongly.
+     - Fixed in the plan and the integration notes: both clocks rise at the
+       start of the 40 ns tester cycle and fall at 20 ns, in shift and
+       capture, and every input changes within 10 ns after that edge. The
+       reason for pulsing one clock at a time is the untimed crossing
+       (TST-4).
+     - Reading. The scan capture check drives both clocks on one edge.
+   * - TST-4
+     - medium
+     - An ATPG tool that is given both clocks on one timeplate may pulse
+       them in one capture. Then ``u_write_gray_sync`` (4 bits),
+       ``u_active_sync``, ``cmd_data`` (29 bits from the entry words),
+       ``u_read_gray_sync`` (4 bits) and ``u_ready_sync`` capture values
+       launched at the same edge. Hold between the clocks is a false path
+       in shift, so which value is taken depends on the skew of two trees
+       and nothing times it. The plan asks for two pattern sets, but the
+       integration notes do not carry the rule to the chip's test
+       engineer.
+     - Fixed in the plan and the integration notes, which state the rule
+       for the tester and ATPG and name the receiving flops to mask if a
+       tool cannot keep it.
+     - Reading. The scan capture check pulses each clock alone.
+   * - TST-5
+     - medium
+     - The clk_core spares ``spare_fifo_sdfrbpq_1_0`` and ``_1_2`` lie 6.7
+       and 4.7 um from a ``clk_dl`` chain flop and 40 and 54 um from the
+       nearest ``clk_core`` one, and ``spare_cover4_sdfrbpq_1_0`` lies
+       34 um from a ``clk_dl`` flop and 405 um from a ``clk_core`` flop.
+       The rule "stitch it into the chain nearest to it" puts them into
+       chain 38. Without a lockup latch that link races, and the shift
+       constraints bound it only at 8.3 ns with no hold check, so no run
+       would show it.
+     - Fixed in the plan: the rule names the nearest chain of the spare's
+       own clock. The spare check does not report the nearest chain flop
+       by clock yet, which stays open.
+     - Reading; the metal-only trial when it stitches a flop.
+   * - TST-6
+     - medium
+     - A fix that puts a register bank behind a spare ``sg13g2_slgcp_1``
+       leaves its ``SCE`` on the tie, because the rules only hook the test
+       enable of spare flops. In shift that gate is closed whenever its
+       functional enable is 0, and every chain through the bank stops. The
+       window script leaves ``spare_*`` instances out by name, so that
+       ``SCE`` would not be checked either.
+     - Fixed in the plan: a used spare clock gate takes ``SCE`` from the
+       nearest leaf with room. The window script leaves a spare out only
+       while its ``SCE`` is on a tie cell. No bad input of ``make
+       test-scan-en-window`` hooks a spare gate to a leaf yet, which stays
+       open.
+     - Scan shift check after the fix.
+   * - TST-7
+     - low
+     - Four top leaves and two partition leaves already carry seven loads,
+       because the router's antenna diodes sit on their nets, against the
+       plan's six. A spare hooked there makes eight, the kit's limit.
+       ``spare_cover10`` and ``spare_cover17`` at the top lie 270 and
+       224 um from the nearest leaf, so a hook adds about 55 fF to a
+       ``buf_2`` that already drives six pins.
+     - The plan counts the diode on a leaf that carries a partition pin.
+       A count of every input pin on the tree's nets after routing and the
+       distance from each spare to a leaf with room are not checked yet,
+       which stays open.
+     - ``check_scan_enable_tree`` in the clock stage, before routing.
+   * - TST-8
+     - low
+     - The latest arrival limit is 14.0 ns for the top and 24.0 ns for the
+       partition, and the flat top check applies 14.0 ns to the
+       partition's own pins. It fails at the slow corner with 16.25 ns at
+       ``u_part0/g_lane[1].u_lane.u_datapath_gate``, which the plan's
+       derivation allows.
+     - Fixed. The plan derives one limit for every pin of the flat top,
+       17.0 ns (the 10 ns budget and at most 7 ns through both trees), and
+       24.0 ns for the partition alone (20 ns and 4 ns).
+     - ``make check-scan-en-window-top``.
+   * - TST-9
+     - low
+     - Step 3 says ``scan_en`` has the rest of its cycle and all of the
+       next, "at least 30 ns", which is at least 70 ns, while the
+       constraints time one period from the change to the capture edge.
+       The plan says ``scan_en`` takes the crossing bound from the other
+       clock, but ``set_max_delay -from [get_ports scan_en]`` is more
+       specific than the clock-to-clock bound and wins (40 ns on the path
+       into ``u_decoder.address_high[0]`` from the ``clk_core`` budget).
+       The partition has 24 clock gates, not 22. The reason given for
+       bypassing the generators says the chains could not load them, but
+       they are in the chains, and a shift through ``hold_n`` would clear
+       the domain mid-shift. ``test_mode`` has a case only at the top,
+       because the partition does not use it.
+     - Fixed. The plan gives the sequence as timed (the capture edge one
+       tester cycle after the edge that ``scan_en`` follows), the 40 ns
+       bound, the counts and the reason.
+     - Reading.
+   * - TST-10
+     - low
+     - The resets are held high in every capture, so faults of the reset
+       network (the ``test_mode`` multiplexers, the OR of both ports and
+       the reset pins of 12,322 flops stuck inactive) are covered by
+       no pattern. Reset release between pattern sets has no removal
+       check. That is harmless for the chains, which the next load
+       overwrites, but not for the spare flops and the SRAM contents.
+     - The plan lists these faults as untested by the scan patterns and
+       says that the resets are released with the clocks stopped. No reset
+       pattern is defined, which stays open.
+     - Reading; the ATPG coverage report when it is run.

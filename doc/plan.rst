@@ -110,7 +110,14 @@ Downlink and command FIFO
 Register map
    Global registers are in the top. Per-lane and per-channel registers are in
    the partitions and are reached over the partition register bus
-   (``cfg_*``).
+   (``cfg_*``). Each lane's LANE_CTRL holds RUN in bit 0 and the channel
+   mask MASK in bits 3..1. Both sit in the lane's ungated control register,
+   are written together and are cleared by the core reset. The mask acts at
+   the lane's output register alone. The phase bits of the tail address
+   register pick the mask bit of the decision that is about to be reported,
+   and a masked decision leaves ``cand_found`` and ``cand_energy`` at 0
+   while its tail is still added. Release 1.3.1 made this change in metal
+   from spares, and release 1.4 has it in the RTL.
 
 Latency budget
 --------------
@@ -769,6 +776,188 @@ opened for a candidate, and the first two also for a tail command on a
 stopped lane (see Power). A stopped lane's found flag and energy are forced
 low from ungated flops.
 
+Test
+----
+
+The chip is tested by full scan with stuck-at patterns. The tester drives
+``clk_core`` and ``clk_dl`` itself at 25 MHz (a 40 ns tester cycle), and
+every tester input changes at the same offset in its cycle, within the
+10 ns that the specification's ``scan_`` budget gives. One pattern goes
+through the steps below.
+
+#. ``test_mode`` is set to 1 before the first pattern and stays there until
+   the last. The tester holds ``rst_core_n`` and ``rst_dl_n`` high while it
+   shifts and captures, and pulls them low only to reset the chip between
+   pattern sets.
+#. Shift. With ``scan_en`` at 1, both clocks pulse once a cycle. Every scan
+   flop takes its scan input, and every clock gate is open through its test
+   enable. The 39 chains shift together, the longest in 325 cycles (13 us).
+#. ``scan_en`` falls at most 10 ns after the last shift edge, and the
+   capture edge starts the next cycle, so ``scan_en`` has at least 30 ns to
+   settle.
+#. Capture. One clock gives one pulse, and the other stays low. A
+   ``clk_core`` pattern pulses ``clk_core`` alone, and a ``clk_dl`` pattern
+   pulses ``clk_dl`` alone. The flops of that domain take their functional
+   inputs, and a clock gate passes the pulse only if its functional enable
+   is 1. ``smp_data`` and ``smp_mark`` are held at 0, and ``dl_data`` holds
+   the value that the pattern gives it.
+#. ``scan_en`` rises at most 10 ns after the capture edge, and the first
+   shift edge starts the next cycle. The captured state shifts out while
+   the next pattern shifts in.
+
+The tester drives both clocks with one waveform, rising at the start of
+the cycle and falling at 20 ns, in shift and capture alike, so the 0 to
+10 ns budget of the scan inputs and ``scan_en`` holds against either
+clock. The constraints still bound the paths between the two clocks as in
+``func`` and give them no hold check, so no crossing relies on that phase.
+
+The two clocks are pulsed one at a time in a capture, because the command
+FIFO, its flags and the reset generators cross between them. With one
+clock stopped, a crossing path is either not captured at all or launched
+from a flop that holds still, so no capture depends on the order of two
+edges. If both clocks pulsed in one capture, the 39 flops that receive a
+crossing (the Gray and flag synchronizers and ``cmd_data``) would race,
+and nothing times that. A pattern set therefore has a ``clk_core`` part
+and a ``clk_dl`` part, which ATPG generates with one capture clock each
+(``doc/integration.rst``, Test).
+
+``test_mode`` is a static control. It hands every flop reset to the reset
+ports, past the two-flop generators (``rst_sync_n``, ``fifo_rst_n``), and
+it enables the core outputs from ``rst_core_n`` rather than from the run
+flag. The generators' flops are in the scan chains, so without the bypass
+a pattern shifting through them would reset a domain while it shifts or
+captures. Switching ``test_mode`` during a pattern would move every reset
+source at once, so the tester never does. The top's constraints hold it by
+case analysis (0 in ``func``, 1 in ``shift``). The partition's own
+``test_mode`` port is unread, because its resets come from the top's
+generators. The resets are held inactive during the capture,
+so the flops' asynchronous reset pins are timed only as bounded paths from
+the reset ports (half a shift period, with no hold check), as before.
+
+Timing modes
+~~~~~~~~~~~~
+
+============================  ===============================  ===============================
+                              ``func``                         ``shift``
+============================  ===============================  ===============================
+Clocks                        8.3167 ns and 24.9501 ns         40 ns, both clocks
+``scan_en``                   case 0                           timed, budget 0 to 10 ns against
+                                                               each clock
+``test_mode``                 case 0                           case 1
+``scan_in``, ``scan_out``     ``scan_in`` case 0 (top)         budget 0 to 10 ns
+Functional paths              at the functional periods        at 40 ns (the capture cycle)
+Shift paths (``Q`` to         not timed (``scan_en`` 0)        setup and hold
+``SCD``)
+``scan_en`` to ``SCE`` and    not timed                        setup and hold, at every pin
+clock-gate test enables
+Clock-gate enables            gating checks                    gating checks
+Reset ports                   half a core period, no hold      half a shift period, no hold
+Crossings                     one core period, no hold         one core period, no hold
+============================  ===============================  ===============================
+
+In ``shift`` the capture cycle's paths are timed at the shift period with
+the resets as ``test_mode`` sets them, so capture adds no setup risk at
+40 ns. Its hold checks are those of the functional paths on the same clock
+tree, at the same corners. ``scan_en`` gets both budgets: against
+``clk_core`` for the core registers and the partitions, and against
+``clk_dl`` for the downlink registers and the command FIFO's write side.
+One bound of a shift period from the port covers its setup into both
+domains, counted from either clock, and its hold is checked against each
+register's own clock. The tester sees the clock pins rather than the
+registers' mean arrival, so the top also holds ``scan_en`` against a
+change at a clock pin's own edge (a minimum input delay of 0 ns without
+the mean arrival), which the tree pays for with a delay chain at its
+root.
+
+scan_en distribution
+~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` enters on the south edge with the other test controls. It
+reaches the ``SCE`` pin of every scan flop and the test enable (also
+``SCE``) of every clock gate, at the top and in each partition. Each level
+builds its own tree in a scripted step of the clock stage, once the clock
+tree has moved the clock gates to their registers
+(``flow/lib/scan_enable.tcl``). The placer and the repairs before it are
+kept off the net, and the repairs after it leave the tree's cells and nets
+as built. The step splits the loads by recursive bisection across their
+wider spread until each group holds at most six loads within 80 um, puts a
+``buf_2`` at each group's centre and repeats on the buffers with groups of
+at most eight, within 400 um at the first branch level (and within 700 and
+1,000 um above it at the top), up to one root. The partition's root stands
+at its port, so that it drives the long wire into the partition itself.
+The top's root stays at its loads' centre and is fed from the port buffer
+through the delay chain below, whose last three cells repeat the wire.
+
+=================================  =========================  =========================
+Level                              Partition (each of four)   Top
+=================================  =========================  =========================
+Loads                              2,611 (2,587 flops and     2,234 (2,206 flops, 24
+                                   24 clock gates)            clock gates, four
+                                                              partition pins)
+Leaves, at most 6 loads in 80 um   445 ``sg13g2_buf_2``       420 ``sg13g2_buf_2``
+Branches, at most 8 loads          56 ``buf_4``, 7 ``buf_8``  67 ``buf_4``, 12 ``buf_8``,
+                                                              9 ``buf_16``
+Root                               one ``buf_8`` at the port  one ``buf_16`` at the centre,
+                                                              after 12 ``buf_2`` and 3
+                                                              ``buf_16`` repeaters
+=================================  =========================  =========================
+
+Leaves take at most six loads of the kit's eight, so a spare flop or clock
+gate that a metal fix brings into scan finds room on the nearest leaf. A
+leaf that carries a partition pin also gets the antenna diode that global
+routing puts beside the pin, so it holds seven. The four partitions share
+the top's tree: each partition's ``scan_en`` pin is a load of a top leaf
+(0.136 pF, as much as a dozen flops), and its own tree starts at that pin.
+The distribution is the same in all four, since they are one layout.
+
+The tester sees the clock pins, not the registers' mean clock arrival, so
+the top holds ``scan_en`` against a change right at a clock pin's edge as
+well. Without help the tree would reach the nearest enable before the
+clock tree reaches its register, 0.26 ns short at the fast corner. The
+chain of twelve ``buf_2`` at the port buffer, about 0.05 ns each at the
+fast corner and 0.1 ns at the slow one, pays for that with margin. The
+partition needs no chain, because the top's tree already stands between
+its pin and the chip's.
+
+The targets are checked at both corners by our own report (``make
+check-scan-en-window``) on the routed databases, flat through the
+hierarchy at the top:
+
+=========================================  ================================
+Target                                     Limit
+=========================================  ================================
+Loads on a leaf / on a branch              6 / 8
+Slew at any ``SCE`` pin and on the tree,   0.50 ns
+slow corner
+Earliest arrival after the register's      at least 0.10 ns
+mean clock arrival, both corners
+Latest arrival after the register's mean   at most 17.0 ns (top), 24.0 ns
+clock arrival, both corners                (partition)
+Setup and hold slack at every ``SCE`` pin  not negative
+=========================================  ================================
+
+The earliest arrival is what keeps the capture edge: the tree's own delay
+must exceed the skew between the mean and any register plus the register's
+hold time. The latest arrival is the 10 ns budget (20 ns at the partition
+boundary) plus at most 7 ns (4 ns) through the trees at the slow corner,
+and leaves 23 ns (16 ns) for the shift or capture edge that follows.
+
+Port budgets follow the scan ports. At the top, ``scan_en`` gets 0 to
+10 ns from the tester against each clock's mean arrival, and the pin-level
+minimum above. At the partition boundary it gets 0 to 20 ns against the
+partition's own mean arrival, half the shift period like every other
+partition port in ``shift``. The top's tree reaches the partition pins
+between 1 and 4 ns after the top's mean arrival, inside the partition's
+half. The partition's timing view keeps ``scan_en``'s setup and hold arcs,
+so the top times the pin against them, and our flat timing times it
+through.
+
+Spare flops and spare clock gates have ``SCE`` on their tie, so they load
+no part of the tree until a fix uses one. A fix that brings a spare flop
+into scan stitches it into the nearest chain of its own clock, and a fix
+that uses a spare clock gate moves its ``SCE`` from the tie to the nearest
+leaf with room, or its registers stop shifting.
+
 Approved cell list
 ------------------
 
@@ -923,9 +1112,11 @@ on the tie, so they are in no chain, and they are the only flops of the
 design outside the chains. A fix that uses one as a plain flop leaves the
 new bit out of scan: the faults of its input cone can then only be seen
 through other flops, and the bit itself is untested. Where coverage matters
-the same metal change stitches it into the chain nearest to it: ``SCD`` to
-the previous flop's ``Q``, ``SCE`` to ``scan_en``, and the next flop's ``SCD``
-to its ``Q``. That chain grows by one, and the hand-off's chain list and the
+the same metal change stitches it into the nearest chain of its own clock:
+``SCD`` to the previous flop's ``Q``, ``SCE`` to a ``scan_en`` leaf with room,
+and the next flop's ``SCD`` to its ``Q``. A ``clk_core`` spare beside the
+``clk_dl`` chain still goes into a ``clk_core`` chain, because the chains
+never mix clocks. That chain grows by one, and the hand-off's chain list and the
 scan shift check must follow.
 
 Spare flops take their clock from the tree. The tree builder balances them
@@ -1063,16 +1254,19 @@ counters          ``smp_mark`` held high for 66,000 cycles, the mismatch counter
                   read at its saturated value twice
 ================  ==============================================================
 
-Two more folders of cases are played with ``+cases=FOLDER``. The hit
+More folders of cases are played with ``+cases=FOLDER``. The hit
 counter's cases (``tests/cases/hit_counter``, ``tests/gen_hit_cases.py``)
 hold ``config`` with the hit counter's reply to 8'h0E, which replaces the
 one in ``tests/cases/top``, and ``hit_counting``, ``hit_resets`` and
 ``hit_saturation``. The regression cases (``tests/cases/regress``,
 ``tests/gen_regress_cases.py``) were written for mutants that earlier
 cases left alive, and ``threshold_writes`` among them lowers thresholds
-while the lanes run at both alignments of PWR-1. Sign-off allows 12 bench
-runs, so ``cmd_offset`` and ``lane_stop`` share one, and each folder's cases
-share another.
+while the lanes run at both alignments of PWR-1. The channel mask cases
+(``tests/cases/channel_mask``, ``tests/gen_mask_cases.py``) mask each
+channel alone and together, around the write's effect cycle, across a core
+reset and in the read-back. Sign-off allows 12 bench runs, so
+``counter_reset``, ``cmd_offset`` and ``lane_stop`` share one, and each
+folder's cases share another.
 
 The sign-off command runs the testbench on RTL and netlists, with coverage
 and mutants, and checks equivalence, crossings, timing, electrical limits,

@@ -10,6 +10,9 @@ read_sdc -mode func $::env(SDC)
 set_kit_dont_use
 set_kit_wire_values
 
+# The SRAM clock gates' copies join scan_en, which gets its tree below
+[scan_enable_net scan_en] setDoNotTouch 0
+
 # Trees
 # Each partition's clock pin carries the latency of its own tree from its
 # timing view, and the top's tree is balanced to it, so that the west
@@ -38,6 +41,23 @@ foreach sram [concat [instances_of_master $frame_sram_64] [instances_of_master $
   puts "[$sram getName]: clock [format %.3f $lead] ns ahead of its branch"
   set ::stage_figures(sram_clock_lead_ns_[[$sram getMaster] getName]) [format %.3f $lead]
 }
+estimate_parasitics -placement
+
+# scan_en distribution
+# Built once the tree has moved the clock gates to their registers. Leaves
+# of six loads within 80 um keep two of the kit's eight free for a spare
+# flop that a metal fix stitches in later.
+# Twelve buf_2 at the port buffer delay scan_en past the top's clock
+# insertion, so that it holds even when the tester changes it at the clock
+# pin's edge. A buf_2 into a buf_2 takes about 0.05 ns at the fast corner,
+# and the tree without them was 0.26 ns short there. Three buf_16 after
+# them repeat the wire to the root, up to a millimetre long.
+set scan_enable [scan_enable_net scan_en]
+build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 700} {sg13g2_buf_16 1000}} \
+  scan_enable [concat [lrepeat 3 sg13g2_buf_16] [lrepeat 12 sg13g2_buf_2]] 3
+$scan_enable setDoNotTouch 1
+set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+detailed_placement
 estimate_parasitics -placement
 
 # Hold at both corners, then in shift mode as well, with 0.03 ns of margin.

@@ -20,7 +20,10 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net near} {
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "partition_diode_$::diodes"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   set box [$near getBBox]
   $diode setLocation [$box xMin] [$box yMin]
   $diode setPlacementStatus PLACED

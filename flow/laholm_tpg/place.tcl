@@ -11,14 +11,14 @@ set_kit_wire_values
 
 # First placement, then the chains by location
 # scan_en is kept from the placer's buffering. It gets a tree of its own
-# once the cells stand.
+# once the clock tree has moved the clock gates.
 [net_of_port scan_en] setDoNotTouch 1
 global_placement -density 0.6 -timing_driven
 source $::env(FLOW_DIR)/laholm_tpg/scan.tcl
 global_placement -density 0.6 -timing_driven -incremental
-[net_of_port scan_en] setDoNotTouch 0
 
 # Port buffers
+[net_of_port scan_en] setDoNotTouch 0
 # Every port gets a buffer of its own, those wired straight to a partition
 # pin too, so that no port meets logic or a block directly.
 buffer_ports -inputs -outputs
@@ -39,11 +39,8 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
 }
 
-# scan_en distribution, below its port buffer
-# Leaves of six loads keep two of the kit's eight free for spare flops that
-# a metal fix hooks on later. A partition's scan_en pin is one load.
-build_scan_enable_tree [scan_enable_net scan_en] 6 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} scan_enable
-set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+# scan_en stays unbuffered below its port until the clock stage
+[scan_enable_net scan_en] setDoNotTouch 1
 
 # Buffering and legal sites
 estimate_parasitics -placement

@@ -5,23 +5,24 @@ proc iterm_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Splits {item x y} triples into groups of at most size items, cutting
-# across the wider spread each time, so that a group stays compact.
-proc bisect_groups {items size} {
+# Splits {item x y} triples into groups of at most size items and at most
+# span across, cutting across the wider spread each time, so that a group
+# stays compact. A sparse region gets groups of fewer loads.
+proc bisect_groups {items size span} {
   set count [llength $items]
-  if {$count <= $size} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && max($spread_x, $spread_y) <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
-  set groups [expr {($count + $size - 1) / $size}]
-  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
-  return [concat [bisect_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [bisect_groups [lrange $sorted $first end] $size]]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set first [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [bisect_groups [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [bisect_groups [lrange $sorted $first end] $size $span]]
 }
 
 # One buffer for a group of loads, placed at their centre of gravity
@@ -61,10 +62,13 @@ proc scan_enable_net {port} {
 }
 
 # Rebuilds the loads of net as a tree: leaves of at most leaf_loads loads,
-# branches of at most fanout, one root on net. cells names the buffer of
-# each level from the leaves up; the last serves every level above.
-proc build_scan_enable_tree {net leaf_loads fanout cells prefix} {
+# branches of at most fanout, one root on net. Each level gives its buffer
+# cell and the widest span of its groups in um, from the leaves up; the
+# last level given serves every level above. A level whose span would leave
+# every item alone takes no span, so that the tree ends in one root.
+proc build_scan_enable_tree {net leaf_loads fanout levels prefix {delay_cells {}} {repeaters 0}} {
   set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -76,8 +80,12 @@ proc build_scan_enable_tree {net leaf_loads fanout cells prefix} {
   set size $leaf_loads
   set counts {}
   while {1} {
-    set master [$db findMaster [lindex $cells [expr {min($level, [llength $cells] - 1)}]]]
-    set groups [bisect_groups $items $size]
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] cell span
+    set master [$db findMaster $cell]
+    set groups [bisect_groups $items $size [expr {$span eq "Inf" ? Inf : round($span * $dbu)}]]
+    if {$level > 0 && [llength $groups] == [llength $items]} {
+      set groups [bisect_groups $items $size Inf]
+    }
     set items {}
     set index 0
     foreach group $groups {
@@ -91,9 +99,62 @@ proc build_scan_enable_tree {net leaf_loads fanout cells prefix} {
     incr level
     set size $fanout
   }
-  [lindex $items 0 0] connect $net
+  set root [lindex $items 0 0]
+  $root connect $net
+  if {![llength $delay_cells]} {
+    place_beside_driver [$root getInst] $net
+  }
+
+  # A chain at the driver delays scan_en past the clock tree's insertion.
+  # Its first cells are repeaters, spread evenly on the line from the root,
+  # which stays at its loads, to the driver.
+  set root_point [iterm_point $root]
+  set index 0
+  foreach cell $delay_cells {
+    set input [lindex [drive_group [list [list $root 0 0]] [$db findMaster $cell] "${prefix}_delay_${index}"] 0]
+    $input connect $net
+    place_beside_driver [$input getInst] $net
+    if {$index < $repeaters} {
+      lassign $root_point root_x root_y
+      set box [[$input getInst] getBBox]
+      set share [expr {double($index + 1) / ($repeaters + 1)}]
+      [$input getInst] setLocation [expr {round($root_x + ([$box xMin] - $root_x) * $share)}] \
+        [expr {round($root_y + ([$box yMin] - $root_y) * $share)}]
+    }
+    set root $input
+    incr index
+  }
+
+  # Repair and sizing leave the tree as built.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
   puts "scan enable tree on [$net getName]: $loads loads, buffers by level from the leaves [join $counts { }]"
   return $counts
+}
+
+# A cell at the net's driver, a port buffer or the port, so that it drives
+# the one long wire itself
+proc place_beside_driver {inst net} {
+  set point {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set point [iterm_point $iterm]
+    }
+  }
+  if {$point eq {}} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$point ne {}} {
+    lassign $point x y
+    $inst setLocation $x $y
+  }
 }
 
 # Loads on every net of the tree, and the nets with more than limit

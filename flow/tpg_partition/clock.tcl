@@ -7,6 +7,9 @@ read_sdc -mode func $::env(SDC)
 set_kit_dont_use
 set_kit_wire_values
 
+# The SRAM clock gates' copies join scan_en, which gets its tree below
+[scan_enable_net scan_en] setDoNotTouch 0
+
 # Tree
 # The kit's fanout limit of 8 binds clock nets too, and clock nets take
 # only buffers and inverters of drive 4 and up.
@@ -41,6 +44,17 @@ foreach sram [instances_of_master $tail_sram] {
   set ::stage_figures(sram_clock_lead_lane${lane}_ns) [format %.3f $lead]
   incr lane
 }
+detailed_placement
+estimate_parasitics -placement
+
+# scan_en distribution
+# Built once the tree has moved the clock gates to their registers. Leaves
+# of six loads within 80 um keep two of the kit's eight free for a spare
+# flop that a metal fix stitches in later.
+set scan_enable [scan_enable_net scan_en]
+build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 100000}} scan_enable
+$scan_enable setDoNotTouch 1
+set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
 detailed_placement
 estimate_parasitics -placement
 

@@ -9,14 +9,14 @@ set_kit_wire_values
 
 # First placement, then the chains by location
 # scan_en is kept from the placer's buffering. It gets a tree of its own
-# once the cells stand.
+# once the clock tree has moved the clock gates.
 [net_of_port scan_en] setDoNotTouch 1
 global_placement -density 0.62 -timing_driven
 source $::env(FLOW_DIR)/tpg_partition/scan.tcl
 global_placement -density 0.62 -timing_driven -incremental
-[net_of_port scan_en] setDoNotTouch 0
 
 # Port buffers
+[net_of_port scan_en] setDoNotTouch 0
 # Most inputs meet only their input register. The write strobe and the lane
 # select bit also warn the lanes of a write one cycle ahead, so an input
 # that reaches logic gets a buffer of its own.
@@ -59,11 +59,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan_en distribution, below its port buffer
-# Leaves of six loads keep two of the kit's eight free for spare flops that
-# a metal fix hooks on later.
-build_scan_enable_tree [scan_enable_net scan_en] 6 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} scan_enable
-set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+# scan_en stays unbuffered below its port until the clock stage
+[scan_enable_net scan_en] setDoNotTouch 1
 
 # Buffering and legal sites
 estimate_parasitics -placement

@@ -141,13 +141,26 @@ while {[llength $front]} {
 
 # scan-enable pins
 # Spare flops and gates keep SCE on their own ties and are out of the chains,
-# so they are counted apart.
+# so they are counted apart. Arrivals are read only once the timer has run.
+sta::worst_slack_cmd max
+# A spare that a fix has taken off its tie is checked like any other.
+proc on_tie {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match sg13g2_tie* [get_property [$driver instance] ref_name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set spares 0
 set pins {}
 foreach pin [get_pins -quiet -hierarchical */SCE] {
   if {[get_property $pin is_hierarchical]} continue
   if {[cell_of $pin] eq ""} continue
-  if {[regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]]} {
+  if {[regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]] && [on_tie $pin]} {
     incr spares
     continue
   }
