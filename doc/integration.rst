@@ -8,35 +8,38 @@ registers are specified in ``doc/interface.rst`` and the floorplan and clocking
 are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
-Every figure below comes from the release build of release 1.3.1, whose
-commit, runs and verdicts are given in ``runs/release_1_3_1.rst``, or, where
-the change left it as it was, of release 1.3 (``runs/release_1_3.rst``).
-Figures that the build prints name the file or log that holds them. Release
-1.2's changes are described in ``runs/release_1_2.rst``.
+Every figure below comes from the release build of release 1.4, whose
+commit, runs and verdicts are given in ``runs/release_1_4.rst``. Earlier
+releases' changes are described in their own records (README, Releases).
 
-Release 1.3.1 adds a per-channel report mask, MASK in bits 3..1 of each
-lane's LANE_CTRL (``doc/interface.rst``, Channel mask), made in metal and
-vias alone on release 1.3's base layers. For the chip it changes the
-following, and nothing else:
+Release 1.4 is a new revision of the base layers on release 1.3's outline,
+pins and abstracts. For the chip it changes the following, and nothing
+else:
 
-- Only the partition changes, and only in Metal2 to Metal5 and Via1 to
-  Via4: eight masks, listed by ``make handoff`` in ``masks.txt`` and in the
-  manifest. Every cell and fill cell of both levels, the other masks, the
-  top's own wiring, the outline, the pins and the abstracts (both LEFs) are
-  release 1.3's.
-- The partition's GDS, netlist, SPEF, Liberty views and constraints are new,
-  and so are the top's GDS (with the changed partition merged in) and its
-  Liberty views. The top's netlist and SPEF are release 1.3's.
-- The change takes 33 of the partition's 270 spares, 14 of them in the lane
-  control islands, and none of the top's (see Spare cells).
-- Six spare flops of each partition became the mask registers and joined
-  its chains, so chains 2 and 5 of each partition, and the top's chains
-  8p+2 and 8p+5, hold 325 flops (see Scan).
-- The partition's worst setup slack moved by 2 ps, the power by 0.015 mW a
-  partition and 0.07 mW in all, and the IR drop and the insertion delay
-  stayed within 0.01% and 4 ps of release 1.3's (``runs/release_1_3_1.rst``).
-- Software tells the releases apart by MASK's read-back: release 1.3 reads 0
-  in bits 3..1.
+- ``scan_en`` is timed. The shift constraints no longer hold it at 1, so
+  every scan-enable pin and clock-gate test enable has setup and hold
+  against the shift clocks, and the capture cycle is timed at the shift
+  period. The tester's sequence and its timing at the pins are given under
+  Scan below, with the rule that a capture pulses one clock only.
+- The channel mask of release 1.3.1 (LANE_CTRL bits 3..1,
+  ``doc/interface.rst``, Channel mask) is part of the RTL, with the same
+  effect cycles, reset and read-back. Release 1.3.1's metal change is gone,
+  and the partition's spares are those of release 1.3's plan again.
+- Both levels carry fill (see Fill and density), and the kit's density
+  rules pass on each level's GDS.
+- The workload's power is given at the slow, typical and fast corners (see
+  Power). The power goals stay on the typical corner.
+- Both levels were laid out afresh from synthesis, so the GDS, netlists,
+  SPEF and timing views are new. The outline, the pins and their shapes and
+  the supply pins are release 1.3's: the top's LEF keeps release 1.0's
+  size, origin, pins and outline, and the partition's keeps release 1.3's,
+  which ``make handoff`` and ``make check-lef-pins`` check. Only the pins'
+  antenna areas and the obstructions follow the new wiring.
+- The partition's functional timing view now carries ``scan_en``'s setup
+  and hold arcs, so the top's shift timing reads them.
+
+Release 1.3.1 added the channel mask in metal and vias alone on release
+1.3's base layers, from the partition's spares.
 
 Release 1.3 is a new revision of the base layers that adds islands of spare
 cells to both levels, so that a fault found after masks can be mended in
@@ -315,17 +318,40 @@ and release 1.0 321 or 322 in the partitions' chains and 316 or 317 in the
 top's ``clk_core`` chains. The other spare flops are in no chain until a fix
 stitches one in.
 
-For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
-25 MHz. Both modes hold ``scan_en`` constant, so its change between shift
-and capture is not timed by the constraints, and the Liberty views have no
-arcs for it. Timed once with ``scan_en`` free in shift mode at the slow
-corner (``runs/release.rst``), it reached the last scan flop 5.5 ns after
-the port, so a change within the shift budget of 10 ns after an edge meets
-the next 40 ns edge with 23.7 ns to spare. The tester must change it no
-later than that. ``test_mode`` hands the domain resets to the reset ports, so the tester
-holds ``rst_core_n`` and ``rst_dl_n`` high during shift and capture. Capture
-uses the functional clocks with ``scan_en`` low. In functional operation
-``scan_en`` and ``test_mode`` are held low.
+The tester's sequence is given in ``doc/plan.rst`` (Test). In short:
+
+#. ``test_mode`` is 1 for the whole test. It hands every flop reset to
+   ``rst_core_n`` and ``rst_dl_n``, which the tester holds high while it
+   shifts and captures, and releases only with the clocks stopped.
+#. Both clocks run at 25 MHz with one waveform, rising at the start of the
+   40 ns tester cycle and falling at 20 ns. ``scan_in``, ``scan_en`` and
+   ``dl_data`` change within 10 ns after the rising edge, and ``scan_out``
+   is valid 10 ns before the next one.
+#. Shift with ``scan_en`` at 1. ``scan_en`` falls after the last shift
+   edge, one capture edge follows in the next cycle, and ``scan_en`` rises
+   after it. ``smp_data`` and ``smp_mark`` are held at 0.
+#. A capture pulses ``clk_core`` alone or ``clk_dl`` alone, never both.
+   The command FIFO's Gray pointers and flags, its data register and the
+   reset generators cross between the clocks, and a capture on both would
+   race there untimed. An ATPG tool that cannot keep the rule must mask
+   ``u_fifo.u_write_gray_sync``, ``u_fifo.u_read_gray_sync``,
+   ``u_fifo.u_active_sync``, ``u_fifo.u_ready_sync`` and ``u_fifo.cmd_data``.
+
+``scan_en`` is timed in the shift constraints against both clocks with the
+specification's budget of 0 to 10 ns, counted from the registers' mean
+clock arrival, and also against a change right at the clock pins' edge,
+since a tester sees only the pins. The block's tree (``doc/plan.rst``,
+scan_en distribution) delays ``scan_en`` past the clock tree for that, and
+every scan-enable pin then has setup and hold at both corners. The
+partition's timing views carry ``scan_en``'s setup and hold arcs. The chip's
+own clock and ``scan_en`` paths up to the block's pins come on top, and
+the chip must keep the skew between them within the block's hold margin
+at the fast corner (``runs/release_1_4.rst``).
+
+Reset-network faults (the ``test_mode`` multiplexers and the flops' reset
+pins) are not covered by capture patterns, because the resets stay high in
+every capture. In functional operation ``scan_en`` and ``test_mode`` are
+held low.
 
 Power
 -----

@@ -69,6 +69,17 @@ from = ["rst_core_n", "rst_dl_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through two-flop synchronizers in each domain (DR-12)"
 
+# In shift mode test_mode (case 1) hands every flop reset to the ports past
+# the generators, and scan_en is timed rather than held, so each reset port
+# reaches flops of both domains directly. The tester holds both ports high
+# while it shifts and captures and releases them only with both clocks
+# stopped (doc/plan.rst, Test).
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_dl_n"]
+modes = ["shift"]
+reason = "test mode's reset bypass: the tester holds both reset ports high through shift and capture and releases them only with both clocks stopped (doc/plan.rst, Test)"
+
 # Power over the sustained traffic only, without the configuration at the start of the run
 [power]
 workload = "test=workload"
