@@ -55,6 +55,7 @@ INTERNAL = """            assert (!(read_d_original[1] | RUNNING & holdoff_origi
 INVARIANT = [
     ("run", "run", 1, "1"),
     ("run_d", "u_regs.run_d", 1, "1"),
+    ("mask", "mask", 3, "1"),
     ("tail_rejected", "u_regs.tail_rejected", 1, "1"),
     ("tail_addr", "tail_addr", 6, "1"),
     ("access_d", "u_regs.access_d", 1, "1"),

@@ -40,7 +40,8 @@ LANE_FILES = ["clock_gate.v", "tpg_lane_regs.v", "tpg_lane_filter.v", "tpg_lane_
               "tpg_lane_tail.v", "tpg_lane.v"]
 LANE_MODULES = [name[:-2] for name in LANE_FILES]
 
-ASSUMPTIONS = ("cfg_write(t+1) implies cfg_write_next(t); scan_en low, reset in the first step, "
+ASSUMPTIONS = ("cfg_write(t+1) implies cfg_write_next(t); LANE_CTRL writes leave MASK at 0; "
+               "scan_en low, reset in the first step, "
                "inputs change at the rising edge; "
                "one shared tail array written by release 1.1's lane, the current lane's writes asserted equal; "
                "twin multipliers shared where their operands agree")
@@ -160,6 +161,7 @@ CURRENT = [
     ("candidate_3", "u_tail.candidate_3", 1),
     ("ram_access", "u_tail.ram_access", 1),
     ("read_done", "u_tail.read_done", 1),
+    ("mask", "mask", 3),
 ]
 
 MACRO_PINS = [("ram_clk", "A_CLK", 1), ("ram_enable_pin", "A_MEN", 1), ("ram_write_pin", "A_WEN", 1),
@@ -171,6 +173,7 @@ MACRO_PINS = [("ram_clk", "A_CLK", 1), ("ram_enable_pin", "A_MEN", 1), ("ram_wri
 # tail word and energy are equal in both lanes when the decision selects
 # them. A tail read while stopped returns the same word in both.
 INVARIANT = """
+            assert (mask_current == 3'd0);
             assert (ram_access_current == access_d_released);
             assert (!ram_write_released | ram_access_current);
             assert (!run_d_released | (ram_enable_released & ram_read_released));
@@ -300,6 +303,11 @@ MITER_BODY = """
     always @(*)
         if (started)
             assume (!cfg_write | write_next_last);
+
+    // Release 1.1's lane has no channel mask, so MASK stays 0: a LANE_CTRL
+    // write sets RUN alone.
+    always @(*)
+        assume (!(cfg_write & (cfg_addr == 7'h00)) | (cfg_wdata[3:1] == 3'd0));
 
     // write strobes at each macro's pins, as the macro samples them
     reg        ram_clk_released_last, ram_clk_current_last;
