@@ -115,6 +115,7 @@ include tools/tools.mk
 include trial.mk
 include checks.mk
 include scan_en.mk
+include fill.mk
 include saturation.mk
 include gds_layers.mk
 include ci.mk

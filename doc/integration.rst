@@ -370,15 +370,21 @@ those pins comes on top of that and is the chip's to budget.
 Fill and density
 ----------------
 
-The block carries no metal or active fill, and it was not checked against
-the kit's density rules. Sign-off ran the kit's DRC without them. The chip
-must therefore fill the block's area as part of its own fill, on Activ,
-GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, and run the density
-rules on the filled chip. Fill must stay out of the ten SRAMs (the eight
-64x64 memories inside the partitions and the 512x64 and 512x32 at the top),
-which carry their own layout, and out of the notch, which belongs to the
-neighbour. Elsewhere the block needs no keep-out for fill beyond the kit's
-spacing rules, since it has no analog or sensitive nets.
+The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2, made by the kit's fill script in each level's top
+cell (``doc/plan.rst``, Fill and density). The chip need not fill the
+block's L: its fill must stay out of the block's outline on every layer,
+as it stays out of the ten SRAMs inside. The notch belongs to the
+neighbour and is not filled by the block.
+
+The kit's density rules run in each level's sign-off. Activ, GatPoly,
+TopMetal1 and TopMetal2 reach their minimums at the top, but Metal1 to
+Metal5 stay below the kit's global minimum of 35% with the kit's fill
+pattern, and some 800 um windows of the top are under 25% on those layers
+(``runs/release_1_4.rst``). These rules stay open, so the chip's density
+run will flag the block's area on Metal1 to Metal5 until a denser fill is
+made. The block's timing figures leave the fill's coupling out; the record
+gives its estimate.
 
 What the block expects of the chip
 ----------------------------------
@@ -395,4 +401,4 @@ What the block expects of the chip
 - The neighbour placed in the notch, and no chip wiring or straps over the
   block other than connections to its pins.
 - The supply connected to the block's TopMetal2 straps.
-- Fill and the density rules at chip level, as above.
+- Fill outside the block's outline, and the density rules at chip level, as above.

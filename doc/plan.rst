@@ -742,6 +742,65 @@ bench's sustained workload run. The generator's ``--bad-labels`` option corrupts
 labelled cases and shows that each case's check fails on them
 (``tests/cases/top/bad_labels.txt``). Measured figures are in runs/.
 
+Fill and density
+----------------
+
+Each level's GDS carries its own fill, made by the kit's fill script
+(``filler.py``) where the kit installs it, and each level's sign-off runs
+the kit's density rules on the filled GDS. The script fills Activ with
+GatPoly, Metal1 to Metal5, and TopMetal1 with TopMetal2, and it fills only
+inside an EdgeSeal ring. ``flow/lib/fill.py`` therefore draws a scratch
+EdgeSeal frame whose hole is the level's outline less 3 um, with the kit's
+nofill markers over the memories, runs the kit's script on that scratch
+copy and deletes the frame again. The fill cells go into the level's top
+cell and take the level's name, so that a parent's fill, made by the same
+script, never replaces them. The outline is drawn on the prBoundary layer
+too, because the density rules take it as the chip's area, and without it
+the top's notch would count as empty chip.
+
+=================  ================================  ================================
+Layer              Partition                         Top
+=================  ================================  ================================
+Activ, GatPoly     everywhere but the SRAMs          the hub, not the partitions or
+                                                     the SRAMs
+Metal1 to Metal5   everywhere but the SRAMs          the hub, not the partitions or
+                                                     the SRAMs
+TopMetal1          everywhere but the SRAMs          the hub, not the partitions
+TopMetal2          not filled                        the whole L between its own
+                                                     straps, over the partitions too
+=================  ================================  ================================
+
+The top's TopMetal2 straps cross the partitions. Partition fill on that
+layer would need lanes kept free at the top's strap places, which would
+make the partition's GDS depend on the top's grid, so the partition leaves
+TopMetal2 to the top, and the top fills it everywhere, keeping the kit's
+spacing to its own straps. The partition's own TopMetal2 density is then
+0%, which its own density rule (TM2.c) flags; in the chip the top's fill
+covers it. The top's TopMetal1 and Metal3 shapes over the partitions all
+lie on the partitions' pins, so the partitions' fill needs nothing from the
+top.
+
+The kit's script places 1 um squares at a pitch of 2.5 um (Metal1, Metal2)
+or 3 um (Metal3 to Metal5), and larger ones only where a free area of 3.5
+to 4 um fits its grid. Between a routed block's wires that leaves Metal1 to
+Metal5 under the kit's global minimum of 35%. The record
+(``runs/fill_trial.rst``) gives the figures and the three ways that were
+tried to raise them, none of which reached 35% on Metal2 and Metal3 with
+the kit's script. These density rules stay open at both levels
+(``signoff/pending``).
+
+A later metal-only change keeps the active and GatPoly fill, which are base
+layers, and makes the metal fill again over the changed region only: the
+fill of the changed layers is taken out within the region's bounding box
+plus the kit's fill distance, the change is routed, and the kit's script
+fills that box again with the rest of the layout as its keep-out.
+
+The timing figures come from the routed database, which holds no fill, so
+they leave out its coupling. The fill is floating metal at least the
+script's default fill distance (1.5 or 2.0 um) from every wire, so it adds
+little capacitance to a signal wire. Its effect on the worst paths is
+estimated in ``runs/release_1_4.rst`` and marked as an estimate.
+
 Scan and clock gating
 ---------------------
 

@@ -404,7 +404,7 @@ $(TOP_SHIFT_VIEWS) &: $(PNR_TOP)/abstract_shift.sha256
 # checks. Each step runs even when one before it fails, and the target
 # fails at the end if any did.
 .PHONY: layout signoff handoff
-layout: route-partition gds-partition abstract-partition route-top gds-top
+layout: route-partition gds-partition abstract-partition route-top gds-top fill-partition fill-top
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -468,7 +468,7 @@ $(PNR_DIR)/%/scan_chains.txt: $(PNR_DIR)/%/final.odb flow/lib/scan_chains.tcl
 
 # A level's report counts only if it judged this layout's DEF and GDS
 HANDOFF_SIGNOFF := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)/signoff/$(level)/report.json \
-    --source $(level)=$(PNR_DIR)/$(level)/final.def --source $(level)=$(PNR_DIR)/$(level)/final.gds)
+    --source $(level)=$(PNR_DIR)/$(level)/final.def --source $(level)=$(PNR_DIR)/$(level)/final_filled.gds)
 
 HANDOFF_INPUTS := $(call handoff_sdc,$(PARTITION)) $(call handoff_sdc,$(TOP)) \
     $(PNR_PART)/scan_chains.txt $(PNR_TOP)/scan_chains.txt $(APPROVED_CELLS)
@@ -477,7 +477,7 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP) $(HANDOFF)/approved
 	for level in $(PARTITION) $(TOP); do \
-	    cp $(PNR_DIR)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(PNR_DIR)/$$level/final_filled.gds $(HANDOFF)/$$level/$$level.gds; \
 	    cp $(PNR_DIR)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	    cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/; \

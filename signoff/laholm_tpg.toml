@@ -6,7 +6,11 @@ design = "design.json"
 [files]
 synth = "build/synth/laholm_tpg/synth.v"
 def = "build/pnr/laholm_tpg/final.def"
-gds = "build/pnr/laholm_tpg/final.gds"
+gds = "build/pnr/laholm_tpg/final_filled.gds"
+
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,7 +24,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "tpg_partition"
 lef = "build/pnr/tpg_partition/tpg_partition.lef"
-gds = "build/pnr/tpg_partition/final.gds"
+gds = "build/pnr/tpg_partition/final_filled.gds"
 lib = { slow = "build/pnr/tpg_partition/tpg_partition_slow_1p08V_125C.lib", typical = "build/pnr/tpg_partition/tpg_partition_typ_1p20V_25C.lib", fast = "build/pnr/tpg_partition/tpg_partition_fast_1p32V_m40C.lib" }
 
 [[mode]]

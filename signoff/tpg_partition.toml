@@ -6,7 +6,11 @@ design = "designs/tpg_partition.json"
 [files]
 synth = "build/synth/tpg_partition/synth.v"
 def = "build/pnr/tpg_partition/final.def"
-gds = "build/pnr/tpg_partition/final.gds"
+gds = "build/pnr/tpg_partition/final_filled.gds"
+
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
