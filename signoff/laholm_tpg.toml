@@ -8,9 +8,12 @@ synth = "build/synth/laholm_tpg/synth.v"
 def = "build/pnr/laholm_tpg/final.def"
 gds = "build/pnr/laholm_tpg/final_filled.gds"
 
-# The kit's density rules, on the GDS with its fill
+# The kit's density rules, on the GDS with its fill. The kit's extra rules
+# are left out, as a release of over 10,000 cells leaves them out: on the
+# filled top they ran for over half an hour without an end in the trial.
 [decks]
 density = true
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -8,9 +8,12 @@ synth = "build/synth/tpg_partition/synth.v"
 def = "build/pnr/tpg_partition/final.def"
 gds = "build/pnr/tpg_partition/final_filled.gds"
 
-# The kit's density rules, on the GDS with its fill
+# The kit's density rules, on the GDS with its fill. The kit's extra rules
+# are left out, as a release of over 10,000 cells leaves them out: on the
+# filled top they ran for over half an hour without an end in the trial.
 [decks]
 density = true
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
