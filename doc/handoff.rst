@@ -32,16 +32,28 @@ File                                   Contents
 ``approved/`` holds the list of approved standard cells and the script that
 wrote it from the kit's Liberty files.
 
-This folder is release 1.3.1's, a metal-only revision of release 1.3 that
-adds the channel mask (``doc/interface.rst``, Channel mask) from the
-partition's spares. The partition's GDS, netlist, SPEF, Liberty views,
-constraints and chain list are new; its LEF equals release 1.3's, which
-``make handoff`` checks. The top's netlist, SPEF and LEF are release 1.3's,
-and its GDS and Liberty views are written again with the changed partition.
-``masks.txt`` is the layer comparison of the partition's GDS with release
-1.3's: every layer that differs, each a metal or via layer, and the manifest
-names them. Every cell and fill cell, and every base layer, is release
-1.3's.
+This folder is release 1.4's, a new revision of the base layers on release
+1.3's outline, pins and abstracts. Its changes for the chip:
+
+- ``LEVEL.gds`` carries the level's fill on Activ, GatPoly, Metal1 to
+  Metal5, TopMetal1 and TopMetal2, made by the kit's fill script in the
+  level's top cell. The top's GDS holds the partitions with their own fill.
+  The chip's fill stays out of the block's outline.
+- The shift constraints (``LEVEL.shift.CORNER.sdc``) time ``scan_en``
+  instead of holding it at 1: against both clocks' mean arrival with the
+  specification's 0 to 10 ns, and at the top also against a change at the
+  clock pins' edge. The capture cycle is timed at the 40 ns shift period.
+- The partition's functional views carry ``scan_en``'s setup and hold arcs,
+  which the top's shift timing reads.
+- The channel mask (LANE_CTRL bits 3..1) is part of the RTL, so the netlists
+  hold it as logic of their own, not as release 1.3.1's former spares.
+- Both LEFs keep release 1.3's size, origin, pins and outline, which ``make
+  handoff`` checks against references written from release 1.0's top and
+  release 1.3's partition (``tests/cases/checks/lef_pins``). Only their
+  obstructions and the pins' antenna areas follow the new wiring.
+
+Release 1.3.1 added the channel mask in metal and vias alone on release
+1.3's base layers.
 
 Release 1.3 was a new base-layer revision of release 1.2 with islands of
 spare cells in both levels for fixes in metal only. Both levels were laid

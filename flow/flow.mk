@@ -416,8 +416,8 @@ signoff: layout
 	exit $$status
 
 # Short excerpt of both levels' last sign-off reports for the run records
-SIGNOFF_EXCERPT ?= runs/signoff_excerpt_1_3.rst
-SIGNOFF_EXCERPT_TITLE ?= Release 1.3 sign-off excerpt
+SIGNOFF_EXCERPT ?= runs/signoff_excerpt_1_4.rst
+SIGNOFF_EXCERPT_TITLE ?= Release 1.4 sign-off excerpt
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json \
@@ -491,6 +491,7 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(PNR_TOP)/final.def --macro $(TOP)
 	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(HANDOFF)/$(TOP)/$(TOP).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(HANDOFF)/$(PARTITION)/$(PARTITION).lef
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	    --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" \
 	    --signoff-version "$$(signoff --version)" \
