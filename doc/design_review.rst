@@ -430,9 +430,15 @@ layout for four partition instances, and strip s.
      - A saturating counter that wraps needs a 16-bit all-ones detect, far
        beyond an island, and the bench saturates only MARK_ERRORS and
        HIT_COUNT.
-     - The plan lists it as beyond the spares. No case drives DROPPED,
-       MARKED, REFUSED or COLLISIONS to saturation yet.
-     - Open: a bench case.
+     - The plan lists it as beyond the spares. Release 1.4 drives
+       DROPPED, REFUSED and COLLISIONS past 16'hFFFF in
+       ``tests/cases/saturation`` and reads each at FFFE, FFFF, one and
+       1,000 events past, after CLEAR and after one more event. MARKED
+       cannot get there within the bench's 2^19 cycles, so a k-induction
+       proof on the register map covers all four counters.
+     - ``make test-saturation-cases`` (each case fails on a copy whose
+       counter wraps) and ``make check-saturation-proof
+       test-saturation-proof`` (``runs/saturation.rst``), both in CI.
    * - SPR-5
      - medium
      - An off-by-one in the readout's window, age or latency-bound
