@@ -25,8 +25,10 @@ else:
   ``doc/interface.rst``, Channel mask) is part of the RTL, with the same
   effect cycles, reset and read-back. Release 1.3.1's metal change is gone,
   and the partition's spares are those of release 1.3's plan again.
-- Both levels carry fill (see Fill and density), and the kit's density
-  rules pass on each level's GDS.
+- Both levels carry fill (see Fill and density). The kit's density rules
+  run on each level's GDS: Activ and GatPoly pass at the partition, and
+  GatPoly, TopMetal1 and TopMetal2 at the top, but Metal1 to Metal5 do not
+  reach the kit's minimum, which stays open.
 - The workload's power is given at the slow, typical and fast corners (see
   Power). The power goals stay on the typical corner.
 - Both levels were laid out afresh from synthesis, so the GDS, netlists,
@@ -374,8 +376,11 @@ The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5,
 TopMetal1 and TopMetal2, made by the kit's fill script in each level's top
 cell (``doc/plan.rst``, Fill and density). The chip need not fill the
 block's L: its fill must stay out of the block's outline on every layer,
-as it stays out of the ten SRAMs inside. The notch belongs to the
-neighbour and is not filled by the block.
+as it stays out of the ten SRAMs inside. The block's fill reaches to 3 um
+inside its outline, which leaves that band for the chip's wiring to the
+pins. The fill cells are named after the level, so a chip-level run of the
+same script never replaces them. The notch belongs to the neighbour and is
+not filled by the block.
 
 The kit's density rules run in each level's sign-off. Activ, GatPoly,
 TopMetal1 and TopMetal2 reach their minimums at the top, but Metal1 to
@@ -383,8 +388,9 @@ Metal5 stay below the kit's global minimum of 35% with the kit's fill
 pattern, and some 800 um windows of the top are under 25% on those layers
 (``runs/release_1_4.rst``). These rules stay open, so the chip's density
 run will flag the block's area on Metal1 to Metal5 until a denser fill is
-made. The block's timing figures leave the fill's coupling out; the record
-gives its estimate.
+made. The block's timing figures leave the fill's coupling out;
+``runs/fill_trial.rst`` gives its estimate, under 10 ps on the worst
+paths.
 
 What the block expects of the chip
 ----------------------------------

@@ -33,9 +33,9 @@ region, and it draws the outline once more on the prBoundary layer (189/0),
 which the kit's density rules take as the chip area. Without it the top's
 notch counts as empty chip.
 
-The first top run showed why the markers are needed. The SRAMs and
-partitions were then cut out of the frame's hole instead, but a keep-out
-that does not touch the frame becomes an island of EdgeSeal, not part of the
+The first top run showed why the keep-outs need markers. In that run the
+SRAMs and partitions were cut out of the frame's hole, but a keep-out that
+does not touch the frame becomes an island of EdgeSeal, not part of the
 frame, and the kit fills straight over it. The check stopped the run::
 
     fill: Activ         3618 shapes        41824 um2, 926 outside the fill region
@@ -147,9 +147,10 @@ Metal4, with 10% drawn and 68% of the area far enough from any wire to take a
 3. The script's own fill distance at the kit's minimum of 0.42 um, in place
    of its defaults of 1.5 and 2.0 um. The script asks for these distances in
    a dialog that only an interactive session shows, so the trial answered
-   that dialog from a second script. This is column "Trial 3" above. Metal4
-   and Metal5 then pass, Metal1 comes to 34.24%, and Metal2 and Metal3 stay
-   near 25%. Its DRC was not run, and it is not in ``fill.py``.
+   that dialog from a second script. This is the partition's column "Trial
+   3" above. Metal4 and Metal5 then pass, Metal1 comes to 34.24%, and Metal2
+   and Metal3 stay near 25%. Its DRC was not run, and it is not in
+   ``fill.py``.
 
 None of the three reaches 35% on Metal2 and Metal3. A geometric bound says
 that it can be reached: 44% of the partition's area can take a 1 um square on
@@ -167,16 +168,31 @@ filled GDS and with the density rules switched on::
 ========================  ============================  ============================
 Check                     Partition                     Top
 ========================  ============================  ============================
-lvs                       PASS, 10 of 10 (166 s)        see below
-drc, 862 KLayout rules    every rule passes but the     see below
-                          6 density rules (524 s)
-drc without density       PASS, 3 of 3 (492 s)
+lvs                       PASS, 10 of 10 (166 s)        12 of 13: 0 opens, 0 shorts,
+                                                        0 devices outside cells; the
+                                                        partition not shown clean
+drc, 862 KLayout rules    FAIL: every rule passes but   FAIL: 13 rules, all density
+and density               6 global density rules        but one (2,957 s)
+                          (524 s)
+drc without density       PASS, 3 of 3 (492 s)          not run
 ========================  ============================  ============================
 
 The partition's LVS found no short, open or device outside the netlist's
 cells, so the Activ and GatPoly fill draws no device. Its DRC lists only the
-global rules M1.j to M5.j and TM2.c; every spacing, width and enclosure rule
-passes with the fill.
+global rules M1.j to M5.j and TM2.c, and every spacing, width and enclosure
+rule passes with the fill. Without the density rules its DRC passes.
+
+At the top, LVS compared 108,078 instances with no open, short or stray
+device. Its one error is that nothing shows the partition clean, because the
+partition's run with density failed. The run without density was not taken
+for it either. The top's DRC, which for the same reason checked inside the
+partitions too, failed on AFil.g, AFil.g2, M1.j to M5.j and M1Fil.h to
+M5Fil.h, and on 8,192 markers of metal1_pin_Offgrid. These lie on Metal1 pin
+shapes of the lane SRAMs (for example at x = 1,572.449 um), which the
+unfilled release 1.3.1 GDS holds in the same places. Release 1.3.1's own
+top run took the signed-off partition as a black box and never looked
+inside it. Every other rule passed, spacing from the top's fill to the
+partitions' shapes and the TopMetal2 fill over the partitions included.
 
 Coupling (estimate)
 -------------------
@@ -210,8 +226,9 @@ Slack      Path                                            Load (fF)  Fill adds 
 
 The worst paths run through dense logic where the kit's fill finds little
 room, so the fill adds at most 1.2% to their load and under 10 ps to their
-delay, against more than 1 ns of slack. Hold paths only slow down. The clock
-trees were not estimated.
+delay, against more than 1 ns of slack. On hold paths the same load only
+slows the data. The clock trees, where it can move skew either way, were not
+estimated.
 
 What failed or went unchecked
 -----------------------------
@@ -219,7 +236,10 @@ What failed or went unchecked
 - The kit's global metal density minimum fails at both levels, TopMetal2 at
   the partition, Activ at the top, and the 800 um metal windows at the top.
   The partition's sign-off DRC fails on them, so the top cannot take the
-  partition as signed off.
+  partition as signed off, and the top's LVS and DRC then fail on that too.
+- The top's DRC inside the partitions flags the lane SRAMs' off-grid Metal1
+  pins, which are not from the fill. The top's DRC without density was not
+  run.
 - The window test of the density deck counts the top's notch as chip area.
 - The shifted passes were run on a cut of the partition only, and the DRC of
   trial 3 was not run.
