@@ -793,13 +793,19 @@ A later metal-only change keeps the active and GatPoly fill, which are base
 layers, and makes the metal fill again over the changed region only: the
 fill of the changed layers is taken out within the region's bounding box
 plus the kit's fill distance, the change is routed, and the kit's script
-fills that box again with the rest of the layout as its keep-out.
+fills that box again with the rest of the layout as its keep-out, with
+nofill markers on every metal layer the change leaves alone, so that those
+masks stay as released. ``flow/lib/fill.py`` has no option for such a
+region yet.
 
 The timing figures come from the routed database, which holds no fill, so
-they leave out its coupling. The fill is floating metal at least the
-script's default fill distance (1.5 or 2.0 um) from every wire, so it adds
-little capacitance to a signal wire. Its effect on the worst paths is
-estimated in ``runs/release_1_4.rst`` and marked as an estimate.
+they leave its coupling out. The kit's script keeps its floating fill
+0.42 um from Metal1 to Metal5 wires and 3 um from TopMetal wires. An
+estimate on the filled trial layouts of release 1.3.1 puts the added load
+on each level's five worst setup paths at 0 to 4.2 fF (at most 1.2%) and
+the added delay under 10 ps, against more than 1 ns of slack. It is an
+estimate: the fill is taken as grounded, and the clock trees were not
+estimated (``runs/fill_trial.rst``).
 
 Scan and clock gating
 ---------------------
