@@ -1,104 +1,0 @@
-# Laholm-TPG partition, release 1.3.1: the channel mask made in metal from
-# release 1.3's spares (make eco-layout). The design and bench are the
-# released ones with the patches of eco/ applied (make eco-sources).
-include = "signoff/tpg_partition.limits.toml"
-design = "eco/tpg_partition.json"
-
-# The final netlist is read from the DEF. Equivalence compares it with the
-# patched RTL as synthesized.
-[files]
-synth = "build/eco/synth/tpg_partition/synth.v"
-def = "build/eco/pnr/tpg_partition/final.def"
-gds = "build/eco/pnr/tpg_partition/final.gds"
-
-# Release 1.3's routed partition is the start. Only connections and wires
-# may change: every cell and fill cell stays where it is, with the pins and
-# the outline.
-[frozen]
-start = "build/pnr/tpg_partition/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.3.1 is built on release 1.3's base layers: spares are reconnected in place, and only metal and via masks change"
-
-# Targets of the change (doc/eco_plan.rst). The six spare flops that become
-# the mask registers take the RTL's names, so they count as removed under
-# their spare names and added under the new ones; base_layers holds each in
-# its place.
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "cells_removed"
-max = 6
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tpg_partition.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tpg_partition.shift.sdc"]
-
-# Scan flops and chains are put in by the layout flow. Functional runs and
-# proofs hold the scan controls low, so a clock gate's test pin never opens.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-[[coverage.exclude]]
-module = "tpg_lane_regs"
-text = ["end else if (cfg_write & bank_sel) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-# Port budgets: every partition port is registered, so each side of the
-# boundary gets half a cycle (20 ns of the 40 ns shift period in shift mode)
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 4.158]
-output_ns = [0.0, 4.158]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# The partition has no reset synchronizer: its resets come from the top's
-# synchronizers, already switched by test mode, so its test_mode port is
-# unread. The port stays, as the partition's port list names it.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's resets arrive from the top's synchronizers, which test_mode already bypasses; the port is kept from the partition's port list"
