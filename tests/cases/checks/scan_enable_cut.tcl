@@ -8,6 +8,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set pin [$inst findITerm SCE]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
   set net [[$pin getNet] getName]
+  [$pin getNet] setDoNotTouch 0
   $pin disconnect
   set cut "[$inst getName]/SCE from $net"
   break
