@@ -82,23 +82,10 @@ the tree, and a spare clock gate has its clock tied low. Outputs are open.
 The partition's spares are inside its GDS and do not show in its LEF, and
 all four instances carry the same set.
 
-Release 1.3.1 took 33 spares of the partition for the channel mask
-(``doc/eco_plan.rst``). Its used and left spares by island:
-
-==============  ====  ====  =============================================
-Island          Used  Left  Spares used
-==============  ====  ====  =============================================
-lane0_control   6     18    3 flops (now the mask registers), 3 MUX2
-lane1_control   8     16    3 flops (now the mask registers), 5 MUX2
-lane0_tail      2     18    2 MUX2
-config          7     13    2 inverters, 3 NOR2, 2 MUX2
-cover8          10    8     3 NAND2, 3 inverters, NOR2, 2 MUX2, AOI21
-others          0     all   none (lane1_tail and cover0 to cover7)
-==============  ====  ====  =============================================
-
-The mask registers carry the RTL's names
-(``g_lane[l].u_lane.u_regs.mask[j]$_DFFE_PN0P_``); the other used spares
-keep their spare names. The top's 497 spares are all free.
+In release 1.4 every spare is free again: the channel mask that release
+1.3.1 made from 33 of the partition's spares is in the RTL. The partition
+has 13 islands with 524 spare and tie cells, and the top 27 islands with
+1,066 (``runs/release_1_4.rst``).
 
 A fix at chip level is made in metal and vias on the block's own layout:
 the spare's input is cut from its tie net, wired to the logic, and its
@@ -303,22 +290,17 @@ traced on the final layout:
 ==============  ======  ============================================
 Chains          Flops   Notes
 ==============  ======  ============================================
-0 to 31         322 to  one partition chain each, with buffers at the
-                325     partition's ports and at the top; 8p+2 and
-                        8p+5 hold 325
+0 to 31         323 or  one partition chain each, with buffers at the
+                324     partition's ports and at the top
 32 to 37        320 or  the top's ``clk_core`` flops
                 321
 38              283     the top's ``clk_dl`` flops
 ==============  ======  ============================================
 
-The longest chain has 325 flops, within the specification's 400. Release
-1.3.1 stitched each lane's three mask registers, former spare flops, into
-the partition chain that passed nearest, between ``u_correct`` flops of
-that lane (chain 2 for lane 0, chain 5 for lane 1), so those chains grew
-from 322 to 325. Release 1.3 had 322 or 323 flops in every partition chain,
-and release 1.0 321 or 322 in the partitions' chains and 316 or 317 in the
-top's ``clk_core`` chains. The other spare flops are in no chain until a fix
-stitches one in.
+The longest chain has 324 flops, within the specification's 400. The
+channel mask's six registers of each partition are ordinary scan flops
+since release 1.4, stitched with the rest by location. The spare flops are
+in no chain until a fix stitches one in.
 
 The tester's sequence is given in ``doc/plan.rst`` (Test). In short:
 
@@ -368,6 +350,23 @@ carry no signals.
 The block's static IR drop is held within 3% per rail from its TopMetal2
 pins (2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
 those pins comes on top of that and is the chip's to budget.
+
+The workload's power (the bench's sustained traffic) by corner, from the
+release build (``make power-corners``, ``runs/release_1_4.rst``):
+
+=================================  ===========  ===========  ===========
+Level                              slow         typical      fast
+=================================  ===========  ===========  ===========
+One partition                      19.88 mW     23.83 mW     29.12 mW
+Top with its four partitions       94.13 mW     113.20 mW    138.47 mW
+=================================  ===========  ===========  ===========
+
+The slow and fast figures are estimates: the activity was recorded once,
+at the typical corner, and used as it is, and the SRAMs' power comes from
+their Liberty views. The chip's worst case is the fast corner (1.32 V,
+-40 C), about 138.5 mW, which is above the 137.0 mW that the power goal
+sets at the typical corner, where sign-off judges it (113.49 mW). The chip's
+supply and thermal budget should take the fast figure.
 
 Fill and density
 ----------------

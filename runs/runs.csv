@@ -51,3 +51,8 @@ rebuild_release_1_3_top,laholm_tpg,signoff,f251def,4,1.350,0.000,0.000,0.000,0,0
 mask_eco_partition,tpg_partition,eco,c6ff336,4,1.041,0.000,0.000,0.000,0,0,374037,runs/release_1_3_1.rst,"Release 1.3.1 mask stage on release 1.3's routed partition: 33 spares used, 0 cells added, moved, removed or resized, 102 nets rerouted, 0 routing violations, 0 antenna violations; worst setup on the stage's extraction 1.042 to 1.041 ns."
 signoff_partition_release_1_3_1,tpg_partition,signoff,c6ff336,4,1.016,0.000,0.000,0.000,0,0,374037,runs/release_1_3_1.rst,"SIGNOFF PASS (30 checks) by make signoff --record from a clean checkout; frozen base_layers, pins, outline 0 changes; 23.901 mW against 30.0; release run PASS (31 checks)."
 signoff_top_release_1_3_1,laholm_tpg,signoff,c6ff336,4,1.350,0.000,0.000,0.000,0,0,265028,runs/release_1_3_1.rst,"SIGNOFF PASS (31 checks) by make signoff --record from a clean checkout; frozen netlist, base_layers, pins, outline 0 changes; 112.89 mW against 137.0; every own check passes."
+route_partition_release_1_4,tpg_partition,route,1e862d1,4,1.118,0.000,0.000,0.000,0,0,371562,runs/release_1_4.rst,"Release 1.4 build from a clean checkout: scan_en tree of 509 buffers in 4 levels built in the clock stage; router's own check clean; filled by the kit's fill script."
+route_top_release_1_4,laholm_tpg,route,1e862d1,4,0.886,0.000,0.000,0.000,0,61,268464,runs/release_1_4.rst,"Release 1.4 build: scan_en tree of 524 cells with a 12-buffer delay chain and 3 repeaters; the 61 router markers at the pins on the neighbour's edges as in every release; filled by the kit's fill script."
+signoff_partition_release_1_4,tpg_partition,signoff,1e862d1,4,1.065,0.000,0.000,0.000,0,6,371562,runs/release_1_4.rst,"SIGNOFF OPEN by make signoff --record: open on the six density rules alone (Metal1 to Metal5 and TopMetal2); 23.90 mW against 30.0; scan_en timed in shift mode; release run fails on the open rules."
+signoff_top_release_1_4,laholm_tpg,signoff,1e862d1,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"SIGNOFF FAIL by make signoff --record: density rules open, and two pending rows that did not match the build (8192 off-grid SRAM pin markers inside the partitions unlisted, a TopMetal2 row matching nothing); 113.49 mW against 137.0."
+signoff_top_release_1_4_rows,laholm_tpg,signoff,9cab77f,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"The release build's top layouts with the corrected pending rows of 9cab77f and the release build's signoff.csv: SIGNOFF OPEN (28 passed; open drc, lvs, levels on the density rules and what follows from them)."
