@@ -25,7 +25,13 @@ Release 1.4 is commit ``1e862d1``. A clean clone of it, with an empty
    wrote), and ``make handoff-timing`` (22 s).
 #. ``make power-corners`` (1 min 59 s).
 #. ``signoff run signoff/tpg_partition.toml --release`` (6 min 58 s) and the
-   same for ``laholm_tpg``, each with its own ``--out``.
+   same for ``laholm_tpg`` (28 min 51 s), each with its own ``--out``. A
+   release allows nothing open, so both failed on the density rules and,
+   at the top, on LVS and levels, which follow from them, and on the two
+   pending rows corrected below::
+
+       SIGNOFF FAIL tpg_partition (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+       SIGNOFF FAIL laholm_tpg (not signed off): 28 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults
 
 The routed DEFs of this build are byte for byte those of the working build
 that the pending rows were read from (partition ``b3f5c535...``, top

@@ -56,3 +56,5 @@ route_top_release_1_4,laholm_tpg,route,1e862d1,4,0.886,0.000,0.000,0.000,0,61,26
 signoff_partition_release_1_4,tpg_partition,signoff,1e862d1,4,1.065,0.000,0.000,0.000,0,6,371562,runs/release_1_4.rst,"SIGNOFF OPEN by make signoff --record: open on the six density rules alone (Metal1 to Metal5 and TopMetal2); 23.90 mW against 30.0; scan_en timed in shift mode; release run fails on the open rules."
 signoff_top_release_1_4,laholm_tpg,signoff,1e862d1,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"SIGNOFF FAIL by make signoff --record: density rules open, and two pending rows that did not match the build (8192 off-grid SRAM pin markers inside the partitions unlisted, a TopMetal2 row matching nothing); 113.49 mW against 137.0."
 signoff_top_release_1_4_rows,laholm_tpg,signoff,9cab77f,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"The release build's top layouts with the corrected pending rows of 9cab77f and the release build's signoff.csv: SIGNOFF OPEN (28 passed; open drc, lvs, levels on the density rules and what follows from them)."
+release_partition_1_4,tpg_partition,signoff,1e862d1,4,1.065,0.000,0.000,0.000,0,6,371562,runs/release_1_4.rst,"signoff run --release: SIGNOFF FAIL on the six density rules, which a release cannot leave open; 29 checks passed."
+release_top_1_4,laholm_tpg,signoff,1e862d1,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"signoff run --release: SIGNOFF FAIL on the density rules and the LVS and levels items that follow from them, and the two pending rows corrected in 9cab77f; 28 checks passed."
