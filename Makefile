@@ -118,6 +118,9 @@ include scan_en.mk
 include fill.mk
 include saturation.mk
 include gds_layers.mk
+include notch_windows.mk
+include strap_lanes.mk
+include compare_def.mk
 include ci.mk
 include power.mk
 include proofs.mk

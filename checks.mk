@@ -23,7 +23,7 @@ OWN_STAGE ?= final
 own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
     check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs \
     check-clock-cells check-lef-pins check-lane-power-proof check-reset-mutant-proofs check-spares check-scan-en-window \
-    check-mask-select-proof test-own-checks
+    check-mask-select-proof check-strap-lanes check-notch-windows test-own-checks
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
@@ -218,7 +218,8 @@ OWN_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdce
 expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)/$(2).log
 
 test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline \
-    test-lane-power-proof test-reset-mutant-proofs test-spares test-scan-capture test-scan-en-window test-mask-select-proof
+    test-lane-power-proof test-reset-mutant-proofs test-spares test-scan-capture test-scan-en-window test-mask-select-proof \
+    test-fill test-strap-lanes test-compare-def test-notch-windows
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v

@@ -1,7 +1,7 @@
-# Fill of both levels by the kit's fill script, on each level's routed GDS.
-# The partition fills every layer it draws on. The top keeps out of the
-# partitions on those layers and fills TopMetal2 over them between its own
-# straps, which cross the partitions.
+# Fill of both levels by flow/lib/fill.py, on each level's routed GDS.
+# The partition fills every layer and leaves lanes on TopMetal2 for the
+# top's straps. The top takes its fillers out where no cell needs them, and
+# fills its hub, keeping clear of the partitions on every layer.
 
 FILL_INSET ?= 3.0
 
@@ -10,13 +10,67 @@ fill: fill-partition fill-top
 fill-partition: $(PNR_PART)/final_filled.gds
 fill-top: $(PNR_TOP)/final_filled.gds
 
-fill_gds = PDK_ROOT=$(PDK_ROOT) $(PYTHON) flow/lib/fill.py --gds $(1) --top $(2) --out $(3) --work $(dir $(3))fill \
-    --klayout $(KLAYOUT) --inset $(FILL_INSET) $(4) > $(3:.gds=.log) 2>&1 || { cat $(3:.gds=.log); exit 1; }; \
-    grep '^fill:' $(3:.gds=.log)
+fill_gds = $(PYTHON) flow/lib/fill.py --gds $(1) --top $(2) --out $(3) --inset $(FILL_INSET) $(4) \
+    > $(3:.gds=.log) 2>&1 || { cat $(3:.gds=.log); exit 1; }; grep '^fill:' $(3:.gds=.log)
 
 $(PNR_PART)/final_filled.gds: $(PNR_PART)/final.gds flow/lib/fill.py
-	$(call fill_gds,$<,$(PARTITION),$@,$(foreach macro,$(PARTITION_MACROS),--keep-out $(macro)) --leave TopMetal2)
+	$(call fill_gds,$<,$(PARTITION),$@,$(foreach macro,$(PARTITION_MACROS),--keep-out $(macro)) --lanes $(STRAP_LANES))
 
-$(PNR_TOP)/final_filled.gds: $(PNR_TOP)/final.gds $(PNR_PART)/final_filled.gds flow/lib/fill.py
+# The top's DEF and GDS without the fillers of its empty hub
+TOP_SIGNOFF_DEF := $(PNR_TOP)/final_trimmed.def
+
+$(TOP_SIGNOFF_DEF): $(PNR_TOP)/final.odb flow/lib/trim_fillers.py
+	$(PYTHON) flow/lib/trim_fillers.py --def $(PNR_TOP)/final.def --out $@ \
+	    --netlist $(PNR_TOP)/final.v --netlist-out $(PNR_TOP)/final_trimmed.v --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	    $(foreach lef,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,--lef $(lef)) \
+	    > $(@:.def=.log) 2>&1 || { cat $(@:.def=.log); exit 1; }
+	cat $(@:.def=.log)
+
+$(PNR_TOP)/final_trimmed.gds: $(TOP_SIGNOFF_DEF) $(PNR_PART)/final.gds flow/lib/stream_gds.py
+	$(call stream_gds,$(TOP),$<,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
+
+$(PNR_TOP)/final_filled.gds: $(PNR_TOP)/final_trimmed.gds $(PNR_PART)/final_filled.gds flow/lib/fill.py
 	$(call fill_gds,$<,$(TOP),$@,$(foreach macro,$(TOP_MACROS),--keep-out $(macro)) \
 	    --block $(PARTITION)=$(PNR_PART)/final_filled.gds)
+
+# The kit's extra DRC rules, which sign-off leaves out at this size, run
+# once on each level's filled GDS from a copy of its configuration. The top
+# takes hours, hence the patience.
+EXTRA_RULES_DIR := $(BUILD)/extra_rules
+EXTRA_RULES_PATIENCE ?= 8
+.PHONY: signoff-extra-rules signoff-extra-rules-partition signoff-extra-rules-top
+signoff-extra-rules: signoff-extra-rules-partition signoff-extra-rules-top
+signoff-extra-rules-partition: fill-partition
+	$(call extra_rules,$(PARTITION))
+signoff-extra-rules-top: fill-top
+	$(call extra_rules,$(TOP))
+
+extra_rules = mkdir -p $(EXTRA_RULES_DIR); \
+    { echo "patience = $(EXTRA_RULES_PATIENCE)"; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml; } \
+        > $(EXTRA_RULES_DIR)/$(1).toml; \
+    grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/$(1).toml || { echo "no extra_rules line in signoff/$(1).toml"; exit 1; }; \
+    signoff run $(EXTRA_RULES_DIR)/$(1).toml --only drc --out $(EXTRA_RULES_DIR)/$(1)
+
+# The fill script on a small case: it fills, its own check passes on the
+# result, and fails on a copy with one Metal2 fill square over a wire and
+# on a layout that already holds fill
+FILL_TEST := $(BUILD)/checks/tests_fill
+.PHONY: test-fill
+test-fill:
+	rm -rf $(FILL_TEST)
+	mkdir -p $(FILL_TEST)
+	$(PYTHON) tests/cases/fill/make_case.py --out $(FILL_TEST)/case.gds
+	$(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/case.gds --top fill_case --out $(FILL_TEST)/filled.gds \
+	    --keep-out RM_case --lanes TopMetal2:10.0:37.8:12.0 > $(FILL_TEST)/fill.log 2>&1 || { cat $(FILL_TEST)/fill.log; exit 1; }
+	grep '^fill:' $(FILL_TEST)/fill.log
+	$(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/case.gds --top fill_case --out $(FILL_TEST)/unused.gds \
+	    --keep-out RM_case --lanes TopMetal2:10.0:37.8:12.0 --verify $(FILL_TEST)/filled.gds
+	$(PYTHON) tests/cases/fill/make_case.py --stray $(FILL_TEST)/filled.gds --out $(FILL_TEST)/stray.gds
+	! $(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/case.gds --top fill_case --out $(FILL_TEST)/unused.gds \
+	    --keep-out RM_case --lanes TopMetal2:10.0:37.8:12.0 --verify $(FILL_TEST)/stray.gds > $(FILL_TEST)/stray.log
+	cat $(FILL_TEST)/stray.log
+	grep -q '^fill: Metal2 has 1 shapes outside its fill region' $(FILL_TEST)/stray.log
+	! $(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/filled.gds --top fill_case --out $(FILL_TEST)/unused.gds \
+	    > $(FILL_TEST)/refill.log
+	cat $(FILL_TEST)/refill.log
+	grep -q 'already holds fill' $(FILL_TEST)/refill.log

@@ -745,67 +745,101 @@ labelled cases and shows that each case's check fails on them
 Fill and density
 ----------------
 
-Each level's GDS carries its own fill, made by the kit's fill script
-(``filler.py``) where the kit installs it, and each level's sign-off runs
-the kit's density rules on the filled GDS. The script fills Activ with
-GatPoly, Metal1 to Metal5, and TopMetal1 with TopMetal2, and it fills only
-inside an EdgeSeal ring. ``flow/lib/fill.py`` therefore draws a scratch
-EdgeSeal frame whose hole is the level's outline less 3 um, with the kit's
-nofill markers over the memories, runs the kit's script on that scratch
-copy and deletes the frame again. The fill cells go into the level's top
-cell and take the level's name, so that a parent's fill, made by the same
-script, never replaces them. The outline is drawn on the prBoundary layer
-too, because the density rules take it as the chip's area, and without it
-the top's notch would count as empty chip.
+Each level's GDS carries its own fill, made by ``flow/lib/fill.py`` in
+KLayout to the fill rules of the kit's layout rules (SG13G2 Layout Rules,
+sections 5.6, 5.9, 5.18, 5.23 and 5.26), and each level's sign-off runs the
+kit's density rules on the filled GDS. For each layer the script takes the
+level's outline less 3 um, removes the keep-outs and every drawn shape
+grown by the rules' fill distance, and fills what is left in two passes.
+The first places square tiles where a whole tile fits, with the tile's
+origin chosen for each free polygon, and sets the density of open areas.
+The second fills the rest with shapes sized to the gap: the free region
+less its parts under the minimum fill width, cut by lines of the fill
+spacing into pieces no wider than the maximum. Routed areas so get fill
+between their wires, where the kit's fixed grid of small squares found
+little room (``runs/fill_trial.rst``).
+
+==============  ==========  ==========  ===========  ============  ============
+Layer           Distance    Spacing     Width        First tiles   Open area
+                to drawn    of fill     min to max   (pitch)       density
+==============  ==========  ==========  ===========  ============  ============
+Metal1 to 5     0.42        0.42        1 to 5       3.6 (5.0)     52%
+TopMetal1, 2    3.0         3.0         5 to 10      10 (13)       59%
+Activ           see below   0.42        1 to 5       3.0 (4.4)     46%
+GatPoly         1.1         0.8         0.7 to 5     bar on Activ  17%
+==============  ==========  ==========  ===========  ============  ============
+
+Distances are in um. Activ fill keeps 0.42 um from Activ, 1.1 um from Cont
+and GatPoly, and 1.0 um from NWell and nBuLay. GatPoly fill keeps 1.1 um
+from Activ, GatPoly, Cont, pSD, nSD:block, SalBlock, NWell and nBuLay. Each
+Activ tile carries a 1 um GatPoly bar across it that reaches 0.18 um past
+both ends (GFil.j), and the tiles step 4.4 um so that the bars keep GFil.c.
+Neither front-end layer is drawn over a cell, since sign-off holds every
+cell's area to the database, so Activ and GatPoly fill lies in the hub's
+open area, in channels and around the SRAMs. Metal fill is drawn over
+cells as anywhere else.
 
 =================  ================================  ================================
 Layer              Partition                         Top
 =================  ================================  ================================
-Activ, GatPoly     everywhere but the SRAMs          the hub, not the partitions or
-                                                     the SRAMs
-Metal1 to Metal5   everywhere but the SRAMs          the hub, not the partitions or
+Activ to Metal5    everywhere but the SRAMs          the hub, not the partitions or
                                                      the SRAMs
 TopMetal1          everywhere but the SRAMs          the hub, not the partitions
-TopMetal2          not filled                        the whole L between its own
-                                                     straps, over the partitions too
+TopMetal2          everywhere but the SRAMs and      the hub, not the partitions
+                   the lanes of the top's straps
 =================  ================================  ================================
 
-The top's TopMetal2 straps cross the partitions. Partition fill on that
-layer would need lanes kept free at the top's strap places, which would
-make the partition's GDS depend on the top's grid, so the partition leaves
-TopMetal2 to the top, and the top fills it everywhere, keeping the kit's
-spacing to its own straps. The partition's own TopMetal2 density is then
-0%, which its own density rule (TM2.c) flags; in the chip the top's fill
-covers it. The top's TopMetal1 and Metal3 shapes over the partitions all
-lie on the partitions' pins, so the partitions' fill needs nothing from the
-top.
+A keep-out is grown by the layer's fill distance, so a memory's or a
+partition's own shapes at its edge keep their spacing from the fill
+outside. The fill lies in cells named after the level
+(``tpg_partition_FILL_Metal2_gaps``), placed in the level's top cell, so
+that a parent's or the chip's fill never replaces them. The script fails
+if a fill shape lies outside its layer's fill region, and it draws the
+outline once more on the prBoundary layer, which the kit's density rules
+take as the chip's area.
 
-The kit's script places 1 um squares at a pitch of 2.5 um (Metal1, Metal2)
-or 3 um (Metal3 to Metal5), and larger ones only where a free area of 3.5
-to 4 um fits its grid. Between a routed block's wires that leaves Metal1 to
-Metal5 under the kit's global minimum of 35%. The record
-(``runs/fill_trial.rst``) gives the figures and the three ways that were
-tried to raise them, none of which reached 35% on Metal2 and Metal3 with
-the kit's script. These density rules stay open at both levels
-(``signoff/pending``).
+The partition must pass the density rules on its own, so it fills
+TopMetal2 itself. The top's TopMetal2 straps cross the partitions: they
+are 4.0 um wide at a pitch of 75.6 um per net, with VDD and VSS
+alternating, so one strap runs every 37.8 um, the first centred 20.0 um
+above the core's bottom edge. The partitions stand at the core's bottom
+edge plus multiples of 529.2 um, which is 14 times 37.8 um, so every copy
+sees a strap centred 20.0 + k x 37.8 um above its own bottom edge. The
+partition leaves a lane of 12 um there: the strap's 4 um, and on each
+side the 3 um of TM2Fil.c and 1 um of margin. ``make check-strap-lanes``
+holds every TopMetal2 shape of the top over each partition inside that
+partition's lanes. A strap may so move by up to 4 um, and the check fails
+on one moved by 6 um.
 
-A later metal-only change keeps the active and GatPoly fill, which are base
+In the top's hub, release 1.4's layout has filler cells in every empty row,
+and their NWell leaves no room for Activ fill. ``flow/lib/trim_fillers.py``
+takes the fillers out of the routed DEF and netlist wherever they lie more
+than 10 um from every other cell, in areas at least 20 um across. That
+takes out 62,659 of the top's 92,505 fillers (0.90 mm2, nearly all in the
+north-east of the hub), and the trimmed DEF differs from the routed one in
+those components alone. The rows stay, so a later change can still place
+cells there.
+
+The 800 um window rules (AFil.g2 and M1Fil.h to M5Fil.h) count the part of
+a window that lies in the top's notch as empty, although the outline takes
+the notch out of the global figures. A window that lies mostly in the
+notch cannot hold 25% however the block is filled. The fill is made so
+that every window holds its limit inside the outline, and
+``make check-notch-windows`` reads each window that the rules flag from
+the sign-off markers, and passes it only if it overlaps the notch and holds
+its limit inside the outline.
+
+The sign-off extraction does not read fill (``runs/fill_1_4_1.rst``), so
+the timing figures leave its coupling out. The record estimates it with
+the fill drawn as grounded metal.
+
+A later metal-only change keeps the Activ and GatPoly fill, which are base
 layers, and makes the metal fill again over the changed region only: the
 fill of the changed layers is taken out within the region's bounding box
-plus the kit's fill distance, the change is routed, and the kit's script
-fills that box again with the rest of the layout as its keep-out, with
-nofill markers on every metal layer the change leaves alone, so that those
-masks stay as released. ``flow/lib/fill.py`` has no option for such a
-region yet.
-
-The timing figures come from the routed database, which holds no fill, so
-they leave its coupling out. The kit's script keeps its floating fill
-0.42 um from Metal1 to Metal5 wires and 3 um from TopMetal wires. An
-estimate on the filled trial layouts of release 1.3.1 puts the added load
-on each level's five worst setup paths at 0 to 4.2 fF (at most 1.2%) and
-the added delay under 10 ps, against more than 1 ns of slack. It is an
-estimate: the fill is taken as grounded, and the clock trees were not
-estimated (``runs/fill_trial.rst``).
+plus the layer's fill distance, the change is routed, and the region is
+filled again with the rest of the layout as its keep-out. The layers that
+the change leaves alone keep their fill as released. ``flow/lib/fill.py``
+has no option for such a region yet.
 
 Scan and clock gating
 ---------------------

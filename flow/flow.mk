@@ -466,9 +466,16 @@ $(PNR_DIR)/%/scan_chains.txt: $(PNR_DIR)/%/final.odb flow/lib/scan_chains.tcl
 	DATABASE=$< OUT=$@ $(PNR) flow/lib/scan_chains.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
 	grep '^scan chains' $(@:.txt=.log)
 
+# The layout that sign-off reads: the top's without the fillers of its
+# empty hub (fill.mk)
+final_def_$(PARTITION) := $(PNR_PART)/final.def
+final_def_$(TOP) := $(PNR_TOP)/final_trimmed.def
+final_netlist_$(PARTITION) := $(PNR_PART)/final.v
+final_netlist_$(TOP) := $(PNR_TOP)/final_trimmed.v
+
 # A level's report counts only if it judged this layout's DEF and GDS
 HANDOFF_SIGNOFF := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)/signoff/$(level)/report.json \
-    --source $(level)=$(PNR_DIR)/$(level)/final.def --source $(level)=$(PNR_DIR)/$(level)/final_filled.gds)
+    --source $(level)=$(final_def_$(level)) --source $(level)=$(PNR_DIR)/$(level)/final_filled.gds)
 
 HANDOFF_INPUTS := $(call handoff_sdc,$(PARTITION)) $(call handoff_sdc,$(TOP)) \
     $(PNR_PART)/scan_chains.txt $(PNR_TOP)/scan_chains.txt $(APPROVED_CELLS)
@@ -478,7 +485,6 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP) $(HANDOFF)/approved
 	for level in $(PARTITION) $(TOP); do \
 	    cp $(PNR_DIR)/$$level/final_filled.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $(PNR_DIR)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	    cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	    for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
@@ -487,6 +493,8 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	    cp $(PNR_DIR)/$$level/sdc/*.sdc $(HANDOFF)/$$level/; \
 	    cp $(PNR_DIR)/$$level/scan_chains.txt $(HANDOFF)/$$level/$$level.scan_chains.txt; \
 	done
+	cp $(final_netlist_$(PARTITION)) $(HANDOFF)/$(PARTITION)/$(PARTITION).v
+	cp $(final_netlist_$(TOP)) $(HANDOFF)/$(TOP)/$(TOP).v
 	cp scripts/approved_cells.py $(APPROVED_CELLS) $(HANDOFF)/approved/
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(PNR_TOP)/final.def --macro $(TOP)

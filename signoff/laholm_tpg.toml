@@ -5,7 +5,7 @@ design = "design.json"
 # Layout paths follow the build; they exist once the flow has run
 [files]
 synth = "build/synth/laholm_tpg/synth.v"
-def = "build/pnr/laholm_tpg/final.def"
+def = "build/pnr/laholm_tpg/final_trimmed.def"
 gds = "build/pnr/laholm_tpg/final_filled.gds"
 
 # The kit's density rules, on the GDS with its fill. The kit's extra rules

@@ -1,0 +1,2 @@
+s/^COMPONENTS 7 ;$/COMPONENTS 8 ;/
+/^    - FILLER_1_20 /p

@@ -1,0 +1,1 @@
+/^    - u_part2 tpg_partition /s/ N ;$/ FS ;/
