@@ -74,3 +74,21 @@ test-fill:
 	    > $(FILL_TEST)/refill.log
 	cat $(FILL_TEST)/refill.log
 	grep -q 'already holds fill' $(FILL_TEST)/refill.log
+
+# Timing with the metal fill drawn on the ground net, so that the
+# extraction sees it: an estimate beside sign-off's figures, which leave
+# the fill out. Grounded fill overstates the coupling of floating fill.
+COUPLING_DIR := $(BUILD)/fill_coupling
+.PHONY: fill-coupling
+fill-coupling: fill
+	mkdir -p $(COUPLING_DIR)
+	status=0; for level in $(PARTITION) $(TOP); do \
+	    def=$$(test $$level = $(TOP) && echo $(TOP_SIGNOFF_DEF) || echo $(PNR_PART)/final.def); \
+	    $(PYTHON) scripts/fill_coupling_def.py --def $$def --gds $(PNR_DIR)/$$level/final_filled.gds --top $$level \
+	        --out $(COUPLING_DIR)/$$level.def || exit 1; \
+	    sed "s|^def = .*|def = \"$(COUPLING_DIR)/$$level.def\"|" signoff/$$level.toml > $(COUPLING_DIR)/$$level.toml; \
+	    signoff run $(COUPLING_DIR)/$$level.toml --only parasitics,slack,clocks --out $(COUPLING_DIR)/$$level || status=1; \
+	    $(PYTHON) scripts/fill_coupling_report.py $(SIGNOFF_OUT)/$$level $(COUPLING_DIR)/$$level \
+	        > $(COUPLING_DIR)/$$level.txt || status=1; \
+	    cat $(COUPLING_DIR)/$$level.txt; \
+	done; exit $$status
