@@ -52,8 +52,9 @@ extra_rules = mkdir -p $(EXTRA_RULES_DIR); \
     signoff run $(EXTRA_RULES_DIR)/$(1).toml --only drc --out $(EXTRA_RULES_DIR)/$(1)
 
 # The fill script on a small case: it fills, its own check passes on the
-# result, and fails on a copy with one Metal2 fill square over a wire and
-# on a layout that already holds fill
+# result, and fails on a copy with one Metal2 fill square over a wire, on
+# one with a Metal1 square off the grid, and on a layout that already
+# holds fill
 FILL_TEST := $(BUILD)/checks/tests_fill
 .PHONY: test-fill
 test-fill:
@@ -70,6 +71,11 @@ test-fill:
 	    --keep-out RM_case --lanes TopMetal2:10.0:37.8:12.0 --verify $(FILL_TEST)/stray.gds > $(FILL_TEST)/stray.log
 	cat $(FILL_TEST)/stray.log
 	grep -q '^fill: Metal2 has 1 shapes outside its fill region' $(FILL_TEST)/stray.log
+	$(PYTHON) tests/cases/fill/make_case.py --off-grid $(FILL_TEST)/filled.gds --out $(FILL_TEST)/off_grid.gds
+	! $(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/case.gds --top fill_case --out $(FILL_TEST)/unused.gds \
+	    --keep-out RM_case --lanes TopMetal2:10.0:37.8:12.0 --verify $(FILL_TEST)/off_grid.gds > $(FILL_TEST)/off_grid.log
+	cat $(FILL_TEST)/off_grid.log
+	grep -q '^fill: Metal1 has [0-9]* vertices off the 5 nm grid' $(FILL_TEST)/off_grid.log
 	! $(PYTHON) flow/lib/fill.py --gds $(FILL_TEST)/filled.gds --top fill_case --out $(FILL_TEST)/unused.gds \
 	    > $(FILL_TEST)/refill.log
 	cat $(FILL_TEST)/refill.log

@@ -35,6 +35,7 @@ ACTIV_PWELL_BLOCK_SPACE = 1.5
 POLY_SPACE = 0.8
 POLY_DEVICE_SPACE = 1.1
 POLY_END_CAP = 0.18
+GRID = 0.005
 
 # The first pass tiles open areas at about 50% for the metals. Smaller
 # tiles follow in what is left, each on the grid that suits its own free
@@ -129,8 +130,21 @@ def fill_passes(layout, top, name, region, tiles, space, open_step, layer_index,
         open_tiles = number == 0 and open_step is not None
         x_step = um(layout, open_step) if open_tiles else box.width() + gap
         y_step = um(layout, open_step) if open_tiles else box.height() + gap
-        top.fill_region(region, cell.cell_index(), box, db.Vector(x_step, 0), db.Vector(0, y_step), None,
-                        None, db.Vector(0, 0), None)
+        grid = um(layout, GRID)
+        top.fill_region(region.sized(-grid), cell.cell_index(), box, db.Vector(x_step, 0), db.Vector(0, y_step),
+                        None, None, db.Vector(0, 0), None)
+
+        # Each free polygon's grid starts where it fits best, which is
+        # seldom on the manufacturing grid: every tile array is moved down
+        # and left onto it, inside the region's 5 nm of margin.
+        for instance in list(top.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                array = instance.cell_inst
+                shift = array.trans.disp
+                snapped = db.Vector(shift.x - shift.x % grid, shift.y - shift.y % grid)
+                if snapped != shift:
+                    array.trans = db.Trans(snapped)
+                    instance.cell_inst = array
 
         # Two free polygons that touch at a corner get grids of their own,
         # so a tile of one can come too close to a tile of the other. Both
@@ -175,7 +189,13 @@ def fill_gaps(layout, top, name, region, gap, space, layer_index, neighbours):
     def faults(shapes):
         pairs = list(shapes.space_check(distance).each()) + list(shapes.width_check(um(layout, min_width)).each()) \
             + list(shapes.separation_check(neighbours, distance).each())
-        return db.Region([pair.bbox() for pair in pairs])
+        grid = um(layout, GRID)
+        boxes = db.Region()
+        for pair in pairs:
+            box = pair.bbox()
+            boxes.insert(db.Box(box.left - box.left % grid, box.bottom - box.bottom % grid,
+                                box.right + (-box.right) % grid, box.top + (-box.top) % grid))
+        return boxes
 
     for _ in range(4):
         bad = faults(pieces)
@@ -193,6 +213,7 @@ def fill_gaps(layout, top, name, region, gap, space, layer_index, neighbours):
 
 def check_inside(fill, allowed, dbu):
     errors = 0
+    grid = int(round(GRID / dbu))
     for name, shapes in fill.items():
         stray = shapes - allowed[name]
         if not stray.is_empty():
@@ -200,8 +221,12 @@ def check_inside(fill, allowed, dbu):
             print(f"fill: {name} has {stray.count()} shapes outside its fill region, within "
                   f"({box.left * dbu:.3f} {box.bottom * dbu:.3f}) ({box.right * dbu:.3f} {box.top * dbu:.3f})")
             errors += stray.count()
+        off_grid = shapes.grid_check(grid, grid)
+        if off_grid.count():
+            print(f"fill: {name} has {off_grid.count()} vertices off the {GRID * 1000:g} nm grid")
+            errors += off_grid.count()
     if errors:
-        raise FillError(f"{errors} fill shapes lie outside the fill region")
+        raise FillError(f"{errors} fill shapes or vertices lie outside the fill region or off the grid")
 
 
 def main():

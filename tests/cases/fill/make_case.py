@@ -8,6 +8,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True)
 parser.add_argument("--stray", help="copy of this filled GDS with one Metal2 fill square over a wire")
+parser.add_argument("--off-grid", help="copy of this filled GDS with one Metal1 fill square off the 5 nm grid")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -23,6 +24,15 @@ if args.stray:
     top = layout.cell("fill_case")
     stray = layout.create_cell("fill_case_FILL_stray")
     box(stray, 10, 22, 20.0, 20.0, 22.0, 22.0)
+    top.insert(db.CellInstArray(stray.cell_index(), db.Trans()))
+    layout.write(args.out)
+    raise SystemExit
+
+if args.off_grid:
+    layout.read(args.off_grid)
+    top = layout.cell("fill_case")
+    stray = layout.create_cell("fill_case_FILL_off_grid")
+    box(stray, 8, 22, 100.002, 10.0, 102.002, 12.0)
     top.insert(db.CellInstArray(stray.cell_index(), db.Trans()))
     layout.write(args.out)
     raise SystemExit
