@@ -23,7 +23,7 @@ OWN_STAGE ?= final
 own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
     check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs \
     check-clock-cells check-lef-pins check-lane-power-proof check-reset-mutant-proofs check-spares check-scan-en-window \
-    check-mask-select-proof check-strap-lanes check-notch-windows test-own-checks
+    check-mask-select-proof check-strap-lanes check-notch-windows check-routed-defs test-own-checks
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE

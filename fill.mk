@@ -13,11 +13,22 @@ fill-top: $(PNR_TOP)/final_filled.gds
 fill_gds = $(PYTHON) flow/lib/fill.py --gds $(1) --top $(2) --out $(3) --inset $(FILL_INSET) $(4) \
     > $(3:.gds=.log) 2>&1 || { cat $(3:.gds=.log); exit 1; }; grep '^fill:' $(3:.gds=.log)
 
-$(PNR_PART)/final_filled.gds: $(PNR_PART)/final.gds flow/lib/fill.py
-	$(call fill_gds,$<,$(PARTITION),$@,$(foreach macro,$(PARTITION_MACROS),--keep-out $(macro)) --lanes $(STRAP_LANES))
+# Each fill is made again when its inputs' content changes
+$(PNR_PART)/fill.sha256: $(PNR_PART)/final.gds FORCE
+	$(call stamp,$@,$< flow/lib/fill.py) --text "lanes $(STRAP_LANES) inset $(FILL_INSET)"
+
+$(PNR_PART)/final_filled.gds: $(PNR_PART)/fill.sha256
+	$(call fill_gds,$(PNR_PART)/final.gds,$(PARTITION),$@,$(foreach macro,$(PARTITION_MACROS),--keep-out $(macro)) --lanes $(STRAP_LANES))
 
 # The top's DEF and GDS without the fillers of its empty hub
 TOP_SIGNOFF_DEF := $(PNR_TOP)/final_trimmed.def
+
+# Release 1.4.1 refills release 1.4's routed layouts, which make rebuilds to
+# the hashes recorded from release 1.4's build (BUILD must be build/ then,
+# since the record names its paths).
+.PHONY: check-routed-defs
+check-routed-defs: $(PNR_PART)/final.odb $(PNR_TOP)/final.odb
+	sha256sum -c runs/release_1_4_defs.sha256
 
 $(TOP_SIGNOFF_DEF): $(PNR_TOP)/final.odb flow/lib/trim_fillers.py
 	$(PYTHON) flow/lib/trim_fillers.py --def $(PNR_TOP)/final.def --out $@ \
@@ -25,12 +36,17 @@ $(TOP_SIGNOFF_DEF): $(PNR_TOP)/final.odb flow/lib/trim_fillers.py
 	    $(foreach lef,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,--lef $(lef)) \
 	    > $(@:.def=.log) 2>&1 || { cat $(@:.def=.log); exit 1; }
 	cat $(@:.def=.log)
+	$(PYTHON) scripts/compare_def.py $(PNR_TOP)/final.def $@ > $(@:.def=_compare.log) || { cat $(@:.def=_compare.log); exit 1; }
+	cat $(@:.def=_compare.log)
 
 $(PNR_TOP)/final_trimmed.gds: $(TOP_SIGNOFF_DEF) $(PNR_PART)/final.gds flow/lib/stream_gds.py
 	$(call stream_gds,$(TOP),$<,$@,$(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef,$(call macro_gds,$(TOP_MACROS) $(PARTITION_MACROS)) $(PNR_PART)/final.gds)
 
-$(PNR_TOP)/final_filled.gds: $(PNR_TOP)/final_trimmed.gds $(PNR_PART)/final_filled.gds flow/lib/fill.py
-	$(call fill_gds,$<,$(TOP),$@,$(foreach macro,$(TOP_MACROS),--keep-out $(macro)) \
+$(PNR_TOP)/fill.sha256: $(PNR_TOP)/final_trimmed.gds $(PNR_PART)/final_filled.gds FORCE
+	$(call stamp,$@,$(PNR_TOP)/final_trimmed.gds $(PNR_PART)/final_filled.gds flow/lib/fill.py) --text "inset $(FILL_INSET)"
+
+$(PNR_TOP)/final_filled.gds: $(PNR_TOP)/fill.sha256
+	$(call fill_gds,$(PNR_TOP)/final_trimmed.gds,$(TOP),$@,$(foreach macro,$(TOP_MACROS),--keep-out $(macro)) \
 	    --block $(PARTITION)=$(PNR_PART)/final_filled.gds)
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, run
@@ -98,3 +114,19 @@ fill-coupling: fill
 	        > $(COUPLING_DIR)/$$level.txt || status=1; \
 	    cat $(COUPLING_DIR)/$$level.txt; \
 	done; exit $$status
+
+# Close views of the fill between wires: Metal2 and Metal3 of the partition
+# in its logic, and Activ, GatPoly and Metal1 of the top's hub where the
+# fillers were taken out
+FILL_IMAGES := doc/images/$(PARTITION)_fill.png doc/images/$(TOP)_fill.png
+.PHONY: fill-images
+fill-images: $(FILL_IMAGES)
+fill_image = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/fill_image.py -rd gds=$(1) -rd top=$(2) -rd box=$(3) \
+    -rd layers=$(4) -rd image=$(5) -rd width=900 > $(5:.png=.log) 2>&1 || { cat $(5:.png=.log); exit 1; }; \
+    rm -f $(5:.png=.log)
+
+doc/images/$(PARTITION)_fill.png: $(PNR_PART)/final_filled.gds flow/lib/fill_image.py
+	$(call fill_image,$<,$(PARTITION),600$(comma)200$(comma)640$(comma)225,10$(comma)30,$@)
+
+doc/images/$(TOP)_fill.png: $(PNR_TOP)/final_filled.gds flow/lib/fill_image.py
+	$(call fill_image,$<,$(TOP),2200$(comma)1100$(comma)2240$(comma)1125,1$(comma)5$(comma)8,$@)

@@ -36,9 +36,11 @@ This folder is release 1.4's, a new revision of the base layers on release
 1.3's outline, pins and abstracts. Its changes for the chip:
 
 - ``LEVEL.gds`` carries the level's fill on Activ, GatPoly, Metal1 to
-  Metal5, TopMetal1 and TopMetal2, made by the kit's fill script in the
+  Metal5, TopMetal1 and TopMetal2, made by the project's fill script in the
   level's top cell. The top's GDS holds the partitions with their own fill.
   The chip's fill stays out of the block's outline.
+- The top's netlist and GDS leave out the filler cells of the hub's empty
+  area, as the DEF that sign-off read does.
 - The shift constraints (``LEVEL.shift.CORNER.sdc``) time ``scan_en``
   instead of holding it at 1: against both clocks' mean arrival with the
   specification's 0 to 10 ns, and at the top also against a change at the

@@ -25,10 +25,12 @@ else:
   ``doc/interface.rst``, Channel mask) is part of the RTL, with the same
   effect cycles, reset and read-back. Release 1.3.1's metal change is gone,
   and the partition's spares are those of release 1.3's plan again.
-- Both levels carry fill (see Fill and density). The kit's density rules
-  run on each level's GDS: Activ and GatPoly pass at the partition, and
-  GatPoly, TopMetal1 and TopMetal2 at the top, but Metal1 to Metal5 do not
-  reach the kit's minimum, which stays open.
+- Both levels carry fill (see Fill and density). Release 1.4.1 replaces
+  the kit's fill script by the project's own, and the kit's density rules
+  pass at both levels. The partition now fills TopMetal2 itself, with lanes
+  for the top's straps. The top's DEF and netlist lose the fillers of the
+  empty hub. Release 1.4.1 keeps release 1.4's netlists, placement and
+  wiring otherwise, and both LEFs are unchanged.
 - The workload's power is given at the slow, typical and fast corners (see
   Power). The power goals stay on the typical corner.
 - Both levels were laid out afresh from synthesis, so the GDS, netlists,
@@ -372,24 +374,55 @@ Fill and density
 ----------------
 
 The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5,
-TopMetal1 and TopMetal2, made by the kit's fill script in each level's top
-cell (``doc/plan.rst``, Fill and density). The chip need not fill the
-block's L: its fill must stay out of the block's outline on every layer,
-as it stays out of the ten SRAMs inside. The block's fill reaches to 3 um
+TopMetal1 and TopMetal2, made by the project's fill script to the kit's
+fill rules in each level's top cell (``doc/plan.rst``, Fill and density).
+Each partition fills every layer itself, with lanes on TopMetal2 where the
+top's straps cross it, and the top fills its hub. The chip need not fill
+the block's L: its fill must stay out of the block's outline on every
+layer, as it stays out of the ten SRAMs inside. The block's fill keeps 3 um
 inside its outline, which leaves that band for the chip's wiring to the
-pins. The fill cells are named after the level, so a chip-level run of the
-same script never replaces them. The notch belongs to the neighbour and is
-not filled by the block.
+pins. The fill cells are named after the level, so a chip-level fill run
+never replaces them. The notch belongs to the neighbour and is not filled
+by the block.
 
-The kit's density rules run in each level's sign-off. Activ, GatPoly,
-TopMetal1 and TopMetal2 reach their minimums at the top, but Metal1 to
-Metal5 stay below the kit's global minimum of 35% with the kit's fill
-pattern, and some 800 um windows of the top are under 25% on those layers
-(``runs/release_1_4.rst``). These rules stay open, so the chip's density
-run will flag the block's area on Metal1 to Metal5 until a denser fill is
-made. The block's timing figures leave the fill's coupling out;
-``runs/fill_trial.rst`` gives its estimate, under 10 ps on the worst
-paths.
+The kit's density rules pass on each level's own GDS, the global ones on
+the level's outline (``runs/fill_1_4_1.rst`` gives every layer's figure).
+The top's hub holds no filler cells where no cell needs them, since their
+NWell leaves no room for Activ fill. Rows stay there for later changes.
+
+The partition's LEF is release 1.4's and shows no TopMetal2, although its
+GDS now holds TopMetal2 fill outside the lanes of the top's straps. The
+top's only TopMetal2 over a partition is those straps, which ``make
+check-strap-lanes`` holds inside the lanes, so the LEF serves the top as
+before. The top's LEF is unchanged too.
+
+The 800 um window rules count a window's part in the notch as empty. The
+windows that the block's run flags all lie over the notch and hold their
+limits inside the block's outline. In the chip the neighbour's area
+completes them, and each needs the density that the table below gives in
+its part of the notch.
+
+=================================  ==========  ======  =================
+Window (um, lower left to upper    Share in    Activ   Metal1 to Metal5
+right)                             the notch
+=================================  ==========  ======  =================
+(1200, 1309) to (2000, 2109)       41%         6.1%    2.0% (Metal2)
+(1600, 1200) to (2400, 2000)       75%         18.3%   10.7 to 16.6%
+(1600, 1309) to (2400, 2109)       87%         22.2%   19.2 to 21.9%
+(1942, 1200) to (2742, 2000)       79%         19.3%   13.4 to 17.5%
+(1942, 1309) to (2742, 2109)       93%         23.3%   21.7 to 22.9%
+=================================  ==========  ======  =================
+
+A layer left out of a row is not flagged in that window. Each figure is
+the density that the notch's part must hold for the whole window to reach
+the kit's 25%, so a neighbour that meets the 25% window minimum over its
+own area completes every one of them (``make check-notch-windows`` and
+``runs/fill_1_4_1.rst``).
+
+The block's timing figures leave the fill's coupling out, because the
+sign-off extraction does not read fill. An estimate with the fill drawn as
+grounded metal, which overstates the coupling of floating fill, takes
+COUPLING_SENTENCE
 
 What the block expects of the chip
 ----------------------------------

@@ -796,7 +796,8 @@ outside. The fill lies in cells named after the level
 that a parent's or the chip's fill never replaces them. The script fails
 if a fill shape lies outside its layer's fill region, and it draws the
 outline once more on the prBoundary layer, which the kit's density rules
-take as the chip's area.
+take as the chip's area. It runs on one thread and writes the same GDS on
+every run.
 
 The partition must pass the density rules on its own, so it fills
 TopMetal2 itself. The top's TopMetal2 straps cross the partitions: they

@@ -349,8 +349,8 @@ doc/images/$(PARTITION)_routed.png: $(PNR_PART)/final.odb
 	    LEFS="$(KIT_LEFS) $(call macro_lef,$(PARTITION_MACROS))" \
 	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_PART)/routed_image.log 2>&1
 
-doc/images/$(TOP)_routed.png: $(PNR_TOP)/final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/final.def IMAGE=$@ IMAGE_WIDTH=900 \
+doc/images/$(TOP)_routed.png: $(PNR_TOP)/final_trimmed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=900 \
 	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit flow/lib/routed_image.tcl > $(PNR_TOP)/routed_image.log 2>&1
 
