@@ -119,6 +119,7 @@ include fill.mk
 include saturation.mk
 include gds_layers.mk
 include notch_windows.mk
+include window_density.mk
 include strap_lanes.mk
 include compare_def.mk
 include ci.mk

@@ -67,10 +67,11 @@ step place_partition make place-partition spares-partition
 step floorplan_partition make check-floorplan-partition test-check-floorplan test-outline-fit check-spares-placed-partition
 step equiv_partition make equiv-partition-placed
 
-# the fill script on a small case, the top's straps over the partitions inside the
-# partition's TopMetal2 lanes (release 1.4's top grid), the DEF comparison
-# and the notch window check, each failing on its bad inputs
-step fill_checks make test-fill test-strap-lanes test-compare-def test-notch-windows
+# the fill script on a small case, the top's straps over the partitions
+# inside the partition's TopMetal2 lanes (release 1.4's top grid), the DEF
+# comparison, the notch window check and the density measurement, each
+# failing on its bad inputs
+step fill_checks make test-fill test-strap-lanes test-compare-def test-notch-windows test-window-density
 
 # constraints of every level before routing
 step early_partition make signoff-early-partition
