@@ -9,8 +9,11 @@ are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
 Every figure below comes from the release build of release 1.4, whose
-commit, runs and verdicts are given in ``runs/release_1_4.rst``. Earlier
-releases' changes are described in their own records (README, Releases).
+commit, runs and verdicts are given in ``runs/release_1_4.rst``, or, for
+the fill and density, from that of release 1.4.1 (``runs/release_1_4_1.rst``).
+Release 1.4.1 changes only the fill and the top's fillers, so its other
+figures equal release 1.4's. Earlier releases' changes are described in
+their own records (README, Releases).
 
 Release 1.4 is a new revision of the base layers on release 1.3's outline,
 pins and abstracts. For the chip it changes the following, and nothing
@@ -422,7 +425,12 @@ own area completes every one of them (``make check-notch-windows`` and
 The block's timing figures leave the fill's coupling out, because the
 sign-off extraction does not read fill. An estimate with the fill drawn as
 grounded metal, which overstates the coupling of floating fill, takes
-COUPLING_SENTENCE
+the worst setup slack at the slow corner from +1.065 to +0.646 ns in the
+partition and from +0.958 to +0.781 ns at the top, and hold slack grows at
+every corner (worst +0.099 and +0.086 ns at the fast corner). The clock
+trees' latency rises by 0.12 ns in the partition and 0.19 ns at the top,
+and their skew falls. The figures above include no fill, and with it at
+least 0.64 ns of setup margin is left (``runs/fill_1_4_1.rst``).
 
 What the block expects of the chip
 ----------------------------------

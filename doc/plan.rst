@@ -830,9 +830,16 @@ that every window holds its limit inside the outline, and
 the sign-off markers, and passes it only if it overlaps the notch and holds
 its limit inside the outline.
 
-The sign-off extraction does not read fill (``runs/fill_1_4_1.rst``), so
-the timing figures leave its coupling out. The record estimates it with
-the fill drawn as grounded metal.
+The sign-off extraction does not read fill, even held in the DEF, so the
+timing figures leave its coupling out (``runs/fill_1_4_1.rst``). ``make
+fill-coupling`` estimates it: the metal fill is drawn on the ground net of
+a copy of each level's DEF, and sign-off's extraction and timing run on
+that copy. Grounded fill overstates the coupling of floating fill. On
+release 1.4.1 the worst setup slack falls from +1.065 to +0.646 ns in the
+partition (the reset's path to a lane's datapath gate) and from +0.958 to
++0.781 ns at the top, hold slack grows, and the clock trees' skew falls as
+their latency rises. The margin left is so at least 0.64 ns of setup and
+the signed-off hold.
 
 A later metal-only change keeps the Activ and GatPoly fill, which are base
 layers, and makes the metal fill again over the changed region only: the

@@ -58,3 +58,8 @@ signoff_top_release_1_4,laholm_tpg,signoff,1e862d1,4,0.958,0.000,0.000,0.000,0,n
 signoff_top_release_1_4_rows,laholm_tpg,signoff,9cab77f,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"The release build's top layouts with the corrected pending rows of 9cab77f and the release build's signoff.csv: SIGNOFF OPEN (28 passed; open drc, lvs, levels on the density rules and what follows from them)."
 release_partition_1_4,tpg_partition,signoff,1e862d1,4,1.065,0.000,0.000,0.000,0,6,371562,runs/release_1_4.rst,"signoff run --release: SIGNOFF FAIL on the six density rules, which a release cannot leave open; 29 checks passed."
 release_top_1_4,laholm_tpg,signoff,1e862d1,4,0.958,0.000,0.000,0.000,0,not recorded,268464,runs/release_1_4.rst,"signoff run --release: SIGNOFF FAIL on the density rules and the LVS and levels items that follow from them, and the two pending rows corrected in 9cab77f; 28 checks passed."
+fill_partition_release_1_4_1,tpg_partition,fill,9ac5b60,4,1.065,0.000,0.000,0.000,0,0,371562,runs/fill_1_4_1.rst,"Release 1.4.1 build: release 1.4's routed DEF at its recorded hash, filled by the project's own script in 171 s; density 37.0% Activ and 39.5 to 49.8% on the metals, TopMetal2 34.0% with lanes for the top's straps."
+fill_top_release_1_4_1,laholm_tpg,fill,9ac5b60,4,0.958,0.000,0.000,0.000,0,0,268464,runs/fill_1_4_1.rst,"Release 1.4.1 build: 62,659 fillers of the empty hub taken out, filled in 371 s; density 38.3% Activ and 42.8 to 52.6% on the metals; 26 windows over the notch flagged, each at its limit inside the outline."
+signoff_partition_release_1_4_1,tpg_partition,signoff,9ac5b60,4,1.065,0.000,0.000,0.000,0,0,371562,runs/release_1_4_1.rst,"SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout, density rules on; 23.90 mW against 30.0; release run PASS (30 checks); the kit's extra rules found nothing."
+signoff_top_release_1_4_1,laholm_tpg,signoff,9ac5b60,4,0.958,0.000,0.000,0.000,0,26,268464,runs/release_1_4_1.rst,"SIGNOFF OPEN by make signoff --record, open on the 26 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 113.49 mW against 137.0; release run FAIL on those rules alone; extra rules: 4 M3.d markers at partition pins, clean in the merged GDS."
+fill_coupling_release_1_4_1,both,estimate,9ac5b60,4,0.646,0.000,0.000,0.000,0,not run,,runs/fill_1_4_1.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.065 to +0.646 ns (partition) and +0.958 to +0.781 ns (top) at the slow corner; hold grows; an estimate, not sign-off."
