@@ -750,12 +750,14 @@ KLayout to the fill rules of the kit's layout rules (SG13G2 Layout Rules,
 sections 5.6, 5.9, 5.18, 5.23 and 5.26), and each level's sign-off runs the
 kit's density rules on the filled GDS. For each layer the script takes the
 level's outline less 3 um, removes the keep-outs and every drawn shape
-grown by the rules' fill distance, and fills what is left in two passes.
-The first places square tiles where a whole tile fits, with the tile's
-origin chosen for each free polygon, and sets the density of open areas.
-The second fills the rest with shapes sized to the gap: the free region
-less its parts under the minimum fill width, cut by lines of the fill
-spacing into pieces no wider than the maximum. Routed areas so get fill
+grown by the rules' fill distance, and fills what is left in steps. Square
+tiles go first, wherever a whole tile fits, and set the density of open
+areas. Smaller oblong tiles follow in what is left, each free polygon with
+its tile grid placed where it fits best and then moved onto the 5 nm
+manufacturing grid. Last, the gaps get shapes sized to them: the free
+region less its parts under the minimum fill width, cut by lines of the
+fill spacing into pieces no wider than the maximum, with any spot that
+breaks the fill's width or spacing cut back. Routed areas so get fill
 between their wires, where the kit's fixed grid of small squares found
 little room (``runs/fill_trial.rst``).
 
