@@ -112,22 +112,9 @@ $(BUILD)/synth/tail/table.rst: $(BUILD)/synth/tail/inputs.sha256
 
 include tools/tools.mk
 -include flow/flow.mk
-include trial.mk
-include checks.mk
-include scan_en.mk
-include fill.mk
-include saturation.mk
-include gds_layers.mk
-include notch_windows.mk
-include window_density.mk
-include strap_lanes.mk
-include compare_def.mk
-include ci.mk
-include power.mk
-include proofs.mk
-include resetproofs.mk
-include eco_tests.mk
-include proofs_mask.mk
+# The build's parts, one makefile each, in mk/
+BUILD_PARTS := trial checks scan_en fill saturation gds_layers notch_windows window_density strap_lanes compare_def ci power proofs resetproofs eco_tests proofs_mask
+include $(foreach part,$(BUILD_PARTS),mk/$(part).mk)
 
 # Regression cases of the testbench, written from the model, and their own
 # check: the cases pass and the bad copy fails

@@ -467,7 +467,7 @@ $(PNR_DIR)/%/scan_chains.txt: $(PNR_DIR)/%/final.odb flow/lib/scan_chains.tcl
 	grep '^scan chains' $(@:.txt=.log)
 
 # The layout that sign-off reads: the top's without the fillers of its
-# empty hub (fill.mk)
+# empty hub (mk/fill.mk)
 final_def_$(PARTITION) := $(PNR_PART)/final.def
 final_def_$(TOP) := $(PNR_TOP)/final_trimmed.def
 final_netlist_$(PARTITION) := $(PNR_PART)/final.v
