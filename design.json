@@ -18,6 +18,7 @@
     "rtl/frame_sorter.v",
     "rtl/reg_map.v",
     "rtl/reset_sync.v",
+    "rtl/reset_stage.v",
     "rtl/readout_builder.v",
     "rtl/tpg_frame_path.v",
     "rtl/tpg_lane_correct.v",

@@ -8,6 +8,7 @@
     "rtl/tail_ram.v",
     "rtl/tpg_lane_tail.v",
     "rtl/tpg_lane.v",
+    "rtl/reset_stage.v",
     "rtl/tpg_partition.v"
   ],
   "inc": [],

@@ -19,13 +19,18 @@ module laholm_tpg (
 );
 
 // resets
+// Each domain's generator gives the synchronized run flag and the clear, and
+// every region registers run in a reset_stage of its own, placed among its
+// flops. The partitions hold theirs.
 wire both_n = rst_core_n | rst_dl_n;
 wire core_run;
-wire core_rst_n;
 wire core_fifo_rst_n;
 wire dl_run;
-wire dl_rst_n;
 wire dl_fifo_rst_n;
+wire input_rst_n;
+wire frame_rst_n;
+wire regs_rst_n;
+wire dl_rst_n;
 
 reset_sync u_reset_core (
     .clk        (clk_core),
@@ -33,7 +38,6 @@ reset_sync u_reset_core (
     .both_n     (both_n),
     .test_mode  (test_mode),
     .run        (core_run),
-    .rst_sync_n (core_rst_n),
     .fifo_rst_n (core_fifo_rst_n)
 );
 
@@ -43,8 +47,43 @@ reset_sync u_reset_dl (
     .both_n     (both_n),
     .test_mode  (test_mode),
     .run        (dl_run),
-    .rst_sync_n (dl_rst_n),
     .fifo_rst_n (dl_fifo_rst_n)
+);
+
+reset_stage u_reset_input (
+    .clk        (clk_core),
+    .run        (core_run),
+    .clear_n    (core_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_core_n),
+    .rst_n      (input_rst_n)
+);
+
+reset_stage u_reset_frame (
+    .clk        (clk_core),
+    .run        (core_run),
+    .clear_n    (core_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_core_n),
+    .rst_n      (frame_rst_n)
+);
+
+reset_stage u_reset_regs (
+    .clk        (clk_core),
+    .run        (core_run),
+    .clear_n    (core_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_core_n),
+    .rst_n      (regs_rst_n)
+);
+
+reset_stage u_reset_decoder (
+    .clk        (clk_dl),
+    .run        (dl_run),
+    .clear_n    (dl_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_dl_n),
+    .rst_n      (dl_rst_n)
 );
 
 // downlink and command FIFO
@@ -106,7 +145,7 @@ wire [3:0]  part_rvalid;
 
 reg_map u_regs (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (regs_rst_n),
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cmd_data[27]),
@@ -151,7 +190,8 @@ wire [79:0]  cand_energy;
 
 tpg_frame_path u_frame_path (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (frame_rst_n),
+    .rst_input_n    (input_rst_n),
     .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_mark       (smp_mark),
@@ -189,79 +229,87 @@ tpg_frame_path u_frame_path (
 
 // partitions
 tpg_partition u_part0 (
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .smp_data    (part_smp[25:0]),
-    .smp_phase   (part_phase),
-    .cand_found  (cand_found[1:0]),
-    .cand_energy (cand_energy[19:0]),
-    .cfg_addr    (part_addr[7:0]),
-    .cfg_wdata   (part_wdata[15:0]),
-    .cfg_write   (part_write[0]),
-    .cfg_read    (part_read[0]),
-    .cfg_rdata   (part_rdata[15:0]),
-    .cfg_rvalid  (part_rvalid[0]),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (scan_out[7:0])
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_core_sync_n (core_run),
+    .rst_core_clr_n  (core_fifo_rst_n),
+    .smp_data        (part_smp[25:0]),
+    .smp_phase       (part_phase),
+    .cand_found      (cand_found[1:0]),
+    .cand_energy     (cand_energy[19:0]),
+    .cfg_addr        (part_addr[7:0]),
+    .cfg_wdata       (part_wdata[15:0]),
+    .cfg_write       (part_write[0]),
+    .cfg_read        (part_read[0]),
+    .cfg_rdata       (part_rdata[15:0]),
+    .cfg_rvalid      (part_rvalid[0]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[7:0]),
+    .scan_out        (scan_out[7:0])
 );
 
 tpg_partition u_part1 (
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .smp_data    (part_smp[51:26]),
-    .smp_phase   (part_phase),
-    .cand_found  (cand_found[3:2]),
-    .cand_energy (cand_energy[39:20]),
-    .cfg_addr    (part_addr[15:8]),
-    .cfg_wdata   (part_wdata[31:16]),
-    .cfg_write   (part_write[1]),
-    .cfg_read    (part_read[1]),
-    .cfg_rdata   (part_rdata[31:16]),
-    .cfg_rvalid  (part_rvalid[1]),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in[15:8]),
-    .scan_out    (scan_out[15:8])
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_core_sync_n (core_run),
+    .rst_core_clr_n  (core_fifo_rst_n),
+    .smp_data        (part_smp[51:26]),
+    .smp_phase       (part_phase),
+    .cand_found      (cand_found[3:2]),
+    .cand_energy     (cand_energy[39:20]),
+    .cfg_addr        (part_addr[15:8]),
+    .cfg_wdata       (part_wdata[31:16]),
+    .cfg_write       (part_write[1]),
+    .cfg_read        (part_read[1]),
+    .cfg_rdata       (part_rdata[31:16]),
+    .cfg_rvalid      (part_rvalid[1]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[15:8]),
+    .scan_out        (scan_out[15:8])
 );
 
 tpg_partition u_part2 (
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .smp_data    (part_smp[77:52]),
-    .smp_phase   (part_phase),
-    .cand_found  (cand_found[5:4]),
-    .cand_energy (cand_energy[59:40]),
-    .cfg_addr    (part_addr[23:16]),
-    .cfg_wdata   (part_wdata[47:32]),
-    .cfg_write   (part_write[2]),
-    .cfg_read    (part_read[2]),
-    .cfg_rdata   (part_rdata[47:32]),
-    .cfg_rvalid  (part_rvalid[2]),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in[23:16]),
-    .scan_out    (scan_out[23:16])
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_core_sync_n (core_run),
+    .rst_core_clr_n  (core_fifo_rst_n),
+    .smp_data        (part_smp[77:52]),
+    .smp_phase       (part_phase),
+    .cand_found      (cand_found[5:4]),
+    .cand_energy     (cand_energy[59:40]),
+    .cfg_addr        (part_addr[23:16]),
+    .cfg_wdata       (part_wdata[47:32]),
+    .cfg_write       (part_write[2]),
+    .cfg_read        (part_read[2]),
+    .cfg_rdata       (part_rdata[47:32]),
+    .cfg_rvalid      (part_rvalid[2]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[23:16]),
+    .scan_out        (scan_out[23:16])
 );
 
 tpg_partition u_part3 (
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .smp_data    (part_smp[103:78]),
-    .smp_phase   (part_phase),
-    .cand_found  (cand_found[7:6]),
-    .cand_energy (cand_energy[79:60]),
-    .cfg_addr    (part_addr[31:24]),
-    .cfg_wdata   (part_wdata[63:48]),
-    .cfg_write   (part_write[3]),
-    .cfg_read    (part_read[3]),
-    .cfg_rdata   (part_rdata[63:48]),
-    .cfg_rvalid  (part_rvalid[3]),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in[31:24]),
-    .scan_out    (scan_out[31:24])
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_core_sync_n (core_run),
+    .rst_core_clr_n  (core_fifo_rst_n),
+    .smp_data        (part_smp[103:78]),
+    .smp_phase       (part_phase),
+    .cand_found      (cand_found[7:6]),
+    .cand_energy     (cand_energy[79:60]),
+    .cfg_addr        (part_addr[31:24]),
+    .cfg_wdata       (part_wdata[63:48]),
+    .cfg_write       (part_write[3]),
+    .cfg_read        (part_read[3]),
+    .cfg_rdata       (part_rdata[63:48]),
+    .cfg_rvalid      (part_rvalid[3]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[31:24]),
+    .scan_out        (scan_out[31:24])
 );
 
 // Output blanking. The core logic sees a lone core reset only after its

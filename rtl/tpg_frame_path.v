@@ -6,6 +6,7 @@
 module tpg_frame_path (
     input  wire         clk_core,
     input  wire         rst_n,
+    input  wire         rst_input_n,
     input  wire         scan_en,
     input  wire [103:0] smp_data,
     input  wire         smp_mark,
@@ -62,7 +63,7 @@ module tpg_frame_path (
 
     frame_input_stage u_input (
         .clk(clk_core),
-        .rst_n(rst_n),
+        .rst_n(rst_input_n),
         .smp_data(smp_data),
         .smp_mark(smp_mark),
         .counter_reset(apply_reset),

@@ -4,6 +4,8 @@ module tpg_partition #(
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
+    input  wire        rst_core_sync_n,
+    input  wire        rst_core_clr_n,
     input  wire [25:0] smp_data,
     input  wire [1:0]  smp_phase,
     output wire [1:0]  cand_found,
@@ -20,11 +22,24 @@ module tpg_partition #(
     output wire [7:0]  scan_out
 );
 
-    // The resets arrive synchronized from the top, and the chains are
-    // stitched after placement.
-    wire unused = test_mode | (|scan_in);
+    // The chains are stitched after placement.
+    wire unused = |scan_in;
 
     assign scan_out = 8'd0;
+
+    // The partition's own final stage of the core reset. The top's generator
+    // gives its input and clear, and the port itself reaches it only in test
+    // mode.
+    wire core_rst_n;
+
+    reset_stage u_reset (
+        .clk        (clk_core),
+        .run        (rst_core_sync_n),
+        .clear_n    (rst_core_clr_n),
+        .test_mode  (test_mode),
+        .rst_port_n (rst_core_n),
+        .rst_n      (core_rst_n)
+    );
 
     // input registers
     reg [25:0] smp_data_q;
@@ -34,8 +49,8 @@ module tpg_partition #(
     reg        cfg_write_q;
     reg        cfg_read_q;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             smp_data_q <= 26'd0;
             smp_phase_q <= 2'd0;
             cfg_addr_q <= 8'd0;
@@ -62,7 +77,7 @@ module tpg_partition #(
                 .TAIL_LEN(TAIL_LEN)
             ) u_lane (
                 .clk(clk_core),
-                .rst_n(rst_core_n),
+                .rst_n(core_rst_n),
                 .scan_en(scan_en),
                 .sample(smp_data_q[13*l+12:13*l]),
                 .phase(smp_phase_q),
@@ -78,8 +93,8 @@ module tpg_partition #(
     endgenerate
 
     // read-back register
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             cfg_rdata <= 16'd0;
             cfg_rvalid <= 1'b0;
         end else begin

@@ -118,7 +118,12 @@ reason = "gated clock with the update's own enable; the else arm needs scan_en h
 # test_mode hands the resets to the tester and is held low in functional runs
 [[coverage.exclude]]
 module = "reset_sync"
-text = ["assign rst_sync_n = test_mode ? rst_n : hold_n;", "assign fifo_rst_n = test_mode ? both_n : fifo_run;"]
+text = ["assign fifo_rst_n = test_mode ? both_n : fifo_run;"]
+reason = "test_mode is a tester input, low in every functional run"
+
+[[coverage.exclude]]
+module = "reset_stage"
+text = ["assign rst_n = test_mode ? rst_port_n : hold_n;"]
 reason = "test_mode is a tester input, low in every functional run"
 
 [[coverage.exclude]]

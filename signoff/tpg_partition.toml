@@ -67,10 +67,9 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The partition has no reset synchronizer: its resets come from the top's
-# synchronizers, already switched by test mode, so its test_mode port is
-# unread. The port stays, as the partition's port list names it.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's resets arrive from the top's synchronizers, which test_mode already bypasses; the port is kept from the partition's port list"
+# test_mode hands the partition's reset to the tester and is held low in
+# functional runs
+[[coverage.exclude]]
+module = "reset_stage"
+text = ["assign rst_n = test_mode ? rst_port_n : hold_n;"]
+reason = "test_mode is a tester input, low in every functional run"

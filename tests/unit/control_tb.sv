@@ -38,8 +38,16 @@ reset_sync u_reset_core (
     .both_n     (both_n),
     .test_mode  (test_mode),
     .run        (core_run),
-    .rst_sync_n (core_rst_n),
     .fifo_rst_n (core_fifo_rst_n)
+);
+
+reset_stage u_reset_core_stage (
+    .clk        (clk_core),
+    .run        (core_run),
+    .clear_n    (core_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_core_n),
+    .rst_n      (core_rst_n)
 );
 
 reset_sync u_reset_dl (
@@ -48,8 +56,16 @@ reset_sync u_reset_dl (
     .both_n     (both_n),
     .test_mode  (test_mode),
     .run        (dl_run),
-    .rst_sync_n (dl_rst_n),
     .fifo_rst_n (dl_fifo_rst_n)
+);
+
+reset_stage u_reset_dl_stage (
+    .clk        (clk_dl),
+    .run        (dl_run),
+    .clear_n    (dl_fifo_rst_n),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_dl_n),
+    .rst_n      (dl_rst_n)
 );
 
 wire        dl_cmd_valid;

@@ -19,7 +19,7 @@ kit="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module control_tb \
     --Mdir "$out/obj" -o control_tb \
     "$root/tests/unit/control_tb.sv" "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" \
-    "$root/rtl/reset_sync.v" "$root/rtl/sync2.v" "$root/rtl/dl_decoder.v" "$root/rtl/cmd_fifo.v" \
+    "$root/rtl/reset_sync.v" "$root/rtl/reset_stage.v" "$root/rtl/sync2.v" "$root/rtl/dl_decoder.v" "$root/rtl/cmd_fifo.v" \
     "$root/rtl/reg_map.v" "$root/rtl/event_counter.v" "$root/rtl/clock_gate.v" >"$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }
 

@@ -12,7 +12,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cd "$root"
 mkdir -p "$build"
 
-rtl="rtl/tpg_partition.v rtl/tpg_lane.v rtl/tpg_lane_regs.v rtl/tpg_lane_filter.v
+rtl="rtl/tpg_partition.v rtl/reset_stage.v rtl/tpg_lane.v rtl/tpg_lane_regs.v rtl/tpg_lane_filter.v
      rtl/tpg_lane_correct.v rtl/tpg_lane_tail.v rtl/tail_ram.v rtl/clock_gate.v"
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v

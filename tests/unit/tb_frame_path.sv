@@ -39,6 +39,7 @@ module tb_frame_path;
     tpg_frame_path dut (
         .clk_core(clk_core),
         .rst_n(rst_n),
+        .rst_input_n(rst_n),
         .scan_en(1'b0),
         .smp_data(smp_data),
         .smp_mark(smp_mark),

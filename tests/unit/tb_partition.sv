@@ -25,6 +25,8 @@ module tb_partition #(
     ) dut (
         .clk_core(clk_core),
         .rst_core_n(rst_core_n),
+        .rst_core_sync_n(1'b1),
+        .rst_core_clr_n(1'b1),
         .smp_data(smp_data),
         .smp_phase(smp_phase),
         .cand_found(cand_found),
@@ -36,7 +38,9 @@ module tb_partition #(
         .cfg_rdata(cfg_rdata),
         .cfg_rvalid(cfg_rvalid),
         .scan_en(1'b0),
-        .test_mode(1'b0),
+        // The vectors give the partition's reset itself, which test mode
+        // passes to the flops unchanged.
+        .test_mode(1'b1),
         .scan_in(scan_in),
         .scan_out(scan_out)
     );
