@@ -488,9 +488,9 @@ insertion delay costs about one buffer on each of the eight ``dl_data`` bits.
 
 The FIFO's Gray pointers and data, and the flags that cross between the
 domains, are bounded with a maximum delay of one ``clk_core`` period,
-ignoring clock latency, and have no hold check. The reset ports go only to
-the reset generators, and are bounded to half a core period from the pin,
-with no hold check.
+ignoring clock latency, and have no hold check. The reset ports go to the
+reset generators and, for ``test_mode`` alone, to the copies' bypasses, and
+are bounded to half a core period from the pin, with no hold check.
 
 Resets
 ------
@@ -555,6 +555,101 @@ cannot overflow during a core reset. In normal running the core takes an
 entry every cycle and the write side pushes at most one every three, so the
 FIFO holds at most two entries, and at most five more are pushed before the
 write side closes.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4.1 each generator's last flop drove its whole domain on one
+net, through the partitions' ``rst_core_n`` port as well. Repair strung
+about forty buffers on that net at the top, and both levels' worst setup
+paths were the core reset (recovery at ``u_frame_path.u_buffer`` from
+``u_reset_core.hold_n``, +0.958 ns, and ``rst_core_n`` into a lane's
+datapath gate, +1.065 ns). The reset is now a designed network.
+
+The generator keeps its two synchronizers and gives two signals: the run
+flag (``run``) and the clear (``fifo_rst_n``, low while both ports are low,
+and equal to ``both_n`` in ``test_mode``). The final stage is copied into
+every region as a ``reset_stage``. Each copy is a flop that takes ``run`` on
+the domain's clock edge and is cleared by ``fifo_rst_n``, followed by the
+``test_mode`` bypass to the domain's reset port. All copies see the same
+input and the same clear, so they assert and release at the same edge, and
+each region's reset equals the single reset of release 1.4.1 at every edge.
+
+==================  ======================  ======================================  ======
+Region              Copy                    Reset pins                              Domain
+==================  ======================  ======================================  ======
+Input stage         ``u_reset_input``       ``u_frame_path.u_input``, west strip    core
+Frame path          ``u_reset_frame``       rest of ``u_frame_path``, hub           core
+Register map        ``u_reset_regs``        ``u_regs``                              core
+Partition (each)    ``u_partN.u_reset``     every flop of the partition             core
+Decoder             ``u_reset_decoder``     ``u_decoder``                           dl
+==================  ======================  ======================================  ======
+
+The FIFO pointers, their synchronizers and the copies themselves keep their
+clear from ``fifo_rst_n``, and the output blanking keeps its own
+synchronizer on the port, as before.
+
+A partition gets ``run`` and the clear on two new ports,
+``rst_core_sync_n`` and ``rst_core_clr_n``. Its existing ``rst_core_n``
+port now carries the chip's core reset port itself, which only the bypass
+reads, so the partition reads ``test_mode``. Both new ports are timed like
+the other partition ports, with half a core period on each side of the
+boundary (4.158 ns). The partition's copy and its bypass are placed beside
+these ports, since the clear's recovery from the port budget leaves no
+room for a long wire inside: 8.317 - 0.25 (uncertainty) - 4.158 leaves
+3.91 ns for the wire, the recovery time and the clock's on-chip variation.
+The copy then drives a trunk to the root of the partition's tree at the
+centre of its loads. At the top each copy is placed at the centre of its
+region's loads, and the generator's ``run`` and clear reach the copies and
+the partition pins through trees of their own.
+
+How a release travels. A release reaches the port, passes the two
+synchronizer stages, and ``run`` rises at the second ``clk_core`` edge. At
+the next edge every copy rises, and the release then spreads through each
+region's tree within that cycle. Assertion of a core reset alone goes the
+same way, a cycle behind ``run`` (DR-12). An overlap of both resets clears
+the synchronizers, ``fifo_rst_n`` and every copy at once, so the assertion
+reaches every leaf within the trees' delay, without a clock.
+
+The trees are built by a scripted flow step after the clock tree, as the
+``scan_en`` tree is. For each region the step finds the copy's output net
+by query and groups its loads by recursive bisection: leaves of at most six
+loads within 80 um, which leaves two of the kit's eight for a spare flop,
+branches of at most eight, each buffer at its group's centre of gravity.
+The tree's cells and nets are kept from timing repair and sizing, and
+repair never buffers a reset net. The nets into the copies are built the
+same way from the generators.
+
+Budgets, at the slow corner in ``func`` unless given otherwise:
+
+=================================  ==============================================
+Item                               Budget
+=================================  ==============================================
+Release arrival at a reset pin     at most 4.3 ns after the copy's clock edge
+                                   (about 2 ns expected)
+Recovery slack at a reset pin      at least 3.5 ns, at each level and flat
+Slew at a reset pin                at most 0.6 ns, so that the kit's flops need
+                                   at most 0.4 ns of recovery time
+Removal at the fast corner         met in ``func`` and ``shift``
+Tree depth, copy to flop           at most 5 buffer levels
+Leaf fanout                        at most 6 loads within 80 um
+Branch fanout                      at most 8
+Partition reset ports              half a core period (4.158 ns) on each side,
+                                   as every partition port
+Reset ports to the generators      half a core period (half a shift period in
+                                   ``shift``), no hold check
+=================================  ==============================================
+
+The release budget is the period less the uncertainty, the recovery time
+and the target: 8.317 - 0.25 - 0.25 - 3.5 = 4.3 ns. A partition's tree has
+about 2,600 loads, so 432 leaves, 54, 7 and one root, four levels. Each
+level costs about 0.3 ns with its wire, and the copy's clock-to-output and
+bypass about 0.6 ns, so a release arrives about 2 ns after its edge. Removal
+holds because that same path, at least 0.5 ns at the fast corner, exceeds
+the flops' removal time (below 0.03 ns) and the skew between a copy and its
+leaves' clock (0.15 ns, the tree builder's bound). In ``shift`` the copies
+are bypassed and each reset pin is reached from the ports alone, which the
+constraints bound without a hold check, so no removal check remains there.
 
 Trigger-latency bounds
 ----------------------
@@ -931,15 +1026,15 @@ and a ``clk_dl`` part, which ATPG generates with one capture clock each
 (``doc/integration.rst``, Test).
 
 ``test_mode`` is a static control. It hands every flop reset to the reset
-ports, past the two-flop generators (``rst_sync_n``, ``fifo_rst_n``), and
+ports, past the generators and every region's ``reset_stage`` copy, and
 it enables the core outputs from ``rst_core_n`` rather than from the run
 flag. The generators' flops are in the scan chains, so without the bypass
 a pattern shifting through them would reset a domain while it shifts or
 captures. Switching ``test_mode`` during a pattern would move every reset
 source at once, so the tester never does. The top's constraints hold it by
-case analysis (0 in ``func``, 1 in ``shift``). The partition's own
-``test_mode`` port is unread, because its resets come from the top's
-generators. The resets are held inactive during the capture,
+case analysis (0 in ``func``, 1 in ``shift``), and the partition's
+constraints do the same, since its own copy's bypass reads its
+``test_mode`` port. The resets are held inactive during the capture,
 so the flops' asynchronous reset pins are timed only as bounded paths from
 the reset ports (half a shift period, with no hold check), as before.
 
