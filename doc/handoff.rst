@@ -63,7 +63,7 @@ out afresh from synthesis on the frozen outline, floorplan and pins. ``make hand
 size, origin, pins and outline against a reference written from release
 1.0's build (``tests/cases/checks/lef_pins``), and only its obstructions and
 the pins' antenna areas follow the new cells and wires. The folders of
-earlier releases are rebuilt from their commits (README, Releases).
+earlier releases are rebuilt from their commits (``doc/releases.rst``).
 
 The top's outline
 -----------------

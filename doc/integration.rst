@@ -13,7 +13,7 @@ commit, runs and verdicts are given in ``runs/release_1_4.rst``, or, for
 the fill and density, from that of release 1.4.1 (``runs/release_1_4_1.rst``).
 Release 1.4.1 changes only the fill and the top's fillers, so its other
 figures equal release 1.4's. Earlier releases' changes are described in
-their own records (README, Releases).
+their own records (``doc/releases.rst``).
 
 Release 1.4 is a new revision of the base layers on release 1.3's outline,
 pins and abstracts. For the chip it changes the following, and nothing

@@ -66,6 +66,21 @@ The kit's script took 170 s and 985 s for release 1.4 (``runs/fill_trial.rst``).
 The top's fill holds 460,504 um2 of Activ, mostly in the north-east of
 the hub, where the fillers were taken out; release 1.4's held 31,120.
 
+The two close views below, each 40 x 25 um, are drawn from release
+1.4.1's filled GDS by ``make fill-images`` (``flow/lib/fill_image.py``).
+Drawn shapes are solid and fill is hatched in the same colour. In the
+partition's logic, Metal2 (blue) and Metal3 (red) fill is sized to the
+gaps between the wires. In the top's emptied hub, Activ fill squares carry
+GatPoly bars and Metal1 fill lies between the rails.
+
+.. image:: ../doc/images/tpg_partition_fill.png
+   :width: 600
+   :alt: Metal2 (blue) and Metal3 (red) of the partition over 40 x 25 um, drawn wires solid and fill hatched between them
+
+.. image:: ../doc/images/laholm_tpg_fill.png
+   :width: 600
+   :alt: the top's emptied hub over 40 x 25 um, Activ fill squares with GatPoly bars and Metal1 fill between the rails
+
 The script ran twice on the partition's GDS and wrote the same file
 (SHA-256 ``13e4b364...``), and the build's fill of both levels equals the
 trial's, made by hand from release 1.4's files before the release commit.
