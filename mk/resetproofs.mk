@@ -43,3 +43,43 @@ test-reset-mutant-proofs:
 	$(call reset_proof_fails,readout_pop_term_ungated,,UNKNOWN)
 	$(call reset_proof_fails,fifo_active,--timeout 1,TIMEOUT)
 	$(call reset_proof_fails,reg_map_refuse_q,--solver none,ERROR)
+
+# Every region reset of the working tree against release 1.4.1's domain
+# reset, with both top levels read and their datapath cut out
+
+.PHONY: check-reset-region-proof test-reset-region-proof
+
+RESET_REGION_PROOF := $(OWN_DIR)/reset_region_proof
+reset_region_proof = $(PYTHON) scripts/checks/reset_region_proof.py $(1) --out $(2)
+
+check-reset-region-proof:
+	rm -rf $(RESET_REGION_PROOF)/proof
+	mkdir -p $(RESET_REGION_PROOF)
+	status=0; $(call reset_region_proof,,$(RESET_REGION_PROOF)/proof) > $(RESET_REGION_PROOF)/proof.log 2>&1 || status=1; \
+	cat $(RESET_REGION_PROOF)/proof.log; exit $$status
+
+# Each faulty copy must fail on its own region with a trace from the base
+# case, and a shallow proof, a time-out, a missing solver or a release that
+# git cannot show must fail too
+RESET_REGION_TEST := $(RESET_REGION_PROOF)/test
+reset_region_fails = { ! $(call reset_region_proof,$(1),$(RESET_REGION_TEST)/$(2)) $(3) > $(RESET_REGION_TEST)/$(2).log 2>&1; } \
+    && cat $(RESET_REGION_TEST)/$(2).log \
+    && grep -qE "^FAIL reset region proof$(if $(1), $(1) \(expected to fail\)): $(4)" $(RESET_REGION_TEST)/$(2).log
+reset_region_trace = FAIL after .* assert failed in step [0-9]+ of the base case: assert \(new_$(1)
+reset_region_shallow = UNKNOWN after .* assert failed in the induction step
+
+test-reset-region-proof:
+	rm -rf $(RESET_REGION_TEST)
+	mkdir -p $(RESET_REGION_TEST)
+	$(call reset_region_fails,frame_late,frame_late,,$(call reset_region_trace,u_reset_frame_rst_n ))
+	$(call reset_region_fails,partition_clear_port,partition_clear_port,,$(call reset_region_trace,u_part[0-3]_))
+	$(call reset_region_fails,decoder_core_clock,decoder_core_clock,,$(call reset_region_trace,u_reset_decoder_))
+	$(call reset_region_fails,partition_bypass_low,partition_bypass_low,,$(call reset_region_trace,u_part[0-3]_))
+	for mutant in frame_late partition_clear_port decoder_core_clock partition_bypass_low; do \
+	    ls $(RESET_REGION_TEST)/$$mutant/proof/engine_0/trace.vcd > /dev/null || exit 1; done
+	$(call reset_region_fails,,shallow,--depth 0,$(reset_region_shallow))
+	$(call reset_region_fails,frame_late,frame_late_shallow,--depth 3,$(reset_region_shallow))
+	$(call reset_region_fails,,timeout,--depth 200 --timeout 1,TIMEOUT)
+	$(call reset_region_fails,,no_solver,--solver none,ERROR)
+	$(call reset_region_fails,,no_release,--commit 0000000,ERROR$(comma) 0000000:rtl/laholm_tpg.v cannot be read)
+	@echo "reset region proof: every faulty copy failed with a trace from the base case, and the shallow proofs, the time-out, the missing solver and the missing release failed"
