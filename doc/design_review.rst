@@ -810,6 +810,200 @@ after the top's mean clock arrival, inside the partition's 0 to 20 ns.
        check. That is harmless for the chains, which the next load
        overwrites, but not for the spare flops and the SRAM contents.
      - The plan lists these faults as untested by the scan patterns and
-       says that the resets are released with the clocks stopped. No reset
-       pattern is defined, which stays open.
-     - Reading; the ATPG coverage report when it is run.
+       says that the resets are released with the clocks stopped. Since
+       release 1.5 a reset pattern for each port covers the reset network
+       (RST-15). Removal at release and the SRAM contents stay uncovered.
+     - ``make check-reset-pattern`` and its failing cases; the ATPG
+       coverage report when it is run.
+
+Release 1.5 reset distribution
+------------------------------
+
+The reset distribution of the plan (Resets, Reset distribution) was
+reviewed by a reviewer who had no part in it and had only the statement of
+work and the plan. The reviewer worked each case by reasoning on the plan
+and ran nothing. RST-1 to RST-21 are its findings, with the disposition
+taken in this release. None was rated serious. Where the fix is a change of
+the plan, the plan now reads as the fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RST-1
+     - moderate
+     - The partition's copy beside its ports has ``rst_core_sync_n`` and
+       ``rst_core_clr_n`` a few microns from its pins, with a ``-min``
+       input delay of 0. Hold at D and removal at the clear can then miss
+       at the fast corner by up to 0.2 ns, and the plan keeps those nets
+       from repair. A copy that took ``run`` one edge off would release its
+       region a cycle apart from the others.
+     - Every copy, the partition's included, is placed at the centre of
+       its region's loads. The partition's three reset ports reach it
+       through ``buf_8`` repeaters every 400 um, about 0.4 ns at the fast
+       corner, so hold and removal need no repair.
+     - ``make check-reset-tree`` (removal at the fast corner in both
+       modes, at each level and flat); sign-off's hold check.
+   * - RST-2
+     - minor
+     - The release budget 8.317 - 0.25 - 0.25 - 3.5 = 4.3 ns leaves out the
+       0.4 ns recovery time that the slew row allows, the skew between a
+       copy and its leaves and on-chip variation. At the partition alone the
+       copy's clear, reached from a port with half a period of input delay,
+       cannot have 3.5 ns of recovery slack.
+     - The budget is restated with them (3.8 ns). The 3.5 ns target holds
+       at every pin that a copy's tree drives, at each level and flat, and
+       at every reset pin flat. A clear pin reached from a partition port
+       is held at the partition alone to its port budget (slack at least
+       0), for the reason of RST-19.
+     - ``make check-reset-tree``.
+   * - RST-3
+     - moderate
+     - A partition copy at the east pins drives a 0.75 to 0.9 mm trunk from
+       a drive-1 mux, which the estimate leaves out, which repair may not
+       mend, and which is four times the antenna length.
+     - Removed with RST-1: the copy drives its tree's root beside it. The
+       port nets get repeaters from the tree step, counted as tree cells.
+     - ``make check-reset-tree`` (slew, depth); sign-off's antenna check.
+   * - RST-4
+     - moderate
+     - The copies share D, clock and clear, so a synthesis that merges
+       equal registers folds them into one flop and equivalence still
+       passes.
+     - Synthesis keeps every register by name (the register policy
+       ``keep``). The tree step stops where it finds fewer copies than the
+       level has (four at the top, one in a partition), and prints each
+       copy with its region.
+     - The reset region proof, which compares each copy's flop; the tree
+       step's log; ``make check-reset-tree`` (drivers by kind).
+   * - RST-5
+     - moderate
+     - A very short overlap of both resets makes a runt on the clear,
+       which can reach some copies and pointer bits and not others.
+     - Unchanged from release 1.4.1: the specification's minimum overlap
+       is 8 ``clk_dl`` cycles, and the reset region proof shows every
+       region reset equal to release 1.4.1's for any sequence of the
+       ports. The integration notes state the overlap rule.
+     - ``+test=reset_both``; the reset region proof.
+   * - RST-6
+     - moderate
+     - During a reset of both, the tail memories' port registers can clear
+       on different sides of an SRAM edge and corrupt a tail word.
+     - Not new: the assertion of both resets reached these registers over
+       a longer spread in release 1.4.1. The specification keeps the tail
+       memory's contents over a core reset alone, which asserts at one
+       edge. The integration notes say that the tail memories are written
+       again after a reset of both ports.
+     - Reading.
+   * - RST-7
+     - minor
+     - The timer does not time paths through a flop's clear-to-output arc,
+       so a reset's assertion into SRAM pins, clock-gate enables or
+       outputs is untimed.
+     - Listed, not run. The assertion now reaches the leaves about 2.3 ns
+       after the copy's edge, against up to 7 ns through release 1.4.1's
+       repair strings.
+     - Not covered.
+   * - RST-8
+     - moderate
+     - A reset of one domain from a random start state leaves the FIFO
+       pointers as they were, so the discard or the stale commands differ
+       from the stated outcome.
+     - Behaviour unchanged from release 1.4.1 (reset region proof). The
+       specification's random start case is the reset of both.
+     - ``+test=reset_both`` from a random start state.
+   * - RST-9
+     - moderate
+     - The reset cases do not cover each cycle of a transfer between the
+       clocks.
+     - Behaviour unchanged. The locked bench's reset cases run a reset of
+       minimum length in each cycle around a pointer update.
+     - ``+test=reset_core``, ``+test=reset_dl``, ``+test=reset_both``.
+   * - RST-10
+     - moderate
+     - After a downlink release the decoder is in reset for about four
+       ``clk_dl`` cycles, so a packet whose first byte falls there is
+       dropped although it completes after 8 cycles.
+     - The specification already takes a packet whose first byte comes on
+       the third edge or later, and leaves the outcome free for one that
+       completes within 8 cycles. Unchanged.
+     - ``+test=reset_dl``.
+   * - RST-11
+     - moderate
+     - The partition port table, the strip's net count and the views miss
+       the two new ports and ``test_mode``.
+     - The plan's pin table and the integration notes list the ports. Each
+       partition view is written per mode and corner, so the shift views
+       carry ``rst_core_n`` to every reset pin.
+     - ``make check-lef-pins`` (new pins named); the hand-off timing.
+   * - RST-12
+     - minor
+     - The trees (about 500 buffers a partition) are not in the area
+       budget.
+     - They take the place of the buffers that repair put on the same nets
+       in release 1.4.1. The reset record gives their cells and area.
+     - The reset record; ``make check-utilization``.
+   * - RST-13
+     - minor
+     - A copy's net may feed pins other than asynchronous resets, such as
+       a clock-gate enable, which then hang on the tree.
+     - Accepted: the RTL reads the reset as data in a few places, as it
+       did before. Those loads are timed as data paths from the copy, and
+       the tree's slew is checked at every pin.
+     - ``make check-reset-tree``; sign-off's setup check.
+   * - RST-14
+     - minor
+     - Keeping every reset net from repair also blocks shift hold repair
+       on a copy's output, which feeds the next scan flop.
+     - A copy's output net is not kept, so hold repair may reach the next
+       scan flop. The kept nets run from each bypass to the reset pins and
+       from the generators to the copies.
+     - ``make check-reset-tree`` (drivers by kind); sign-off's hold check.
+   * - RST-15
+     - minor
+     - No scan pattern asserts a reset, so faults of the reset network go
+       undetected.
+     - The reset pattern shifts the opposite of each flop's reset value
+       into every chain, pulses one domain's reset with the clocks stopped
+       and shifts out.
+     - ``make check-reset-pattern`` and its failing cases.
+   * - RST-16
+     - none
+     - A copy's output toggles during shift.
+     - Every bypass selects the port, which the tester holds high.
+     - ``make check-scan-shift``.
+   * - RST-17
+     - none
+     - Clock gates around assertion and release.
+     - A gate's latch closes while the clock is high, so no glitch.
+     - Sign-off's gating checks.
+   * - RST-18
+     - none
+     - Outputs in the cycle of assertion.
+     - The output blanking keeps its own two-stage synchronizer on the
+       port, unchanged.
+     - ``+test=reset_core``.
+   * - RST-19
+     - minor
+     - The release of the clear is asynchronous.
+     - When a clear releases, every flop on it holds D = Q = 0 but the
+       synchronizers' first stages, so its release time has no effect.
+       Recovery on the clears is a bound, not a need for correctness. The
+       plan says so.
+     - ``+test=reset_both``; sign-off's crossing check.
+   * - RST-20
+     - none
+     - The plan counts up to 8 discarded entries where its own bound is 7.
+     - Text corrected.
+     - Reading.
+   * - RST-21
+     - minor
+     - The budget table claims a removal check in ``shift``, where none
+       remains, and the leaf count for 2,600 loads is 434, not 432.
+     - Text corrected.
+     - Reading.

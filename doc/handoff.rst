@@ -32,8 +32,19 @@ File                                   Contents
 ``approved/`` holds the list of approved standard cells and the script that
 wrote it from the kit's Liberty files.
 
-This folder is release 1.4's, a new revision of the base layers on release
-1.3's outline, pins and abstracts. Its changes for the chip:
+This folder is release 1.5's, a new revision of the base layers on release
+1.4.1's outline, pins and fill. Its changes for the chip:
+
+- Each region of a clock domain has its own copy of the reset generator's
+  final stage. The partition has two more pins, ``rst_core_sync_n`` and
+  ``rst_core_clr_n``, above ``test_mode`` on its east edge, and its
+  ``rst_core_n`` carries the chip's reset port for ``test_mode``'s bypass
+  alone (``doc/integration.rst``, Resets). Every other pin is where it was.
+- Each ``LEVEL.lef`` obstructs every layer that its GDS fills, with the
+  pins cut out and the partition's TopMetal2 lanes open.
+
+Release 1.4 was a new revision of the base layers on release 1.3's
+outline, pins and abstracts. Its changes for the chip:
 
 - ``LEVEL.gds`` carries the level's fill on Activ, GatPoly, Metal1 to
   Metal5, TopMetal1 and TopMetal2, made by the project's fill script in the
@@ -51,8 +62,9 @@ This folder is release 1.4's, a new revision of the base layers on release
   hold it as logic of their own, not as release 1.3.1's former spares.
 - Both LEFs keep release 1.3's size, origin, pins and outline, which ``make
   handoff`` checks against references written from release 1.0's top and
-  release 1.3's partition (``tests/cases/checks/lef_pins``). Only their
-  obstructions and the pins' antenna areas follow the new wiring.
+  release 1.3's partition (``tests/cases/checks/lef_pins``), the
+  partition's two pins of release 1.5 aside. Only their obstructions and
+  the pins' antenna areas follow the new wiring.
 
 Release 1.3.1 added the channel mask in metal and vias alone on release
 1.3's base layers.

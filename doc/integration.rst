@@ -283,6 +283,32 @@ the core runs again. The reasons for these lengths are given in
 ``doc/plan.rst``, "Resets", and the effect of each reset in
 ``doc/interface.rst``, "Resets".
 
+When both resets are asserted, they must overlap by the minimum above. A
+shorter overlap is outside the specification, because the clear it makes
+can reach some flops and not others. A reset of both clears the lanes' tail
+memory registers at different times within the reset trees' delay, so the
+tail memories are written again after a reset of both ports. A core reset
+alone keeps them, as the specification says. ``test_mode`` is tied to 0 in
+functional operation.
+
+Since release 1.5 each region of a domain has its own copy of the
+generator's final stage (``doc/plan.rst``, "Reset distribution"). The
+partition's pins carry the chip's core reset as follows. Its pins are those
+of release 1.4.1 in the same places, with two reset pins added above
+``test_mode`` on the east edge:
+
+=====================  ==========================================================
+Partition pin          Carries
+=====================  ==========================================================
+``rst_core_sync_n``    the core generator's run flag, the input of the
+                       partition's copy (added in release 1.5)
+``rst_core_clr_n``     the core generator's clear, the copy's asynchronous clear
+                       (added in release 1.5)
+``rst_core_n``         the chip's ``rst_core_n`` port, read only through
+                       ``test_mode``'s bypass
+``test_mode``          the chip's ``test_mode``, read by the bypass
+=====================  ==========================================================
+
 Scan
 ----
 
@@ -337,10 +363,14 @@ own clock and ``scan_en`` paths up to the block's pins come on top, and
 the chip must keep the skew between them within the block's hold margin
 at the fast corner (``runs/release_1_4.rst``).
 
-Reset-network faults (the ``test_mode`` multiplexers and the flops' reset
-pins) are not covered by capture patterns, because the resets stay high in
-every capture. In functional operation ``scan_en`` and ``test_mode`` are
-held low.
+Reset-network faults (the ``test_mode`` multiplexers, the reset trees and
+the flops' reset pins) are not covered by capture patterns, because the
+resets stay high in every capture. The reset pattern covers them: with
+``test_mode`` at 1, every chain is loaded with the opposite of each flop's
+reset value, one domain's reset port is pulsed low with the clocks stopped,
+and the chains are unloaded. Every flop of that domain must read its reset
+value and every other flop its loaded value (``make check-reset-pattern``).
+In functional operation ``scan_en`` and ``test_mode`` are held low.
 
 Power
 -----
@@ -393,11 +423,15 @@ the level's outline (``runs/fill_1_4_1.rst`` gives every layer's figure).
 The top's hub holds no filler cells where no cell needs them, since their
 NWell leaves no room for Activ fill. Rows stay there for later changes.
 
-The partition's LEF is release 1.4's and shows no TopMetal2, although its
-GDS now holds TopMetal2 fill outside the lanes of the top's straps. The
-top's only TopMetal2 over a partition is those straps, which ``make
-check-strap-lanes`` holds inside the lanes, so the LEF serves the top as
-before. The top's LEF is unchanged too.
+Since release 1.5 each level's hand-off LEF obstructs every layer that its
+GDS fills and that the technology LEF names (GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2), with each pin cut out by its layer's spacing and
+the partition's TopMetal2 lanes left open for the top's straps. Activ fill
+has no LEF layer. ``make check-lef-fill`` holds every fill shape inside the
+obstructions. The top's own layout reads the partition's abstract as
+written, whose obstructions cover its pins as before, and its only
+TopMetal2 over a partition is the straps, which ``make check-strap-lanes``
+holds inside the lanes.
 
 The 800 um window rules count a window's part in the notch as empty. The
 windows that the block's run flags all lie over the notch and hold their

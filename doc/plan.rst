@@ -338,7 +338,7 @@ registers and the hold buffers, and the 512x64's east pins open north to the
 readout logic. The stack is about 453 um high, a little over a third of the
 bar.
 
-Strip s carries only the 69 east nets of ``u_part3`` (clock and reset 2,
+Strip s carries only the 71 east nets of ``u_part3`` (clock and reset 4,
 candidates 22, register bus 26 in and 17 out, scan controls 2). The review's
 estimate of about 99 nets of global-router capacity in 40 um (DR-8) scales to
 about 173 nets in 70 um, so the strip is about 40% full. The readout,
@@ -388,16 +388,21 @@ the test controls, and the partition keeps the rest of the period less the
 250 ps setup uncertainty. That is 3.91 ns for the input buffer, the wire and
 the register's setup, or for clock-to-output, the wire and the output buffer.
 The ``-min`` delays are 0 ns, so each side repairs its own hold.
-``rst_core_n`` arrives from a top register and is timed the same way, with
-recovery and removal in place of setup and hold. In the shift mode the same
-split applies to the 40 ns shift period.
+``rst_core_sync_n`` (the generator's run flag) and ``rst_core_clr_n`` (its
+clear) arrive from top registers and are timed the same way, the clear with
+recovery and removal in place of setup and hold. ``rst_core_n``, the chip's
+reset port, reaches the partition's reset pins only in ``shift``, through
+the bypass. In the shift mode the same split applies to the 40 ns shift
+period.
 
 ================================================  =====  ===========  ============
 Ports                                             Dir    func         shift
 ================================================  =====  ===========  ============
 ``smp_data``, ``smp_phase``, ``cfg_addr``,        in     4.16 ns      20.0 ns
 ``cfg_wdata``, ``cfg_write``, ``cfg_read``,
-``rst_core_n``, ``scan_in``
+``rst_core_sync_n``, ``rst_core_clr_n``,
+``scan_in``
+``rst_core_n``                                    in     held         20.0 ns
 ``cand_found``, ``cand_energy``, ``cfg_rdata``,   out    4.16 ns      20.0 ns
 ``cfg_rvalid``, ``scan_out``
 ``scan_en``                                       in     held at 0    20.0 ns
@@ -546,9 +551,9 @@ Both resets, 8 ``clk_dl`` cycles of overlap
 
 After the later release, the first command that completes more than 8
 ``clk_dl`` cycles later is taken. After a core release the run flag rises
-within 3 core cycles, up to 8 entries are discarded one per cycle, and the
-ready flag rises in the next cycle, 12 core cycles or 4 ``clk_dl`` cycles in
-all. The write side sees it within 3 ``clk_dl`` cycles and can push at the
+within 3 core cycles and the copies one edge later, up to 7 entries are
+discarded one per cycle, and the ready flag rises in the next cycle, 12 core
+cycles or 4 ``clk_dl`` cycles in all. The write side sees it within 3 ``clk_dl`` cycles and can push at the
 edge after that, 4 + 3 + 1 = 8 ``clk_dl`` cycles after the release. After a
 downlink release the write side opens after 4 ``clk_dl`` cycles. The FIFO
 cannot overflow during a core reset. In normal running the core takes an
@@ -592,16 +597,20 @@ synchronizer on the port, as before.
 A partition gets ``run`` and the clear on two new ports,
 ``rst_core_sync_n`` and ``rst_core_clr_n``. Its existing ``rst_core_n``
 port now carries the chip's core reset port itself, which only the bypass
-reads, so the partition reads ``test_mode``. Both new ports are timed like
-the other partition ports, with half a core period on each side of the
-boundary (4.158 ns). The partition's copy and its bypass are placed beside
-these ports, since the clear's recovery from the port budget leaves no
-room for a long wire inside: 8.317 - 0.25 (uncertainty) - 4.158 leaves
-3.91 ns for the wire, the recovery time and the clock's on-chip variation.
-The copy then drives a trunk to the root of the partition's tree at the
-centre of its loads. At the top each copy is placed at the centre of its
-region's loads, and the generator's ``run`` and clear reach the copies and
-the partition pins through trees of their own.
+reads, so the partition reads ``test_mode`` too. Both new ports are timed
+like the other partition ports, with half a core period on each side of
+the boundary (4.158 ns), and they follow the east pins of release 1.4.1
+without moving one. Every copy, the partition's included, is placed at the
+centre of its region's loads and drives its tree's root beside it. The
+generator's ``run``, its clear and the reset port reach the copies through
+trees of their own, and a partition's three reset pins reach its copy
+through ``buf_8`` repeaters every 400 um, which also give hold and removal
+at the copy a margin at the fast corner without repair.
+
+When a clear releases, every flop on it holds D = Q = 0, the synchronizers'
+first stages aside, and those are the synchronizers. The time at which a
+clear releases therefore has no effect on the state, and recovery on the
+clears is a bound rather than a need for correctness.
 
 How a release travels. A release reaches the port, passes the two
 synchronizer stages, and ``run`` rises at the second ``clk_core`` edge. At
@@ -625,12 +634,15 @@ Budgets, at the slow corner in ``func`` unless given otherwise:
 =================================  ==============================================
 Item                               Budget
 =================================  ==============================================
-Release arrival at a reset pin     at most 4.3 ns after the copy's clock edge
-                                   (about 2 ns expected)
-Recovery slack at a reset pin      at least 3.5 ns, at each level and flat
+Release arrival at a reset pin     at most 3.8 ns after the copy's clock edge
+                                   (about 2.3 ns expected)
+Recovery slack at a pin that a     at least 3.5 ns, at each level and flat
+copy's tree drives
+Recovery slack at a clear pin      at least 3.5 ns flat, and within the port
+                                   budget at the partition alone
 Slew at a reset pin                at most 0.6 ns, so that the kit's flops need
                                    at most 0.4 ns of recovery time
-Removal at the fast corner         met in ``func`` and ``shift``
+Removal at the fast corner         met in ``func``
 Tree depth, copy to flop           at most 5 buffer levels
 Leaf fanout                        at most 6 loads within 80 um
 Branch fanout                      at most 8
@@ -640,16 +652,20 @@ Reset ports to the generators      half a core period (half a shift period in
                                    ``shift``), no hold check
 =================================  ==============================================
 
-The release budget is the period less the uncertainty, the recovery time
-and the target: 8.317 - 0.25 - 0.25 - 3.5 = 4.3 ns. A partition's tree has
-about 2,600 loads, so 432 leaves, 54, 7 and one root, four levels. Each
-level costs about 0.3 ns with its wire, and the copy's clock-to-output and
-bypass about 0.6 ns, so a release arrives about 2 ns after its edge. Removal
-holds because that same path, at least 0.5 ns at the fast corner, exceeds
-the flops' removal time (below 0.03 ns) and the skew between a copy and its
-leaves' clock (0.15 ns, the tree builder's bound). In ``shift`` the copies
-are bypassed and each reset pin is reached from the ports alone, which the
-constraints bound without a hold check, so no removal check remains there.
+The release budget is the period less the uncertainty, the recovery time,
+the skew between a copy and its leaves (0.15 ns, the clock tree's bound),
+5% on-chip variation of a 4 ns path and the target: 8.317 - 0.25 - 0.4 -
+0.15 - 0.2 - 3.5 = 3.8 ns. A partition's tree has about 2,600 loads, so
+434 leaves, 55, 7 and one root, four levels. Each level costs about 0.3 ns
+with its wire, and the copy's clock-to-output and bypass about 0.6 ns, so a
+release arrives about 2 ns after its edge. At the partition alone the
+copy's clear comes from a port whose input delay is half a period, so the
+3.5 ns target cannot hold there, and the flat run holds it instead.
+Removal holds because the path from a copy, at least 0.5 ns at the fast
+corner, exceeds the flops' removal time (below 0.03 ns) and the skew. In
+``shift`` the copies are bypassed and each reset pin is reached from the
+ports alone, which the constraints bound without a hold check, so no
+removal check remains there.
 
 Trigger-latency bounds
 ----------------------
@@ -1037,6 +1053,17 @@ constraints do the same, since its own copy's bypass reads its
 ``test_mode`` port. The resets are held inactive during the capture,
 so the flops' asynchronous reset pins are timed only as bounded paths from
 the reset ports (half a shift period, with no hold check), as before.
+
+Because no capture asserts a reset, the reset network gets a pattern of its
+own. With ``test_mode`` at 1, every chain is loaded with the opposite of
+each flop's reset value, the clocks stop, one domain's reset port is pulsed
+low, and the chains are unloaded. Every flop of that domain must read its
+reset value, and every other flop its loaded value. One pattern for each
+port (and one for both) detects a stuck-inactive reset pin, a cut tree or
+bypass, and a flop on the wrong domain's reset. ``make check-reset-pattern``
+runs it on both levels' final netlists in a two-state simulation without
+delays, so it says nothing of the release's timing, which the reset tree
+check covers.
 
 Timing modes
 ~~~~~~~~~~~~
