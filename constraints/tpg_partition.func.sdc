@@ -7,8 +7,10 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # test controls
-# A chip in the system never shifts its scan chains.
+# A chip in the system never shifts its scan chains, and its reset bypass
+# stays off.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -42,9 +44,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports {cfg_addr[*] cfg_wdata[*] cfg_wr
 set_output_delay {*}$outside -max $boundary [get_ports {cfg_rdata[*] cfg_rvalid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_rvalid}]
 
-# synchronized reset, released on a clk_core edge by the top, and test mode
-set_input_delay {*}$outside -max $boundary [get_ports {rst_core_n test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_core_n test_mode}]
+# reset: the top's run flag and clear, launched on clk_core edges, and the
+# core reset port with test mode for the bypass
+set_input_delay {*}$outside -max $boundary [get_ports {rst_core_sync_n rst_core_clr_n rst_core_n test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_core_sync_n rst_core_clr_n rst_core_n test_mode}]
 
 # scan chains, timed like the other ports so that stitched chains stay constrained
 set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*]}]

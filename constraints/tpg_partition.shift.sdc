@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # for one capture pulse and raises it again, so every scan-enable pin and
 # clock-gate test enable gets setup and hold against the shift clock, and the
 # capture paths are timed at the shift period.
+# test_mode stays 1 for the whole test, so the reset comes from the port
+# past the partition's copy.
+set_case_analysis 1 [get_ports test_mode]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -39,7 +42,7 @@ set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports
-set_input_delay {*}$outside -max $boundary [get_ports {smp_data[*] smp_phase[*] cfg_addr[*] cfg_wdata[*] cfg_write cfg_read rst_core_n test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {smp_data[*] smp_phase[*] cfg_addr[*] cfg_wdata[*] cfg_write cfg_read rst_core_n test_mode}]
+set_input_delay {*}$outside -max $boundary [get_ports {smp_data[*] smp_phase[*] cfg_addr[*] cfg_wdata[*] cfg_write cfg_read rst_core_sync_n rst_core_clr_n rst_core_n test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {smp_data[*] smp_phase[*] cfg_addr[*] cfg_wdata[*] cfg_write cfg_read rst_core_sync_n rst_core_clr_n rst_core_n test_mode}]
 set_output_delay {*}$outside -max $boundary [get_ports {cand_found[*] cand_energy[*] cfg_rdata[*] cfg_rvalid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cand_found[*] cand_energy[*] cfg_rdata[*] cfg_rvalid}]

@@ -15,7 +15,7 @@ PNR_TOP := $(PNR_DIR)/$(TOP)
 
 # The placed partition's netlist, with its scan chains and spares, for equivalence
 PARTITION_PLACED_NETLIST := $(PNR_PART)/3_spares.v
-FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_enable.tcl flow/lib/clock.tcl \
+FLOW_LIB := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_enable.tcl flow/lib/reset_tree.tcl flow/lib/clock.tcl \
     flow/outline.tcl
 
 # The partition's synthesized area, which must fit the frozen outline
@@ -56,9 +56,12 @@ macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 pnr_log = $(1)/$(2)$(if $(7),_$(7))$(if $(5),_$(5)).log
 pnr_stage = test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     FLOW_DIR=flow BUILD_DIR=$(1) NETLIST=$(3) SDC=$(4) CORNER=$(5) SHIFT_SDC=$(6) VIEW_MODE=$(7) DONT_USE=$(DONT_USE) \
-    THREADS=$(PNR_THREADS) PARTITION_AREA=$(PARTITION_AREA) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
+    THREADS=$(PNR_THREADS) PARTITION_AREA=$(PARTITION_AREA) OUTLINE_FIT_PENDING=$(OUTLINE_FIT_PENDING) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(PNR_PART) PYTHON=$(PYTHON) \
     $(PNR) flow/$(notdir $(1))/$(2).tcl > $(pnr_log) 2>&1 || { tail -n 30 $(pnr_log); exit 1; }; \
     ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(pnr_log)
+
+# The outline fit's figure while it stands in the pending list
+OUTLINE_FIT_PENDING := $(shell sed -n 's/^outline_fit  *\([0-9.]*\)% .*/\1/p' signoff/pending)
 
 # partition
 floorplan-partition: $(PNR_PART)/2_pdn.odb
@@ -369,6 +372,22 @@ doc/images/$(TOP)_spares.png: $(PNR_TOP)/final.odb flow/lib/spare_image.tcl
 	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
 	    $(OPENROAD) -exit flow/lib/spare_image.tcl > $(PNR_TOP)/spare_image.log 2>&1
 
+# The reset trees of each level as routed, the rest of the cells and wires
+# left out
+RESET_IMAGES := doc/images/$(PARTITION)_reset_tree.png doc/images/$(TOP)_reset_tree.png
+.PHONY: reset-images
+reset-images: $(RESET_IMAGES)
+
+doc/images/$(PARTITION)_reset_tree.png: $(PNR_PART)/final.odb flow/lib/reset_image.tcl flow/lib/reset_tree.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_PART)/final.def IMAGE=$@ IMAGE_WIDTH=900 LIBERTY=$(STDCELL_LIB_SLOW) \
+	    LEFS="$(KIT_LEFS) $(call macro_lef,$(PARTITION_MACROS))" \
+	    $(OPENROAD) -exit flow/lib/reset_image.tcl > $(PNR_PART)/reset_image.log 2>&1
+
+doc/images/$(TOP)_reset_tree.png: $(PNR_TOP)/final.odb flow/lib/reset_image.tcl flow/lib/reset_tree.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_TOP)/final.def IMAGE=$@ IMAGE_WIDTH=900 LIBERTY=$(STDCELL_LIB_SLOW) \
+	    LEFS="$(KIT_LEFS) $(call macro_lef,$(TOP_MACROS)) $(PNR_PART)/$(PARTITION).lef" \
+	    $(OPENROAD) -exit flow/lib/reset_image.tcl > $(PNR_TOP)/reset_image.log 2>&1
+
 # The top's own abstract and timing views, for the hand-off. The writer's
 # LEF blocks the whole bounding box, so it is fitted to the L afterwards:
 # obstructions clipped to the outline, the outline as an OVERLAP shape.
@@ -480,13 +499,13 @@ HANDOFF_SIGNOFF := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)
 HANDOFF_INPUTS := $(call handoff_sdc,$(PARTITION)) $(call handoff_sdc,$(TOP)) \
     $(PNR_PART)/scan_chains.txt $(PNR_TOP)/scan_chains.txt $(APPROVED_CELLS)
 
-handoff: layout abstract-top $(HANDOFF_INPUTS)
+handoff: layout abstract-top lef-fill $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP) $(HANDOFF)/approved
 	for level in $(PARTITION) $(TOP); do \
 	    cp $(PNR_DIR)/$$level/final_filled.gds $(HANDOFF)/$$level/$$level.gds; \
 	    cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+	    cp $(PNR_DIR)/$$level/filled/$$level.lef $(HANDOFF)/$$level/; \
 	    for corner in $(foreach corner,$(HANDOFF_CORNERS),$(view_$(corner))); do \
 	        cp $(PNR_DIR)/$$level/$${level}_$$corner.lib $(PNR_DIR)/$$level/$${level}_shift_$$corner.lib $(HANDOFF)/$$level/; \
 	    done; \
@@ -499,7 +518,10 @@ handoff: layout abstract-top $(HANDOFF_INPUTS)
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/checks/lef_outline.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(PNR_TOP)/final.def --macro $(TOP)
 	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(HANDOFF)/$(TOP)/$(TOP).lef
-	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(HANDOFF)/$(PARTITION)/$(PARTITION).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(HANDOFF)/$(PARTITION)/$(PARTITION).lef \
+	    $(foreach pin,$(LEF_ADDED_PARTITION),--added $(pin))
+	$(call lef_fill_check,$(HANDOFF)/$(PARTITION)/$(PARTITION).lef,$(HANDOFF)/$(PARTITION)/$(PARTITION).gds,--lanes $(STRAP_LANES))
+	$(call lef_fill_check,$(HANDOFF)/$(TOP)/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP).gds)
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	    --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" \
 	    --signoff-version "$$(signoff --version)" \

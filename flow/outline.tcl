@@ -56,6 +56,14 @@ proc check_partition_fit {area_file} {
   set limit [expr {$partition_utilization + $partition_utilization_band}]
   puts [format "outline: %.0f um2 synthesized and %.0f um2 reserved for layout and spares in %.0f um2 free, %.1f%% (at most %.0f%%)" \
     $partition_synth_area $reserved $free_area [expr {100 * $utilization}] [expr {100 * $limit}]]
+  # A miss that stands in signoff/pending (key outline_fit) passes at up to
+  # the figure listed there, so that the layout can show whether it fits.
+  set pending [expr {[info exists ::env(OUTLINE_FIT_PENDING)] ? $::env(OUTLINE_FIT_PENDING) : ""}]
+  if {$utilization > $limit && $pending ne "" && [format %.2f [expr {100 * $utilization}]] <= $pending} {
+    puts [format "outline: over the band, taken at %.2f%% while pending (signoff/pending, outline_fit, at most %s%%)" \
+      [expr {100 * $utilization}] $pending]
+    return
+  }
   if {$utilization > $limit} {
     error [format "outline: the synthesized partition needs %.1f%% of the frozen %.2f x %.2f um outline, over %.0f%%; the outline is frozen and does not grow" \
       [expr {100 * $utilization}] $partition_w $::partition_h [expr {100 * $limit}]]

@@ -13,6 +13,14 @@ set_kit_wire_values
 # The SRAM clock gates' copies join scan_en, which gets its tree below
 [scan_enable_net scan_en] setDoNotTouch 0
 
+# Reset copies
+# Each copy goes back to the centre of its region's flops, which
+# placement has moved, before its clock pin joins a leaf.
+foreach copy [reset_copies] {
+  place_reset_copy $copy
+}
+detailed_placement
+
 # Trees
 # Each partition's clock pin carries the latency of its own tree from its
 # timing view, and the top's tree is balanced to it, so that the west
@@ -57,6 +65,21 @@ build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {s
   scan_enable [concat [lrepeat 3 sg13g2_buf_16] [lrepeat 12 sg13g2_buf_2]] 3
 $scan_enable setDoNotTouch 1
 set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+
+# Reset distribution
+# Each copy sits at the centre of its region's flops. The input stage's
+# flops line the whole west strip, so the levels above 400 um take wide
+# spans and the tree stays within five levels. The generators' outputs and
+# the reset ports reach the copies and the partitions' reset pins through
+# trees of their own, whose few loads lie far apart, so their leaves gather
+# loads within 400 um, with repeaters every 700 um on the way from the
+# driver.
+set reset_levels {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 1000} {sg13g2_buf_16 100000}}
+set source_levels {{sg13g2_buf_4 400} {sg13g2_buf_8 1000} {sg13g2_buf_16 100000}}
+foreach {region counts} [build_reset_trees $reset_levels $source_levels 4 700] {
+  set ::stage_figures(reset_tree_${region}_levels) [llength $counts]
+}
+lassign [check_reset_trees 6 8] ::stage_figures(reset_worst_leaf_loads) ::stage_figures(reset_worst_branch_loads)
 detailed_placement
 estimate_parasitics -placement
 

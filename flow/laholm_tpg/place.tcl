@@ -14,6 +14,13 @@ set_kit_wire_values
 # once the clock tree has moved the clock gates.
 [net_of_port scan_en] setDoNotTouch 1
 global_placement -density 0.6 -timing_driven
+
+# Reset copies at the centres of their regions' flops before the chains
+# are stitched. The clock stage builds the reset trees, in place of the
+# buffers that placement puts on those nets.
+foreach copy [reset_copies] {
+  place_reset_copy $copy
+}
 source $::env(FLOW_DIR)/laholm_tpg/scan.tcl
 global_placement -density 0.6 -timing_driven -incremental
 

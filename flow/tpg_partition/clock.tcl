@@ -10,6 +10,14 @@ set_kit_wire_values
 # The SRAM clock gates' copies join scan_en, which gets its tree below
 [scan_enable_net scan_en] setDoNotTouch 0
 
+# Reset copies
+# Each copy goes back to the centre of its region's flops, which
+# placement has moved, before its clock pin joins a leaf.
+foreach copy [reset_copies] {
+  place_reset_copy $copy
+}
+detailed_placement
+
 # Tree
 # The kit's fanout limit of 8 binds clock nets too, and clock nets take
 # only buffers and inverters of drive 4 and up.
@@ -55,6 +63,15 @@ set scan_enable [scan_enable_net scan_en]
 build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 100000}} scan_enable
 $scan_enable setDoNotTouch 1
 set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
+
+# Reset distribution
+# The copy sits at the centre of the partition's flops, and its run flag,
+# clear and bypass come from the east pins through repeaters.
+set reset_levels {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 100000}}
+foreach {region counts} [build_reset_trees $reset_levels $reset_levels 1] {
+  set ::stage_figures(reset_tree_${region}_levels) [llength $counts]
+}
+lassign [check_reset_trees 6 8] ::stage_figures(reset_worst_leaf_loads) ::stage_figures(reset_worst_branch_loads)
 detailed_placement
 estimate_parasitics -placement
 

@@ -56,16 +56,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # East pins
 # The rest face the hub, low on the edge but clear of lane 0's memory, so
 # that u_part3's nets reach the hub down the strip beside it.
+# The reset ports of release 1.5 follow the group, so that every older pin
+# keeps its place.
 set west_ports [concat $samples [port_names {smp_phase[*]}] $scan_in $scan_out]
+set added_ports {rst_core_sync_n rst_core_clr_n}
 set east_ports {}
 foreach name [port_names *] {
-  if {[lsearch -exact $west_ports $name] < 0} {
+  if {[lsearch -exact [concat $west_ports $added_ports] $name] < 0} {
     lappend east_ports $name
   }
 }
 set east_start [expr {$partition_margin_y + $tail_sram_height + $sram_halo + 10.0}]
 set east_center [expr {$east_start + 0.5 * ([llength $east_ports] - 1) * $pitch}]
 place_port_group $east_ports Metal3 east $partition_w $east_center $pitch
+set added_center [expr {$east_start + ([llength $east_ports] + 0.5) * $pitch}]
+place_port_group $added_ports Metal3 east $partition_w $added_center $pitch
 
 # Synthesis buffers
 # Placement strips the synthesized buffer trees and builds its own, so they

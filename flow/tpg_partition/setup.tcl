@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/scan_enable.tcl
+source $::env(FLOW_DIR)/lib/reset_tree.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/outline.tcl
 
