@@ -6,7 +6,8 @@ include tools/checks.mk
         check-utilization check-channels check-hold-area check-hold-area-partition check-hold-area-top \
         check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew \
         check-mutant-proofs test-mutant-proofs test-own-checks check-lef-outline test-lef-outline \
-        check-clock-cells check-lef-pins lef-reference lef-reference-partition hit-cases check-spares check-spares-placed-partition test-spares
+        check-clock-cells check-lef-pins test-lef-pins lef-reference lef-reference-partition hit-cases check-spares \
+        check-spares-placed-partition test-spares
 
 OWN_DIR := $(BUILD)/checks
 comma := ,
@@ -23,7 +24,8 @@ OWN_STAGE ?= final
 own-checks: check-scan-shift check-reset-x check-utilization check-channels check-hold-area \
     check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs \
     check-clock-cells check-lef-pins check-lane-power-proof check-reset-mutant-proofs check-spares check-scan-en-window \
-    check-mask-select-proof check-strap-lanes check-notch-windows check-routed-defs test-own-checks
+    check-mask-select-proof check-strap-lanes check-notch-windows check-routed-defs check-lef-fill \
+    check-reset-region-proof check-reset-tree check-reset-pattern test-own-checks
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
@@ -219,7 +221,8 @@ expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)
 
 test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline \
     test-lane-power-proof test-reset-mutant-proofs test-spares test-scan-capture test-scan-en-window test-mask-select-proof \
-    test-fill test-strap-lanes test-compare-def test-notch-windows
+    test-fill test-strap-lanes test-compare-def test-notch-windows test-lef-pins test-lef-fill \
+    test-reset-region-proof test-reset-tree test-reset-pattern
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
@@ -305,11 +308,43 @@ check-clock-cells:
 # release's build (LEF=its build/pnr/laholm_tpg/laholm_tpg.lef).
 # The partition's abstract keeps release 1.3's, from which release 1.3.1 was
 # built, and is held to it the same way.
+# Release 1.5 adds the partition's two reset pins of its own reset stage,
+# which must be new while every other pin keeps its place.
 LEF_REFERENCE := $(OWN_CASES)/lef_pins/$(TOP)_release_1_0.lef
 LEF_REFERENCE_PARTITION := $(OWN_CASES)/lef_pins/$(PARTITION)_release_1_3.lef
+LEF_ADDED_PARTITION := rst_core_sync_n rst_core_clr_n
 check-lef-pins: $(PNR_TOP)/$(TOP).lef $(PNR_PART)/$(PARTITION).lef
 	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE) --changed $(PNR_TOP)/$(TOP).lef
-	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(PNR_PART)/$(PARTITION).lef
+	$(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(PNR_PART)/$(PARTITION).lef \
+	    $(foreach pin,$(LEF_ADDED_PARTITION),--added $(pin))
+
+# The partition's reference with the two pins added passes when both are
+# named. Either pin unnamed, an existing pin moved beside them, an existing
+# pin named as added and named pins that are missing must each fail.
+LEF_PINS_TEST := $(OWN_DIR)/tests_lef_pins
+lef_pins_added = $(PYTHON) scripts/checks/lef_pins.py --released $(LEF_REFERENCE_PARTITION) --changed $(1) \
+    $(foreach pin,$(2),--added $(pin))
+test-lef-pins:
+	rm -rf $(LEF_PINS_TEST)
+	mkdir -p $(LEF_PINS_TEST)
+	awk -f $(OWN_CASES)/lef_pins_added.awk $(LEF_REFERENCE_PARTITION) > $(LEF_PINS_TEST)/added.lef
+	awk -v move=1 -f $(OWN_CASES)/lef_pins_added.awk $(LEF_REFERENCE_PARTITION) > $(LEF_PINS_TEST)/added_moved.lef
+	$(call lef_pins_added,$(LEF_PINS_TEST)/added.lef,$(LEF_ADDED_PARTITION)) > $(LEF_PINS_TEST)/added.log
+	grep -E '^lef pins: $(PARTITION): .* 2 added: rst_core_sync_n rst_core_clr_n;' $(LEF_PINS_TEST)/added.log
+	! $(call lef_pins_added,$(LEF_PINS_TEST)/added.lef,) > $(LEF_PINS_TEST)/unnamed.log
+	grep -c -E '^FAIL lef pins: MACRO $(PARTITION): PIN rst_core_(sync|clr)_n is new and not named as added$$' \
+	    $(LEF_PINS_TEST)/unnamed.log | grep -qx 2
+	! $(call lef_pins_added,$(LEF_PINS_TEST)/added.lef,rst_core_sync_n) > $(LEF_PINS_TEST)/one_unnamed.log
+	grep -E '^FAIL lef pins: MACRO $(PARTITION): PIN rst_core_clr_n is new and not named as added$$' $(LEF_PINS_TEST)/one_unnamed.log
+	! $(call lef_pins_added,$(LEF_PINS_TEST)/added_moved.lef,$(LEF_ADDED_PARTITION)) > $(LEF_PINS_TEST)/moved.log
+	grep -E "^FAIL lef pins: MACRO $(PARTITION), line [0-9]+ outside OBS: .* \(PIN rst_core_n\)$$" $(LEF_PINS_TEST)/moved.log
+	! $(call lef_pins_added,$(LEF_PINS_TEST)/added.lef,$(LEF_ADDED_PARTITION) rst_core_n) > $(LEF_PINS_TEST)/existing.log
+	grep -E '^FAIL lef pins: MACRO $(PARTITION): PIN rst_core_n is named as added but is in the released abstract$$' \
+	    $(LEF_PINS_TEST)/existing.log
+	! $(call lef_pins_added,$(LEF_REFERENCE_PARTITION),$(LEF_ADDED_PARTITION)) > $(LEF_PINS_TEST)/absent.log
+	grep -c -E '^FAIL lef pins: MACRO $(PARTITION): PIN rst_core_(sync|clr)_n is named as added but is not in the changed abstract$$' \
+	    $(LEF_PINS_TEST)/absent.log | grep -qx 2
+	@echo "lef pins: the added pins passed when named and every bad input failed"
 
 lef-reference:
 	test -f "$(LEF)" || { echo "give LEF=the release 1.0 build's $(TOP).lef"; exit 1; }

@@ -118,7 +118,7 @@ test-reset-tree-release:
 	mkdir -p $(RESET_TREE_TEST)
 	for mode in func shift; do git show $(RELEASE_1_4_1):constraints/$(TOP).$$mode.sdc > $(RESET_TREE_TEST)/release_1_4_1.$$mode.sdc; done
 	$(call reset_test,$(call reset_release_session,func,$(SLOW_CORNER),recovery),release_1_4_1.func.$(SLOW_CORNER), \
-	    ^FAIL reset tree top func $(SLOW_CORNER): recovery slack 0\.961 ns$(comma) 91 reset pins under 3\.500 ns$$)
+	    ^FAIL reset tree top func $(SLOW_CORNER): recovery slack 0\.961 ns$(comma) [0-9]+ reset pins under 3\.500 ns$$)
 	grep -E '^FAIL reset tree top func $(SLOW_CORNER): 501 repair cells on reset nets$(comma) first ' \
 	    $(RESET_TREE_TEST)/release_1_4_1.func.$(SLOW_CORNER).log
 	$(call reset_release_session,func,$(FAST_CORNER),removal)

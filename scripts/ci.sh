@@ -45,6 +45,10 @@ step mask_cases make test-mask-cases
 # and the proof that stands in for MARKED
 step saturation_cases make test-saturation-cases check-saturation-proof test-saturation-proof
 
+# every region's reset against release 1.4.1's, and the proof failing on
+# each faulty copy
+step reset_region_proof make check-reset-region-proof test-reset-region-proof
+
 # unit tests of the three RTL owners' units against the model
 step unit_partition sh tests/unit/run_partition.sh 1 20000
 step unit_frame_path sh tests/unit/run_frame_path.sh 1 10000
@@ -71,7 +75,8 @@ step equiv_partition make equiv-partition-placed
 # inside the partition's TopMetal2 lanes (release 1.4's top grid), the DEF
 # comparison, the notch window check and the density measurement, each
 # failing on its bad inputs
-step fill_checks make test-fill test-strap-lanes test-compare-def test-notch-windows test-window-density
+step fill_checks make test-fill test-strap-lanes test-compare-def test-notch-windows test-window-density \
+    test-lef-fill test-lef-pins
 
 # constraints of every level before routing
 step early_partition make signoff-early-partition
