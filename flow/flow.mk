@@ -247,14 +247,16 @@ test-check-floorplan:
 	grep -q 'clk_core is not in the lower half' $(BUILD)/check_floorplan_bad.log
 	grep -q 'chain 0 holds 401 flops' $(BUILD)/check_floorplan_bad.log
 
-# The frozen outline's fit: the synthesized partition fits, and one 5% larger
-# stops the floorplan.
+# The frozen outline's fit: the synthesized partition fits, at the figure
+# of its pending row while it has one, and one 5% larger stops the
+# floorplan.
 test-outline-fit: $(PARTITION_AREA)
 	printf 'source flow/outline.tcl\ncheck_partition_fit $$::env(AREA)\n' > $(BUILD)/outline_fit.tcl
-	AREA=$(PARTITION_AREA) tclsh $(BUILD)/outline_fit.tcl
+	OUTLINE_FIT_PENDING=$(OUTLINE_FIT_PENDING) AREA=$(PARTITION_AREA) tclsh $(BUILD)/outline_fit.tcl
 	awk '/^set partition_synth_area/ {printf "set partition_synth_area %.1f\n", $$3 * 1.05; next} {print}' \
 	    $(PARTITION_AREA) > $(BUILD)/partition_area_105.tcl
-	! AREA=$(BUILD)/partition_area_105.tcl tclsh $(BUILD)/outline_fit.tcl > $(BUILD)/outline_fit_bad.log 2>&1
+	! OUTLINE_FIT_PENDING=$(OUTLINE_FIT_PENDING) AREA=$(BUILD)/partition_area_105.tcl tclsh $(BUILD)/outline_fit.tcl \
+	    > $(BUILD)/outline_fit_bad.log 2>&1
 	head -n 2 $(BUILD)/outline_fit_bad.log
 	grep -q 'the outline is frozen and does not grow' $(BUILD)/outline_fit_bad.log
 
