@@ -86,7 +86,7 @@ power-corners:
 # 0.1 % each fail. The partition alone at the typical corner passes first.
 POWER_CORNERS_CASES := tests/cases/checks/power_corners
 POWER_CORNERS_TEST := $(BUILD)/checks/tests_power_corners
-POWER_CORNERS_PIN := g_lane\[0\].u_lane.u_filter.history\[7\]\[11\]\$$_DFF_PN0_.CLK
+POWER_CORNERS_PIN := g_lane\[0\].u_lane.u_filter.history\[7\]\[11\]\$$_DFF_PP0_.CLK
 power_corners_test = $(call power_corners,$(1),$(TYPICAL_CORNER)) --out $(POWER_CORNERS_TEST)/$(2) \
     > $(POWER_CORNERS_TEST)/$(2).log 2>&1
 

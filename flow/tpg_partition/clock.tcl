@@ -58,9 +58,11 @@ estimate_parasitics -placement
 # scan_en distribution
 # Built once the tree has moved the clock gates to their registers. Leaves
 # of six loads within 80 um keep two of the kit's eight free for a spare
-# flop that a metal fix stitches in later.
+# flop that a metal fix stitches in later. The root is a buf_16: with the
+# reset copy's scan flop it drives eight branches across the partition,
+# and a buf_8 gave 0.54 ns of slew at the farthest.
 set scan_enable [scan_enable_net scan_en]
-build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 100000}} scan_enable
+build_scan_enable_tree $scan_enable 6 8 {{sg13g2_buf_2 80} {sg13g2_buf_4 400} {sg13g2_buf_8 100000} {sg13g2_buf_16 100000}} scan_enable
 $scan_enable setDoNotTouch 1
 set ::stage_figures(scan_enable_worst_loads) [check_scan_enable_tree scan_enable 8]
 

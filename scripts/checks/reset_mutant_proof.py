@@ -168,11 +168,15 @@ PROOFS["frame_path_tag_stage1_reset_value"] = dict(
 # found and energy leave from registers, so those inputs are compared only
 # then. The top's bus registers share the core reset, so cfg_write and
 # cfg_read are low while rst_core_n is.
+# test_mode at 1 hands every partition register rst_core_n through the
+# bypass, the reset that the partition's copy gives in functional mode
+# (the reset region proof shows the two equal), so the port stays the
+# domain reset here.
 LANE_CONFIG = "rst_core_n & ((@o(cfg_write_q) & (@o(cfg_addr_q[7]) == {lane})) | @o(cfg_read_q))"
 PARTITION = dict(
     unit="tpg_partition", module="tpg_partition", clocking=ONE_CYCLE, reset="rst_core_n",
-    files=["tpg_partition.v"], boxes=["tpg_lane.v"], cut=["tpg_lane"],
-    fixed={"scan_en": "1'b0", "test_mode": "1'b0"},
+    files=["tpg_partition.v", "reset_stage.v"], boxes=["tpg_lane.v"], cut=["tpg_lane"],
+    fixed={"scan_en": "1'b0", "test_mode": "1'b1"},
     assumptions="""
     always @(*)
         if (!rst_core_n)
