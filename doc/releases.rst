@@ -14,6 +14,11 @@ specification's current lock, which has changed since releases 1.0 and 1.1.
 =======  ===========  ===================================================  ==========================
 Release  Commit       Content                                              Record
 =======  ===========  ===================================================  ==========================
+1.5      ``4d17604``  a designed core reset distribution, a copy of the    ``runs/release_1_5.rst``
+                      generator's final stage in each region with a
+                      tree of its own, two partition reset pins, the
+                      fill obstructed in the hand-off LEFs; both levels
+                      rebuilt on the same outline, top pins and fill
 1.4.1    ``9ac5b60``  release 1.4's layouts with the project's own fill,   ``runs/release_1_4_1.rst``
                       which meets the density rules; the top's empty
                       hub without fillers
@@ -38,6 +43,50 @@ Release  Commit       Content                                              Recor
                       1.0 with its recorded hashes, then the ECO
 1.0      ``f02d34e``  both levels from RTL to GDS                          ``runs/release.rst``
 =======  ===========  ===================================================  ==========================
+
+Release 1.5
+-----------
+
+Release 1.5 is a new revision of the base layers on release 1.4.1's
+outline, top pins and fill. Release 1.4.1's worst setup paths at both
+levels were the core reset, which reached every flop of a domain on one
+net, strung with repair buffers at the top and given half a period of
+port budget in the partition. Each region now registers the generator's
+run flag in a ``reset_stage`` copy of its own, placed at the centre of its
+flops, and a tree built by a flow step from that copy carries the reset to
+the flops (``doc/plan.rst``, Reset distribution). The partition gets its
+run flag and clear on two new pins, ``rst_core_sync_n`` and
+``rst_core_clr_n``, after its east pins, and its other pins keep their
+places. A proof shows every region's reset equal to release 1.4.1's at
+every clock edge, a reset pattern through the scan chains covers the reset
+network's faults, and a fresh review of the plan gave RST-1 to RST-21
+(``doc/design_review.rst``). The hand-off LEFs now obstruct every layer
+that their GDS fills, with the partition's strap lanes left open.
+
+Release 1.5 is commit ``4d17604``. From a clean checkout of it, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at the partition and
+SIGNOFF OPEN at the top, open only on the 800 um window rules over the
+notch (tool rows), and every own check passed but the partition's
+starting utilization (54.1%), which stands in ``signoff/pending``
+(``runs/release_1_5.rst``, ``runs/reset_1_5.rst``).
+
+==========================================  ==================  ==================
+Release build                               Release 1.4.1       Release 1.5
+==========================================  ==================  ==================
+Worst recovery, partition / top / flat      +1.408 / +0.958 /   +6.073 / +5.960 /
+                                            +0.961 ns           +5.924 ns
+Repair cells on reset nets, partition /     498 / 501           0 / 0
+top
+Worst setup, partition                      +1.065 ns (reset)   +1.009 ns
+                                                                (``cfg_write``
+                                                                into a gate)
+Worst setup, top                            +0.958 ns (reset    +1.414 ns (SRAM
+                                            recovery)           read path)
+Hold, partition / top                       +0.089 / +0.079 ns  +0.111 / +0.029 ns
+Power, partition / top with partitions      23.90 / 113.49 mW   23.90 / 113.13 mW
+Placed cells, partition / top               23,359 / 15,385     23,643 / 15,311
+Partition utilization with reserve          53.8%               54.1% (pending)
+==========================================  ==================  ==================
 
 Release 1.4.1
 -------------
