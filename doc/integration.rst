@@ -8,12 +8,31 @@ registers are specified in ``doc/interface.rst`` and the floorplan and clocking
 are derived in ``doc/plan.rst``. These notes collect what the chip needs to
 place, connect, time and test the block.
 
-Every figure below comes from the release build of release 1.4, whose
-commit, runs and verdicts are given in ``runs/release_1_4.rst``, or, for
-the fill and density, from that of release 1.4.1 (``runs/release_1_4_1.rst``).
-Release 1.4.1 changes only the fill and the top's fillers, so its other
-figures equal release 1.4's. Earlier releases' changes are described in
-their own records (``doc/releases.rst``).
+The figures below come from the release build of release 1.4, whose
+commit, runs and verdicts are given in ``runs/release_1_4.rst``, where no
+later release is named. The fill and density figures are release 1.4.1's
+(``runs/release_1_4_1.rst``), and the resets, the partition's pins, the
+notch windows and the fill's coupling estimate release 1.5's
+(``runs/release_1_5.rst``). Release 1.5's own
+timing and power figures are in its record and do not replace the tables
+of release 1.4 here (latencies, port timing, power by corner), which were
+not measured again. Earlier releases' changes are described in their own
+records (``doc/releases.rst``).
+
+Release 1.5 is a new revision of the base layers on release 1.4.1's
+outline, top pins and fill. For the chip it changes the following:
+
+- Each region of a clock domain has its own copy of the reset generator's
+  final stage with a tree of its own (see Resets). The block's ports and
+  their behaviour are unchanged, and the top's LEF pins equal release
+  1.4.1's.
+- The partition has two more pins on its east edge, ``rst_core_sync_n``
+  and ``rst_core_clr_n``, which carry the core generator's run flag and
+  clear into the partition's own copy, so that no single net of the top
+  carries the reset into the partitions. Every other partition pin is
+  where it was.
+- Each hand-off LEF obstructs every layer that its GDS fills (see Fill and
+  density).
 
 Release 1.4 is a new revision of the base layers on release 1.3's outline,
 pins and abstracts. For the chip it changes the following, and nothing
@@ -443,9 +462,11 @@ its part of the notch.
 Window (um, lower left to upper    Share in    Activ   Metal1 to Metal5
 right)                             the notch
 =================================  ==========  ======  =================
-(1200, 1309) to (2000, 2109)       41%         6.1%    2.0% (Metal2)
-(1600, 1200) to (2400, 2000)       75%         18.3%   10.7 to 16.6%
-(1600, 1309) to (2400, 2109)       87%         22.2%   19.2 to 21.9%
+(1200, 1200) to (2000, 2000)       35%         0.2%    none flagged
+(1200, 1309) to (2000, 2109)       41%         6.1%    0.5 to 2.0%
+                                                       (Metal2, Metal3)
+(1600, 1200) to (2400, 2000)       75%         18.4%   10.9 to 16.9%
+(1600, 1309) to (2400, 2109)       87%         22.2%   19.2 to 21.8%
 (1942, 1200) to (2742, 2000)       79%         19.3%   13.4 to 17.5%
 (1942, 1309) to (2742, 2109)       93%         23.3%   21.7 to 22.9%
 =================================  ==========  ======  =================
@@ -453,18 +474,22 @@ right)                             the notch
 A layer left out of a row is not flagged in that window. Each figure is
 the density that the notch's part must hold for the whole window to reach
 the kit's 25%, so a neighbour that meets the 25% window minimum over its
-own area completes every one of them (``make check-notch-windows`` and
-``runs/fill_1_4_1.rst``).
+own area completes every one of them (``make check-notch-windows`` on
+release 1.5's layouts, ``runs/release_1_5.rst``).
 
 The block's timing figures leave the fill's coupling out, because the
-sign-off extraction does not read fill. An estimate with the fill drawn as
-grounded metal, which overstates the coupling of floating fill, takes
-the worst setup slack at the slow corner from +1.065 to +0.646 ns in the
-partition and from +0.958 to +0.781 ns at the top, and hold slack grows at
-every corner (worst +0.099 and +0.086 ns at the fast corner). The clock
-trees' latency rises by 0.12 ns in the partition and 0.19 ns at the top,
-and their skew falls. The figures above include no fill, and with it at
-least 0.64 ns of setup margin is left (``runs/fill_1_4_1.rst``).
+sign-off extraction does not read fill. An estimate on release 1.5's
+layouts with the fill drawn as grounded metal, which overstates the
+coupling of floating fill, takes the worst setup slack at the slow corner
+from +1.009 to +0.740 ns in the partition and from +1.414 to +1.437 ns at
+the top. Hold slack in ``func`` stays at +0.113 and +0.122 ns or more at
+the fast corner, and the top's hold slack in ``shift`` at the fast corner
+falls from +0.029 to +0.006 ns, on the scan input ``scan_in[35]`` into its
+chain. The clock trees' latency rises by 0.12 ns in the partition and
+0.23 ns at the top. The figures above include no fill; with it at least
+0.74 ns of setup margin is left, and the smallest margin of the block is
+the hold of that scan input in ``shift`` (``runs/release_1_5.rst``,
+Coupling).
 
 What the block expects of the chip
 ----------------------------------

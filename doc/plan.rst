@@ -948,11 +948,17 @@ timing figures leave its coupling out (``runs/fill_1_4_1.rst``). ``make
 fill-coupling`` estimates it: the metal fill is drawn on the ground net of
 a copy of each level's DEF, and sign-off's extraction and timing run on
 that copy. Grounded fill overstates the coupling of floating fill. On
-release 1.4.1 the worst setup slack falls from +1.065 to +0.646 ns in the
+release 1.4.1 the worst setup slack fell from +1.065 to +0.646 ns in the
 partition (the reset's path to a lane's datapath gate) and from +0.958 to
-+0.781 ns at the top, hold slack grows, and the clock trees' skew falls as
-their latency rises. The margin left is so at least 0.64 ns of setup and
-the signed-off hold.
++0.781 ns at the top (``runs/fill_1_4_1.rst``). On release 1.5, whose
+reset no longer sets the worst paths, it falls from +1.009 to +0.740 ns in
+the partition (the configuration write into a lane's tail gate) and rises
+from +1.414 to +1.437 ns at the top, where the clock's latency grows by
+0.23 ns. The clock trees' latency rises in both. Hold slack grows but on
+the top's scan inputs in ``shift`` at the fast corner, where it falls from
++0.029 to +0.006 ns (``runs/release_1_5.rst``, Coupling). The margin left
+is so at least 0.74 ns of setup and a few picoseconds of hold in
+``shift``.
 
 A later metal-only change keeps the Activ and GatPoly fill, which are base
 layers, and makes the metal fill again over the changed region only: the

@@ -68,7 +68,11 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at the partition and
 SIGNOFF OPEN at the top, open only on the 800 um window rules over the
 notch (tool rows), and every own check passed but the partition's
 starting utilization (54.1%), which stands in ``signoff/pending``
-(``runs/release_1_5.rst``, ``runs/reset_1_5.rst``).
+(``runs/release_1_5.rst``, ``runs/reset_1_5.rst``). The release runs
+passed at the partition and failed at the top on those window rules
+alone, the kit's extra rules found nothing else, and the grounded-fill
+estimate leaves +0.740 ns of setup and +0.006 ns of the top's hold in
+``shift``.
 
 ==========================================  ==================  ==================
 Release build                               Release 1.4.1       Release 1.5

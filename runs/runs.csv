@@ -63,3 +63,11 @@ fill_top_release_1_4_1,laholm_tpg,fill,9ac5b60,4,0.958,0.000,0.000,0.000,0,0,268
 signoff_partition_release_1_4_1,tpg_partition,signoff,9ac5b60,4,1.065,0.000,0.000,0.000,0,0,371562,runs/release_1_4_1.rst,"SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout, density rules on; 23.90 mW against 30.0; release run PASS (30 checks); the kit's extra rules found nothing."
 signoff_top_release_1_4_1,laholm_tpg,signoff,9ac5b60,4,0.958,0.000,0.000,0.000,0,26,268464,runs/release_1_4_1.rst,"SIGNOFF OPEN by make signoff --record, open on the 26 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 113.49 mW against 137.0; release run FAIL on those rules alone; extra rules: 4 M3.d markers at partition pins, clean in the merged GDS."
 fill_coupling_release_1_4_1,both,estimate,9ac5b60,4,0.646,0.000,0.000,0.000,0,not run,,runs/fill_1_4_1.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.065 to +0.646 ns (partition) and +0.958 to +0.781 ns (top) at the slow corner; hold grows; an estimate, not sign-off."
+reset_first_release_1_5,both,signoff,3448cee,4,1.055,0.000,0.000,0.000,0,28,373267,runs/release_1_5.rst,"First release build of 1.5: partition SIGNOFF PASS, top SIGNOFF OPEN on the notch windows; five own checks failed (scan_en root slew 0.54 ns, two reset mutant proofs without reset_stage.v, a scan capture case on a renamed flop, utilization 54.1%); mended in 4d17604."
+layout_partition_release_1_5,tpg_partition,route,4d17604,4,1.009,0.000,0.000,0.000,0,0,373322,runs/reset_1_5.rst,"Release 1.5 build: 474 placement buffers on the reset nets replaced by the copy's tree (444 leaves, 56, 7, 1) and 6 repeaters, 514 cells and 5,171 um2; reset recovery +6.073 ns, +3.154 ns from the clear port."
+layout_top_release_1_5,laholm_tpg,route,4d17604,4,1.414,0.000,0.000,0.000,0,0,268664,runs/reset_1_5.rst,"Release 1.5 build: 424 placement buffers on the reset nets replaced by four regions' trees and the generators' and ports' trees, 539 cells and 6,202 um2; reset recovery +5.960 ns (+5.924 ns flat), no repair cell on a reset net."
+fill_partition_release_1_5,tpg_partition,fill,4d17604,4,1.009,0.000,0.000,0.000,0,0,373322,runs/release_1_5.rst,"Release 1.5 build: filled in 179 s; density 37.0% Activ and 39.5 to 49.2% on the metals, TopMetal2 34.0% with lanes for the top's straps."
+fill_top_release_1_5,laholm_tpg,fill,4d17604,4,1.414,0.000,0.000,0.000,0,0,268664,runs/release_1_5.rst,"Release 1.5 build: filled in 410 s; density 38.3% Activ and 42.7 to 52.5% on the metals; 28 windows over the notch flagged, each at its limit inside the outline."
+signoff_partition_release_1_5,tpg_partition,signoff,4d17604,4,1.009,0.000,0.000,0.000,0,0,373322,runs/release_1_5.rst,"SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout, density rules on; 23.90 mW against 30.0; release run PASS (30 checks) in 4 min 58 s, and again in 4 min 52 s in the second build; the kit's extra rules found nothing."
+signoff_top_release_1_5,laholm_tpg,signoff,4d17604,4,1.414,0.000,0.000,0.000,0,28,268664,runs/release_1_5.rst,"SIGNOFF OPEN by make signoff --record, open on the 28 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 113.13 mW against 137.0; release run FAIL on those rules alone; extra rules counted nothing else, and their 13 M3.d markers lie inside the partition copies, each 0.1449 um2 or more with the via cells' Metal3."
+fill_coupling_release_1_5,both,estimate,4d17604,4,0.740,0.000,0.000,0.000,0,not run,,runs/release_1_5.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.009 to +0.740 ns (partition) and +1.414 to +1.437 ns (top) at the slow corner; the top's shift hold at the fast corner +0.029 to +0.006 ns; an estimate, not sign-off."
