@@ -47,15 +47,22 @@ module tpg_lane_correct #(
         end
     endfunction
 
-    reg [20*(TAIL_LEN-1)-1:0] pending1;
-    reg [20*(TAIL_LEN-2)-1:0] pending2;
-    reg [20*(TAIL_LEN-2)-1:0] pending3;
+    // Each pending entry keeps only the bits that its sum can reach: one
+    // product needs 18, two need 19 and three or more all 20. The upper bits
+    // of a narrower entry would only repeat its sign, so they are rebuilt on
+    // reading.
+    function integer entry_width;
+        input integer terms;
+        entry_width = (terms >= 3) ? 20 : 17 + terms;
+    endfunction
+
+    wire [19:0] pending_now;
+    wire [20*(TAIL_LEN-2)-1:0] pending3;
     reg [19:0] stored [1:5];
     reg [19:0] r_d;
     reg [4:0]  holdoff;
 
     // correct
-    wire [19:0] pending_now = pending1[19:0];
     wire [19:0] r_next = saturate({y[19], y} - {pending_now[19], pending_now});
 
     always @(posedge clk or negedge rst_n) begin
@@ -118,14 +125,15 @@ module tpg_lane_correct #(
     // the sum stays within 392832, well inside 20 bits.
     wire [19:0] corr_first = found_d ? {2'b00, corr[17:0]} : 20'd0;
     wire [19:0] stored_next = saturate({r_d[19], r_d} - {1'b0, corr_first});
-    wire [20*(TAIL_LEN-1)-1:0] pending_next;
 
     genvar i;
     generate
         for (i = 1; i < TAIL_LEN; i = i + 1) begin : g_pending
+            localparam ENTRY_WIDTH = entry_width(TAIL_LEN - i);
             wire [17:0] term = corr[18*i+17:18*i];
             wire [19:0] add = found_d ? {{2{term[17]}}, term} : 20'd0;
             wire [19:0] carried;
+            reg  [ENTRY_WIDTH-1:0] first;
 
             if (i < TAIL_LEN - 1) begin : g_carried
                 assign carried = pending3[20*(i-1)+19:20*(i-1)];
@@ -133,7 +141,43 @@ module tpg_lane_correct #(
                 assign carried = 20'd0;
             end
 
-            assign pending_next[20*(i-1)+19:20*(i-1)] = carried + add;
+            // the bits above the entry's width only repeat its sign
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [19:0] sum = carried + add;
+            /* verilator lint_on UNUSEDSIGNAL */
+            if (i == 1) begin : g_now
+                assign pending_now = {{(21-ENTRY_WIDTH){first[ENTRY_WIDTH-1]}}, first[ENTRY_WIDTH-2:0]};
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    first <= {ENTRY_WIDTH{1'b0}};
+                else if (clear)
+                    first <= {ENTRY_WIDTH{1'b0}};
+                else
+                    first <= sum[ENTRY_WIDTH-1:0];
+            end
+
+            // the same entry one and two rotations later
+            if (i > 1) begin : g_later
+                reg [ENTRY_WIDTH-1:0] second;
+                reg [ENTRY_WIDTH-1:0] third;
+
+                assign pending3[20*(i-2)+19:20*(i-2)] = {{(21-ENTRY_WIDTH){third[ENTRY_WIDTH-1]}}, third[ENTRY_WIDTH-2:0]};
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        second <= {ENTRY_WIDTH{1'b0}};
+                        third <= {ENTRY_WIDTH{1'b0}};
+                    end else if (clear) begin
+                        second <= {ENTRY_WIDTH{1'b0}};
+                        third <= {ENTRY_WIDTH{1'b0}};
+                    end else begin
+                        second <= first;
+                        third <= second;
+                    end
+                end
+            end
         end
     endgenerate
 
@@ -141,21 +185,12 @@ module tpg_lane_correct #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending1 <= {20*(TAIL_LEN-1){1'b0}};
-            pending2 <= {20*(TAIL_LEN-2){1'b0}};
-            pending3 <= {20*(TAIL_LEN-2){1'b0}};
             for (s = 1; s <= 5; s = s + 1)
                 stored[s] <= 20'd0;
         end else if (clear) begin
-            pending1 <= {20*(TAIL_LEN-1){1'b0}};
-            pending2 <= {20*(TAIL_LEN-2){1'b0}};
-            pending3 <= {20*(TAIL_LEN-2){1'b0}};
             for (s = 1; s <= 5; s = s + 1)
                 stored[s] <= 20'd0;
         end else begin
-            pending1 <= pending_next;
-            pending2 <= pending1[20*(TAIL_LEN-1)-1:20];
-            pending3 <= pending2;
             stored[1] <= stored_next;
             for (s = 2; s <= 5; s = s + 1)
                 stored[s] <= stored[s-1];

@@ -77,7 +77,10 @@ module tpg_lane_filter (
     assign tap[3] = history[9];
     assign tap[4] = history[12];
 
-    reg [23:0] product [0:4];
+    // The linearized samples stay within +/-32760 (4095 shifted by up to
+    // three), so every product lies within +/-4193280 and fits 23 bits. Its
+    // register drops the 24th bit, which would only repeat the sign.
+    reg [22:0] product [0:4];
     reg        gain_f1;
     reg [1:0]  phase_f1;
 
@@ -90,9 +93,9 @@ module tpg_lane_filter (
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
-                    product[k] <= 24'd0;
+                    product[k] <= 23'd0;
                 else
-                    product[k] <= product_next[k];
+                    product[k] <= product_next[k][22:0];
             end
         end
     endgenerate
@@ -112,7 +115,7 @@ module tpg_lane_filter (
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_addend
-            assign addend[k] = {{2{product[k][23]}}, product[k]};
+            assign addend[k] = {{3{product[k][22]}}, product[k]};
         end
     endgenerate
 
