@@ -42,7 +42,10 @@ read_rtl {*}$read_options $option(rtl)/$option(top).v
 
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -stages $out/stages
+# A seed other than 0 draws the cells in another order. Only the seed spread
+# of the area record uses it; every build takes the default.
+set seed [expr {[info exists option(seed)] ? $option(seed) : 0}]
+synthesize -stages $out/stages -seed $seed
 
 # reports
 report_results > $out/results.txt

@@ -97,3 +97,26 @@ $(eval $(call eqcheck_run,$(EQCHECK_PLACED),$(PARTITION),tools/eqcheck/$(PARTITI
 
 .PHONY: equiv-partition-placed
 equiv-partition-placed: $(EQCHECK_PLACED)/passed
+
+# Seed spread of the partition's synthesized area: the synthesis of one RTL
+# revision drawn at SEED_COUNT seeds, each figure as the floorplan counts it.
+SEED_REV ?= HEAD
+SEED_COUNT ?= 16
+SEED_JOBS ?= 4
+SEED_DIR := $(BUILD)/synth/seeds/$(subst /,_,$(SEED_REV))
+
+.PHONY: synth-seed-spread
+synth-seed-spread: $(APPROVED_CELLS)
+	test -n "$(GATESYN_VERSION)"
+	rm -rf $(SEED_DIR)
+	mkdir -p $(SEED_DIR)/rtl
+	git archive $(SEED_REV) rtl | tar -x -C $(SEED_DIR)/rtl --strip-components=1
+	seq 0 $$(($(SEED_COUNT) - 1)) | xargs -P $(SEED_JOBS) -I {} sh -c \
+	    '$(GATESYN) tools/synth.tcl out $(SEED_DIR)/{} threads 2 top $(PARTITION) rtl $(SEED_DIR)/rtl sdc $(PARTITION_SDC) \
+	    liberty "$(STDCELL_LIB_SLOW) $(call macro_lib_slow,$(PARTITION_MACROS))" \
+	    lef "$(TECH_LEF) $(STDCELL_LEF) $(call macro_lef,$(PARTITION_MACROS))" \
+	    dont_use $(DONT_USE) blackboxes "" parameters "" seed {} > $(SEED_DIR)/{}.log 2>&1'
+	$(PYTHON) scripts/seed_spread.py $(SEED_DIR) --count $(SEED_COUNT) --liberty $(STDCELL_LIB_SLOW) \
+	    $(foreach macro,$(PARTITION_MACROS),--macro $(macro)) --rev "$(SEED_REV) $$(git rev-parse --short $(SEED_REV))" \
+	    --outline-log $(PNR_PART)/floorplan.log \
+	    | tee $(SEED_DIR)/spread.txt
