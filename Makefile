@@ -113,7 +113,7 @@ $(BUILD)/synth/tail/table.rst: $(BUILD)/synth/tail/inputs.sha256
 include tools/tools.mk
 -include flow/flow.mk
 # The build's parts, one makefile each, in mk/
-BUILD_PARTS := trial checks reset_pattern scan_en fill saturation gds_layers notch_windows window_density strap_lanes lef_fill reset_tree compare_def ci power proofs resetproofs eco_tests proofs_mask
+BUILD_PARTS := trial checks reset_pattern scan_en fill saturation gds_layers notch_windows window_density strap_lanes lef_fill reset_tree reset_assertion compare_def ci power proofs resetproofs eco_tests proofs_mask
 include $(foreach part,$(BUILD_PARTS),mk/$(part).mk)
 
 # Regression cases of the testbench, written from the model, and their own

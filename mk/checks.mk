@@ -25,7 +25,7 @@ own-checks: check-scan-shift check-reset-x check-utilization check-channels chec
     check-insertion-delay check-approved-final check-flat-timing check-ir-split check-clock-slew check-mutant-proofs \
     check-clock-cells check-lef-pins check-lane-power-proof check-reset-mutant-proofs check-spares check-scan-en-window \
     check-mask-select-proof check-strap-lanes check-notch-windows check-routed-defs check-lef-fill \
-    check-reset-region-proof check-reset-tree check-reset-pattern test-own-checks
+    check-reset-region-proof check-reset-tree check-reset-assertion check-reset-pattern test-own-checks
 
 # Netlist of a level's database at OWN_STAGE, written afresh on every call
 $(OWN_DIR)/netlist/%.$(OWN_STAGE).v: FORCE
@@ -222,7 +222,7 @@ expect_fail = ! ( $(1) ) > $(OWN_TEST)/$(2).log 2>&1; grep -E '$(3)' $(OWN_TEST)
 test-own-checks: $(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP) $(APPROVED_CELLS) test-mutant-proofs test-lef-outline \
     test-lane-power-proof test-reset-mutant-proofs test-spares test-scan-capture test-scan-en-window test-mask-select-proof \
     test-fill test-strap-lanes test-compare-def test-notch-windows test-lef-pins test-lef-fill \
-    test-reset-region-proof test-reset-tree test-reset-pattern
+    test-reset-region-proof test-reset-tree test-reset-assertion test-reset-pattern
 	rm -rf $(OWN_TEST)
 	mkdir -p $(OWN_TEST)/reset_x_rtl
 	sed -f $(OWN_CASES)/scan_chain_cut.sed $< > $(OWN_TEST)/scan_chain_cut.v
