@@ -65,6 +65,19 @@ set_macro_hold_uncertainty [list $frame_sram_64 $frame_sram_32] A_CLK [expr {0.0
 repair_timing -hold -hold_margin 0.03
 add_shift_mode $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 0.03
+
+# Scan inputs on wires
+# The shift repair above ran without wires and missed the skew into each chain's
+# first flop. Here it has them, and that flop gets 0.03 ns more for the fill's coupling.
+estimate_parasitics -global_routing
+set_mode shift
+foreach chain [concat $core_chains $dl_chains] {
+  foreach pin [get_pins -quiet [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat]] {
+    set_clock_uncertainty -hold [expr {0.05 + 0.03}] [get_pins [get_full_name [$pin instance]]/CLK]
+  }
+}
+set_mode func
+repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
