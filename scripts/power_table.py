@@ -20,7 +20,7 @@ from pathlib import Path
 # is the name's first group.
 PARTITION_UNITS = [
     (r"g_lane\[(\d+)\]\.u_lane\.u_filter\.", "filter"),
-    (r"g_lane\[(\d+)\]\.u_lane\.u_correct\.(pending\d|stored)", "pending corrections"),
+    (r"g_lane\[(\d+)\]\.u_lane\.u_correct\.(g_pending\[|stored)", "pending corrections"),
     (r"g_lane\[(\d+)\]\.u_lane\.u_correct\.", "correction"),
     (r"g_lane\[(\d+)\]\.u_lane\.u_tail\.u_ram\.u_macro$", "tail SRAMs"),
     (r"g_lane\[(\d+)\]\.u_lane\.u_tail\.", "tail products"),
@@ -54,7 +54,7 @@ LEVELS = {
             ("correction", "u_correct: correct, decide"),
             ("tail SRAMs", "64x64 macros"),
             ("tail products", "u_tail: products, energy pipeline, port, read data and corr registers"),
-            ("pending corrections", "u_correct: pending1 to 3, stored, their adders"),
+            ("pending corrections", "u_correct: g_pending entries, stored, their adders"),
             ("configuration", "u_regs"),
             ("partition port registers", "smp, cfg, found, energy"),
         ],

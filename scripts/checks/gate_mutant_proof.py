@@ -8,6 +8,7 @@ relies on it to qualify its tail read candidates.
 """
 
 import argparse
+import re
 import shutil
 import subprocess
 import sys
@@ -76,9 +77,6 @@ INVARIANT = [
     ("read_data", "u_tail.read_data", 64, "read_d_original[2] | RUNNING & holdoff_original <= 15 & candidate_3_original"),
     ("holdoff", "u_correct.holdoff", 5, "RUNNING"),
     ("found_d", "u_correct.found_d", 1, "RUNNING"),
-    ("pending1", "u_correct.pending1", 60, "RUNNING"),
-    ("pending2", "u_correct.pending2", 40, "RUNNING"),
-    ("pending3", "u_correct.pending3", 40, "RUNNING"),
     ("x_l", "u_filter.x_l", 16, "RUNNING"),
     ("gain_l", "u_filter.gain_l", 1, "RUNNING"),
     ("phase_l", "u_filter.phase_l", 2, "RUNNING"),
@@ -86,7 +84,7 @@ INVARIANT = [
 ] + [
     (f"history{tap}", f"u_filter.history[{tap}]", 16, "RUNNING") for tap in range(1, 13)
 ] + [
-    (f"product{tap}", f"u_filter.product[{tap}]", 24, "RUNNING & holdoff_original <= 23") for tap in range(5)
+    (f"product{tap}", f"u_filter.product[{tap}]", None, "RUNNING & holdoff_original <= 23") for tap in range(5)
 ] + [
     ("gain_f1", "u_filter.gain_f1", 1, "RUNNING & holdoff_original <= 23"),
     ("phase_f1", "u_filter.phase_f1", 2, "RUNNING & holdoff_original <= 23"),
@@ -112,6 +110,18 @@ INVARIANT = [
     (f"stored{stage}", f"u_correct.stored[{stage}]", 20, f"RUNNING & holdoff_original <= {20 - stage}")
     for stage in range(1, 6)
 ]
+
+
+# One register for each pending entry, and for entries after the first the
+# same entry one and two rotations later. Their widths are read from the
+# design, as is every other width to check it.
+def pending(tail_len):
+    registers = [(f"pending_first{entry}", f"u_correct.g_pending[{entry}].first") for entry in range(1, tail_len)]
+    for entry in range(2, tail_len):
+        registers += [(f"pending_second{entry}", f"u_correct.g_pending[{entry}].g_later.second"),
+                      (f"pending_third{entry}", f"u_correct.g_pending[{entry}].g_later.third")]
+    return [(name, path, None, "RUNNING") for name, path in registers]
+
 
 PAIR = """module lane_pair (
     input  wire        clk,
@@ -289,6 +299,10 @@ for name, cell in products.items():
     module.addMux(ys.IdString(f"\\shared{{shared}}_mux"), real, twin.getPort(port["Y"]), both, product)
     shared += 1
 print(f"shared multipliers: {{shared}}")
+for wire in module.wires_.values():
+    if wire.port_input or wire.port_output:
+        port = wire.name.str().lstrip("\\")
+        print(f"port {{port}} {{wire.width}}")
 ys.run_pass("write_rtlil lane_pair.il", design)
 """
 
@@ -341,16 +355,34 @@ def main():
     (args.out / "macro_box.v").write_text(MACRO_BOX)
 
     # internal registers and the macro's pins become ports of the pair
-    signals = [(name, path, width) for name, path, width, _ in INVARIANT]
+    found = re.search(r"parameter TAIL_LEN = (\d+)", lane)
+    if found is None:
+        sys.exit("FAIL gate mutant proof: rtl/tpg_lane.v gives no TAIL_LEN")
+    invariant = INVARIANT + pending(int(found.group(1)))
+    signals = [(name, path, width) for name, path, width, _ in invariant]
     signals += [(name, f"u_tail.u_ram.u_macro.{pin}", width) for name, pin, width in MACRO_PINS]
     expose = []
     for copy in ("original", "mutant"):
         selection = " ".join(f"w:u_{copy}.{path}" for _, path, _ in signals if "u_macro" not in path)
         expose.append(f"expose lane_pair/{selection.replace(' ', ' lane_pair/')}")
+    commands = [f"read_verilog -formal {' '.join(LANE_FILES)} tpg_lane_mutant.v gate_cell.v",
+                "read_verilog -lib macro_box.v", "read_verilog -formal lane_pair.v", "hierarchy -top lane_pair",
+                "proc", "flatten", "expose -evert t:RM_IHPSG13_1P_64x64_c2_bm_bist"] + expose
+    (args.out / "pair.py").write_text(PAIR_SCRIPT.format(commands=commands))
+    pair = subprocess.run(["yosys", "-q", "-y", "pair.py"], cwd=args.out, capture_output=True, text=True)
+    (args.out / "pair.log").write_text(pair.stdout + pair.stderr)
+    if pair.returncode != 0 or "shared multipliers: 9" not in pair.stdout:
+        print(f"FAIL gate mutant proof {args.mutant}: the pair was not built, see {args.out}/pair.log")
+        return 1
+    widths = {port: int(width) for port, width in re.findall(r"^port (\S+) (\d+)$", pair.stdout, re.M)}
+
     head = [MITER_HEAD]
     ports = []
     for name, path, width in signals:
-        head.append(f"    wire [{width - 1}:0] {name}_original, {name}_mutant;\n")
+        sizes = {widths.get(f"u_{copy}.{path}") for copy in ("original", "mutant")}
+        if None in sizes or len(sizes) != 1 or width not in (None, *sizes):
+            sys.exit(f"FAIL gate mutant proof: {path} is {sorted(sizes, key=str)} bits in the pair, listed {width}")
+        head.append(f"    wire [{sizes.pop() - 1}:0] {name}_original, {name}_mutant;\n")
         for copy in ("original", "mutant"):
             ports.append(f"        .\\u_{copy}.{path} ({name}_{copy})")
     head.append("""
@@ -363,19 +395,10 @@ def main():
         .\\u_mutant.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_mutant),
 """ + ",\n".join(ports) + "\n    );\n")
     checks = INTERNAL + "\n".join(
-        f"            assert (!({when}) | ({name}_original == {name}_mutant));" for name, _, _, when in INVARIANT)
+        f"            assert (!({when}) | ({name}_original == {name}_mutant));" for name, _, _, when in invariant)
     miter = "".join(head) + MITER_BODY.replace("@INVARIANT@", checks)
     (args.out / "lane_miter.sv").write_text(miter.replace("RUNNING", f"({RUNNING})"))
-    commands = [f"read_verilog -formal {' '.join(LANE_FILES)} tpg_lane_mutant.v gate_cell.v",
-                "read_verilog -lib macro_box.v", "read_verilog -formal lane_pair.v", "hierarchy -top lane_pair",
-                "proc", "flatten", "expose -evert t:RM_IHPSG13_1P_64x64_c2_bm_bist"] + expose
-    (args.out / "pair.py").write_text(PAIR_SCRIPT.format(commands=commands))
     (args.out / "proof.sby").write_text(SBY.format(depth=args.depth, solver=args.solver, timeout=args.timeout))
-    pair = subprocess.run(["yosys", "-q", "-y", "pair.py"], cwd=args.out, capture_output=True, text=True)
-    (args.out / "pair.log").write_text(pair.stdout + pair.stderr)
-    if pair.returncode != 0 or "shared multipliers: 9" not in pair.stdout:
-        print(f"FAIL gate mutant proof {args.mutant}: the pair was not built, see {args.out}/pair.log")
-        return 1
 
     shutil.rmtree(args.out / "proof", ignore_errors=True)
     started = time.monotonic()

@@ -5,10 +5,13 @@ The lane in rtl/ is set against release 1.1's lane, read from git into the
 work folder with every module renamed, and SBY (smtbmc on Z3, multiclock)
 proves found, energy and cfg_rdata equal in every cycle from reset, for any
 inputs. A mutant name puts a changed copy of the current lane in its place:
-a power-only change must still pass, and a qualification made too strict
-must fail on the candidate terms of the invariant. An induction that fails
+a power-only change must still pass, a qualification made too strict
+must fail on the candidate terms of the invariant, and a start that no
+longer holds off the decisions must fail from reset. An induction that fails
 gives UNKNOWN and a trace from a state that the invariant allows, which need
-not be reachable from reset.
+not be reachable from reset. The current lane keeps each pending entry and
+each filter product in fewer bits, and the invariant holds them equal to the
+released registers sign-extended.
 
 Assumptions and abstractions:
 - cfg_write at cycle t+1 implies cfg_write_next at cycle t. In tpg_partition
@@ -25,6 +28,12 @@ Assumptions and abstractions:
   released lane writes, so the array is also what its own memory would hold.
 - Each of the current lane's multipliers takes the released lane's product
   wherever its operands equal its twin's, which is the same function.
+- Each of the released lane's filter products is a free value, held to the
+  bits that the current lane keeps wherever its sample lies within
+  +/-32760. A lemma on a multiplier of the same widths is proved first, and
+  the invariant holds every linearized sample in that range. With the
+  multipliers' arithmetic left in the pair, Z3 had not finished the
+  induction of stored_clear_dropped after 20 minutes.
 """
 
 import argparse
@@ -40,15 +49,25 @@ LANE_FILES = ["clock_gate.v", "tpg_lane_regs.v", "tpg_lane_filter.v", "tpg_lane_
               "tpg_lane_tail.v", "tpg_lane.v"]
 LANE_MODULES = [name[:-2] for name in LANE_FILES]
 
+# largest linearized sample, 4095 shifted by the largest gain shift
+SAMPLE_LIMIT = 4095 << 3
+
 ASSUMPTIONS = ("cfg_write(t+1) implies cfg_write_next(t); LANE_CTRL writes leave MASK at 0; "
                "scan_en low, reset in the first step, "
                "inputs change at the rising edge; "
                "one shared tail array written by release 1.1's lane, the current lane's writes asserted equal; "
-               "twin multipliers shared where their operands agree")
+               "twin multipliers shared where their operands agree; "
+               f"released filter products free within the current lane's bits where the sample is within "
+               f"+/-{SAMPLE_LIMIT}, a lemma proved on the multiplier")
 
-# Changed copies of the current lane: file, text found once, replacement.
-# Each lane either passes (no output can see the change, only power) or must
-# fail, because the qualification became too strict.
+# a start that leaves the stored values to the shift
+STORED_CLEAR = "        end else if (clear) begin\n            for (s = 1; s <= 5; s = s + 1)\n"
+STORED_KEPT = "        end else if (1'b0) begin\n            for (s = 1; s <= 5; s = s + 1)\n"
+
+# Changed copies of the current lane: file, then text found once and its
+# replacement, one pair for each edit. Each lane either passes (no output can
+# see the change, only power) or must fail, because the qualification became
+# too strict or a start no longer holds off the decisions.
 MUTANTS = {
     "candidate_stuck_high": ("pass", "tpg_lane_correct.v",
                              "assign candidate = ~r_d[19] & candidate_rises & (candidate_clears | threshold_write);",
@@ -68,6 +87,8 @@ MUTANTS = {
     "access_clock_stuck": ("pass", "tpg_lane_regs.v",
                            "assign ram_clock_enable = run | tail_access | access_d | read_d[1];",
                            "assign ram_clock_enable = run | tail_access | 1'b1 | read_d[1];"),
+    # clear stuck at 0 for the stored values, a survivor at both levels
+    "stored_clear_dropped": ("pass", "tpg_lane_correct.v", STORED_CLEAR, STORED_KEPT),
     "threshold_write_dropped": ("fail", "tpg_lane_correct.v",
                                 "(candidate_clears | threshold_write);", "candidate_clears;"),
     "clears_threshold_plus_one": ("fail", "tpg_lane_correct.v",
@@ -75,6 +96,8 @@ MUTANTS = {
                                   "r_d[18:0] > {3'd0, candidate_threshold} + 19'd1;"),
     "write_next_dropped": ("fail", "tpg_lane.v",
                            ".threshold_write(cfg_write | cfg_write_next)", ".threshold_write(cfg_write)"),
+    "stored_clear_dropped_no_holdoff": ("fail", "tpg_lane_correct.v", STORED_CLEAR, STORED_KEPT,
+                                        "holdoff <= HOLDOFF;", "holdoff <= holdoff;"),
 }
 
 # A mutant that changes a register which the invariant holds equal gives
@@ -93,9 +116,23 @@ MUTANT_INVARIANT = {
             assert (!ram_access_current | (ram_wdata_released == ram_wdata_current));
             assert (!ram_write_current | ram_access_current);
             assert (!ram_enable_current | run_d_released | ram_access_current);"""),
+    # A start leaves the stored values to the shift, which rewrites stage s
+    # by hold-off 24 - s. The candidate flag compares with stored[3], so it
+    # is equal from hold-off 21, and a value's own flag reaches it as
+    # candidate_2 by hold-off 20 and candidate_3 by 19.
+    "stored_clear_dropped": ([f"stored{stage}" for stage in range(1, 6)], "".join(f"""
+            assert (!(holdoff_released <= 5'd{24 - stage}) | (stored{stage}_released == stored{stage}_current));"""
+        for stage in range(1, 6))),
 }
 
-# registers that the two lanes hold equal in every cycle
+# A mutant whose candidate flag differs for a while after a start needs the
+# candidate terms only from the hold-off at which its flag is equal again.
+MUTANT_QUALIFIES = {
+    "stored_clear_dropped": ("holdoff_released <= 5'd20", "holdoff_released <= 5'd19"),
+}
+
+# Registers that the two lanes hold equal in every cycle. A width of None is
+# read from the design, as is every other width to check it.
 EQUAL = [
     ("run", "run", 1),
     ("run_d", "u_regs.run_d", 1),
@@ -121,7 +158,7 @@ EQUAL = [
 ] + [
     (f"history{tap}", f"u_filter.history[{tap}]", 16) for tap in range(1, 13)
 ] + [
-    (f"product{tap}", f"u_filter.product[{tap}]", 24) for tap in range(5)
+    (f"product{tap}", f"u_filter.product[{tap}]", None) for tap in range(5)
 ] + [
     ("gain_f1", "u_filter.gain_f1", 1),
     ("phase_f1", "u_filter.phase_f1", 2),
@@ -134,9 +171,9 @@ EQUAL = [
     ("r_d", "u_correct.r_d", 20),
     ("holdoff", "u_correct.holdoff", 5),
     ("found_d", "u_correct.found_d", 1),
-    ("pending1", "u_correct.pending1", 60),
-    ("pending2", "u_correct.pending2", 40),
-    ("pending3", "u_correct.pending3", 40),
+    ("pending1", "u_correct.pending1", None),
+    ("pending2", "u_correct.pending2", None),
+    ("pending3", "u_correct.pending3", None),
 ] + [
     (f"stored{stage}", f"u_correct.stored[{stage}]", 20) for stage in range(1, 6)
 ] + [
@@ -154,6 +191,20 @@ SKIPPED = [
     ("corr", "u_tail.corr", 72),
     ("energy_d", "u_correct.energy_d", 10),
 ]
+
+# Released registers that the current lane keeps in narrower parts: its
+# registers, lowest part first, each sign-extended to its share of the
+# released width. The pending corrections are one register for each entry,
+# and the products drop the bit that repeats their sign.
+def narrowed(tail_len):
+    parts = {
+        "pending1": [f"u_correct.g_pending[{entry}].first" for entry in range(1, tail_len)],
+        "pending2": [f"u_correct.g_pending[{entry}].g_later.second" for entry in range(2, tail_len)],
+        "pending3": [f"u_correct.g_pending[{entry}].g_later.third" for entry in range(2, tail_len)],
+    }
+    parts.update({f"product{tap}": [f"u_filter.product[{tap}]"] for tap in range(5)})
+    return parts
+
 
 # the current lane's own qualification registers
 CURRENT = [
@@ -186,6 +237,40 @@ INVARIANT = """
                 & (read_data_released == read_data_current)
                 & (energy_s3_released == energy_s3_current) & (shift_s3_released == shift_s3_current)));
             assert (!found_d_released | ((corr_released == corr_current) & (energy_d_released == energy_d_current)));
+"""
+
+# a linearized sample is a 12-bit difference shifted by at most three, so each product fits 23 bits
+INVARIANT += "".join(
+    f"""            assert (($signed({name}_released) >= -16'sd{SAMPLE_LIMIT}) & ($signed({name}_released) <= 16'sd{SAMPLE_LIMIT}));\n"""
+    for name in ["x_l"] + [f"history{tap}" for tap in range(1, 13)])
+
+LEMMA = """module product_lemma (
+    input wire [{a_width}:0] weight,
+    input wire [{b_width}:0] sample
+);
+    wire {sign}[{a_width}:0] a = weight;
+    wire {sign}[{b_width}:0] b = sample;
+    wire {sign}[{y_width}:0] product = a * b;
+
+    always @(*)
+        if (($signed(sample) >= -{b_bits}'sd{limit}) & ($signed(sample) <= {b_bits}'sd{limit}))
+            assert (product[{y_width}:{kept}] == {{{spread}{{product[{kept}]}}}});
+endmodule
+"""
+
+LEMMA_SBY = """[options]
+mode prove
+depth 1
+
+[engines]
+smtbmc {solver}
+
+[script]
+read_verilog -formal -sv product_lemma.sv
+prep -top product_lemma
+
+[files]
+product_lemma.sv
 """
 
 PAIR = """module lane_pair (
@@ -241,7 +326,8 @@ MITER_HEAD = """module lane_miter (
     input wire [6:0]  cfg_addr,
     input wire [15:0] cfg_wdata,
     input wire        cfg_write,
-    input wire        cfg_write_next
+    input wire        cfg_write_next,
+@FREE@
 );
     wire [15:0] cfg_rdata_released, cfg_rdata_current;
     wire        found_released, found_current;
@@ -337,9 +423,9 @@ MITER_BODY = """
     endfunction
 
     wire qualifies_2 = ~stored1_released[19] & ($signed(stored1_released) > $signed(stored4_released))
-        & ((stored1_released[18:0] > {3'd0, pick(threshold_released, y_phase_released)}) | cfg_write);
+        & ((stored1_released[18:0] > {3'd0, pick(threshold_released, y_phase_released)}) | cfg_write)@SETTLED_2@;
     wire qualifies_3 = ~stored2_released[19] & ($signed(stored2_released) > $signed(stored5_released))
-        & (stored2_released[18:0] > {3'd0, pick(threshold_released, phase_c_released)});
+        & (stored2_released[18:0] > {3'd0, pick(threshold_released, phase_c_released)})@SETTLED_3@;
 
     always @(*) begin
         if (started) begin
@@ -352,6 +438,13 @@ MITER_BODY = """
 @EQUAL@
 @INVARIANT@
         end
+    end
+
+    // Each released filter product is free, within the bits that the current
+    // lane keeps wherever its sample is a linearized one. The product lemma
+    // proves that of the multiplier.
+    always @(*) begin
+@PRODUCTS@
     end
 endmodule
 """
@@ -395,6 +488,28 @@ for (lane, unit), cells in sorted(units.items()):
         module.addMux(ys.IdString(f"\\shared{{shared}}_mux"), real, twin.getPort(port["Y"]), both, product)
         shared += 1
 print(f"shared multipliers: {{shared}}")
+
+# The released filter's products become free values, each with its sample
+# operand, which the miter limits to what the multiplier can give.
+filters = sorted(units[("released", "u_filter")], key=lambda entry: entry[0])
+for index, (_, cell) in enumerate(filters):
+    port = {{pin: ys.IdString("\\" + pin) for pin in "ABY"}}
+    widths = [cell.getParam(ys.IdString(f"\\{{name}}")).as_int() for name in
+              ("A_WIDTH", "A_SIGNED", "B_WIDTH", "B_SIGNED", "Y_WIDTH")]
+    print("filter product", index, *widths)
+    product = cell.getPort(port["Y"])
+    cell.setPort(port["Y"], ys.SigSpec(module.addWire(ys.IdString(f"\\filter_unused{{index}}"), product.size())))
+    free = module.addWire(ys.IdString(f"\\filter_product{{index}}"), product.size())
+    free.port_input = True
+    module.connect(product, ys.SigSpec(free))
+    sample = module.addWire(ys.IdString(f"\\filter_sample{{index}}"), cell.getPort(port["B"]).size())
+    sample.port_output = True
+    module.connect(ys.SigSpec(sample), cell.getPort(port["B"]))
+module.fixup_ports()
+for wire in module.wires_.values():
+    if wire.port_input or wire.port_output:
+        port = wire.name.str().lstrip("\\")
+        print(f"port {{port}} {{wire.width}}")
 ys.run_pass("write_rtlil lane_pair.il", design)
 """
 
@@ -434,21 +549,80 @@ def current_lane(out, mutant):
         (out / name).write_text(Path("rtl", name).read_text())
     if mutant is None:
         return
-    _, name, old, new = MUTANTS[mutant]
+    _, name, *edits = MUTANTS[mutant]
     text = (out / name).read_text()
-    if text.count(old) != 1:
-        raise SystemExit(f"FAIL lane power proof {mutant}: '{old}' is not found once in rtl/{name}")
-    (out / name).write_text(text.replace(old, new))
+    for old, new in zip(edits[0::2], edits[1::2]):
+        if text.count(old) != 1:
+            raise SystemExit(f"FAIL lane power proof {mutant}: '{old}' is not found once in rtl/{name}")
+        text = text.replace(old, new)
+    (out / name).write_text(text)
 
 
-def write_miter(out, mutant=None):
-    dropped, extra = MUTANT_INVARIANT.get(mutant, ([], ""))
+def tail_length():
+    # the lane's own default, with which the pair instantiates it
+    found = re.search(r"parameter TAIL_LEN = (\d+)", Path("rtl/tpg_lane.v").read_text())
+    if found is None:
+        raise SystemExit("FAIL lane power proof: rtl/tpg_lane.v gives no TAIL_LEN")
+    return int(found.group(1))
+
+
+def probes(parts):
+    # (miter name, path in the lane, listed width or None, lane)
     signals = EQUAL + SKIPPED + [(name, f"u_tail.u_ram.u_macro.{pin}", width) for name, pin, width in MACRO_PINS]
-    lanes = [(name, path, width, copy) for name, path, width in signals for copy in ("released", "current")]
+    lanes = []
+    for name, path, width in signals:
+        lanes.append((name, path, width, "released"))
+        if name in parts:
+            lanes += [(f"{name}_part{index}", part, None, "current") for index, part in enumerate(parts[name])]
+        else:
+            lanes.append((name, path, width, "current"))
     lanes += [(name, path, width, "current") for name, path, width in CURRENT]
-    head = [MITER_HEAD]
-    for name, _, width, copy in lanes:
-        head.append(f"    wire [{width - 1}:0] {name}_{copy};\n")
+    return lanes
+
+
+def expose_commands(lanes):
+    # internal registers and the macro's pins become ports of the pair
+    expose = []
+    for copy in ("released", "current"):
+        paths = [path for _, path, _, lane in lanes if lane == copy and "u_macro" not in path]
+        expose.append("expose " + " ".join(f"lane_pair/w:u_{copy}.{path}" for path in paths))
+    return expose
+
+
+def write_miter(out, mutant, lanes, parts, widths, products, kept):
+    dropped, extra = MUTANT_INVARIANT.get(mutant, ([], ""))
+    settled = [f" & ({term})" for term in MUTANT_QUALIFIES.get(mutant, ())] or ["", ""]
+    free = ",\n".join(f"    input wire [{y_width - 1}:0] filter_product{index}"
+                       for index, (_, _, _, _, y_width) in enumerate(products))
+    head = [MITER_HEAD.replace("@FREE@", free)]
+    for index, (_, _, b_width, _, _) in enumerate(products):
+        head.append(f"    wire [{b_width - 1}:0] filter_sample{index};\n")
+    declared = {}
+    for name, path, width, copy in lanes:
+        port = f"u_{copy}.{path}"
+        if port not in widths:
+            raise SystemExit(f"FAIL lane power proof: the pair has no {port}")
+        if width is not None and width != widths[port]:
+            raise SystemExit(f"FAIL lane power proof: {port} is {widths[port]} bits, listed {width}")
+        declared[(name, copy)] = widths[port]
+        head.append(f"    wire [{widths[port] - 1}:0] {name}_{copy};\n")
+
+    # Each narrowed part is sign-extended to its share of the released
+    # register, which gives the current lane's value in the released form.
+    for name, paths in parts.items():
+        total = declared[(name, "released")]
+        share = total // len(paths)
+        if share * len(paths) != total:
+            raise SystemExit(f"FAIL lane power proof: {name} of {total} bits does not split into {len(paths)} parts")
+        pieces = []
+        for index in reversed(range(len(paths))):
+            part = f"{name}_part{index}_current"
+            width = declared[(f"{name}_part{index}", "current")]
+            if width > share:
+                raise SystemExit(f"FAIL lane power proof: {paths[index]} of {width} bits is wider than {share}")
+            pieces.append(part if width == share else f"{{{{{share - width}{{{part}[{width - 1}]}}}}, {part}}}")
+        head.append(f"    wire [{total - 1}:0] {name}_current = {{{', '.join(pieces)}}};\n")
+
     ports = [f"        .\\u_{copy}.{path} ({name}_{copy})" for name, path, _, copy in lanes]
     head.append("""
     lane_pair u_pair (
@@ -458,17 +632,49 @@ def write_miter(out, mutant=None):
         .cfg_rdata_current(cfg_rdata_current), .found_current(found_current), .energy_current(energy_current),
         .\\u_released.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_released),
         .\\u_current.u_tail.u_ram.u_macro.A_DOUT (ram_rdata_current),
-""" + ",\n".join(ports) + "\n    );\n")
+""" + "".join(f"        .filter_product{index}(filter_product{index}), .filter_sample{index}(filter_sample{index}),\n"
+              for index in range(len(products))) + ",\n".join(ports) + "\n    );\n")
+    limits = []
+    for index, (_, _, b_width, _, y_width) in enumerate(products):
+        sample, product = f"filter_sample{index}", f"filter_product{index}"
+        limits.append(f"        assume (!(($signed({sample}) >= -{b_width}'sd{SAMPLE_LIMIT}) & ($signed({sample}) <= "
+                      f"{b_width}'sd{SAMPLE_LIMIT})) | ({product}[{y_width - 1}:{kept - 1}] == "
+                      f"{{{y_width - kept + 1}{{{product}[{kept - 1}]}}}}));")
     equal = "\n".join(f"            assert ({name}_released == {name}_current);"
                       for name, _, _ in EQUAL if name not in dropped)
-    (out / "lane_miter.sv").write_text("".join(head) + MITER_BODY.replace("@EQUAL@", equal)
-                                       .replace("@INVARIANT@", INVARIANT.rstrip("\n") + extra))
-    # internal registers and the macro's pins become ports of the pair
-    expose = []
-    for copy in ("released", "current"):
-        paths = [path for _, path, _, lane in lanes if lane == copy and "u_macro" not in path]
-        expose.append("expose " + " ".join(f"lane_pair/w:u_{copy}.{path}" for path in paths))
-    return expose
+    body = MITER_BODY.replace("@SETTLED_2@", settled[0]).replace("@SETTLED_3@", settled[1])
+    (out / "lane_miter.sv").write_text("".join(head) + body.replace("@EQUAL@", equal)
+                                       .replace("@INVARIANT@", INVARIANT.rstrip("\n") + extra)
+                                       .replace("@PRODUCTS@", "\n".join(limits)))
+
+
+def prove_lemma(out, products, kept, solver):
+    # every filter multiplier keeps a linearized sample's product within the kept bits
+    shapes = set(products)
+    if len(shapes) != 1:
+        return f"ERROR, the filter multipliers differ: {sorted(shapes)}"
+    a_width, a_signed, b_width, b_signed, y_width = shapes.pop()
+    if a_signed != b_signed:
+        return "ERROR, a filter multiplier mixes signed and unsigned operands"
+    if SAMPLE_LIMIT >= 1 << (b_width - 1):
+        return f"ERROR, the filter multiplier's second operand of {b_width} bits cannot hold a sample"
+    lemma = out / "lemma"
+    shutil.rmtree(lemma, ignore_errors=True)
+    lemma.mkdir(parents=True)
+    (lemma / "product_lemma.sv").write_text(LEMMA.format(
+        a_width=a_width - 1, b_width=b_width - 1, y_width=y_width - 1, b_bits=b_width, limit=SAMPLE_LIMIT,
+        sign="signed " if a_signed else "", kept=kept - 1, spread=y_width - kept + 1))
+    (lemma / "lemma.sby").write_text(LEMMA_SBY.format(solver=solver))
+    try:
+        result = subprocess.run(["sby", "-f", "lemma.sby"], cwd=lemma, capture_output=True, text=True)
+    except OSError as error:
+        return f"ERROR, SBY did not start for the product lemma ({error})"
+    (lemma / "sby.log").write_text(result.stdout + result.stderr)
+    status = lemma / "lemma" / "status"
+    verdict = status.read_text().split()[0] if status.exists() and status.read_text().split() else "no status"
+    if result.returncode != 0 or verdict != "PASS":
+        return f"{verdict} in the product lemma, see {lemma}/sby.log"
+    return None
 
 
 def failure(out, log):
@@ -504,7 +710,9 @@ def main():
     (args.out / "lane_pair.v").write_text(PAIR)
     (args.out / "gate_cell.v").write_text(GATE_CELL)
     (args.out / "macro_box.v").write_text(MACRO_BOX)
-    expose = write_miter(args.out, args.mutant)
+    parts = narrowed(tail_length())
+    lanes = probes(parts)
+    expose = expose_commands(lanes)
     released = " ".join(f"{module}_released.v" for module in LANE_MODULES)
     commands = [f"read_verilog -formal {released} {' '.join(LANE_FILES)} gate_cell.v",
                 "read_verilog -lib macro_box.v", "read_verilog -formal lane_pair.v", "hierarchy -top lane_pair",
@@ -520,6 +728,19 @@ def main():
     if pair.returncode != 0 or "shared multipliers: 9" not in pair.stdout:
         print(f"FAIL {name}: the pair was not built, see {args.out}/pair.log")
         return 1
+    widths = {port: int(width) for port, width in re.findall(r"^port (\S+) (\d+)$", pair.stdout, re.M)}
+    products = [tuple(int(value) for value in line.split())
+                for line in re.findall(r"^filter product \d+((?: \d+){5})$", pair.stdout, re.M)]
+    kept = {widths.get(f"u_current.u_filter.product[{tap}]") for tap in range(5)}
+    if len(products) != 5 or len(kept) != 1 or None in kept:
+        print(f"FAIL {name}: the filter products were not found, see {args.out}/pair.log")
+        return 1
+    kept = kept.pop()
+    problem = prove_lemma(args.out, products, kept, args.solver)
+    if problem:
+        print(f"FAIL {name}: {problem}")
+        return 1
+    write_miter(args.out, args.mutant, lanes, parts, widths, products, kept)
 
     shutil.rmtree(args.out / "proof", ignore_errors=True)
     started = time.monotonic()
