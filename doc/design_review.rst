@@ -905,10 +905,18 @@ the plan, the plan now reads as the fix says.
      - The timer does not time paths through a flop's clear-to-output arc,
        so a reset's assertion into SRAM pins, clock-gate enables or
        outputs is untimed.
-     - Listed, not run. The assertion now reaches the leaves about 2.3 ns
-       after the copy's edge, against up to 7 ns through release 1.4.1's
-       repair strings.
-     - Not covered.
+     - Timed from release 1.6 on. ``make check-reset-assertion`` turns the
+       timer's preset/clear arcs on and times every path from a copy's
+       clock edge through a flop's clear-to-output arc, at each level and
+       flat, in ``func`` at the slow corner. Every SRAM pin, clock-gate
+       enable and output that the assertion reaches meets setup at the next
+       edge (release 1.6: worst +0.202 ns at a tail clock gate through
+       ``r_d``'s clear, +0.300 ns at a tail SRAM's ``A_MEN``, +0.708 ns flat
+       at an output). Flop data pins reached this way are listed, not held,
+       since the same tree holds those flops in reset at that edge.
+     - ``make check-reset-assertion``, failing on a shorter period, a delay
+       on the copy's reset net, the arcs left off and a log without a
+       section (``make test-reset-assertion``).
    * - RST-8
      - moderate
      - A reset of one domain from a random start state leaves the FIFO

@@ -11,13 +11,19 @@ place, connect, time and test the block.
 The figures below come from the release build of release 1.4, whose
 commit, runs and verdicts are given in ``runs/release_1_4.rst``, where no
 later release is named. The fill and density figures are release 1.4.1's
-(``runs/release_1_4_1.rst``), and the resets, the partition's pins, the
-notch windows and the fill's coupling estimate release 1.5's
-(``runs/release_1_5.rst``). Release 1.5's own
-timing and power figures are in its record and do not replace the tables
-of release 1.4 here (latencies, port timing, power by corner), which were
-not measured again. Earlier releases' changes are described in their own
-records (``doc/releases.rst``).
+(``runs/release_1_4_1.rst``), the resets and the partition's pins release
+1.5's (``runs/release_1_5.rst``), and the notch windows, the fill's
+coupling estimate and the power by corner release 1.6's
+(``runs/release_1_6.rst``). The latency and port timing tables remain
+release 1.4's, which were not measured again. Earlier releases' changes
+are described in their own records (``doc/releases.rst``).
+
+Release 1.6 is a new revision of the base layers on release 1.5's
+outline, top pins, partition pins and fill. For the chip it changes
+nothing at the block's boundary: the top's LEF pins and the partition's
+equal release 1.5's, and the ports behave as before. The partition's
+lanes hold two groups of registers narrower (``runs/area_1_6.rst``), and
+the top's scan inputs have more hold margin in ``shift``.
 
 Release 1.5 is a new revision of the base layers on release 1.4.1's
 outline, top pins and fill. For the chip it changes the following:
@@ -406,20 +412,21 @@ pins (2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
 those pins comes on top of that and is the chip's to budget.
 
 The workload's power (the bench's sustained traffic) by corner, from the
-release build (``make power-corners``, ``runs/release_1_4.rst``):
+release build of release 1.6 (``make power-corners``,
+``runs/release_1_6.rst``):
 
 =================================  ===========  ===========  ===========
 Level                              slow         typical      fast
 =================================  ===========  ===========  ===========
-One partition                      19.88 mW     23.83 mW     29.12 mW
-Top with its four partitions       94.13 mW     113.20 mW    138.47 mW
+One partition                      19.63 mW     23.53 mW     28.74 mW
+Top with its four partitions       92.95 mW     111.75 mW    136.68 mW
 =================================  ===========  ===========  ===========
 
 The slow and fast figures are estimates: the activity was recorded once,
 at the typical corner, and used as it is, and the SRAMs' power comes from
 their Liberty views. The chip's worst case is the fast corner (1.32 V,
--40 C), about 138.5 mW, which is above the 137.0 mW that the power goal
-sets at the typical corner, where sign-off judges it (113.49 mW). The chip's
+-40 C), about 136.7 mW, just under the 137.0 mW that the power goal sets
+at the typical corner, where sign-off judges it (112.04 mW). The chip's
 supply and thermal budget should take the fast figure.
 
 Fill and density
@@ -475,21 +482,19 @@ A layer left out of a row is not flagged in that window. Each figure is
 the density that the notch's part must hold for the whole window to reach
 the kit's 25%, so a neighbour that meets the 25% window minimum over its
 own area completes every one of them (``make check-notch-windows`` on
-release 1.5's layouts, ``runs/release_1_5.rst``).
+release 1.5's layouts, ``runs/release_1_5.rst``; release 1.6 flags 27 of
+the same windows and passes the same check).
 
 The block's timing figures leave the fill's coupling out, because the
-sign-off extraction does not read fill. An estimate on release 1.5's
+sign-off extraction does not read fill. An estimate on release 1.6's
 layouts with the fill drawn as grounded metal, which overstates the
 coupling of floating fill, takes the worst setup slack at the slow corner
-from +1.009 to +0.740 ns in the partition and from +1.414 to +1.437 ns at
-the top. Hold slack in ``func`` stays at +0.113 and +0.122 ns or more at
-the fast corner, and the top's hold slack in ``shift`` at the fast corner
-falls from +0.029 to +0.006 ns, on the scan input ``scan_in[35]`` into its
-chain. The clock trees' latency rises by 0.12 ns in the partition and
-0.23 ns at the top. The figures above include no fill; with it at least
-0.74 ns of setup margin is left, and the smallest margin of the block is
-the hold of that scan input in ``shift`` (``runs/release_1_5.rst``,
-Coupling).
+from +1.178 to +0.864 ns in the partition, on its configuration read-back,
+and from +1.342 to +1.377 ns at the top. The top's worst hold slack at the
+fast corner falls from +0.099 to +0.086 ns in both modes, and the scan
+inputs keep more than that. The figures above include no fill; with it at
+least 0.86 ns of setup margin and 0.086 ns of hold margin are left
+(``runs/release_1_6.rst``, Coupling).
 
 What the block expects of the chip
 ----------------------------------

@@ -14,6 +14,11 @@ specification's current lock, which has changed since releases 1.0 and 1.1.
 =======  ===========  ===================================================  ==========================
 Release  Commit       Content                                              Record
 =======  ===========  ===================================================  ==========================
+1.6      ``3e604ca``  partition area recovered at the source of two        ``runs/release_1_6.rst``
+                      groups of sign-repeating registers, the reset's
+                      assertion timed, the top's scan inputs repaired
+                      on wires for hold; both levels rebuilt on release
+                      1.5's outline, pins and fill
 1.5      ``4d17604``  a designed core reset distribution, a copy of the    ``runs/release_1_5.rst``
                       generator's final stage in each region with a
                       tree of its own, two partition reset pins, the
@@ -43,6 +48,42 @@ Release  Commit       Content                                              Recor
                       1.0 with its recorded hashes, then the ECO
 1.0      ``f02d34e``  both levels from RTL to GDS                          ``runs/release.rst``
 =======  ===========  ===================================================  ==========================
+
+Release 1.6
+-----------
+
+Release 1.6 is a new revision of the base layers on release 1.5's frozen
+outline, top pins, partition pins and fill. Its reason is the partition's
+starting utilization, which release 1.5 left at 54.1% against 53% within
+one point. The area that grew from release 1.4.1 to 1.5 was mostly the
+synthesis's redraw of unchanged logic, so the area is recovered where
+registers only repeated a sign bit: the lane's pending corrections keep the
+width that their sums reach, and the filter's products 23 bits
+(``runs/area_1_6.rst``). The reset's assertion through the flops'
+clear-to-output arcs is now timed at each level and flat (RST-7,
+``make check-reset-assertion``). The top's scan inputs are repaired for hold
+on global-route wires, which the shift-mode repair had not seen.
+
+Release 1.6 is commit ``3e604ca``. From a clean checkout of it, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at the partition and
+SIGNOFF OPEN at the top, open only on the 800 um window rules over the
+notch (tool rows), and every own check passed, the partition's starting
+utilization at 53.5% among them (``runs/release_1_6.rst``).
+
+==========================================  ==================  ==================
+Release build                               Release 1.5         Release 1.6
+==========================================  ==================  ==================
+Partition utilization with reserve          54.1% (pending)     53.5%
+Synthesized partition, at the fit check     327,508 um2         324,335 um2
+                                            (54.04%)            (53.55%)
+Worst setup, partition / top / flat         +1.009 / +1.414 /   +1.178 / +1.342 /
+                                            +1.400 ns           +1.241 ns
+Hold, partition / top                       +0.111 / +0.029 ns  +0.118 / +0.099 ns
+Reset assertion, worst SRAM pin / gate      not timed           +0.300 / +0.202 ns
+enable (partition)
+Power, partition / top with partitions      23.90 / 113.13 mW   23.59 / 112.04 mW
+Placed cells, partition / top               23,643 / 15,311     23,206 / 15,638
+==========================================  ==================  ==================
 
 Release 1.5
 -----------

@@ -71,3 +71,12 @@ fill_top_release_1_5,laholm_tpg,fill,4d17604,4,1.414,0.000,0.000,0.000,0,0,26866
 signoff_partition_release_1_5,tpg_partition,signoff,4d17604,4,1.009,0.000,0.000,0.000,0,0,373322,runs/release_1_5.rst,"SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout, density rules on; 23.90 mW against 30.0; release run PASS (30 checks) in 4 min 58 s, and again in 4 min 52 s in the second build; the kit's extra rules found nothing."
 signoff_top_release_1_5,laholm_tpg,signoff,4d17604,4,1.414,0.000,0.000,0.000,0,28,268664,runs/release_1_5.rst,"SIGNOFF OPEN by make signoff --record, open on the 28 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 113.13 mW against 137.0; release run FAIL on those rules alone; extra rules counted nothing else, and their 13 M3.d markers lie inside the partition copies, each 0.1449 um2 or more with the via cells' Metal3."
 fill_coupling_release_1_5,both,estimate,4d17604,4,0.740,0.000,0.000,0.000,0,not run,,runs/release_1_5.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.009 to +0.740 ns (partition) and +1.414 to +1.437 ns (top) at the slow corner; the top's shift hold at the fast corner +0.029 to +0.006 ns; an estimate, not sign-off."
+area_step1_1_6,tpg_partition,route,2af9e88,4,1.070,0.000,0.000,0.000,0,not run,,runs/area_1_6.rst,"Scratch build of 2af9e88 with release 1.5's filter (pending entries narrowed only): 325,783 um2 at synthesis (53.78%), make check-utilization 53.6% with 487 spares; the flow's own routed timing."
+area_step2_1_6,tpg_partition,route,2af9e88,4,1.133,0.000,0.000,0.000,0,not run,,runs/area_1_6.rst,"Pending entries and filter products narrowed: 324,335 um2 at synthesis (53.55%), make check-utilization 53.5% with 561 spares; the flow's own routed timing."
+flat_eco_margin_trial_1_6,tpg_partition,eco,8fabcea,4,1.338,0.000,0.000,0.000,0,0,,runs/release_1_6.rst,"Failed attempt at the flat setup: post-route ECO holding every partition path to +1.3 ns in the flow's timing (301 resized, 141 inserted); sign-off slack +1.243 ns, the read-back path unchanged at +1.242 ns flat. Not taken."
+flat_wire_trial_1_6,tpg_partition,route,8fabcea,4,1.119,0.000,0.000,0.000,0,not run,,runs/release_1_6.rst,Failed attempt at the flat setup: placement repair splitting every wire over 150 um; the read-back path at +1.119 ns in sign-off's timing (parasitics and slack only). Not taken.
+fill_partition_release_1_6,tpg_partition,fill,3e604ca,4,1.178,0.000,0.000,0.000,0,0,369599,runs/release_1_6.rst,Release 1.6 build: filled in 197 s; density 37.0% Activ and 39.5 to 49.4% on Metal1 to Metal5.
+fill_top_release_1_6,laholm_tpg,fill,3e604ca,4,1.342,0.000,0.000,0.000,0,0,272191,runs/release_1_6.rst,"Release 1.6 build: filled in 442 s; density 38.3% Activ and 42.7 to 52.7% on Metal1 to Metal5; 27 windows over the notch flagged, each at its limit inside the outline."
+signoff_partition_release_1_6,tpg_partition,signoff,3e604ca,4,1.178,0.000,0.000,0.000,0,0,369599,runs/release_1_6.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; 23.59 mW against 30.0; utilization 53.5%; release run PASS (30 checks) in 5 min; the kit's extra rules found nothing.
+signoff_top_release_1_6,laholm_tpg,signoff,3e604ca,4,1.342,0.000,0.000,0.000,0,27,272191,runs/release_1_6.rst,"SIGNOFF OPEN by make signoff --record, open on the 27 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 112.04 mW against 137.0; shift hold +0.099 ns; release run FAIL on those rules alone; extra rules counted nothing else."
+fill_coupling_release_1_6,both,estimate,3e604ca,4,0.864,0.000,0.000,0.000,0,not run,,runs/release_1_6.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.178 to +0.864 ns (partition, read-back path) and +1.342 to +1.377 ns (top); the top's hold at the fast corner +0.099 to +0.086 ns in both modes; an estimate, not sign-off."

@@ -3,19 +3,19 @@ laholm_tpg,bench_cycles_per_frame,3
 laholm_tpg,bench_latency_cycles,14
 laholm_tpg,bench_workload_end_ns,233746
 laholm_tpg,bench_workload_start_ns,173871
-laholm_tpg,cell_area_um2,268664
+laholm_tpg,cell_area_um2,272191
 laholm_tpg,core_area_um2,5.75928e+06
 laholm_tpg,die_area_um2,5.78404e+06
 laholm_tpg,excepted_endpoints,11120
 laholm_tpg,exceptions,20
-laholm_tpg,hold_slack_ns,0.028938
+laholm_tpg,hold_slack_ns,0.09909
 laholm_tpg,max_delays_ns,72.475
 laholm_tpg,period_ns,8.3167
-laholm_tpg,power_mw,113.135
-laholm_tpg,setup_slack_ns,1.41396
+laholm_tpg,power_mw,112.036
+laholm_tpg,setup_slack_ns,1.34198
 laholm_tpg,synth_cells,10344
 laholm_tpg,timed_endpoints,15881
-laholm_tpg,wire_length_um,979342
+laholm_tpg,wire_length_um,991473
 laholm_tpg_1_3_1,bench_cycles_per_frame,3
 laholm_tpg_1_3_1,bench_latency_cycles,14
 laholm_tpg_1_3_1,bench_workload_end_ns,233746
@@ -54,18 +54,18 @@ tpg_partition,bench_cycles_per_frame,3
 tpg_partition,bench_latency_cycles,14
 tpg_partition,bench_workload_end_ns,233746
 tpg_partition,bench_workload_start_ns,173871
-tpg_partition,cell_area_um2,373322
+tpg_partition,cell_area_um2,369599
 tpg_partition,core_area_um2,766344
 tpg_partition,die_area_um2,778770
 tpg_partition,excepted_endpoints,0
 tpg_partition,exceptions,3
-tpg_partition,hold_slack_ns,0.111296
+tpg_partition,hold_slack_ns,0.117651
 tpg_partition,period_ns,8.3167
-tpg_partition,power_mw,23.8993
-tpg_partition,setup_slack_ns,1.00896
-tpg_partition,synth_cells,19606
-tpg_partition,timed_endpoints,18574
-tpg_partition,wire_length_um,1.03395e+06
+tpg_partition,power_mw,23.5926
+tpg_partition,setup_slack_ns,1.17841
+tpg_partition,synth_cells,19201
+tpg_partition,timed_endpoints,18378
+tpg_partition,wire_length_um,1.02585e+06
 tpg_partition_1_3_1,bench_cycles_per_frame,3
 tpg_partition_1_3_1,bench_latency_cycles,14
 tpg_partition_1_3_1,bench_workload_end_ns,233746
