@@ -118,11 +118,12 @@ wire       scratch_write = top_write & (offset == ADDR_SCRATCH);
 wire       clear = top_write & (offset == ADDR_CLEAR);
 wire       hit_select_write = top_write & (offset == ADDR_HIT_SELECT);
 
-// latency bounds, WA + 8 <= L <= 459 - 17 WB - 16 WA
+// latency bounds, WA + 8 <= L <= 459 - 18 WB - 17 WA
 wire [15:0] check_latency = latency_write ? stage_data : {7'd0, trig_latency};
 wire [2:0]  check_before = window_write ? stage_data[2:0] : win_before;
 wire [2:0]  check_after = window_write ? stage_data[6:4] : win_after;
-wire [8:0]  window_cost = {2'd0, check_before, 4'd0} + {6'd0, check_before} + {2'd0, check_after, 4'd0};
+wire [8:0]  window_cost = {2'd0, check_before, 4'd0} + {5'd0, check_before, 1'b0}
+                         + {2'd0, check_after, 4'd0} + {6'd0, check_after};
 wire [8:0]  upper = 9'd459 - window_cost;
 wire [4:0]  lower = {2'd0, check_after} + 5'd8;
 wire        bounds_ok = (check_latency >= {11'd0, lower}) & (check_latency <= {7'd0, upper});

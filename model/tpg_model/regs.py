@@ -25,8 +25,8 @@ PARTITIONS = 4
 
 
 def latency_in_bounds(latency, before, after):
-    """WA + 8 <= L <= 475 - WB - 16 (WB + WA + 1)."""
-    return after + 8 <= latency <= 459 - 17 * before - 16 * after
+    """WA + 8 <= L <= 476 - WB - 17 (WB + WA + 1)."""
+    return after + 8 <= latency <= 459 - 18 * before - 17 * after
 
 
 def pack(values, width):

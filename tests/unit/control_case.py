@@ -23,7 +23,7 @@ def packet(write, address, data=0):
 
 def write_data(rng, offset):
     if offset == 0x01:
-        return rng.choice([rng.randrange(0, 600), 10, 9, 393, 394, 100, 0x0264, 0xFFFF])
+        return rng.choice([rng.randrange(0, 600), 10, 9, 389, 390, 214, 215, 100, 0x0264, 0xFFFF])
     if offset == 0x02:
         return rng.choice([0x0022, 0x0077, 0x0070, 0x0007, rng.randrange(0, 1 << 16)])
     if offset == 0x03:

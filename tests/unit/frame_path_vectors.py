@@ -17,15 +17,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from frame_path_check import check_run  # noqa: E402
 
 
-# Upper latency bound of the interface, L <= 475 - WB - 16w. At this bound,
-# with a full queue and a reply between every two event packets, the newest
-# frame of a window was read at age 511 at most (WB = WA = 7).
-UPPER = 475
-
-
+# Upper latency bound of the interface, L <= 476 - WB - 17w
 def latency_bounds(before, after):
     frames = before + after + 1
-    return after + 8, UPPER - before - 16 * frames
+    return after + 8, 476 - before - 17 * frames
 
 
 def pack_stimulus(s):
