@@ -35,7 +35,10 @@ fills each level's GDS (``final_filled.gds``).
 
 ``make signoff`` runs this build, then the ``signoff`` command on
 ``signoff/tpg_partition.toml`` and ``signoff/laholm_tpg.toml``, then ``make
--k own-checks``. Each step runs even when one before it fails, and the
+-k own-checks``. Each of these configurations names its layout's files and
+includes the specification's limits and the level's checks
+(``signoff/LEVEL.common.toml``), which the metal trial's configuration
+includes too. Each step runs even when one before it fails, and the
 target fails at the end if any did. With ``SIGNOFF_FLAGS=--record`` the
 runs' figures are written to ``runs/signoff.csv``.
 
@@ -84,7 +87,8 @@ Command                             What it does
 ``make check-spares``               spares of both levels by island and kind, ties, chains,
                                     clock and reach, on the final databases
 ``make metal-trial``                a metal-only timing fix from the spares on a copy of each
-                                    routed level (judged by ``signoff/*_metal_trial.toml``)
+                                    routed level, with its filled GDS
+``make metal-trial-signoff``        ``signoff`` on both trials (``signoff/*_metal_trial.toml``)
 ``make spare-images``               pictures of the spare islands
 ``make signoff``                    both levels from a clean checkout to filled GDS, ``signoff``
                                     on both and the own checks

@@ -61,9 +61,11 @@ signoff-extra-rules-top: fill-top
 	$(call extra_rules,$(TOP))
 
 extra_rules = mkdir -p $(EXTRA_RULES_DIR); \
-    { echo "patience = $(EXTRA_RULES_PATIENCE)"; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml; } \
+    sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).common.toml > $(EXTRA_RULES_DIR)/$(1).common.toml; \
+    grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/$(1).common.toml || { echo "no extra_rules line in signoff/$(1).common.toml"; exit 1; }; \
+    { echo "patience = $(EXTRA_RULES_PATIENCE)"; sed 's|"signoff/$(1).common.toml"|"$(EXTRA_RULES_DIR)/$(1).common.toml"|' signoff/$(1).toml; } \
         > $(EXTRA_RULES_DIR)/$(1).toml; \
-    grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/$(1).toml || { echo "no extra_rules line in signoff/$(1).toml"; exit 1; }; \
+    grep -q '"$(EXTRA_RULES_DIR)/$(1).common.toml"' $(EXTRA_RULES_DIR)/$(1).toml || { echo "no include of signoff/$(1).common.toml in signoff/$(1).toml"; exit 1; }; \
     signoff run $(EXTRA_RULES_DIR)/$(1).toml --only drc --out $(EXTRA_RULES_DIR)/$(1)
 
 # The fill script on a small case: it fills, its own check passes on the

@@ -1,120 +1,39 @@
 # Laholm-TPG top level, metal-only trial of the spares on the routed top
-# (make metal-trial-top). The partition is the routed one, not its trial.
-include = "signoff/laholm_tpg.limits.toml"
-design = "design.json"
+# (make metal-trial-top): the release's checks, the trial's layout, a
+# frozen table and the trial's own targets. The partition is the routed
+# one, not its trial.
+include = ["signoff/laholm_tpg.limits.toml", "signoff/laholm_tpg.common.toml"]
+name = "laholm_tpg_metal_trial"
 
-# The trial's layout. The final netlist is read from its DEF, and the
-# function is unchanged, so equivalence is proved against the level's own
-# synthesized netlist.
+# The function is unchanged, so equivalence is proved against the level's
+# own synthesized netlist. As in the release, the layout is read without
+# the fillers of the empty hub.
 [files]
 synth = "build/synth/laholm_tpg/synth.v"
-def = "build/spare_trial/laholm_tpg/metal_trial.def"
-gds = "build/spare_trial/laholm_tpg/metal_trial.gds"
+def = "build/spare_trial/laholm_tpg/metal_trial_trimmed.def"
+gds = "build/spare_trial/laholm_tpg/metal_trial_filled.gds"
 
-# The routed layout before the trial. Only connections and wires may
-# change: every cell and fill cell stays where it is, with the pins and
-# the outline.
+# The routed layout before the trial, without the same fillers. Only
+# connections and wires may change: every cell and fill cell stays where it
+# is, with the pins and the outline.
 [frozen]
-start = "build/spare_trial/laholm_tpg/start.def"
+start = "build/spare_trial/laholm_tpg/start_trimmed.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only fix: spare cells are reconnected in place, and the frozen base layers hold every cell and fill cell"
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# metal only: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[goal]]
+figure = "cells_removed"
+max = 0
 
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+[[goal]]
+figure = "cells_resized"
+max = 0
 
-[[macro]]
-name = "tpg_partition"
-lef = "build/pnr/tpg_partition/tpg_partition.lef"
-gds = "build/pnr/tpg_partition/final.gds"
-lib = { slow = "build/pnr/tpg_partition/tpg_partition_slow_1p08V_125C.lib", typical = "build/pnr/tpg_partition/tpg_partition_typ_1p20V_25C.lib", fast = "build/pnr/tpg_partition/tpg_partition_fast_1p32V_m40C.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/laholm_tpg.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/laholm_tpg.shift.sdc"]
-
-# The tester drives the downlink inputs while shifting as it drives the scan
-# inputs. They are timed rather than held constant, because a constant holds
-# the command FIFO's clock gate enables low and leaves its registers unclocked
-# in the timer despite the gates' test enable.
-[[timing.port]]
-name = "dl_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-# Scan flops and chains are put in by the layout flow. Functional runs and
-# proofs hold the scan controls low, so a clock gate's test pin never opens.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
-
-# Clock-domain crossings (doc/plan.rst, Clocks, modes and resets): the
-# command FIFO is the only path between clk_dl and clk_core.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.active", "u_fifo.ready"]
-reason = "the command FIFO's Gray pointers and its active and ready flags, each through a two-flop synchronizer in the reading domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_entry[*].word"]
-to = ["u_fifo.cmd_data"]
-reason = "FIFO words, written on clk_dl and read on clk_core only once the synchronized write pointer, three core edges later, shows them written"
-
-# Both reset ports assert asynchronously and reach only release
-# synchronizers: each domain's own, the FIFO pointer clear of both domains
-# (low only while both ports are low), and the core outputs' enable.
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_dl_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through two-flop synchronizers in each domain (DR-12)"
-
-# Power over the sustained traffic only, without the configuration at the start of the run
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-# Registers behind a clock gate whose enable is the same condition as their
-# update: the implicit else runs only while scan_en opens the gate.
-[[coverage.exclude]]
-module = "readout_builder"
-text = ["end else if (pop) begin", "end else if (reply_load) begin", "end else if (event_mode) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-[[coverage.exclude]]
-module = "accept_queue"
-text = ["end else if (push) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-[[coverage.exclude]]
-module = "frame_buffer"
-text = ["end else if (write) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-[[coverage.exclude]]
-module = "tpg_lane_regs"
-text = ["end else if (cfg_write & bank_sel) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-# test_mode hands the resets to the tester and is held low in functional runs
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["assign rst_sync_n = test_mode ? rst_n : hold_n;", "assign fifo_rst_n = test_mode ? both_n : fifo_run;"]
-reason = "test_mode is a tester input, low in every functional run"
-
-[[coverage.exclude]]
-module = "laholm_tpg"
-text = ["wire output_enable = test_mode ? rst_core_n : output_run;"]
-reason = "test_mode is a tester input, low in every functional run"
+[[goal]]
+figure = "cells_moved"
+max = 0

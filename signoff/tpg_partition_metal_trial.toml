@@ -1,15 +1,15 @@
 # Laholm-TPG partition, metal-only trial of the spares on the routed
-# partition (make metal-trial-partition)
-include = "signoff/tpg_partition.limits.toml"
-design = "designs/tpg_partition.json"
+# partition (make metal-trial-partition): the release's checks, the
+# trial's layout, a frozen table and the trial's own targets
+include = ["signoff/tpg_partition.limits.toml", "signoff/tpg_partition.common.toml"]
+name = "tpg_partition_metal_trial"
 
-# The trial's layout. The final netlist is read from its DEF, and the
-# function is unchanged, so equivalence is proved against the level's own
-# synthesized netlist.
+# The function is unchanged, so equivalence is proved against the level's
+# own synthesized netlist.
 [files]
 synth = "build/synth/tpg_partition/synth.v"
 def = "build/spare_trial/tpg_partition/metal_trial.def"
-gds = "build/spare_trial/tpg_partition/metal_trial.gds"
+gds = "build/spare_trial/tpg_partition/metal_trial_filled.gds"
 
 # The routed layout before the trial. Only connections and wires may
 # change: every cell and fill cell stays where it is, with the pins and
@@ -19,62 +19,19 @@ start = "build/spare_trial/tpg_partition/start.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only fix: spare cells are reconnected in place, and the frozen base layers hold every cell and fill cell"
 
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# metal only: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[[goal]]
+figure = "cells_removed"
+max = 0
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[goal]]
+figure = "cells_resized"
+max = 0
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tpg_partition.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tpg_partition.shift.sdc"]
-
-# Scan flops and chains are put in by the layout flow. Functional runs and
-# proofs hold the scan controls low, so a clock gate's test pin never opens.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after the first global placement; scan_en and test_mode are tester inputs held low in functional mode"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-[[coverage.exclude]]
-module = "tpg_lane_regs"
-text = ["end else if (cfg_write & bank_sel) begin"]
-reason = "gated clock with the update's own enable; the else arm needs scan_en high"
-
-# Port budgets: every partition port is registered, so each side of the
-# boundary gets half a cycle (20 ns of the 40 ns shift period in shift mode)
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 4.158]
-output_ns = [0.0, 4.158]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# The partition has no reset synchronizer: its resets come from the top's
-# synchronizers, already switched by test mode, so its test_mode port is
-# unread. The port stays, as the partition's port list names it.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's resets arrive from the top's synchronizers, which test_mode already bypasses; the port is kept from the partition's port list"
+[[goal]]
+figure = "cells_moved"
+max = 0
