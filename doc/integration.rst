@@ -303,8 +303,8 @@ both together           8 ``clk_dl`` cycles during which both are low
 
 After the later release, the first downlink command that completes more than
 8 ``clk_dl`` cycles later is taken. The trigger and readout outputs go to 0
-within four ``clk_core`` cycles after ``rst_core_n`` falls, and stay 0 until
-the core runs again. The reasons for these lengths are given in
+at once when ``rst_core_n`` falls (``doc/interface.rst``, "Resets"), and
+stay 0 until the core runs again. The reasons for these lengths are given in
 ``doc/plan.rst``, "Resets", and the effect of each reset in
 ``doc/interface.rst``, "Resets".
 

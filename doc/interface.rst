@@ -77,11 +77,13 @@ channels 6p+3l to 6p+3l+2. Within a lane, channel index j = k is the phase.
 Bit 12 of a sample word is the gain bit (1 for the low-gain range), bits 11..0
 are the ADC code.
 
-The input stage counts the phase. After a core reset it is unlocked. The first
-cycle with ``smp_mark`` high locks it and is phase 0; each later cycle
-advances the phase by one, modulo 3. While locked, a cycle in which
-``smp_mark`` disagrees with the count (high at phase 1 or 2, or low at phase 0)
-increments the mark error counter and sets the sticky status bit. The count
+The input stage counts the phase. After a core reset it is unlocked. The input
+stage ignores ``smp_mark`` at the first two ``clk_core`` edges after
+``rst_core_n`` rises. The first later cycle with ``smp_mark`` high locks it
+and is phase 0; each later cycle advances the phase by one, modulo 3. While
+locked, a cycle in which ``smp_mark`` disagrees with the count (high at phase
+1 or 2, or low at phase 0) increments the mark error counter and sets the
+sticky status bit. The count
 is then taken from the mark (a high mark makes the cycle phase 0). A low mark
 where phase 0 is expected leaves the cycle at phase 0, so the count runs on.
 
@@ -164,7 +166,7 @@ core reset keeps the tail memory's contents.
 
 When RUN is set, the lane clears its filter history, its stored values, its
 pending corrections and its decision register, and reports no pulse for the
-first 8 crossings of each channel (24 decisions) after the write takes effect.
+first 7 crossings of each channel (21 decisions) after the write takes effect.
 Counted at the partition ports, with the write on ``cfg_write`` in cycle c,
 the lane takes samples from cycle c+1 on, the decisions for the samples of
 cycles c+1 to c+21 are suppressed and add no corrections, and the first
@@ -174,12 +176,14 @@ energy are 0 from cycle c+3.
 
 While RUN is 1, a tail memory access (``TAIL_CMD`` with bit 0 or bit 1 set)
 is rejected: the memory is not touched, ``TAIL_DATA`` keeps its value and the
-sticky status bit ``tail_rejected`` is set. With both bits set the command
+sticky status bit ``tail_rejected`` is set. A TAIL_CMD in cycle c, like a
+read, sees RUN as written up to cycle c-1. With both bits set the command
 is a write. A TAIL_CMD with both bits clear does nothing.
 
 A lane's state follows the cycle rotation, not the phase input. If the phase
 jumps (a mark error), the channels' state is mixed for about 7 crossings and
-then settles. The lane is not restarted.
+then settles. In that time, which channel's THRESHOLD, ENERGY_SHIFT, tail
+word and mask bit a decision uses is free. The lane is not restarted.
 
 Channel mask
 ------------
@@ -340,7 +344,8 @@ resets. R is the (L + d)-th full crossing before crossing Y, counted back from
 the last full crossing that ends before Y starts, and the window is the full
 crossings around it. Crossings that mark errors cut short are skipped. An
 accept can apply at the start of any crossing, also one of one cycle. L, WB
-and WA are taken at the start of crossing Y. The header's crossing number is
+and WA are those held in the cycle in which crossing Y's phase-0 words are
+on ``smp_data``. The header's crossing number is
 read from frame R in the buffer before the packet starts.
 
 Register accesses, for a command that arrives in cycle a:
@@ -349,11 +354,45 @@ Register accesses, for a command that arrives in cycle a:
 Access                                        Timing
 ============================================  ======================================
 top register write, CLEAR                     in effect from edge a+2
+top register read                             returns the values held in cycle a+1
 REFUSED and STATUS bit 4 for a refused write  updated at edge a+3
+REFUSED for a refused read                    updated at edge a+3
+STATUS bits 1..0 for a fast command           updated at edge a+1
+COLLISIONS and STATUS bit 5 for a fast        updated at edge a+2
+command that is dropped
 partition bus strobe (cfg_write, cfg_read)    on the partition ports in cycle a+2
 partition register write                      register holds the value from edge a+4
 reply of a top read or one of blocks 5 to 7   offered to the readout in cycle a+2
 reply of a partition read, mapped or not      offered to the readout in cycle a+5
+============================================  ======================================
+
+On an idle readout a reply's word 0 is on ``ro_data`` 2 cycles after its
+offer, in cycle a+4 for a top read and a+7 for a partition read.
+
+The other counters and status bits follow the samples and the accepts. For
+crossing Y, whose phase-0 words are on ``smp_data`` in cycle y, a cycle m
+with ``smp_mark`` on the port, and an event packet whose word 0 is on
+``ro_data`` in cycle w:
+
+============================================  ======================================
+Event                                         Timing
+============================================  ======================================
+CROSSING takes crossing Y's number            edge y+1
+STATUS bit 2, for the mark that locks         edge m+1
+MARK_ERRORS and STATUS bit 3, for a mark      edge m+2
+error in cycle m
+accept applied at crossing Y queued or        edge y+2
+dropped
+EVENTS or DROPPED counts it                   edge y+3
+event packet's word 0, idle readout and       cycle y+9, or y+5 when frame R is
+steady marks                                  missing
+window leaves the queue (flags decided)       edge w-6 after an event packet or on
+                                              an idle readout, w-9 after a reply,
+                                              w-2 on an idle readout when frame R
+                                              is missing
+MARKED counts the packet                      one edge after its window leaves
+                                              the queue
+window's place in the queue frees             edge w
 ============================================  ======================================
 
 Inside the partition, with its write strobe in cycle c, PEDESTAL, GAIN_SHIFT
@@ -375,10 +414,15 @@ frames, counted from the core reset. An accept queue holds up to 8 accepts
 that wait for their packet; the packet being sent is not in the queue.
 
 - An accept that finds the queue full is dropped and counted (``DROPPED``),
-  and the next event packet to start after the drop has the dropped flag. A
-  drop in the cycle in which a packet starts marks the packet after it. The
+  and the next event packet to start after the drop has the dropped flag. The
   queue's eight places include the window whose first frame the readout is
-  already reading ahead.
+  already reading ahead, which keeps its place up to the packet's word 0. An
+  accept applied at crossing Y (phase-0 words in cycle y) is dropped if eight
+  windows hold places in cycle y+1, so it finds the place of a packet whose
+  word 0 is in cycle w free if y >= w-1. A packet whose word 0 is in cycle w
+  has the dropped flag if an accept was dropped at an edge from the previous
+  packet's word 0 to edge w-1, so a drop at edge w (y = w-2) marks the
+  packet after it. The timing table under Command timing gives these edges.
 - The accepted events are numbered from 0 after a core reset, in the order
   in which they are queued.
 - A requested frame that was not written since the core reset (the window
@@ -411,11 +455,13 @@ A read of an unmapped address returns 0.
 Packets are sent whole, with ``ro_first`` high on word 0, and with exactly
 one idle cycle between packets that follow each other. ``ro_data`` is 0
 whenever ``ro_valid`` is 0. When a packet ends and both a reply and an accept
-wait, the reply goes first. After a reply, a waiting window goes next, so at
-most one reply stands between two event packets. There is one reply buffer,
-which frees when the reply's second word is sent. A read that arrives while a
-reply waits, or while an earlier read is still unanswered, is refused (no
-reply) and counted (``REFUSED``).
+wait, the reply goes first. On an idle readout a reply and an event packet
+may go in either order. After a reply, a window that waits when the reply
+ends goes next, so at most one reply stands between two event packets. There
+is one reply buffer, which frees when the reply's second word is sent, so a
+read that arrives in the cycle of that word is taken. A read that arrives
+while a reply waits, or while an earlier read is still unanswered, is refused
+(no reply) and counted (``REFUSED``).
 
 The trigger latency bounds, with ``w = WB + WA + 1`` frames, are
 ``WA + 8 <= L <= 475 - WB - 16w``. The upper bound allows an accept delay of
@@ -496,9 +542,11 @@ register is refused.
 
 A frame is counted at the ``clk_core`` edge that puts its word 0 on
 ``trg_data``, so in cycle f, with ``trg_first`` high, HIT_COUNT already
-includes that frame. The count stops at 16'hFFFF and stays there until it is
-zeroed. Only frames that are sent are counted, so nothing is counted while
-the input stage is unlocked or the core is in reset.
+includes that frame. A frame is counted with its hit map as formed, also
+when a cut crossing keeps its word 1 from being sent. The count stops at
+16'hFFFF and stays there until it is zeroed. Only frames that are sent are
+counted, so nothing is counted while the input stage is unlocked or the core
+is in reset.
 
 For a command that arrives in cycle a (the timing table above):
 
@@ -587,9 +635,9 @@ release empties the FIFO. The logic itself needs 2 cycles of either reset.
 No command is taken from the downlink while the core is in reset or is
 discarding the FIFO. A command whose byte edge falls in that time is lost. A
 command whose byte edge falls in the first two clk_dl cycles of a downlink
-reset alone may still be executed, and one that completes between a release
-and 8 clk_dl cycles after it may be taken or lost: the outcome is free there.
-After a downlink release, fast commands are taken from the second clk_dl edge
-on, and a packet whose first byte comes on the third edge or later. Every
-command whose bytes all come 8 clk_dl cycles or more after the later of the
-two releases is taken.
+reset alone may still be executed. A command that completes within 8 clk_dl
+cycles after a release may be taken or lost, except that after a release of
+rst_dl_n alone, fast commands are taken from the third clk_dl edge on, and a
+packet whose first byte comes on the fourth edge or later. Every command
+whose bytes all come 8 clk_dl cycles or more after the later of the two
+releases is taken.
