@@ -124,6 +124,16 @@ regress-cases:
 test-regress-cases:
 	sh tests/run_regress.sh
 
+# Every window at its upper latency bound under a full queue, on the model:
+# the sweep passes, and fails at release 1.6's bound
+.PHONY: test-frame-path-bound-sweep
+test-frame-path-bound-sweep:
+	mkdir -p $(BUILD)
+	$(PYTHON) tests/unit/frame_path_bound_sweep.py --jobs 4 | tee $(BUILD)/frame_path_bound_sweep.log
+	! $(PYTHON) tests/unit/frame_path_bound_sweep.py --jobs 4 --old-bound > $(BUILD)/frame_path_bound_sweep_old.log
+	tail -n 2 $(BUILD)/frame_path_bound_sweep_old.log
+	grep -q '^BOUND SWEEP FAIL' $(BUILD)/frame_path_bound_sweep_old.log
+
 # The mark error case, from the model, and its own check: the case passes
 # and its bad copy fails
 .PHONY: mark-cases test-mark-cases

@@ -54,6 +54,11 @@ step unit_partition sh tests/unit/run_partition.sh 1 20000
 step unit_frame_path sh tests/unit/run_frame_path.sh 1 10000
 step unit_control sh tests/unit/run_control.sh
 
+# every window at its upper latency bound on the model, failing at the bound
+# of release 1.6, and the top cases' labelled checks failing on corrupted packets
+step latency_bound make test-frame-path-bound-sweep
+step case_labels python3 tests/gen_cases.py --bad-labels tests/cases/top/bad_labels.txt
+
 # regression cases pass and their bad copy fails
 step regress_cases make test-regress-cases
 

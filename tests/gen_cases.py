@@ -797,20 +797,32 @@ def case_rejected(seed, tail_len):
         case.read(lane_address(other, TAIL_DATA), 0x5A00 | other)
         case.read(lane_address(other, LANE_STATUS), 0x3)
     case.run_lanes([other for other in range(LANES) if other not in lanes], 0)
-    # latency and window bounds, offset 3
-    bounds = [(TRIG_LATENCY, 394, False), (TRIG_LATENCY, 9, False), (TRIG_LATENCY, 393, True),
+    # Latency and window bounds, WA + 8 <= L <= 459 - 18 WB - 17 WA: below and above the default window's
+    # range, windows one step wider than the latency allows, the 15-, 11- and 1-frame windows at their
+    # bounds, values that fit the bound only in their low 9 bits, and offset 3
+    bounds = [(TRIG_LATENCY, 390, False), (TRIG_LATENCY, 9, False), (TRIG_LATENCY, 389, True),
               (WINDOW, 0x33, False), (WINDOW, 0x23, False), (WINDOW, 0x32, False), (TRIG_LATENCY, 10, True),
               (WINDOW, 0x30, False), (WINDOW, 0x03, True), (TRIG_LATENCY, 0x1FF, False), (TRIG_LATENCY, 8, True),
-              (TRIG_LATENCY, 7, False), (WINDOW, 0x22, False), (TRIG_LATENCY, 100, True), (WINDOW, 0x22, True),
+              (TRIG_LATENCY, 7, False), (WINDOW, 0x22, False), (TRIG_LATENCY, 100, True),
+              (WINDOW, 0x77, True), (TRIG_LATENCY, 215, False), (TRIG_LATENCY, 0x200 | 214, False),
+              (TRIG_LATENCY, 214, True),
+              (WINDOW, 0x00, True), (TRIG_LATENCY, 287, True), (WINDOW, 0x73, False), (TRIG_LATENCY, 286, True),
+              (WINDOW, 0x64, False), (WINDOW, 0x73, True), (TRIG_LATENCY, 287, False),
+              (WINDOW, 0x00, True), (TRIG_LATENCY, 460, False), (TRIG_LATENCY, 0x200 | 459, False),
+              (TRIG_LATENCY, 459, True),
+              (WINDOW, 0x22, False), (TRIG_LATENCY, 100, True), (WINDOW, 0x22, True),
               (CMD_OFFSET, 3, False), (CMD_OFFSET, 2, True), (CMD_OFFSET, 0, True)]
     held = {TRIG_LATENCY: 100, WINDOW: 0x22, CMD_OFFSET: 0}
+    refused = 0
     for address, value, taken in bounds:
         case.write(address, value)
         if taken:
             held[address] = value
+        else:
+            refused += 1
         case.read(address, held[address])
+        case.read(REFUSED, refused)
     case.latency = 100
-    case.read(REFUSED, 10)
     case.read(STATUS, lambda data: data >> 4 & 1 == 1)
     case.write(TRIG_LATENCY, 30)
     # reads while a reply waits behind an event packet
@@ -822,7 +834,7 @@ def case_rejected(seed, tail_len):
         case.read(SCRATCH, gap=0)
         case.read(ID, gap=12)
     case.idle(40)
-    case.read(REFUSED, lambda data: data >= 10 + 3)
+    case.read(REFUSED, lambda data: data >= refused + 3)
     # bursts of fast commands, so that two fall on one crossing
     for byte, count in ((COUNTER_RESET, 200), (accept(2), 100)):
         for _ in range(count):
@@ -851,33 +863,46 @@ def case_readout_full(seed, tail_len):
     start = case.now()
     case.pileup(case.crossing(start), case.crossing(start) + 12000, streams=3, occupancy=0.3, channels=channels)
 
-    # largest latency at the default window, with a full queue of accepts 15 crossings late and a reply
-    # between every two event packets
-    case.write(TRIG_LATENCY, 393)
-    case.idle_until_cycle(start + 3 * 420)
-    bounds = [full_queue(case, 393, 2, 2, 14)]
-    case.read(DROPPED, 3)
+    # Largest window at its latency bound. A write of 228, above the bound, is refused, so the accepts
+    # find the latency at the bound.
+    case.write(WINDOW, 0x77)
+    case.write(TRIG_LATENCY, 214)
+    case.write(TRIG_LATENCY, 228)
+    case.latency = 214
+    case.read(REFUSED, 1)
+    # the buffer has wrapped before the first accept
+    case.idle_until_cycle(case.first_cycle_of(600))
+    streams = [queue_at_bound(case, 7, 7, 214, 1500)]
+
+    # 11-frame window
+    case.write(WINDOW, 0x73)
+    case.write(TRIG_LATENCY, 286)
+    streams.append(queue_at_bound(case, 3, 7, 286, 1200))
+
+    # default window
+    case.write(WINDOW, 0x22)
+    case.write(TRIG_LATENCY, 389)
+    streams.append(queue_at_bound(case, 2, 2, 389, 700))
+
     # a drop, then a read whose reply waits for the end of the packet being sent: the dropped flag
     # must survive the reply and go out with the next event packet
+    case.write(CLEAR, 0)
     for count, wait in ((10, 0), (10, 2), (11, 0), (11, 3), (12, 1)):
         for _ in range(count):
             case.fast(accept(15))
         case.idle(wait)
         case.read(SCRATCH, 0)
         case.idle(130)
+    # nine accepts of each burst are queued, the eight places and the one whose packet has started
+    case.read(DROPPED, 9)
+    case.read(EVENTS, 45)
+
     # one-frame window
     case.write(WINDOW, 0x00)
     case.write(TRIG_LATENCY, 459)
-    case.idle_until_cycle(case.now() + 3 * 80)
-    bounds.append(full_queue(case, 459, 0, 0, 34))
-    # largest window
-    case.write(TRIG_LATENCY, 228)
-    case.write(WINDOW, 0x77)
-    case.read(WINDOW, 0x77)
-    bounds.append(full_queue(case, 228, 7, 7, 12))
-    case.label("3 (latency at its bound with a full queue)", lambda checks: full_queue_read(checks, bounds))
+    streams.append(queue_at_bound(case, 0, 0, 459, 300))
+    case.label("3 (latency at its bound with a full queue)", lambda checks: queue_at_bound_read(checks, streams))
     case.idle(100)
-    case.read(DROPPED, 18)
     case.read(MARKED, 0)
     # a core reset, then accepts that reach back before the first frame
     cycle = case.now() + 20
@@ -921,55 +946,130 @@ def case_readout_full(seed, tail_len):
     return case, None
 
 
-def full_queue(case, latency, before, after, count):
-    """Accepts 15 crossings late, each followed by a read, faster than the packets go out, so that the
-    queue fills and a reply waits at the end of every packet. Reads that find a reply waiting are refused,
-    and reads go on until the queue is empty."""
+def queue_at_bound(case, before, after, latency, commands):
+    """Accepts 15 crossings late on every downlink edge, so that the queue stays full and every window
+    enters it as the eighth just after a packet started. A read of MARKED as every 2w-th command puts a
+    reply between every two event packets, and the reads go on while the queue empties. Reads that find
+    a reply waiting are refused."""
+    frames = before + after + 1
+    period = 2 * frames
+    case.write(CLEAR, 0)
+    held = case.read(TRIG_LATENCY, latency)
+    case.read(WINDOW, after << 4 | before)
+    case.idle(10)
     first = case.now()
-    requests = []
-    for _ in range(count):
-        j = case.fast(accept(15))
-        requests.append(case.applied(j) - latency - 15)
-        case.read(SCRATCH, gap=0)
-    packet_cycles = 3 + 6 * (before + after + 1) + 4
-    for _ in range(packet_cycles + 2):
-        case.read(SCRATCH, gap=1)
-    case.idle(20)
-    return {"first": first, "last": case.now(), "requests": requests, "before": before, "after": after,
-            "latency": latency}
+    applied = []
+    for n in range(commands):
+        if n % period == period - 1:
+            case.read(MARKED, gap=0)
+        else:
+            applied.append(case.applied(case.fast(accept(15))))
+    stop = case.now()
+    for n in range(commands, commands + 9 * (2 * frames + 3)):
+        if n % period == period - 1:
+            case.read(MARKED, gap=0)
+        else:
+            case.idle(1)
+    case.idle(40)
+    last = case.now()
+    counts = case.read(EVENTS)
+    case.read(DROPPED)
+    case.read(MARKED, 0)
+    return {"first": first, "stop": stop, "last": last, "applied": applied, "before": before, "after": after,
+            "latency": latency, "held": held, "counts": counts}
 
 
-def full_queue_read(checks, bounds):
+def reply_to(checks, address, j):
+    """The first reply to a read of the address after the arrival of the command at byte edge j."""
+    arrival = checks.case.arrival(j)
+    return next((p for p in checks.replies() if p["address"] == address and p["cycle"] > arrival), None)
+
+
+def packet_follows(packets, packet):
+    """True when the packet starts one idle cycle after the packet before it."""
+    index = packets.index(packet)
+    if index == 0:
+        return False
+    previous = packets[index - 1]
+    return previous["cycle"] + len(previous["words"]) + 1 == packet["cycle"]
+
+
+def queue_at_bound_read(checks, streams):
+    """Every frame of every window as sent on trg_data, with no overwritten or missing flag, a reply
+    between every two event packets, and packets back to back while the accepts find the queue full.
+    The requests follow the latency that the register map reads back before the accepts."""
+    case = checks.case
     problems = []
     details = []
-    for bound in bounds:
-        packets = checks.packets_between(bound["first"], bound["last"])
-        events = [p for p in packets if p["kind"] == "event"]
-        by_number = {}
-        for request in bound["requests"]:
-            frame = checks.frame_of_crossing(request)
+    for stream in streams:
+        before, after = stream["before"], stream["after"]
+        frames = before + after + 1
+        reply = reply_to(checks, TRIG_LATENCY, stream["held"])
+        latency = stream["latency"] if reply is None else reply["data"]
+        where = f"WINDOW {after << 4 | before:02x}, L {latency}"
+        found = []
+        requests = {}
+        for applied in stream["applied"]:
+            frame = checks.frame_of_crossing(applied - latency - 15)
             if frame is not None:
-                by_number[frame >> 84] = request
-        oldest = 0
+                requests[frame >> 84] = applied - latency - 15
+        packets = checks.packets_between(stream["first"], stream["last"])
+        events = [p for p in packets if p["kind"] == "event"]
+        losing = []
+        lost = 0
+        oldest = newest = 0
         for packet in events:
-            request = by_number.get(packet["crossing"])
+            request = requests.get(packet["crossing"])
             if request is None:
-                problems.append(f"event {packet['event']} reads crossing {packet['crossing']:03x}, which no accept asked for")
+                found.append(f"event {packet['event']} reads crossing {packet['crossing']:03x}, "
+                             f"which no accept asked for")
                 continue
-            problems += checks.window_problems(packet, request, bound["before"], bound["after"],
-                                               (packet["dropped"], 0, 0))
-            # frames sent on trg_data between the oldest frame and its word 0 in the packet
-            sent = checks.case.first_cycle_of(request - bound["before"] + 1) + 13
-            oldest = max(oldest, (packet["cycle"] + 3 - sent) // 3)
+            wrong = checks.window_problems(packet, request, before, after, (packet["dropped"], 0, 0))
+            found += [f"event {packet['event']}: {text}" for text in wrong]
+            frames_wrong = sum(1 for text in wrong if text.startswith("frame "))
+            if frames_wrong:
+                losing.append(packet)
+                lost += frames_wrong
+            # cycles from a frame's word 0 on trg_data to its word 0 on ro_data
+            out = packet["cycle"] + 3
+            oldest = max(oldest, out - case.first_cycle_of(request - before + 1) - 13)
+            newest = max(newest, out + 6 * (frames - 1) - case.first_cycle_of(request + after + 1) - 13)
         for one, two in zip(events, events[1:]):
             if not any(p["kind"] == "reply" and one["cycle"] < p["cycle"] < two["cycle"] for p in packets):
-                problems.append(f"no reply between events {one['event']} and {two['event']}")
-        if not any(packet["dropped"] for packet in events):
-            problems.append("the queue never filled: no packet has the dropped flag")
-        window = bound["before"] + bound["after"] + 1
-        details.append(f"L {bound['latency']}, {window}-frame windows: {len(events)} packets "
-                       f"({sum(p['dropped'] for p in events)} with the dropped flag), each frame as sent, "
-                       f"a reply between every two, oldest frame out {oldest} frames after it")
+                found.append(f"no reply between events {one['event']} and {two['event']}")
+        # from the first drop to the end of the accepts, the readout never waits for a window
+        full = next((n for n, p in enumerate(events) if p["dropped"]), len(events))
+        running = [n for n in range(full, len(events)) if events[n]["cycle"] <= stream["stop"]]
+        waiting = [events[n]["event"] for n in running if n > 0 and not packet_follows(packets, events[n])]
+        if len(running) < 20 or waiting:
+            found.append(f"queue not full: {len(running)} event packets after the first drop, "
+                         f"{len(waiting)} of them after an idle readout")
+        dropped = sum(events[n]["dropped"] for n in running)
+        marked = [p["data"] for p in packets if p["kind"] == "reply" and p["address"] == MARKED]
+        if any(marked):
+            found.append(f"MARKED read as {max(marked)} during the accepts")
+        # every accept is either queued or dropped
+        queued = reply_to(checks, EVENTS, stream["counts"])
+        dropped_count = reply_to(checks, DROPPED, stream["counts"])
+        accepts = len(stream["applied"])
+        if queued is None or dropped_count is None:
+            found.append("no reply to the reads of EVENTS and DROPPED")
+        elif queued["data"] != len(events) or queued["data"] + dropped_count["data"] != accepts:
+            found.append(f"EVENTS {queued['data']} and DROPPED {dropped_count['data']} for {accepts} accepts "
+                         f"and {len(events)} event packets")
+        flagged = sum(p["overwritten"] for p in events)
+        # the first fault, then the stream's figures, then the other faults
+        if found:
+            first_losing = f", the first in the stream's packet {events.index(losing[0]) + 1}" if losing else ""
+            problems.append(f"{where}: {found[0]}")
+            problems.append(f"{where}: {flagged} of {len(events)} event packets with the overwritten flag, "
+                            f"{len(losing)} losing {lost} frames{first_losing}, "
+                            f"MARKED read up to {max(marked, default=0)}")
+            problems += [f"{where}: {text}" for text in found[1:]]
+        details.append(f"{where}, {frames}-frame windows: {len(events)} event packets, {len(running)} back to "
+                       f"back from the first drop to the last accept ({dropped} with the dropped flag), each "
+                       f"frame as sent, no flag, a reply between every two, the oldest frame out at most "
+                       f"{oldest / 3:.1f} and the newest at most {newest / 3:.1f} crossings after they were sent")
     return problems, "; ".join(details)
 
 

@@ -62,24 +62,42 @@ def pack_outputs(o):
     return value
 
 
-class Scenario:
-    """One seed's traffic: settings, command rates, mark errors and resets."""
+# Windows of the full queue kind by seed; other seeds draw one
+FULL_QUEUE_WINDOWS = {1: (7, 7), 2: (2, 2), 3: (3, 7), 4: (0, 0)}
 
-    def __init__(self, rng, kind):
+# The full queue kind starts its accepts once the buffer has wrapped
+FULL_QUEUE_START = 1700
+
+
+class Scenario:
+    """One seed's traffic: settings, command rates, mark errors and resets.
+
+    The full queue kind applies an accept with delay 15 at every crossing, so that the queue stays full
+    and every window enters it as the eighth just after a packet started, and offers a register reply
+    whenever the reply buffer is free, so that a reply stands between every two event packets. Its
+    latency is the upper bound of its window, or the given one."""
+
+    def __init__(self, rng, kind, cycles=0, window=None, latency=None):
         self.rng = rng
         self.kind = kind
-        self.mark_error_rate = 0.0 if kind in ("clean", "maxlat", "burst") else rng.choice([0.002, 0.02])
-        self.command_rate = {"clean": 0.03, "maxlat": 0.0, "burst": 0.0}.get(kind, 0.05)
-        self.reset_rate = {"clean": 0.0, "maxlat": 0.0, "burst": 0.0}.get(kind, 0.0004)
+        self.mark_error_rate = 0.0 if kind in ("clean", "maxlat", "burst", "fullqueue") else rng.choice([0.002, 0.02])
+        self.command_rate = {"clean": 0.03, "maxlat": 0.0, "burst": 0.0, "fullqueue": 0.0}.get(kind, 0.05)
+        self.reset_rate = {"clean": 0.0, "maxlat": 0.0, "burst": 0.0, "fullqueue": 0.0}.get(kind, 0.0004)
         self.found_rate = rng.choice([0.05, 0.2, 0.5])
         self.junk_energy = rng.random() < 0.5
         self.small_energy = rng.random() < 0.3
-        self.settings_rate = 0.001 if kind not in ("maxlat",) else 0.0
+        self.settings_rate = 0.001 if kind not in ("maxlat", "fullqueue") else 0.0
         self.new_settings()
         if kind == "maxlat":
             self.before, self.after = rng.choice([(2, 2), (0, 0), (7, 7), (0, 7), (7, 0), (3, 1)])
             self.latency = latency_bounds(self.before, self.after)[1]
             self.offset = 1
+        if kind == "fullqueue":
+            self.before, self.after = window if window else (rng.randint(0, 7), rng.randint(0, 7))
+            self.latency = latency if latency is not None else latency_bounds(self.before, self.after)[1]
+            # accepts stop while the last nine windows of the queue can still be sent
+            frames = self.before + self.after + 1
+            self.accepts_end = cycles - 9 * (6 * frames + 7) - 60
         self.mark_phase = rng.randint(0, 2)
         self.unlocked_left = rng.randint(0, 20)
         self.reset_left = 3
@@ -150,7 +168,11 @@ class Scenario:
         s["cmd_delay"] = rng.randint(0, 15)
         if self.kind in ("maxlat", "burst") and index > 600 and index % 1500 == 600:
             self.burst_left = 30
-        if self.burst_left:
+        if self.kind == "fullqueue":
+            if FULL_QUEUE_START <= index < self.accepts_end and index % 3 == 0:
+                s["cmd_fast_valid"] = 1
+                s["cmd_delay"] = 15
+        elif self.burst_left:
             if index % 3 == 0:
                 s["cmd_fast_valid"] = 1
                 s["cmd_delay"] = 15 if self.kind == "maxlat" else rng.randint(0, 15)
@@ -163,6 +185,8 @@ class Scenario:
         reply_rate = 0.5 if self.kind == "maxlat" else 0.01
         if rng.random() < reply_rate and (not fp_out["reply_busy"] or rng.random() < 0.2):
             s["reply_valid"] = 1
+        if self.kind == "fullqueue":
+            s["reply_valid"] = int(not fp_out["reply_busy"])
         s["reply_addr"] = rng.getrandbits(11)
         s["reply_data"] = rng.getrandbits(16)
         return s
@@ -170,7 +194,7 @@ class Scenario:
 
 def run(seed, cycles, kind):
     rng = random.Random(seed)
-    scenario = Scenario(rng, kind)
+    scenario = Scenario(rng, kind, cycles, FULL_QUEUE_WINDOWS.get(seed))
     model = FramePath()
     outputs = model.outputs()
     stimulus = []
@@ -190,7 +214,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=20000)
-    parser.add_argument("--kind", default="random", choices=["random", "clean", "maxlat", "burst"])
+    parser.add_argument("--kind", default="random", choices=["random", "clean", "maxlat", "burst", "fullqueue"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

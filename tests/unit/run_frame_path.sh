@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     > "$build/verilate.log" 2>&1
 
 failed=0
-for kind in clean maxlat burst random; do
+for kind in clean maxlat burst random fullqueue; do
     seed=1
     while [ "$seed" -le "$seeds" ]; do
         case_dir=$build/${kind}_seed$seed
