@@ -162,11 +162,21 @@ the run record that covers each case.
        replies. At the old bound of 420 with a five-frame window, an accept
        delayed by 15 crossings asks for an oldest frame 437 crossings old,
        then waits behind eight packets of about 10.7 crossings each and is
-       read at an age of about 522, after it was overwritten.
-     - The bound counts 15 crossings of accept delay and one reply between
-       event packets, L <= 475 - WB - 16w (393 for a five-frame window).
-     - ``+test=readout_full`` at L = 393 with delay 15, a full queue and a
-       reply after each packet, and ``+test=rejected`` refusing 394.
+       read at an age of about 522, after it was overwritten. The next
+       bound, L <= 475 - WB - 16w, held only the oldest frame to an age of
+       511. At w = 15 and L = 228, with an accept of delay 15 on every
+       crossing and a reply between packets, the newest frame was read at an
+       age of about 525, and frames R + 3 to R + 7 were the ones written 512
+       crossings later.
+     - The bound counts 15 crossings of accept delay, one reply between
+       event packets, and the reading of the window, whose newest frame is
+       read w - 1 crossings older than its oldest: L <= 476 - WB - 17w (389
+       for a five-frame window, 214 for fifteen frames).
+     - ``+test=readout_full`` at the bound for several window sizes, 15
+       frames among them, with delay 15 on every crossing, a full queue and
+       a reply between packets, every frame checked against ``trg_data``
+       and no overwritten flag; ``+test=rejected`` refusing the first value
+       above the bound and taking the bound itself.
    * - DR-14
      - medium
      - Each frame read was checked against the crossing number it should

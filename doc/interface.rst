@@ -432,9 +432,9 @@ that wait for their packet; the packet being sent is not in the queue.
 - A frame that was overwritten before it is read is sent as read, and the
   packet has the overwritten flag. Because the flag goes out in word 0, it
   is decided when the window leaves the queue: the packet is flagged if the
-  oldest frame present, aged by w + 2 more crossings (the longest a packet
-  takes to read its window), would be 512 or more frames old. The latency
-  bounds below keep this from happening with legal settings. Settings
+  oldest frame present, aged by w + 2 more crossings, would be 512 or more
+  frames old. The latency bounds below keep this from happening with legal
+  settings. Settings
   changed while windows wait can make the prediction wrong.
 
 An event packet, on ``ro_data``, one word a cycle with ``ro_valid`` high:
@@ -464,13 +464,14 @@ while a reply waits, or while an earlier read is still unanswered, is refused
 (no reply) and counted (``REFUSED``).
 
 The trigger latency bounds, with ``w = WB + WA + 1`` frames, are
-``WA + 8 <= L <= 475 - WB - 16w``. The upper bound allows an accept delay of
+``WA + 8 <= L <= 476 - WB - 17w``. The upper bound allows an accept delay of
 15 crossings, a full queue of eight packets of ``3 + 6w`` words each with a
-reply and an idle cycle after each, and the reading of the window. With
-``WB = WA = 2`` the range is 10 to 393. At the bound, the newest frame of a
-window is read at an age of at most 511 frames, with no frame of margin when
-WB = WA = 7 and 2 to 10 frames at other window sizes (unit test of the
-frame path, full queue, delay 15 and a reply between every two packets).
+reply and an idle cycle after each, and the reading of the window, whose
+newest frame is read 2(w - 1) crossings after its oldest. With
+``WB = WA = 2`` the range is 10 to 389, and with ``WB = WA = 7`` it is 15 to
+214. At the bound, the newest frame of a window is read at an age of at most
+511 frames, so with legal settings no frame is overwritten before it is read
+and no packet has the overwritten flag.
 
 Mark errors change only which frames are stored. Frames of crossings cut
 short are not written, so the buffer takes at most one write in three

@@ -674,7 +674,7 @@ Trigger-latency bounds
 for a window of WB frames before and WA frames after the requested crossing,
 w = WB + WA + 1:
 
-   WA + 8 <= L <= 475 - WB - 16 w
+   WA + 8 <= L <= 476 - WB - 17 w
 
 An accept with delay d, applied at crossing Y, requests crossing R = Y - L -
 d and reads frames R - WB to R + WA.
@@ -697,12 +697,17 @@ the frames older.
 Upper bound
 ~~~~~~~~~~~
 
-A frame is overwritten 512 frames after it is written, so the oldest frame of
-the window, R - WB, must be read at an age of at most 511 crossings. When the
-accept applies it is already L + d + WB crossings old, with d up to 15. The
-longest wait before it is read comes when the accept is the eighth in a full
-queue and the packet in progress has just started. Eight packets are then
-ahead of it, and each takes, in cycles:
+A frame is overwritten 512 frames after it is written, so every frame of the
+window must be read at an age of at most 511 crossings. The frames are read
+oldest first, one every 6 cycles, while the buffer takes one frame a
+crossing. The newest frame, R + WA, is read 6 (w - 1) cycles or 2 (w - 1)
+crossings after the oldest, R - WB, but is only w - 1 crossings younger, so
+it is read at an age w - 1 crossings above the oldest frame's and sets the
+bound. When the accept applies the oldest frame is already L + d + WB
+crossings old, with d up to 15. The longest wait before it is read comes
+when the accept is the eighth in a full queue and the packet in progress has
+just started. Eight packets are then ahead of it, and each takes, in
+cycles:
 
 =======================================  ==========
 Part                                     Cycles
@@ -717,19 +722,31 @@ Each packet ahead                        6 w + 7
 After the eight packets, 48 w + 56 cycles, come the accept's own header
 (3 cycles) and the read pipeline (4 cycles, for the accept's entry into the
 queue, the wait for a free read slot in the crossing and the registered
-read). The wait is 48 w + 63 cycles, or 16 w + 21 crossings, so
+read). The wait is 48 w + 63 cycles, or 16 w + 21 crossings, and the newest
+frame is read w - 1 crossings older than the oldest, so
 
-   L + 15 + WB + 16 w + 21 <= 511, that is, L <= 475 - WB - 16 w.
+   L + 15 + WB + 16 w + 21 + (w - 1) <= 511, that is, L <= 476 - WB - 17 w.
 
 Example
 ~~~~~~~
 
 With WB = WA = 2 (the reset value of ``WINDOW``), w = 5 and L may range from
-10 to 393 crossings. The reset value L = 100 lies inside. At L = 393 an accept
-with d = 15 requests a frame whose oldest neighbour is 410 crossings old, and
-after 16 x 5 + 21 = 101 crossings of waiting it is read at age 511. The
-earlier bound of about 420 crossings left out the accept delay and the
-replies, and its oldest frame could be read at an age of about 522 (DR-13).
+10 to 389 crossings. The reset value L = 100 lies inside. At L = 389 an accept
+with d = 15 requests a frame whose oldest neighbour is 406 crossings old.
+After 16 x 5 + 21 = 101 crossings of waiting that frame is read at age 507,
+and the newest frame of the window, read 8 crossings later and 4 crossings
+younger, at age 511. With the largest window, WB = WA = 7, the bound is
+L = 214, and the newest frame is read 14 crossings older than the oldest
+(DR-13).
+
+The derivation is a bound, not the exact worst case. The model of the frame
+path, run for every one of the 64 windows at its bound with an accept of
+delay 15 on every crossing and a reply between packets
+(``tests/unit/frame_path_bound_sweep.py``), flags no packet and loses no
+frame, and the overwritten flag's prediction (the oldest present frame's age
+when the window leaves the queue, plus w + 2) reaches 503 at most. The same
+sweep at the bound of release 1.6 and before, L <= 475 - WB - 16w, flags
+packets at 21 of the 64 windows and loses frames from 11 frames up.
 
 Power
 -----
