@@ -69,7 +69,7 @@ Command                             What it does
                                     notch and holds its limit inside the outline
 ``make check-strap-lanes``          the top's TopMetal2 over each partition inside the
                                     partition's lanes
-``make check-routed-defs``          both routed DEFs at release 1.6's recorded hashes
+``make check-routed-defs``          both routed DEFs at release 1.7's recorded hashes
 ``make check-reset-tree``           recovery, removal, slew, drivers by kind, depth and fanout
                                     of every reset net, each level and flat
 ``make check-reset-pattern``        the reset pattern through every chain of both levels' final

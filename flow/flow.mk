@@ -437,8 +437,8 @@ signoff: layout
 	exit $$status
 
 # Short excerpt of both levels' last sign-off reports for the run records
-SIGNOFF_EXCERPT ?= runs/signoff_excerpt_1_6.rst
-SIGNOFF_EXCERPT_TITLE ?= Release 1.6 sign-off excerpt
+SIGNOFF_EXCERPT ?= runs/signoff_excerpt_1_7.rst
+SIGNOFF_EXCERPT_TITLE ?= Release 1.7 sign-off excerpt
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json \

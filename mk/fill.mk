@@ -23,11 +23,11 @@ $(PNR_PART)/final_filled.gds: $(PNR_PART)/fill.sha256
 # The top's DEF and GDS without the fillers of its empty hub
 TOP_SIGNOFF_DEF := $(PNR_TOP)/final_trimmed.def
 
-# The routed layouts are rebuilt to the hashes recorded from release 1.6's
+# The routed layouts are rebuilt to the hashes recorded from release 1.7's
 # build (BUILD must be build/ then, since the record names its paths).
 .PHONY: check-routed-defs
 check-routed-defs: $(PNR_PART)/final.odb $(PNR_TOP)/final.odb
-	sha256sum -c runs/release_1_6_defs.sha256
+	sha256sum -c runs/release_1_7_defs.sha256
 
 $(TOP_SIGNOFF_DEF): $(PNR_TOP)/final.odb flow/lib/trim_fillers.py
 	$(PYTHON) flow/lib/trim_fillers.py --def $(PNR_TOP)/final.def --out $@ \
