@@ -80,6 +80,13 @@ foreach {region counts} [build_reset_trees $reset_levels $source_levels 4 700] {
   set ::stage_figures(reset_tree_${region}_levels) [llength $counts]
 }
 lassign [check_reset_trees 6 8] ::stage_figures(reset_worst_leaf_loads) ::stage_figures(reset_worst_branch_loads)
+
+# Tree cells within the spares' reach
+# The islands are placed before these trees, whose buffers sit at the
+# centres of loads around the empty hub, where no island stands. A tree cell
+# farther than 270 um from every island (the spares' reach of 300 um less
+# room for legalization) moves straight toward the nearest one.
+set ::stage_figures(spare_reach_moved) [pull_into_spare_reach {scan_enable_* rst_*} 270.0]
 detailed_placement
 estimate_parasitics -placement
 

@@ -157,6 +157,74 @@ proc place_beside_driver {inst net} {
   }
 }
 
+# Mean origin of each spare island's cells, ties aside, in DBU
+proc spare_island_points {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [string range [[$inst getMaster] getName] 7 end]
+    if {![regexp "^spare_(.+)_${cell}_\\d+\$" [$inst getName] -> island]} {
+      continue
+    }
+    lassign [$inst getOrigin] x y
+    if {[dict exists $sums $island]} {
+      lassign [dict get $sums $island] sum_x sum_y count
+    } else {
+      lassign {0 0 0} sum_x sum_y count
+    }
+    dict set sums $island [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  }
+  set points {}
+  dict for {island sum} $sums {
+    lassign $sum sum_x sum_y count
+    lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  return $points
+}
+
+# Moves each cell whose name matches a pattern and whose origin lies farther
+# than reach (um, Manhattan) from every spare island straight toward the
+# nearest island, until it is reach away. Returns the cells moved.
+proc pull_into_spare_reach {patterns reach} {
+  set islands [spare_island_points]
+  if {![llength $islands]} {
+    error "pull_into_spare_reach: no spare island in the design"
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    lassign [$inst getOrigin] x y
+    set nearest {}
+    foreach point $islands {
+      lassign $point island_x island_y
+      set distance [expr {abs($x - $island_x) + abs($y - $island_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $island_x $island_y]
+      }
+    }
+    lassign $nearest distance island_x island_y
+    if {$distance > $limit} {
+      set share [expr {double($limit) / $distance}]
+      $inst setLocation [expr {round($island_x + ($x - $island_x) * $share)}] \
+        [expr {round($island_y + ($y - $island_y) * $share)}]
+      puts [format "spare reach: %s moved %.1f um from (%.1f, %.1f) toward the island at (%.1f, %.1f)" $name \
+        [ord::dbu_to_microns [expr {$distance - $limit}]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns $island_x] [ord::dbu_to_microns $island_y]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Loads on every net of the tree, and the nets with more than limit
 proc check_scan_enable_tree {prefix limit} {
   set worst 0
