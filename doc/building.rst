@@ -43,10 +43,13 @@ target fails at the end if any did. With ``SIGNOFF_FLAGS=--record`` the
 runs' figures are written to ``runs/signoff.csv``.
 
 CI runs ``bash .ci/run``. It installs what is missing, stops when a tool of
-the machine is missing, empties ``build/`` and runs ``make ci``, in about 9
+the machine is missing, empties ``build/`` and runs ``make ci``, in about 10
 minutes in all. ``make ci`` runs the bench, coverage and mutants at both
 levels, the channel mask cases and their failure on release 1.3's RTL, the
-saturation cases and proof, unit tests, the regression and mark-error cases
+saturation cases and proof, unit tests, every window at its latency bound
+on the model (``make test-frame-path-bound-sweep``, which also fails at
+release 1.6's bound), the top cases' labelled checks against corrupted
+packets (``tests/cases/top/bad_labels.txt``), the regression and mark-error cases
 and the power table against their bad inputs, the approved list, the
 partition's flow through placement and spares with its floorplan, spare
 and equivalence checks, the fill script on a small case and the fill's own

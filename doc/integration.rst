@@ -13,10 +13,20 @@ commit, runs and verdicts are given in ``runs/release_1_4.rst``, where no
 later release is named. The fill and density figures are release 1.4.1's
 (``runs/release_1_4_1.rst``), the resets and the partition's pins release
 1.5's (``runs/release_1_5.rst``), and the notch windows, the fill's
-coupling estimate and the power by corner release 1.6's
-(``runs/release_1_6.rst``). The latency and port timing tables remain
+coupling estimate and the power by corner release 1.7's
+(``runs/release_1_7.rst``). The latency and port timing tables remain
 release 1.4's, which were not measured again. Earlier releases' changes
 are described in their own records (``doc/releases.rst``).
+
+Release 1.7 changes one rule at the ports: the register map refuses a
+trigger latency above ``476 - WB - 17w`` (214 for a 15-frame window, 389
+for the reset window), where release 1.6 took values up to ``475 - WB -
+16w`` and let the newest frames of a window be overwritten before they
+were read (``doc/interface.rst``, Primitive buffer and readout). Software
+that writes a latency between the two bounds sees it refused and counted
+in REFUSED. The top was laid out again on release 1.6's outline, pins and
+fill, and its LEF pins equal release 1.6's. The partition's layout is
+release 1.6's.
 
 Release 1.6 is a new revision of the base layers on release 1.5's
 outline, top pins, partition pins and fill. For the chip it changes
@@ -412,21 +422,21 @@ pins (2.0% inside the partitions and 1.0% in the top). The chip's own drop up to
 those pins comes on top of that and is the chip's to budget.
 
 The workload's power (the bench's sustained traffic) by corner, from the
-release build of release 1.6 (``make power-corners``,
-``runs/release_1_6.rst``):
+release build of release 1.7 (``make power-corners``,
+``runs/release_1_7.rst``):
 
 =================================  ===========  ===========  ===========
 Level                              slow         typical      fast
 =================================  ===========  ===========  ===========
 One partition                      19.63 mW     23.53 mW     28.74 mW
-Top with its four partitions       92.95 mW     111.75 mW    136.68 mW
+Top with its four partitions       92.94 mW     111.73 mW    136.67 mW
 =================================  ===========  ===========  ===========
 
 The slow and fast figures are estimates: the activity was recorded once,
 at the typical corner, and used as it is, and the SRAMs' power comes from
 their Liberty views. The chip's worst case is the fast corner (1.32 V,
 -40 C), about 136.7 mW, just under the 137.0 mW that the power goal sets
-at the typical corner, where sign-off judges it (112.04 mW). The chip's
+at the typical corner, where sign-off judges it (112.02 mW). The chip's
 supply and thermal budget should take the fast figure.
 
 Fill and density
@@ -482,19 +492,19 @@ A layer left out of a row is not flagged in that window. Each figure is
 the density that the notch's part must hold for the whole window to reach
 the kit's 25%, so a neighbour that meets the 25% window minimum over its
 own area completes every one of them (``make check-notch-windows`` on
-release 1.5's layouts, ``runs/release_1_5.rst``; release 1.6 flags 27 of
-the same windows and passes the same check).
+release 1.5's layouts, ``runs/release_1_5.rst``; release 1.7 flags 28
+windows over the notch and passes the same check).
 
 The block's timing figures leave the fill's coupling out, because the
-sign-off extraction does not read fill. An estimate on release 1.6's
+sign-off extraction does not read fill. An estimate on release 1.7's
 layouts with the fill drawn as grounded metal, which overstates the
 coupling of floating fill, takes the worst setup slack at the slow corner
 from +1.178 to +0.864 ns in the partition, on its configuration read-back,
-and from +1.342 to +1.377 ns at the top. The top's worst hold slack at the
-fast corner falls from +0.099 to +0.086 ns in both modes, and the scan
-inputs keep more than that. The figures above include no fill; with it at
-least 0.86 ns of setup margin and 0.086 ns of hold margin are left
-(``runs/release_1_6.rst``, Coupling).
+and from +1.436 to +1.456 ns at the top. The top's worst hold slack at the
+fast corner falls from +0.117 to +0.109 ns in functional mode and from
++0.122 to +0.109 ns in ``shift``. The figures above include no fill; with
+it at least 0.86 ns of setup margin and 0.109 ns of hold margin are left
+(``runs/release_1_7.rst``, Coupling).
 
 What the block expects of the chip
 ----------------------------------

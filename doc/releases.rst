@@ -14,6 +14,11 @@ specification's current lock, which has changed since releases 1.0 and 1.1.
 =======  ===========  ===================================================  ==========================
 Release  Commit       Content                                              Record
 =======  ===========  ===================================================  ==========================
+1.7      ``a4039e1``  the register map's upper bound on the trigger        ``runs/release_1_7.rst``
+                      latency counts the newest frame of the window;
+                      the top laid out again on release 1.6's outline,
+                      pins and fill, its tree buffers kept within the
+                      spares' reach; the partition's layout unchanged
 1.6      ``3e604ca``  partition area recovered at the source of two        ``runs/release_1_6.rst``
                       groups of sign-repeating registers, the reset's
                       assertion timed, the top's scan inputs repaired
@@ -48,6 +53,38 @@ Release  Commit       Content                                              Recor
                       1.0 with its recorded hashes, then the ECO
 1.0      ``f02d34e``  both levels from RTL to GDS                          ``runs/release.rst``
 =======  ===========  ===================================================  ==========================
+
+Release 1.7
+-----------
+
+Release 1.7 corrects the upper bound on the trigger latency. Release 1.6
+and the ones before it allowed ``L <= 475 - WB - 16w``, which held only the
+window's oldest frame to an age of 511 when it is read. The newest frame is
+read w - 1 crossings older than the oldest, so with wide windows at the
+bound and accepts that keep the queue full, the newest frames of a packet
+were overwritten before they were read (DR-13). The register map now
+refuses a latency above ``476 - WB - 17w``, 214 for a 15-frame window and
+389 for the reset window. Software that wrote a latency between the two
+bounds gets it refused from this release on, and REFUSED counts it. The
+top was laid out again by its flow with that RTL, with one more flow step
+that keeps the buffers of the ``scan_en`` and reset trees within the spares'
+reach. The partition is release 1.6's, rebuilt to the same routed DEF.
+
+Release 1.7 is commit ``a4039e1``. From a clean checkout of it, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at the partition and
+SIGNOFF OPEN at the top, open only on the 800 um window rules over the
+notch (tool rows), and every own check passed (``runs/release_1_7.rst``).
+
+==========================================  ==================  ==================
+Release build                               Release 1.6         Release 1.7
+==========================================  ==================  ==================
+Largest trigger latency, 5 / 15 frames      393 / 228           389 / 214
+Worst setup, partition / top / flat         +1.178 / +1.342 /   +1.178 / +1.436 /
+                                            +1.241 ns           +1.241 ns
+Hold, partition / top                       +0.118 / +0.099 ns  +0.118 / +0.117 ns
+Power, partition / top with partitions      23.59 / 112.04 mW   23.59 / 112.02 mW
+Placed cells, partition / top               23,206 / 15,638     23,206 / 15,556
+==========================================  ==================  ==================
 
 Release 1.6
 -----------

@@ -80,3 +80,9 @@ fill_top_release_1_6,laholm_tpg,fill,3e604ca,4,1.342,0.000,0.000,0.000,0,0,27219
 signoff_partition_release_1_6,tpg_partition,signoff,3e604ca,4,1.178,0.000,0.000,0.000,0,0,369599,runs/release_1_6.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; 23.59 mW against 30.0; utilization 53.5%; release run PASS (30 checks) in 5 min; the kit's extra rules found nothing.
 signoff_top_release_1_6,laholm_tpg,signoff,3e604ca,4,1.342,0.000,0.000,0.000,0,27,272191,runs/release_1_6.rst,"SIGNOFF OPEN by make signoff --record, open on the 27 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 112.04 mW against 137.0; shift hold +0.099 ns; release run FAIL on those rules alone; extra rules counted nothing else."
 fill_coupling_release_1_6,both,estimate,3e604ca,4,0.864,0.000,0.000,0.000,0,not run,,runs/release_1_6.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.178 to +0.864 ns (partition, read-back path) and +1.342 to +1.377 ns (top); the top's hold at the fast corner +0.099 to +0.086 ns in both modes; an estimate, not sign-off."
+layout_top_1_7_first,laholm_tpg,signoff,22e7e77,4,1.439,0.000,0.000,0.000,0,28,271376,runs/release_1_7.rst,"Working build with the corrected latency bound, before the spare reach step: make check-spares failed (scan_enable_delay_2 at 308.7 um from the nearest island, reach 300 um); sign-off of the top open on the notch windows alone."
+fill_partition_release_1_7,tpg_partition,fill,a4039e1,4,1.178,0.000,0.000,0.000,0,0,369599,runs/release_1_7.rst,Release 1.7 build: the partition's routed DEF equal to release 1.6's; density 37.0% Activ and 39.5 to 49.4% on Metal1 to Metal5.
+fill_top_release_1_7,laholm_tpg,fill,a4039e1,4,1.436,0.000,0.000,0.000,0,0,271412,runs/release_1_7.rst,"Release 1.7 build: filled in 353 s; density 38.3% Activ and 42.7 to 52.7% on Metal1 to Metal5; 28 windows over the notch flagged, each at its limit inside the outline."
+signoff_partition_release_1_7,tpg_partition,signoff,a4039e1,4,1.178,0.000,0.000,0.000,0,0,369599,runs/release_1_7.rst,SIGNOFF PASS (29 checks) by make signoff --record from a clean checkout; 23.59 mW against 30.0; release run PASS (30 checks); the kit's extra rules found nothing.
+signoff_top_release_1_7,laholm_tpg,signoff,a4039e1,4,1.436,0.000,0.000,0.000,0,28,271412,runs/release_1_7.rst,"SIGNOFF OPEN by make signoff --record, open on the 28 notch windows of AFil.g2 and M1Fil.h to M5Fil.h alone (tool rows, make check-notch-windows passes); 112.02 mW against 137.0; every own check passes, the spare reach among them; release run FAIL on those rules alone."
+fill_coupling_release_1_7,both,estimate,a4039e1,4,0.864,0.000,0.000,0.000,0,not run,,runs/release_1_7.rst,"Fill drawn as grounded metal on a copy of each DEF: worst setup +1.178 to +0.864 ns (partition) and +1.436 to +1.456 ns (top); the top's hold at the fast corner +0.117 to +0.109 ns (func) and +0.122 to +0.109 ns (shift); an estimate, not sign-off."
