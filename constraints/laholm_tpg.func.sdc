@@ -59,12 +59,12 @@ set_max_delay -ignore_clock_latency [expr {$core_period / 2}] -from [get_ports {
 set_false_path -hold -from [get_ports {rst_core_n rst_dl_n}]
 
 # clk_dl and clk_core crossings
-# The clocks are asynchronous. Paths from clk_dl (command FIFO write pointer and
-# words, synchronized reset) are bounded to one core period with the clock tree
+# The clocks are asynchronous. Paths from clk_dl (command FIFO write pointer,
+# words and active flag) are bounded to one core period with the clock tree
 # left out, so that the bits of a Gray pointer reach their synchronizer within one
 # sampling period of each other.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_dl] -to [get_clocks clk_core]
-# The read pointer and reset copies going back to clk_dl get the same bound.
+# The read pointer and ready flag going back to clk_dl get the same bound.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_dl]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_dl] -to [get_clocks clk_core]

@@ -78,7 +78,7 @@ Bit 12 of a sample word is the gain bit (1 for the low-gain range), bits 11..0
 are the ADC code.
 
 The input stage counts the phase. After a core reset it is unlocked. The input
-stage ignores ``smp_mark`` at the first two ``clk_core`` edges after
+stage ignores ``smp_mark`` at the first three ``clk_core`` edges after
 ``rst_core_n`` rises. The first later cycle with ``smp_mark`` high locks it
 and is phase 0; each later cycle advances the phase by one, modulo 3. While
 locked, a cycle in which ``smp_mark`` disagrees with the count (high at phase
@@ -384,12 +384,13 @@ error in cycle m
 accept applied at crossing Y queued or        edge y+2
 dropped
 EVENTS or DROPPED counts it                   edge y+3
-event packet's word 0, idle readout and       cycle y+9, or y+5 when frame R is
-steady marks                                  missing
-window leaves the queue (flags decided)       edge w-6 after an event packet or on
-                                              an idle readout, w-9 after a reply,
-                                              w-2 on an idle readout when frame R
-                                              is missing
+event packet's word 0, idle readout and       cycle y+9, y+7 when the window's
+steady marks                                  first frame is missing but frame R
+                                              is not, and y+5 when frame R is
+                                              missing
+window leaves the queue (flags decided)       edge y+3, or 4 edges before the last
+                                              word of the event packet before it,
+                                              whichever is later
 MARKED counts the packet                      one edge after its window leaves
                                               the queue
 window's place in the queue frees             edge w

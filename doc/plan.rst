@@ -744,9 +744,7 @@ path, run for every one of the 64 windows at its bound with an accept of
 delay 15 on every crossing and a reply between packets
 (``tests/unit/frame_path_bound_sweep.py``), flags no packet and loses no
 frame, and the overwritten flag's prediction (the oldest present frame's age
-when the window leaves the queue, plus w + 2) reaches 503 at most. The same
-sweep at the bound of release 1.6 and before, L <= 475 - WB - 16w, flags
-packets at 21 of the 64 windows and loses frames from 11 frames up.
+when the window leaves the queue, plus w + 2) reaches 503 at most.
 
 Power
 -----
