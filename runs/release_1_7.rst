@@ -256,6 +256,18 @@ outline), the goals held ``cells_added``, ``cells_removed``,
 the worst slacks stayed at the release's (partition +1.178 / +0.118 ns,
 top +1.436 / +0.117 ns).
 
+After the release
+-----------------
+
+Commit ``77363ca`` corrected the interface (the lock after a core reset
+ignores the first three ``clk_core`` edges; the command timing of word 0
+and of a window leaving the queue), removed the old bound's sweep from the
+plan, and corrected the comments on the clock-crossing bounds of the top's
+func constraints; no constraint changed. The top's flow reads that file, so
+``make check-routed-defs`` ran from a clean clone of ``77363ca`` (partition
+and top laid out again): both routed DEFs kept release 1.7's hashes. No
+sign-off was run on that commit.
+
 What was not done
 -----------------
 
